@@ -1,0 +1,88 @@
+// Reset controller of one clock domain, with the entry and exit handshake of its crossings.
+module reset_ctrl #(
+  parameter PEERS = 1
+) (
+  input  wire             clk,
+  input  wire             rst_pin_n,
+  input  wire             test_mode,
+  input  wire [PEERS-1:0] peer_ack,   // each peer has seen this domain down and closed
+  output wire             rst_n,      // domain reset, asserted and released on clk
+  output reg              up          // domain running, crossings may open
+);
+
+  localparam RUN   = 2'd0;
+  localparam DRAIN = 2'd1;
+  localparam HOLD  = 2'd2;
+  localparam WAIT  = 2'd3;
+
+  localparam DRAIN_LIMIT = 5'd24;
+  localparam HOLD_MIN    = 5'd4;
+
+  wire             request;
+  wire [PEERS-1:0] ack_sync;
+  wire             all_acked;
+
+  reg  [1:0] state;
+  reg  [4:0] timer;
+  reg        rst_q_n;
+
+  // REQUEST AND ACKNOWLEDGE SYNCHRONIZERS
+  sync_2ff #(.WIDTH(1)) u_request_sync (
+    .clk      (clk),
+    .async_in (~rst_pin_n),
+    .sync_out (request)
+  );
+
+  sync_2ff #(.WIDTH(PEERS)) u_ack_sync (
+    .clk      (clk),
+    .async_in (peer_ack),
+    .sync_out (ack_sync)
+  );
+
+  assign all_acked = &ack_sync;
+
+  // SEQUENCE
+  // These flops have no reset of their own. From any power-up state a held pin request
+  // reaches HOLD within DRAIN_LIMIT + 3 cycles, which the minimum reset length allows.
+  always @(posedge clk) begin
+    case (state)
+      RUN: begin
+        timer <= 5'd0;
+        if (request) begin
+          state <= DRAIN;
+        end
+      end
+      DRAIN: begin
+        timer <= timer + 5'd1;
+        if (all_acked || timer >= DRAIN_LIMIT) begin
+          state <= HOLD;
+          timer <= 5'd0;
+        end
+      end
+      HOLD: begin
+        if (timer < HOLD_MIN) begin
+          timer <= timer + 5'd1;
+        end else if (!request) begin
+          state <= WAIT;
+        end
+      end
+      default: begin
+        timer <= 5'd0;
+        if (request) begin
+          state <= HOLD;
+        end else if (all_acked) begin
+          state <= RUN;
+        end
+      end
+    endcase
+  end
+
+  always @(posedge clk) begin
+    rst_q_n <= (state != HOLD);
+    up      <= (state == RUN) && !request;
+  end
+
+  // Scan bypasses the sequence so that the pin resets the domain directly.
+  assign rst_n = test_mode ? rst_pin_n : rst_q_n;
+
+endmodule
