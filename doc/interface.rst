@@ -915,10 +915,14 @@ domain up. In `test_mode` every reset pin acts directly and asynchronously.
      - the open received frame is dropped; port N runs a link reset once the receive domain is
        back up
 
-Transfers accepted before a domain starts its reset are carried out. A peer whose clock is
-stopped while another domain resets sees that reset within two of its own cycles after its
-clock restarts, and a transfer in those cycles is dropped.
+Transfers accepted before a domain starts its reset are carried out. When a peer's clock is
+stopped during a reset, the resetting domain keeps its crossing pointers until the peer has seen
+it down, so after the peer's clock restarts the peer can still take, for up to two of its own
+cycles, words that were written before the reset began. It then closes, and both sides reopen
+empty.
 
 The first access after a reset ends behaves as in normal operation once the domains involved
-are up: an `hclk` register access in the first cycle after `hresetn` is released, and a core or
-port register access once the `CORE_UP` condition holds (ERROR before).
+are up. An `hclk` register access is served in the first cycle after `hresetn` is released. A
+core or port register access gets ERROR until both the `hclk` and core domains are up and the
+crossing between them has reopened (at most 12 `hclk` cycles after the later release), and is
+served normally after that.
