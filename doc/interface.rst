@@ -414,7 +414,7 @@ Receive rules
 ~~~~~~~~~~~~~
 
 A frame is good when it has SOFi3 or SOFn3, EOFt or EOFn, a good CRC, no invalid word, at most
-533 content words, at least 8 content words (header, both FC-SB words and the CRC) and TYPE 0x1B.
+533 content words, at least 9 content words (header, both FC-SB words and the CRC) and TYPE 0x1B.
 Anything else is dropped and counted (table below). A frame that passes these checks goes to the
 local responder. Received frames are ignored while the link is not active.
 

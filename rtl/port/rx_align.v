@@ -1,0 +1,149 @@
+// K28.5 search, word synchronization and pair alignment in the receive domain.
+module rx_align (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire [19:0] pair,
+  input  wire        pair_code_error,   // decoded pair one cycle behind aligned
+  input  wire        word_done,         // a whole word left the decoders
+  input  wire        word_invalid,
+  output reg  [19:0] aligned,
+  output wire        word_start,        // aligned holds characters 0 and 1
+  output wire        hunting,
+  output reg         sync
+);
+
+  localparam K28_5_MINUS = 10'b0101111100;
+  localparam K28_5_PLUS  = 10'b1010000011;
+
+  localparam HUNT  = 2'd0;
+  localparam CHECK = 2'd1;
+  localparam SYNC  = 2'd2;
+
+  reg  [19:0] previous;
+  reg  [19:0] comma_hit;
+  reg  [4:0]  offset;
+  reg  [1:0]  state;
+  reg  [1:0]  settle;
+  reg  [1:0]  comma_count;
+  reg  [1:0]  bad_words;
+  reg         phase;               // 1 while aligned holds characters 2 and 3
+
+  reg  [4:0]  first_hit;
+  wire [39:0] window;
+  wire [19:0] comma_now;
+  wire [19:0] shifted;
+  wire        comma_low;
+  wire        comma_high;
+
+  integer n;
+  genvar  i;
+
+  // COMMA SEARCH
+  assign window = {pair, previous};
+
+  generate
+    for (i = 0; i < 20; i = i + 1) begin : g_comma
+      assign comma_now[i] = (window[i+9:i] == K28_5_MINUS) || (window[i+9:i] == K28_5_PLUS);
+    end
+  endgenerate
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      previous  <= 20'd0;
+      comma_hit <= 20'd0;
+    end else begin
+      previous  <= pair;
+      comma_hit <= comma_now;
+    end
+  end
+
+  always @(*) begin
+    first_hit = 5'd0;
+    for (n = 19; n >= 0; n = n - 1) begin
+      if (comma_hit[n]) begin
+        first_hit = n[4:0];
+      end
+    end
+  end
+
+  // BARREL ALIGNMENT
+  assign shifted = window[{1'b0, offset} +: 20];
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 20'd0;
+    end else begin
+      aligned <= shifted;
+    end
+  end
+
+  assign comma_low  = (aligned[9:0] == K28_5_MINUS) || (aligned[9:0] == K28_5_PLUS);
+  assign comma_high = (aligned[19:10] == K28_5_MINUS) || (aligned[19:10] == K28_5_PLUS);
+
+  // ACQUIRE AND LOSE
+  // A new offset reaches the aligned register two cycles after it is chosen, so the check
+  // waits out those cycles before it looks at commas or code errors.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state       <= HUNT;
+      offset      <= 5'd0;
+      settle      <= 2'd0;
+      comma_count <= 2'd0;
+      bad_words   <= 2'd0;
+      phase       <= 1'b0;
+      sync        <= 1'b0;
+    end else begin
+      phase <= !phase;
+
+      case (state)
+        HUNT: begin
+          comma_count <= 2'd0;
+          bad_words   <= 2'd0;
+          if (|comma_hit) begin
+            offset <= first_hit;
+            settle <= 2'd2;
+            state  <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          if (settle != 2'd0) begin
+            settle <= settle - 2'd1;
+          end else if (comma_count == 2'd0) begin
+            if (pair_code_error || comma_high) begin
+              state <= HUNT;
+            end else if (comma_low) begin
+              comma_count <= 2'd1;
+              phase       <= 1'b1;
+            end
+          end else if (pair_code_error || comma_high || (comma_low && phase)) begin
+            state <= HUNT;
+          end else if (comma_low) begin
+            comma_count <= comma_count + 2'd1;
+            if (comma_count == 2'd2) begin
+              state <= SYNC;
+              sync  <= 1'b1;
+            end
+          end
+        end
+
+        default: begin
+          if (word_done) begin
+            if (!word_invalid) begin
+              bad_words <= 2'd0;
+            end else if (bad_words == 2'd3) begin
+              state <= HUNT;
+              sync  <= 1'b0;
+            end else begin
+              bad_words <= bad_words + 2'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign word_start = !phase;
+  assign hunting    = (state == HUNT);
+
+endmodule
