@@ -415,8 +415,11 @@ Receive rules
 
 A frame is good when it has SOFi3 or SOFn3, EOFt or EOFn, a good CRC, no invalid word, at most
 533 content words, at least 9 content words (header, both FC-SB words and the CRC) and TYPE 0x1B.
-Anything else is dropped and counted (table below). A frame that passes these checks goes to the
-local responder. Received frames are ignored while the link is not active.
+Anything else is dropped and counted once, in the first row of the table below that applies. A
+frame that passes these checks goes to the local responder. Received frames are ignored while the
+link is not active. Only EOF, a new SOF, an invalid word or over-length ends an open frame. An EOF
+ordered set other than EOFt and EOFn (for example EOFa, K28.5 D21.4 D21.7 D21.7) ends the frame,
+which is then dropped.
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +427,6 @@ local responder. Received frames are ignored while the link is not active.
    * - Case
      - Action
      - Counter
-   * - CRC mismatch
-     - drop
-     - `CRC_ERRORS`
    * - invalid word inside a frame
      - drop
      - `CODE_VIOLATIONS`
@@ -436,7 +436,13 @@ local responder. Received frames are ignored while the link is not active.
    * - SOF while a frame is open
      - drop the open frame, start the new one
      - `BAD_FRAMES`
-   * - short frame, wrong TYPE, other EOF
+   * - other EOF, short frame
+     - drop
+     - `BAD_FRAMES`
+   * - CRC mismatch (a frame that passed the rows above)
+     - drop
+     - `CRC_ERRORS`
+   * - wrong TYPE, or no room in the receive buffer
      - drop
      - `BAD_FRAMES`
 
@@ -566,7 +572,9 @@ After a core reset the port clears all 256 pair states before it completes its f
      - no
      - none; `SEQ_ERRORS` counts
 
-A reply carries one or more of CMR, CE and SACC as one response IU (type 4). Two IUs of one pair
+With a pacing count of 0, IUs left stays 0 and no command response is due from pacing. IU types 5
+to 7 are treated as status. A reply carries one or more of CMR, CE and SACC as one response IU
+(type 4). Two IUs of one pair
 may follow each other in consecutive cycles: the second is decided on the state that the first
 left.
 
@@ -593,7 +601,7 @@ good frame received on each logical path (0 after a core reset).
    * - F_CTL
      - 0x990000
    * - SEQ_ID
-     - a count of frames sent by the port, modulo 256
+     - a count of frames sent by the port since the core reset, modulo 256, starting at 0
    * - OX_ID, RX_ID
      - {8'h00, pair index}, 0xFFFF
 
@@ -603,7 +611,8 @@ the sequence number of the IU that caused it. The payload after the two FC-SB wo
 a response IU, and is the return payload for read data and status.
 
 The port sends, in order of arrival, its local replies and the read-data frames that the top has
-noted. A status is sent through the slot handshake below, ahead of later arrivals.
+noted. While the link is not `ACTIVE` the port drops its queued local replies, and it pulls and
+drops the payload of each noted read-data frame, so that the top frees its blocks. A status is sent through the slot handshake below, ahead of later arrivals.
 
 Replay stream (`rpl_*`)
 -----------------------
@@ -666,7 +675,9 @@ A return IU is a header word followed by its payload.
      - payload length in words: status 1 to 4, read data 1 to 512
 
 A header with a length outside its class's range is accepted and dropped with its payload, and
-counted in `MALFORMED`. Read data is accepted as fast as the return FIFO allows, staged whole and
+counted in `MALFORMED`. `STS_IUS` counts every return IU accepted, malformed ones too. A return
+IU that a core reset cuts is completed on `sts_*` and dropped, and the next word is a header. After
+`hresetn` the device model starts with a header. Read data is accepted as fast as the return FIFO allows, staged whole and
 then noted to its port. A status is held at the head of `sts_*` (`sts_ready` low) until its
 port has granted a slot, and is then accepted at one word per cycle.
 
@@ -688,8 +699,10 @@ Status slot handshake
 4. The top accepts the status into its status FIFO, which is then empty, and sends it to the port.
    The port lowers the flag when the status frame starts.
 
-Status latency is the time from the `hclk` edge that accepts the status header to the first
-`core_clk` edge at which `tx_dataN` holds the first symbol pair of its SOF. It is at most one
+Status latency is the time from the `hclk` edge that accepts the status header to the `core_clk`
+edge that loads the TX register with the first symbol pair of its SOF (the pair whose bits [9:0]
+hold the K28.5). Transmission words are aligned to symbol pairs, characters 0 and 1 in the first
+pair. It is at most one
 `hclk` period plus 18 `core_clk` periods (189.416 ns).
 
 Registers
@@ -697,7 +710,8 @@ Registers
 
 The AHB-Lite slave takes 32-bit accesses (`ahb_hsize` = 2) to word-aligned addresses. Any other
 access, an address outside the map, or a core or port register while the core domain is not up,
-gets a two-cycle ERROR response. Reserved bits read 0.
+gets a two-cycle ERROR response. Reserved bits read 0. An unused offset inside a group reads 0 and
+ignores writes, and a write to a read-only register has no effect; both answer OKAY.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -736,7 +750,8 @@ Core and port accesses cross into `core_clk` through a request and acknowledge h
    * - 0x008
      - `IRQ_STATUS`
      - W1C
-     - [0] malformed return, [1] core domain went down
+     - [0] malformed return, [1] core domain went down (set when the core domain goes down while
+       `hclk` is up; 0 after `hresetn`)
    * - 0x00C
      - `IRQ_ENABLE`
      - RW
@@ -802,7 +817,7 @@ Core and port accesses cross into `core_clk` through a request and acknowledge h
      - `CTRL`
      - RW
      - [0] `LINK_RESET` (write 1 to start a link reset, reads 0), [9:8] `TX_CREDIT` (3 after
-       reset), [31:16] `TIMEOUT` (0x0400 after reset; 0 disables)
+       reset; 0 means no frame is sent), [31:16] `TIMEOUT` (0x0400 after reset; 0 disables)
    * - 0x08
      - `FRAMES_RX`
      - RO, write clears
@@ -838,7 +853,7 @@ Core and port accesses cross into `core_clk` through a request and acknowledge h
    * - 0x28
      - `LINK_RESETS`
      - RO, write clears
-     - link resets entered
+     - entries into `LR_TX` or `LRR_TX`, the one after a core reset included
    * - 0x2C
      - `RET_DROPPED`
      - RO, write clears
