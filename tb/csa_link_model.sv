@@ -1,0 +1,63 @@
+module csa_link_model #(
+  parameter int PORT = 0
+) (
+  input  logic        rx_clk,
+  output logic [19:0] rx_data,
+  input  logic        tx_clk,
+  input  logic [19:0] tx_data,
+  input  logic        core_clk,
+  input  logic        core_rst_n
+);
+  import csa_ref_pkg::*;
+  import csa_tb_pkg::*;
+
+  link_agent   agent;
+  realtime     launch_time;
+  logic [19:0] sampled_data;
+  logic        sampled_clk;
+  int          settle;
+
+  initial begin
+    agent = new(PORT);
+    links[PORT] = agent;
+    agent.start_offset($urandom_range(19));
+    rx_data = '0;
+  end
+
+  // LINE SIDE
+  always @(negedge rx_clk)
+    rx_data = agent.next_pair();
+
+  always @(tx_data)
+    launch_time = $realtime;
+
+  always @(posedge tx_clk)
+    agent.receive_pair(tx_data, launch_time);
+
+  // The port loses everything in a core reset, so the channel starts no frame until
+  // the port starts its link reset.
+  always @(core_rst_n) begin
+    agent.core_up = core_rst_n;
+    if (!core_rst_n) begin
+      agent.lose_sync();
+      agent.expect_link_reset();
+    end
+  end
+
+  // TX LAUNCH TIMING
+  always @(negedge core_clk) begin
+    if (!core_rst_n)
+      settle = 0;
+    else if (settle < 8)
+      settle++;
+    if (settle >= 8 && board != null) begin
+      assert (tx_clk !== sampled_clk)
+      else board.fail($sformatf("port %0d tx_clk did not toggle", PORT));
+      assert (tx_data === sampled_data || (sampled_clk === 1'b1 && tx_clk === 1'b0))
+      else board.fail($sformatf("port %0d tx_data changed outside the divider's falling cycle", PORT));
+    end
+    sampled_data = tx_data;
+    sampled_clk = tx_clk;
+  end
+
+endmodule

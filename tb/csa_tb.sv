@@ -1,0 +1,1451 @@
+`timescale 1ns/1ps
+
+module csa_tb;
+  import csa_ref_pkg::*;
+  import csa_tb_pkg::*;
+
+  localparam realtime WORKLOAD_WINDOW_START_NS = 60000.0;
+  localparam int      WORKLOAD_WINDOW_CYCLES   = 5000;
+
+  localparam realtime HCLK_PERIOD = 20.0;
+  localparam realtime RX_PERIOD   = 18.8216;
+
+  // REGISTER MAP
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_CTRL         = 12'h004;
+  localparam logic [11:0] REG_IRQ_STATUS   = 12'h008;
+  localparam logic [11:0] REG_IRQ_ENABLE   = 12'h00C;
+  localparam logic [11:0] REG_MALFORMED    = 12'h010;
+  localparam logic [11:0] REG_RPL_IUS      = 12'h014;
+  localparam logic [11:0] REG_STS_IUS      = 12'h018;
+  localparam logic [11:0] REG_SCRATCH      = 12'h01C;
+  localparam logic [11:0] REG_FREE_BLOCKS  = 12'h100;
+  localparam logic [11:0] REG_QUEUED_IUS   = 12'h104;
+  localparam logic [11:0] REG_RESERVATIONS = 12'h108;
+  localparam logic [11:0] REG_NUM_QUEUES   = 12'h10C;
+  localparam logic [11:0] REG_CORE_SCRATCH = 12'h110;
+  localparam logic [7:0]  PORT_LINK        = 8'h00;
+  localparam logic [7:0]  PORT_CTRL        = 8'h04;
+  localparam logic [7:0]  PORT_FRAMES_RX   = 8'h08;
+  localparam logic [7:0]  PORT_FRAMES_TX   = 8'h0C;
+  localparam logic [7:0]  PORT_CRC_ERRORS  = 8'h10;
+  localparam logic [7:0]  PORT_CODE_VIOL   = 8'h14;
+  localparam logic [7:0]  PORT_OVERLENGTH  = 8'h18;
+  localparam logic [7:0]  PORT_BAD_FRAMES  = 8'h1C;
+  localparam logic [7:0]  PORT_SEQ_ERRORS  = 8'h20;
+  localparam logic [7:0]  PORT_SYNC_LOSSES = 8'h24;
+  localparam logic [7:0]  PORT_LINK_RESETS = 8'h28;
+  localparam logic [7:0]  PORT_RET_DROPPED = 8'h2C;
+  localparam logic [7:0]  PORT_PAIR_ADDR   = 8'h30;
+  localparam logic [7:0]  PORT_PAIR_DATA   = 8'h34;
+
+  // CLOCKS AND RESETS
+  realtime     core_period = 9.4118;
+  logic        core_clk = 1'b0;
+  logic        hclk = 1'b0;
+  logic [3:0]  rx_clk = '0;
+  bit          core_run = 1'b1;
+  bit          hclk_run = 1'b1;
+  bit   [3:0]  rx_run = '1;
+  logic        core_rst_n = 1'b0;
+  logic        hresetn = 1'b0;
+  logic [3:0]  rx_rst_n = '0;
+  realtime     first_host_release = -1.0;
+
+  // DUT SIGNALS
+  logic [19:0] rx_data [4];
+  logic [19:0] tx_data [4];
+  logic [3:0]  tx_clk;
+  logic        rpl_valid;
+  logic        rpl_ready;
+  logic [31:0] rpl_data;
+  logic        rpl_last;
+  logic        sts_valid;
+  logic        sts_ready;
+  logic [31:0] sts_data;
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_irq;
+  logic [15:0] scan_out;
+
+  // RUN STATE
+  string       test_name;
+  int          seed;
+  bit          traffic_on [4];
+  int          traffic_kind;
+  int          traffic_pairs = 8;
+  int          extra_max = 24;
+  int          seq_error_percent;
+  int          cmr_percent = 30;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #($urandom_range(9000) / 1000.0);
+    forever begin
+      #(core_period / 2.0);
+      if (core_run || core_clk)
+        core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #($urandom_range(19000) / 1000.0);
+    forever begin
+      #(HCLK_PERIOD / 2.0);
+      if (hclk_run || hclk)
+        hclk = ~hclk;
+    end
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_rx_clock
+    initial begin
+      #($urandom_range(18000) / 1000.0);
+      forever begin
+        #(RX_PERIOD / 2.0);
+        if (rx_run[n] || rx_clk[n])
+          rx_clk[n] = ~rx_clk[n];
+      end
+    end
+  end
+
+  assign ahb_hready = ahb_hreadyout;
+
+  // DESIGN
+  csa_top dut (
+    .rx_clk0       (rx_clk[0]),
+    .rx_data0      (rx_data[0]),
+    .rx_rst_n0     (rx_rst_n[0]),
+    .tx_clk0       (tx_clk[0]),
+    .tx_data0      (tx_data[0]),
+    .rx_clk1       (rx_clk[1]),
+    .rx_data1      (rx_data[1]),
+    .rx_rst_n1     (rx_rst_n[1]),
+    .tx_clk1       (tx_clk[1]),
+    .tx_data1      (tx_data[1]),
+    .rx_clk2       (rx_clk[2]),
+    .rx_data2      (rx_data[2]),
+    .rx_rst_n2     (rx_rst_n[2]),
+    .tx_clk2       (tx_clk[2]),
+    .tx_data2      (tx_data[2]),
+    .rx_clk3       (rx_clk[3]),
+    .rx_data3      (rx_data[3]),
+    .rx_rst_n3     (rx_rst_n[3]),
+    .tx_clk3       (tx_clk[3]),
+    .tx_data3      (tx_data[3]),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .rpl_valid     (rpl_valid),
+    .rpl_ready     (rpl_ready),
+    .rpl_data      (rpl_data),
+    .rpl_last      (rpl_last),
+    .sts_valid     (sts_valid),
+    .sts_ready     (sts_ready),
+    .sts_data      (sts_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_irq       (ahb_irq),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (16'h0000),
+    .scan_out      (scan_out)
+  );
+
+  // CHANNELS, DEVICE MODEL AND BUS MASTER
+  for (genvar n = 0; n < 4; n++) begin : g_link
+    csa_link_model #(.PORT(n)) link (
+      .rx_clk     (rx_clk[n]),
+      .rx_data    (rx_data[n]),
+      .tx_clk     (tx_clk[n]),
+      .tx_data    (tx_data[n]),
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n)
+    );
+  end
+
+  csa_device_model device (
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .core_rst_n (core_rst_n),
+    .rpl_valid  (rpl_valid),
+    .rpl_ready  (rpl_ready),
+    .rpl_data   (rpl_data),
+    .rpl_last   (rpl_last),
+    .sts_valid  (sts_valid),
+    .sts_ready  (sts_ready),
+    .sts_data   (sts_data)
+  );
+
+  csa_ahb_master ahb (
+    .hclk       (hclk),
+    .core_rst_n (core_rst_n),
+    .hsel       (ahb_hsel),
+    .haddr      (ahb_haddr),
+    .htrans     (ahb_htrans),
+    .hwrite     (ahb_hwrite),
+    .hsize      (ahb_hsize),
+    .hwdata     (ahb_hwdata),
+    .hready     (ahb_hready),
+    .hreadyout  (ahb_hreadyout),
+    .hresp      (ahb_hresp),
+    .hrdata     (ahb_hrdata)
+  );
+
+  // RESET ASSERTIONS
+  int host_low_edges;
+  int core_low_edges_h;
+
+  always @(posedge hclk) begin
+    host_low_edges = hresetn ? 0 : host_low_edges + 1;
+    core_low_edges_h = core_rst_n ? 0 : core_low_edges_h + 1;
+    if (host_low_edges > 2 && board != null) begin
+      assert (rpl_valid !== 1'b1)
+      else board.fail("rpl_valid high while the hclk domain is in reset");
+      assert (sts_ready !== 1'b1)
+      else board.fail("sts_ready high while the hclk domain is in reset");
+    end
+    if (core_low_edges_h > 2 && board != null) begin
+      assert (!(rpl_valid === 1'b1 && rpl_ready))
+      else board.fail("replay handshake while the core domain is in reset");
+      assert (!(sts_valid && sts_ready === 1'b1))
+      else board.fail("return handshake while the core domain is in reset");
+    end
+  end
+
+  // HELPERS
+  function automatic logic [11:0] port_register(input int port, input logic [7:0] offset);
+    return 12'h200 + 12'(port) * 12'h100 + {4'h0, offset};
+  endfunction
+
+  function automatic int pair_of(input int port, input int index);
+    int lp = index % 4;
+    int device = (index * 5 + 3) % 64;
+    return lp * 64 + device;
+  endfunction
+
+  function automatic logic [31:0] predicted_state(input int port, input int pair);
+    logic [31:0] state = board.pair_state[port][pair];
+    link_agent   agent = links[port];
+    decision_t   unused;
+    if (agent.current != null && agent.current.fault == FAULT_NONE &&
+        agent.current.info.lp * 64 + agent.current.info.device == pair)
+      unused = decide(state, agent.current.info.header, state);
+    foreach (agent.frames[i])
+      if (agent.frames[i].fault == FAULT_NONE && agent.frames[i].info.lp * 64 + agent.frames[i].info.device == pair)
+        unused = decide(state, agent.frames[i].info.header, state);
+    return state;
+  endfunction
+
+  function automatic link_frame make_iu(input int port, input int pair, input int iu_type, input bit flag_cmr,
+                                        input bit flag_end, input int function_code, input int pacing,
+                                        input int extra, input int fault, input int sequence_offset);
+    logic [31:0] state = predicted_state(port, pair);
+    int          sequence_number = state[7:0] + sequence_offset;
+    return build_frame(port, pair >> 6, pair & 63,
+                       iu_header(iu_type, flag_cmr, flag_end, function_code, sequence_number, pacing,
+                                 $urandom_range(255)),
+                       extra, fault);
+  endfunction
+
+  function automatic void queue_frame(input link_frame frame);
+    links[frame.info.port].frames.push_back(frame);
+  endfunction
+
+  function automatic void send_iu(input int port, input int pair, input int iu_type, input bit flag_cmr,
+                                  input bit flag_end, input int function_code, input int pacing, input int extra);
+    queue_frame(make_iu(port, pair, iu_type, flag_cmr, flag_end, function_code, pacing, extra, FAULT_NONE, 0));
+  endfunction
+
+  function automatic link_frame next_frame(input int port);
+    int          pair = pair_of(port, $urandom_range(traffic_pairs - 1));
+    logic [31:0] state;
+    int          roll = $urandom_range(99);
+
+    // pairs left uncertain by a link reset wait until they are read back
+    for (int i = 0; i < 8 && board.pair_candidates[port][pair].size() > 0; i++)
+      pair = pair_of(port, $urandom_range(traffic_pairs - 1));
+    if (board.pair_candidates[port][pair].size() > 0)
+      return null;
+    state = predicted_state(port, pair);
+
+    if (traffic_kind == 1) begin
+      if (!state[24] || roll < 2)
+        return make_iu(port, pair, IU_COMMAND, $urandom_range(99) < 10, 1'b0, 0, $urandom_range(3), 2, FAULT_NONE,
+                       0);
+      return make_iu(port, pair, IU_DATA, 1'b0, $urandom_range(99) < 5, 0, 0, $urandom_range(524, 300),
+                     FAULT_NONE, 0);
+    end
+
+    if ($urandom_range(99) < seq_error_percent) begin
+      case ($urandom_range(3))
+        0: return make_iu(port, pair, IU_COMMAND, 1'b1, 1'b0, 0, 1, 2, FAULT_NONE, 1 + $urandom_range(200));
+        1: return make_iu(port, pair, IU_STATUS, 1'b0, 1'b0, 0, 0, 1, FAULT_NONE, 0);
+        2: return make_iu(port, pair, IU_RESPONSE, 1'b0, 1'b0, 0, 0, 0, FAULT_NONE, 0);
+        default: return make_iu(port, pair, IU_DATA, 1'b0, 1'b0, 0, 0, 3, FAULT_NONE, 7);
+      endcase
+    end
+    if (!state[24] || roll < 15)
+      return make_iu(port, pair, IU_COMMAND, $urandom_range(99) < cmr_percent, 1'b0, 0, $urandom_range(3),
+                     $urandom_range(8), FAULT_NONE, 0);
+    if (roll < 22)
+      return make_iu(port, pair, IU_CONTROL, 1'b0, 1'b0, 1, 0, 0, FAULT_NONE, $urandom_range(255));
+    if (roll < 27)
+      return make_iu(port, pair, IU_CONTROL, 1'b0, 1'b0, 2, 0, $urandom_range(4), FAULT_NONE, 0);
+    return make_iu(port, pair, IU_DATA, 1'b0, $urandom_range(99) < 20, 0, 0, $urandom_range(extra_max), FAULT_NONE,
+                   0);
+  endfunction
+
+  for (genvar n = 0; n < 4; n++) begin : g_traffic
+    link_frame frame;
+
+    initial begin
+      forever begin
+        #100;
+        if (traffic_on[n] && links[n] != null && links[n].active() && links[n].frames.size() < 2) begin
+          frame = next_frame(n);
+          if (frame != null)
+            queue_frame(frame);
+        end
+      end
+    end
+  end
+
+  task automatic all_traffic(input bit on);
+    for (int p = 0; p < 4; p++)
+      traffic_on[p] = on;
+  endtask
+
+  task automatic wait_ns(input realtime delay);
+    #(delay);
+  endtask
+
+  task automatic wait_links_up(input realtime limit);
+    realtime start = $realtime;
+    bit up;
+    do begin
+      #200;
+      up = 1'b1;
+      for (int p = 0; p < 4; p++)
+        up &= links[p].active();
+    end while (!up && $realtime - start < limit);
+    if (!up)
+      for (int p = 0; p < 4; p++)
+        if (!links[p].active())
+          board.fail($sformatf("link %0d did not come up (channel state %0d, LR seen %0d)", p, links[p].state,
+                               links[p].lr_seen));
+  endtask
+
+  task automatic wait_link_reset(input int port, input int lr_before);
+    realtime start = $realtime;
+    while (links[port].lr_seen == lr_before && $realtime - start < 20000)
+      #100;
+    if (links[port].lr_seen == lr_before)
+      board.fail($sformatf("port %0d started no link reset", port));
+    wait_links_up(20000);
+  endtask
+
+  task automatic wait_quiet(input realtime limit);
+    realtime start = $realtime;
+    bit quiet;
+    do begin
+      #500;
+      quiet = device.idle() && board.pending(1'b0) == 0;
+      for (int p = 0; p < 4; p++)
+        quiet &= links[p].idle();
+    end while (!quiet && $realtime - start < limit);
+    #2000;
+  endtask
+
+  task automatic resync_pairs();
+    logic [31:0] value;
+    for (int p = 0; p < 4; p++) begin
+      for (int pair = 0; pair < 256; pair++)
+        if (board.pair_candidates[p][pair].size() > 0) begin
+          ahb.write(port_register(p, PORT_PAIR_ADDR), pair);
+          ahb.read(port_register(p, PORT_PAIR_DATA), value);
+          board.resync_pair(p, pair, value);
+        end
+      board.settle_lp(p);
+    end
+  endtask
+
+  // Reset pins are moved half a period after an edge of their own clock.
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    board.core_down();
+    repeat (cycles)
+      @(posedge core_clk);
+    #(core_period / 2.0);
+    core_rst_n = 1'b1;
+    fork
+      begin
+        #300;
+        board.core_up();
+      end
+    join_none
+  endtask
+
+  task automatic pulse_host_reset(input int cycles);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (cycles)
+      @(posedge hclk);
+    #(HCLK_PERIOD / 2.0);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic pulse_rx_reset(input int port, input int cycles);
+    case (port)
+      0: @(negedge rx_clk[0]);
+      1: @(negedge rx_clk[1]);
+      2: @(negedge rx_clk[2]);
+      default: @(negedge rx_clk[3]);
+    endcase
+    rx_rst_n[port] = 1'b0;
+    links[port].expect_link_reset();
+    repeat (cycles)
+      case (port)
+        0: @(posedge rx_clk[0]);
+        1: @(posedge rx_clk[1]);
+        2: @(posedge rx_clk[2]);
+        default: @(posedge rx_clk[3]);
+      endcase
+    #(RX_PERIOD / 2.0);
+    rx_rst_n[port] = 1'b1;
+  endtask
+
+  task automatic power_on();
+    realtime release_at [6];
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    rx_rst_n = '0;
+    #200;
+    for (int i = 0; i < 6; i++)
+      release_at[i] = 200.0 + $urandom_range(300);
+    fork
+      begin
+        #(release_at[0]);
+        @(negedge hclk);
+        hresetn = 1'b1;
+        first_host_release = $realtime;
+      end
+      begin
+        #(release_at[1]);
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        #(release_at[2]);
+        rx_rst_n[0] = 1'b1;
+      end
+      begin
+        #(release_at[3]);
+        rx_rst_n[1] = 1'b1;
+      end
+      begin
+        #(release_at[4]);
+        rx_rst_n[2] = 1'b1;
+      end
+      begin
+        #(release_at[5]);
+        rx_rst_n[3] = 1'b1;
+      end
+    join
+  endtask
+
+  function automatic int wait_states_low(input logic [11:0] address);
+    if (address < 12'h100)
+      return 1;
+    if (address < 12'h200)
+      return 4;
+    return 6;
+  endfunction
+
+  function automatic int wait_states_high(input logic [11:0] address);
+    if (address < 12'h100)
+      return 1;
+    if (address < 12'h200)
+      return 8;
+    return 12;
+  endfunction
+
+  task automatic check_timed(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask);
+    ahb.check(address, expected, mask);
+    if (ahb.last_waits < wait_states_low(address) || ahb.last_waits > wait_states_high(address))
+      board.fail($sformatf("register %03h answered after %0d wait states", address, ahb.last_waits));
+  endtask
+
+  task automatic write_timed(input logic [11:0] address, input logic [31:0] data);
+    ahb.write(address, data);
+    if (ahb.last_waits < wait_states_low(address) || ahb.last_waits > wait_states_high(address))
+      board.fail($sformatf("register write %03h answered after %0d wait states", address, ahb.last_waits));
+  endtask
+
+  task automatic expect_error(input logic [11:0] address, input bit write, input logic [2:0] size);
+    logic [31:0] data;
+    bit error;
+    ahb.access(address, write, 32'h1234_5678, size, data, error);
+    if (!error)
+      board.fail($sformatf("access to %03h size %0d write %0d was not answered with ERROR", address, size, write));
+  endtask
+
+  task automatic read_counter(input int port, input logic [7:0] offset, output int value);
+    logic [31:0] data;
+    ahb.read(port_register(port, offset), data);
+    value = data;
+  endtask
+
+  task automatic check_counter(input int port, input logic [7:0] offset, input int expected, input string name);
+    int value;
+    read_counter(port, offset, value);
+    if (value != expected)
+      board.fail($sformatf("port %0d %s is %0d, expected %0d", port, name, value, expected));
+  endtask
+
+  task automatic clear_port_counters();
+    for (int p = 0; p < 4; p++)
+      for (int offset = 8; offset <= 'h2C; offset += 4)
+        ahb.write(port_register(p, 8'(offset)), 32'h0);
+  endtask
+
+  task automatic snapshot_counters(output int baseline [4][12]);
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 10; i++)
+        read_counter(p, 8'(8 + 4 * i), baseline[p][i]);
+  endtask
+
+  task automatic wait_status_accepted(input int prior, input realtime limit);
+    realtime start = $realtime;
+    while (board.statuses_measured <= prior && $realtime - start < limit)
+      #100;
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    longint  words_start;
+    longint  words_end;
+    int      link_words_start [4];
+    realtime window_start;
+    realtime window_end;
+    realtime throttled_at [4];
+    int      starved [4];
+    bit      throttled;
+    bit      loaded = 1'b1;
+
+    traffic_kind = 1;
+    traffic_pairs = 16;
+    device.ready_percent = 100;
+    device.status_percent = 20;
+    device.read_percent = 5;
+    device.read_min = 8;
+    device.read_max = 64;
+    all_traffic(1'b1);
+
+    // statuses and read data for random pairs while the links are loaded
+    fork
+      while (loaded) begin
+        #($urandom_range(3000, 1000));
+        if ($urandom_range(3) == 0)
+          device.push(build_return(1'b0, $urandom_range(3), $urandom_range(3), $urandom_range(63), 64, 64));
+        device.push(build_return(1'b1, $urandom_range(3), $urandom_range(3), $urandom_range(63), 1, 1));
+      end
+    join_none
+
+    while ($realtime < first_host_release + WORKLOAD_WINDOW_START_NS)
+      #100;
+    @(posedge hclk);
+    window_start = $realtime;
+    words_start = device.words_accepted;
+    for (int p = 0; p < 4; p++)
+      link_words_start[p] = links[p].words_sent;
+    repeat (WORKLOAD_WINDOW_CYCLES)
+      @(posedge hclk);
+    window_end = $realtime;
+    words_end = device.words_accepted;
+
+    $display("FIGURE replay_words_per_kcycle %0.1f", (words_end - words_start) * 1000.0 / WORKLOAD_WINDOW_CYCLES);
+    for (int p = 0; p < 4; p++)
+      $display("FIGURE port%0d_rx_words_per_us %0.2f", p,
+               (links[p].words_sent - link_words_start[p]) * 1000.0 / (window_end - window_start));
+
+    // keep the links loaded until every channel has waited at zero credit for a microsecond
+    for (int p = 0; p < 4; p++) begin
+      throttled_at[p] = -1.0;
+      starved[p] = 0;
+    end
+    do begin
+      #500;
+      throttled = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        starved[p] = (links[p].credit == 0 && links[p].frames.size() > 0) ? starved[p] + 1 : 0;
+        if (throttled_at[p] < 0 && starved[p] >= 3)
+          throttled_at[p] = $realtime;
+        throttled &= throttled_at[p] >= 0;
+      end
+    end while (!throttled && $realtime < first_host_release + 260000.0);
+    for (int p = 0; p < 4; p++)
+      if (throttled_at[p] >= 0)
+        $display("FIGURE port%0d_credit_throttled_us %0.1f", p, (throttled_at[p] - first_host_release) / 1000.0);
+      else
+        $display("note: port %0d was not throttled by credit", p);
+    loaded = 1'b0;
+    all_traffic(1'b0);
+  endtask
+
+  // REGISTERS AND COLLISIONS
+  task automatic run_registers();
+    logic [31:0] value;
+    int          count;
+    int          prior;
+    link_frame   frame;
+    return_item  item;
+    logic [31:0] patterns [4] = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0};
+    bit          found;
+
+    // identity and reset values
+    check_timed(REG_ID, ID_VALUE, '1);
+    check_timed(REG_CTRL, 32'h1, '1);
+    ahb.read(REG_IRQ_STATUS, value);
+    ahb.write(REG_IRQ_STATUS, value);
+    check_timed(REG_IRQ_STATUS, 32'h0, '1);
+    check_timed(REG_IRQ_ENABLE, 32'h0, '1);
+    check_timed(REG_SCRATCH, 32'h0, '1);
+    check_timed(REG_FREE_BLOCKS, 32'd512, '1);
+    check_timed(REG_QUEUED_IUS, 32'd0, '1);
+    check_timed(REG_RESERVATIONS, 32'h0000_00FF, '1);
+    check_timed(REG_NUM_QUEUES, 32'd64, '1);
+    check_timed(REG_CORE_SCRATCH, 32'h0, '1);
+    for (int p = 0; p < 4; p++) begin
+      check_timed(port_register(p, PORT_LINK), 32'h0000_07FB, '1);
+      check_timed(port_register(p, PORT_CTRL), 32'h0400_0300, '1);
+      for (int offset = 8; offset <= 'h2C; offset += 4)
+        if (offset != 'h28 && offset != 'h24)
+          check_timed(port_register(p, 8'(offset)), 32'h0, '1);
+      check_timed(port_register(p, PORT_PAIR_ADDR), 32'h0, '1);
+    end
+
+    // read and write
+    for (int i = 0; i < 4; i++) begin
+      value = patterns[i];
+      write_timed(REG_SCRATCH, value);
+      check_timed(REG_SCRATCH, value, '1);
+      write_timed(REG_CORE_SCRATCH, ~value);
+      check_timed(REG_CORE_SCRATCH, ~value, '1);
+    end
+    write_timed(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    check_timed(REG_IRQ_ENABLE, 32'h3, '1);
+    write_timed(REG_IRQ_ENABLE, 32'h0);
+    write_timed(REG_CTRL, 32'hFFFF_FFFF);
+    check_timed(REG_CTRL, 32'h1, '1);
+    for (int p = 0; p < 4; p++) begin
+      write_timed(port_register(p, PORT_CTRL), 32'hFFFF_FCFE);
+      check_timed(port_register(p, PORT_CTRL), 32'hFFFF_0000, '1);
+      write_timed(port_register(p, PORT_CTRL), 32'h0400_0300);
+      write_timed(port_register(p, PORT_PAIR_ADDR), 32'hFFFF_FF00 | p);
+      check_timed(port_register(p, PORT_PAIR_ADDR), p, '1);
+      write_timed(port_register(p, PORT_LINK), 32'hFFFF_FFFF);
+      check_timed(port_register(p, PORT_LINK), 32'h0000_07FB, '1);
+    end
+    write_timed(REG_ID, 32'h0);
+    check_timed(REG_ID, ID_VALUE, '1);
+    write_timed(REG_NUM_QUEUES, 32'h0);
+    check_timed(REG_NUM_QUEUES, 32'd64, '1);
+
+    // bus errors
+    expect_error(REG_SCRATCH, 1'b0, 3'd1);
+    expect_error(REG_SCRATCH, 1'b1, 3'd0);
+    expect_error(REG_SCRATCH + 2, 1'b0, 3'd2);
+    expect_error(port_register(1, PORT_CTRL) + 1, 1'b1, 3'd2);
+    expect_error(12'h600, 1'b0, 3'd2);
+    expect_error(12'hFFC, 1'b1, 3'd2);
+    check_timed(REG_SCRATCH, 32'h0, '1);
+
+    // counters against traffic
+    clear_port_counters();
+    device.status_percent = 50;
+    device.read_percent = 30;
+    seq_error_percent = 10;
+    all_traffic(1'b1);
+    #15000;
+    all_traffic(1'b0);
+    wait_quiet(40000);
+    for (int p = 0; p < 4; p++) begin
+      check_counter(p, PORT_FRAMES_RX, board.good_frames[p], "FRAMES_RX");
+      check_counter(p, PORT_FRAMES_TX, board.frames_checked[p], "FRAMES_TX");
+      check_counter(p, PORT_SEQ_ERRORS, board.sequence_errors[p], "SEQ_ERRORS");
+      check_counter(p, PORT_CRC_ERRORS, 0, "CRC_ERRORS");
+    end
+    check_timed(REG_RPL_IUS, board.replayed_ius, '1);
+    check_timed(REG_STS_IUS, board.returns_accepted, '1);
+    check_timed(REG_FREE_BLOCKS, 32'd512, '1);
+    check_timed(REG_QUEUED_IUS, 32'd0, '1);
+    check_timed(REG_RESERVATIONS, 32'h0000_00FF, '1);
+    write_timed(REG_RPL_IUS, 32'h5);
+    check_timed(REG_RPL_IUS, 32'h0, '1);
+    write_timed(REG_STS_IUS, 32'h5);
+    check_timed(REG_STS_IUS, 32'h0, '1);
+    write_timed(port_register(2, PORT_FRAMES_RX), 32'h7);
+    check_timed(port_register(2, PORT_FRAMES_RX), 32'h0, '1);
+    for (int p = 0; p < 4; p++)
+      for (int pair_index = 0; pair_index < traffic_pairs; pair_index++) begin
+        ahb.write(port_register(p, PORT_PAIR_ADDR), pair_of(p, pair_index));
+        ahb.read(port_register(p, PORT_PAIR_DATA), value);
+        if (!pair_state_match(value, board.pair_state[p][pair_of(p, pair_index)]))
+          board.fail($sformatf("port %0d pair %02h reads %08h, model %08h", p, pair_of(p, pair_index), value,
+                               board.pair_state[p][pair_of(p, pair_index)]));
+      end
+
+    // replay enable
+    write_timed(REG_CTRL, 32'h0);
+    prior = board.replayed_ius;
+    for (int i = 0; i < 4; i++)
+      send_iu(i, pair_of(i, 6), IU_COMMAND, 1'b0, 1'b0, 0, 0, 4);
+    #6000;
+    if (board.replayed_ius != prior)
+      board.fail("IUs replayed with replay disabled");
+    check_timed(REG_QUEUED_IUS, 32'd4, '1);
+    write_timed(REG_CTRL, 32'h1);
+    wait_quiet(20000);
+
+    // malformed returns and the interrupt
+    write_timed(REG_IRQ_ENABLE, 32'h1);
+    device.push(build_return(1'b1, 0, 0, 3, 0, 0));
+    device.push(build_return(1'b1, 1, 0, 3, 5, 5));
+    device.push(build_return(1'b0, 2, 0, 3, 0, 0));
+    device.push(build_return(1'b0, 3, 0, 3, 513, 513));
+    device.push(build_return(1'b1, 3, 1, 9, 2, 2));
+    wait_quiet(20000);
+    check_timed(REG_MALFORMED, 32'd4, '1);
+    check_timed(REG_IRQ_STATUS, 32'h1, '1);
+    if (ahb_irq !== 1'b1)
+      board.fail("ahb_irq low with a malformed return enabled");
+    write_timed(REG_IRQ_ENABLE, 32'h2);
+    #100;
+    if (ahb_irq !== 1'b0)
+      board.fail("ahb_irq high with its status bit disabled");
+    write_timed(REG_IRQ_STATUS, 32'h1);
+    check_timed(REG_IRQ_STATUS, 32'h0, '1);
+    write_timed(REG_MALFORMED, 32'h0);
+    check_timed(REG_MALFORMED, 32'h0, '1);
+    write_timed(REG_IRQ_ENABLE, 32'h0);
+
+    // write to a counter and a W1C bit near the cycle that sets them
+    for (int offset = 0; offset < 8; offset++) begin
+      write_timed(REG_STS_IUS, 32'h0);
+      prior = board.returns_accepted;
+      fork
+        begin
+          repeat (offset)
+            @(posedge hclk);
+          ahb.write(REG_STS_IUS, 32'h0);
+        end
+        begin
+          repeat (3)
+            @(posedge hclk);
+          device.push(build_return(1'b0, 1, 2, 7, 1, 1));
+          for (int t = 0; t < 2000 && board.returns_accepted == prior; t++)
+            @(posedge hclk);
+        end
+      join
+      ahb.read(REG_STS_IUS, value);
+      if (value > 1)
+        board.fail($sformatf("STS_IUS is %0d after a clearing write beside one return", value));
+    end
+    for (int offset = 0; offset < 8; offset++) begin
+      prior = board.returns_accepted;
+      fork
+        begin
+          repeat (offset)
+            @(posedge hclk);
+          ahb.write(REG_IRQ_STATUS, 32'h1);
+        end
+        begin
+          repeat (3)
+            @(posedge hclk);
+          device.push(build_return(1'b1, 0, 1, 4, 0, 0));
+          for (int t = 0; t < 2000 && board.returns_accepted == prior; t++)
+            @(posedge hclk);
+        end
+      join
+      #200;
+      ahb.read(REG_IRQ_STATUS, value);
+      if (value[31:2] != 0)
+        board.fail($sformatf("IRQ_STATUS reads %08h", value));
+      ahb.write(REG_IRQ_STATUS, 32'h1);
+    end
+    ahb.read(REG_MALFORMED, value);
+    if (value != 8)
+      board.fail($sformatf("MALFORMED is %0d after eight malformed returns", value));
+    wait_quiet(20000);
+
+    // LINK_RESET near a status slot: the status frame is sent whole or the status is dropped
+    for (int offset = 0; offset < 4; offset++) begin
+      prior = links[1].lr_seen;
+      fork
+        begin
+          repeat (offset)
+            @(posedge hclk);
+          ahb.write(port_register(1, PORT_CTRL), 32'h0400_0301);
+        end
+        device.push(build_return(1'b1, 1, 2, 10, 3, 3));
+      join
+      wait_link_reset(1, prior);
+      check_timed(port_register(1, PORT_CTRL), 32'h0400_0300, '1);
+      wait_quiet(20000);
+    end
+
+    // TX_CREDIT takes effect at the next link reset
+    prior = links[3].lr_seen;
+    write_timed(port_register(3, PORT_CTRL), 32'h0400_0101);
+    links[3].tx_credit_limit = 1;
+    wait_link_reset(3, prior);
+    links[3].hold_rrdy = 1'b1;
+    for (int i = 0; i < 3; i++)
+      send_iu(3, pair_of(3, i), IU_COMMAND, 1'b1, 1'b0, 0, 0, 1);
+    #8000;
+    ahb.read(port_register(3, PORT_LINK), value);
+    if (value[10:9] != 2'd0)
+      board.fail($sformatf("port 3 transmit credit %0d with one frame sent and credit 1", value[10:9]));
+    links[3].hold_rrdy = 1'b0;
+    wait_quiet(20000);
+    prior = links[3].lr_seen;
+    write_timed(port_register(3, PORT_CTRL), 32'h0400_0301);
+    links[3].tx_credit_limit = 3;
+    wait_link_reset(3, prior);
+
+    // PAIR_DATA while frames of the pair are decided
+    board.trace_port = 0;
+    board.trace_pair = pair_of(0, 1);
+    board.trace_states.push_back(board.pair_state[0][pair_of(0, 1)]);
+    ahb.write(port_register(0, PORT_PAIR_ADDR), pair_of(0, 1));
+    for (int i = 0; i < 12; i++)
+      send_iu(0, pair_of(0, 1), (i % 3 == 0) ? IU_COMMAND : IU_DATA, 1'b0, 1'b0, 0, 2, 0);
+    repeat (30) begin
+      ahb.read(port_register(0, PORT_PAIR_DATA), value);
+      found = 1'b0;
+      foreach (board.trace_states[i])
+        found |= pair_state_match(value, board.trace_states[i]);
+      if (!found)
+        board.fail($sformatf("PAIR_DATA %08h is no state that the pair has had", value));
+    end
+    board.trace_port = -1;
+    wait_quiet(20000);
+  endtask
+
+  // STATUS LATENCY CASES
+  task automatic run_status();
+    return_item item;
+    int         count;
+    realtime    released;
+
+    device.status_percent = 0;
+    device.read_percent = 0;
+
+    // behind read data of its own port and of another port
+    device.push(build_return(1'b0, 0, 0, 5, 64, 64));
+    device.push(build_return(1'b1, 1, 0, 5, 1, 1));
+    device.push(build_return(1'b0, 0, 1, 6, 512, 512));
+    device.push(build_return(1'b1, 0, 1, 6, 4, 4));
+    device.push(build_return(1'b1, 0, 2, 7, 2, 2));
+    device.push(build_return(1'b0, 2, 3, 8, 300, 300));
+    device.push(build_return(1'b0, 3, 3, 8, 300, 300));
+    device.push(build_return(1'b1, 2, 0, 9, 1, 1));
+    device.push(build_return(1'b1, 3, 0, 9, 1, 1));
+    wait_quiet(40000);
+
+    // behind a local reply
+    for (int i = 0; i < 4; i++) begin
+      send_iu(2, pair_of(2, i), IU_COMMAND, 1'b1, 1'b0, 0, 1, 0);
+      #($urandom_range(400));
+      device.push(build_return(1'b1, 2, i, 20 + i, 1, 1));
+    end
+    wait_quiet(20000);
+
+    // at zero transmit credit the status waits on sts_* until an R_RDY arrives
+    links[3].hold_rrdy = 1'b1;
+    for (int i = 0; i < 3; i++)
+      send_iu(3, pair_of(3, i), IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+    #6000;
+    item = build_return(1'b1, 3, 1, 30, 2, 2);
+    device.push(item);
+    #4000;
+    if (item.expected != null)
+      board.fail("status accepted while its port had no transmit credit");
+    released = $realtime;
+    links[3].hold_rrdy = 1'b0;
+    wait_quiet(20000);
+    if (item.expected == null || item.expected.accepted_at < released)
+      board.fail("status at zero credit not accepted after the credit returned");
+
+    // read data with sts_valid gaps, and hresetn in the middle of a read
+    device.gap_percent = 40;
+    device.push(build_return(1'b0, 0, 2, 11, 400, 400));
+    device.push(build_return(1'b0, 1, 2, 11, 400, 400));
+    device.push(build_return(1'b1, 0, 2, 11, 1, 1));
+    device.push(build_return(1'b1, 1, 2, 11, 1, 1));
+    wait_quiet(60000);
+    device.push(build_return(1'b0, 2, 1, 12, 480, 480));
+    device.push(build_return(1'b1, 2, 1, 12, 3, 3));
+    #3000;
+    pulse_host_reset(6);
+    wait_quiet(60000);
+    device.gap_percent = 0;
+
+    // statuses under mixed traffic
+    device.status_percent = 60;
+    device.read_percent = 30;
+    all_traffic(1'b1);
+    #20000;
+    all_traffic(1'b0);
+  endtask
+
+  // ORDERING CASES
+  task automatic run_ordering();
+    int first;
+    int count;
+
+    device.status_percent = 0;
+    device.read_percent = 0;
+
+    // returns of one port leave in arrival order, local replies wait behind returns of their pair
+    links[0].hold_rrdy = 1'b1;
+    for (int i = 0; i < 3; i++)
+      send_iu(0, pair_of(0, 4 + i), IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+    #6000;
+    first = board.frames_checked[0];
+    device.push(build_return(1'b0, 0, 0, 40, 500, 500));
+    device.push(build_return(1'b0, 0, 1, 41, 16, 16));
+    #3000;
+    send_iu(0, 64 + 41, IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+    #2000;
+    device.push(build_return(1'b1, 0, 1, 41, 2, 2));
+    #2000;
+    links[0].hold_rrdy = 1'b0;
+    wait_quiet(40000);
+    board.check_before(0, first, 40, IU_DATA, 64 + 41, IU_DATA);
+    board.check_before(0, first, 64 + 41, IU_DATA, 64 + 41, IU_RESPONSE);
+    board.check_before(0, first, 64 + 41, IU_DATA, 64 + 41, IU_STATUS);
+
+    // status for a device whose IUs wait in the replay queue
+    device.ready_percent = 0;
+    for (int i = 0; i < 4; i++)
+      send_iu(1, pair_of(1, 2), IU_COMMAND, 1'b0, 1'b0, 0, 0, 20);
+    #5000;
+    device.push(build_return(1'b1, 1, pair_of(1, 2) >> 6, pair_of(1, 2) & 63, 1, 1));
+    #3000;
+    device.ready_percent = 100;
+    wait_quiet(20000);
+
+    // IUs of two ports for one device queue
+    for (int i = 0; i < 10; i++) begin
+      send_iu(0, 5, (i == 0) ? IU_COMMAND : IU_DATA, 1'b0, 1'b0, 0, 0, $urandom_range(30));
+      send_iu(1, 5, (i == 0) ? IU_COMMAND : IU_DATA, 1'b0, 1'b0, 0, 0, $urandom_range(30));
+      send_iu(2, 64 + 5, (i == 0) ? IU_COMMAND : IU_DATA, 1'b0, 1'b0, 0, 0, $urandom_range(30));
+    end
+    wait_quiet(40000);
+
+    // back-to-back IUs on one pair, also with replay stalled so that they are released together
+    for (int round = 0; round < 2; round++) begin
+      device.ready_percent = round == 0 ? 100 : 0;
+      for (int i = 0; i < 16; i++) begin
+        case (i % 6)
+          0: send_iu(2, pair_of(2, 0), IU_COMMAND, 1'b1, 1'b0, 0, 2, 0);
+          1, 2, 3: send_iu(2, pair_of(2, 0), IU_DATA, 1'b0, i == 3, 0, 0, 0);
+          4: send_iu(2, pair_of(2, 0), IU_CONTROL, 1'b0, 1'b0, 1, 0, 0);
+          default: send_iu(2, pair_of(2, 0), IU_DATA, 1'b0, 1'b0, 0, 0, 0);
+        endcase
+        if (i % 2 == 0)
+          send_iu(2, pair_of(2, 1), IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+      end
+      #15000;
+      device.ready_percent = 100;
+      wait_quiet(30000);
+    end
+
+    // mixed traffic with returns
+    device.status_percent = 40;
+    device.read_percent = 40;
+    seq_error_percent = 5;
+    all_traffic(1'b1);
+    #20000;
+    all_traffic(1'b0);
+  endtask
+
+  // LINK ERRORS
+  task automatic run_errors();
+    int          baseline [4][12];
+    int          value;
+    int          lr_before;
+    link_frame   frame;
+    return_item  item;
+
+    device.status_percent = 30;
+    device.read_percent = 10;
+    clear_port_counters();
+
+    // dropped frames between good ones
+    for (int p = 0; p < 4; p++) begin
+      for (int fault = FAULT_CRC; fault <= FAULT_OPEN; fault++) begin
+        send_iu(p, pair_of(p, 0), IU_COMMAND, 1'b1, 1'b0, 0, 1, 1);
+        queue_frame(make_iu(p, pair_of(p, 1), IU_COMMAND, 1'b1, 1'b0, 0, 1,
+                            fault == FAULT_LONG ? 540 : 6, fault, 0));
+      end
+      frame = make_iu(p, pair_of(p, 2), IU_COMMAND, 1'b1, 1'b0, 0, 0, 3, FAULT_NONE, 0);
+      frame.sof_normal = 1'b1;
+      queue_frame(frame);
+      frame = make_iu(p, pair_of(p, 2), IU_DATA, 1'b0, 1'b1, 0, 0, 3, FAULT_NONE, 0);
+      frame.eof_normal = 1'b1;
+      queue_frame(frame);
+      links[p].raw_words.push_back(32'hBC55BF45);
+      links[p].raw_k.push_back(4'b1000);
+      send_iu(p, pair_of(p, 3), IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+      queue_frame(make_iu(p, pair_of(p, 3), IU_COMMAND, 1'b0, 1'b0, 0, 0, 0, FAULT_NONE, 5));
+      queue_frame(make_iu(p, pair_of(p, 4), IU_DATA, 1'b0, 1'b0, 0, 0, 0, FAULT_NONE, 0));
+      queue_frame(make_iu(p, pair_of(p, 3), IU_STATUS, 1'b0, 1'b0, 0, 0, 0, FAULT_NONE, 0));
+      queue_frame(make_iu(p, pair_of(p, 3), IU_RESPONSE, 1'b0, 1'b0, 0, 0, 0, FAULT_NONE, 0));
+    end
+    wait_quiet(60000);
+    for (int p = 0; p < 4; p++) begin
+      check_counter(p, PORT_FRAMES_RX, board.good_frames[p], "FRAMES_RX");
+      read_counter(p, PORT_CRC_ERRORS, value);
+      if (value < links[p].crc_errors || value > links[p].crc_errors + links[p].code_violations)
+        board.fail($sformatf("port %0d CRC_ERRORS is %0d, expected %0d", p, value, links[p].crc_errors));
+      check_counter(p, PORT_CODE_VIOL, links[p].code_violations, "CODE_VIOLATIONS");
+      check_counter(p, PORT_OVERLENGTH, links[p].overlength, "OVERLENGTH");
+      check_counter(p, PORT_BAD_FRAMES, links[p].bad_frames, "BAD_FRAMES");
+      check_counter(p, PORT_SEQ_ERRORS, board.sequence_errors[p], "SEQ_ERRORS");
+      check_counter(p, PORT_LINK_RESETS, 0, "LINK_RESETS");
+    end
+
+    // loss of synchronization
+    lr_before = links[3].lr_seen;
+    repeat (6) begin
+      links[3].raw_words.push_back(32'h1C95B5B5);
+      links[3].raw_k.push_back(4'b1000);
+    end
+    wait_link_reset(3, lr_before);
+    check_counter(3, PORT_SYNC_LOSSES, 1, "SYNC_LOSSES");
+    check_counter(3, PORT_LINK_RESETS, 1, "LINK_RESETS");
+
+    // transmit credit at zero until the timeout starts a link reset
+    write_timed(port_register(0, PORT_CTRL), 32'h0001_0300);
+    lr_before = links[0].lr_seen;
+    links[0].hold_rrdy = 1'b1;
+    for (int i = 0; i < 5; i++)
+      send_iu(0, pair_of(0, 5), IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+    #16000;
+    links[0].hold_rrdy = 1'b0;
+    if (links[0].lr_seen == lr_before)
+      board.fail("port 0 ran no link reset after the transmit-credit timeout");
+    wait_links_up(20000);
+    write_timed(port_register(0, PORT_CTRL), 32'h0400_0300);
+    check_counter(0, PORT_LINK_RESETS, 1, "LINK_RESETS");
+
+    // link reset from the channel
+    lr_before = links[2].lrr_seen;
+    links[2].start_link_reset();
+    wait_links_up(20000);
+    if (links[2].lrr_seen == lr_before)
+      board.fail("port 2 did not answer LR with LRR");
+
+    // link reset after a reset of the receive domain
+    lr_before = links[1].lr_seen;
+    pulse_rx_reset(1, 4);
+    wait_link_reset(1, lr_before);
+
+    wait_quiet(40000);
+    resync_pairs();
+
+    // mixed traffic with sequence errors
+    seq_error_percent = 10;
+    all_traffic(1'b1);
+    #15000;
+    all_traffic(1'b0);
+  endtask
+
+  // RESETS
+  task automatic core_access_after_release();
+    logic [31:0] data;
+    bit          error;
+    int          tries = 0;
+    do begin
+      ahb.access(REG_CORE_SCRATCH, 1'b0, 32'h0, 3'd2, data, error);
+      tries++;
+    end while (error && tries < 400);
+    if (error)
+      board.fail("core registers never answered after the core reset");
+    else if (data != 32'h0)
+      board.fail($sformatf("CORE_SCRATCH reads %08h after the core reset", data));
+    else if (ahb.last_waits < 4 || ahb.last_waits > 8)
+      board.fail($sformatf("first core register access took %0d wait states", ahb.last_waits));
+    check_timed(port_register(2, PORT_CTRL), 32'h0400_0300, '1);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    device.status_percent = 40;
+    device.read_percent = 20;
+    write_timed(REG_SCRATCH, 32'h1234_ABCD);
+    write_timed(REG_CORE_SCRATCH, 32'h5555_AAAA);
+    ahb.read(REG_IRQ_STATUS, value);
+    ahb.write(REG_IRQ_STATUS, value);
+    all_traffic(1'b1);
+    #($urandom_range(12000, 8000));
+
+    fork
+      pulse_core_reset(200 + $urandom_range(50));
+      begin
+        #40;
+        repeat (6)
+          expect_error(REG_CORE_SCRATCH, 1'b0, 3'd2);
+        expect_error(port_register(3, PORT_FRAMES_RX), 1'b0, 3'd2);
+      end
+    join
+    core_access_after_release();
+    check_timed(REG_SCRATCH, 32'h1234_ABCD, '1);
+    check_timed(REG_IRQ_STATUS, 32'h2, 32'h2);
+    wait_links_up(30000);
+    #10000;
+    all_traffic(1'b0);
+    wait_quiet(60000);
+    check_timed(REG_FREE_BLOCKS, 32'd512, '1);
+    check_timed(REG_RESERVATIONS, 32'h0000_00FF, '1);
+    all_traffic(1'b1);
+    #8000;
+    all_traffic(1'b0);
+  endtask
+
+  task automatic run_reset_host();
+    logic [31:0] data;
+    bit          error;
+    device.status_percent = 40;
+    device.read_percent = 20;
+    device.read_min = 100;
+    device.read_max = 400;
+    device.gap_percent = 20;
+    write_timed(REG_SCRATCH, 32'h1234_ABCD);
+    write_timed(REG_CORE_SCRATCH, 32'h5555_AAAA);
+    all_traffic(1'b1);
+    #($urandom_range(12000, 8000));
+    device.push(build_return(1'b0, 2, 1, 33, 400, 400));
+    for (int t = 0; t < 20000 && !(device.active != null && device.word_index > 20); t++)
+      @(posedge hclk);
+
+    // The address phase is on the bus ahead of the release, so the first rising edge after it takes the access.
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (5)
+      @(posedge hclk);
+    fork
+      ahb.access(REG_SCRATCH, 1'b0, 32'h0, 3'd2, data, error);
+      begin
+        #(HCLK_PERIOD / 2.0 + 2.0);
+        hresetn = 1'b1;
+      end
+    join
+    if (error || data != 32'h0)
+      board.fail($sformatf("first access after hresetn: error %0d data %08h", error, data));
+    check_timed(REG_ID, ID_VALUE, '1);
+    check_timed(REG_CTRL, 32'h1, '1);
+    check_timed(REG_CORE_SCRATCH, 32'h5555_AAAA, '1);
+    #20000;
+    all_traffic(1'b0);
+    wait_quiet(80000);
+    check_timed(REG_FREE_BLOCKS, 32'd512, '1);
+    device.gap_percent = 0;
+  endtask
+
+  task automatic run_reset_rx();
+    logic [31:0] data;
+    bit          error;
+    link_frame   frame;
+    int          frames_before;
+
+    device.status_percent = 30;
+    device.read_percent = 10;
+    all_traffic(1'b1);
+    for (int p = 0; p < 4; p++) begin
+      #($urandom_range(6000, 3000));
+      for (int t = 0; t < 2000 && !(links[p].current != null && links[p].position > 4); t++)
+        #20;
+      pulse_rx_reset(p, 4 + $urandom_range(4));
+      fork
+        ahb.access(port_register(p, PORT_LINK), 1'b0, 32'h0, 3'd2, data, error);
+      join
+      if (error)
+        board.fail($sformatf("LINK of port %0d answered ERROR after its receive reset", p));
+      wait_links_up(30000);
+    end
+    all_traffic(1'b0);
+    wait_quiet(40000);
+    resync_pairs();
+
+    // a frame sent while the receive domain is held in reset is not taken
+    read_counter(0, PORT_FRAMES_RX, frames_before);
+    rx_rst_n[0] = 1'b0;
+    links[0].expect_link_reset();
+    frame = make_iu(0, pair_of(0, 0), IU_COMMAND, 1'b1, 1'b0, 0, 0, 2, FAULT_NONE, 0);
+    links[0].raw_words.push_back(WORD_SOFI3);
+    links[0].raw_k.push_back(4'b1000);
+    foreach (frame.content[i]) begin
+      links[0].raw_words.push_back(frame.content[i]);
+      links[0].raw_k.push_back(4'b0000);
+    end
+    links[0].raw_words.push_back({K28_5, 8'h95, EOFT_TAIL});
+    links[0].raw_k.push_back(4'b1000);
+    #3000;
+    rx_rst_n[0] = 1'b1;
+    wait_links_up(30000);
+    check_counter(0, PORT_FRAMES_RX, frames_before, "FRAMES_RX");
+
+    all_traffic(1'b1);
+    #10000;
+    all_traffic(1'b0);
+  endtask
+
+  task automatic recover();
+    wait_links_up(40000);
+    wait_quiet(40000);
+    resync_pairs();
+  endtask
+
+  task automatic run_reset_min();
+    device.status_percent = 40;
+    device.read_percent = 20;
+
+    // each reset alone at its minimum length
+    for (int round = 0; round < 3; round++) begin
+      all_traffic(1'b1);
+      #($urandom_range(5000, 2000));
+      case (round)
+        0: pulse_core_reset(4);
+        1: pulse_host_reset(4);
+        default: pulse_rx_reset($urandom_range(3), 4);
+      endcase
+      #4000;
+      all_traffic(1'b0);
+      recover();
+    end
+
+    // all resets together from a random start
+    all_traffic(1'b1);
+    #($urandom_range(5000, 2000));
+    #($urandom_range(20000) / 1000.0);
+    fork
+      pulse_core_reset(4);
+      pulse_host_reset(4);
+      pulse_rx_reset(0, 4);
+      pulse_rx_reset(1, 4);
+      pulse_rx_reset(2, 4);
+      pulse_rx_reset(3, 4);
+    join
+    #4000;
+    all_traffic(1'b0);
+    recover();
+    core_access_after_release();
+    all_traffic(1'b1);
+    #6000;
+    all_traffic(1'b0);
+  endtask
+
+  // A minimum-length reset in each cycle of a transfer between clocks.
+  task automatic run_reset_sweep();
+    logic [31:0] data;
+    bit          error;
+    int          prior;
+
+    device.status_percent = 0;
+    device.read_percent = 0;
+
+    // hresetn against the replay crossing
+    for (int offset = 0; offset < 6; offset++) begin
+      send_iu(0, pair_of(0, offset), IU_COMMAND, 1'b0, 1'b0, 0, 0, 40);
+      prior = device.words_accepted;
+      for (int t = 0; t < 2000 && device.words_accepted == prior; t++)
+        @(posedge hclk);
+      repeat (offset)
+        @(posedge hclk);
+      pulse_host_reset(4);
+      wait_quiet(20000);
+    end
+
+    // core_rst_n against the return and status crossings
+    for (int offset = 0; offset < 8; offset++) begin
+      device.push(build_return(offset % 2, 1, 0, 20 + offset, 2, 2));
+      prior = board.returns_accepted;
+      for (int t = 0; t < 2000 && board.returns_accepted == prior; t++)
+        @(posedge hclk);
+      repeat (offset)
+        @(posedge core_clk);
+      pulse_core_reset(4);
+      recover();
+    end
+
+    // core_rst_n against the register bridge
+    for (int offset = 0; offset < 8; offset++) begin
+      fork
+        ahb.access(REG_CORE_SCRATCH, 1'b1, 32'h0000_0F0F, 3'd2, data, error);
+        begin
+          @(posedge hclk);
+          repeat (offset)
+            @(posedge core_clk);
+          pulse_core_reset(4);
+        end
+      join
+      core_access_after_release();
+      recover();
+    end
+
+    // rx_rst_n against the receive crossing, from the end of a frame
+    for (int offset = 0; offset < 6; offset++) begin
+      send_iu(3, pair_of(3, offset), IU_COMMAND, 1'b1, 1'b0, 0, 0, 2);
+      for (int t = 0; t < 2000 && links[3].current == null; t++)
+        #20;
+      for (int t = 0; t < 2000 && links[3].current != null; t++)
+        #20;
+      repeat (offset)
+        @(posedge rx_clk[3]);
+      pulse_rx_reset(3, 4);
+      recover();
+    end
+
+    device.status_percent = 40;
+    device.read_percent = 20;
+    all_traffic(1'b1);
+    #6000;
+    all_traffic(1'b0);
+  endtask
+
+  task automatic run_reset_stopped();
+    device.status_percent = 40;
+    device.read_percent = 20;
+
+    // hclk stopped across a core reset
+    all_traffic(1'b1);
+    #6000;
+    all_traffic(1'b0);
+    device.returns_enabled = 1'b0;
+    #2000;
+    @(negedge hclk);
+    hclk_run = 1'b0;
+    #200;
+    pulse_core_reset(4);
+    #2000;
+    hclk_run = 1'b1;
+    #1000;
+    device.returns_enabled = 1'b1;
+    core_access_after_release();
+    recover();
+
+    // core_clk stopped across an hclk reset
+    all_traffic(1'b1);
+    #6000;
+    all_traffic(1'b0);
+    wait_quiet(30000);
+    @(negedge core_clk);
+    core_run = 1'b0;
+    #200;
+    pulse_host_reset(4);
+    #1000;
+    core_run = 1'b1;
+    recover();
+    check_timed(REG_CTRL, 32'h1, '1);
+
+    // the PHY clock of port 2 stopped across a core reset
+    @(negedge rx_clk[2]);
+    rx_run[2] = 1'b0;
+    #200;
+    pulse_core_reset(4);
+    #3000;
+    rx_run[2] = 1'b1;
+    recover();
+    all_traffic(1'b1);
+    #8000;
+    all_traffic(1'b0);
+  endtask
+
+  // RUN CONTROL
+  task automatic finish_run(input bit drain);
+    if (drain) begin
+      wait_quiet(80000);
+      void'(board.pending(1'b1));
+      for (int p = 0; p < 4; p++)
+        if (links[p].active() && !links[p].hold_rrdy && links[p].credit != BB_CREDIT)
+          board.fail($sformatf("port %0d still owes %0d R_RDY at the end", p, BB_CREDIT - links[p].credit));
+    end
+    $display("FIGURE status_latency_ns %0.3f", board.worst_latency);
+    $display("note: %0d statuses measured, %0d IUs replayed, %0d returns accepted", board.statuses_measured,
+             board.replayed_ius, board.returns_accepted);
+    if (board.statuses_measured == 0)
+      board.fail("no status was measured in this run");
+    if (board.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", board.errors);
+    $finish;
+  endtask
+
+  realtime watchdog_limit;
+
+  initial begin
+    board = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    watchdog_limit = (test_name == "workload") ? 400000.0 : 500000.0;
+
+    // zlib.crc32 of these eight words, sent character 0 first, is ea3fa89a
+    if (crc32('{32'h01000000, 32'h02000000, 32'h1B990000, 32'h00000000, 32'h00050012, 32'h00000000,
+                32'h00010005, 32'h80010000}) != 32'hEA3FA89A)
+      board.fail("reference CRC disagrees with zlib");
+
+    power_on();
+    wait_links_up(40000);
+    #2000;
+
+    case (test_name)
+      "workload":      run_workload();
+      "registers":     run_registers();
+      "status":        run_status();
+      "ordering":      run_ordering();
+      "errors":        run_errors();
+      "reset_core":    run_reset_core();
+      "reset_host":    run_reset_host();
+      "reset_rx":      run_reset_rx();
+      "reset_min":     run_reset_min();
+      "reset_sweep":   run_reset_sweep();
+      "reset_stopped": run_reset_stopped();
+      default:         board.fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run(test_name != "workload");
+  end
+
+  initial begin
+    #1;
+    #(watchdog_limit);
+    board.fail("watchdog expired");
+    $display("FIGURE status_latency_ns %0.3f", board.worst_latency);
+    $display("BENCH FAIL (watchdog)");
+    $finish;
+  end
+
+endmodule
