@@ -1,0 +1,41 @@
+LEVEL ?= csa_port
+BUILD := build/$(LEVEL)
+OPENROAD := openroad -threads 4 -exit -no_init
+RTL := $(wildcard rtl/*/*.v)
+
+export LEVEL
+
+.PHONY: synth floorplan pdn place abstract check_floorplan clean
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+place: $(BUILD)/place.odb
+abstract: $(BUILD)/abstract/$(LEVEL).lef
+
+$(BUILD)/synth.v: flow/synth.tcl flow/abc.script flow/$(LEVEL).cfg.tcl $(RTL)
+	mkdir -p $(BUILD)/logs
+	yosys -c flow/synth.tcl -q -l $(BUILD)/logs/synth.log
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/kit.tcl constraints/$(LEVEL).func.sdc
+	$(OPENROAD) flow/floorplan.tcl -log $(BUILD)/logs/floorplan.log
+
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl
+	$(OPENROAD) flow/pdn.tcl -log $(BUILD)/logs/pdn.log
+
+$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl
+	$(OPENROAD) flow/place.tcl -log $(BUILD)/logs/place.log
+
+$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/place.odb flow/abstract.tcl
+	CORNER=fast $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_fast.log
+	CORNER=typ $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_typ.log
+	CORNER=slow $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_slow.log
+
+check_floorplan: $(BUILD)/place.odb
+	$(OPENROAD) flow/check_floorplan.tcl -log $(BUILD)/logs/check_floorplan.log
+
+clean:
+	rm -rf $(BUILD)
+
+# The top places each partition by its abstract.
+build/csa_top/floorplan.odb: build/csa_port/abstract/csa_port.lef flow/csa_top.pdn.tcl

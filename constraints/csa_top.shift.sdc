@@ -1,0 +1,60 @@
+set shift_period 40.0
+
+# CLOCKS
+# The tester shifts every clock from one 25 MHz source, so the domains are timed together in this mode.
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name rx_clk0 -period $shift_period [get_ports rx_clk0]
+create_clock -name rx_clk1 -period $shift_period [get_ports rx_clk1]
+create_clock -name rx_clk2 -period $shift_period [get_ports rx_clk2]
+create_clock -name rx_clk3 -period $shift_period [get_ports rx_clk3]
+create_clock -name hclk -period $shift_period [get_ports hclk]
+# Defined on the ports, behind each partition's divider and delay cell, because the tree builder fails on a clock created at a divider's own output.
+create_generated_clock -name ltx_clk0 -source [get_ports core_clk] -divide_by 2 [get_ports tx_clk0]
+create_generated_clock -name ltx_clk1 -source [get_ports core_clk] -divide_by 2 [get_ports tx_clk1]
+create_generated_clock -name ltx_clk2 -source [get_ports core_clk] -divide_by 2 [get_ports tx_clk2]
+create_generated_clock -name ltx_clk3 -source [get_ports core_clk] -divide_by 2 [get_ports tx_clk3]
+set_clock_uncertainty -setup 1.2 [get_clocks {core_clk rx_clk* hclk}]
+set_clock_uncertainty -setup 2.4 [get_clocks ltx_clk*]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# MODE
+# Scan shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode: the reset pins act directly and the reset synchronizers are bypassed.
+set_case_analysis 1 [get_ports test_mode]
+
+# DRIVERS, LOADS AND DERATES
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+source /opt/signoff/sdc.tcl
+
+# LINKS
+foreach link {0 1 2 3} {
+  set rx_side [at_mean_arrival rx_clk$link]
+  set_input_delay {*}$rx_side -max 10.0 [get_ports "rx_data$link* rx_rst_n$link"]
+  set_input_delay {*}$rx_side -min 0.0 [get_ports "rx_data$link* rx_rst_n$link"]
+  set tx_side [at_mean_arrival ltx_clk$link]
+  set_output_delay {*}$tx_side -max 10.0 [get_ports tx_data$link*]
+  set_output_delay {*}$tx_side -min 0.0 [get_ports tx_data$link*]
+}
+
+# FABRIC
+set fabric_side [at_mean_arrival hclk]
+set fabric_inputs [get_ports -filter "direction == input" {hresetn rpl_* sts_* ahb_*}]
+set fabric_outputs [get_ports -filter "direction == output" {rpl_* sts_* ahb_*}]
+set_input_delay {*}$fabric_side -max 10.0 $fabric_inputs
+set_input_delay {*}$fabric_side -min 0.0 $fabric_inputs
+set_output_delay {*}$fabric_side -max 10.0 $fabric_outputs
+set_output_delay {*}$fabric_side -min 0.0 $fabric_outputs
+
+# CORE RESET AND SCAN
+set core_side [at_mean_arrival core_clk]
+set_input_delay {*}$core_side -max 10.0 [get_ports {core_rst_n scan_in*}]
+set_input_delay {*}$core_side -min 0.0 [get_ports {core_rst_n scan_in*}]
+set_output_delay {*}$core_side -max 10.0 [get_ports scan_out*]
+set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]

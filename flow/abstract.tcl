@@ -1,0 +1,25 @@
+# One corner a session: with several loaded, every view gets the slow corner's clock-to-output.
+set corners [list $::env(CORNER)]
+source flow/$::env(LEVEL).cfg.tcl
+source flow/kit.tcl
+read_db $build/place.odb
+
+set views $build/abstract
+file mkdir $views
+
+# CONSTRAINTS
+# The views are written without set_driving_cell, which would otherwise be counted into every arc,
+# and without the forwarded clock, which turns its own port into a clock pin with an arc to itself.
+# The top defines that clock on its own port, behind the view's core_clk to tx_clk arc.
+set sdc $views/[file rootname [file tail $func_sdc]].abstract.sdc
+exec grep -v -e {^set_driving_cell} -e {ltx_clk} $func_sdc > $sdc
+read_sdc $sdc
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+estimate_parasitics -placement
+
+# VIEWS
+write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level $views/${level}_$::env(CORNER).lib
+if {$::env(CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}

@@ -1,0 +1,35 @@
+set level csa_port
+set build build/csa_port
+set sram_masters {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set block_masters {}
+set func_sdc constraints/csa_port.func.sdc
+
+# SYNTHESIS
+set rtl_files [concat [glob rtl/common/*.v] [glob rtl/port/*.v]]
+set blackbox_modules {}
+set clock_period_ps 9412
+# Registers that share an enable get a gate from four upwards. The TX data register keeps the free clock
+# so that its arc tracks the forwarded clock.
+set clock_gate_min_flops 4
+set clock_gate_exclude {o:tx_data {%ci1:+[Q]} t:*DFF* %i}
+
+# FLOOR PLAN
+set utilization 0.54
+set height_to_width 0.5
+set die_margin 3.78
+set macro_spacing 40.0
+set macro_halo 10.0
+set rx_fence_density 0.40
+set tx_fence_density 0.30
+
+# POWER GRID
+set rail_width 0.44
+set metal5_width 2.2
+set topmetal_width 2.2
+set topmetal_pitch 75.6
+set topmetal_offset 13.6
+set macro_strap_pitch 20.0
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers Metal2-Metal5

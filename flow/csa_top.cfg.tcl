@@ -1,0 +1,37 @@
+set level csa_top
+set build build/csa_top
+set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
+set block_masters {csa_port}
+set block_views build/csa_port/abstract
+set func_sdc constraints/csa_top.func.sdc
+
+# SYNTHESIS
+set rtl_files [concat [glob rtl/common/*.v] [glob rtl/port/*.v] [glob rtl/top/*.v]]
+set blackbox_modules {csa_port}
+set clock_period_ps 9412
+set clock_gate_min_flops 4
+set clock_gate_exclude {}
+
+# FLOOR PLAN
+set utilization 0.50
+# About 3.0 mm high by 3.8 mm wide, enough for the partition stack with the bank columns beside it.
+set height_to_width 0.79
+set die_margin 7.56
+set partition_channel 25.0
+set switch_strip 300.0
+set bank_pin_channel 60.0
+set bank_pair_spacing 40.0
+set bank_column_spacing 40.0
+set macro_halo 10.0
+set east_strip_min 400.0
+
+# POWER GRID
+set rail_width 0.44
+set metal5_width 2.2
+set topmetal_width 2.2
+set topmetal_pitch 75.6
+set macro_strap_pitch 20.0
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers Metal2-Metal5

@@ -1,0 +1,109 @@
+# OUTLINE
+# The partition column, switch strip and two bank columns fix most of the width. The east strip
+# takes what remains of the area at the starting utilization.
+set partitions [instances_of csa_port]
+set banks [instances_of RM_IHPSG13_1P_1024x64_c2_bm_bist]
+set descq [lindex [instances_of RM_IHPSG13_1P_1024x32_c2_bm_bist] 0]
+set partition_width [expr {[[[lindex $partitions 0] getMaster] getWidth] / double($dbu)}]
+set partition_height [expr {[[[lindex $partitions 0] getMaster] getHeight] / double($dbu)}]
+set bank_width [expr {[[[lindex $banks 0] getMaster] getWidth] / double($dbu)}]
+set bank_height [expr {[[[lindex $banks 0] getMaster] getHeight] / double($dbu)}]
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set stack_height [expr {[llength $partitions] * $partition_height + ([llength $partitions] - 1) * $partition_channel}]
+set core_height [expr {max($stack_height, sqrt($core_area * $height_to_width))}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set fixed_width [expr {$partition_width + $switch_strip + 2 * $bank_width + $bank_column_spacing}]
+set core_width [expr {max($core_area / $core_height, $fixed_width + $east_strip_min)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
+set core_llx $margin_x
+set core_lly $margin_y
+set core_urx [expr {$margin_x + $core_width}]
+set core_ury [expr {$margin_y + $core_height}]
+outline "0 0 [expr {$core_urx + $margin_x}] [expr {$core_ury + $margin_y}]" "$core_llx $core_lly $core_urx $core_ury"
+puts [format "core %.2f x %.2f um, utilization %.1f%%, east strip %.0f um" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width - $fixed_width}]]
+
+# PARTITIONS
+# Flush with the west edge, port 0 to the north, with narrow channels between them.
+set y $core_ury
+foreach partition $partitions {
+  set y [expr {$y - $partition_height}]
+  place_macro -macro_name [$partition getName] -location "$core_llx $y" -orientation R0 -exact
+  set y [expr {$y - $partition_channel}]
+}
+
+# STAGING BANKS
+# Two columns of four east of the switch strip. Each pair faces its pins into one shared channel
+# (R0 above MX), which the switch reaches from the west.
+set column_x [list [expr {$core_llx + $partition_width + $switch_strip}] \
+  [expr {$core_llx + $partition_width + $switch_strip + $bank_width + $bank_column_spacing}]]
+set block_height [expr {4 * $bank_height + 2 * $bank_pin_channel + $bank_pair_spacing}]
+set block_top [expr {$core_lly + [snap [expr {($core_height + $block_height) / 2}] $row_height]}]
+set row_y [list [expr {$block_top - $bank_height}] \
+  [expr {$block_top - 2 * $bank_height - $bank_pin_channel}] \
+  [expr {$block_top - 3 * $bank_height - $bank_pin_channel - $bank_pair_spacing}] \
+  [expr {$block_top - 4 * $bank_height - 2 * $bank_pin_channel - $bank_pair_spacing}]]
+foreach bank $banks index {0 1 2 3 4 5 6 7} {
+  set x [lindex $column_x [expr {$index / 4}]]
+  set y [lindex $row_y [expr {$index % 4}]]
+  set orientation [expr {$index % 2 ? "MX" : "R0"}]
+  place_macro -macro_name [$bank getName] -location "[snap $x $site_width] [snap $y 0.01]" -orientation $orientation -exact
+}
+
+# DESCRIPTOR QUEUE
+# At the west side of the east strip, mid-height, pins facing south to the replay logic.
+set east_x [expr {[lindex $column_x 1] + $bank_width + $bank_column_spacing}]
+set descq_height [expr {[[$descq getMaster] getHeight] / double($dbu)}]
+place_macro -macro_name [$descq getName] -location "[snap $east_x $site_width] [snap [expr {$core_lly + ($core_height - $descq_height) / 2}] 0.01]" -orientation R0 -exact
+
+# HCLK FENCE
+# The hclk registers and their logic stay on the east strip beside their pins, east of the
+# descriptor queue. The legalizer keeps every other cell out of a region, so the queue's own
+# logic must lie outside it.
+set hclk_registers [get_cells [all_registers -clock hclk -cells]]
+set hclk_logic [get_fanin -flat -to [get_pins -of_objects $hclk_registers -filter "direction == input"] -only_cells]
+set hclk_cells {}
+foreach cell [concat $hclk_registers [get_cells $hclk_logic]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst eq "NULL"} continue
+  if {[[$inst getMaster] isBlock]} continue
+  if {[[$inst getMaster] isSequential] && [lsearch -exact $hclk_registers $cell] < 0} continue
+  lappend hclk_cells $inst
+}
+set hclk_x [snap [expr {$east_x + [[$descq getMaster] getWidth] / double($dbu) + 2 * $macro_halo}] $site_width]
+fence hclk_fence INCLUSIVE [lsort -unique $hclk_cells] [list $hclk_x $core_lly $core_urx $core_ury]
+
+# LINK PINS
+# Each top link pin is placed exactly in front of the partition pin that it feeds.
+foreach partition $partitions {
+  set origin [$partition getLocation]
+  foreach pin [$partition getITerms] {
+    set name [[$pin getMTerm] getName]
+    if {![string match {[rt]x_*} $name]} continue
+    set net [$pin getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1} continue
+    set box [lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0]
+    set y [expr {([lindex $origin 1] + ([$box yMin] + [$box yMax]) / 2) / double($dbu)}]
+    set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
+    place_pin -pin_name [[lindex [$net getBTerms] 0] getName] -layer [[$box getTechLayer] getName] \
+      -location "0 $y" -pin_size "[expr {2 * $height}] $height" -force_to_die_boundary
+  }
+}
+
+# OTHER PINS
+set east_pins {}
+set south_pins {}
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[string match {[rt]x_*} $name] || [$port getSigType] in {POWER GROUND}} continue
+  if {[string match {hclk} $name] || [string match {hresetn} $name] || [regexp {^(rpl|sts|ahb)_} $name]} {
+    lappend east_pins $name
+  } else {
+    lappend south_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names $south_pins -region bottom:*

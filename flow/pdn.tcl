@@ -1,0 +1,35 @@
+source flow/$::env(LEVEL).cfg.tcl
+source flow/kit.tcl
+read_db $build/floorplan.odb
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+if {[file exists flow/$level.pdn.tcl]} {
+  source flow/$level.pdn.tcl
+}
+
+# STANDARD CELL GRID
+# The TopMetal1 straps are the supply pins. Metal5 straps are kept to the SRAMs, because between
+# the rows they cut off the rails' via stacks to TopMetal1 (PDN-0179).
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal_width -pitch $topmetal_pitch -offset $topmetal_offset
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM GRIDS
+# Horizontal Metal5 straps cross each SRAM's upright Metal4 supply pins, some of which reach only
+# 38 um up from the pin edge, so the pitch is kept short.
+define_pdn_grid -macro -name sram -cells $sram_masters -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 4}]
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+pdngen
+write_db $build/pdn.odb

@@ -1,0 +1,161 @@
+include = "signoff/csa_port.limits.toml"
+design = "designs/csa_port.json"
+
+[files]
+synth = "build/csa_port/synth.v"
+odb = "build/csa_port/final.odb"
+gds = "build/csa_port/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csa_port.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csa_port.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# PORT BUDGETS
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The link window at the partition pin is the chip-pin window less the top's 0.1 ns of
+# data-to-clock mismatch on each side.
+[[timing.port]]
+name = "rx_data*"
+modes = ["func"]
+input_ns = [1.1, 16.2216]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "tx_data*"
+modes = ["func"]
+output_ns = [0.5, 8.9118]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The core reset reaches every core register of the partition, so the top's reset controller
+# hands it over within 3.0 ns and the partition keeps the rest of the cycle for its tree.
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.2, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Every other port to the top is registered on both sides. The top's share (6.0 ns) covers its
+# boundary register, the switch-strip wiring and the tree difference; the partition keeps about
+# 3.1 ns between its pin and its own register. The earliest arrival is the top register's
+# clock-to-output at the fast corner with no wire.
+[[timing.port]]
+name = "core_up"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "port_id*"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "reg_*"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "rx_core_ack"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.2, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx.u_fifo.wr_gray", "u_rx.u_fifo.rd_gray"]
+reason = "Gray pointers of the receive FIFO between rx_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx.u_fifo.storage*"]
+reason = "receive FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_up", "u_rx.u_rx_reset.up", "u_rx.u_rx_guard.seen_down", "u_rx.u_core_guard.seen_down"]
+reason = "reset handshake flags between the receive and core domains"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n"]
+reason = "an outside pin, taken in through the receive reset controller's synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rx_rst_n"]
+reason = "test_mode bypasses the reset synchronizers, so the pin resets the receive domain directly"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, their chains and the inferred clock gates' test enables are added after synthesis"
