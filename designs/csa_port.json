@@ -106,7 +106,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/Makefile",
+    "config": "Makefile",
     "sdc": [
       "constraints/csa_port.func.sdc"
     ]

@@ -154,7 +154,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/Makefile",
+    "config": "Makefile",
     "sdc": [
       "constraints/csa_top.func.sdc"
     ]

@@ -1,0 +1,241 @@
+// Link state machine with receive and transmit credit bookkeeping.
+module link_ctrl (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        init_done,
+
+  // RECEIVE SIDE
+  input  wire        rx_up,
+  input  wire        rx_sync,
+  input  wire        ev_sof,
+  input  wire        ev_drop,
+  input  wire        ev_rrdy,
+  input  wire        ev_lr,
+  input  wire        ev_lrr,
+  input  wire        ev_idle,
+  output wire        rx_accept,
+
+  // DECISIONS AND RESERVATIONS
+  input  wire        frame_decided,
+  input  wire        frame_forwarded,
+  input  wire        resv_grant,
+
+  // TRANSMIT SIDE
+  output reg  [1:0]  tx_mode,
+  output wire        link_up,
+  output wire        rrdy_due,
+  output wire        tx_credit_ok,
+  input  wire        rrdy_sent,
+  input  wire        frame_sent,
+  input  wire        frame_waiting,
+  input  wire        slot_held,
+
+  // REGISTERS
+  input  wire        link_reset_request,
+  input  wire [1:0]  tx_credit_init,
+  input  wire [15:0] timeout_limit,
+  output reg  [1:0]  link_state,
+  output reg  [1:0]  reservations,
+  output reg  [1:0]  channel_credit,
+  output reg  [1:0]  tx_credit,
+  output reg         link_reset_entered
+);
+
+  localparam LR_TX   = 2'd0;
+  localparam LRR_TX  = 2'd1;
+  localparam IDLE_TX = 2'd2;
+  localparam ACTIVE  = 2'd3;
+
+  localparam MODE_FRAMES = 2'd0;
+  localparam MODE_LR     = 2'd1;
+  localparam MODE_LRR    = 2'd2;
+  localparam MODE_IDLE   = 2'd3;
+
+  reg  [1:0]  next_state;
+  reg  [2:0]  frames_open;             // frames that began and are not yet dropped or decided
+  reg         rx_up_before;
+  reg         init_done_before;
+  reg         cause_pending;
+  reg         lr_pending;
+  reg         lrr_mode;
+  reg  [2:0]  lrr_time;
+  reg  [9:0]  wait_cycles;
+  reg  [15:0] wait_blocks;
+
+  wire        active;
+  wire        sync_lost;
+  wire        waiting;
+  wire        timeout_hit;
+  wire        cause_now;
+  wire        cause;
+  wire        lr_seen;
+  wire        restored;
+  wire        lrr_sent;
+  wire        enter_reset;
+
+  assign active    = link_state == ACTIVE;
+  assign link_up   = active;
+  assign rx_accept = active;
+
+  // LINK RESET CAUSES
+  assign sync_lost   = !rx_sync || !rx_up;
+  assign waiting     = active && frame_waiting && tx_credit == 2'd0;
+  assign timeout_hit = waiting && timeout_limit != 16'd0 && wait_blocks == timeout_limit;
+  assign cause_now   = sync_lost || (rx_up && !rx_up_before) || (init_done && !init_done_before) ||
+                       link_reset_request || timeout_hit;
+  assign cause       = cause_now || cause_pending;
+  assign lr_seen     = ev_lr || lr_pending;
+
+  // Frames still in the pipeline can take a reservation, so R = 3 counts only once they are decided.
+  assign restored = reservations == 2'd3 && frames_open == 3'd0;
+  assign lrr_sent = lrr_time == 3'd7;
+
+  // NEXT STATE
+  always @(*) begin
+    next_state = link_state;
+    case (link_state)
+      LR_TX: begin
+        if (init_done && !cause_now && restored) begin
+          if (ev_lrr) begin
+            next_state = IDLE_TX;
+          end else if (ev_lr) begin
+            next_state = LRR_TX;
+          end
+        end
+      end
+      LRR_TX: begin
+        if (cause) begin
+          next_state = LR_TX;
+        end else if (ev_idle && lrr_sent) begin
+          next_state = ACTIVE;
+        end
+      end
+      IDLE_TX: begin
+        if (cause) begin
+          next_state = LR_TX;
+        end else if (ev_lr) begin
+          next_state = LRR_TX;
+        end else if (ev_idle) begin
+          next_state = ACTIVE;
+        end
+      end
+      default: begin
+        if (slot_held) begin
+          next_state = ACTIVE;
+        end else if (cause) begin
+          next_state = LR_TX;
+        end else if (lr_seen) begin
+          next_state = LRR_TX;
+        end
+      end
+    endcase
+  end
+
+  assign enter_reset = next_state != link_state && (next_state == LR_TX || next_state == LRR_TX);
+
+  // STATE AND PENDING CAUSES
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_state         <= LR_TX;
+      rx_up_before       <= 1'b0;
+      init_done_before   <= 1'b0;
+      cause_pending      <= 1'b0;
+      lr_pending         <= 1'b0;
+      link_reset_entered <= 1'b0;
+    end else begin
+      link_state       <= next_state;
+      rx_up_before     <= rx_up;
+      init_done_before <= init_done;
+      cause_pending    <= cause && next_state != LR_TX;
+      lr_pending       <= (lr_pending || (active && ev_lr)) && next_state == ACTIVE;
+
+      link_reset_entered <= (enter_reset && link_state[1]) || (init_done && !init_done_before);
+    end
+  end
+
+  // LRR AFTER RESERVATIONS
+  // LRR counts as sent once it has been requested for eight cycles, which covers the
+  // transmitter's word boundary and encode latency.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lrr_mode <= 1'b0;
+      lrr_time <= 3'd0;
+    end else begin
+      lrr_mode <= link_state == LRR_TX && next_state == LRR_TX && (lrr_mode || restored);
+      if (!lrr_mode) begin
+        lrr_time <= 3'd0;
+      end else if (!lrr_sent) begin
+        lrr_time <= lrr_time + 3'd1;
+      end
+    end
+  end
+
+  always @(*) begin
+    case (link_state)
+      LR_TX:   tx_mode = MODE_LR;
+      LRR_TX:  tx_mode = lrr_mode ? MODE_LRR : MODE_IDLE;
+      IDLE_TX: tx_mode = MODE_IDLE;
+      default: tx_mode = MODE_FRAMES;
+    endcase
+  end
+
+  // RECEIVE CREDIT
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_credit <= 2'd0;
+      frames_open    <= 3'd0;
+      reservations   <= 2'd0;
+    end else begin
+      if (enter_reset) begin
+        channel_credit <= 2'd0;
+      end else if (next_state == ACTIVE && !active) begin
+        channel_credit <= 2'd3;
+      end else if (active) begin
+        if (ev_sof && !rrdy_sent && channel_credit != 2'd0) begin
+          channel_credit <= channel_credit - 2'd1;
+        end else if (rrdy_sent && !ev_sof && channel_credit != 2'd3) begin
+          channel_credit <= channel_credit + 2'd1;
+        end
+      end
+
+      frames_open  <= frames_open + {2'd0, ev_sof} - {2'd0, ev_drop} - {2'd0, frame_decided};
+      reservations <= reservations + {1'b0, resv_grant} - {1'b0, frame_forwarded};
+    end
+  end
+
+  // An owed R_RDY is 3 - C in ACTIVE, and C + F + 1 <= R is the same as C + F < R.
+  assign rrdy_due = active && channel_credit != 2'd3 &&
+                    {2'd0, channel_credit} + {1'b0, frames_open} < {2'd0, reservations};
+
+  // TRANSMIT CREDIT
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_credit <= 2'd3;
+    end else if (enter_reset) begin
+      tx_credit <= tx_credit_init;
+    end else if (frame_sent && !ev_rrdy && tx_credit != 2'd0) begin
+      tx_credit <= tx_credit - 2'd1;
+    end else if (ev_rrdy && !frame_sent && tx_credit != 2'd3) begin
+      tx_credit <= tx_credit + 2'd1;
+    end
+  end
+
+  assign tx_credit_ok = tx_credit != 2'd0;
+
+  // CREDIT TIMEOUT
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_cycles <= 10'd0;
+      wait_blocks <= 16'd0;
+    end else if (!waiting) begin
+      wait_cycles <= 10'd0;
+      wait_blocks <= 16'd0;
+    end else begin
+      wait_cycles <= wait_cycles + 10'd1;
+      if (wait_cycles == 10'd1023) begin
+        wait_blocks <= wait_blocks + 16'd1;
+      end
+    end
+  end
+
+endmodule
