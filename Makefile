@@ -5,7 +5,7 @@ RTL := $(wildcard rtl/*/*.v)
 
 export LEVEL
 
-.PHONY: synth floorplan pdn place abstract check_floorplan clean
+.PHONY: synth floorplan pdn place abstract check_floorplan check_place check clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -31,8 +31,17 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/place.odb flow/abstract.tcl
 	CORNER=typ $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_typ.log
 	CORNER=slow $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_slow.log
 
+# The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an unconnected supply.
+check_place: $(BUILD)/place.odb flow/check_place.tcl
+	$(OPENROAD) flow/check_place.tcl -log $(BUILD)/logs/check_place.log > /dev/null
+	! grep -E "not found|unconstrained endpoint|unclocked|no clock|FAIL " $(BUILD)/logs/check_place.log
+
 check_floorplan: $(BUILD)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl -log $(BUILD)/logs/check_floorplan.log
+
+check:
+	tests/check.sh
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,70 @@
+source flow/$::env(LEVEL).cfg.tcl
+source flow/kit.tcl
+read_db $build/place.odb
+read_sdc $func_sdc
+
+set failures 0
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# check_setup prints each kind of gap as a warning; the make rule reads them from the log as well.
+check_setup -verbose -unconstrained_endpoints -unclocked -generated_clocks -loops
+
+# MACROS
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  lappend macros $inst
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED}} {
+    puts "FAIL macro [$inst getName] is not placed"
+    incr failures
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    puts "FAIL macro [$inst getName] lies outside the core"
+    incr failures
+  }
+  if {[$inst getOrient] ni {R0 MX}} {
+    puts "FAIL macro [$inst getName] has orientation [$inst getOrient]"
+    incr failures
+  }
+}
+set count [llength $macros]
+for {set i 0} {$i < $count} {incr i} {
+  set first [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+    set second [[lindex $macros $j] getBBox]
+    if {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax] && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]} {
+      puts "FAIL macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+      incr failures
+    }
+  }
+}
+
+# SUPPLIES
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      puts "FAIL [$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+      incr failures
+    }
+  }
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "FAIL power grid $net: $message"
+    incr failures
+  }
+}
+
+puts "check_place: $failures failures"
+if {$failures > 0} {
+  exit 1
+}
