@@ -35,7 +35,8 @@ $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/place.odb flow/abstract.tcl
 # macro or an unconnected supply.
 check_place: $(BUILD)/place.odb flow/check_place.tcl
 	$(OPENROAD) flow/check_place.tcl -log $(BUILD)/logs/check_place.log > /dev/null
-	! grep -E "not found|unconstrained endpoint|unclocked|no clock|FAIL " $(BUILD)/logs/check_place.log
+	! grep -E "not found|FAIL " $(BUILD)/logs/check_place.log
+	! awk '/^Warning: There (is|are) [0-9]+ /{listing=1; next} /^  /{if (listing && $$1 !~ /^tx_clk/) print; next} {listing=0}' $(BUILD)/logs/check_place.log | grep .
 
 check_floorplan: $(BUILD)/place.odb
 	$(OPENROAD) flow/check_floorplan.tcl -log $(BUILD)/logs/check_floorplan.log

@@ -22,4 +22,29 @@ estimate_parasitics -placement
 write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level $views/${level}_$::env(CORNER).lib
 if {$::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
+
+  # The supply pins are the partition's own TopMetal1 straps and nothing else uses that layer. Its
+  # blockage is dropped, so that the top's straps can lie over the pins and join them.
+  set lef [open $views/$level.lef]
+  set lines [split [read $lef] "\n"]
+  close $lef
+  set kept {}
+  set in_obs 0
+  set dropping 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    }
+    if {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set dropping [expr {$layer eq "TopMetal1"}]
+    }
+    if {!($in_obs && $dropping)} {
+      lappend kept $line
+    }
+  }
+  set lef [open $views/$level.lef w]
+  puts -nonewline $lef [join $kept "\n"]
+  close $lef
 }

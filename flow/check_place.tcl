@@ -7,8 +7,9 @@ set failures 0
 set block [ord::get_db_block]
 
 # CONSTRAINTS
-# check_setup prints each kind of gap as a warning; the make rule reads them from the log as well.
-check_setup -verbose -unconstrained_endpoints -unclocked -generated_clocks -loops
+# check_setup lists each gap under a warning; the make rule reads the lists from the log. The
+# forwarded clocks are generated clocks on their ports and end no timing path.
+check_setup -verbose -no_clock -unconstrained_endpoints -generated_clocks -loops
 
 # MACROS
 set core [$block getCoreArea]

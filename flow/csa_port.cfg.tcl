@@ -17,14 +17,20 @@ set clock_gate_exclude {o:tx_data {%ci1:+[Q]} t:*DFF* %i}
 set utilization 0.54
 set height_to_width 0.5
 set die_margin 3.78
-set macro_spacing 40.0
 set macro_halo 10.0
+# The two SRAMs stand exactly their halos apart, so no row is left between them out of the grid's reach.
+set macro_spacing [expr {2 * $macro_halo}]
 set rx_fence_density 0.40
 set tx_fence_density 0.30
 
 # POWER GRID
 set rail_width 0.44
 set metal5_width 2.2
+# Metal5 straps are centred on rails of their own net. VSS lies on every other row edge from the
+# core's bottom, so VDD follows VSS by nine rows rather than half the pitch.
+set metal5_pitch 75.6
+set metal5_offset 15.12
+set metal5_spacing [expr {9 * 3.78 - $metal5_width}]
 set topmetal_width 2.2
 set topmetal_pitch 75.6
 set topmetal_offset 13.6

@@ -21,13 +21,20 @@ set partition_channel 25.0
 set switch_strip 300.0
 set bank_pin_channel 60.0
 set bank_pair_spacing 40.0
-set bank_column_spacing 40.0
 set macro_halo 10.0
+# The bank columns and the descriptor queue stand exactly their halos apart, so no row is left
+# between them out of the grid's reach.
+set bank_column_spacing [expr {2 * $macro_halo}]
 set east_strip_min 400.0
 
 # POWER GRID
 set rail_width 0.44
 set metal5_width 2.2
+# Metal5 straps are centred on rails of their own net. VSS lies on every other row edge from the
+# core's bottom, so VDD follows VSS by nine rows rather than half the pitch.
+set metal5_pitch 75.6
+set metal5_offset 15.12
+set metal5_spacing [expr {9 * 3.78 - $metal5_width}]
 set topmetal_width 2.2
 set topmetal_pitch 75.6
 set macro_strap_pitch 20.0

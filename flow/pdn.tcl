@@ -16,12 +16,18 @@ if {[file exists flow/$level.pdn.tcl]} {
 }
 
 # STANDARD CELL GRID
-# The TopMetal1 straps are the supply pins. Metal5 straps are kept to the SRAMs, because between
-# the rows they cut off the rails' via stacks to TopMetal1 (PDN-0179).
+# The TopMetal1 straps are the supply pins. Metal5 straps are centred on rails of their own net, so
+# that no rail's via stack to TopMetal1 meets a strap of the other net. Metal1 and Metal5 run the
+# same way, and a plain connect between them stacks vias along the whole strap and walls off Metal2
+# to Metal4 under it, so that connect is held to one short stack a strap. pdngen otherwise reports
+# the rails next to each strap as unrepaired channels (PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_width -pitch $metal5_pitch -spacing $metal5_spacing -offset $metal5_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal_width -pitch $topmetal_pitch -offset $topmetal_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 Metal5} -max_columns 4
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRIDS
 # Horizontal Metal5 straps cross each SRAM's upright Metal4 supply pins, some of which reach only

@@ -1,0 +1,101 @@
+Partition placement: power grid and placed timing
+=================================================
+
+The partition ran from synthesis through global and detailed placement with the grid of the plan:
+Metal1 rails, Metal5 horizontal straps, TopMetal1 vertical straps (the supply pins), and Metal5
+straps at a 20 um pitch over both SRAMs. The earlier grid had no Metal5 in the standard-cell area.
+
+Power grid
+----------
+
+With Metal5 straps added at an arbitrary offset, pdngen gave up::
+
+    [WARNING PDN-0178] Remaining channel (3.8400, 11.1200) - (1266.2400, 26.6800) on Metal1 for nets: VSS
+    [WARNING PDN-0178] Remaining channel (3.8400, 45.1400) - (1266.2400, 60.7000) on Metal1 for nets: VDD
+    [ERROR PDN-0179] Unable to repair all channels.
+
+Metal1 and Metal5 both run east-west, so a rail meets Metal5 only where a strap lies over it, and
+the rail's via stack to TopMetal1 must pass Metal5. We fixed three things:
+
+* Each Metal5 strap is centred on a rail of its own net (VSS 15.12 um above the core's bottom, VDD
+  nine rows later, pitch 75.6 um), so no stack meets a strap of the other net.
+* Rails connect to TopMetal1 and to Metal5, and Metal5 to TopMetal1. A plain Metal1 to Metal5 connect
+  put a via stack along the whole 1262 um of each strap (via1 to via4, 1262.27 x 0.44 um), which
+  walls off Metal2 to Metal4, so that connect is held to four cuts a strap (1.52 um stacks).
+* The SRAMs stand exactly their halos apart (20 um instead of 40 um). The 20 um of rows left between
+  them had no TopMetal1 strap and stayed an unrepaired channel. The top's bank columns got the same
+  spacing for the same reason.
+
+The grid now has 938 (VDD) and 954 (VSS) rail stacks to TopMetal1 and 244 Metal5 to TopMetal1 vias
+each. Two SRAM-edge vias are missing (PDN-0110 at x = 849.6 um, VSS), which we have not judged.
+
+Placed timing
+-------------
+
+The earlier figure (ltx_clk -0.67 ns) compared the data launch with an ideal forwarded clock of no
+latency. The judgement is now made at the slow corner on the scan netlist with its clock gates,
+the constraints' 5% derates and uncertainties, and clock latencies standing in for the trees:
+
+* core_clk 1.5 ns, and 1.1 ns at the clock pins of the TX cluster (divider and data register).
+* rx_clk 1.2 ns early and 1.8 ns late.
+* ltx_clk gets 1.1 ns plus the placed divider arc to tx_clk at the slow corner (0.47 to 0.54 ns),
+  measured with the generated clock removed and the constraints read again.
+
+The forwarded clock then still misses by 0.19 ns::
+
+    1.100   10.512   clock network delay (ideal)
+    0.348   10.859 ^ tx_data[6]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+    0.245   11.105 ^ output4508/X (sg13g2_buf_1)
+    1.573   20.397   clock network delay (ideal)
+   -8.912   10.920   output external delay
+   -0.185   slack (VIOLATED)
+
+The netlist has no delay cell between the divider and tx_clk (divider, then the port buffer), so the
+clock arc (0.54 ns) is shorter than the data arc (0.59 ns), where the plan needs the clock about
+0.25 ns later. The miss is real and is not an artifact of ideal clocks.
+
+The worst core_clk paths (+0.36 ns) start at the core_up input and end on the receive FIFO read
+pointer after eight cells. The input buffer drives 0.12 pF across the partition (0.64 ns), because
+core_up is used by logic before it is registered. The worst register-to-register paths all meet:
+
+=========================================================  ======  =====  ========
+Start and end                                              Cells   Slack  Note
+=========================================================  ======  =====  ========
+u_rxbuf A_DOUT to buf_rd_data                              1       1.17   SRAM read
+u_rx.content_first to u_crc_check.remainder                19      1.91   CRC check
+u_tx.u_framer.crc to u_tx.u_framer.crc                     13      2.29   framer CRC
+u_ctrl.u_pipe.decide_bypass to u_pipe.reply_count          17      3.14   pair state
+u_tx.u_framer.second_half to u_tx.pair                     23      4.10   encoder
+=========================================================  ======  =====  ========
+
+The core_clk hold misses at the fast corner (-0.21 ns, write data into the receive buffer) and the
+rx_clk ones (-0.44 ns, with the 1.8 ns late latency at the capture flops) are left for the tree and
+hold repair. Fast-corner latencies are the slow-corner estimates, so those figures are not judged.
+
+Figures
+-------
+
+=======================  ===========  ===========
+Item                     Before       After
+=======================  ===========  ===========
+WNS, slow (ns)           -0.668       -0.185
+Worst group              ltx_clk      ltx_clk
+core_clk WNS, slow (ns)  +0.283       +0.363
+rx_clk WNS, slow (ns)    +1.363       +0.767
+TNS, slow (ns)           -12.620      -3.189
+Hold, fast (ns)          -0.484       -0.493
+Design area (um2)        492,190      491,986
+Metal5 standard-cell     none         75.6 um pitch
+=======================  ===========  ===========
+
+At synthesis the partition has 13,059 cells (248,649 um2) with the buffers of ABC and 11,972 cells
+(240,350 um2) once they are removed, against the 15,000 cells of the size estimate.
+
+Open
+----
+
+* The top's core grid stops at the partitions. A macro grid of TopMetal1 straps over them (same
+  pitch, offset 17.44 um from their origin) was dropped by pdngen as unconnected (PDN-0232,
+  PDN-0233), so the partitions' pins are not yet joined at the top. The abstract now carries no
+  TopMetal1 blockage for that purpose.
+* check_power_grid, IR drop and routing over the new Metal5 straps were not run.
