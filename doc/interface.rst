@@ -477,9 +477,9 @@ Link reset
      - Leaves when
    * - `LR_TX`
      - LR
-     - LRR received and R = 3: to `IDLE_TX`. LR received and R = 3: to `LRR_TX`.
+     - LRR received, R = 3 and F = 0: to `IDLE_TX`. LR received, R = 3 and F = 0: to `LRR_TX`.
    * - `LRR_TX`
-     - Idle until R = 3, then LRR
+     - Idle until R = 3 and F = 0, then LRR
      - Idle received after LRR was sent: to `ACTIVE`
    * - `IDLE_TX`
      - Idle
@@ -493,7 +493,8 @@ reset, a loss of synchronization (the port stays in `LR_TX` until synchronizatio
 transmit-credit timeout and a write of `LINK_RESET` in `CTRL`. On entering `LR_TX` or `LRR_TX`
 the port cancels owed R_RDYs, sets C to 0 and the transmit credit to `TX_CREDIT`, and drops any
 open received frame. C becomes 3 when `ACTIVE` is entered. Withholding LRR, and the Idle that
-completes the reset, until R = 3 keeps the channel's restored credit backed by staging.
+completes the reset, until R = 3 and F = 0 keeps the channel's restored credit backed by staging,
+also when a received frame is still being decided.
 
 A transmit-credit timeout is a transmit credit of zero, with a frame waiting, for `TIMEOUT` x
 1024 core cycles. The link is up only in `ACTIVE`.
@@ -691,13 +692,19 @@ Status slot handshake
 1. The top decodes the status header held on `sts_*` and puts a slot request behind any earlier
    read data in the return FIFO.
 2. When the request leaves the return FIFO, every earlier read-data frame of that port has been
-   noted to the port. The top raises `rsp_slot_req` with the pair.
+   noted to the port. The top raises `rsp_slot_req` with the pair, never in the same cycle as a
+   note to that port and never before the last note ahead of it. A note and a request that reach
+   the port together are queued note first.
 3. The port raises `rsp_slot_flag` when every return that it queued before the request has been
    sent, it is between frames with six fill words sent and at least two Idles after its last
    R_RDY, and it holds a transmit credit (or its link is down). From then until the status frame
    ends it starts no other frame and sends no R_RDY, LR or LRR.
 4. The top accepts the status into its status FIFO, which is then empty, and sends it to the port.
-   The port lowers the flag when the status frame starts.
+   It lowers `rsp_slot_req` one cycle after the status header reaches the port.
+5. The port lowers the flag when the status frame starts. The top raises its next request for that
+   port only after it has seen the flag low, and the port takes a request only on its rising edge.
+   If the request falls before a status header arrives (an `hclk` reset withdrew it), the port
+   lowers the flag and the slot is released.
 
 Status latency is the time from the `hclk` edge that accepts the status header to the `core_clk`
 edge that loads the TX register with the first symbol pair of its SOF (the pair whose bits [9:0]

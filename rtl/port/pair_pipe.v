@@ -58,7 +58,7 @@ module pair_pipe (
   reg  [ENTRY_WIDTH-1:0] load_entry;
   reg                    decide_valid;
   reg  [ENTRY_WIDTH-1:0] decide_entry;
-  reg                    decide_bypass;     // pair of the frame one ahead
+  reg                    decide_bypass;     // same pair as the frame one ahead
   reg  [24:0]            write_state;
   reg  [31:0]            state_loaded;
 

@@ -45,11 +45,11 @@ module port_regs (
   input  wire        ev_ret_dropped
 );
 
-  localparam ADDR_LINK       = 6'h00;
-  localparam ADDR_CTRL       = 6'h01;
+  localparam ADDR_LINK        = 6'h00;
+  localparam ADDR_CTRL        = 6'h01;
   localparam ADDR_FIRST_EVENT = 6'h02;
-  localparam ADDR_PAIR_ADDR  = 6'h0C;
-  localparam ADDR_PAIR_DATA  = 6'h0D;
+  localparam ADDR_PAIR_ADDR   = 6'h0C;
+  localparam ADDR_PAIR_DATA   = 6'h0D;
 
   integer i;
 
