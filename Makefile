@@ -5,7 +5,7 @@ RTL := $(wildcard rtl/*/*.v)
 
 export LEVEL
 
-.PHONY: synth floorplan pdn place abstract check_floorplan check_place check clean
+.PHONY: synth floorplan pdn place abstract check_floorplan check_place check model clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -23,7 +23,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/$(LEVEL).floorp
 $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl
 	$(OPENROAD) flow/pdn.tcl -log $(BUILD)/logs/pdn.log
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl
+$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/scan_chains.tcl
 	$(OPENROAD) flow/place.tcl -log $(BUILD)/logs/place.log
 
 $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/place.odb flow/abstract.tcl
@@ -43,6 +43,10 @@ check_floorplan: $(BUILD)/place.odb
 
 check:
 	tests/check.sh
+
+# Protocol models, outside CI.
+model:
+	$(MAKE) -C model model
 
 clean:
 	rm -rf $(BUILD)

@@ -102,7 +102,8 @@
   "model": "model/csa_ref_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

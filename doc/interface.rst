@@ -802,7 +802,7 @@ Core and port accesses cross into `core_clk` through a request and acknowledge h
    * - 0x10C
      - `NUM_QUEUES`
      - RO
-     - the value of `NUM_QUEUES`
+     - the value of `NUM_QUEUES`, 32
    * - 0x110
      - `CORE_SCRATCH`
      - RW
@@ -943,8 +943,18 @@ it down, so after the peer's clock restarts the peer can still take, for up to t
 cycles, words that were written before the reset began. It then closes, and both sides reopen
 empty.
 
+Seen at the pins, a domain is in reset from the fourth edge of its own clock after its pin falls
+until it is up again. `sts_ready`, `rpl_valid` and the AHB slave follow the `hclk` domain from the
+fourth `hclk` edge after `hresetn` falls, and the core domain from the fifth `hclk` edge after
+`core_rst_n` falls. The core logic is reset at most 34 core cycles after its pin falls, so it can
+still be in reset after a short pin has been released. During a core reset `tx_clkN` and
+`tx_dataN` may stop or carry invalid symbols, and each link starts again with LR. A receive reset
+makes the port enter `LR_TX` as soon as the receive domain goes down, and the link reset completes
+once it is up again.
+
 The first access after a reset ends behaves as in normal operation once the domains involved
-are up. An `hclk` register access is served in the first cycle after `hresetn` is released. A
+are up. An `hclk` register access in the first cycles after `hresetn` is released is held with
+wait states until the `hclk` domain is up, and is then served. A
 core or port register access gets ERROR until both the `hclk` and core domains are up and the
 crossing between them has reopened (at most 12 `hclk` cycles after the later release), and is
 served normally after that.

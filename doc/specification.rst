@@ -372,11 +372,11 @@ Size
      - 15,000
      - pair-state pipeline and responder, framer and CRC, header parser, alignment and decode
    * - `csa_top`
-     - 17,000 at 64 queues
+     - 17,000
      - device queues (about 100 cells each), switch, return staging, registers
 
-`NUM_QUEUES` sets the top's size most. 64 is planned and 32 to 128 are accepted, with throughput
-unaffected.
+`NUM_QUEUES` sets the top's size most. 32 to 128 are accepted, with throughput unaffected, and the
+design uses 32, the value that brings the top nearest its estimate (see the synthesis record).
 
 Verification
 ------------

@@ -681,6 +681,19 @@ package csa_ref_pkg;
         if (!candidates[i].optional)
           break;
       end
+
+      // A return cut by hresetn is sent again whole, so one frame stands for the copy and its resend.
+      if (match >= 0 && candidates[match].optional) begin
+        for (int i = match + 1; i < candidates.size(); i++) begin
+          if (candidates[i].header == iu && candidates[i].payload == payload) begin
+            match = i;
+            break;
+          end
+          if (!candidates[i].optional)
+            break;
+        end
+      end
+
       if (match < 0) begin
         if (candidates.size() == 0)
           fail($sformatf("port %0d sent an unexpected frame for pair %02h: IU %08h payload%s", port, pair, iu,

@@ -20,6 +20,10 @@ name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# The partition is tested where it stands, so the bench also builds the top's staging banks.
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
 # PORT BUDGETS
 [[timing.port]]
 name = "*"

@@ -52,7 +52,7 @@ module csa_ahb_master (
     do
       @(posedge hclk);
     while (hready !== 1'b1);
-    core_down_throughout = core_low_edges > 2;
+    core_down_throughout = core_low_edges > CORE_SEEN_EDGES;
     hsel <= 1'b0;
     htrans <= 2'b00;
     hwdata <= write ? wdata : 32'h0;

@@ -30,6 +30,8 @@ module csa_device_model (
   int          ius_accepted;
   int          core_low_edges;
   int          host_low_edges;
+  int          core_fall_edges = 1000;
+  int          host_fall_edges = 1000;
   int          quiet_edges;
 
   // RETURN SIDE
@@ -71,11 +73,27 @@ module csa_device_model (
     return active == null && returns.size() == 0 && !in_iu;
   endfunction
 
+  // Edges are also counted from the pin's fall, because a pin pulsed at its minimum
+  // length, or while hclk is stopped, is often released before the hclk side closes.
+  always @(negedge core_rst_n) begin
+    core_fall_edges = 0;
+    quiet_edges = 0;
+  end
+
+  always @(negedge hresetn) begin
+    host_fall_edges = 0;
+    quiet_edges = 0;
+  end
+
   always @(posedge hclk) begin
     logic [31:0] payload[$];
 
     core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
     host_low_edges = hresetn ? 0 : host_low_edges + 1;
+    if (core_fall_edges < 1000)
+      core_fall_edges++;
+    if (host_fall_edges < 1000)
+      host_fall_edges++;
     if (core_low_edges > 0 || host_low_edges > 0)
       quiet_edges = 0;
     else if (quiet_edges < 1000)
@@ -83,7 +101,7 @@ module csa_device_model (
 
     // replay words
     if (rpl_valid === 1'b1 && rpl_ready) begin
-      if (core_low_edges > 2 || host_low_edges > 2)
+      if (core_low_edges > CORE_SEEN_EDGES || host_low_edges > HOST_CLOSE_EDGES)
         board.fail("replay word accepted while the logic behind rpl_* was in reset");
       words_accepted++;
       if (!in_iu) begin
@@ -109,13 +127,13 @@ module csa_device_model (
     end else if (in_iu && rpl_ready && rpl_valid !== 1'b1 && ready_percent == 100 && quiet_edges > 8) begin
       board.fail($sformatf("gap inside replayed IU %08h", tag));
     end
-    if (core_low_edges == 3 || host_low_edges == 1)
+    if (core_fall_edges == CORE_SEEN_EDGES || host_fall_edges == HOST_CLOSE_EDGES)
       in_iu = 1'b0;
     rpl_ready <= ($urandom_range(99) < ready_percent);
 
     // return words
     if (sts_valid && sts_ready === 1'b1 && active != null) begin
-      if (core_low_edges > 2 || host_low_edges > 2)
+      if (core_low_edges > CORE_SEEN_EDGES || host_low_edges > HOST_CLOSE_EDGES)
         board.fail("return word accepted while the logic behind sts_* was in reset");
       if (word_index == 0) begin
         payload.delete();
@@ -141,9 +159,11 @@ module csa_device_model (
     if (host_low_edges == 1)
       sts_valid <= 1'b0;
 
-    if (active == null && returns.size() > 0 && returns_enabled) begin
-      active = returns.pop_front();
-      word_index = 0;
+    if (active == null) begin
+      if (returns.size() > 0 && returns_enabled) begin
+        active = returns.pop_front();
+        word_index = 0;
+      end
     end
     if (active != null && host_low_edges == 0) begin
       if (sts_valid && !(sts_ready === 1'b1)) begin

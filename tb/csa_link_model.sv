@@ -16,6 +16,7 @@ module csa_link_model #(
   logic [19:0] sampled_data;
   logic        sampled_clk;
   int          settle;
+  int          since_fall = 1000;
 
   initial begin
     agent = new(PORT);
@@ -36,21 +37,28 @@ module csa_link_model #(
 
   // The port loses everything in a core reset, so the channel starts no frame until
   // the port starts its link reset.
-  always @(core_rst_n) begin
-    agent.core_up = core_rst_n;
-    if (!core_rst_n) begin
-      agent.lose_sync();
-      agent.expect_link_reset();
-    end
+  always @(negedge core_rst_n) begin
+    agent.core_up = 1'b0;
+    agent.lose_sync();
+    agent.expect_link_reset();
+    since_fall = 0;
   end
 
   // TX LAUNCH TIMING
+  // The core logic may be reset up to CORE_RESET_CYCLES after the pin falls, so the line
+  // is judged again only after that, from a fresh word alignment.
   always @(negedge core_clk) begin
     if (!core_rst_n)
       settle = 0;
     else if (settle < 8)
       settle++;
-    if (settle >= 8 && board != null) begin
+    if (since_fall < 1000)
+      since_fall++;
+    if (!agent.core_up && settle >= 8 && since_fall >= CORE_RESET_CYCLES + 8) begin
+      agent.lose_sync();
+      agent.core_up = 1'b1;
+    end
+    if (settle >= 8 && since_fall >= CORE_RESET_CYCLES + 8 && board != null) begin
       assert (tx_clk !== sampled_clk)
       else board.fail($sformatf("port %0d tx_clk did not toggle", PORT));
       assert (tx_data === sampled_data || (sampled_clk === 1'b1 && tx_clk === 1'b0))

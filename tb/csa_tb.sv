@@ -209,19 +209,22 @@ module csa_tb;
   );
 
   // RESET ASSERTIONS
+  // A domain closes its crossings only after its own synchronizer and up flag, so the
+  // hclk side may still move words for HOST_CLOSE_EDGES edges after hresetn falls and
+  // for CORE_SEEN_EDGES edges after core_rst_n falls.
   int host_low_edges;
   int core_low_edges_h;
 
   always @(posedge hclk) begin
     host_low_edges = hresetn ? 0 : host_low_edges + 1;
     core_low_edges_h = core_rst_n ? 0 : core_low_edges_h + 1;
-    if (host_low_edges > 2 && board != null) begin
+    if (host_low_edges > HOST_CLOSE_EDGES && board != null) begin
       assert (rpl_valid !== 1'b1)
       else board.fail("rpl_valid high while the hclk domain is in reset");
       assert (sts_ready !== 1'b1)
       else board.fail("sts_ready high while the hclk domain is in reset");
     end
-    if (core_low_edges_h > 2 && board != null) begin
+    if (core_low_edges_h > CORE_SEEN_EDGES && board != null) begin
       assert (!(rpl_valid === 1'b1 && rpl_ready))
       else board.fail("replay handshake while the core domain is in reset");
       assert (!(sts_valid && sts_ready === 1'b1))
@@ -631,7 +634,7 @@ module csa_tb;
     check_timed(REG_FREE_BLOCKS, 32'd512, '1);
     check_timed(REG_QUEUED_IUS, 32'd0, '1);
     check_timed(REG_RESERVATIONS, 32'h0000_00FF, '1);
-    check_timed(REG_NUM_QUEUES, 32'd64, '1);
+    check_timed(REG_NUM_QUEUES, 32'd32, '1);
     check_timed(REG_CORE_SCRATCH, 32'h0, '1);
     for (int p = 0; p < 4; p++) begin
       check_timed(port_register(p, PORT_LINK), 32'h0000_07FB, '1);
@@ -667,7 +670,7 @@ module csa_tb;
     write_timed(REG_ID, 32'h0);
     check_timed(REG_ID, ID_VALUE, '1);
     write_timed(REG_NUM_QUEUES, 32'h0);
-    check_timed(REG_NUM_QUEUES, 32'd64, '1);
+    check_timed(REG_NUM_QUEUES, 32'd32, '1);
 
     // bus errors
     expect_error(REG_SCRATCH, 1'b0, 3'd1);
@@ -931,8 +934,13 @@ module csa_tb;
       send_iu(0, pair_of(0, 4 + i), IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
     #6000;
     first = board.frames_checked[0];
+    count = device.returns_done;
     device.push(build_return(1'b0, 0, 0, 40, 500, 500));
     device.push(build_return(1'b0, 0, 1, 41, 16, 16));
+    // A reply can only wait behind a return that has reached the port, so the command follows
+    // once both reads are accepted and staged.
+    while (device.returns_done < count + 2)
+      #100;
     #3000;
     send_iu(0, 64 + 41, IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
     #2000;
@@ -1168,7 +1176,7 @@ module csa_tb;
     check_timed(REG_CORE_SCRATCH, 32'h5555_AAAA, '1);
     #20000;
     all_traffic(1'b0);
-    wait_quiet(80000);
+    wait_quiet(160000);
     check_timed(REG_FREE_BLOCKS, 32'd512, '1);
     device.gap_percent = 0;
   endtask

@@ -16,6 +16,16 @@ package csa_tb_pkg;
 
   localparam realtime UNSURE_MARGIN = 2000.0;
 
+  // RESET ENTRY TIMING
+  // A domain takes its pin through two synchronizer flops and lowers its up flag on the
+  // next edge, and its registered ports follow one edge later. A peer sees the up flag
+  // through its own two flops. The core domain resets its logic after at most 24 cycles
+  // of drain and holds it at least 5 cycles, so a pin pulsed at its minimum length can
+  // still hold core logic in reset 34 core cycles after it fell.
+  localparam int HOST_CLOSE_EDGES   = 4;
+  localparam int CORE_SEEN_EDGES    = 5;
+  localparam int CORE_RESET_CYCLES  = 34;
+
   scoreboard board;
 
   class link_frame;

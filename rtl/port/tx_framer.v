@@ -196,46 +196,41 @@ module tx_framer (
     next_content = 1'b0;
     next_fill    = 1'b0;
     next_idle    = 1'b0;
-    if (tx_mode == 2'd1) begin
-      next_word = WORD_LR;
-    end else if (tx_mode == 2'd2) begin
-      next_word = WORD_LRR;
-    end else if (tx_mode == 2'd3 || !link_up) begin
-      next_fill = 1'b1;
-      next_idle = 1'b1;
-    end else begin
-      case (state)
-        STATE_HEADER: begin
-          next_word    = header_word;
-          next_k       = 1'b0;
-          next_content = 1'b1;
+    case (state)
+      STATE_HEADER: begin
+        next_word    = header_word;
+        next_k       = 1'b0;
+        next_content = 1'b1;
+      end
+      STATE_PAYLOAD: begin
+        next_word    = payload_word;
+        next_k       = 1'b0;
+        next_content = 1'b1;
+      end
+      STATE_CRC: begin
+        next_word = ~crc;
+        next_k    = 1'b0;
+      end
+      STATE_EOF: begin
+        next_word = WORD_EOFT;
+        next_eof  = 1'b1;
+      end
+      default: begin
+        if (tx_mode == 2'd1) begin
+          next_word = WORD_LR;
+        end else if (tx_mode == 2'd2) begin
+          next_word = WORD_LRR;
+        end else if (start_status || start_head) begin
+          next_word = WORD_SOFI3;
+        end else if (send_rrdy) begin
+          next_word = WORD_RRDY;
+          next_fill = 1'b1;
+        end else begin
+          next_fill = 1'b1;
+          next_idle = 1'b1;
         end
-        STATE_PAYLOAD: begin
-          next_word    = payload_word;
-          next_k       = 1'b0;
-          next_content = 1'b1;
-        end
-        STATE_CRC: begin
-          next_word = ~crc;
-          next_k    = 1'b0;
-        end
-        STATE_EOF: begin
-          next_word = WORD_EOFT;
-          next_eof  = 1'b1;
-        end
-        default: begin
-          if (start_status || start_head) begin
-            next_word = WORD_SOFI3;
-          end else if (send_rrdy) begin
-            next_word = WORD_RRDY;
-            next_fill = 1'b1;
-          end else begin
-            next_fill = 1'b1;
-            next_idle = 1'b1;
-          end
-        end
-      endcase
-    end
+      end
+    endcase
   end
 
   // WORD REGISTER
@@ -360,67 +355,62 @@ module tx_framer (
           end
         end
 
-        if (!active) begin
-          // Abort an open frame and drain what the top still owes for it.
-          state        <= STATE_FILL;
-          read_discard <= 1'b1;
-        end else begin
-          case (state)
-            STATE_HEADER: begin
-              header_index <= header_index + 3'd1;
-              if (header_index == 3'd3) begin
-                seq_id <= seq_id + 8'd1;
-              end
-              if (header_index == 3'd7) begin
-                state <= (kind == KIND_REPLY) ? STATE_CRC : STATE_PAYLOAD;
-              end
+        // A frame in progress is finished before a link reset takes the line.
+        case (state)
+          STATE_HEADER: begin
+            header_index <= header_index + 3'd1;
+            if (header_index == 3'd3) begin
+              seq_id <= seq_id + 8'd1;
             end
-            STATE_PAYLOAD: begin
-              payload_left <= payload_left - 10'd1;
-              status_index <= status_index + 2'd1;
-              read_take    <= (kind == KIND_READ);
-              if (last_payload) begin
-                state <= STATE_CRC;
-              end
+            if (header_index == 3'd7) begin
+              state <= (kind == KIND_REPLY) ? STATE_CRC : STATE_PAYLOAD;
             end
-            STATE_CRC: begin
-              state <= STATE_EOF;
+          end
+          STATE_PAYLOAD: begin
+            payload_left <= payload_left - 10'd1;
+            status_index <= status_index + 2'd1;
+            read_take    <= (kind == KIND_READ);
+            if (last_payload) begin
+              state <= STATE_CRC;
             end
-            STATE_EOF: begin
-              state        <= STATE_FILL;
-              ev_frame_tx  <= 1'b1;
-              read_discard <= 1'b1;
-            end
-            default: begin
-              header_index <= 3'd0;
-              status_index <= 2'd0;
-              if (start_status) begin
-                state        <= STATE_HEADER;
-                kind         <= KIND_STATUS;
-                frame_pair   <= sts_pair;
-                payload_left <= {7'd0, sts_length};
-                sts_waiting  <= 1'b0;
-                status_start <= 1'b1;
-                frame_sent   <= 1'b1;
-              end else if (send_rrdy) begin
-                rrdy_sent <= 1'b1;
-              end else if (start_head) begin
-                state        <= STATE_HEADER;
-                kind         <= head_read ? KIND_READ : KIND_REPLY;
-                frame_pair   <= head_pair;
-                frame_info   <= head_info;
-                payload_left <= head_info[9:0];
-                head_pop     <= 1'b1;
-                frame_sent   <= 1'b1;
-                if (head_read) begin
-                  rd_req       <= 1'b1;
-                  read_left    <= head_info[9:0];
-                  read_discard <= 1'b0;
-                end
+          end
+          STATE_CRC: begin
+            state <= STATE_EOF;
+          end
+          STATE_EOF: begin
+            state        <= STATE_FILL;
+            ev_frame_tx  <= 1'b1;
+            read_discard <= 1'b1;
+          end
+          default: begin
+            header_index <= 3'd0;
+            status_index <= 2'd0;
+            if (start_status) begin
+              state        <= STATE_HEADER;
+              kind         <= KIND_STATUS;
+              frame_pair   <= sts_pair;
+              payload_left <= {7'd0, sts_length};
+              sts_waiting  <= 1'b0;
+              status_start <= 1'b1;
+              frame_sent   <= 1'b1;
+            end else if (send_rrdy) begin
+              rrdy_sent <= 1'b1;
+            end else if (start_head) begin
+              state        <= STATE_HEADER;
+              kind         <= head_read ? KIND_READ : KIND_REPLY;
+              frame_pair   <= head_pair;
+              frame_info   <= head_info;
+              payload_left <= head_info[9:0];
+              head_pop     <= 1'b1;
+              frame_sent   <= 1'b1;
+              if (head_read) begin
+                rd_req       <= 1'b1;
+                read_left    <= head_info[9:0];
+                read_discard <= 1'b0;
               end
             end
-          endcase
-        end
+          end
+        endcase
       end
     end
   end

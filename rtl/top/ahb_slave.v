@@ -2,6 +2,7 @@
 module ahb_slave (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        up,                // hclk domain up
   input  wire        core_open,         // core domain up and the crossing open
 
   // AHB-LITE
@@ -47,7 +48,7 @@ module ahb_slave (
   wire       to_top;
   wire       early_read;
 
-  assign start       = hsel && htrans[1] && hready;
+  assign start       = hsel && htrans[1] && hready && up;
   assign unsupported = (hsize != 3'd2) || (haddr[1:0] != 2'b00) || (haddr[11:8] > 4'd5);
   assign to_top      = (haddr[11:8] == 4'd0);
 
@@ -59,12 +60,14 @@ module ahb_slave (
   assign bridge_write = (state == IDLE) ? 1'b0 : write;
   assign bridge_wdata = hwdata;
 
+  // The bus is held with hreadyout low while the domain is down, so that no address phase
+  // is taken by logic that its reset is about to clear or still clears.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
       addr      <= 10'd0;
       write     <= 1'b0;
-      hreadyout <= 1'b1;
+      hreadyout <= 1'b0;
       hresp     <= 1'b0;
       hrdata    <= 32'd0;
       top_write <= 1'b0;
@@ -73,7 +76,7 @@ module ahb_slave (
       top_write <= 1'b0;
       case (state)
         IDLE: begin
-          hreadyout <= 1'b1;
+          hreadyout <= up;
           hresp     <= 1'b0;
           if (start) begin
             addr      <= haddr[11:2];

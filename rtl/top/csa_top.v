@@ -1,6 +1,6 @@
 // Four-port FICON channel speed adapter: port partitions, staging, device queues, replay and returns.
 module csa_top #(
-  parameter NUM_QUEUES = 64
+  parameter NUM_QUEUES = 32
 ) (
   // LINKS, WEST EDGE
   input  wire        rx_clk0,
@@ -552,6 +552,7 @@ module csa_top #(
   ahb_slave u_ahb_slave (
     .clk          (hclk),
     .rst_n        (hclk_rst_n_int),
+    .up           (hclk_up),
     .core_open    (hclk_open),
     .hsel         (ahb_hsel),
     .haddr        (ahb_haddr),

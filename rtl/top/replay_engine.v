@@ -111,7 +111,8 @@ module replay_engine #(
   // Completions are still taken for seven cycles after the crossing closes, because the
   // last one can arrive a cycle behind the peer's down flag. After that the engine
   // rewinds, so every IU not completed is sent again from its first word, and it takes
-  // the count as it stands, so a count cleared by the peer frees nothing.
+  // the count as it stands, so a count cleared by the peer frees nothing. IUs are still
+  // listed while closed, because the scheduler does not stop for an hclk reset.
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       open_history <= 7'd0;
@@ -211,6 +212,9 @@ module replay_engine #(
       out_last     <= 1'b0;
       pending      <= 5'd0;
     end else if (closed) begin
+      if (deq_valid) begin
+        fill_ptr <= fill_ptr + 4'd1;
+      end
       fetch_ptr    <= free_ptr;
       consumed     <= done_seen;
       walk_active  <= 1'b0;
