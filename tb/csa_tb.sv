@@ -1157,18 +1157,15 @@ module csa_tb;
     for (int t = 0; t < 20000 && !(device.active != null && device.word_index > 20); t++)
       @(posedge hclk);
 
-    // The address phase is on the bus ahead of the release, so the first rising edge after it takes the access.
+    // A master starts no transfer while HRESETn is low, so the first address phase is driven
+    // right after the release and sampled at the first rising edge after it.
     @(negedge hclk);
     hresetn = 1'b0;
     repeat (5)
       @(posedge hclk);
-    fork
-      ahb.access(REG_SCRATCH, 1'b0, 32'h0, 3'd2, data, error);
-      begin
-        #(HCLK_PERIOD / 2.0 + 2.0);
-        hresetn = 1'b1;
-      end
-    join
+    @(negedge hclk);
+    hresetn = 1'b1;
+    ahb.access(REG_SCRATCH, 1'b0, 32'h0, 3'd2, data, error);
     if (error || data != 32'h0)
       board.fail($sformatf("first access after hresetn: error %0d data %08h", error, data));
     check_timed(REG_ID, ID_VALUE, '1);

@@ -38,17 +38,22 @@ module ahb_slave (
   localparam BRIDGE = 3'd2;
   localparam WAIT   = 3'd3;
   localparam ERROR  = 3'd4;
+  localparam HELD   = 3'd5;
 
   reg  [2:0] state;
   reg  [9:0] addr;                       // word address
   reg        write;
+  reg        held_unsupported;
+  reg        held_to_top;
 
+  wire       request;
   wire       start;
   wire       unsupported;
   wire       to_top;
   wire       early_read;
 
-  assign start       = hsel && htrans[1] && hready && up;
+  assign request     = hsel && htrans[1] && hready;
+  assign start       = request && up;
   assign unsupported = (hsize != 3'd2) || (haddr[1:0] != 2'b00) || (haddr[11:8] > 4'd5);
   assign to_top      = (haddr[11:8] == 4'd0);
 
@@ -60,14 +65,16 @@ module ahb_slave (
   assign bridge_write = (state == IDLE) ? 1'b0 : write;
   assign bridge_wdata = hwdata;
 
-  // The bus is held with hreadyout low while the domain is down, so that no address phase
-  // is taken by logic that its reset is about to clear or still clears.
+  // A transfer that arrives while the domain is not yet up is held with wait states and
+  // served once it is up, so that no address phase is taken by logic that a reset clears.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
       addr      <= 10'd0;
       write     <= 1'b0;
-      hreadyout <= 1'b0;
+      held_unsupported <= 1'b0;
+      held_to_top      <= 1'b0;
+      hreadyout <= 1'b1;
       hresp     <= 1'b0;
       hrdata    <= 32'd0;
       top_write <= 1'b0;
@@ -76,9 +83,16 @@ module ahb_slave (
       top_write <= 1'b0;
       case (state)
         IDLE: begin
-          hreadyout <= up;
+          hreadyout <= 1'b1;
           hresp     <= 1'b0;
-          if (start) begin
+          if (request && !up) begin
+            addr             <= haddr[11:2];
+            write            <= hwrite;
+            held_unsupported <= unsupported;
+            held_to_top      <= to_top;
+            hreadyout        <= 1'b0;
+            state            <= HELD;
+          end else if (start) begin
             addr      <= haddr[11:2];
             write     <= hwrite;
             hreadyout <= 1'b0;
@@ -89,6 +103,19 @@ module ahb_slave (
               state <= TOP;
             end else if (early_read) begin
               state <= WAIT;
+            end else begin
+              state <= BRIDGE;
+            end
+          end
+        end
+
+        HELD: begin
+          if (up) begin
+            if (held_unsupported || (!held_to_top && !core_open)) begin
+              hresp <= 1'b1;
+              state <= ERROR;
+            end else if (held_to_top) begin
+              state <= TOP;
             end else begin
               state <= BRIDGE;
             end

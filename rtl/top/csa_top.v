@@ -549,6 +549,12 @@ module csa_top #(
   );
 
   // REGISTER ACCESS
+  // The hclk logic leaves reset a few cycles after hresetn rises, so the bus is held in those
+  // cycles instead of letting a first transfer pass unseen. While hresetn is low it stays high.
+  wire slave_hreadyout;
+
+  assign ahb_hreadyout = slave_hreadyout & ~(hresetn & ~hclk_rst_n_int);
+
   ahb_slave u_ahb_slave (
     .clk          (hclk),
     .rst_n        (hclk_rst_n_int),
@@ -561,7 +567,7 @@ module csa_top #(
     .hsize        (ahb_hsize),
     .hwdata       (ahb_hwdata),
     .hready       (ahb_hready),
-    .hreadyout    (ahb_hreadyout),
+    .hreadyout    (slave_hreadyout),
     .hresp        (ahb_hresp),
     .hrdata       (ahb_hrdata),
     .top_write    (top_write),
