@@ -678,7 +678,9 @@ A return IU is a header word followed by its payload.
 A header with a length outside its class's range is accepted and dropped with its payload, and
 counted in `MALFORMED`. `STS_IUS` counts every return IU accepted, malformed ones too. A return
 IU that a core reset cuts is completed on `sts_*` and dropped, and the next word is a header. After
-`hresetn` the device model starts with a header. Read data is accepted as fast as the return FIFO allows, staged whole and
+`hresetn` the device model starts with a header. A status that an `hresetn` cuts after its header
+was accepted is completed with zero words and sent. A frame that is open when the link leaves
+`ACTIVE` is finished with its CRC and EOFt before LR, LRR or Idle is sent. Read data is accepted as fast as the return FIFO allows, staged whole and
 then noted to its port. A status is held at the head of `sts_*` (`sts_ready` low) until its
 port has granted a slot, and is then accepted at one word per cycle.
 
@@ -896,7 +898,7 @@ Collisions on one register or resource
      - independent; queues are flushed only by a core reset
    * - status and read data of one pair
      - sent in the order of `sts_*`
-   * - local reply and a queued device return of one pair
+   * - local reply and a device return of one pair already noted to the port
      - the reply waits behind the return
    * - two IUs of one pair in consecutive cycles
      - decided in order, each on the state left by the one before

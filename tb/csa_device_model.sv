@@ -159,6 +159,7 @@ module csa_device_model (
     if (host_low_edges == 1)
       sts_valid <= 1'b0;
 
+    // The null test stays apart because Verilator drops it from this condition when joined with &&.
     if (active == null) begin
       if (returns.size() > 0 && returns_enabled) begin
         active = returns.pop_front();

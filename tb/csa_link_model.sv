@@ -13,6 +13,7 @@ module csa_link_model #(
 
   link_agent   agent;
   realtime     launch_time;
+  realtime     core_edge;
   logic [19:0] sampled_data;
   logic        sampled_clk;
   int          settle;
@@ -29,8 +30,10 @@ module csa_link_model #(
   always @(negedge rx_clk)
     rx_data = agent.next_pair();
 
-  always @(tx_data)
-    launch_time = $realtime;
+  // An always @(tx_data) block that reads no signal is dropped by Verilator, so a load of the
+  // TX register is dated at the next falling core_clk edge instead.
+  always @(posedge core_clk)
+    core_edge = $realtime;
 
   always @(posedge tx_clk)
     agent.receive_pair(tx_data, launch_time);
@@ -64,6 +67,8 @@ module csa_link_model #(
       assert (tx_data === sampled_data || (sampled_clk === 1'b1 && tx_clk === 1'b0))
       else board.fail($sformatf("port %0d tx_data changed outside the divider's falling cycle", PORT));
     end
+    if (tx_data !== sampled_data)
+      launch_time = core_edge;
     sampled_data = tx_data;
     sampled_clk = tx_clk;
   end

@@ -22,7 +22,7 @@ module port_regs (
   input  wire [1:0]  tx_credit,
 
   // CONTROL
-  output wire        link_reset_request,
+  output reg         link_reset_request,
   output reg  [1:0]  tx_credit_init,
   output reg  [15:0] timeout_limit,
 
@@ -102,7 +102,15 @@ module port_regs (
     end
   end
 
-  assign link_reset_request = write && request_addr == ADDR_CTRL && request_wdata[0];
+  // The request follows the write by one cycle, so that a write of LINK_RESET together with a
+  // new TX_CREDIT enters the link reset with the new credit.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_reset_request <= 1'b0;
+    end else begin
+      link_reset_request <= write && request_addr == ADDR_CTRL && request_wdata[0];
+    end
+  end
 
   // READ
   assign event_index = request_addr[3:0] - ADDR_FIRST_EVENT[3:0];
