@@ -38,6 +38,8 @@ another 1.5% to its pins.
 Hand-off views
 --------------
 
-`make` builds the GDS, the LEF, one Liberty file per corner, the netlist, the SPEF and the SDC of
-each level. The SDC is the one in constraints/ for each mode. The views are estimates until the
-design is signed off, and the README says which targets are still open.
+The hand-off views of each level are the GDS, the LEF, one Liberty file per corner, the netlist,
+the SPEF and the SDC of each mode (in constraints/). So far the flow reaches global placement, and
+`make abstract` writes the partition's LEF and Liberty files from the placed database. Those views
+are estimates until the design is routed and signed off, and the README says which targets are
+still open.
