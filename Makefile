@@ -5,7 +5,7 @@ RTL := $(wildcard rtl/*/*.v)
 
 export LEVEL
 
-.PHONY: synth floorplan pdn place abstract check_floorplan check_place check model clean
+.PHONY: synth floorplan pdn place abstract image check_floorplan check_place check model clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -23,13 +23,19 @@ $(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/$(LEVEL).floorp
 $(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl
 	$(OPENROAD) flow/pdn.tcl -log $(BUILD)/logs/pdn.log
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/scan_chains.tcl
+$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/$(LEVEL).place.tcl flow/scan_chains.tcl
 	$(OPENROAD) flow/place.tcl -log $(BUILD)/logs/place.log
 
 $(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/place.odb flow/abstract.tcl
 	CORNER=fast $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_fast.log
 	CORNER=typ $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_typ.log
 	CORNER=slow $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_slow.log
+
+# The placed layout for the run record. The GUI renders offscreen, and the picture is cut to 64
+# colours to keep it small.
+image: $(BUILD)/place.odb flow/image.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -no_init flow/image.tcl -log $(BUILD)/logs/image.log
+	convert $(BUILD)/place.png -colors 64 runs/$(LEVEL).place.png
 
 # The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
 # macro or an unconnected supply.

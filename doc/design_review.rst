@@ -26,7 +26,7 @@ First review
      - Returns are split by class at the east edge. A status is accepted only after its port has
        granted a slot and crosses through its own FIFO. Core path of 16 cycles.
      - Every bench run prints its worst status latency; directed cases for a status behind read
-       data, behind a local reply and at zero credit (run `test=dr_status`).
+       data, behind a local reply and at zero credit (run `test=status`).
    * - DR-2
      - Read data streamed from `sts_*` runs dry inside a frame when two ports' reads interleave,
        when the firmware pauses or when `hresetn` falls mid-frame, and a frame can carry no fill
@@ -34,14 +34,14 @@ First review
      - serious
      - Read data is staged whole in the banks (two maximum frames per port) and a frame starts
        only when its payload is staged.
-     - Run `test=dr_return` with `sts_valid` gaps and `hresetn` during a read; assertion that
+     - Run `test=status` with `sts_valid` gaps and `hresetn` during a read; assertion that
        nothing but frame content lies between SOF and EOF.
    * - DR-3
      - A status-first priority lets a device's ending status leave before its sense data.
      - serious
      - Returns keep arrival order per port. The slot flag waits for earlier returns, and local
        replies wait behind queued returns.
-     - Murphi message model; run `test=dr_return`.
+     - Murphi message model; run `test=ordering`.
    * - DR-4
      - One AHB wait state cannot cover the bridge, so a core register read would return stale
        data.
@@ -65,16 +65,17 @@ First review
      - Reset entry handshake: a domain closes its crossings and waits for its peers to close
        theirs before its logic is reset. Pointers are cleared by a synchronous flush only once
        the peer is closed, so no pointer jump is ever sampled by an open side.
-     - Runs `test=resets` and `test=reset_len` (each reset alone and together at minimum length,
-       in each cycle of a crossing transfer, one with the peer clock stopped); assertion that no
-       port accepts a transfer while the logic behind it is in reset.
+     - Runs `test=reset_min` (each reset alone and together at minimum length), `test=reset_sweep`
+       (in each cycle of a crossing transfer) and `test=reset_stopped` (peer clock stopped);
+       assertion that no port accepts a transfer while the logic behind it is in reset.
    * - DR-7
      - The pair-state SRAM has one port, so a read on a write cycle is lost, and a hit one cycle
        apart reads a stale state.
      - serious
      - A read that falls on a write cycle stalls one cycle. Bypass from the decide and write
        stages.
-     - Murphi pipeline model; run `test=dr_pairs` with back-to-back IUs on one pair.
+     - Murphi pipeline model; run `test=ordering` with back-to-back IUs on one pair and frames
+       released together behind blocked replies.
    * - DR-8
      - At the top, the 5% derate falls on each whole TX arc of the abstract, leaving a 39 ps band
        for the forwarded-clock delay with 2.6 ns arcs.
@@ -135,26 +136,28 @@ Second review
      - serious
      - On every link reset the owed R_RDYs are cancelled, and LRR or the completing Idle is
        withheld until the port holds three reservations (51 blocks).
-     - Run `test=errors` (rx reset while staging is full and replay is stalled).
+     - Run `test=errors` (rx reset, and LR right behind a frame, while staging is full and replay
+       is stalled).
    * - DR-15
      - An asynchronous clear of one domain's crossing flops while the other domain runs can be
        captured partly old and partly new, and timing does not cover it.
      - serious
      - Reset entry handshake (see DR-6): the resetting domain waits for its peers to close, and
        crossing flops are cleared synchronously by their own domain.
-     - Runs `test=resets` and `test=reset_len`.
+     - Run `test=reset_sweep` (`hresetn` and `core_rst_n` in each cycle of a replay FIFO and a
+       return FIFO transfer); run `test=reset_min`.
    * - DR-16
      - A status can overtake its own pair's read data still in the return FIFO when a bank
        conflict delays the data.
      - serious
      - The slot request travels through the return FIFO behind the data and reaches the port
        only after every earlier read-data frame of that port has been noted.
-     - Run `test=dr_return` (read data then status of one pair under bank load); Murphi message
-       model.
+     - Run `test=ordering` (read data then status of one pair while all four ports stream into
+       the banks); Murphi message model.
    * - DR-17
      - An R_RDY or a link reset can take the transmit slot already promised to a status, adding
        8 cycles or a whole link reset to its latency.
      - serious
      - From raising the flag until the status frame ends, the port sends no R_RDY, LR or LRR. The
        flag rises only when two Idles have followed the last R_RDY.
-     - Run `test=dr_status` (R_RDY due and rx reset during a granted slot).
+     - Run `test=status` (R_RDY due and rx reset during a granted slot).

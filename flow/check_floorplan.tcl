@@ -32,6 +32,10 @@ set target [dict get $targets $level utilization]
 if {$utilization != $target} {
   fail "flow utilization $utilization, the floor plan's is $target"
 }
+set chain_limit 800
+if {$scan_chain_length > $chain_limit} {
+  fail "scan chains of $scan_chain_length flops, at most $chain_limit planned"
+}
 if {$signal_layers ne "Metal2-Metal5"} {
   fail "signal layers $signal_layers, expected Metal2-Metal5"
 }
@@ -163,6 +167,38 @@ if {$level eq "csa_port"} {
     }
     set top $y0
   }
+  # Every supply strap of a partition lies under a top strap of its net.
+  foreach partition $partitions {
+    lassign [[$block findInst $partition] getLocation] x0 y0
+    foreach net {VDD VSS} {
+      set straps {}
+      foreach wire [[$block findNet $net] getSWires] {
+        foreach shape [$wire getWires] {
+          if {![$shape isVia] && [[$shape getTechLayer] getName] eq "TopMetal1"} {
+            lappend straps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+          }
+        }
+      }
+      set master [[$block findInst $partition] getMaster]
+      foreach pin [[$master findMTerm $net] getMPins] {
+        foreach box [$pin getGeometry] {
+          if {[[$box getTechLayer] getName] ne "TopMetal1"} continue
+          set covered 0
+          foreach strap $straps {
+            lassign $strap sx0 sy0 sx1 sy1
+            if {$sx0 <= $x0 + [$box xMin] && $sx1 >= $x0 + [$box xMax] && $sy0 <= $y0 + [$box yMin] && $sy1 >= $y0 + [$box yMax]} {
+              set covered 1
+              break
+            }
+          }
+          if {!$covered} {
+            fail [format "%s %s pin at x = %.2f um has no top strap over it" $partition $net [um [expr {$x0 + [$box xMin]}]]]
+          }
+        }
+      }
+    }
+  }
+
   foreach bank [instances_of RM_IHPSG13_1P_1024x64_c2_bm_bist] index {0 1 2 3 4 5 6 7} {
     set expected [expr {$index % 2 ? "MX" : "R0"}]
     if {[orient $bank] ne $expected} {
@@ -172,15 +208,145 @@ if {$level eq "csa_port"} {
 }
 
 # SCAN
+# Repair buffers may stand on the scan nets, so nets are followed through buffers.
+proc is_buffer {inst} {
+  regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]
+}
+
+proc source_net {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || ![is_buffer $driver]} break
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} {
+        return [$port getName]
+      }
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set master [[$driver getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {$master eq "sg13g2_slgcp_1"} {
+      set net [[$driver findITerm CLK] getNet]
+    } else {
+      return [$driver getName]
+    }
+  }
+  return "none"
+}
+
+# Scan inputs and scan outputs that a net reaches, through buffers.
+proc scan_sinks {net} {
+  set sinks {}
+  if {$net eq "NULL"} {
+    return $sinks
+  }
+  foreach port [$net getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      lappend sinks $port
+    }
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} continue
+    set inst [$pin getInst]
+    if {[[$pin getMTerm] getName] eq "SCD"} {
+      lappend sinks $pin
+    } elseif {[is_buffer $inst]} {
+      lappend sinks {*}[scan_sinks [[$inst findITerm X] getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc first_stage {inst} {
+  regsub {\$.*$} [$inst getName] {} name
+  regexp {(stage|_s|_sync)1(\\\[\d+\\\])?$} $name
+}
+
+set scan_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_df* $master]} {
     fail "[$inst getName] is a $master, not a scan flop"
     break
   }
-  if {$master eq "sg13g2_slgcp_1" && [[[$inst findITerm SCE] getNet] getName] ne "scan_en"} {
-    fail "clock gate [$inst getName] has no scan enable"
+  set enable [$inst findITerm SCE]
+  if {$enable ne "NULL" && ([$enable getNet] eq "NULL" || [[source_net [$enable getNet]] getName] ne "scan_en")} {
+    fail "[$inst getName] ($master) has no scan enable"
   }
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+
+set stitched {}
+foreach port [lsort -dictionary [lmap port [$block getBTerms] {expr {[string match scan_in* [$port getName]] ? [$port getName] : [continue]}}]] {
+  set index [regsub {^scan_in\[(\d+)\]$} $port {\1}]
+  set net [[$block findBTerm $port] getNet]
+  set chain {}
+  set domain ""
+  set end ""
+  while {1} {
+    set sinks [scan_sinks $net]
+    if {[llength $sinks] != 1} {
+      if {[llength $chain] || [llength $sinks]} {
+        fail "chain $index: [llength $sinks] scan sinks after [llength $chain] flops"
+      }
+      break
+    }
+    set sink [lindex $sinks 0]
+    if {[string match *dbBTerm* $sink]} {
+      set end [$sink getName]
+      break
+    }
+    set inst [$sink getInst]
+    if {[dict exists $stitched $inst]} {
+      fail "chain $index: [$inst getName] is already on chain [dict get $stitched $inst]"
+      break
+    }
+    dict set stitched $inst $index
+    lappend chain $inst
+    set clock [clock_root [[$inst findITerm CLK] getNet]]
+    if {$domain eq ""} {
+      set domain $clock
+    } elseif {$clock ne $domain} {
+      fail "chain $index: [$inst getName] is clocked from $clock, the chain from $domain"
+      break
+    }
+    set net [[$inst findITerm Q] getNet]
+  }
+  if {![llength $chain]} continue
+  puts [format "chain %d: %d flops from %s" $index [llength $chain] $domain]
+  if {$end ne "scan_out\[$index\]"} {
+    fail "chain $index from $port ends at [expr {$end eq "" ? "no scan output" : $end}]"
+  }
+  if {[llength $chain] > $chain_limit} {
+    fail "chain $index has [llength $chain] flops, more than $chain_limit"
+  }
+  if {[first_stage [lindex $chain end]]} {
+    fail "chain $index ends on the synchronizer stage [[lindex $chain end] getName]"
+  }
+}
+if {[dict size $stitched] != $scan_flops} {
+  fail "[expr {$scan_flops - [dict size $stitched]}] of $scan_flops scan flops are on no chain"
 }
 
 # ROUTING LAYERS

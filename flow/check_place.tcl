@@ -1,10 +1,23 @@
 source flow/$::env(LEVEL).cfg.tcl
 source flow/kit.tcl
-read_db $build/place.odb
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/place.odb"}]
+read_db $database
 read_sdc $func_sdc
 
 set failures 0
 set block [ord::get_db_block]
+
+# ASYNCHRONOUS RESET
+# rx_rst_n is bounded by its set_max_delay alone, which check_setup lists as a missing input delay
+# and an unconstrained endpoint. The bound is checked here, and a zero input delay then takes the
+# port off those lists without changing the bound.
+foreach port [get_ports -quiet rx_rst_n] {
+  if {[llength [find_timing_paths -from $port -path_delay max]] == 0} {
+    puts "FAIL [get_name $port] has no set_max_delay"
+    incr failures
+  }
+  set_input_delay 0.0 -clock rx_clk $port
+}
 
 # CONSTRAINTS
 # check_setup lists each gap under a warning; the make rule reads the lists from the log. The

@@ -39,6 +39,9 @@ set topmetal_width 2.2
 set topmetal_pitch 75.6
 set macro_strap_pitch 20.0
 
+# SCAN
+set scan_chain_length 800
+
 # PLACEMENT
 set place_density 0.60
 set signal_layers Metal2-Metal5

@@ -90,7 +90,7 @@ source flow/$level.floorplan.tcl
 
 # SCAN FLOPS
 # Swapped ahead of the power grid, because scan_replace fails on a database that has one.
-set_dft_config -max_length 800 -clock_mixing no_mix
+set_dft_config -max_length $scan_chain_length -clock_mixing no_mix
 scan_replace
 
 # Gates that synthesis inferred have their test enable tied low. Join them to scan_en so that

@@ -38,4 +38,33 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# PARTITION STRAPS
+# pdngen removes a strap that lies only on a pin of its own layer as floating, so the top's
+# TopMetal1 straps over each partition are drawn here. Each covers one of the partition's supply
+# straps over its full height and the channels beside it, where it meets the core grid's straps.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $block_masters} continue
+  if {[$inst getOrient] ne "R0"} {
+    error "[$inst getName] is [$inst getOrient], and its supply straps are drawn for R0 only"
+  }
+  lassign [$inst getLocation] x0 y0
+  set channel [expr {round($partition_channel * [$block getDefUnits])}]
+  set y_min [expr {max([$core yMin], [[$inst getBBox] yMin] - $channel)}]
+  set y_max [expr {min([$core yMax], [[$inst getBBox] yMax] + $channel)}]
+  foreach net_name {VDD VSS} {
+    set wire [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+    foreach pin [[[$inst getMaster] findMTerm $net_name] getMPins] {
+      foreach shape [$pin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "TopMetal1"} continue
+        if {[$shape yMax] - [$shape yMin] < [[$inst getMaster] getHeight] / 2} continue
+        odb::dbSBox_create $wire [$shape getTechLayer] [expr {$x0 + [$shape xMin]}] $y_min \
+          [expr {$x0 + [$shape xMax]}] $y_max STRIPE
+      }
+    }
+  }
+}
+
 write_db $build/pdn.odb

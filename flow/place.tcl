@@ -15,38 +15,67 @@ set_dont_touch [get_nets tx_clk*]
 global_placement -timing_driven -density $place_density
 unset_dont_touch [get_nets tx_clk*]
 
+# Every step that adds cells is followed by global_connect, because new cells get no supply net.
+global_connect
+
+# SCAN CHAINS
+source flow/scan_chains.tcl
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
+# A top port wired straight to the partition pin in front of it gets no buffer, because the
+# partition fills the rows behind the port and the legalizer finds no place for one.
+set partition_nets {}
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getSigType] in {POWER GROUND}} continue
+  foreach pin [$net getITerms] {
+    if {[[[$pin getInst] getMaster] getName] in $block_masters} {
+      lappend partition_nets [$net getName]
+      break
+    }
+  }
+}
+if {[llength $partition_nets]} {
+  set_dont_touch [get_nets $partition_nets]
+}
 estimate_parasitics -placement
 buffer_ports
+global_connect
 repair_design
+global_connect
+if {[llength $partition_nets]} {
+  unset_dont_touch [get_nets $partition_nets]
+}
+
+# FENCE MEMBERS
+# Buffers and gates that the repairs left inside a fence belong to no group, and the legalizer keeps
+# every cell outside the group out of the fence. Each joins the group of the fence it stands in.
+# Port buffers stand on their pins outside the core, so locations are first drawn into the core.
+set core [$block getCoreArea]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  set group [lindex [$region getGroups] 0]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1)}]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "fence [$region getName]: $joined cells joined"
+}
 
 # LEGAL PLACEMENT
 detailed_placement
 check_placement -verbose
 
 # CLOCK LATENCY BEFORE THE TREE
-# The clocks are ideal here, so the planned insertions stand in for the trees: core_clk 1.5 ns,
-# 1.1 ns at the TX cluster, and rx_clk anywhere from 1.2 to 1.8 ns. An ideal generated clock has
-# no latency of its own, so ltx_clk gets the cluster's 1.1 ns plus the placed divider arc to its
-# port at the slow corner, measured with the clock removed and the constraints read again after.
 estimate_parasitics -placement
-set divider [get_fanin -flat -to [get_ports tx_clk] -startpoints_only -only_cells]
-delete_generated_clock [get_clocks ltx_clk]
-set divider_arc {}
-foreach side {min max} {
-  set path [find_timing_paths -from $divider -to [get_ports tx_clk] -unconstrained -corner slow -path_delay $side]
-  dict set divider_arc $side [expr {1.1 + [get_property [lindex [get_property $path points] end] arrival]}]
-}
-read_sdc $func_sdc
-
-set_clock_latency 1.5 [get_clocks core_clk]
-set tx_registers [get_fanin -flat -to [get_ports {tx_clk tx_data*}] -startpoints_only -only_cells]
-set_clock_latency 1.1 [get_pins -of_objects $tx_registers -filter "direction == input && is_clock"]
-set_clock_latency -min 1.2 [get_clocks rx_clk]
-set_clock_latency -max 1.8 [get_clocks rx_clk]
-set_clock_latency -source -early [dict get $divider_arc min] [get_clocks ltx_clk]
-set_clock_latency -source -late [dict get $divider_arc max] [get_clocks ltx_clk]
-puts [format "ltx_clk latency %.3f to %.3f ns" [dict get $divider_arc min] [dict get $divider_arc max]]
+source flow/$level.place.tcl
 
 # TIMING AT THE SLOW CORNER
 file mkdir runs

@@ -288,9 +288,11 @@ package csa_ref_pkg;
         if (sequence_number == next && open) begin
           next = sequence_number + 8'd1;
           remaining = left - 8'd1;
-          if (remaining == 8'd0) begin
+          if (pacing == 8'd0) begin
+            left = 8'd0;
+          end else if (remaining == 8'd0) begin
             left = pacing;
-            result.cmr = pacing != 8'd0;
+            result.cmr = 1'b1;
           end else begin
             left = remaining;
           end
@@ -316,11 +318,8 @@ package csa_ref_pkg;
     return result;
   endfunction
 
-  // Pacing 0 leaves the count of IUs left free to wrap, so it is not compared then.
   function automatic bit pair_state_match(input logic [31:0] actual, input logic [31:0] expected);
-    if (expected[15:8] == 8'd0)
-      return {actual[31:24], actual[15:0]} == {expected[31:24], expected[15:0]};
-    return actual == expected;
+    return actual === expected;
   endfunction
 
   // TRANSACTIONS
@@ -375,6 +374,9 @@ package csa_ref_pkg;
     bit          link_unsure [4];
     realtime     unsure_until [4];
 
+    bit          slot_watch [4];
+    realtime     slot_watch_from [4];
+
     real         worst_latency;
     int          statuses_measured;
     int          replayed_ius;
@@ -389,8 +391,10 @@ package csa_ref_pkg;
     logic [31:0] trace_states[$];
 
     function new();
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < 4; p++) begin
         core_reset_port(p);
+        slot_watch_from[p] = -1.0;
+      end
       worst_latency = 0.0;
     endfunction
 
@@ -601,6 +605,8 @@ package csa_ref_pkg;
       item.payload = payload;
       item.optional = port_unsure(port);
       item.accepted_at = $realtime;
+      if (header[31] && slot_watch[port])
+        slot_watch_from[port] = $realtime;
       return_queue[port][pair].push_back(item);
       return item;
     endfunction
@@ -706,6 +712,7 @@ package csa_ref_pkg;
       end
 
       if (iu[31:29] == 3'd2) begin
+        slot_watch_from[port] = -1.0;
         latency = (sof_time - candidates[match].accepted_at);
         statuses_measured++;
         if (latency > worst_latency)

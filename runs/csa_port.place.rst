@@ -91,11 +91,128 @@ Metal5 standard-cell     none         75.6 um pitch
 At synthesis the partition has 13,059 cells (248,649 um2) with the buffers of ABC and 11,972 cells
 (240,350 um2) once they are removed, against the 15,000 cells of the size estimate.
 
+Placement check and scan chains
+-------------------------------
+
+`make check_place` failed on the placed partition in two ways::
+
+    Warning: There is 1 input port missing set_input_delay.
+    Warning: There are 6548 unconstrained endpoints.
+    FAIL place3558/VDD has no supply net
+    FAIL input4328/VSS has no supply net
+
+The 1,421 cells without a supply were the buffers that the timing-driven global placement,
+`buffer_ports` and `repair_design` add after the power grid has connected the netlist. place.tcl now
+runs `global_connect` after each of those steps (the rules that pdn.tcl declared are kept in the
+database).
+
+Of the 6,548 endpoints, 6,546 were the SCD and SCE pins of the 3,273 flops that `scan_replace`
+swapped in and left open. flow/scan_chains.tcl now stitches them after global placement, before the
+port buffers, so that the repairs see the scan nets:
+
+* Flops are grouped by the clock that STA traces to them, so every chain stays in one domain.
+* Each domain gets the fewest chains within 800 flops, and the spare scan ports go one at a time
+  to the domain with the longest chains. All eight scan_in/scan_out pairs are then used.
+* Each domain is cut into horizontal bands of equal flop count, and a chain runs through its band
+  in an even number of strips (about 50 um), west from the east edge and back.
+* A synchronizer's first stage (sync_2ff `stage1`, the FIFO's `*_gray_s1`) is followed on the
+  chain by its own second stage, so no chain ends on one and its output reaches no other flop.
+* SCE of every scan flop goes to scan_en, the chain's first SCD to scan_in[k], and the last flop's
+  Q replaces the tie cell on scan_out[k].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Flops
+     - Chains
+     - Flops per chain
+     - Ports
+   * - core_clk
+     - 2,774
+     - 6
+     - 462 to 463
+     - 1 to 4, 6, 7
+   * - rx_clk
+     - 501
+     - 2
+     - 250 and 251
+     - 0, 5
+
+The stitch adds 1.0 to 1.1 cm of scan wire a core chain and about 0.5 cm an rx chain. The port
+and repair buffers that are left inside the rx fence and the TX cluster now join their group before
+legalization (271 and 29 cells), because the legalizer keeps every other cell out of a fence.
+
+The two remaining lines were rx_rst_n and the first stage of its request synchronizer. The port is
+bounded by its set_max_delay alone, which signoff counts as constrained and `check_setup` does not.
+check_place.tcl now checks that the bound exists and then gives the port a zero input delay, which
+takes it off the lists and leaves the bound in force. The forwarded clock tx_clk stays exempt in the
+make rule.
+
+To show that the check still fails, one cell's VDD was disconnected in a scratch copy of the
+database (CHECK_DB names it)::
+
+    FAIL _09480_/VDD has no supply net
+    check_place: 1 failures
+
+openroad then exits with 1, which fails the make rule.
+
+After the fix, `make check_place` and `make check_floorplan` pass, and the floor plan check now
+traces every chain from scan_in[k] through its buffers to scan_out[k], checks its length, domain and
+last flop, and counts the scan flops on no chain::
+
+    Warning: There is 1 unconstrained endpoint.
+    check_place: 0 failures
+    chain 0: 250 flops from rx_clk
+    chain 1: 463 flops from core_clk
+    floor plan check: clean (build/csa_port/place.odb)
+
+`signoff run signoff/csa_port.toml --early build/csa_port/place.odb` stays SIGNOFF PARTIAL with lock,
+constrained, exceptions and sdc passing, now on 19,497 timed endpoints (12,923 before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Before
+     - After
+   * - check_place failures
+     - 2,842 supply pins, 6,548 endpoints
+     - 0
+   * - Scan flops on a chain
+     - 0 of 3,273
+     - 3,275 of 3,275
+   * - WNS, slow (ns)
+     - -0.185 (ltx_clk)
+     - -0.147 (ltx_clk)
+   * - core_clk WNS, slow (ns)
+     - +0.363
+     - +1.135
+   * - rx_clk WNS, slow (ns)
+     - +0.767
+     - +0.959
+   * - TNS, slow (ns)
+     - -3.189
+     - -2.569
+   * - Hold, fast (ns)
+     - -0.493
+     - -0.433
+   * - Design area (um²), utilization
+     - 491,986, 62%
+     - 492,290, 61.8%
+
+The placed partition has 14,031 standard cells (1,573 buffers, 556 tie cells). The netlist changed
+between the runs (3,273 to 3,275 flops), because the RTL was being edited.
+The worst core_clk path is now the receive buffer's read into buf_rd_data. The core_up input path
+of the earlier run no longer binds. The hold misses now include the scan paths (Q to SCD), for
+example tx_data[8] to the TX cluster's load flop at -0.214 ns, which the hold repair after the
+tree must cover. They are seen here because scan_en is held at 0 by case analysis only, and the
+flop's SCD hold check does not depend on it.
+
 Open
 ----
 
-* The top's core grid stops at the partitions. A macro grid of TopMetal1 straps over them (same
-  pitch, offset 17.44 um from their origin) was dropped by pdngen as unconnected (PDN-0232,
-  PDN-0233), so the partitions' pins are not yet joined at the top. The abstract now carries no
-  TopMetal1 blockage for that purpose.
-* check_power_grid, IR drop and routing over the new Metal5 straps were not run.
+* The forwarded clock still misses by 0.15 ns, for want of the delay cell after the divider.
+* Scan shift was not simulated, and no shift-mode timing was run on the stitched chains.
+* check_power_grid passes in check_place. IR drop and routing over the Metal5 straps were not run.
+* Two SRAM-edge vias are missing (PDN-0110 at x = 849.6 um, VSS), not yet judged.

@@ -142,7 +142,7 @@ reason = "receive FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_up", "u_rx.u_rx_reset.up", "u_rx.u_rx_guard.seen_down", "u_rx.u_core_guard.seen_down"]
+from = ["core_up_in", "u_rx.u_rx_reset.up", "u_rx.u_rx_guard.seen_down", "u_rx.u_core_guard.seen_down"]
 reason = "reset handshake flags between the receive and core domains"
 
 [[crossing]]

@@ -6,6 +6,7 @@ module csa_tb;
 
   localparam realtime WORKLOAD_WINDOW_START_NS = 60000.0;
   localparam int      WORKLOAD_WINDOW_CYCLES   = 5000;
+  localparam int      CORE_CYCLES_PER_LINE_WORD = 4;
 
   localparam realtime HCLK_PERIOD = 20.0;
   localparam realtime RX_PERIOD   = 18.8216;
@@ -535,6 +536,56 @@ module csa_tb;
         read_counter(p, 8'(8 + 4 * i), baseline[p][i]);
   endtask
 
+  function automatic return_item status_return(input int port, input int pair, input int length);
+    return build_return(1'b1, port, pair >> 6, pair & 63, length, length);
+  endfunction
+
+  function automatic return_item read_return(input int port, input int pair, input int length);
+    return build_return(1'b0, port, pair >> 6, pair & 63, length, length);
+  endfunction
+
+  function automatic bit frame_busy(input int port);
+    if (links[port].current == null)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic bit accepted(input return_item item);
+    if (item.expected == null)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic int count_sent(input int port, input int first, input int pair, input int iu_type);
+    int count = 0;
+    for (int i = first; i < board.sent_log[port].size(); i++)
+      if (board.sent_log[port][i] == pair * 8 + iu_type)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void expect_sent(input int port, input int first, input int pair, input int iu_type,
+                                      input int expected, input string what);
+    int count = count_sent(port, first, pair, iu_type);
+    if (count != expected)
+      board.fail($sformatf("port %0d sent %0d frames of IU type %0d for pair %02h, expected %0d (%s)", port, count,
+                           iu_type, pair, expected, what));
+  endfunction
+
+  // Waits for the next frame that the channel starts, or the one it is sending, to end.
+  task automatic wait_frame_sent(input int port);
+    for (int t = 0; t < 2000 && !frame_busy(port); t++)
+      #10;
+    for (int t = 0; t < 8000 && frame_busy(port); t++)
+      #5;
+  endtask
+
+  task automatic wait_accepted(input return_item item, input realtime limit);
+    realtime start = $realtime;
+    while (!accepted(item) && $realtime - start < limit)
+      @(posedge hclk);
+  endtask
+
   task automatic wait_status_accepted(input int prior, input realtime limit);
     realtime start = $realtime;
     while (board.statuses_measured <= prior && $realtime - start < limit)
@@ -552,6 +603,8 @@ module csa_tb;
     int      starved [4];
     bit      throttled;
     bit      loaded = 1'b1;
+    real     line_rate;
+    real     word_rate;
 
     traffic_kind = 1;
     traffic_pairs = 16;
@@ -585,9 +638,14 @@ module csa_tb;
     words_end = device.words_accepted;
 
     $display("FIGURE replay_words_per_kcycle %0.1f", (words_end - words_start) * 1000.0 / WORKLOAD_WINDOW_CYCLES);
-    for (int p = 0; p < 4; p++)
-      $display("FIGURE port%0d_rx_words_per_us %0.2f", p,
-               (links[p].words_sent - link_words_start[p]) * 1000.0 / (window_end - window_start));
+    line_rate = 1000.0 / (CORE_CYCLES_PER_LINE_WORD * core_period);
+    $display("note: line rate %0.2f words per us", line_rate);
+    for (int p = 0; p < 4; p++) begin
+      word_rate = (links[p].words_sent - link_words_start[p]) * 1000.0 / (window_end - window_start);
+      $display("FIGURE port%0d_rx_words_per_us %0.2f", p, word_rate);
+      if (word_rate > line_rate)
+        board.fail($sformatf("port %0d received %0.2f frame words per us, above the line rate", p, word_rate));
+    end
 
     // keep the links loaded until every channel has waited at zero credit for a microsecond
     for (int p = 0; p < 4; p++) begin
@@ -857,6 +915,7 @@ module csa_tb;
   task automatic run_status();
     return_item item;
     int         count;
+    int         first;
     realtime    released;
 
     device.status_percent = 0;
@@ -912,6 +971,78 @@ module csa_tb;
     wait_quiet(60000);
     device.gap_percent = 0;
 
+    // two statuses back to back to one port, then a reply and R_RDYs through that port
+    for (int round = 0; round < 3; round++) begin
+      first = board.sent_log[1].size();
+      for (int i = 0; i <= round + 1; i++)
+        device.push(status_return(1, 64 * i + 40 + round, 1 + (i + round) % 4));
+      wait_quiet(20000);
+      for (int i = 0; i <= round + 1; i++)
+        expect_sent(1, first, 64 * i + 40 + round, IU_STATUS, 1, "statuses back to back");
+      send_iu(1, pair_of(1, round), IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+      for (int i = 0; i < 3; i++)
+        send_iu(1, pair_of(1, 4 + i), IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+      wait_quiet(20000);
+      expect_sent(1, first, pair_of(1, round), IU_RESPONSE, 1, "reply after statuses back to back");
+      if (links[1].credit != BB_CREDIT)
+        board.fail($sformatf("port 1 holds %0d R_RDY after statuses back to back", BB_CREDIT - links[1].credit));
+    end
+
+    // write command, link reset, then the ending status and one more status
+    for (int offset = 0; offset < 3; offset++) begin
+      send_iu(1, pair_of(1, 1), IU_COMMAND, 1'b0, 1'b0, 0, 0, 2);
+      #3000;
+      count = links[1].lr_seen;
+      fork
+        ahb.write(port_register(1, PORT_CTRL), 32'h0400_0301);
+        begin
+          repeat (offset * 3)
+            @(posedge hclk);
+          device.push(status_return(1, pair_of(1, 1), 2));
+        end
+      join
+      wait_link_reset(1, count);
+      #3000;
+      first = board.sent_log[1].size();
+      device.push(status_return(1, pair_of(1, 1), 1));
+      device.push(status_return(1, pair_of(1, 2), 3));
+      wait_quiet(20000);
+      send_iu(1, pair_of(1, 3), IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+      wait_quiet(20000);
+      expect_sent(1, first, pair_of(1, 1), IU_STATUS, 1, "status after a link reset");
+      expect_sent(1, first, pair_of(1, 2), IU_STATUS, 1, "second status after a link reset");
+      expect_sent(1, first, pair_of(1, 3), IU_RESPONSE, 1, "reply after the statuses");
+    end
+
+    // DR-17: an R_RDY falls due while the slot is granted
+    board.slot_watch[3] = 1'b1;
+    for (int offset = 0; offset < 16; offset++) begin
+      send_iu(3, pair_of(3, offset % 4), IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+      wait_frame_sent(3);
+      #(offset * 25.0);
+      device.push(status_return(3, 128 + 50 + offset % 8, 1 + offset % 4));
+      wait_quiet(10000);
+      if (links[3].credit != BB_CREDIT)
+        board.fail($sformatf("port 3 holds %0d R_RDY after its status", BB_CREDIT - links[3].credit));
+    end
+
+    // DR-17: an R_RDY due and an rx reset while the slot is granted
+    for (int offset = 0; offset < 8; offset++) begin
+      first = board.sent_log[3].size();
+      count = links[3].lr_seen;
+      send_iu(3, pair_of(3, offset % 4), IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+      wait_frame_sent(3);
+      item = status_return(3, 128 + 60 + offset, 4);
+      device.push(item);
+      wait_accepted(item, 5000);
+      #(offset * 50.0);
+      pulse_rx_reset(3, 4);
+      wait_link_reset(3, count);
+      wait_quiet(20000);
+      expect_sent(3, first, 128 + 60 + offset, IU_STATUS, 1, "status with an rx reset in its slot");
+    end
+    board.slot_watch[3] = 1'b0;
+
     // statuses under mixed traffic
     device.status_percent = 60;
     device.read_percent = 30;
@@ -922,8 +1053,12 @@ module csa_tb;
 
   // ORDERING CASES
   task automatic run_ordering();
-    int first;
-    int count;
+    int          first;
+    int          count;
+    int          prior;
+    int          port_first [4];
+    int          check_pairs [4] = '{0, 1, 2, 5};
+    logic [31:0] value;
 
     device.status_percent = 0;
     device.read_percent = 0;
@@ -988,6 +1123,106 @@ module csa_tb;
       wait_quiet(30000);
     end
 
+    // read data and its status close together, alone and behind a long read of the same port
+    for (int round = 0; round < 2; round++) begin
+      first = board.sent_log[2].size();
+      for (int length = 1; length <= 8; length++) begin
+        if (round == 1)
+          device.push(read_return(2, 64 * 3 + 20 + length, 200));
+        device.push(read_return(2, 64 * (length % 4) + 30 + length, length));
+        device.push(status_return(2, 64 * (length % 4) + 30 + length, 1));
+        if (round == 0)
+          wait_quiet(10000);
+      end
+      wait_quiet(150000);
+      for (int length = 1; length <= 8; length++)
+        board.check_before(2, first, 64 * (length % 4) + 30 + length, IU_DATA, 64 * (length % 4) + 30 + length,
+                           IU_STATUS);
+    end
+
+    // read data queued at the port when its link resets, and the status after link-up
+    for (int round = 0; round < 2; round++) begin
+      ahb.write(port_register(1, PORT_RET_DROPPED), 32'h0);
+      links[1].hold_rrdy = 1'b1;
+      for (int i = 0; i < 3; i++)
+        send_iu(1, pair_of(1, 8 + i), IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+      #6000;
+      first = board.sent_log[1].size();
+      count = device.returns_done;
+      device.push(read_return(1, 64 + 44, 24));
+      while (device.returns_done == count)
+        #100;
+      #3000;
+      if (board.sent_log[1].size() != first)
+        board.fail("port 1 sent read data without transmit credit");
+      prior = links[1].lr_seen;
+      if (round == 0)
+        ahb.write(port_register(1, PORT_CTRL), 32'h0400_0301);
+      else
+        links[1].start_link_reset();
+      links[1].hold_rrdy = 1'b0;
+      if (round == 0)
+        wait_link_reset(1, prior);
+      else
+        wait_links_up(20000);
+      #3000;
+      device.push(status_return(1, 64 + 44, 2));
+      wait_quiet(20000);
+      check_counter(1, PORT_RET_DROPPED, 1, "RET_DROPPED");
+      expect_sent(1, first, 64 + 44, IU_STATUS, 1, "status after link-up");
+      expect_sent(1, first, 64 + 44, IU_DATA, 0, "read data queued when the link reset");
+    end
+
+    // frames released together behind blocked replies: a command on pair 1, then pair 0 on its
+    // write cycle, and data after a command with pacing count 0
+    for (int round = 0; round < 4; round++) begin
+      ahb.write(port_register(3, PORT_SEQ_ERRORS), 32'h0);
+      count = board.sequence_errors[3];
+      links[3].hold_rrdy = 1'b1;
+      for (int i = 0; i < 3 + round * 2; i++)
+        send_iu(3, 64 + 36 + i, IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+      send_iu(3, 1, IU_COMMAND, 1'b0, 1'b0, 0, round, 0);
+      if (round % 2 == 1)
+        send_iu(3, 2, IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+      send_iu(3, 0, IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+      send_iu(3, 5, IU_COMMAND, 1'b0, 1'b0, 0, 0, 1);
+      for (int i = 0; i < 3; i++)
+        send_iu(3, 5, IU_DATA, 1'b0, 1'b0, 0, 0, 1);
+      send_iu(3, 1, IU_DATA, 1'b0, 1'b0, 0, 0, 0);
+      send_iu(3, 0, IU_DATA, 1'b0, 1'b0, 0, 0, 0);
+      #15000;
+      links[3].hold_rrdy = 1'b0;
+      wait_quiet(30000);
+      check_counter(3, PORT_SEQ_ERRORS, board.sequence_errors[3] - count, "SEQ_ERRORS");
+      foreach (check_pairs[i]) begin
+        ahb.write(port_register(3, PORT_PAIR_ADDR), check_pairs[i]);
+        ahb.read(port_register(3, PORT_PAIR_DATA), value);
+        if (!pair_state_match(value, board.pair_state[3][check_pairs[i]]))
+          board.fail($sformatf("port 3 pair %02h reads %08h, model %08h", check_pairs[i], value,
+                               board.pair_state[3][check_pairs[i]]));
+      end
+    end
+
+    // DR-16: read data then status of one pair while all four ports stream into the banks
+    traffic_kind = 1;
+    traffic_pairs = 16;
+    all_traffic(1'b1);
+    #10000;
+    for (int p = 0; p < 4; p++)
+      port_first[p] = board.sent_log[p].size();
+    for (int i = 0; i < 12; i++) begin
+      device.push(read_return(i % 4, 192 + 50 + i, 64 + 37 * i));
+      device.push(status_return(i % 4, 192 + 50 + i, 1 + i % 4));
+      #($urandom_range(1500, 300));
+    end
+    #20000;
+    all_traffic(1'b0);
+    wait_quiet(300000);
+    traffic_kind = 0;
+    traffic_pairs = 8;
+    for (int i = 0; i < 12; i++)
+      board.check_before(i % 4, port_first[i % 4], 192 + 50 + i, IU_DATA, 192 + 50 + i, IU_STATUS);
+
     // mixed traffic with returns
     device.status_percent = 40;
     device.read_percent = 40;
@@ -1002,8 +1237,16 @@ module csa_tb;
     int          baseline [4][12];
     int          value;
     int          lr_before;
+    int          lrr_before [4];
+    int          port_first [4];
+    int          starved [4];
+    int          activations;
+    bit          full;
+    logic [31:0] link_value;
     link_frame   frame;
     return_item  item;
+    return_item  held;
+    return_item  dropped[$];
 
     device.status_percent = 30;
     device.read_percent = 10;
@@ -1081,6 +1324,146 @@ module csa_tb;
 
     wait_quiet(40000);
     resync_pairs();
+    device.status_percent = 0;
+    device.read_percent = 0;
+
+    // DR-13: a status for port 0, which has no transmit credit, heads sts_* until the timeout
+    ahb.write(port_register(0, PORT_RET_DROPPED), 32'h0);
+    write_timed(port_register(0, PORT_CTRL), 32'h0001_0300);
+    links[0].hold_rrdy = 1'b1;
+    for (int i = 0; i < 3; i++)
+      send_iu(0, pair_of(0, 6 + i), IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+    #6000;
+    links[0].hold_lrr = 1'b1;
+    lr_before = links[0].lr_seen;
+    for (int p = 0; p < 4; p++)
+      port_first[p] = board.sent_log[p].size();
+    held = status_return(0, 64 + 20, 2);
+    device.push(held);
+    for (int p = 1; p < 4; p++) begin
+      device.push(read_return(p, 64 + 20, 16));
+      device.push(status_return(p, 64 + 20, 1));
+    end
+    #5000;
+    if (accepted(held))
+      board.fail("port 0 granted a slot with no transmit credit before the timeout");
+    wait_accepted(held, 20000);
+    if (!accepted(held))
+      board.fail("the status for port 0 was never taken after the transmit-credit timeout");
+    if (links[0].lr_seen == lr_before)
+      board.fail("port 0 ran no link reset after the transmit-credit timeout");
+    dropped.push_back(held);
+    for (int i = 0; i < 2; i++) begin
+      item = status_return(0, 128 + 21 + i, 1 + i);
+      dropped.push_back(item);
+      device.push(item);
+      item = read_return(0, 128 + 23 + i, 8);
+      dropped.push_back(item);
+      device.push(item);
+      for (int p = 1; p < 4; p++) begin
+        device.push(read_return(p, 128 + 21 + i, 32));
+        device.push(status_return(p, 128 + 21 + i, 2));
+      end
+    end
+    for (int t = 0; t < 200 && !device.idle(); t++)
+      #100;
+    foreach (dropped[i])
+      if (accepted(dropped[i]))
+        dropped[i].expected.optional = 1'b1;
+    wait_quiet(20000);
+    if (!device.idle() || board.pending(1'b0) != 0)
+      board.fail("returns of ports 1 to 3 stopped behind the failed port 0");
+    if (links[0].active())
+      board.fail("port 0 link came up while the channel withheld LRR");
+    check_counter(0, PORT_RET_DROPPED, dropped.size(), "RET_DROPPED");
+    foreach (dropped[i])
+      expect_sent(0, port_first[0], {dropped[i].words[0][27:26], dropped[i].words[0][25:20]},
+                  dropped[i].words[0][31] ? IU_STATUS : IU_DATA, 0, "return for a failed link");
+    for (int p = 1; p < 4; p++)
+      for (int i = 0; i < 3; i++)
+        expect_sent(p, port_first[p], i == 0 ? 64 + 20 : 128 + 20 + i, IU_STATUS, 1, "status beside a failed link");
+    links[0].hold_lrr = 1'b0;
+    links[0].hold_rrdy = 1'b0;
+    wait_links_up(20000);
+    write_timed(port_register(0, PORT_CTRL), 32'h0400_0300);
+    wait_quiet(20000);
+
+    // STAGING FULL
+    // Ports 0, 2 and 3 fill the command blocks with replay stalled, while port 1 keeps its
+    // three reservations. A channel counts as throttled only after waiting longer than one
+    // maximum frame, because the port counts a frame from its SOF.
+    ahb.write(port_register(1, PORT_BAD_FRAMES), 32'h0);
+    device.ready_percent = 0;
+    for (int p = 0; p < 4; p++) begin
+      if (p == 1)
+        continue;
+      send_iu(p, pair_of(p, 9), IU_COMMAND, 1'b0, 1'b0, 0, 0, 2);
+      for (int i = 0; i < 10; i++)
+        send_iu(p, pair_of(p, 9), IU_DATA, 1'b0, 1'b0, 0, 0, 524);
+    end
+    for (int p = 0; p < 4; p++)
+      starved[p] = 0;
+    for (int t = 0; t < 800; t++) begin
+      #500;
+      full = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (p == 1)
+          continue;
+        starved[p] = (links[p].credit == 0 && links[p].frames.size() > 0) ? starved[p] + 1 : 0;
+        full &= starved[p] >= 50;
+      end
+      if (full)
+        break;
+    end
+    if (!full)
+      board.fail("replay stalled, yet the channels of ports 0, 2 and 3 were never throttled");
+    ahb.read(REG_RESERVATIONS, link_value);
+    $display("note: staging full at %0t ns, RESERVATIONS %02h", $realtime, link_value[7:0]);
+
+    // link reset while a received frame is still decided
+    // The frame is a maximum IU, so that its reservation comes back to the pool empty and the
+    // top cannot grant another.
+    activations = links[1].activations;
+    lrr_before[1] = links[1].lrr_seen;
+    send_iu(1, pair_of(1, 9), IU_COMMAND, 1'b0, 1'b0, 0, 0, 524);
+    links[1].reset_after_frame = 1'b1;
+    wait_frame_sent(1);
+    #10000;
+    ahb.read(port_register(1, PORT_LINK), link_value);
+    $display("note: port 1 LINK %03h after LR behind its frame", link_value);
+    if (links[1].activations != activations || link_value[2:0] == 3'd3)
+      board.fail($sformatf("port 1 completed a link reset with its frame decided and no reservation behind it (LINK %03h)",
+                           link_value));
+    if (links[1].lrr_seen != lrr_before[1])
+      board.fail("port 1 sent LRR with fewer than three reservations");
+
+    // DR-14: rx reset with staging full and replay stalled
+    lrr_before[1] = links[1].lrr_seen;
+    pulse_rx_reset(1, 6);
+    #10000;
+    ahb.read(port_register(1, PORT_LINK), link_value);
+    $display("note: port 1 LINK %03h after its rx reset", link_value);
+    if (links[1].activations != activations || link_value[2:0] == 3'd3)
+      board.fail($sformatf("port 1 completed the link reset of an rx reset without three reservations (LINK %03h)",
+                           link_value));
+    if (links[1].lrr_seen != lrr_before[1])
+      board.fail("port 1 sent LRR after its rx reset with fewer than three reservations");
+    device.ready_percent = 100;
+    for (int t = 0; t < 4000 && !links[1].active(); t++)
+      #100;
+    device.ready_percent = 0;
+    if (!links[1].active())
+      board.fail("port 1 link never came up after replay resumed");
+    send_iu(1, pair_of(1, 10), IU_COMMAND, 1'b0, 1'b0, 0, 0, 2);
+    for (int i = 0; i < 4; i++)
+      send_iu(1, pair_of(1, 10), IU_DATA, 1'b0, 1'b0, 0, 0, 524);
+    #80000;
+    check_counter(1, PORT_BAD_FRAMES, 0, "BAD_FRAMES");
+    device.ready_percent = 100;
+    wait_quiet(500000);
+    check_timed(REG_FREE_BLOCKS, 32'd512, '1);
+    device.status_percent = 30;
+    device.read_percent = 10;
 
     // mixed traffic with sequence errors
     seq_error_percent = 10;
@@ -1276,6 +1659,8 @@ module csa_tb;
     logic [31:0] data;
     bit          error;
     int          prior;
+    realtime     frame_end;
+    realtime     replay_latency;
 
     device.status_percent = 0;
     device.read_percent = 0;
@@ -1292,8 +1677,44 @@ module csa_tb;
       wait_quiet(20000);
     end
 
+    // DR-15: hresetn and core_rst_n in each cycle of a replay FIFO transfer, timed from the
+    // frame's end with the latency measured once
+    send_iu(0, pair_of(0, 7), IU_COMMAND, 1'b0, 1'b0, 0, 0, 8);
+    wait_frame_sent(0);
+    frame_end = $realtime;
+    prior = device.words_accepted;
+    for (int t = 0; t < 2000 && device.words_accepted == prior; t++)
+      @(posedge hclk);
+    replay_latency = $realtime - frame_end;
+    $display("note: %0.1f ns from the frame's end to its first replay word", replay_latency);
+    wait_quiet(20000);
+    for (int step = 0; step < 32; step++) begin
+      send_iu(0, pair_of(0, step % 8), IU_COMMAND, 1'b0, 1'b0, 0, 0, 8);
+      wait_frame_sent(0);
+      #(replay_latency - 12 * core_period + (step / 2) * core_period);
+      if (step % 2 == 0) begin
+        pulse_host_reset(4);
+        wait_quiet(20000);
+      end else begin
+        pulse_core_reset(4);
+        recover();
+      end
+    end
+
+    // hresetn against the return FIFO
+    for (int offset = 0; offset < 6; offset++) begin
+      device.push(build_return(1'b0, 2, 0, 30 + offset, 3, 3));
+      prior = board.returns_accepted;
+      for (int t = 0; t < 2000 && board.returns_accepted == prior; t++)
+        @(posedge hclk);
+      repeat (offset)
+        @(posedge hclk);
+      pulse_host_reset(4);
+      wait_quiet(20000);
+    end
+
     // core_rst_n against the return and status crossings
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 18; offset++) begin
       device.push(build_return(offset % 2, 1, 0, 20 + offset, 2, 2));
       prior = board.returns_accepted;
       for (int t = 0; t < 2000 && board.returns_accepted == prior; t++)
@@ -1416,7 +1837,11 @@ module csa_tb;
       test_name = "workload";
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
-    watchdog_limit = (test_name == "workload") ? 400000.0 : 500000.0;
+    case (test_name)
+      "workload": watchdog_limit = 400000.0;
+      "errors":   watchdog_limit = 1500000.0;
+      default:    watchdog_limit = 800000.0;
+    endcase
 
     // zlib.crc32 of these eight words, sent character 0 first, is ea3fa89a
     if (crc32('{32'h01000000, 32'h02000000, 32'h1B990000, 32'h00000000, 32'h00050012, 32'h00000000,

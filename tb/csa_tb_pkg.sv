@@ -53,6 +53,8 @@ package csa_tb_pkg;
     int          credit;
     int          owed_rrdy;
     bit          hold_rrdy;
+    bit          hold_lrr;
+    bit          reset_after_frame;
     bit          pause;
     bit          wait_lr;
     int          fills_sent;
@@ -150,8 +152,12 @@ package csa_tb_pkg;
       end
       case (state)
         LINK_LRR: begin
-          push_set(WORD_LRR);
-          lrr_sent = 1'b1;
+          if (hold_lrr) begin
+            push_set(WORD_IDLE);
+          end else begin
+            push_set(WORD_LRR);
+            lrr_sent = 1'b1;
+          end
         end
         LINK_LR: push_set(WORD_LR);
         LINK_ACTIVE: begin
@@ -177,7 +183,6 @@ package csa_tb_pkg;
       end else if (position <= last) begin
         push_word(current.content[position-1], 4'b0000,
                   (current.fault == FAULT_CODE && current.fault_position == position - 1) ? 1 : -1);
-        words_sent++;
       end else begin
         push_set({K28_5, tx_rd ? 8'hB5 : 8'h95, current.eof_normal ? EOFN_TAIL : EOFT_TAIL});
       end
@@ -195,6 +200,16 @@ package csa_tb_pkg;
       int fault = current.fault;
       frames_sent++;
       fills_sent = 0;
+
+      // LR right behind the EOF, while the port still decides the frame. The frame itself
+      // stays certain, because it ended while the link was active.
+      if (reset_after_frame) begin
+        reset_after_frame = 1'b0;
+        if (board != null)
+          board.link_down(port, UNSURE_MARGIN);
+        frames.delete();
+        state = LINK_LR;
+      end
       case (current.fault)
         FAULT_NONE: begin
           good_frames++;
@@ -395,6 +410,11 @@ package csa_tb_pkg;
           board.fail($sformatf("port %0d sent data word %08h outside a frame", port, word));
         return;
       end
+
+      if ((word == WORD_R_RDY || word == WORD_LR || word == WORD_LRR) && board != null &&
+          board.slot_watch_from[port] >= 0 && word_time > board.slot_watch_from[port])
+        board.fail($sformatf("port %0d sent ordered set %08h between its status slot and the status frame", port,
+                             word));
 
       case (word)
         WORD_IDLE: begin
