@@ -99,6 +99,7 @@ module csa_port (
   wire        ev_ret_dropped;
 
   // BOUNDARY REGISTERS
+  reg         core_up_in;
   reg  [1:0]  port_id_in;
   reg         cmd_credit_in;
   reg         cmd_resv_grant_in;
@@ -119,6 +120,7 @@ module csa_port (
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      core_up_in        <= 1'b0;
       port_id_in        <= 2'd0;
       cmd_credit_in     <= 1'b0;
       cmd_resv_grant_in <= 1'b0;
@@ -132,6 +134,7 @@ module csa_port (
       reg_ack_out       <= 1'b0;
       reg_rdata_out     <= 32'd0;
     end else begin
+      core_up_in        <= core_up;
       port_id_in        <= port_id;
       cmd_credit_in     <= cmd_credit;
       cmd_resv_grant_in <= cmd_resv_grant;
@@ -163,7 +166,7 @@ module csa_port (
     .rx_rst_n          (rx_rst_n),
     .core_clk          (core_clk),
     .core_rst_n        (core_rst_n),
-    .core_up           (core_up),
+    .core_up           (core_up_in),
     .test_mode         (test_mode),
     .rx_core_ack       (rx_core_ack),
     .rx_up             (rx_up),

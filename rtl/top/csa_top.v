@@ -112,12 +112,6 @@ module csa_top #(
   wire         rr_grant;
   wire         rr_rvalid;
   wire [63:0]  rr_rdata;
-  wire         rd_alloc_req;
-  wire [1:0]   rd_alloc_port;
-  wire         rd_alloc_grant;
-  wire [8:0]   rd_alloc_block;
-  wire         rd_free_valid;
-  wire [8:0]   rd_free_block;
   wire [9:0]   free_blocks;
   wire [10:0]  queued_ius;
   wire [7:0]   reservations;
@@ -432,12 +426,6 @@ module csa_top #(
     .rr_grant           (rr_grant),
     .rr_rvalid          (rr_rvalid),
     .rr_rdata           (rr_rdata),
-    .rd_alloc_req       (rd_alloc_req),
-    .rd_alloc_port      (rd_alloc_port),
-    .rd_alloc_grant     (rd_alloc_grant),
-    .rd_alloc_block     (rd_alloc_block),
-    .rd_free_valid      (rd_free_valid),
-    .rd_free_block      (rd_free_block),
     .free_blocks        (free_blocks),
     .queued_ius         (queued_ius),
     .reservations       (reservations),
@@ -504,12 +492,6 @@ module csa_top #(
     .ret_rd_en      (ret_rd_en),
     .ret_rd_data    (ret_rd_data),
     .ret_rd_empty   (ret_rd_empty),
-    .rd_alloc_req   (rd_alloc_req),
-    .rd_alloc_port  (rd_alloc_port),
-    .rd_alloc_grant (rd_alloc_grant),
-    .rd_alloc_block (rd_alloc_block),
-    .rd_free_valid  (rd_free_valid),
-    .rd_free_block  (rd_free_block),
     .rw_req         (rw_req),
     .rw_addr        (rw_addr),
     .rw_wdata       (rw_wdata),

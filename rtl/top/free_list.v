@@ -1,4 +1,4 @@
-// Staging block free list with command reservations and the read-data pool.
+// Staging block free list with command reservations.
 module free_list (
   input  wire        clk,
   input  wire        rst_n,
@@ -20,13 +20,6 @@ module free_list (
   input  wire [4:0]  free_count,
   output wire        free_ready,
 
-  // READ-DATA BLOCKS
-  input  wire        rd_alloc_req,
-  output reg         rd_alloc_grant,
-  output reg  [8:0]  rd_alloc_block,
-  input  wire        rd_free_valid,
-  input  wire [8:0]  rd_free_block,
-
   // DESCRIPTOR SRAM
   output reg         dq_req,
   output reg         dq_write,
@@ -41,15 +34,13 @@ module free_list (
   output wire [7:0]  reservations
 );
 
-  // Read data has its own pool of 136 blocks (34 per port), which is exactly the holdback,
-  // so the command pool below never needs to count it.
+  // Blocks 0 to 135 are set aside for read data, two frame slots of 17 blocks per port at fixed
+  // places, so they never enter the list. They count as free in free_blocks.
   localparam [8:0] READ_BLOCKS = 9'd136;
   localparam [9:0] CMD_BLOCKS  = 10'd376;
   localparam [9:0] FRESH_END   = 10'd512;
   localparam [9:0] RESV_SIZE   = 10'd17;
-  localparam       GROUPS      = 9;
 
-  integer g;
   integer i;
   integer turn_base;
 
@@ -68,10 +59,6 @@ module free_list (
   reg [3:0]  end_seen;
   reg [19:0] end_blocks;
 
-  reg [143:0] rd_map;
-  reg         cand_valid;
-  reg [7:0]   cand_index;
-
   wire [2:0] ready_level;
   wire       ready_empty;
   wire       ready_room;
@@ -84,17 +71,10 @@ module free_list (
   wire       pop_read;
   wire       push;
   wire [8:0] push_block;
-  wire       rd_take;
-  wire       rd_return;
 
   reg  [3:0] want;
   reg  [3:0] resv_pick;
   reg  [9:0] pool_gain;
-  reg  [3:0] group_index [0:GROUPS-1];
-  reg  [GROUPS-1:0] group_any;
-  reg  [3:0] pick_group;
-  reg  [7:0] first_free;
-  reg        any_free;
 
   // READY BLOCKS
   assign ready_level = ready_wr - ready_rd;
@@ -237,51 +217,6 @@ module free_list (
 
   assign reservations = {resv[3], resv[2], resv[1], resv[0]};
 
-  // READ-DATA POOL
-  always @(*) begin
-    for (g = 0; g < GROUPS; g = g + 1) begin
-      group_any[g]   = |rd_map[g*16 +: 16];
-      group_index[g] = 4'd0;
-      for (i = 15; i >= 0; i = i - 1) begin
-        if (rd_map[g*16 + i]) begin
-          group_index[g] = i[3:0];
-        end
-      end
-    end
-    pick_group = 4'd0;
-    for (g = GROUPS - 1; g >= 0; g = g - 1) begin
-      if (group_any[g]) begin
-        pick_group = g[3:0];
-      end
-    end
-    any_free   = |group_any;
-    first_free = {pick_group, group_index[pick_group]};
-  end
-
-  assign rd_take   = rd_alloc_req && cand_valid;
-  assign rd_return = rd_free_valid && (rd_free_block < READ_BLOCKS);
-
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_map         <= {8'd0, {136{1'b1}}};
-      cand_valid     <= 1'b0;
-      cand_index     <= 8'd0;
-      rd_alloc_grant <= 1'b0;
-      rd_alloc_block <= 9'd0;
-    end else begin
-      cand_valid     <= any_free && !rd_take;
-      cand_index     <= first_free;
-      rd_alloc_grant <= rd_take;
-      if (rd_take) begin
-        rd_alloc_block <= {1'b0, cand_index};
-        rd_map[cand_index] <= 1'b0;
-      end
-      if (rd_return) begin
-        rd_map[rd_free_block[7:0]] <= 1'b1;
-      end
-    end
-  end
-
   // FREE COUNT
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -289,9 +224,7 @@ module free_list (
     end else begin
       free_blocks <= free_blocks
                    + (append ? {5'd0, free_count} : 10'd0)
-                   + {9'd0, rd_return}
-                   - {9'd0, take}
-                   - {9'd0, rd_take};
+                   - {9'd0, take};
     end
   end
 

@@ -9,14 +9,6 @@ module ret_stage (
   input  wire [33:0]  ret_rd_data,       // {kind, data}
   input  wire         ret_rd_empty,
 
-  // READ-DATA BLOCKS
-  output wire         rd_alloc_req,
-  output wire [1:0]   rd_alloc_port,
-  input  wire         rd_alloc_grant,
-  input  wire [8:0]   rd_alloc_block,
-  output reg          rd_free_valid,
-  output reg  [8:0]   rd_free_block,
-
   // BANK WRITE CLIENT
   output wire         rw_req,
   output wire [12:0]  rw_addr,
@@ -51,14 +43,11 @@ module ret_stage (
   localparam KIND_LAST = 2'd2;
   localparam KIND_SLOT = 2'd3;
 
-  localparam IDLE  = 2'd0;
-  localparam STAGE = 2'd1;
-  localparam ABORT = 2'd2;
+  localparam IDLE  = 1'b0;
+  localparam STAGE = 1'b1;
 
   integer p;
 
-  // Block numbers of every staged frame, indexed {port, frame slot, block of the frame}
-  reg  [8:0]  block_list [0:127];
   reg  [9:0]  frame_length [0:7];
 
   // Per port frame slots
@@ -66,24 +55,18 @@ module ret_stage (
   reg  [3:0]  wr_slot;
   reg  [3:0]  rd_slot;
 
-  reg  [13:0] tag_queue [0:7];           // {port, block, two words, block end, frame end}
+  reg  [3:0]  tag_queue [0:7];           // {port, two words, frame end}
   reg  [2:0]  tag_wr;
   reg  [2:0]  tag_rd;
   reg  [3:0]  tag_count;
-  wire [13:0] tag_head;
+  wire [3:0]  tag_head;
 
   // WRITE SIDE
-  reg  [1:0]  wr_state;
+  reg         wr_state;
   reg  [1:0]  cur_port;
   reg         cur_slot;
   reg  [31:0] cur_header;
   reg  [9:0]  word_index;
-  reg  [4:0]  block_total;
-  reg  [4:0]  alloc_count;
-  reg  [4:0]  free_index;
-  reg         spare_valid;
-  reg  [8:0]  spare_block;
-  reg  [8:0]  cur_block;
   reg  [31:0] low_word;
   reg         line_valid;
   reg  [12:0] line_addr;
@@ -94,30 +77,24 @@ module ret_stage (
   wire [31:0] head_word;
   wire [1:0]  head_port;
   wire        head_payload;
-  wire        need_block;
   wire        completes_line;
   wire        line_free;
   wire        pop_word;
   wire        pop_header;
   wire        pop_other;
   wire        final_done;
-  wire [8:0]  word_block;
-  wire        abort_free;
-  wire        abort_done;
-  wire [6:0]  abort_index;
+  wire        abort;
+  wire [8:0]  write_block;
 
   assign head_kind = ret_rd_data[33:32];
   assign head_word = ret_rd_data[31:0];
   assign head_port = head_word[29:28];
 
   assign head_payload   = !ret_rd_empty && (head_kind == KIND_WORD || head_kind == KIND_LAST);
-  assign need_block     = (word_index[4:0] == 5'd0);
   assign completes_line = word_index[0] || (head_kind == KIND_LAST);
   assign line_free      = !line_valid || rw_grant;
-  assign word_block     = need_block ? spare_block : cur_block;
 
-  assign pop_word   = (wr_state == STAGE) && open && head_payload &&
-                      (!need_block || spare_valid) && (!completes_line || line_free);
+  assign pop_word   = (wr_state == STAGE) && open && head_payload && (!completes_line || line_free);
   assign pop_header = (wr_state == IDLE) && open && !ret_rd_empty && (head_kind == KIND_HEAD) &&
                       (frames[head_port] != 2'd2);
   assign pop_other  = (wr_state == IDLE) && open && !ret_rd_empty && (head_kind != KIND_HEAD);
@@ -125,12 +102,17 @@ module ret_stage (
 
   assign final_done = (wr_state == STAGE) && line_valid && line_final && rw_grant;
 
+  // An IU cut short by an hclk reset gives its frame slot straight back.
+  assign abort = (wr_state == STAGE) && !final_done && !open;
+
+  // Frame slot k of port p holds blocks 34p + 17k to 34p + 17k + 16 of the free list's read-data
+  // pool. The slot base 17 {p, k} is {p, k, 0, p, k}, so only the block index needs an adder.
+  assign write_block = {2'b00, cur_port, cur_slot, 1'b0, cur_port, cur_slot} +
+                       {5'd0, word_index[8:5]};
+
   assign rw_req   = line_valid;
   assign rw_addr  = line_addr;
   assign rw_wdata = line_data;
-
-  assign rd_alloc_req  = (wr_state == STAGE) && open && !spare_valid && (alloc_count != block_total);
-  assign rd_alloc_port = cur_port;
 
   // Staging sequence
   always @(posedge clk or negedge rst_n) begin
@@ -140,24 +122,20 @@ module ret_stage (
       cur_slot    <= 1'b0;
       cur_header  <= 32'd0;
       word_index  <= 10'd0;
-      block_total <= 5'd0;
-      free_index  <= 5'd0;
       line_valid  <= 1'b0;
       line_final  <= 1'b0;
       line_addr   <= 13'd0;
       line_data   <= 64'd0;
       low_word    <= 32'd0;
-      cur_block   <= 9'd0;
     end else begin
       case (wr_state)
         IDLE: begin
           if (pop_header) begin
-            wr_state    <= STAGE;
-            cur_port    <= head_port;
-            cur_slot    <= wr_slot[head_port];
-            cur_header  <= head_word;
-            word_index  <= 10'd0;
-            block_total <= head_word[9:5] + {4'd0, head_word[4:0] != 5'd0};
+            wr_state   <= STAGE;
+            cur_port   <= head_port;
+            cur_slot   <= wr_slot[head_port];
+            cur_header <= head_word;
+            word_index <= 10'd0;
           end
         end
 
@@ -167,74 +145,32 @@ module ret_stage (
           end
           if (pop_word) begin
             word_index <= word_index + 10'd1;
-            if (need_block) begin
-              cur_block <= spare_block;
-            end
             if (!word_index[0]) begin
               low_word <= head_word;
             end
             if (completes_line) begin
               line_valid <= 1'b1;
               line_final <= (head_kind == KIND_LAST);
-              line_addr  <= {word_block, word_index[4:1]};
+              line_addr  <= {write_block, word_index[4:1]};
               line_data  <= word_index[0] ? {head_word, low_word} : {32'd0, head_word};
             end
           end
           if (final_done) begin
             wr_state <= IDLE;
-          end else if (!open) begin
-            wr_state   <= ABORT;
+          end else if (abort) begin
+            wr_state   <= IDLE;
             line_valid <= 1'b0;
-            free_index <= 5'd0;
-          end
-        end
-
-        default: begin
-          if (abort_free) begin
-            free_index <= free_index + 5'd1;
-          end
-          if (abort_done) begin
-            wr_state <= IDLE;
           end
         end
       endcase
     end
   end
 
-  // Blocks arrive one ahead of the words that fill them
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      spare_valid <= 1'b0;
-      spare_block <= 9'd0;
-      alloc_count <= 5'd0;
-    end else begin
-      if (pop_header) begin
-        alloc_count <= 5'd0;
-      end else if (rd_alloc_grant) begin
-        alloc_count <= alloc_count + 5'd1;
-      end
-      if (rd_alloc_grant) begin
-        spare_valid <= 1'b1;
-        spare_block <= rd_alloc_block;
-      end else if ((pop_word && need_block) || wr_state == ABORT) begin
-        spare_valid <= 1'b0;
-      end
-    end
-  end
-
   always @(posedge clk) begin
-    if (rd_alloc_grant) begin
-      block_list[{cur_port, cur_slot, alloc_count[3:0]}] <= rd_alloc_block;
-    end
     if (pop_header) begin
       frame_length[{head_port, wr_slot[head_port]}] <= head_word[9:0];
     end
   end
-
-  // An IU cut short by an hclk reset gives its blocks back one per cycle, after the reader's frees.
-  assign abort_index = {cur_port, cur_slot, free_index[3:0]};
-  assign abort_done  = (wr_state == ABORT) && (free_index == alloc_count);
-  assign abort_free  = (wr_state == ABORT) && !abort_done && !(rr_rvalid && tag_head[1]);
 
   // Note to the port
   always @(posedge clk or negedge rst_n) begin
@@ -277,18 +213,16 @@ module ret_stage (
 
   // READ SIDE
   reg  [3:0]  active;
-  reg  [3:0]  primed;
   reg  [1:0]  req_count [0:3];
   reg  [9:0]  read_word [0:3];
   reg  [9:0]  read_length [0:3];
   reg  [3:0]  credit [0:3];
-  reg  [8:0]  block_now [0:3];
   reg  [1:0]  rr_pointer;
 
   reg         issue_valid;
   reg  [1:0]  issue_port;
   reg  [12:0] issue_addr;
-  reg  [13:0] issue_tag;
+  reg  [3:0]  issue_tag;
 
   reg  [3:0]  hold_valid;
   reg  [127:0] hold_data;
@@ -297,6 +231,7 @@ module ret_stage (
   reg  [3:0]  eligible;
   reg  [3:0]  two_words;
   reg  [3:0]  frame_end;
+  reg  [8:0]  read_block [0:3];
   reg         load;
   reg  [1:0]  sel;
   reg  [1:0]  candidate;
@@ -309,18 +244,21 @@ module ret_stage (
   assign rr_addr = issue_addr;
 
   assign tag_head = tag_queue[tag_rd];
-  assign tag_port = tag_head[13:12];
+  assign tag_port = tag_head[3:2];
 
   assign issue_slot_free = (!issue_valid || rr_grant) && (tag_count < 4'd7);
 
   // Line selection
+  // A port is not chosen in the cycle after its own grant, so that the second word of its
+  // previous line has left the hold register before the next line returns.
   always @(*) begin
     for (k = 0; k < 4; k = k + 1) begin
-      two_words[k] = (read_length[k] - read_word[k]) != 10'd1;
-      frame_end[k] = (read_length[k] - read_word[k]) <= 10'd2;
-      eligible[k]  = active[k] && primed[k] &&
-                     (credit[k] >= (two_words[k] ? 4'd2 : 4'd1)) &&
-                     !(issue_valid && rr_grant && issue_port == k[1:0]);
+      two_words[k]  = (read_length[k] - read_word[k]) != 10'd1;
+      frame_end[k]  = (read_length[k] - read_word[k]) <= 10'd2;
+      read_block[k] = {2'b00, k[1:0], rd_slot[k], 1'b0, k[1:0], rd_slot[k]} +
+                      {5'd0, read_word[k][8:5]};
+      eligible[k]   = active[k] && (credit[k] >= (two_words[k] ? 4'd2 : 4'd1)) &&
+                      !(issue_valid && rr_grant && issue_port == k[1:0]);
     end
     load      = 1'b0;
     sel       = 2'd0;
@@ -340,15 +278,14 @@ module ret_stage (
       issue_valid <= 1'b0;
       issue_port  <= 2'd0;
       issue_addr  <= 13'd0;
-      issue_tag   <= 14'd0;
+      issue_tag   <= 4'd0;
       rr_pointer  <= 2'd0;
     end else begin
       if (load) begin
         issue_valid <= 1'b1;
         issue_port  <= sel;
-        issue_addr  <= {block_now[sel], read_word[sel][4:1]};
-        issue_tag   <= {sel, block_now[sel], two_words[sel],
-                        read_word[sel][4:1] == 4'd15 || frame_end[sel], frame_end[sel]};
+        issue_addr  <= {read_block[sel], read_word[sel][4:1]};
+        issue_tag   <= {sel, two_words[sel], frame_end[sel]};
         rr_pointer  <= sel;
       end else if (rr_grant) begin
         issue_valid <= 1'b0;
@@ -360,20 +297,15 @@ module ret_stage (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active  <= 4'd0;
-      primed  <= 4'd0;
       rd_slot <= 4'd0;
       for (p = 0; p < 4; p = p + 1) begin
         req_count[p]   <= 2'd0;
         read_word[p]   <= 10'd0;
         read_length[p] <= 10'd0;
         credit[p]      <= 4'd8;
-        block_now[p]   <= 9'd0;
       end
     end else begin
       for (p = 0; p < 4; p = p + 1) begin
-        block_now[p] <= block_list[{p[1:0], rd_slot[p], read_word[p][8:5]}];
-        primed[p]    <= active[p];
-
         if (!active[p] && req_count[p] != 2'd0) begin
           active[p]      <= 1'b1;
           read_word[p]   <= 10'd0;
@@ -388,7 +320,6 @@ module ret_stage (
           credit[p]    <= credit[p] - (two_words[p] ? 4'd2 : 4'd1) + {3'd0, rd_credit[p]};
           if (frame_end[p]) begin
             active[p]  <= 1'b0;
-            primed[p]  <= 1'b0;
             rd_slot[p] <= !rd_slot[p];
           end
         end else begin
@@ -435,8 +366,8 @@ module ret_stage (
         if (rr_rvalid && tag_port == p[1:0]) begin
           rd_valid[p]          <= 1'b1;
           rd_data[32*p +: 32]  <= rr_rdata[31:0];
-          rd_last[p]           <= tag_head[0] && !tag_head[2];
-          hold_valid[p]        <= tag_head[2];
+          rd_last[p]           <= tag_head[0] && !tag_head[1];
+          hold_valid[p]        <= tag_head[1];
           hold_data[32*p +: 32] <= rr_rdata[63:32];
           hold_last[p]         <= tag_head[0];
         end else if (hold_valid[p]) begin
@@ -452,33 +383,23 @@ module ret_stage (
     end
   end
 
-  // Block frees and frame slots
+  // Frame slots
+  // A slot is written again only after the last line of its frame has been read back.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_free_valid <= 1'b0;
-      rd_free_block <= 9'd0;
-      wr_slot       <= 4'd0;
+      wr_slot <= 4'd0;
       for (p = 0; p < 4; p = p + 1) begin
         frames[p] <= 2'd0;
       end
     end else begin
-      rd_free_valid <= 1'b0;
-      if (rr_rvalid && tag_head[1]) begin
-        rd_free_valid <= 1'b1;
-        rd_free_block <= tag_head[11:3];
-      end else if (abort_free) begin
-        rd_free_valid <= 1'b1;
-        rd_free_block <= block_list[abort_index];
-      end
-
       for (p = 0; p < 4; p = p + 1) begin
         if (pop_header && head_port == p[1:0]) begin
           wr_slot[p] <= !wr_slot[p];
-        end else if (abort_done && cur_port == p[1:0]) begin
+        end else if (abort && cur_port == p[1:0]) begin
           wr_slot[p] <= !wr_slot[p];
         end
         frames[p] <= frames[p] + {1'b0, pop_header && head_port == p[1:0]}
-                               - {1'b0, abort_done && cur_port == p[1:0]}
+                               - {1'b0, abort && cur_port == p[1:0]}
                                - {1'b0, rr_rvalid && tag_head[0] && tag_port == p[1:0]};
       end
     end

@@ -57,14 +57,6 @@ module stage_core #(
   output wire        rr_rvalid,
   output wire [63:0] rr_rdata,
 
-  // READ-DATA BLOCKS
-  input  wire        rd_alloc_req,
-  input  wire [1:0]  rd_alloc_port,
-  output wire        rd_alloc_grant,
-  output wire [8:0]  rd_alloc_block,
-  input  wire        rd_free_valid,
-  input  wire [8:0]  rd_free_block,
-
   // REGISTER VALUES
   output wire [9:0]  free_blocks,
   output wire [10:0] queued_ius,
@@ -215,11 +207,6 @@ module stage_core #(
     .free_last      (free_last),
     .free_count     (free_count),
     .free_ready     (free_ready),
-    .rd_alloc_req   (rd_alloc_req),
-    .rd_alloc_grant (rd_alloc_grant),
-    .rd_alloc_block (rd_alloc_block),
-    .rd_free_valid  (rd_free_valid),
-    .rd_free_block  (rd_free_block),
     .dq_req         (fl_req),
     .dq_write       (fl_write),
     .dq_addr        (fl_addr),
