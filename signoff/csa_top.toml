@@ -73,6 +73,13 @@ from = ["u_core_reset.up", "u_hclk_reset.up", "u_core_guard.seen_down", "u_hclk_
 reason = "reset handshake flags between the core and hclk domains"
 
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["hresetn"]
+to = ["u_ahb_slave.*"]
+reason = "AHB-Lite releases HRESETn on an HCLK edge, so the bus slave takes it directly as its reset"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "hresetn", "rx_rst_n*"]

@@ -531,15 +531,12 @@ module csa_top #(
   );
 
   // REGISTER ACCESS
-  // The hclk logic leaves reset a few cycles after hresetn rises, so the bus is held in those
-  // cycles instead of letting a first transfer pass unseen. While hresetn is low it stays high.
-  wire slave_hreadyout;
-
-  assign ahb_hreadyout = slave_hreadyout & ~(hresetn & ~hclk_rst_n_int);
-
+  // The slave takes hresetn itself, because AHB-Lite releases HRESETn on an HCLK edge and a
+  // master may start in the first cycle after it. The rest of the hclk logic leaves reset a few
+  // cycles later, and the slave holds such a first transfer with wait states until then.
   ahb_slave u_ahb_slave (
     .clk          (hclk),
-    .rst_n        (hclk_rst_n_int),
+    .rst_n        (hresetn),
     .up           (hclk_up),
     .core_open    (hclk_open),
     .hsel         (ahb_hsel),
@@ -549,7 +546,7 @@ module csa_top #(
     .hsize        (ahb_hsize),
     .hwdata       (ahb_hwdata),
     .hready       (ahb_hready),
-    .hreadyout    (slave_hreadyout),
+    .hreadyout    (ahb_hreadyout),
     .hresp        (ahb_hresp),
     .hrdata       (ahb_hrdata),
     .top_write    (top_write),
