@@ -84,15 +84,16 @@ set_output_delay {*}$core_side -max [expr {0.5 * $core_period}] [get_ports scan_
 set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
 
 # CLOCK CROSSINGS
-# The FIFO pointers, bridge handshake and reset flags cross between unrelated clocks. Each is bounded below one core period so that a Gray pointer is never sampled skewed, and has no hold check.
+# The FIFO pointers, bridge handshake and reset flags cross between unrelated clocks. Each is
+# bounded below one core period so that a Gray pointer is never sampled skewed, and has no hold
+# check. The core domain's up flag enters each partition in core_clk, so no top path runs from
+# core_clk to an rx clock.
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 9.0 -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks rx_clk*] -to [get_clocks core_clk]
-set_max_delay 9.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk*]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk*]
 
 # ASYNCHRONOUS RESETS
 # The reset pins have no clock. Each is bounded like a crossing and released through its domain's synchronizer, so it has no hold check.
