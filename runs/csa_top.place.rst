@@ -150,10 +150,83 @@ sinks at one ideal latency, and are left for the tree and hold repair. The forwa
 check at the fast corner reads -4.64 ns with the slow-corner latencies in a session with both
 corners loaded, which mixes the corners for a generated clock, so it was not judged.
 
+RTL changes for the long paths
+------------------------------
+
+Three paths were taken out of the RTL and the top was placed again twice, first with the first
+two changes (run A) and then with all three (run B). The bench passed after each change (`signoff
+run signoff/csa_top.toml --only lock,design,bench`, 19 of 19). The status path was not touched,
+and the bench's worst status latency stayed at 161.1 ns.
+
+* ret_stage reads the return FIFO into a two-word head register. The FIFO's read enable now
+  depends only on the register's fill (`open`, `ret_rd_empty` and `head_count`), and the decode
+  works from the registered word. The register is cleared with the FIFO's read side by
+  `core_flush`. A read-data word or slot request reaches the decode one core cycle later, which
+  is before acceptance and so outside the status latency budget.
+* free_list sums the freed chain and the four reservation returns into a registered
+  `pool_gain`, with the freed count entering last, and adds it to the pool a cycle later. A late
+  gain only holds the pool below the unreserved command blocks, and the 17-block subtract stays
+  in the cycle of the grant, so no reservation is granted without its blocks.
+* replay_engine sends its reads to the switch from a request register (`request_valid`, bank,
+  address), loaded in the cycle after each grant, which also keeps the free cycle between reads
+  that the `gap` flop gave before. The block queue's mux and the replay FIFO's level are no longer
+  in front of the switch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (core_clk, slow)
+     - Before (ns)
+     - Run A (ns)
+     - Run B (ns)
+   * - u_ret_fifo.rd_bin to u_ret_fifo.rd_gray
+     - -1.176
+     - met
+     - +4.26 (head register to head_count)
+   * - u_replay.free_ptr to u_free_list.pool
+     - -0.782
+     - met
+     - met
+   * - u_replay.bq_rd to u_bank0.addr_q
+     - below the ten listed
+     - -0.528
+     - +5.59
+   * - g_ingress buf_rd to the bank inputs
+     - below the ten listed
+     - -0.194
+     - -1.539
+   * - core_up to u_bank4.access_q
+     - below the ten listed
+     - not worst
+     - -1.584
+   * - Total
+     - WNS -1.176, TNS -13.111
+     - WNS -0.528, TNS -5.205
+     - WNS -1.584, TNS -249.138
+
+Run A met every core_clk endpoint but the bank inputs, whose worst path came from the replay
+engine's block queue. In run B the same bank inputs fail from every requester of the staging
+switch, because the switch arbitrates the return read, replay, return write and four port writes
+in one cycle and then steers the winner to eight banks spread over the die::
+
+    4.300 ^ core_up$_DFF_P_/CLK (sg13g2_sdfrbpq_2)
+    ...     nand3b (core_open), nor4, nor4, ... rw_grant, port pick, bank select
+   14.344 v u_stage.u_bank4.access_q$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+   -1.584   slack (VIOLATED)
+
+The ingress path to the same inputs went from -0.194 to -1.539 ns with no change in its own RTL,
+so the switch's slack moves by more than a nanosecond between placements. The other groups of
+run B were hclk +6.835, rx_clk +0.778 and ltx_clk +1.043 ns, and the worst hold was -0.721 ns at
+the banks' write data as before.
+
+The target of -0.47 ns is missed. The switch needs its own stage, for example a registered grant
+with the bank inputs driven from it, which moves every staging access one cycle later and so
+changes the read latency that stage_core gives the replay engine and ret_stage.
+
 Open
 ----
 
-* Setup misses the target by 0.7 ns until the RTL changes above are made.
+* Setup misses the target at the staging switch's bank inputs (-1.584 ns in run B).
 * replay_engine synchronizes its done pointer with its own two registers (`done_sync1`,
   `done_sync2`) instead of sync_2ff.
 * The partitions' scan chains are not joined to the top's scan ports, and the top has 16 scan

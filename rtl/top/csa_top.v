@@ -489,6 +489,7 @@ module csa_top #(
     .clk            (core_clk),
     .rst_n          (core_rst_n_int),
     .open           (core_open),
+    .flush          (core_flush),
     .ret_rd_en      (ret_rd_en),
     .ret_rd_data    (ret_rd_data),
     .ret_rd_empty   (ret_rd_empty),

@@ -74,7 +74,10 @@ module free_list (
 
   reg  [3:0] want;
   reg  [3:0] resv_pick;
-  reg  [9:0] pool_gain;
+  reg  [4:0] returned [0:3];
+  reg  [6:0] return_sum;
+  reg  [6:0] pool_gain;                 // blocks freed or returned in the cycle before
+  wire [4:0] freed;
 
   // READY BLOCKS
   assign ready_level = ready_wr - ready_rd;
@@ -183,14 +186,18 @@ module free_list (
     if (pool < RESV_SIZE) begin
       resv_pick = 4'd0;
     end
-    pool_gain = append ? {5'd0, free_count} : 10'd0;
     for (i = 0; i < 4; i = i + 1) begin
-      if (end_seen[i]) begin
-        pool_gain = pool_gain + RESV_SIZE - {5'd0, end_blocks[i*5 +: 5]};
-      end
+      returned[i] = end_seen[i] ? RESV_SIZE[4:0] - end_blocks[i*5 +: 5] : 5'd0;
     end
+    return_sum = ({2'b00, returned[0]} + {2'b00, returned[1]}) +
+                 ({2'b00, returned[2]} + {2'b00, returned[3]});
   end
 
+  assign freed = append ? free_count : 5'd0;
+
+  // Freed and returned blocks reach the pool a cycle late, through pool_gain, to keep the free
+  // pointer's mux off the pool's adder. A late gain only holds the pool below the command
+  // blocks that are really unreserved, so a reservation is never granted without its blocks.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pool       <= CMD_BLOCKS;
@@ -198,6 +205,7 @@ module free_list (
       resv_grant <= 4'd0;
       end_seen   <= 4'd0;
       end_blocks <= 20'd0;
+      pool_gain  <= 7'd0;
       for (i = 0; i < 4; i = i + 1) begin
         resv[i] <= 2'd0;
       end
@@ -205,7 +213,8 @@ module free_list (
       end_seen   <= iu_end;
       end_blocks <= iu_blocks;
       resv_grant <= resv_pick;
-      pool       <= pool + pool_gain - ((|resv_pick) ? RESV_SIZE : 10'd0);
+      pool_gain  <= return_sum + {2'b00, freed};
+      pool       <= pool + {3'd0, pool_gain} - ((|resv_pick) ? RESV_SIZE : 10'd0);
       if (|resv_pick) begin
         resv_turn <= resv_turn + 2'd1;
       end
@@ -223,7 +232,7 @@ module free_list (
       free_blocks <= 10'd512;
     end else begin
       free_blocks <= free_blocks
-                   + (append ? {5'd0, free_count} : 10'd0)
+                   + {5'd0, freed}
                    - {9'd0, take};
     end
   end

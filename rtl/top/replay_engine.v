@@ -63,7 +63,13 @@ module replay_engine #(
   reg [1:0]  bq_wr;
   reg [1:0]  bq_rd;
   reg [3:0]  stream_line;
-  reg        gap;
+
+  reg        request_valid;           // next line read, held until granted
+  reg [2:0]  request_bank;
+  reg [9:0]  request_addr;
+  reg        request_two;
+  reg        request_end;             // last line of its block
+  reg        request_last;            // last line of its IU
 
   reg [READ_LATENCY-1:0] meta_valid;
   reg [READ_LATENCY-1:0] meta_two;
@@ -91,6 +97,7 @@ module replay_engine #(
   wire        stream_ready;
   wire        last_line;
   wire        two_words;
+  wire        request_load;
   wire        issue;
   wire        push;
   wire        closed;
@@ -163,7 +170,10 @@ module replay_engine #(
   end
 
   // BLOCK WALK
-  assign walk_req    = walk_pending && core_open && (bq_level != 2'd2);
+  // Requests to the switch and the descriptor SRAM use the open flag one cycle late, which keeps
+  // the far-reaching guard output off the arbitration. A read granted in the cycle after the
+  // crossing closes is dropped at the FIFO, and the rewind sends its IU again.
+  assign walk_req    = walk_pending && open_history[0] && (bq_level != 2'd2);
   assign walk_block  = walk_current;
   assign walk_last   = walk_rdata[10];
   assign count_less  = walk_rdata[9:0] - 10'd1;
@@ -176,10 +186,13 @@ module replay_engine #(
   assign stream_ready = (bq_level != 2'd0);
   assign last_line    = (stream_line == bq_head[5:2]);
   assign two_words    = !(last_line && bq_head[0]);
-  assign read_req     = stream_ready && core_open && !gap &&
+  // Reads go to the switch from a request register, so that the block queue's mux and the
+  // replay FIFO's level stay off the switch's arbitration.
+  assign request_load = !request_valid && stream_ready && core_open &&
                         ({1'b0, fifo_level} + {1'b0, pending} <= 6'd14);
-  assign read_bank    = bq_head[8:6];
-  assign read_addr    = {bq_head[14:9], stream_line};
+  assign read_req     = request_valid && open_history[0];
+  assign read_bank    = request_bank;
+  assign read_addr    = request_addr;
   assign issue        = read_req && read_grant;
   assign push         = (out_left != 2'd0);
 
@@ -202,7 +215,12 @@ module replay_engine #(
       bq_wr        <= 2'd0;
       bq_rd        <= 2'd0;
       stream_line  <= 4'd0;
-      gap          <= 1'b0;
+      request_valid <= 1'b0;
+      request_bank <= 3'd0;
+      request_addr <= 10'd0;
+      request_two  <= 1'b0;
+      request_end  <= 1'b0;
+      request_last <= 1'b0;
       meta_valid   <= {READ_LATENCY{1'b0}};
       meta_two     <= {READ_LATENCY{1'b0}};
       meta_last    <= {READ_LATENCY{1'b0}};
@@ -222,7 +240,7 @@ module replay_engine #(
       bq_wr        <= 2'd0;
       bq_rd        <= 2'd0;
       stream_line  <= 4'd0;
-      gap          <= 1'b0;
+      request_valid <= 1'b0;
       meta_valid   <= {READ_LATENCY{1'b0}};
       out_left     <= 2'd0;
       pending      <= 5'd0;
@@ -257,11 +275,20 @@ module replay_engine #(
         end
       end
 
-      // Reads go out at most every other cycle, so that each line has two cycles to
-      // leave the output buffer.
-      gap <= issue;
+      // A line is set up only in the cycle after the last grant, so reads go out at most every
+      // other cycle and each line has two cycles to leave the output buffer.
+      if (request_load) begin
+        request_valid <= 1'b1;
+        request_bank  <= bq_head[8:6];
+        request_addr  <= {bq_head[14:9], stream_line};
+        request_two   <= two_words;
+        request_end   <= last_line;
+        request_last  <= last_line && bq_head[1];
+      end else if (issue) begin
+        request_valid <= 1'b0;
+      end
       if (issue) begin
-        if (last_line) begin
+        if (request_end) begin
           stream_line <= 4'd0;
           bq_rd       <= bq_rd + 2'd1;
         end else begin
@@ -269,8 +296,8 @@ module replay_engine #(
         end
       end
       meta_valid <= {meta_valid[LAST-1:0], issue};
-      meta_two   <= {meta_two[LAST-1:0], two_words};
-      meta_last  <= {meta_last[LAST-1:0], last_line && bq_head[1]};
+      meta_two   <= {meta_two[LAST-1:0], request_two};
+      meta_last  <= {meta_last[LAST-1:0], request_last};
 
       // output buffer
       if (meta_valid[LAST]) begin
@@ -282,7 +309,7 @@ module replay_engine #(
         out_word0 <= out_word1;
         out_left  <= out_left - 2'd1;
       end
-      pending <= pending + (issue ? (two_words ? 5'd2 : 5'd1) : 5'd0) - {4'd0, push};
+      pending <= pending + (issue ? (request_two ? 5'd2 : 5'd1) : 5'd0) - {4'd0, push};
     end
   end
 

@@ -3,6 +3,7 @@ module ret_stage (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         open,              // hclk side of the crossing is up
+  input  wire         flush,             // the crossing's read side is cleared
 
   // RETURN FIFO READ SIDE
   output wire         ret_rd_en,
@@ -73,6 +74,13 @@ module ret_stage (
   reg  [63:0] line_data;
   reg         line_final;
 
+  // HEAD REGISTER
+  reg  [1:0]  head_count;                // words held, head first
+  reg  [33:0] head_entry;
+  reg  [33:0] spare_entry;
+  wire        head_valid;
+  wire        consume;
+
   wire [1:0]  head_kind;
   wire [31:0] head_word;
   wire [1:0]  head_port;
@@ -86,19 +94,44 @@ module ret_stage (
   wire        abort;
   wire [8:0]  write_block;
 
-  assign head_kind = ret_rd_data[33:32];
-  assign head_word = ret_rd_data[31:0];
+  // The FIFO is read into a two-word head register, so that its read enable depends only on
+  // the register's fill and not on the decode of the word behind the FIFO's read mux.
+  assign ret_rd_en  = open && !ret_rd_empty && (head_count != 2'd2);
+  assign head_valid = (head_count != 2'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_count <= 2'd0;
+    end else if (flush) begin
+      head_count <= 2'd0;
+    end else begin
+      head_count <= head_count + {1'b0, ret_rd_en} - {1'b0, consume};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_count == 2'd0 || consume) begin
+      head_entry <= (head_count == 2'd2) ? spare_entry : ret_rd_data;
+    end
+    if (head_count == 2'd1 && !consume) begin
+      spare_entry <= ret_rd_data;
+    end
+  end
+
+  // HEAD DECODE
+  assign head_kind = head_entry[33:32];
+  assign head_word = head_entry[31:0];
   assign head_port = head_word[29:28];
 
-  assign head_payload   = !ret_rd_empty && (head_kind == KIND_WORD || head_kind == KIND_LAST);
+  assign head_payload   = head_valid && (head_kind == KIND_WORD || head_kind == KIND_LAST);
   assign completes_line = word_index[0] || (head_kind == KIND_LAST);
   assign line_free      = !line_valid || rw_grant;
 
   assign pop_word   = (wr_state == STAGE) && open && head_payload && (!completes_line || line_free);
-  assign pop_header = (wr_state == IDLE) && open && !ret_rd_empty && (head_kind == KIND_HEAD) &&
+  assign pop_header = (wr_state == IDLE) && open && head_valid && (head_kind == KIND_HEAD) &&
                       (frames[head_port] != 2'd2);
-  assign pop_other  = (wr_state == IDLE) && open && !ret_rd_empty && (head_kind != KIND_HEAD);
-  assign ret_rd_en  = pop_word || pop_header || pop_other;
+  assign pop_other  = (wr_state == IDLE) && open && head_valid && (head_kind != KIND_HEAD);
+  assign consume    = pop_word || pop_header || pop_other;
 
   assign final_done = (wr_state == STAGE) && line_valid && line_final && rw_grant;
 
