@@ -223,10 +223,47 @@ The target of -0.47 ns is missed. The switch needs its own stage, for example a 
 with the bank inputs driven from it, which moves every staging access one cycle later and so
 changes the read latency that stage_core gives the replay engine and ret_stage.
 
+Run C: the open flag one cycle late
+-----------------------------------
+
+Reading run B's paths again showed that every failing path to the bank inputs started at the
+core domain's up flag (`core_up`), one flop at the reset controller whose guard output `open`
+gated the replay engine's requests to the switch and to the descriptor SRAM. So the replay
+engine now takes that flag from its own one-cycle history register (`open_history[0]`), which
+sits beside the switch. A read granted in the cycle after the crossing closes is dropped at the
+replay FIFO, and the rewind that follows a closure sends its IU again. The bench passes every
+run with the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - WNS (ns)
+     - TNS (ns)
+     - Worst path
+   * - B
+     - -1.584
+     - -249.138
+     - `core_up` to `u_bank4.access_q`
+   * - C
+     - -0.074
+     - -0.107
+     - `g_ingress[2].buf_rd` to `u_bank1.addr_q[6]`
+
+Run C meets the target of -0.47 ns. Only three endpoints fail, all bank address inputs from one
+ingress buffer::
+
+    Startpoint: u_stage.g_ingress[2].u_ingress.buf_rd[1]$_DFF_PN0_
+    Endpoint: u_stage.u_bank1.addr_q[6]$_DFF_PN0_
+    -0.074   slack (VIOLATED)
+
+The worst hold at the fast corner is -0.722 ns, on the banks' write data into the SRAMs, and is
+left for hold repair after the clock tree. Utilization after placement is 52%.
+
 Open
 ----
 
-* Setup misses the target at the staging switch's bank inputs (-1.584 ns in run B).
+* Three bank address inputs miss setup by up to 0.074 ns (run C), inside the placement target.
 * replay_engine synchronizes its done pointer with its own two registers (`done_sync1`,
   `done_sync2`) instead of sync_2ff.
 * The partitions' scan chains are not joined to the top's scan ports, and the top has 16 scan

@@ -8,3 +8,4 @@ place-2,csa_top,place,,,,,,,scan stitch stopped: chain ended on a second stage c
 place-3,csa_top,place,-1.176,-13.111,-0.719,,,6186607,NUM_QUEUES 32; partition straps overlaid on TopMetal1; 16 scan chains; ltx hold not judged
 place-4,csa_top,place,-0.528,-5.205,-0.717,,,,return FIFO head register; pool gain registered; worst path replay block queue to bank0 inputs
 place-5,csa_top,place,-1.584,-249.138,-0.721,,,6193095,replay read request registered; staging switch arbitration to bank inputs fails from every requester
+place-6,csa_top,place,-0.074,-0.107,-0.722,,,6194058,replay requests take the open flag one cycle late; three bank address inputs from one ingress buffer fail
