@@ -55,3 +55,36 @@ come from a fixed pool, which would save about 4,000 cells.
 
 The queue count was set from the `csa_top` netlist built with `read_slang -G NUM_QUEUES=32`
 (scratch script under build/, same steps as the flow's).
+
+Fixed read-data blocks
+----------------------
+
+The return staging then lost its block table: each port's two read-data frames use fixed blocks,
+so nothing but a slot pointer and counts is stored. Counted with the same synthesis steps on the
+RTL of commit a70c14f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Without buffers
+     - Flops
+     - Clock gates
+     - Estimate
+   * - `csa_top` (32 queues)
+     - 25,574
+     - 23,714
+     - 7,439
+     - 285
+     - 17,000
+   * - `csa_port`
+     - 12,997
+     - 11,974
+     - 3,275
+     - 70
+     - 15,000
+
+The top is still 40% over its estimate and stays on the list of open targets. Most of the rest is
+flops that the plan asks for: the bank-side registers (8 x 141), the per-queue state, the ingress
+buffers (4 x 264) and the replay, return and status FIFOs.

@@ -19,11 +19,12 @@ Figures name the run that made them (run records in runs/). Open targets are mar
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload` | met in RTL simulation |
-| Status latency | at most 189.416 ns | 161.2 ns worst over all runs | bench, all runs | met in RTL simulation |
-| Partition size | 15,000 cells (estimate) | 11,972 without buffers | runs/synthesis.rst | met |
-| Top size | 17,000 cells (estimate) | 29,786 without buffers at 32 queues | runs/synthesis.rst | open |
-| Placed setup slack, `csa_port` | within 5% of the period before the tree | -0.185 ns (`ltx_clk`) | runs/csa_port.place.rst | met |
-| Placed setup slack, `csa_top` | within 5% of the period before the tree | not yet on the real netlist | | open |
+| Status latency | at most 189.416 ns | about 161 ns, worst over all runs | bench, every run | met in RTL simulation |
+| Partition size | 15,000 cells (estimate) | 11,974 without buffers | runs/synthesis.rst, shrink run | met |
+| Top size | 17,000 cells (estimate) | 23,714 without buffers at 32 queues | runs/synthesis.rst | open |
+| Placed setup slack, `csa_port` | within 5% of the period (-0.47 ns) | -0.147 ns (`ltx_clk`) | runs/csa_port.place.rst | met |
+| Placed setup slack, `csa_top` | within 5% of the period (-0.47 ns) | -0.074 ns | runs/csa_top.place.rst, run C | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | see signoff/pending | CI | open where listed |
 | Setup and hold at slow and fast with OCV | no negative slack | not routed | | open |
 | RX window and per-lane spread, TX offsets | link timing table | not routed | | open |
 | `core_clk` insertion 5.1 ns, skew 0.8 ns | flat | no clock tree yet | | open |
