@@ -95,7 +95,14 @@
       "+test=workload",
       "+test=errors",
       "+test=reset_rx",
-      "+test=ordering"
+      "+test=ordering",
+      "+test=registers",
+      "+test=status",
+      "+test=reset_core",
+      "+test=reset_host",
+      "+test=reset_min +seed=1",
+      "+test=reset_sweep",
+      "+test=reset_stopped"
     ]
   },
   "spec": "doc/interface.rst",

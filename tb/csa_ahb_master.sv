@@ -1,5 +1,6 @@
 module csa_ahb_master (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        core_rst_n,
   output logic        hsel,
   output logic [11:0] haddr,
@@ -19,6 +20,7 @@ module csa_ahb_master (
   bit          last_error;
   int          accesses;
   int          core_low_edges;
+  int          host_up_edges;
   bit          busy;
 
   initial begin
@@ -30,14 +32,17 @@ module csa_ahb_master (
     hwdata = '0;
   end
 
-  always @(posedge hclk)
+  always @(posedge hclk) begin
     core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+    host_up_edges = hresetn ? host_up_edges + 1 : 0;
+  end
 
   // The address phase is placed right after a rising edge and taken by the first edge
   // that sees hready high.
   task automatic access(input logic [11:0] address, input bit write, input logic [31:0] wdata,
                         input logic [2:0] size, output logic [31:0] rdata, output bit error);
     bit core_down_throughout;
+    bit core_down_at_start;
     bit previous_error;
     bit previous_ready;
 
@@ -53,6 +58,7 @@ module csa_ahb_master (
       @(posedge hclk);
     while (hready !== 1'b1);
     core_down_throughout = core_low_edges > CORE_SEEN_EDGES;
+    core_down_at_start = core_down_throughout && host_up_edges > 16;
     hsel <= 1'b0;
     htrans <= 2'b00;
     hwdata <= write ? wdata : 32'h0;
@@ -83,6 +89,9 @@ module csa_ahb_master (
       board.fail($sformatf("AHB access to %03h took %0d wait states", address, last_waits));
     if (core_down_throughout && !error && address >= 12'h100 && address < 12'h600)
       board.fail($sformatf("AHB access to %03h answered OKAY while the core domain was in reset", address));
+    if (core_down_at_start && error && last_waits != 1 && address >= 12'h100 && address < 12'h600)
+      board.fail($sformatf("AHB ERROR to %03h with the core domain down took %0d cycles, not two", address,
+                           last_waits + 1));
     busy = 1'b0;
   endtask
 

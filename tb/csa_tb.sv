@@ -7,6 +7,7 @@ module csa_tb;
   localparam realtime WORKLOAD_WINDOW_START_NS = 60000.0;
   localparam int      WORKLOAD_WINDOW_CYCLES   = 5000;
   localparam int      CORE_CYCLES_PER_LINE_WORD = 4;
+  localparam realtime LR_AFTER_RX_RESET_NS      = 250.0;   // four rx_clk, two core flops and one word, with margin
 
   localparam realtime HCLK_PERIOD = 20.0;
   localparam realtime RX_PERIOD   = 18.8216;
@@ -52,6 +53,7 @@ module csa_tb;
   logic        hresetn = 1'b0;
   logic [3:0]  rx_rst_n = '0;
   realtime     first_host_release = -1.0;
+  realtime     rx_fall_at [4];
 
   // DUT SIGNALS
   logic [19:0] rx_data [4];
@@ -196,6 +198,7 @@ module csa_tb;
 
   csa_ahb_master ahb (
     .hclk       (hclk),
+    .hresetn    (hresetn),
     .core_rst_n (core_rst_n),
     .hsel       (ahb_hsel),
     .haddr      (ahb_haddr),
@@ -424,6 +427,7 @@ module csa_tb;
       default: @(negedge rx_clk[3]);
     endcase
     rx_rst_n[port] = 1'b0;
+    rx_fall_at[port] = $realtime;
     links[port].expect_link_reset();
     repeat (cycles)
       case (port)
@@ -509,6 +513,12 @@ module csa_tb;
     ahb.access(address, write, 32'h1234_5678, size, data, error);
     if (!error)
       board.fail($sformatf("access to %03h size %0d write %0d was not answered with ERROR", address, size, write));
+  endtask
+
+  task automatic expect_short_error(input logic [11:0] address, input bit write, input logic [2:0] size);
+    expect_error(address, write, size);
+    if (ahb.last_error && ahb.last_waits != 1)
+      board.fail($sformatf("ERROR to %03h took %0d cycles, not two", address, ahb.last_waits + 1));
   endtask
 
   task automatic read_counter(input int port, input logic [7:0] offset, output int value);
@@ -713,6 +723,19 @@ module csa_tb;
     end
     write_timed(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
     check_timed(REG_IRQ_ENABLE, 32'h3, '1);
+
+    // each hclk register takes only its own writes
+    for (int i = 1; i <= 2; i++) begin
+      write_timed(REG_IRQ_ENABLE, i);
+      write_timed(REG_ID, ~i);
+      write_timed(REG_SCRATCH, ~i);
+      write_timed(REG_IRQ_STATUS, 32'h0);
+      write_timed(REG_CTRL, (i == 1) ? 32'h3 : 32'h1);
+      check_timed(REG_IRQ_ENABLE, i, '1);
+      check_timed(REG_SCRATCH, ~i, '1);
+      check_timed(REG_CTRL, 32'h1, '1);
+    end
+    write_timed(REG_SCRATCH, 32'h0);
     write_timed(REG_IRQ_ENABLE, 32'h0);
     write_timed(REG_CTRL, 32'hFFFF_FFFF);
     check_timed(REG_CTRL, 32'h1, '1);
@@ -730,13 +753,13 @@ module csa_tb;
     write_timed(REG_NUM_QUEUES, 32'h0);
     check_timed(REG_NUM_QUEUES, 32'd32, '1);
 
-    // bus errors
-    expect_error(REG_SCRATCH, 1'b0, 3'd1);
-    expect_error(REG_SCRATCH, 1'b1, 3'd0);
-    expect_error(REG_SCRATCH + 2, 1'b0, 3'd2);
-    expect_error(port_register(1, PORT_CTRL) + 1, 1'b1, 3'd2);
-    expect_error(12'h600, 1'b0, 3'd2);
-    expect_error(12'hFFC, 1'b1, 3'd2);
+    // bus errors, each answered in two cycles
+    expect_short_error(REG_SCRATCH, 1'b0, 3'd1);
+    expect_short_error(REG_SCRATCH, 1'b1, 3'd0);
+    expect_short_error(REG_SCRATCH + 2, 1'b0, 3'd2);
+    expect_short_error(port_register(1, PORT_CTRL) + 1, 1'b1, 3'd2);
+    expect_short_error(12'h600, 1'b0, 3'd2);
+    expect_short_error(12'hFFC, 1'b1, 3'd2);
     check_timed(REG_SCRATCH, 32'h0, '1);
 
     // counters against traffic
@@ -1254,7 +1277,7 @@ module csa_tb;
 
     // dropped frames between good ones
     for (int p = 0; p < 4; p++) begin
-      for (int fault = FAULT_CRC; fault <= FAULT_OPEN; fault++) begin
+      for (int fault = FAULT_CRC; fault <= FAULT_EOFA; fault++) begin
         send_iu(p, pair_of(p, 0), IU_COMMAND, 1'b1, 1'b0, 0, 1, 1);
         queue_frame(make_iu(p, pair_of(p, 1), IU_COMMAND, 1'b1, 1'b0, 0, 1,
                             fault == FAULT_LONG ? 540 : 6, fault, 0));
@@ -1519,6 +1542,25 @@ module csa_tb;
     wait_quiet(60000);
     check_timed(REG_FREE_BLOCKS, 32'd512, '1);
     check_timed(REG_RESERVATIONS, 32'h0000_00FF, '1);
+
+    // core reset with the receive release queues part way round, then maximum frames
+    // back to back, which need the whole receive buffer
+    for (int round = 0; round < 2; round++) begin
+      for (int p = 0; p < 4; p++)
+        send_iu(p, pair_of(p, 0), IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+      wait_quiet(20000);
+      pulse_core_reset(4);
+      recover();
+      for (int p = 0; p < 4; p++) begin
+        send_iu(p, pair_of(p, 1), IU_COMMAND, 1'b0, 1'b0, 0, 0, 2);
+        for (int i = 0; i < 5; i++)
+          send_iu(p, pair_of(p, 1), IU_DATA, 1'b0, 1'b0, 0, 0, 524);
+      end
+      wait_quiet(200000);
+      for (int p = 0; p < 4; p++)
+        check_counter(p, PORT_BAD_FRAMES, 0, "BAD_FRAMES");
+    end
+
     all_traffic(1'b1);
     #8000;
     all_traffic(1'b0);
@@ -1566,6 +1608,9 @@ module csa_tb;
     bit          error;
     link_frame   frame;
     int          frames_before;
+    int          lr_before;
+    realtime     lr_delay;
+    realtime     worst_lr_delay = 0.0;
 
     device.status_percent = 30;
     device.read_percent = 10;
@@ -1603,6 +1648,30 @@ module csa_tb;
     rx_rst_n[0] = 1'b1;
     wait_links_up(30000);
     check_counter(0, PORT_FRAMES_RX, frames_before, "FRAMES_RX");
+
+    // RECEIVE RESET SWEEP
+    // The channel slips its bit stream by one bit in each receive reset, so that the port
+    // must find the comma at every offset, and by one more pair in every other reset, so that
+    // words start on either rx_clk edge. The port sends nothing else, so LR follows the
+    // receive domain going down closely.
+    wait_quiet(20000);
+    for (int p = 0; p < 4; p++)
+      for (int step = 0; step < 20; step++) begin
+        lr_before = links[p].lr_seen;
+        links[p].lr_first_at = -1.0;
+        pulse_rx_reset(p, 4);
+        links[p].start_offset(1 + 20 * (step % 2));
+        wait_link_reset(p, lr_before);
+        if (links[p].lr_first_at >= 0) begin
+          lr_delay = links[p].lr_first_at - rx_fall_at[p];
+          if (lr_delay > worst_lr_delay)
+            worst_lr_delay = lr_delay;
+          if (lr_delay > LR_AFTER_RX_RESET_NS)
+            board.fail($sformatf("port %0d sent LR %0.1f ns after its receive reset pin fell", p, lr_delay));
+        end
+        #1000;
+      end
+    $display("note: LR at most %0.1f ns after a receive reset pin fell", worst_lr_delay);
 
     all_traffic(1'b1);
     #10000;
@@ -1829,6 +1898,21 @@ module csa_tb;
     $finish;
   endtask
 
+  // Each run gives every logical path its own S_ID and D_ID, drawn from the run's name and
+  // seed, so that the runs together set and clear every ID bit that the port echoes.
+  function automatic void choose_ids();
+    logic [31:0] mix = 32'h811C_9DC5 ^ seed;
+    for (int i = 0; i < test_name.len(); i++)
+      mix = (mix ^ test_name[i]) * 32'h0100_0193;
+    for (int p = 0; p < 4; p++)
+      for (int lp = 0; lp < 4; lp++) begin
+        mix = mix * 32'h0019_660D + 32'h3C6E_F35F;
+        links[p].channel_id[lp] = mix[31:8];
+        mix = mix * 32'h0019_660D + 32'h3C6E_F35F;
+        links[p].port_side_id[lp] = mix[31:8];
+      end
+  endfunction
+
   realtime watchdog_limit;
 
   initial begin
@@ -1849,6 +1933,7 @@ module csa_tb;
       board.fail("reference CRC disagrees with zlib");
 
     power_on();
+    choose_ids();
     wait_links_up(40000);
     #2000;
 

@@ -8,6 +8,9 @@ package csa_tb_pkg;
   localparam int FAULT_SHORT    = 4;
   localparam int FAULT_TYPE     = 5;
   localparam int FAULT_OPEN     = 6;
+  localparam int FAULT_EOFA     = 7;
+
+  localparam logic [15:0] EOFA_TAIL = 16'hF5F5;   // EOFa ends in D21.7 D21.7
 
   localparam int LINK_IDLE   = 0;
   localparam int LINK_LRR    = 1;
@@ -93,6 +96,7 @@ package csa_tb_pkg;
     int          frames_received;
     int          rrdy_received;
     int          lr_seen;
+    realtime     lr_first_at = -1.0;
     int          lrr_seen;
     int          activations;
     bit          checking;
@@ -184,7 +188,8 @@ package csa_tb_pkg;
         push_word(current.content[position-1], 4'b0000,
                   (current.fault == FAULT_CODE && current.fault_position == position - 1) ? 1 : -1);
       end else begin
-        push_set({K28_5, tx_rd ? 8'hB5 : 8'h95, current.eof_normal ? EOFN_TAIL : EOFT_TAIL});
+        push_set({K28_5, tx_rd ? 8'hB5 : 8'h95,
+                  (current.fault == FAULT_EOFA) ? EOFA_TAIL : current.eof_normal ? EOFN_TAIL : EOFT_TAIL});
       end
       words_sent++;
       position++;
@@ -456,6 +461,8 @@ package csa_tb_pkg;
         WORD_LR: begin
           fills_seen = 0;
           lr_seen++;
+          if (lr_first_at < 0)
+            lr_first_at = word_time;
           if (state != LINK_LRR) begin
             if (state == LINK_ACTIVE && board != null)
               board.link_down(port, UNSURE_MARGIN);
