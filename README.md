@@ -24,7 +24,7 @@ Figures name the run that made them (run records in runs/). Open targets are mar
 | Top size | 17,000 cells (estimate) | 23,714 without buffers at 32 queues | runs/synthesis.rst | open |
 | Placed setup slack, `csa_port` | within 5% of the period (-0.47 ns) | -0.147 ns (`ltx_clk`) | runs/csa_port.place.rst | met |
 | Placed setup slack, `csa_top` | within 5% of the period (-0.47 ns) | -0.074 ns | runs/csa_top.place.rst, run C | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | see signoff/pending | CI | open where listed |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 16 of 20; partition 24 of 30 and 16 of 20 | signoff mutants, both levels | met at the top, open at the partition (signoff/pending) |
 | Setup and hold at slow and fast with OCV | no negative slack | not routed | | open |
 | RX window and per-lane spread, TX offsets | link timing table | not routed | | open |
 | `core_clk` insertion 5.1 ns, skew 0.8 ns | flat | no clock tree yet | | open |
