@@ -216,3 +216,18 @@ Open
 * Scan shift was not simulated, and no shift-mode timing was run on the stitched chains.
 * check_power_grid passes in check_place. IR drop and routing over the Metal5 straps were not run.
 * Two SRAM-edge vias are missing (PDN-0110 at x = 849.6 um, VSS), not yet judged.
+
+Floor plan check on a bad input
+-------------------------------
+
+To show that the floor plan check fails, the receive buffer SRAM of the placed partition was
+turned to MX in a scratch copy (build/badfp/place.odb, written by a throwaway openroad script)
+and the check was pointed at it with `CHECK_DB`. It exits with 1::
+
+    FAIL: u_rx.u_buffer.u_rxbuf.u_macro lies outside the die
+    FAIL: _09498_ lies in the keep-out of u_rx.u_buffer.u_rxbuf.u_macro
+    FAIL: u_rx.u_buffer.u_rxbuf.u_macro is MX, expected R0
+    FAIL: u_rx.u_buffer.u_rxbuf.u_macro is not on the north edge
+    floor plan check: 4 failures in build/badfp/place.odb
+
+On the placed partition itself it reports `floor plan check: clean`.
