@@ -19,7 +19,7 @@ Figures name the run that made them (run records in runs/). Open targets are mar
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload` | met in RTL simulation |
-| Status latency | at most 189.416 ns | about 161 ns, worst over all runs | bench, every run | met in RTL simulation |
+| Status latency | at most 189.416 ns | 161.1 ns, worst over all runs | bench, every run (`bench_max_status_latency_ns`) | met in RTL simulation |
 | Partition size | 15,000 cells (estimate) | 11,974 without buffers | runs/synthesis.rst, shrink run | met |
 | Top size | 17,000 cells (estimate) | 23,714 without buffers at 32 queues | runs/synthesis.rst | open |
 | Placed setup slack, `csa_port` | within 5% of the period (-0.47 ns) | -0.147 ns (`ltx_clk`) | runs/csa_port.place.rst | met |
@@ -31,6 +31,26 @@ Figures name the run that made them (run records in runs/). Open targets are mar
 | `rx_clk` insertion 2.7 ns, skew 0.5 ns | flat | no clock tree yet | | open |
 | Static IR drop | 1.5% per level | not run | | open |
 | DRC and LVS | clean | no GDS | | open |
+
+## Known weaknesses
+
+These were found by unit benches, the models or reading, and are not yet covered by a fix or a
+test that fails on them.
+
+- The partition's release queue holds four frames and has no overflow guard; it relies on credit
+  allowing at most three undecided frames.
+- The framer needs the first read-data word within about 30 core cycles of its request and then
+  one word per four cycles on average. The top meets this in every bench run, but no check holds
+  it under the worst bank load.
+- The port counts LRR as sent once it has asked for it for eight cycles, rather than from the
+  transmitter.
+- The replay engine synchronizes its completion count with two registers of its own rather than
+  `sync_2ff`, and its `hclk`-side counter is cleared by the `hclk` reset rather than by the
+  crossing's flush.
+- A status that an `hresetn` cuts after its header was accepted is sent padded with zero words.
+- The partitions' scan chains are not yet joined to the top's scan ports.
+- The forwarded-clock delay cell is not yet sized from the extracted arcs, so `ltx_clk` misses
+  setup at placement by 0.147 ns.
 
 ## Tools
 
