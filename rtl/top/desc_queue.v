@@ -55,7 +55,9 @@ module desc_queue #(
   localparam [1:0] TAG_WALK  = 2'd2;
   localparam [1:0] TAG_FREE  = 2'd3;
 
-  integer i;
+  integer requester;
+  integer queue;
+  integer link;
 
   reg [3:0]  order [0:31];
   reg [5:0]  order_wr;
@@ -122,10 +124,10 @@ module desc_queue #(
   always @(*) begin
     take_queue = {QUEUE_BITS{1'b0}};
     take_first = 9'd0;
-    for (i = 0; i < 4; i = i + 1) begin
-      if (pick[i]) begin
-        take_queue = done_queue[i*QUEUE_BITS +: QUEUE_BITS];
-        take_first = done_first[i*9 +: 9];
+    for (requester = 0; requester < 4; requester = requester + 1) begin
+      if (pick[requester]) begin
+        take_queue = done_queue[requester*QUEUE_BITS +: QUEUE_BITS];
+        take_first = done_first[requester*9 +: 9];
       end
     end
   end
@@ -176,9 +178,9 @@ module desc_queue #(
       lock_queue <= {QUEUE_BITS{1'b0}};
       deq_valid  <= 1'b0;
       deq_first  <= 9'd0;
-      for (i = 0; i < NUM_QUEUES; i = i + 1) begin
-        head[i] <= 9'd0;
-        tail[i] <= 9'd0;
+      for (queue = 0; queue < NUM_QUEUES; queue = queue + 1) begin
+        head[queue] <= 9'd0;
+        tail[queue] <= 9'd0;
       end
     end else begin
       deq_valid <= deq_ack;
@@ -232,10 +234,10 @@ module desc_queue #(
     end else if (|link_req) begin
       mux_enable = 1'b1;
       mux_write  = 1'b1;
-      for (i = 3; i >= 0; i = i - 1) begin
-        if (link_req[i]) begin
-          mux_addr  = {1'b1, link_block[i*9 +: 9]};
-          mux_wdata = link_data[i*11 +: 11];
+      for (link = 3; link >= 0; link = link - 1) begin
+        if (link_req[link]) begin
+          mux_addr  = {1'b1, link_block[link*9 +: 9]};
+          mux_wdata = link_data[link*11 +: 11];
         end
       end
     end else if (fl_req) begin

@@ -42,6 +42,7 @@ module free_list (
   localparam [9:0] RESV_SIZE   = 10'd17;
 
   integer i;
+  integer port;
   integer turn_base;
 
   reg [8:0]  ready_block [0:3];
@@ -206,8 +207,8 @@ module free_list (
       end_seen   <= 4'd0;
       end_blocks <= 20'd0;
       pool_gain  <= 7'd0;
-      for (i = 0; i < 4; i = i + 1) begin
-        resv[i] <= 2'd0;
+      for (port = 0; port < 4; port = port + 1) begin
+        resv[port] <= 2'd0;
       end
     end else begin
       end_seen   <= iu_end;
@@ -218,8 +219,8 @@ module free_list (
       if (|resv_pick) begin
         resv_turn <= resv_turn + 2'd1;
       end
-      for (i = 0; i < 4; i = i + 1) begin
-        resv[i] <= resv[i] + {1'b0, resv_pick[i]} - {1'b0, end_seen[i]};
+      for (port = 0; port < 4; port = port + 1) begin
+        resv[port] <= resv[port] + {1'b0, resv_pick[port]} - {1'b0, end_seen[port]};
       end
     end
   end

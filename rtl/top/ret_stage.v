@@ -47,7 +47,10 @@ module ret_stage (
   localparam IDLE  = 1'b0;
   localparam STAGE = 1'b1;
 
-  integer p;
+  integer slot_port;
+  integer read_port;
+  integer data_port;
+  integer frame_port;
 
   reg  [9:0]  frame_length [0:7];
 
@@ -228,17 +231,17 @@ module ret_stage (
       slot_pair    <= 32'd0;
       slot_started <= 4'd0;
     end else begin
-      for (p = 0; p < 4; p = p + 1) begin
-        if (pop_other && head_kind == KIND_SLOT && head_port == p[1:0]) begin
-          slot_req[p]          <= 1'b1;
-          slot_pair[8*p +: 8]  <= head_word[27:20];
-        end else if (sts_sent[p]) begin
-          slot_req[p]     <= 1'b0;
-          slot_started[p] <= 1'b0;
-        end else if (sts_taken[p]) begin
-          slot_started[p] <= 1'b1;
-        end else if (!open && !slot_started[p]) begin
-          slot_req[p] <= 1'b0;
+      for (slot_port = 0; slot_port < 4; slot_port = slot_port + 1) begin
+        if (pop_other && head_kind == KIND_SLOT && head_port == slot_port[1:0]) begin
+          slot_req[slot_port]          <= 1'b1;
+          slot_pair[8*slot_port +: 8]  <= head_word[27:20];
+        end else if (sts_sent[slot_port]) begin
+          slot_req[slot_port]     <= 1'b0;
+          slot_started[slot_port] <= 1'b0;
+        end else if (sts_taken[slot_port]) begin
+          slot_started[slot_port] <= 1'b1;
+        end else if (!open && !slot_started[slot_port]) begin
+          slot_req[slot_port] <= 1'b0;
         end
       end
     end
@@ -331,32 +334,32 @@ module ret_stage (
     if (!rst_n) begin
       active  <= 4'd0;
       rd_slot <= 4'd0;
-      for (p = 0; p < 4; p = p + 1) begin
-        req_count[p]   <= 2'd0;
-        read_word[p]   <= 10'd0;
-        read_length[p] <= 10'd0;
-        credit[p]      <= 4'd8;
+      for (read_port = 0; read_port < 4; read_port = read_port + 1) begin
+        req_count[read_port]   <= 2'd0;
+        read_word[read_port]   <= 10'd0;
+        read_length[read_port] <= 10'd0;
+        credit[read_port]      <= 4'd8;
       end
     end else begin
-      for (p = 0; p < 4; p = p + 1) begin
-        if (!active[p] && req_count[p] != 2'd0) begin
-          active[p]      <= 1'b1;
-          read_word[p]   <= 10'd0;
-          read_length[p] <= frame_length[{p[1:0], rd_slot[p]}];
-          req_count[p]   <= req_count[p] - 2'd1 + {1'b0, rd_req[p]};
+      for (read_port = 0; read_port < 4; read_port = read_port + 1) begin
+        if (!active[read_port] && req_count[read_port] != 2'd0) begin
+          active[read_port]      <= 1'b1;
+          read_word[read_port]   <= 10'd0;
+          read_length[read_port] <= frame_length[{read_port[1:0], rd_slot[read_port]}];
+          req_count[read_port]   <= req_count[read_port] - 2'd1 + {1'b0, rd_req[read_port]};
         end else begin
-          req_count[p] <= req_count[p] + {1'b0, rd_req[p]};
+          req_count[read_port] <= req_count[read_port] + {1'b0, rd_req[read_port]};
         end
 
-        if (load && sel == p[1:0]) begin
-          read_word[p] <= read_word[p] + (two_words[p] ? 10'd2 : 10'd1);
-          credit[p]    <= credit[p] - (two_words[p] ? 4'd2 : 4'd1) + {3'd0, rd_credit[p]};
-          if (frame_end[p]) begin
-            active[p]  <= 1'b0;
-            rd_slot[p] <= !rd_slot[p];
+        if (load && sel == read_port[1:0]) begin
+          read_word[read_port] <= read_word[read_port] + (two_words[read_port] ? 10'd2 : 10'd1);
+          credit[read_port]    <= credit[read_port] - (two_words[read_port] ? 4'd2 : 4'd1) + {3'd0, rd_credit[read_port]};
+          if (frame_end[read_port]) begin
+            active[read_port]  <= 1'b0;
+            rd_slot[read_port] <= !rd_slot[read_port];
           end
         end else begin
-          credit[p] <= credit[p] + {3'd0, rd_credit[p]};
+          credit[read_port] <= credit[read_port] + {3'd0, rd_credit[read_port]};
         end
       end
     end
@@ -395,22 +398,22 @@ module ret_stage (
       hold_data  <= 128'd0;
       hold_last  <= 4'd0;
     end else begin
-      for (p = 0; p < 4; p = p + 1) begin
-        if (rr_rvalid && tag_port == p[1:0]) begin
-          rd_valid[p]          <= 1'b1;
-          rd_data[32*p +: 32]  <= rr_rdata[31:0];
-          rd_last[p]           <= tag_head[0] && !tag_head[1];
-          hold_valid[p]        <= tag_head[1];
-          hold_data[32*p +: 32] <= rr_rdata[63:32];
-          hold_last[p]         <= tag_head[0];
-        end else if (hold_valid[p]) begin
-          rd_valid[p]         <= 1'b1;
-          rd_data[32*p +: 32] <= hold_data[32*p +: 32];
-          rd_last[p]          <= hold_last[p];
-          hold_valid[p]       <= 1'b0;
+      for (data_port = 0; data_port < 4; data_port = data_port + 1) begin
+        if (rr_rvalid && tag_port == data_port[1:0]) begin
+          rd_valid[data_port]          <= 1'b1;
+          rd_data[32*data_port +: 32]  <= rr_rdata[31:0];
+          rd_last[data_port]           <= tag_head[0] && !tag_head[1];
+          hold_valid[data_port]        <= tag_head[1];
+          hold_data[32*data_port +: 32] <= rr_rdata[63:32];
+          hold_last[data_port]         <= tag_head[0];
+        end else if (hold_valid[data_port]) begin
+          rd_valid[data_port]         <= 1'b1;
+          rd_data[32*data_port +: 32] <= hold_data[32*data_port +: 32];
+          rd_last[data_port]          <= hold_last[data_port];
+          hold_valid[data_port]       <= 1'b0;
         end else begin
-          rd_valid[p] <= 1'b0;
-          rd_last[p]  <= 1'b0;
+          rd_valid[data_port] <= 1'b0;
+          rd_last[data_port]  <= 1'b0;
         end
       end
     end
@@ -421,19 +424,19 @@ module ret_stage (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_slot <= 4'd0;
-      for (p = 0; p < 4; p = p + 1) begin
-        frames[p] <= 2'd0;
+      for (frame_port = 0; frame_port < 4; frame_port = frame_port + 1) begin
+        frames[frame_port] <= 2'd0;
       end
     end else begin
-      for (p = 0; p < 4; p = p + 1) begin
-        if (pop_header && head_port == p[1:0]) begin
-          wr_slot[p] <= !wr_slot[p];
-        end else if (abort && cur_port == p[1:0]) begin
-          wr_slot[p] <= !wr_slot[p];
+      for (frame_port = 0; frame_port < 4; frame_port = frame_port + 1) begin
+        if (pop_header && head_port == frame_port[1:0]) begin
+          wr_slot[frame_port] <= !wr_slot[frame_port];
+        end else if (abort && cur_port == frame_port[1:0]) begin
+          wr_slot[frame_port] <= !wr_slot[frame_port];
         end
-        frames[p] <= frames[p] + {1'b0, pop_header && head_port == p[1:0]}
-                               - {1'b0, abort && cur_port == p[1:0]}
-                               - {1'b0, rr_rvalid && tag_head[0] && tag_port == p[1:0]};
+        frames[frame_port] <= frames[frame_port] + {1'b0, pop_header && head_port == frame_port[1:0]}
+                               - {1'b0, abort && cur_port == frame_port[1:0]}
+                               - {1'b0, rr_rvalid && tag_head[0] && tag_port == frame_port[1:0]};
       end
     end
   end

@@ -39,6 +39,7 @@ module stage_switch (
   // The return write and the ports share one write slot per cycle, which covers their
   // 0.74 line per cycle and lets every bank take the same write data.
   integer c;
+  integer stage;
   integer b;
   integer turn_base;
 
@@ -149,17 +150,17 @@ module stage_switch (
       rr_rvalid     <= 1'b0;
       rr_rdata      <= 64'd0;
       replay_rdata  <= 64'd0;
-      for (c = 0; c < 3; c = c + 1) begin
-        rr_bank_pipe[c]     <= 3'd0;
-        replay_bank_pipe[c] <= 3'd0;
+      for (stage = 0; stage < 3; stage = stage + 1) begin
+        rr_bank_pipe[stage]     <= 3'd0;
+        replay_bank_pipe[stage] <= 3'd0;
       end
     end else begin
       rr_valid_pipe       <= {rr_valid_pipe[1:0], rr_grant};
       rr_bank_pipe[0]     <= rr_bank;
       replay_bank_pipe[0] <= replay_bank;
-      for (c = 1; c < 3; c = c + 1) begin
-        rr_bank_pipe[c]     <= rr_bank_pipe[c-1];
-        replay_bank_pipe[c] <= replay_bank_pipe[c-1];
+      for (stage = 1; stage < 3; stage = stage + 1) begin
+        rr_bank_pipe[stage]     <= rr_bank_pipe[stage-1];
+        replay_bank_pipe[stage] <= replay_bank_pipe[stage-1];
       end
       rr_rvalid    <= rr_valid_pipe[2];
       rr_rdata     <= bank_rdata[rr_bank_pipe[2]*64 +: 64];
