@@ -77,7 +77,7 @@ module csa_tb;
   logic        ahb_hresp;
   logic [31:0] ahb_hrdata;
   logic        ahb_irq;
-  logic [15:0] scan_out;
+  logic [39:0] scan_out;
 
   // RUN STATE
   string       test_name;
@@ -167,7 +167,7 @@ module csa_tb;
     .core_rst_n    (core_rst_n),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (16'h0000),
+    .scan_in       (40'd0),
     .scan_out      (scan_out)
   );
 

@@ -51,8 +51,8 @@ module csa_top #(
   input  wire        core_rst_n,
   input  wire        scan_en,
   input  wire        test_mode,
-  input  wire [15:0] scan_in,
-  output wire [15:0] scan_out
+  input  wire [39:0] scan_in,
+  output wire [39:0] scan_out
 );
 
 
@@ -157,7 +157,7 @@ module csa_top #(
   wire         core_done;
   wire [31:0]  core_rdata;
 
-  assign scan_out = 16'd0;
+  assign scan_out = 40'd0;
 
   // RESETS AND CROSSING GUARDS
   reset_ctrl #(.PEERS(5)) u_core_reset (
