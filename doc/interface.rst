@@ -165,7 +165,7 @@ N is 0 to 3. Directions are seen from the block.
      - scan shift enable and test mode, 0 in functional operation
    * - `scan_in`, `scan_out`
      - in, out
-     - 16, 16
+     - 40, 40
      - per chain
      - south
      - scan chains

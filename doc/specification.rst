@@ -359,6 +359,16 @@ synchronizer's first stage. Clock gates are `sg13g2_slgcp_1` behind the `clock_g
 the staging bank registers and the replay engine, with the test enable on `scan_en`. `test_mode`
 bypasses the reset controllers. The scan ports are declared in the RTL at both levels.
 
+The partition has eight scan ports. Its flops are stitched by location into the fewest chains of
+each domain within the limit, and the remaining ports go to the domain whose longest chain they
+shorten most (six `core_clk` chains and two `rx_clk` chains). The flow writes the chain list next
+to the partition's other views. At the top each of the 32 partition chains continues at a top
+scan port of its own, so the top has 40. Top flops of the same clock fill the chains in front of
+the partitions' `core_clk` chains up to an even length, with a lockup latch on the last top flop's
+clock before the partition pin, and the top's own `hclk` and `core_clk` chains take the remaining
+ports. The `rx_clk` chains run from their top port straight into the partition, since no top flop
+shares their clock.
+
 Size
 ----
 

@@ -1,5 +1,7 @@
-include = "signoff/csa_top.limits.toml"
+include = ["signoff/csa_top.limits.toml", "signoff/csa_top.power.toml"]
 design = "designs/csa_top.json"
+# Detailed routing, DRC and LVS of the 3.8 x 3.0 mm top take longer than the default time-outs.
+patience = 3
 
 [files]
 synth = "build/csa_top/synth.v"
@@ -25,9 +27,15 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "csa_port"
-lef = "build/csa_port/abstract/csa_port.lef"
-gds = "build/csa_port/final.gds"
-lib = { slow = "build/csa_port/abstract/csa_port_slow.lib", typical = "build/csa_port/abstract/csa_port_typ.lib", fast = "build/csa_port/abstract/csa_port_fast.lib" }
+lef = "build/csa_port/views/csa_port.lef"
+gds = "build/csa_port/views/csa_port.gds"
+lib = { slow = "build/csa_port/views/csa_port_slow.lib", typical = "build/csa_port/views/csa_port_typ.lib", fast = "build/csa_port/views/csa_port_fast.lib" }
+
+# SCAN LOCKUPS
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain leaves top flops for a partition; open while the clock is low, each holds the last top bit through the high phase"
 
 # PORT BUDGETS
 # The scan pins do nothing in functional operation. They get half a core period each way, so that
