@@ -1,41 +1,103 @@
 LEVEL ?= csa_port
 BUILD := build/$(LEVEL)
-OPENROAD := openroad -threads 4 -exit -no_init
-RTL := $(wildcard rtl/*/*.v)
+THREADS ?= 4
+OPENROAD := openroad -threads $(THREADS) -exit -no_init
+RTL_csa_port := $(wildcard rtl/common/*.v rtl/port/*.v)
+RTL_csa_top := $(wildcard rtl/*/*.v)
+RTL := $(RTL_$(LEVEL))
+CFG := flow/$(LEVEL).cfg.tcl
+SDC := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 
 export LEVEL
 
-.PHONY: synth floorplan pdn place abstract image check_floorplan check_place check model clean
+.PHONY: synth floorplan pdn place cts route final views abstract image check_floorplan check_place check signoff model clean FORCE fourstate scan_shift
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
-abstract: $(BUILD)/abstract/$(LEVEL).lef
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+final: $(BUILD)/final.odb
+views: $(BUILD)/views/done
+abstract: $(BUILD)/abstract/done
 
-$(BUILD)/synth.v: flow/synth.tcl flow/abc.script flow/$(LEVEL).cfg.tcl $(RTL)
+# STAGE INPUTS
+# A stage is redone when the content of its inputs changes, not their dates, because a checkout
+# is laid anew while the build folder is kept.
+STAMP := $(BUILD)/stamps
+INPUTS_synth := $(RTL) flow/synth.tcl flow/abc.script $(CFG):SYNTHESIS
+INPUTS_floorplan := flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/kit.tcl $(SDC) "$(CFG):FLOOR PLAN"
+INPUTS_pdn := flow/pdn.tcl $(wildcard flow/$(LEVEL).pdn.tcl) "$(CFG):POWER GRID"
+INPUTS_place := flow/place.tcl flow/$(LEVEL).place.tcl flow/scan_chains.tcl flow/kit.tcl $(SDC) $(CFG):SCAN $(CFG):PLACEMENT
+INPUTS_cts := flow/cts.tcl flow/repair_sdc.tcl flow/clock_branches.tcl flow/sram_leaves.tcl flow/$(LEVEL).cts.tcl flow/kit.tcl $(SDC) "$(CFG):CLOCK TREE AND REPAIR"
+INPUTS_route := flow/route.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ROUTING
+INPUTS_final := flow/final.tcl flow/stream.py flow/feed_points.tcl flow/kit.tcl $(SDC) $(CFG):FINISHING
+INPUTS_views := flow/abstract.tcl flow/kit.tcl $(SDC)
+
+$(STAMP)/%.sum: FORCE
+	@flow/stamp.sh $@ $(INPUTS_$*)
+
+$(BUILD)/synth.v: $(STAMP)/synth.sum
 	mkdir -p $(BUILD)/logs
 	yosys -c flow/synth.tcl -q -l $(BUILD)/logs/synth.log
 
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/kit.tcl constraints/$(LEVEL).func.sdc
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(STAMP)/floorplan.sum
 	$(OPENROAD) flow/floorplan.tcl -log $(BUILD)/logs/floorplan.log
 
-$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb flow/pdn.tcl
+$(BUILD)/pdn.odb: $(BUILD)/floorplan.odb $(STAMP)/pdn.sum
 	$(OPENROAD) flow/pdn.tcl -log $(BUILD)/logs/pdn.log
 
-$(BUILD)/place.odb: $(BUILD)/pdn.odb flow/place.tcl flow/$(LEVEL).place.tcl flow/scan_chains.tcl
+$(BUILD)/place.odb: $(BUILD)/pdn.odb $(STAMP)/place.sum
 	$(OPENROAD) flow/place.tcl -log $(BUILD)/logs/place.log
 
-$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/place.odb flow/abstract.tcl
-	CORNER=fast $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_fast.log
-	CORNER=typ $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_typ.log
-	CORNER=slow $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_slow.log
+$(BUILD)/cts.odb: $(BUILD)/place.odb $(STAMP)/cts.sum
+	$(OPENROAD) flow/cts.tcl -log $(BUILD)/logs/cts.log
 
-# The placed layout for the run record. The GUI renders offscreen, and the picture is cut to 64
+$(BUILD)/route.odb: $(BUILD)/cts.odb $(STAMP)/route.sum
+	$(OPENROAD) flow/route.tcl -log $(BUILD)/logs/route.log
+
+$(BUILD)/final.odb: $(BUILD)/route.odb $(STAMP)/final.sum
+	$(OPENROAD) flow/final.tcl -log $(BUILD)/logs/final.log
+	$(PYTHON_EXE) flow/stream.py $(LEVEL)
+	cp $(BUILD)/final.gds $(BUILD)/views/$(LEVEL).gds
+	$(if $(filter csa_top,$(LEVEL)),$(OPENROAD) flow/feed_points.tcl -log $(BUILD)/logs/feed_points.log)
+
+# HAND-OFF VIEWS
+# The placed partition's views let the top start before the partition is routed. The routed
+# partition's views replace them from the top's routing on.
+$(BUILD)/abstract/done: $(BUILD)/place.odb $(STAMP)/views.sum
+	rm -rf $(BUILD)/abstract.new
+	mkdir -p $(BUILD)/abstract.new $(BUILD)/abstract
+	cp $(BUILD)/scan_chains.txt $(BUILD)/abstract.new/$(LEVEL).scan_chains.txt
+	STAGE=place VIEWS=abstract CORNER=fast $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_fast.log
+	STAGE=place VIEWS=abstract CORNER=typ $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_typ.log
+	STAGE=place VIEWS=abstract CORNER=slow $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_slow.log
+	flow/update_views.sh $(BUILD)/abstract.new $(BUILD)/abstract
+	touch $@
+
+$(BUILD)/abstract/$(LEVEL).lef: $(BUILD)/abstract/done
+	@test -f $@
+
+$(BUILD)/views/done: $(BUILD)/final.odb $(STAMP)/views.sum
+	rm -rf $(BUILD)/views.new
+	mkdir -p $(BUILD)/views.new $(BUILD)/views
+	cp $(BUILD)/scan_chains.txt $(BUILD)/views.new/$(LEVEL).scan_chains.txt
+	STAGE=final VIEWS=views CORNER=fast $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/views_fast.log
+	STAGE=final VIEWS=views CORNER=typ $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/views_typ.log
+	STAGE=final VIEWS=views CORNER=slow $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/views_slow.log
+	flow/update_views.sh $(BUILD)/views.new $(BUILD)/views
+	touch $@
+
+$(BUILD)/views/$(LEVEL).lef: $(BUILD)/views/done
+	@test -f $@
+
+# Layout pictures for the run records. The GUI renders offscreen, and the picture is cut to 64
 # colours to keep it small.
-image: $(BUILD)/place.odb flow/image.tcl
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -no_init flow/image.tcl -log $(BUILD)/logs/image.log
-	convert $(BUILD)/place.png -colors 64 runs/$(LEVEL).place.png
+STAGE ?= place
+image: $(BUILD)/$(STAGE).odb flow/image.tcl
+	STAGE=$(STAGE) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -no_init flow/image.tcl -log $(BUILD)/logs/image.log
+	convert $(BUILD)/$(STAGE).png -colors 64 runs/$(LEVEL).$(STAGE).png
 
 # The flow fails on an unconstrained endpoint, a constraint that matches nothing, an illegal
 # macro or an unconnected supply.
@@ -50,6 +112,10 @@ check_floorplan: $(BUILD)/place.odb
 check:
 	tests/check.sh
 
+# Every level from the checkout to GDS, the sign-off command at each, and the project's own checks.
+signoff:
+	tests/signoff.sh
+
 # Protocol models, outside CI.
 model:
 	$(MAKE) -C model model
@@ -57,5 +123,22 @@ model:
 clean:
 	rm -rf $(BUILD)
 
-# The top places each partition by its abstract.
-build/csa_top/floorplan.odb: build/csa_port/abstract/csa_port.lef flow/csa_top.pdn.tcl
+# The top places each partition by its placed views and routes it by its routed ones.
+ifeq ($(LEVEL),csa_top)
+build/csa_port/abstract/done build/csa_port/views/done: FORCE
+	$(MAKE) LEVEL=csa_port THREADS=$(THREADS) $(notdir $(@D))
+
+build/csa_port/abstract/%: build/csa_port/abstract/done
+	@test -f $@
+
+build/csa_port/views/%: build/csa_port/views/done
+	@test -f $@
+
+build/csa_top/floorplan.odb: build/csa_port/abstract/csa_port.lef
+build/csa_top/place.odb: build/csa_port/abstract/csa_port.scan_chains.txt
+build/csa_top/route.odb: build/csa_port/views/csa_port.lef
+build/csa_top/final.odb: build/csa_port/views/csa_port.gds
+endif
+
+include flow/sims.mk
+-include flow/timing.mk

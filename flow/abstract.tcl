@@ -2,21 +2,29 @@
 set corners [list $::env(CORNER)]
 source flow/$::env(LEVEL).cfg.tcl
 source flow/kit.tcl
-read_db $build/place.odb
+read_db $build/$::env(STAGE).odb
 
-set views $build/abstract
+set views $build/$::env(VIEWS).new
 file mkdir $views
 
 # CONSTRAINTS
 # The views are written without set_driving_cell, which would otherwise be counted into every arc,
 # and without the forwarded clock, which turns its own port into a clock pin with an arc to itself.
-# The top defines that clock on its own port, behind the view's core_clk to tx_clk arc.
+# The top defines that clock on its own port, behind the view's core_clk to tx_clk arc. Case
+# analysis on scan_en and test_mode is left out too, so that one view serves both modes.
 set sdc $views/[file rootname [file tail $func_sdc]].abstract.sdc
-exec grep -v -e {^set_driving_cell} -e {ltx_clk} $func_sdc > $sdc
-read_sdc $sdc
-set_wire_rc -signal -layer Metal3
-set_wire_rc -clock -layer Metal5
-estimate_parasitics -placement
+exec grep -v -e {^set_driving_cell} -e {ltx_clk} -e {^set_case_analysis} $func_sdc > $sdc
+if {$::env(STAGE) eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  set_propagated_clock [all_clocks]
+  read_spef $build/views/${level}_$::env(CORNER).spef
+} else {
+  read_sdc $sdc
+  set_wire_rc -signal -layer Metal3
+  set_wire_rc -clock -layer Metal5
+  estimate_parasitics -placement
+}
 
 # VIEWS
 write_timing_model -library_name ${level}_$::env(CORNER) -cell_name $level $views/${level}_$::env(CORNER).lib

@@ -42,3 +42,19 @@ set scan_chain_length 800
 # PLACEMENT
 set place_density 0.60
 set signal_layers Metal2-Metal5
+
+# CLOCK TREE AND REPAIR
+set clock_layers Metal3-Metal5
+set cts_cluster_diameter 80
+set cts_buffer_distance 150
+set setup_margin 0.05
+set hold_margin 0.08
+set tx_repeater_spacing 350.0
+set tx_branch_latency 1.1
+set tx_delay_candidates {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# FINISHING
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -3,6 +3,7 @@ set build build/csa_top
 set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
 set block_masters {csa_port}
 set block_views build/csa_port/abstract
+set routed_block_views build/csa_port/views
 set func_sdc constraints/csa_top.func.sdc
 
 # SYNTHESIS
@@ -45,3 +46,19 @@ set scan_chain_length 800
 # PLACEMENT
 set place_density 0.60
 set signal_layers Metal2-Metal5
+
+# CLOCK TREE AND REPAIR
+set clock_layers Metal3-Metal5
+set cts_cluster_diameter 80
+set cts_buffer_distance 150
+set setup_margin 0.05
+set hold_margin 0.08
+set block_latency_file build/csa_port/clock_latency.txt
+set partition_repeater_spacing 400.0
+
+# ROUTING
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# FINISHING
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+set chip_strap_pitch 151.2

@@ -67,7 +67,15 @@ proc fence {name type insts box} {
 }
 
 # SYNTHESIS BUFFERS
+# The designed delay cells are buffers to the tool, so they are held while the others go.
+set delay_cells [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_dlygate*"]
+if {[llength $delay_cells]} {
+  set_dont_touch $delay_cells
+}
 remove_buffers
+if {[llength $delay_cells]} {
+  unset_dont_touch $delay_cells
+}
 
 # AREA
 set cells {}

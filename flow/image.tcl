@@ -1,3 +1,3 @@
 source flow/$::env(LEVEL).cfg.tcl
-read_db $build/place.odb
-save_image -width 1000 $build/place.png
+read_db $build/$::env(STAGE).odb
+save_image -width 1000 $build/$::env(STAGE).png
