@@ -1,0 +1,58 @@
+source flow/$::env(LEVEL).cfg.tcl
+if {[info exists routed_block_views]} {
+  set block_views $routed_block_views
+}
+source flow/kit.tcl
+read_db $build/cts.odb
+set ::clock_tree_built 1
+source flow/repair_sdc.tcl
+read_sdc $repair_sdc
+set_propagated_clock [all_clocks]
+
+set_dont_use $dont_use
+set_wire_rc -signal -layer Metal3
+set_wire_rc -clock -layer Metal5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+file mkdir $build/reports
+
+# LEVEL STEPS BEFORE ROUTING
+if {[file exists flow/$level.route.tcl]} {
+  source flow/$level.route.tcl
+}
+
+# GLOBAL ROUTE
+# Metal2 is held back most, because its pin access crowds the detailed router.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+detailed_placement
+global_connect
+check_placement -verbose
+
+# TIMING AT GLOBAL ROUTE
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_connect
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_tns -digits 3
+report_wns -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+write_db $build/groute.odb
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/reports/route_drc.rpt -or_seed 1 \
+  -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+
+# ANTENNAS AFTER ROUTING
+check_antennas -report_file $build/reports/antenna.rpt
+write_db $build/route.odb

@@ -1,0 +1,49 @@
+#!/bin/bash
+# Builds every level from the checkout to GDS, signs each off, and runs the project's own checks.
+# Ends with one summary line.
+set -u
+export TMPDIR=/tmp
+cd "$(dirname "$0")/.."
+threads=${THREADS:-8}
+
+passed=0
+failed=0
+failed_names=""
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failed_names="$failed_names $name"
+  fi
+}
+
+# LAYOUT
+step port_layout make views image LEVEL=csa_port STAGE=final THREADS=$threads
+step top_layout make final image LEVEL=csa_top STAGE=final THREADS=$threads
+
+# SIGN-OFF
+# An open item on the pending list leaves a run OPEN, which passes here; SIGNOFF FAIL does not.
+step port_signoff signoff run signoff/csa_port.toml -j $threads --record
+step top_signoff signoff run signoff/csa_top.toml -j $threads --record
+
+# OWN CHECKS
+step port_fourstate make fourstate LEVEL=csa_port
+step top_fourstate make fourstate LEVEL=csa_top
+step port_scan_shift make scan_shift LEVEL=csa_port
+step top_scan_shift make scan_shift LEVEL=csa_top
+step flat_timing make flat_timing LEVEL=csa_top
+step port_link_table make link_table LEVEL=csa_port
+step top_link_table make link_table LEVEL=csa_top
+step port_utilization make utilization LEVEL=csa_port
+step top_utilization make utilization LEVEL=csa_top
+
+if [ -n "$failed_names" ]; then
+  echo "failed:$failed_names"
+fi
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
