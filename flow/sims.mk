@@ -1,0 +1,13 @@
+# Simulations beside the flow stages. The scan shift takes the final netlist by default, and at
+# the top the partition's final netlist as well.
+NETLIST ?= build/$(LEVEL)/views/$(LEVEL).v $(if $(filter csa_top,$(LEVEL)),build/csa_port/views/csa_port.v)
+CHAINS ?= build/$(LEVEL)/scan_chains.txt
+SIM_DIR ?= build/$(LEVEL)
+
+.PHONY: fourstate scan_shift
+
+fourstate:
+	tests/fourstate.sh --work $(SIM_DIR)/fourstate $(LEVEL)
+
+scan_shift:
+	tests/scan_shift.sh --work $(SIM_DIR)/scan_shift $(LEVEL) $(CHAINS) $(NETLIST)
