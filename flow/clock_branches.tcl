@@ -144,14 +144,14 @@ proc pin_names {iterms} {
   lmap iterm $iterms {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}
 }
 
-# A clock wire from one point to another, with a repeater each spacing um, driven from the source
-# net. Returns the net at the far end.
-proc repeated_wire {name source_net from to spacing} {
+# A clock wire from one point to another, with a repeater each spacing um and, where asked, one at
+# its start. Returns the net at the far end.
+proc repeated_wire {name source_net from to spacing {lead 0}} {
   lassign $from x0 y0
   lassign $to x1 y1
   set repeaters [expr {int(hypot($x1 - $x0, $y1 - $y0) / ($spacing * $::dbu))}]
   set net $source_net
-  for {set index 1} {$index <= $repeaters} {incr index} {
+  for {set index [expr {$lead ? 0 : 1}]} {$index <= $repeaters} {incr index} {
     set fraction [expr {double($index) / ($repeaters + 1)}]
     set location [list [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
     set repeater [place_cell sg13g2_buf_16 ${name}_repeater$index $location]

@@ -47,6 +47,7 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal3-Metal5
 set cts_cluster_diameter 80
 set cts_buffer_distance 150
+set cts_options {}
 set setup_margin 0.05
 set hold_margin 0.08
 set tx_repeater_spacing 350.0

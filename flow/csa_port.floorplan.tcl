@@ -96,4 +96,7 @@ foreach port [$block getBTerms] {
     lappend east_pins [$port getName]
   }
 }
-set_io_pin_constraint -pin_names $east_pins -region right:*
+# The receive buffer stands flush with the east edge and blocks Metal1 to Metal4 behind it, so the
+# east pins stay below it.
+set sram_bottom [expr {[[$rxbuf getBBox] yMin] / double($dbu) - $macro_halo}]
+set_io_pin_constraint -pin_names $east_pins -region "right:[expr {$core_lly + 10}]-$sram_bottom"

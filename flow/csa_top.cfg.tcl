@@ -50,7 +50,10 @@ set signal_layers Metal2-Metal5
 # CLOCK TREE AND REPAIR
 set clock_layers Metal3-Metal5
 set cts_cluster_diameter 80
-set cts_buffer_distance 150
+set cts_buffer_distance 250
+# The tree builder would otherwise delay the whole register tree to the partitions' pins plus
+# their Liberty insertion. The partition pins get branches of their own after the tree.
+set cts_options {-no_insertion_delay}
 set setup_margin 0.05
 set hold_margin 0.08
 set block_latency_file build/csa_port/clock_latency.txt

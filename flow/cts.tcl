@@ -13,7 +13,7 @@ source flow/clock_branches.tcl
 # Liberty's fanout limit of 8 holds on clock nets too, so no leaf takes more than eight sinks.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
-  -distance_between_buffers $cts_buffer_distance -balance_levels -apply_ndr none
+  -distance_between_buffers $cts_buffer_distance -apply_ndr none {*}$cts_options
 global_connect
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

@@ -18,12 +18,14 @@ foreach inst [$block getInsts] {
     }
   }
   if {$leaf eq ""} {
-    error "[$inst getName]: no read flop shares the SRAM's clock"
+    puts "[$inst getName]: read flops behind another clock gate, clock left on the tree"
+    continue
   }
   set leaf_driver [lindex [lmap pin [$leaf getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
   set parent [[[$leaf_driver getInst] findITerm A] getNet]
   if {[llength [$parent getITerms]] > 8} {
-    error "[$inst getName]: the read flops' leaf hangs on a full net [$parent getName]"
+    puts "[$inst getName]: the read flops' leaf hangs on a full net, clock left on the tree"
+    continue
   }
   set net [odb::dbNet_create $block [$inst getName]_clk]
   $net setSigType CLOCK
