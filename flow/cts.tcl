@@ -23,6 +23,7 @@ write_db $build/tree.odb
 
 # DEDICATED BRANCHES
 source flow/$level.cts.tcl
+source flow/fence_members.tcl
 detailed_placement
 global_connect
 estimate_parasitics -placement
@@ -41,6 +42,7 @@ report_worst_slack -min -digits 3
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+source flow/fence_members.tcl
 detailed_placement
 global_connect
 check_placement -verbose

@@ -29,6 +29,7 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+source flow/fence_members.tcl
 detailed_placement
 global_connect
 check_placement -verbose
@@ -37,6 +38,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+source flow/fence_members.tcl
 detailed_placement
 global_connect
 global_route -start_incremental
