@@ -64,15 +64,15 @@ $(BUILD)/final.odb: $(BUILD)/route.odb $(STAMP)/final.sum
 	$(if $(filter csa_top,$(LEVEL)),$(OPENROAD) flow/feed_points.tcl -log $(BUILD)/logs/feed_points.log)
 
 # HAND-OFF VIEWS
-# The placed partition's views let the top start before the partition is routed. The routed
-# partition's views replace them from the top's routing on.
-$(BUILD)/abstract/done: $(BUILD)/place.odb $(STAMP)/views.sum
+# The partition's views after its clock tree let the top start before the partition is routed.
+# The routed partition's views replace them from the top's routing on.
+$(BUILD)/abstract/done: $(BUILD)/cts.odb $(STAMP)/views.sum
 	rm -rf $(BUILD)/abstract.new
 	mkdir -p $(BUILD)/abstract.new $(BUILD)/abstract
 	cp $(BUILD)/scan_chains.txt $(BUILD)/abstract.new/$(LEVEL).scan_chains.txt
-	STAGE=place VIEWS=abstract CORNER=fast $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_fast.log
-	STAGE=place VIEWS=abstract CORNER=typ $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_typ.log
-	STAGE=place VIEWS=abstract CORNER=slow $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_slow.log
+	STAGE=cts VIEWS=abstract CORNER=fast $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_fast.log
+	STAGE=cts VIEWS=abstract CORNER=typ $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_typ.log
+	STAGE=cts VIEWS=abstract CORNER=slow $(OPENROAD) flow/abstract.tcl -log $(BUILD)/logs/abstract_slow.log
 	flow/update_views.sh $(BUILD)/abstract.new $(BUILD)/abstract
 	touch $@
 

@@ -82,8 +82,10 @@ set_input_delay {*}$core_side -max [expr {0.5 * $core_period}] [get_ports scan_i
 set_input_delay {*}$core_side -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$core_side -max [expr {0.5 * $core_period}] [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
-# The partition's view has no case condition on its scan multiplexers, so its scan inputs keep
-# their setup arcs here, where scan_en holds them unused. They are timed in shift mode.
+# With scan_en held low the scan data pins of every flop and partition are unused, but the flops'
+# and the partition view's setup checks on them stay. Scan paths are timed in shift mode.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
 set_false_path -to [get_pins u_port*/scan_in*]
 
 # CLOCK CROSSINGS

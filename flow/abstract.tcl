@@ -14,13 +14,17 @@ file mkdir $views
 # analysis on scan_en and test_mode is left out too, so that one view serves both modes.
 set sdc $views/[file rootname [file tail $func_sdc]].abstract.sdc
 exec grep -v -e {^set_driving_cell} -e {ltx_clk} -e {^set_case_analysis} $func_sdc > $sdc
-if {$::env(STAGE) eq "final"} {
+if {$::env(STAGE) ne "place"} {
   set ::clock_tree_built 1
-  read_sdc $sdc
+}
+read_sdc $sdc
+if {$::env(STAGE) eq "final"} {
   set_propagated_clock [all_clocks]
   read_spef $build/views/${level}_$::env(CORNER).spef
 } else {
-  read_sdc $sdc
+  if {$::env(STAGE) eq "cts"} {
+    set_propagated_clock [all_clocks]
+  }
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal5
   estimate_parasitics -placement

@@ -62,9 +62,8 @@ estimate_parasitics -placement
 # forwarded clock trails the data by the designed offset. The margins are those of the top's
 # sign-off, where the partition is a Liberty view: setup needs the early clock arc plus 0.035 ns to
 # exceed the late data arc, and hold needs the late clock arc less the early data arc below 0.55 ns.
-# The generated clock is taken away while the arcs are measured as data paths, because with both
-# corners loaded its latency mixes them. The constraints are read again after this step.
-delete_generated_clock [get_clocks ltx_clk]
+# The arcs are measured as data paths, because with both corners loaded the forwarded clock's
+# latency mixes them, and this stage reads the constraints without it.
 set delay_cell [sta::sta_to_db_inst [get_cells -filter "ref_name =~ sg13g2_dlygate*" [get_fanin -flat -only_cells -to [get_ports tx_clk]]]]
 proc arrival {to corner side} {
   set paths [find_timing_paths -to $to -unconstrained -corner $corner -path_delay $side -group_path_count 40 -endpoint_path_count 1]

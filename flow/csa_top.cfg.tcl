@@ -58,6 +58,7 @@ set setup_margin 0.05
 set hold_margin 0.08
 set block_latency_file build/csa_port/clock_latency.txt
 set partition_repeater_spacing 400.0
+set top_delay_tolerance 0.15
 
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

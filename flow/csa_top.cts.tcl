@@ -52,6 +52,45 @@ foreach inst $partitions {
   puts [format "%s: %d delay cells, reached %.3f ns" $pin_name $index [expr {[latency_of $pin_name core_clk $corner] * 1e9}]]
 }
 
+# TOP TREE DELAY
+# The far partitions' pins cannot be reached much before the top's mean, so the top's own tree
+# starts later instead: delay cells between the clock port and the tree's root buffers hold the
+# top's registers back until their mean meets that of the partitions' flops.
+set pin_sum 0.0
+foreach inst $partitions {
+  set pin_sum [expr {$pin_sum + [latency_of "[$inst getName]/core_clk" core_clk $corner]}]
+}
+set partition_mean [expr {$pin_sum / [llength $partitions] + [dict get $inside core_clk] * 1e-9}]
+set tree_loads [lmap pin [$root getITerms] {
+  expr {[string match u_port*_clk_repeater* [[$pin getInst] getName]] ? [continue] : $pin}
+}]
+set tree_net [odb::dbNet_create $block core_clk_tree]
+$tree_net setSigType CLOCK
+foreach pin $tree_loads {
+  $pin disconnect
+  $pin connect $tree_net
+}
+set head [place_cell sg13g2_buf_16 core_clk_tree_driver [net_driver_location $root]]
+[$head findITerm A] connect $root
+[$head findITerm X] connect $tree_net
+estimate_parasitics -placement
+set index 0
+while {[mean_latency core_clk $corner] < $partition_mean - $top_delay_tolerance * 1e-9} {
+  set delay [place_cell sg13g2_dlygate4sd3_1 core_clk_tree_delay$index [net_driver_location $root]]
+  set next [odb::dbNet_create $block core_clk_tree_delayed$index]
+  $next setSigType CLOCK
+  set input [$head findITerm A]
+  set previous [$input getNet]
+  $input disconnect
+  [$delay findITerm A] connect $previous
+  [$delay findITerm X] connect $next
+  $input connect $next
+  estimate_parasitics -placement
+  incr index
+}
+puts [format "top tree: %d delay cells, top mean %.3f ns, partition flops' mean %.3f ns" $index \
+  [expr {[mean_latency core_clk $corner] * 1e9}] [expr {$partition_mean * 1e9}]]
+
 # SRAM CLOCKS
 source flow/sram_leaves.tcl
 

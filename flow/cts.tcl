@@ -1,7 +1,8 @@
 source flow/$::env(LEVEL).cfg.tcl
 source flow/kit.tcl
 read_db $build/place.odb
-read_sdc $func_sdc
+source flow/repair_sdc.tcl
+read_sdc $repair_sdc
 
 set_dont_use $dont_use
 set_wire_rc -signal -layer Metal3
@@ -30,7 +31,6 @@ estimate_parasitics -placement
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from each clock's mean register arrival.
-source flow/repair_sdc.tcl
 read_sdc $repair_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -22,12 +22,13 @@ global_connect
 source flow/scan_chains.tcl
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
-# A top port wired straight to the partition pin in front of it gets no buffer, because the
+# A link port wired straight to the partition pin in front of it gets no buffer, because the
 # partition fills the rows behind the port and the legalizer finds no place for one.
 set partition_nets {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$port getSigType] in {POWER GROUND}} continue
+  if {![regexp {^(rx|tx)_} [$port getName]]} continue
   foreach pin [$net getITerms] {
     if {[[[$pin getInst] getMaster] getName] in $block_masters} {
       lappend partition_nets [$net getName]

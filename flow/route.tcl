@@ -4,6 +4,7 @@ if {[info exists routed_block_views]} {
 }
 source flow/kit.tcl
 read_db $build/cts.odb
+set block [ord::get_db_block]
 set ::clock_tree_built 1
 source flow/repair_sdc.tcl
 read_sdc $repair_sdc
@@ -27,13 +28,6 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
-# ANTENNAS
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-source flow/fence_members.tcl
-detailed_placement
-global_connect
-check_placement -verbose
-
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -56,5 +50,7 @@ detailed_route -output_drc $build/reports/route_drc.rpt -or_seed 1 \
   -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
 
 # ANTENNAS AFTER ROUTING
+# Antennas are judged here only. repair_antennas of this OpenROAD version stalled in its first
+# pass on the partition's global route, with jumpers and with diodes alike.
 check_antennas -report_file $build/reports/antenna.rpt
 write_db $build/route.odb
