@@ -10,7 +10,7 @@ SDC := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
 
 export LEVEL
 
-.PHONY: synth floorplan pdn place cts route final views abstract image check_floorplan check_place check signoff model clean FORCE fourstate scan_shift
+.PHONY: synth floorplan pdn place cts route eco final views abstract image check_floorplan check_place check signoff model clean FORCE fourstate scan_shift
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -18,6 +18,7 @@ pdn: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 views: $(BUILD)/views/done
 abstract: $(BUILD)/abstract/done
@@ -31,7 +32,8 @@ INPUTS_floorplan := flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/kit.tcl 
 INPUTS_pdn := flow/pdn.tcl $(wildcard flow/$(LEVEL).pdn.tcl) "$(CFG):POWER GRID"
 INPUTS_place := flow/place.tcl flow/fence_members.tcl flow/$(LEVEL).place.tcl flow/scan_chains.tcl flow/kit.tcl $(SDC) $(CFG):SCAN $(CFG):PLACEMENT
 INPUTS_cts := flow/cts.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/clock_branches.tcl flow/sram_leaves.tcl flow/$(LEVEL).cts.tcl flow/kit.tcl $(SDC) "$(CFG):CLOCK TREE AND REPAIR"
-INPUTS_route := flow/route.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ROUTING
+INPUTS_route := flow/route.tcl $(wildcard flow/$(LEVEL).route.tcl) flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ROUTING
+INPUTS_eco := flow/eco.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ECO
 INPUTS_final := flow/final.tcl flow/stream.py flow/feed_points.tcl flow/kit.tcl $(SDC) $(CFG):FINISHING
 INPUTS_views := flow/abstract.tcl flow/kit.tcl $(SDC)
 
@@ -57,7 +59,11 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(STAMP)/cts.sum
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(STAMP)/route.sum
 	$(OPENROAD) flow/route.tcl -log $(BUILD)/logs/route.log
 
-$(BUILD)/final.odb: $(BUILD)/route.odb $(STAMP)/final.sum
+# Last fixes on the routed database, as an ECO.
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMP)/eco.sum
+	$(OPENROAD) flow/eco.tcl -log $(BUILD)/logs/eco.log
+
+$(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMP)/final.sum
 	$(OPENROAD) flow/final.tcl -log $(BUILD)/logs/final.log
 	$(PYTHON_EXE) flow/stream.py $(LEVEL)
 	cp $(BUILD)/final.gds $(BUILD)/views/$(LEVEL).gds

@@ -31,15 +31,18 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide on a 75.6 um pitch. The chip's
-straps should cross them, and the block is fed where they cross. Nothing of the block lies above
-TopMetal1. The block's static IR drop budget is 1.5% of the supply, so the chip's own grid may drop
-another 1.5% to its pins.
+TopMetal2 straps are expected to cross them on a 151.2 um pitch, starting 75.6 um above the die's
+bottom edge, and the block is fed where they cross. The block's IR drop check takes exactly those
+crossings as its feed points. Nothing of the block lies above TopMetal1. The block's static IR
+drop budget is 1.5% of the supply, so the chip's own grid may drop another 1.5% to its pins.
 
 Hand-off views
 --------------
 
-The hand-off views of each level are the GDS, the LEF, one Liberty file per corner, the netlist,
-the SPEF and the SDC of each mode (in constraints/). So far the flow reaches global placement, and
-`make abstract` writes the partition's LEF and Liberty files from the placed database. Those views
-are estimates until the design is routed and signed off, and the README says which targets are
-still open.
+The hand-off views of each level are written by `make views` (the partition) and `make final`
+into build/LEVEL/views: the GDS, the LEF, one Liberty file per corner (slow, typ and fast, each
+written in a session with only that corner loaded, from the constraints without
+`set_driving_cell`), the netlist, the SPEF at each corner and the SDC of each mode, with the scan
+chain list beside them. The Liberty files carry the scan arcs, so that one view serves both modes.
+The top is placed and its tree is built against the partition's views after the partition's own
+tree, and it is routed and signed off against the routed partition's views.

@@ -63,6 +63,9 @@ set top_delay_tolerance 0.15
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
+# ECO
+set antenna_rounds 3
+
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set chip_strap_pitch 151.2

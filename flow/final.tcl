@@ -3,7 +3,7 @@ if {[info exists routed_block_views]} {
   set block_views $routed_block_views
 }
 source flow/kit.tcl
-read_db $build/route.odb
+read_db $build/eco.odb
 
 # FILL
 # Fill cells only. The decap cells break Metal1 spacing (M1.b) beside some cells.

@@ -39,11 +39,15 @@ foreach port [$block getBTerms] {
 if {[llength $partition_nets]} {
   set_dont_touch [get_nets $partition_nets]
 }
+# The scan controls are held by case analysis in this mode, and repair_design leaves constant nets
+# alone, so the case is lifted while their fan-out trees are built.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports
 global_connect
 repair_design
 global_connect
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 if {[llength $partition_nets]} {
   unset_dont_touch [get_nets $partition_nets]
 }

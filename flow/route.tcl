@@ -1,5 +1,7 @@
 source flow/$::env(LEVEL).cfg.tcl
-if {[info exists routed_block_views]} {
+# EARLY_VIEWS=1 routes the top against the partition's views after its tree, while the partition
+# itself is still being routed.
+if {[info exists routed_block_views] && ![info exists ::env(EARLY_VIEWS)]} {
   set block_views $routed_block_views
 }
 source flow/kit.tcl
@@ -46,8 +48,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $build/groute.odb
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/route_drc.rpt -or_seed 1 \
-  -bottom_routing_layer Metal1 -top_routing_layer [lindex [split $signal_layers -] end] -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -or_seed 1 -verbose 1
 
 # ANTENNAS AFTER ROUTING
 # Antennas are judged here only. repair_antennas of this OpenROAD version stalled in its first
