@@ -22,6 +22,9 @@ module reset_ctrl #(
   wire [PEERS-1:0] ack_sync;
   wire             all_acked;
 
+  // Kept in its own encoding: these flops have no reset, and a recoded state could power up in a
+  // code with no way out.
+  (* fsm_encoding = "none" *)
   reg  [1:0] state;
   reg  [4:0] timer;
   reg        rst_q_n;
