@@ -6,9 +6,11 @@ RTL_csa_port := $(wildcard rtl/common/*.v rtl/port/*.v)
 RTL_csa_top := $(wildcard rtl/*/*.v)
 RTL := $(RTL_$(LEVEL))
 CFG := flow/$(LEVEL).cfg.tcl
-SDC := constraints/$(LEVEL).func.sdc constraints/$(LEVEL).shift.sdc
+SDC := constraints/$(LEVEL).func.sdc
 
 export LEVEL
+
+.DELETE_ON_ERROR:
 
 .PHONY: synth floorplan pdn place cts route eco final views abstract image check_floorplan check_place check signoff model clean FORCE fourstate scan_shift
 

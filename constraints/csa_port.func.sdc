@@ -45,12 +45,16 @@ set_output_delay -clock ltx_clk -min 0.5 [get_ports tx_data*]
 
 # TOP INTERFACE
 set top_side [at_mean_arrival core_clk]
-set top_inputs [get_ports -filter "direction == input" {core_up port_id* cmd_* rsp_* reg_* scan_in*}]
+set top_inputs [get_ports -filter "direction == input" {core_up port_id* cmd_* rsp_* reg_*}]
 set top_outputs [get_ports -filter "direction == output" {rx_core_ack cmd_* rsp_* reg_* scan_out*}]
 set_input_delay {*}$top_side -max 6.0 $top_inputs
 set_input_delay {*}$top_side -min 0.2 $top_inputs
 set_output_delay {*}$top_side -max 6.0 $top_outputs
 set_output_delay {*}$top_side -min 0.0 $top_outputs
+# The scan inputs reach the receive flops far in the west under the crossing bound, so the top
+# hands them over within half a period.
+set_input_delay {*}$top_side -max 4.7 [get_ports scan_in*]
+set_input_delay {*}$top_side -min 0.2 [get_ports scan_in*]
 # The core reset reaches every core register here, so the top hands it over early.
 set_input_delay {*}$top_side -max 3.0 [get_ports core_rst_n]
 set_input_delay {*}$top_side -min 0.2 [get_ports core_rst_n]

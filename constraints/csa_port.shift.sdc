@@ -32,7 +32,9 @@ set_input_delay {*}$rx_side -max 10.0 [get_ports {rx_data* rx_rst_n}]
 set_input_delay {*}$rx_side -min 0.0 [get_ports {rx_data* rx_rst_n}]
 
 # LINK TRANSMIT
-set tx_side [at_mean_arrival ltx_clk]
+# The TX data register is a core_clk scan flop like any other here, and the forwarded clock has no
+# relation to the shifted data, so the data pins count from core_clk.
+set tx_side [at_mean_arrival core_clk]
 set_output_delay {*}$tx_side -max 10.0 [get_ports tx_data*]
 set_output_delay {*}$tx_side -min 0.0 [get_ports tx_data*]
 
@@ -44,3 +46,9 @@ set_input_delay {*}$top_side -max 10.0 $top_inputs
 set_input_delay {*}$top_side -min 0.0 $top_inputs
 set_output_delay {*}$top_side -max 10.0 $top_outputs
 set_output_delay {*}$top_side -min 0.0 $top_outputs
+
+# CLOCK CROSSINGS
+# The functional crossings between rx_clk and core_clk are captured by no flop while scan_en is
+# high. Their setup is timed on the common shift period, and their hold in functional mode.
+set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]

@@ -38,9 +38,9 @@ foreach link {0 1 2 3} {
   set rx_side [at_mean_arrival rx_clk$link]
   set_input_delay {*}$rx_side -max 10.0 [get_ports "rx_data$link* rx_rst_n$link"]
   set_input_delay {*}$rx_side -min 0.0 [get_ports "rx_data$link* rx_rst_n$link"]
-  set tx_side [at_mean_arrival ltx_clk$link]
-  set_output_delay {*}$tx_side -max 10.0 [get_ports tx_data$link*]
-  set_output_delay {*}$tx_side -min 0.0 [get_ports tx_data$link*]
+  # The TX data pins count from core_clk, whose scan flops drive them in shift.
+  set_output_delay {*}[at_mean_arrival core_clk] -max 10.0 [get_ports tx_data$link*]
+  set_output_delay {*}[at_mean_arrival core_clk] -min 0.0 [get_ports tx_data$link*]
 }
 
 # FABRIC
@@ -58,3 +58,11 @@ set_input_delay {*}$core_side -max 10.0 [get_ports {core_rst_n scan_in*}]
 set_input_delay {*}$core_side -min 0.0 [get_ports {core_rst_n scan_in*}]
 set_output_delay {*}$core_side -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
+
+# CLOCK CROSSINGS
+# The functional crossings are captured by no flop while scan_en is high. Their setup is timed
+# on the common shift period, and their hold in functional mode.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks rx_clk*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk*]

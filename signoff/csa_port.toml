@@ -24,6 +24,22 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
+reason = "reserved bits of the port registers, which a write ignores"
+
+[[allow]]
+what = "unread_input"
+names = ["rsp_note_data[10]", "rsp_note_data[11]", "rsp_note_data[12]", "rsp_note_data[13]", "rsp_note_data[14]", "rsp_note_data[15]", "rsp_note_data[16]", "rsp_note_data[17]", "rsp_note_data[18]", "rsp_note_data[19]", "rsp_note_data[28]", "rsp_note_data[29]", "rsp_note_data[30]", "rsp_note_data[31]", "rsp_rd_last"]
+reason = "the read-data note's reserved bits and the last-word flag: the port takes the pair and length from the note and counts the words itself"
+
+[[allow]]
+what = "unread_input"
+names = ["rsp_slot_pair[0]", "rsp_slot_pair[1]", "rsp_slot_pair[2]", "rsp_slot_pair[3]", "rsp_slot_pair[4]", "rsp_slot_pair[5]", "rsp_slot_pair[6]", "rsp_slot_pair[7]"]
+reason = "the slot request's pair, which the port already holds in the status header that it answers"
+
 # PORT BUDGETS
 [[timing.port]]
 name = "*"
@@ -118,7 +134,7 @@ load_ff = 20
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.2, 6.0]
+input_ns = [0.2, 4.7]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -132,8 +148,16 @@ load_ff = 20
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx.u_fifo.wr_gray", "u_rx.u_fifo.rd_gray"]
-reason = "Gray pointers of the receive FIFO between rx_clk and core_clk"
+from = ["u_rx.u_fifo.wr_gray", "u_rx.u_fifo.rd_gray", "u_rx.u_fifo.wr_bin[3]", "u_rx.u_fifo.rd_bin[3]"]
+gated_by = ["u_rx.rx_ctrl_up", "u_rx.u_rx_guard.peer_ack", "u_rx.u_rx_guard.peer_up", "core_up_in", "u_rx.u_core_guard.peer_ack", "u_rx.u_core_guard.peer_up"]
+reason = "Gray pointers of the receive FIFO between rx_clk and core_clk; each pointer's top bit equals its binary count's, and synthesis merged the two registers. The crossing guards clear the synchronizers while either domain is down"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_rx.u_fifo.storage*"]
+to = ["scan_out*"]
+reason = "two receive scan chains end on FIFO storage flops; scan_out is unused in functional operation and shifts with every clock on one period"
 
 [[crossing]]
 scheme = "qualified"
@@ -142,8 +166,13 @@ reason = "receive FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_up_in", "u_rx.u_rx_reset.up", "u_rx.u_rx_guard.seen_down", "u_rx.u_core_guard.seen_down"]
-reason = "reset handshake flags between the receive and core domains"
+from = ["core_up_in", "u_rx.rx_ctrl_up", "u_rx.core_seen_down", "u_rx.sync"]
+reason = "reset handshake flags and the word-sync flag between the receive and core domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_core_ack"]
+reason = "the receive domain's reset acknowledge leaves the partition; the top's core reset controller takes it through its own two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
