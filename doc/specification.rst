@@ -398,3 +398,10 @@ and the pair-state pipeline (see the model notes).
 
 The bench's throughput figure counts the words accepted on `rpl_*` over 5,000 `hclk` cycles that
 start 60 us after the first release of `hresetn`, scaled to words per 1,000 cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6d69059, the commit that widened the top's scan ports to 40. From
+there on the layout, the constraints and the testbench may change, but an RTL change needs a
+reason from a report, a review or a failing test, and its commit message gives that reason.

@@ -56,6 +56,10 @@ set tx_delay_candidates {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 
 
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 100
+set global_route_repair 1
+set global_route_options {}
+set detailed_route_options {}
 
 # ECO
 set antenna_rounds 3

@@ -61,7 +61,17 @@ set partition_repeater_spacing 400.0
 set top_delay_tolerance 0.15
 
 # ROUTING
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# First pass. The write data that the switch sends to all eight banks cannot cross the bank
+# columns, whose SRAMs block Metal1 to Metal4 and whose macro straps crowd Metal5, and global
+# routing overflowed (60,246 at two iterations, over the banks). The route is finished with the
+# overflow left in, timing repair on the congested estimate (WNS -2.85 ns, slow to converge) is
+# skipped, and detailed routing is cut short, so that the level reaches its GDS and sign-off sees
+# the misses.
+set congestion_iterations 3
+set global_route_repair 0
+set global_route_options {-allow_congestion}
+set detailed_route_options {-droute_end_iter 3}
 
 # ECO
 set antenna_rounds 3

@@ -21,6 +21,7 @@ proc check_parasitics {} {
     } else {
       set net [[get_pins $name] net]
     }
+    if {$net eq "NULL"} continue
     set pins [$net connected_pin_iterator]
     while {[$pins has_next]} {
       set pin [$pins next]

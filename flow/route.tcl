@@ -28,18 +28,21 @@ if {[file exists flow/$level.route.tcl]} {
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/congestion.rpt \
+  -verbose {*}$global_route_options
 
 # TIMING AT GLOBAL ROUTE
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
-source flow/fence_members.tcl
-detailed_placement
-global_connect
-global_route -start_incremental
-global_route -end_incremental
-estimate_parasitics -global_routing
+if {$global_route_repair} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin
+  source flow/fence_members.tcl
+  detailed_placement
+  global_connect
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 report_tns -digits 3
 report_wns -digits 3
 report_worst_slack -max -digits 3
@@ -48,7 +51,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 write_db $build/groute.odb
 
 # DETAILED ROUTE
-detailed_route -output_drc $build/reports/route_drc.rpt -or_seed 1 -verbose 1
+detailed_route -output_drc $build/reports/route_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
 
 # ANTENNAS AFTER ROUTING
 # Antennas are judged here only. repair_antennas of this OpenROAD version stalled in its first

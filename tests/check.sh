@@ -21,8 +21,8 @@ step() {
 }
 
 # FUNCTION AT BOTH LEVELS
-step port_bench signoff run signoff/csa_port.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_port_bench
-step top_bench signoff run signoff/csa_top.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci_top_bench
+step port_bench signoff run signoff/csa_port.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_port_bench
+step top_bench signoff run signoff/csa_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_top_bench
 
 # PARTITION THROUGH GLOBAL PLACEMENT
 step port_place make place LEVEL=csa_port

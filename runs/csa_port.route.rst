@@ -1,0 +1,132 @@
+Partition clock tree, routing and first sign-off
+================================================
+
+The partition ran from placement through its clock tree, routing, the antenna ECO, fill and GDS,
+and then through one whole `signoff run` in both modes. The runs used the RTL of commit 6d69059
+and the flow as committed up to 11d8c26, except where a section says otherwise. All of them ran
+with `THREADS=8` (`openroad -threads 8`).
+
+.. image:: csa_port.final.png
+   :alt: Routed partition
+
+Clock tree
+----------
+
+The tree builder runs with clusters of at most eight sinks, and the dedicated branches follow it
+(flow/csa_port.cts.tcl). The first tree placed the TX cluster at 0.75 ns against 1.58 ns for the
+rest of `core_clk`, and the forwarded clock missed by 0.92 ns. The cause was not the tree: the
+floor plan's `remove_buffers` had taken out the forwarded clock's delay cell, so `d` was zero.
+Holding the delay cells through buffer removal fixed it. The tool's own line from that run::
+
+    1     0.045    0.202    9.794 ^ tx_cluster_clk_repeater1/X (sg13g2_buf_16)
+    ...   (no delay cell between the divider and tx_clk)
+
+Hold repair with both corners loaded then stopped in OpenSTA (`Assertion '__n < this->size()'
+failed` in `RequiredCmp::requiredsSave`) on the forwarded-clock paths. Each stage now reads the
+constraints without the forwarded clock, and the TX window is judged by sign-off one corner at a
+time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure (slow corner, placement parasitics)
+   * - `core_clk` mean register insertion
+     - 1.28 ns (0.57 ns fast)
+   * - TX cluster branch
+     - 1.075 ns, 3 repeaters and one delay cell
+   * - `rx_clk` mean register insertion
+     - 1.10 ns (0.48 ns fast)
+   * - RX capture flops
+     - one driver, three leaves, tapped at 0.73 ns so they land at the domain mean
+   * - SRAM clocks
+     - each beside the leaf of 6 or 8 of its 32 read flops
+   * - Setup / hold after repair
+     - +0.269 ns / +0.038 ns
+
+The forwarded-clock delay cell is chosen from the arcs at both corners (values in ns, margins as
+the top's sign-off takes them)::
+
+    tx delay sg13g2_dlygate4sd1_1  slow: data 1.497-1.801 clock 1.736-1.982 setup -0.030 hold 0.066 ...
+    tx delay sg13g2_dlygate4sd2_1  slow: data 1.497-1.801 clock 1.812-2.075 setup 0.046 hold -0.028 ...
+    tx delay: sg13g2_dlygate4sd2_1, least margin -0.028 ns
+
+No kit cell puts `d` inside the window at both ends. The data arcs of the 20 bits spread by about
+0.1 ns, which with 5% derate on both arcs leaves the window about 0.075 ns wide in all.
+
+Routing
+-------
+
+The first global route overflowed on Metal3 (1671), all of it over the receive buffer. The SRAM
+stands flush with the east edge and hid the east pins behind it. The east pins now stay below it,
+and global routing ends with no overflow::
+
+    Metal2  54423  29050  53.38%  0 / 0 / 0
+    Metal3  96004  53636  55.87%  0 / 0 / 0
+    Total  435535 123319  28.31%  0 / 0 / 0
+
+`repair_antennas` stalled in its first pass twice (with jumpers, then with diodes only), with no
+progress for more than eight minutes, and was taken out of the global-route step. Detailed routing
+ended with no violations after three optimization passes. `check_antennas` then found 12 nets,
+all at SRAM data inputs or long gate nets. The ECO stage (flow/eco.tcl) puts a diode on each
+failing pin, holds every other cell, and routes only the touched nets again. The first round
+placed the diodes at the instance origin and left 3 nets, at SRAM inputs; with the diodes on the
+pins the second round left none.
+
+The scan enable reached every scan flop unbuffered in the first routed run (SCE slew 56 ns against
+2.51), because `repair_design` skips nets under case analysis. The case is now lifted while the
+fan-out trees are built.
+
+First whole sign-off run
+------------------------
+
+`signoff run signoff/csa_port.toml -j 6 --record`, on the layout of the RTL of commit 6d69059:
+SIGNOFF FAIL, 18 checks passed. DRC, LVS, routing, antenna, grid, placement, clocks, equivalence,
+bench and coverage passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+     - Action
+   * - gatesim
+     - 0 of 22
+     - link 2 never came up from random starts
+     - Yosys recoded the reset controller's state, which has no reset; fixed in the RTL, layout rebuilt
+   * - rtl
+     - 5 of 6
+     - the same three registers
+     - as above
+   * - power, ir
+     - no workload
+     - the workload run failed the same way
+     - as above
+   * - structure
+     - 29 unread inputs
+     - reserved and unused fields
+     - listed with reasons
+   * - crossings
+     - 3 of 7
+     - entries named renamed or merged registers
+     - entries mended; a crossings-only rerun passes
+   * - constrained
+     - 1
+     - scan inputs to the receive chains had no bound
+     - 4.7 ns budget in place of a false path
+   * - slack
+     - func hold -0.026 ns at slow on `tx_data[11]`; shift TX hold -0.525 ns; shift crossing hold -0.029 ns
+     - `d` of sd2 too long at slow; shift TX timed against the forwarded clock
+     - shift constraints mended; the func TX hold stays open
+   * - electrical
+     - 18 SRAM input pins over the slew limit at slow (worst 1.02 ns against 0.595)
+     - long nets into the receive buffer's data and address pins
+     - open
+   * - mutants
+     - 24 of 30 (26 needed)
+     - as listed in signoff/pending
+     - open
+
+Figures of that run: setup slack (func) +0.153 ns slow, +0.068 ns typical, +0.024 ns fast; clock
+latency 1.53 ns; clock skew 0.37 ns; port skew 0.27 ns; signal wire length 933,672 um.

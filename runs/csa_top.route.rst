@@ -1,0 +1,71 @@
+Top scan, clock tree and first routing
+======================================
+
+The top ran from its netlist of commit 6d69059 (40 scan ports) through placement, three clock
+trees and global routing, with each partition placed by the partition's views. Placement and the
+tree used the views written after the partition's own tree. All runs used five to eight threads.
+Every timing figure here rests on those views and on placement parasitics, so all are estimates.
+
+Scan
+----
+
+Each of the 32 partition chains continues at a scan port of its own (flow/scan_chains.tcl). The
+24 `core_clk` chains take 230 to 234 top flops each in front of their 462 or 463 partition flops,
+behind a `sg13g2_dllrq_1` lockup latch. `hclk` has seven chains of 185 to 190 flops, one top-only
+`core_clk` chain has 672 flops, and the eight `rx_clkN` chains run straight from their port into
+the partition::
+
+    scan chains: 7533 flops in 40 chains, 32 partition chains
+    chain 0: core_clk   693 flops,  230 at this level,   9043 um, ... to u_port0/scan_out[5]
+    chain 32: rx_clk0    251 flops,    0 at this level,      0 um, scan_in[32] to u_port0/scan_out[7]
+
+Clock tree
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Cause
+     - Change
+   * - A
+     - top register mean 4.45 ns, 361 delay buffers, setup -1.90 ns, hold -1.66 ns
+     - the tree builder delayed the register tree by 23 buffers to meet the partitions' pins plus
+       their Liberty insertion
+     - `-no_insertion_delay`, buffer distance 250 um, partition pins on wires of their own
+   * - B
+     - top mean 2.21 ns, partition pins 1.86 to 2.36 ns
+     - the partition view of the placed partition gave its clock pin 3.8 pF, the whole unbuffered
+       tree, so each pin buffer took 1.2 ns
+     - views written after the partition's tree; a buffer at the port leads each pin's wire
+   * - C
+     - partition pins 0.83 to 1.33 ns, top mean 2.85 ns, partition flops' mean 2.37 ns, setup
+       +0.054 ns, hold +0.079 ns after repair
+     - the pins cannot be reached early enough from the port at the south edge, so the top's tree
+       is held back by one delay cell
+     - a finer delay step would bring the two means within 0.2 ns
+
+Run C also stopped once in the legalizer (DPL-0036 on 27 tree buffers inside the `hclk` fence);
+cells that the tree and repairs leave in a fence now join its group before each legalization.
+
+Global routing
+--------------
+
+Global routing overflowed over the bank columns, at two iterations and with lower layer
+adjustments (Metal2 0.35, Metal3 0.3, above 0.1)::
+
+    Metal2   1097740  149043  13.58%   1 /  4 /  4752
+    Metal3   1418185  256089  18.06%   6 /  1 / 18876
+    Metal4   1569907  145521   9.27%   1 /  6 / 11209
+    Metal5   1732539  119955   6.92%   6 /  1 / 25409
+    Total    5818371  670608  11.53%  14 / 12 / 60246
+
+The nets with the most overflow are the staging switch's write data, each bit one net to the
+`wdata` register of all eight banks (for example net12331 to `u_stage.u_bankN.u_sram.wdata[44]`
+of banks 0 to 7), and the scan chains, which run in horizontal bands across the whole die. The
+SRAMs block Metal1 to Metal4 and the macro straps crowd Metal5 over them, so a net cannot cross a
+bank column except in the pair channels. Ten iterations with the flow's own adjustments left
+12,129. A first pass now finishes with the overflow left in, three detailed-routing passes and no
+timing repair at global route, so that the top reaches its GDS; the fix, one write-data register
+per bank column placed in the pair channel, or a bank-column scan order, is still to be made.

@@ -1,0 +1,23 @@
+name,figure,value
+csa_port,bench_port0_credit_throttled_us,164.5
+csa_port,bench_port0_rx_words_per_us,25.89
+csa_port,bench_port1_credit_throttled_us,211.5
+csa_port,bench_port1_rx_words_per_us,23.06
+csa_port,bench_port2_credit_throttled_us,170.5
+csa_port,bench_port2_rx_words_per_us,23.78
+csa_port,bench_port3_credit_throttled_us,175
+csa_port,bench_port3_rx_words_per_us,25.15
+csa_port,bench_replay_words_per_kcycle,1000
+csa_port,bench_status_latency_ns,160.28
+csa_port,cell_area_um2,351170
+csa_port,core_area_um2,796297
+csa_port,die_area_um2,810739
+csa_port,excepted_endpoints,124
+csa_port,exceptions,12
+csa_port,hold_slack_ns,-0.525485
+csa_port,max_delays_ns,9
+csa_port,period_ns,9.4118
+csa_port,setup_slack_ns,0.023769
+csa_port,synth_cells,12995
+csa_port,timed_endpoints,19481
+csa_port,wire_length_um,933672

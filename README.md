@@ -7,10 +7,13 @@ status accept locally, and the top level (`csa_top`) stages the IUs in eight SRA
 per device and replays them on a 32-bit stream, taking status and read data back on another. The
 target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow driven by make.
 
-![Placed partition](runs/csa_port.place.png)
+![Routed partition](runs/csa_port.final.png)
 
-The design is **not signed off**. It has reached global placement at both levels. Routing, the
-clock trees, GDS and a whole sign-off run are the next work.
+The design is **not signed off**. Both levels have been taken through their clock trees and
+routing. The partition has reached its GDS and one whole sign-off run in both modes
+(runs/csa_port.route.rst). The top has routed globally with overflow over the bank columns, and its
+first pass is finished with the overflow left in (runs/csa_top.route.rst); its whole sign-off run
+has not been made. The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
 ## Targets
 
@@ -20,17 +23,22 @@ Figures name the run that made them (run records in runs/). Open targets are mar
 | --- | --- | --- | --- | --- |
 | Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload` | met in RTL simulation |
 | Status latency | at most 189.416 ns | 161.1 ns, worst over all runs | bench, every run (`bench_max_status_latency_ns`) | met in RTL simulation |
-| Partition size | 15,000 cells (estimate) | 11,974 without buffers | runs/synthesis.rst, shrink run | met |
+| Partition size | 15,000 cells (estimate) | 11,902 mapped cells | partition sign-off run 1 (size) | met |
 | Top size | 17,000 cells (estimate) | 23,714 without buffers at 32 queues | runs/synthesis.rst | open |
-| Placed setup slack, `csa_port` | within 5% of the period (-0.47 ns) | -0.147 ns (`ltx_clk`) | runs/csa_port.place.rst | met |
-| Placed setup slack, `csa_top` | within 5% of the period (-0.47 ns) | -0.074 ns | runs/csa_top.place.rst, run C | met |
+| Setup, partition, func, slow / typ / fast | no negative slack, 5% OCV | +0.153 / +0.068 / +0.024 ns | partition sign-off run 1 | met |
+| Hold, partition | no negative slack | -0.026 ns (func, slow, `tx_data` output hold); -0.525 ns (shift, TX, constraints since mended) | partition sign-off run 1 | open |
+| TX window (forwarded-clock delay) | inside the window at both corners | no kit delay cell fits: sd2 leaves -0.028 ns at slow by the top's margins | runs/csa_port.route.rst | open |
+| Slew at SRAM inputs, partition | Liberty limit 0.595 ns (slow) | 18 pins over, worst 1.02 ns | partition sign-off run 1 | open |
+| Gate-level simulation | every run from random starts | 0 of 22 (recoded reset-controller state); RTL fixed, rerun pending | partition sign-off run 1 | open |
+| `core_clk` insertion in the partition | at most 1.5 ns | 1.28 ns mean at slow (placement parasitics); 1.53 ns sign-off clock latency | partition clock tree; sign-off run 1 | met in the partition |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | top mean 2.85 ns, partitions' flops 2.37 ns mean (estimates) | top clock tree run C | open (flat script not run on routed views) |
+| `rx_clk` insertion 2.7 ns, skew 0.4 ns | flat | 1.10 ns mean in the partition (estimate) | partition clock tree | open |
+| Static IR drop | 1.5% per level | not measured: the workload failed in gate simulation | partition sign-off run 1 | open |
+| DRC and LVS, partition | clean | DRC and LVS pass | partition sign-off run 1 | met |
+| DRC and LVS, top | clean | no whole run | | open |
+| Routing, top | no overflow | 12,129 after ten iterations | runs/csa_top.route.rst | open |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 16 of 20; partition 24 of 30 and 16 of 20 | signoff mutants, both levels | met at the top, open at the partition (signoff/pending) |
-| Setup and hold at slow and fast with OCV | no negative slack | not routed | | open |
-| RX window and per-lane spread, TX offsets | link timing table | not routed | | open |
-| `core_clk` insertion 5.1 ns, skew 0.8 ns | flat | no clock tree yet | | open |
-| `rx_clk` insertion 2.7 ns, skew 0.5 ns | flat | no clock tree yet | | open |
-| Static IR drop | 1.5% per level | not run | | open |
-| DRC and LVS | clean | no GDS | | open |
+| Coverage | 90% of lines and branches | partition coverage passes | partition sign-off run 1 | met at the partition |
 
 ## Known weaknesses
 
@@ -48,9 +56,12 @@ test that fails on them.
   `sync_2ff`, and its `hclk`-side counter is cleared by the `hclk` reset rather than by the
   crossing's flush.
 - A status that an `hresetn` cuts after its header was accepted is sent padded with zero words.
-- The partitions' scan chains are not yet joined to the top's scan ports.
-- The forwarded-clock delay cell is not yet sized from the extracted arcs, so `ltx_clk` misses
-  setup at placement by 0.147 ns.
+- The reset controllers' state flops have no reset. They rely on every power-up value leading to
+  HOLD, which holds for the RTL's encoding only, so the state is kept out of FSM recoding.
+- The TX window is about 0.075 ns wide in all once 5% derate falls on both arcs, and no kit delay
+  cell places the forwarded clock inside it at both corners.
+- The staging switch sends its write data to all eight banks on one net a bit, which the bank
+  columns' SRAMs leave almost no room to route at the top.
 
 ## Tools
 
@@ -63,13 +74,22 @@ rumur.
 
 | Command | What it does |
 | --- | --- |
-| `make check` | the test command of every landing (CI): bench at both levels, the partition through global placement with its checks, early constraint runs |
-| `make synth floorplan pdn place LEVEL=csa_port` | flow stages with a checkpoint each; `LEVEL=csa_top` for the top |
-| `make abstract LEVEL=csa_port` | the partition's LEF and one Liberty per corner |
+| `make check` | the test command of every landing (CI): bench, coverage and mutants at both levels, the partition through global placement with its checks, early constraint runs |
+| `make synth floorplan pdn place cts route eco final LEVEL=csa_port` | flow stages with a database each, redone when the content of their inputs changes; `LEVEL=csa_top` for the top |
+| `make views LEVEL=csa_port` | the partition's hand-off views in build/csa_port/views |
+| `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks (four-state and scan shift simulations, flat timing, link table, utilization) |
+| `make fourstate scan_shift flat_timing link_table utilization LEVEL=...` | the project's own checks one at a time |
 | `make model` | the two Murphi models (outside CI) |
 | `signoff run signoff/csa_top.toml` | sign-off of a level |
 
 The build folder is `build/`. Open items are listed in signoff/pending.
+
+## RTL freeze
+
+The RTL is frozen at commit 6d69059. After it, an RTL change needs a reason from a report, a review
+or a failing test, written in its commit. One such change has been made: the reset controller's
+state is kept out of FSM recoding, after gate simulation from random starts failed (commit
+message of that change).
 
 ## Documents
 
