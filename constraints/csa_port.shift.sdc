@@ -48,7 +48,8 @@ set_output_delay {*}$top_side -max 10.0 $top_outputs
 set_output_delay {*}$top_side -min 0.0 $top_outputs
 
 # CLOCK CROSSINGS
-# The functional crossings between rx_clk and core_clk are captured by no flop while scan_en is
-# high. Their setup is timed on the common shift period, and their hold in functional mode.
-set_false_path -hold -from [get_clocks rx_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+# The functional crossings between the registers of rx_clk and core_clk are captured by no flop
+# while scan_en is high. Their setup is timed on the common shift period, and their hold in
+# functional mode. Ports keep both checks.
+set_false_path -hold -from [all_registers -clock rx_clk] -to [all_registers -clock core_clk]
+set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock rx_clk]

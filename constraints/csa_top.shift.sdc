@@ -60,9 +60,8 @@ set_output_delay {*}$core_side -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
 
 # CLOCK CROSSINGS
-# The functional crossings are captured by no flop while scan_en is high. Their setup is timed
-# on the common shift period, and their hold in functional mode.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks rx_clk*] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk*]
+# The functional crossings between the registers of different clocks are captured by no flop
+# while scan_en is high. Their setup is timed on the common shift period, and their hold in
+# functional mode. Ports keep both checks.
+set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
+set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock core_clk]

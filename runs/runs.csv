@@ -9,3 +9,15 @@ place-3,csa_top,place,-1.176,-13.111,-0.719,,,6186607,NUM_QUEUES 32; partition s
 place-4,csa_top,place,-0.528,-5.205,-0.717,,,,return FIFO head register; pool gain registered; worst path replay block queue to bank0 inputs
 place-5,csa_top,place,-1.584,-249.138,-0.721,,,6193095,replay read request registered; staging switch arbitration to bank inputs fails from every requester
 place-6,csa_top,place,-0.074,-0.107,-0.722,,,6194058,replay requests take the open flag one cycle late; three bank address inputs from one ingress buffer fail
+place-4,csa_port,place,0.015,,-0.434,,,,east pins below the receive buffer; scan controls buffered with their case lifted
+cts-1,csa_port,cts,0.269,,0.038,,,,TX branch 1.075 ns; rx capture tapped at 0.73 ns; delay cell sd2 by the arcs; core mean 1.28 ns
+route-1,csa_port,route,,,,2420,,,global route overflow 2420 on Metal3 over the receive buffer; east pins hidden behind it
+route-2,csa_port,route,0.204,0.000,0.020,0,0,,detailed route clean; 12 antenna nets left
+eco-1,csa_port,eco,,,,0,0,,antenna diodes on the pins in two rounds; 0 antenna nets
+signoff-1,csa_port,signoff,0.024,,-0.525,0,0,351115,whole run: gatesim 0 of 22 from random starts (recoded reset state); crossings entries stale; SRAM input slew; TX hold
+signoff-2,csa_port,signoff,-0.018,,0.002,0,0,351115,whole run after the reset-state fix: gatesim 18 of 22; TX setup at fast; SRAM input slew; IR 1.24%
+cts-1,csa_top,cts,-1.901,,-1.655,,,,tree held to the partitions' Liberty insertion: top mean 4.45 ns with 361 delay buffers
+cts-2,csa_top,cts,,,,,,,partition pins 1.86 to 2.36 ns behind a 3.8 pF view pin; stopped in the legalizer (DPL-0036 in the hclk fence)
+cts-3,csa_top,cts,0.054,,0.079,,,6343433,views after the partition's tree; partition pins 0.83 to 1.33 ns; top tree held back by one delay cell
+route-1,csa_top,route,,,,12129,,,ten iterations; write data to all eight banks and scan bands cannot cross the bank columns
+route-2,csa_top,route,,,,45173,22661,,first pass: overflow kept, no repair at global route, three detailed passes
