@@ -194,6 +194,26 @@ on cells and nets.
 The modes are `func` and `shift`. In `shift` every clock input runs at 40 ns (uncertainty 1.2 ns),
 `scan_en` and `test_mode` are 1, and every port budget is 10 ns in and out.
 
+Clock trees
+~~~~~~~~~~~
+
+The tree builder balances each clock at a fanout of at most eight. A few branches are then built
+by script, because the plan needs them where a balanced tree would not put them:
+
+* The TX cluster (the divider and the 20 data flops) hangs on a branch of its own from the
+  partition's `core_clk` pin, with repeaters and delay cells up to about 1.1 ns of insertion.
+* The 20 RX capture flops hang on one driver and three leaves, tapped from the receive tree where
+  the leaves come out at the domain's mean insertion.
+* Each SRAM's clock pin gets a buffer of its own beside the leaf of most of its read flops, unless
+  those flops sit behind another clock gate.
+* At the top, each partition's `core_clk` pin gets a repeated wire of its own from the clock port,
+  and the top's own tree is held back by delay cells until the top registers' mean insertion meets
+  that of the partitions' flops (the top's insertion plus the partition's own mean).
+
+The forwarded-clock delay cell is chosen among the kit's delay cells from the placed TX arcs at
+both corners, by the margins of the top's sign-off, where the partition is a Liberty view and 5%
+derate falls on each whole arc.
+
 Resets
 ------
 

@@ -74,7 +74,8 @@ set global_route_options {-allow_congestion}
 set detailed_route_options {-droute_end_iter 3}
 
 # ECO
-set antenna_rounds 3
+# None in the first pass, whose routing still has the bank-column overflow in it.
+set antenna_rounds 0
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

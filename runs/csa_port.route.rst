@@ -130,3 +130,45 @@ bench and coverage passed.
 
 Figures of that run: setup slack (func) +0.153 ns slow, +0.068 ns typical, +0.024 ns fast; clock
 latency 1.53 ns; clock skew 0.37 ns; port skew 0.27 ns; signal wire length 933,672 um.
+
+Second whole sign-off run
+-------------------------
+
+The partition was rebuilt from synthesis with the reset controller's state kept out of FSM
+recoding (commit 721de0e, an RTL change after the freeze) and the mended constraints and
+entries, and `signoff run signoff/csa_port.toml -j 7 --record` ran again: SIGNOFF FAIL, 23 checks
+passed, with gatesim, slack, electrical and constrained failing and mutants open. A timing rerun
+(`--only timing`) after the shift-mode hold cut was narrowed to register pairs passes
+constrained; slack and electrical are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 1
+     - Run 2
+   * - gatesim
+     - 0 of 22
+     - 18 of 22
+   * - setup, func, slow / typ / fast (ns)
+     - +0.153 / +0.068 / +0.024
+     - +0.055 / +0.005 / -0.018
+   * - hold, worst (ns)
+     - -0.525 (shift TX)
+     - +0.002
+   * - IR drop
+     - not run (workload failed)
+     - 1.24% (14.9 mV), 15.7 mW
+   * - SRAM input pins over the slew limit (slow)
+     - 18
+     - 20
+   * - clock latency / skew (ns)
+     - 1.53 / 0.37
+     - 1.43 / 0.42
+
+Still open, each in signoff/pending: two gate-level runs (`errors`, `reset_stopped`) that fail from
+two of three random starts, the TX output setup at the fast corner, the receive buffer's input
+slews, and the mutant score. The project's own checks on this layout: the four-state reset run
+and the scan shift of all eight chains pass, the utilization check passes (55.0% synthesized
+against 54% planned), and the link table fails on the same TX setup at fast (-0.026 ns on
+`tx_data[1]`, runs/csa_port.link_table.csv).

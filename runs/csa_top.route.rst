@@ -69,3 +69,22 @@ bank column except in the pair channels. Ten iterations with the flow's own adju
 12,129. A first pass now finishes with the overflow left in, three detailed-routing passes and no
 timing repair at global route, so that the top reaches its GDS; the fix, one write-data register
 per bank column placed in the pair channel, or a bank-column scan order, is still to be made.
+
+First pass to GDS
+-----------------
+
+With the overflow kept, global routing ended at 45,173, and three detailed-routing passes left
+22,661 violations. `check_antennas` found 347 nets (421 pins), and the antenna ECO was not run on
+this pass. Fill, the database, the netlist, the SPEFs and the GDS were written (104 MB, 337
+cells, with the routed partition's GDS merged in). On the extracted layout, with the constraints
+that the repairs read (no forwarded clocks), the top's own report gives setup WNS -6.667 ns and
+TNS -4,910 ns at slow and hold -0.290 ns, since no timing was repaired after the tree. The top
+was routed against the partition's views after its tree (EARLY_VIEWS=1) and finished against its
+routed views.
+
+.. image:: csa_top.final.png
+   :alt: Top after its first routing pass
+
+The whole sign-off run of the top was not made in this pass. Its routing is not closed, and the
+run (DRC of the 3.8 x 3.0 mm layout, gate simulation of every bench run) did not fit the time
+that was left. What was run at the top is listed in the run table.

@@ -11,9 +11,9 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 
 The design is **not signed off**. Both levels have been taken through their clock trees and
 routing. The partition has reached its GDS and one whole sign-off run in both modes
-(runs/csa_port.route.rst). The top has routed globally with overflow over the bank columns, and its
-first pass is finished with the overflow left in (runs/csa_top.route.rst); its whole sign-off run
-has not been made. The RTL is frozen at commit 6d69059 (see RTL freeze below).
+(runs/csa_port.route.rst). The top has routed with overflow over the bank columns: its first pass
+kept the overflow, ended detailed routing with 22,661 violations and wrote its GDS
+(runs/csa_top.route.rst). Its whole sign-off run has not been made. The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
 ## Targets
 
@@ -23,22 +23,23 @@ Figures name the run that made them (run records in runs/). Open targets are mar
 | --- | --- | --- | --- | --- |
 | Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload` | met in RTL simulation |
 | Status latency | at most 189.416 ns | 161.1 ns, worst over all runs | bench, every run (`bench_max_status_latency_ns`) | met in RTL simulation |
-| Partition size | 15,000 cells (estimate) | 11,902 mapped cells | partition sign-off run 1 (size) | met |
+| Partition size | 15,000 cells (estimate) | 11,972 logic cells, 15,948 placed | partition sign-off run 2 | met |
 | Top size | 17,000 cells (estimate) | 23,714 without buffers at 32 queues | runs/synthesis.rst | open |
-| Setup, partition, func, slow / typ / fast | no negative slack, 5% OCV | +0.153 / +0.068 / +0.024 ns | partition sign-off run 1 | met |
-| Hold, partition | no negative slack | -0.026 ns (func, slow, `tx_data` output hold); -0.525 ns (shift, TX, constraints since mended) | partition sign-off run 1 | open |
-| TX window (forwarded-clock delay) | inside the window at both corners | no kit delay cell fits: sd2 leaves -0.028 ns at slow by the top's margins | runs/csa_port.route.rst | open |
-| Slew at SRAM inputs, partition | Liberty limit 0.595 ns (slow) | 18 pins over, worst 1.02 ns | partition sign-off run 1 | open |
-| Gate-level simulation | every run from random starts | 0 of 22 (recoded reset-controller state); RTL fixed, rerun pending | partition sign-off run 1 | open |
-| `core_clk` insertion in the partition | at most 1.5 ns | 1.28 ns mean at slow (placement parasitics); 1.53 ns sign-off clock latency | partition clock tree; sign-off run 1 | met in the partition |
+| Setup, partition, func, slow / typ / fast | no negative slack, 5% OCV | +0.055 / +0.005 / -0.018 ns (the last on `tx_data[1]`) | partition sign-off run 2 | open at fast |
+| Hold, partition, func and shift | no negative slack | +0.002 ns worst (fast) | partition sign-off run 2 and its timing rerun | met |
+| TX window (forwarded-clock delay) | inside the window at both corners | sd2 chosen; -0.018 ns output setup at fast, and the link table gives -0.026 ns at fast | partition sign-off run 2; runs/csa_port.link_table.csv | open |
+| Slew at SRAM inputs, partition | Liberty limit 0.595 ns (slow) | 20 pins over, worst 0.982 ns | partition sign-off run 2 | open |
+| Gate-level simulation | every run from random starts | 18 of 22; `errors` and `reset_stopped` fail from two of three random starts | partition sign-off run 2 | open |
+| `core_clk` insertion in the partition | at most 1.5 ns | 1.43 ns sign-off clock latency, 0.42 ns skew | partition sign-off run 2 | met |
 | `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | top mean 2.85 ns, partitions' flops 2.37 ns mean (estimates) | top clock tree run C | open (flat script not run on routed views) |
 | `rx_clk` insertion 2.7 ns, skew 0.4 ns | flat | 1.10 ns mean in the partition (estimate) | partition clock tree | open |
-| Static IR drop | 1.5% per level | not measured: the workload failed in gate simulation | partition sign-off run 1 | open |
-| DRC and LVS, partition | clean | DRC and LVS pass | partition sign-off run 1 | met |
+| Static IR drop | 1.5% per level | partition 1.24% (14.9 mV) at 15.7 mW; top not run | partition sign-off run 2 | met at the partition, open at the top |
+| DRC and LVS, partition | clean | DRC and LVS pass, no router violations | partition sign-off run 2 | met |
 | DRC and LVS, top | clean | no whole run | | open |
-| Routing, top | no overflow | 12,129 after ten iterations | runs/csa_top.route.rst | open |
+| Routing, top | no overflow, no violations | 12,129 overflow after ten iterations; first pass 22,661 detailed-routing violations | runs/csa_top.route.rst | open |
+| Setup and hold, top | no negative slack | -6.667 ns setup, -0.290 ns hold, flow report after the first pass (no repair after the tree) | runs/csa_top.route.rst | open |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 16 of 20; partition 24 of 30 and 16 of 20 | signoff mutants, both levels | met at the top, open at the partition (signoff/pending) |
-| Coverage | 90% of lines and branches | partition coverage passes | partition sign-off run 1 | met at the partition |
+| Coverage | 90% of lines and branches | passes at the partition | partition sign-off run 2 | met at the partition, top in CI |
 
 ## Known weaknesses
 
