@@ -88,3 +88,19 @@ routed views.
 The whole sign-off run of the top was not made in this pass. Its routing is not closed, and the
 run (DRC of the 3.8 x 3.0 mm layout, gate simulation of every bench run) did not fit the time
 that was left. What was run at the top is listed in the run table.
+
+Checks run on the first pass
+----------------------------
+
+A partial sign-off run (`--only timing,structure,crossings`) and the project's flat timing ran on
+the first-pass layout. The run's own lines are in runs/csa_top.signoff_partial.txt and the flat
+figures in runs/flat_timing.txt. In short:
+
+* Slack fails in 12 of 42 items (the setup and hold that were not repaired), electrical in all 19
+  (1,619 pins over the slew limit at slow, 391 over the capacitance limit, three tree buffers at a
+  fanout of 16), clocks in 3 of 13 and constrained in 1.
+* The crossing entries of the top name registers that synthesis renamed, as they did at the
+  partition before they were mended (413 unlisted crossings), and `ahb_htrans[0]` is unread.
+* Flat `core_clk` insertion is 5.378 ns with 3.825 ns of skew over 17,321 registers, against
+  5.1 ns and 0.8 ns. `rx_clkN` insertion is 1.42 ns with 0.451 ns of skew against 0.4 ns. The 20
+  RX capture flops of each port agree within 0.030 ns.

@@ -31,8 +31,9 @@ Figures name the run that made them (run records in runs/). Open targets are mar
 | Slew at SRAM inputs, partition | Liberty limit 0.595 ns (slow) | 20 pins over, worst 0.982 ns | partition sign-off run 2 | open |
 | Gate-level simulation | every run from random starts | 18 of 22; `errors` and `reset_stopped` fail from two of three random starts | partition sign-off run 2 | open |
 | `core_clk` insertion in the partition | at most 1.5 ns | 1.43 ns sign-off clock latency, 0.42 ns skew | partition sign-off run 2 | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | top mean 2.85 ns, partitions' flops 2.37 ns mean (estimates) | top clock tree run C | open (flat script not run on routed views) |
-| `rx_clk` insertion 2.7 ns, skew 0.4 ns | flat | 1.10 ns mean in the partition (estimate) | partition clock tree | open |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 5.378 ns insertion, 3.825 ns skew over 17,321 registers (slow) | flat timing on the first-pass views (runs/flat_timing.txt) | open |
+| `rx_clk` insertion 2.7 ns, skew 0.4 ns | flat | 1.42 ns insertion, 0.451 ns skew in each port (slow) | flat timing (runs/flat_timing.txt) | open |
+| RX data-minus-clock spread | 0.6 ns per port | 0.030 ns (-0.874 to -0.844 ns) in each port (slow) | flat timing (runs/flat_timing.txt) | met |
 | Static IR drop | 1.5% per level | partition 1.24% (14.9 mV) at 15.7 mW; top not run | partition sign-off run 2 | met at the partition, open at the top |
 | DRC and LVS, partition | clean | DRC and LVS pass, no router violations | partition sign-off run 2 | met |
 | DRC and LVS, top | clean | no whole run | | open |
