@@ -338,7 +338,8 @@ About 240,000 um² of cells and 189,700 um² of SRAM at 54% give about 796,000 u
 partition is 1:2 (height to width), about 631 um high and 1262 um wide.
 
 * Link pins are on the west edge, RX in the north half and TX in the south half.
-* `core_clk`, `cmd_*`, `rsp_*`, `reg_*`, `port_id` and the scan pins are on the east edge.
+* `core_clk`, `cmd_*`, `rsp_*`, `reg_*`, `port_id` and the scan pins are on the east edge, below
+  the receive buffer, which stands flush with that edge and blocks Metal1 to Metal4 behind it.
 * Both SRAMs sit R0 along the north edge from the east edge west to about x = 390 um, `u_rxbuf` at
   the east end by the `cmd_*` pins, with their pins facing south into the rows. Side by side they
   are 873 um wide with their halos, which does not fit the east half of the partition.
