@@ -116,10 +116,11 @@ foreach port [$block getBTerms] {
   if {[side $port] ne $expected} {
     fail "pin $name is on the [side $port] side, expected $expected"
   }
-  if {$level eq "csa_port" && [string match rx_* $name] && $y < $middle} {
+  # Link pins only: rx_core_ack goes to the top on the east edge.
+  if {$level eq "csa_port" && [regexp {^rx_(clk|data|rst_n)} $name] && $y < $middle} {
     fail "pin $name is in the south half"
   }
-  if {$level eq "csa_port" && [string match tx_* $name] && $y > $middle} {
+  if {$level eq "csa_port" && [regexp {^tx_(clk|data)} $name] && $y > $middle} {
     fail "pin $name is in the north half"
   }
 }
