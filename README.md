@@ -64,6 +64,15 @@ test that fails on them.
   cell places the forwarded clock inside it at both corners.
 - The staging switch sends its write data to all eight banks on one net a bit, which the bank
   columns' SRAMs leave almost no room to route at the top.
+- After `hresetn` is released, the `hclk`-side crossing guard opens a few cycles before the core
+  side. A core or port access held through that window is served rather than answered with
+  ERROR, and takes up to 15 wait states (12 is the specified maximum); one a few cycles later
+  takes 10 to 11 (4 to 8 specified). Seen in a directed bench probe, not yet in a committed test.
+- `LINK_RESETS` counts entries into LR_TX or LRR_TX from IDLE_TX or ACTIVE only, not the moves
+  between LR_TX and LRR_TX, which the register description's wording would count.
+- If both ends ever sit in LRR_TX sending LRR, neither leaves it (found by reading, not simulated).
+- The bench clears its return queues 300 ns after a core reset is released, while the core domain
+  is back within about 150 ns, so a return accepted in between would be reported as unexpected.
 
 ## Tools
 
