@@ -52,6 +52,7 @@ module csa_tb;
   logic        core_rst_n = 1'b0;
   logic        hresetn = 1'b0;
   logic [3:0]  rx_rst_n = '0;
+  logic        test_mode = 1'b0;
   realtime     first_host_release = -1.0;
   realtime     rx_fall_at [4];
 
@@ -166,7 +167,7 @@ module csa_tb;
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (40'd0),
     .scan_out      (scan_out)
   );
@@ -275,6 +276,13 @@ module csa_tb;
     links[frame.info.port].frames.push_back(frame);
   endfunction
 
+  function automatic void push_raw(input int port, input logic [31:0] value, input logic [3:0] k, input int count);
+    for (int i = 0; i < count; i++) begin
+      links[port].raw_words.push_back(value);
+      links[port].raw_k.push_back(k);
+    end
+  endfunction
+
   function automatic void send_iu(input int port, input int pair, input int iu_type, input bit flag_cmr,
                                   input bit flag_end, input int function_code, input int pacing, input int extra);
     queue_frame(make_iu(port, pair, iu_type, flag_cmr, flag_end, function_code, pacing, extra, FAULT_NONE, 0));
@@ -357,6 +365,18 @@ module csa_tb;
         if (!links[p].active())
           board.fail($sformatf("link %0d did not come up (channel state %0d, LR seen %0d)", p, links[p].state,
                                links[p].lr_seen));
+  endtask
+
+  task automatic wait_lr_seen(input int port, input int prior, input realtime limit);
+    realtime start = $realtime;
+    while (links[port].lr_seen == prior && $realtime - start < limit)
+      #50;
+  endtask
+
+  task automatic wait_lrr_seen(input int port, input int prior, input realtime limit);
+    realtime start = $realtime;
+    while (links[port].lrr_seen == prior && $realtime - start < limit)
+      #50;
   endtask
 
   task automatic wait_link_reset(input int port, input int lr_before);
@@ -1082,6 +1102,7 @@ module csa_tb;
     int          port_first [4];
     int          check_pairs [4] = '{0, 1, 2, 5};
     logic [31:0] value;
+    bit          stuck;
 
     device.status_percent = 0;
     device.read_percent = 0;
@@ -1109,6 +1130,42 @@ module csa_tb;
     board.check_before(0, first, 40, IU_DATA, 64 + 41, IU_DATA);
     board.check_before(0, first, 64 + 41, IU_DATA, 64 + 41, IU_RESPONSE);
     board.check_before(0, first, 64 + 41, IU_DATA, 64 + 41, IU_STATUS);
+
+    // IUs of one pair held behind blocked replies, then read back to back as a link reset drains
+    // the replies. The second maximum frame finds the receive buffer full and is dropped.
+    ahb.write(port_register(0, PORT_BAD_FRAMES), 32'h0);
+    links[0].hold_rrdy = 1'b1;
+    send_iu(0, 128 + 45, IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+    // A data IU without reply follows each command with CMR. The first one that earns no R_RDY
+    // is held in the release queue.
+    stuck = 1'b0;
+    for (int i = 0; i < 24 && !stuck; i++) begin
+      send_iu(0, 128 + 46 + i, IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+      send_iu(0, 128 + 45, IU_DATA, 1'b0, 1'b0, 0, 0, 0);
+      while (!links[0].idle())
+        #100;
+      #1500;
+      stuck = links[0].credit != BB_CREDIT;
+    end
+    if (!stuck)
+      board.fail("port 0 decided every frame with its replies blocked");
+    send_iu(0, 128 + 45, IU_DATA, 1'b0, 1'b0, 0, 0, 524);
+    queue_frame(make_iu(0, 128 + 45, IU_DATA, 1'b0, 1'b0, 0, 0, 524, FAULT_FULL, 0));
+    send_iu(0, 128 + 45, IU_DATA, 1'b0, 1'b0, 0, 0, 0);
+    while (!links[0].idle())
+      #100;
+    #3000;
+    prior = links[0].lr_seen;
+    ahb.write(port_register(0, PORT_CTRL), 32'h0400_0301);
+    links[0].hold_rrdy = 1'b0;
+    wait_link_reset(0, prior);
+    wait_quiet(30000);
+    check_counter(0, PORT_BAD_FRAMES, 1, "BAD_FRAMES");
+    ahb.write(port_register(0, PORT_PAIR_ADDR), 128 + 45);
+    ahb.read(port_register(0, PORT_PAIR_DATA), value);
+    if (!pair_state_match(value, board.pair_state[0][128 + 45]))
+      board.fail($sformatf("port 0 pair %02h reads %08h, model %08h", 128 + 45, value,
+                           board.pair_state[0][128 + 45]));
 
     // status for a device whose IUs wait in the replay queue
     device.ready_percent = 0;
@@ -1349,6 +1406,60 @@ module csa_tb;
     resync_pairs();
     device.status_percent = 0;
     device.read_percent = 0;
+
+    // commas off the word boundary while the port searches after a loss of synchronization
+    read_counter(0, PORT_SYNC_LOSSES, value);
+    lr_before = links[0].lr_seen;
+    push_raw(0, 32'h1C95B5B5, 4'b1000, 6);
+    push_raw(0, {8'h95, K28_5, 8'hB5, 8'hB5}, 4'b0100, 1);
+    push_raw(0, WORD_IDLE, 4'b1000, 3);
+    push_raw(0, {8'h95, 8'hB5, K28_5, 8'hB5}, 4'b0010, 1);
+    push_raw(0, WORD_IDLE, 4'b1000, 2);
+    wait_link_reset(0, lr_before);
+    check_counter(0, PORT_SYNC_LOSSES, value + 1, "SYNC_LOSSES");
+
+    // LR from both ends: the channel withholds LRR, so the port can only have sent LRR after
+    // taking the channel's LR in LR_TX
+    links[0].hold_lrr = 1'b1;
+    lr_before = links[0].lr_seen;
+    write_timed(port_register(0, PORT_CTRL), 32'h0400_0301);
+    wait_lr_seen(0, lr_before, 5000);
+    #1000;
+    lrr_before[0] = links[0].lrr_seen;
+    push_raw(0, WORD_LR, 4'b1000, 3);
+    wait_lrr_seen(0, lrr_before[0], 5000);
+    if (links[0].lrr_seen == lrr_before[0])
+      board.fail("port 0 did not answer LR with LRR while sending LR");
+
+    // LR while the port answers LRR with Idle
+    #2000;
+    lr_before = links[0].lr_seen;
+    write_timed(port_register(0, PORT_CTRL), 32'h0400_0301);
+    wait_lr_seen(0, lr_before, 5000);
+    #1000;
+    lrr_before[0] = links[0].lrr_seen;
+    push_raw(0, WORD_LRR, 4'b1000, 8);
+    push_raw(0, WORD_LR, 4'b1000, 3);
+    wait_lrr_seen(0, lrr_before[0], 5000);
+    if (links[0].lrr_seen == lrr_before[0])
+      board.fail("port 0 did not answer LR with LRR while sending Idle after LRR");
+
+    // LINK_RESET while the port answers LRR with Idle: LR must follow while LRR still arrives
+    #2000;
+    lr_before = links[0].lr_seen;
+    write_timed(port_register(0, PORT_CTRL), 32'h0400_0301);
+    wait_lr_seen(0, lr_before, 5000);
+    #1000;
+    push_raw(0, WORD_LRR, 4'b1000, 30);
+    #600;
+    lr_before = links[0].lr_seen;
+    write_timed(port_register(0, PORT_CTRL), 32'h0400_0301);
+    while (links[0].lr_seen == lr_before && links[0].raw_words.size() > 0)
+      #50;
+    if (links[0].lr_seen == lr_before)
+      board.fail("port 0 sent no LR after LINK_RESET while sending Idle after LRR");
+    links[0].hold_lrr = 1'b0;
+    wait_links_up(20000);
 
     // DR-13: a status for port 0, which has no transmit credit, heads sts_* until the timeout
     ahb.write(port_register(0, PORT_RET_DROPPED), 32'h0);
@@ -1601,6 +1712,38 @@ module csa_tb;
     wait_quiet(160000);
     check_timed(REG_FREE_BLOCKS, 32'd512, '1);
     device.gap_percent = 0;
+
+    // a byte access started right after the release
+    access_after_host_reset(REG_SCRATCH, 3'd0, data, error);
+    if (!error)
+      board.fail("byte access right after hresetn was not answered with ERROR");
+
+    // a core register access right after hresetn while the core domain is still in reset
+    device.status_percent = 0;
+    device.read_percent = 0;
+    wait_quiet(20000);
+    fork
+      pulse_core_reset(100);
+      begin
+        #100;
+        access_after_host_reset(REG_CORE_SCRATCH, 3'd2, data, error);
+        if (!error)
+          board.fail("core register access right after hresetn answered OKAY with the core domain in reset");
+      end
+    join
+    core_access_after_release();
+    recover();
+  endtask
+
+  task automatic access_after_host_reset(input logic [11:0] address, input logic [2:0] size, output logic [31:0] data,
+                                        output bit error);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (5)
+      @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    ahb.access(address, 1'b0, 32'h0, size, data, error);
   endtask
 
   task automatic run_reset_rx();
@@ -1717,6 +1860,60 @@ module csa_tb;
     #4000;
     all_traffic(1'b0);
     recover();
+
+    // all resets together in test_mode, where the pins act at once: a replay word held on
+    // rpl_* must fall with hresetn, before any hclk edge
+    device.ready_percent = 0;
+    send_iu(0, pair_of(0, 2), IU_COMMAND, 1'b0, 1'b0, 0, 0, 4);
+    for (int t = 0; t < 2000 && rpl_valid !== 1'b1; t++)
+      #10;
+    if (rpl_valid !== 1'b1)
+      board.fail("no replay word held on rpl_* before the test_mode reset");
+    test_mode = 1'b1;
+    @(posedge hclk);
+    #(HCLK_PERIOD / 4.0);
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    rx_rst_n = '0;
+    board.core_down();
+    for (int p = 0; p < 4; p++) begin
+      rx_fall_at[p] = $realtime;
+      links[p].expect_link_reset();
+    end
+    #1;
+    if (rpl_valid !== 1'b0)
+      board.fail("rpl_valid still high after hresetn fell in test_mode");
+    #200;
+    fork
+      begin
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+        #300;
+        board.core_up();
+      end
+      begin
+        @(negedge hclk);
+        hresetn = 1'b1;
+      end
+      for (int p = 0; p < 4; p++)
+        fork
+          automatic int port = p;
+          begin
+            case (port)
+              0: @(negedge rx_clk[0]);
+              1: @(negedge rx_clk[1]);
+              2: @(negedge rx_clk[2]);
+              default: @(negedge rx_clk[3]);
+            endcase
+            rx_rst_n[port] = 1'b1;
+          end
+        join_none
+    join
+    device.ready_percent = 100;
+    #2000;
+    test_mode = 1'b0;
+    recover();
+
     core_access_after_release();
     all_traffic(1'b1);
     #6000;
@@ -1809,6 +2006,24 @@ module csa_tb;
       recover();
     end
 
+    // core_rst_n while a write waits for the bridge to settle after a read
+    for (int offset = 6; offset < 14; offset++) begin
+      fork
+        begin
+          ahb.access(REG_CORE_SCRATCH, 1'b0, 32'h0, 3'd2, data, error);
+          ahb.access(REG_CORE_SCRATCH, 1'b1, 32'h0000_F0F0, 3'd2, data, error);
+        end
+        begin
+          @(posedge hclk);
+          repeat (offset)
+            @(posedge core_clk);
+          pulse_core_reset(4);
+        end
+      join
+      core_access_after_release();
+      recover();
+    end
+
     // rx_rst_n against the receive crossing, from the end of a frame
     for (int offset = 0; offset < 6; offset++) begin
       send_iu(3, pair_of(3, offset), IU_COMMAND, 1'b1, 1'b0, 0, 0, 2);
@@ -1871,6 +2086,19 @@ module csa_tb;
     pulse_core_reset(4);
     #3000;
     rx_run[2] = 1'b1;
+    recover();
+
+    // core_clk stopped across two receive resets of port 0, the second while the receive
+    // domain still waits for the core side to see the first
+    wait_quiet(30000);
+    @(negedge core_clk);
+    core_run = 1'b0;
+    #200;
+    pulse_rx_reset(0, 4);
+    #1000;
+    pulse_rx_reset(0, 4);
+    #1000;
+    core_run = 1'b1;
     recover();
     all_traffic(1'b1);
     #8000;

@@ -9,6 +9,7 @@ package csa_tb_pkg;
   localparam int FAULT_TYPE     = 5;
   localparam int FAULT_OPEN     = 6;
   localparam int FAULT_EOFA     = 7;
+  localparam int FAULT_FULL     = 8;   // a good frame that the port must drop for want of buffer room
 
   localparam logic [15:0] EOFA_TAIL = 16'hF5F5;   // EOFa ends in D21.7 D21.7
 
