@@ -11,9 +11,10 @@ file mkdir $views
 # The views are written without set_driving_cell, which would otherwise be counted into every arc,
 # and without the forwarded clock, which turns its own port into a clock pin with an arc to itself.
 # The top defines that clock on its own port, behind the view's core_clk to tx_clk arc. Case
-# analysis on scan_en and test_mode is left out too, so that one view serves both modes.
+# analysis on scan_en and test_mode, and the false paths of the scan ports that go with it, are
+# left out too, so that one view serves both modes.
 set sdc $views/[file rootname [file tail $func_sdc]].abstract.sdc
-exec grep -v -e {^set_driving_cell} -e {ltx_clk} -e {^set_case_analysis} $func_sdc > $sdc
+exec grep -v -e {^set_driving_cell} -e {ltx_clk} -e {^set_case_analysis} -e {^set_false_path.*scan_} $func_sdc > $sdc
 if {$::env(STAGE) ne "place"} {
   set ::clock_tree_built 1
 }

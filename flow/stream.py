@@ -33,6 +33,7 @@ tech.load(os.path.join(platform, "sg13g2.lyt"))
 options = tech.load_layout_options
 options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs]
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.map_file = os.path.join(platform, "sg13g2.map")
 layout = db.Layout()
 layout.read(os.path.join(build, "final.def"), options)
 top = layout.cell(level)
