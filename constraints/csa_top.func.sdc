@@ -77,16 +77,32 @@ set_output_delay {*}$fabric_side -max 9.0 $bus_outputs
 set_output_delay {*}$fabric_side -min 0.0 $bus_outputs
 
 # SCAN PINS
+# Each scan port is timed against the clock of its chain, in the order that the chain builder
+# gives the ports: 0 to 24 core_clk, 25 to 31 hclk, and 32 to 39 two for each receive clock, which
+# run straight into the partitions. With scan_en held low the scan data pins are unused, but the
+# flops' and the partition views' setup checks on them stay, and half a period meets them. Timed
+# so, no scan path crosses between clocks, which a false path on the partitions' scan pins left
+# unbounded (signoff's crossings bound in the constrained group).
 set core_side [at_mean_arrival core_clk]
-set_input_delay {*}$core_side -max [expr {0.5 * $core_period}] [get_ports scan_in*]
-set_input_delay {*}$core_side -min 0.0 [get_ports scan_in*]
-set_output_delay {*}$core_side -max [expr {0.5 * $core_period}] [get_ports scan_out*]
-set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
-# With scan_en held low the scan data pins of every flop and partition are unused, but the flops'
-# and the partition view's setup checks on them stay. Scan paths are timed in shift mode.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
-set_false_path -to [get_pins u_port*/scan_in*]
+set scan_groups [list core_clk 0 24 hclk 25 31 rx_clk0 32 33 rx_clk1 34 35 rx_clk2 36 37 rx_clk3 38 39]
+foreach {clock first last} $scan_groups {
+  if {$clock eq "core_clk"} {
+    set side $core_side
+    set period $core_period
+  } elseif {$clock eq "hclk"} {
+    set side $fabric_side
+    set period $hclk_period
+  } else {
+    set side [list -clock $clock]
+    set period $rx_period
+  }
+  for {set index $first} {$index <= $last} {incr index} {
+    set_input_delay {*}$side -max [expr {0.5 * $period}] [get_ports "scan_in\[$index\]"]
+    set_input_delay {*}$side -min 0.0 [get_ports "scan_in\[$index\]"]
+    set_output_delay {*}$side -max [expr {0.5 * $period}] [get_ports "scan_out\[$index\]"]
+    set_output_delay {*}$side -min 0.0 [get_ports "scan_out\[$index\]"]
+  }
+}
 
 # CLOCK CROSSINGS
 # The FIFO pointers, bridge handshake and reset flags cross between unrelated clocks. Each is

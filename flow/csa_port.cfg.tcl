@@ -62,6 +62,11 @@ set global_route_options {}
 set detailed_route_options {}
 
 # ECO
+# The forwarded clock's window at the partition pin is the link's less 0.1 ns on each side. On the
+# extracted arcs of partition sign-off run 2, dlygate4sd1 missed TX setup at fast by 0.018 ns
+# with 0.108 ns of hold left at slow. dlygate4sd2 adds 0.037 ns at fast and 0.094 ns at slow,
+# which leaves about 0.019 ns of setup at fast and 0.014 ns of hold at slow.
+set tx_clock_delay_cell sg13g2_dlygate4sd2_1
 set antenna_rounds 3
 
 # FINISHING

@@ -20,12 +20,19 @@ set height_to_width 0.79
 set die_margin 7.56
 set partition_channel 25.0
 set switch_strip 300.0
-set bank_pin_channel 60.0
-set bank_pair_spacing 40.0
+# The pair channels carry each pair's registers, the write data for both columns and the read data
+# of both pairs on their way to the switch: about 350 nets across a channel. 60 um channels held
+# 250 tracks and overflowed (runs/csa_top.route.rst), so they take 150 um.
+set bank_pin_channel 150.0
+# The gaps between pairs and between the columns are the only other ways across the bank block,
+# since the SRAMs block Metal1 to Metal4. Each holds at least one TopMetal1 strap (75.6 um pitch),
+# which feeds the rows in it.
+set bank_pair_spacing 100.0
 set macro_halo 10.0
-# The bank columns and the descriptor queue stand exactly their halos apart, so no row is left
+set bank_column_spacing 120.0
+# The descriptor queue stands exactly its halos apart from the second column, so no row is left
 # between them out of the grid's reach.
-set bank_column_spacing [expr {2 * $macro_halo}]
+set descq_spacing [expr {2 * $macro_halo}]
 set east_strip_min 400.0
 
 # POWER GRID
@@ -58,24 +65,16 @@ set setup_margin 0.05
 set hold_margin 0.08
 set block_latency_file build/csa_port/clock_latency.txt
 set partition_repeater_spacing 400.0
-set top_delay_tolerance 0.15
 
 # ROUTING
-set layer_adjustments {Metal2 0.35 Metal3 0.3 Metal4 0.1 Metal5 0.1}
-# First pass. The write data that the switch sends to all eight banks cannot cross the bank
-# columns, whose SRAMs block Metal1 to Metal4 and whose macro straps crowd Metal5, and global
-# routing overflowed (60,246 at two iterations, over the banks). The route is finished with the
-# overflow left in, timing repair on the congested estimate (WNS -2.85 ns, slow to converge) is
-# skipped, and detailed routing is cut short, so that the level reaches its GDS and sign-off sees
-# the misses.
-set congestion_iterations 3
-set global_route_repair 0
-set global_route_options {-allow_congestion}
-set detailed_route_options {-droute_end_iter 3}
+set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 50
+set global_route_repair 1
+set global_route_options {}
+set detailed_route_options {}
 
 # ECO
-# None in the first pass, whose routing still has the bank-column overflow in it.
-set antenna_rounds 0
+set antenna_rounds 3
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,10 +1,43 @@
 set corner slow
 
+# DELAY STEPS
+# Delay cells go in ahead of INPUT while each brings MEASURE closer to TARGET. The shortest delay
+# cell is tried first and a buffer after it, so that the result lands within half the last step.
+proc pad_delay {input target measure prefix location} {
+  set index 0
+  set latency [{*}$measure]
+  foreach master {sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+    while {$latency < $target} {
+      set delay [place_cell $master ${prefix}_delay$index $location]
+      set next [odb::dbNet_create $::block ${prefix}_delayed$index]
+      $next setSigType CLOCK
+      set previous [$input getNet]
+      $input disconnect
+      [$delay findITerm A] connect $previous
+      [$delay findITerm X] connect $next
+      $input connect $next
+      estimate_parasitics -placement
+      set later [{*}$measure]
+      if {$later - $target > $target - $latency} {
+        $input disconnect
+        $input connect $previous
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $next
+        estimate_parasitics -placement
+        break
+      }
+      set latency $later
+      incr index
+    }
+  }
+  return $index
+}
+
 # PARTITION CLOCK PINS
-# Each partition's clock pin is fed early by the partition's own mean insertion, so that its flops
-# come out at the mean of the top's. The pin gets a repeated wire of its own from the clock port,
-# the earliest point there is, led by a buffer at the port, and delay cells ahead of its last
-# buffer make up the rest.
+# Each partition's clock pin gets a repeated wire of its own from the clock port, the earliest
+# point there is, led by a buffer at the port. The far partitions' pins cannot be reached much
+# before the top's own mean, so every pin is brought to the latest of them by delay cells ahead of
+# its last buffer. The pins then differ by less than a delay step, where they differed by 0.5 ns.
 set inside {}
 set latency_list [open $block_latency_file]
 foreach line [split [read $latency_list] "\n"] {
@@ -16,14 +49,9 @@ set root [[$block findBTerm core_clk] getNet]
 set partitions [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] in $block_masters ? $inst : [continue]}
 }]
-set top_mean [mean_latency core_clk $corner]
-set target [expr {$top_mean - [dict get $inside core_clk] * 1e-9}]
-puts [format "partition pins: top mean %.3f ns, partition inside %.3f ns, pin target %.3f ns" \
-  [expr {$top_mean * 1e9}] [dict get $inside core_clk] [expr {$target * 1e9}]]
 
 foreach inst $partitions {
   set pin [$inst findITerm core_clk]
-  set pin_name "[$inst getName]/core_clk"
   set box [$pin getBBox]
   set pin_location [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   set name [$inst getName]_clk
@@ -34,28 +62,25 @@ foreach inst $partitions {
   [$buffer findITerm A] connect $far_end
   [$buffer findITerm X] connect $net
   move_pins [list $pin] $net
-  estimate_parasitics -placement
-  set input [$buffer findITerm A]
-  set index 0
-  while {[latency_of $pin_name core_clk $corner] < $target - 0.1e-9} {
-    set delay [place_cell sg13g2_dlygate4sd3_1 ${name}_delay$index $pin_location]
-    set next [odb::dbNet_create $block ${name}_delayed$index]
-    $next setSigType CLOCK
-    set previous [$input getNet]
-    $input disconnect
-    [$delay findITerm A] connect $previous
-    [$delay findITerm X] connect $next
-    $input connect $next
-    estimate_parasitics -placement
-    incr index
-  }
-  puts [format "%s: %d delay cells, reached %.3f ns" $pin_name $index [expr {[latency_of $pin_name core_clk $corner] * 1e9}]]
+}
+estimate_parasitics -placement
+
+set top_mean [mean_latency core_clk $corner]
+set latest [tcl::mathfunc::max {*}[lmap inst $partitions {latency_of "[$inst getName]/core_clk" core_clk $corner}]]
+set target [expr {max($top_mean - [dict get $inside core_clk] * 1e-9, $latest)}]
+puts [format "partition pins: top mean %.3f ns, partition inside %.3f ns, latest pin %.3f ns, pin target %.3f ns" \
+  [expr {$top_mean * 1e9}] [dict get $inside core_clk] [expr {$latest * 1e9}] [expr {$target * 1e9}]]
+foreach inst $partitions {
+  set pin_name "[$inst getName]/core_clk"
+  set buffer [$block findInst [$inst getName]_clk_driver]
+  set count [pad_delay [$buffer findITerm A] $target [list latency_of $pin_name core_clk $corner] \
+    [$inst getName]_clk [inst_center $buffer]]
+  puts [format "%s: %d delay cells, reached %.3f ns" $pin_name $count [expr {[latency_of $pin_name core_clk $corner] * 1e9}]]
 }
 
 # TOP TREE DELAY
-# The far partitions' pins cannot be reached much before the top's mean, so the top's own tree
-# starts later instead: delay cells between the clock port and the tree's root buffers hold the
-# top's registers back until their mean meets that of the partitions' flops.
+# The top's own tree starts later instead: delay cells between the clock port and the tree's root
+# buffers hold the top's registers back until their mean meets that of the partitions' flops.
 set pin_sum 0.0
 foreach inst $partitions {
   set pin_sum [expr {$pin_sum + [latency_of "[$inst getName]/core_clk" core_clk $corner]}]
@@ -74,21 +99,9 @@ set head [place_cell sg13g2_buf_16 core_clk_tree_driver [net_driver_location $ro
 [$head findITerm A] connect $root
 [$head findITerm X] connect $tree_net
 estimate_parasitics -placement
-set index 0
-while {[mean_latency core_clk $corner] < $partition_mean - $top_delay_tolerance * 1e-9} {
-  set delay [place_cell sg13g2_dlygate4sd3_1 core_clk_tree_delay$index [net_driver_location $root]]
-  set next [odb::dbNet_create $block core_clk_tree_delayed$index]
-  $next setSigType CLOCK
-  set input [$head findITerm A]
-  set previous [$input getNet]
-  $input disconnect
-  [$delay findITerm A] connect $previous
-  [$delay findITerm X] connect $next
-  $input connect $next
-  estimate_parasitics -placement
-  incr index
-}
-puts [format "top tree: %d delay cells, top mean %.3f ns, partition flops' mean %.3f ns" $index \
+set count [pad_delay [$head findITerm A] $partition_mean [list mean_latency core_clk $corner] core_clk_tree \
+  [net_driver_location $root]]
+puts [format "top tree: %d delay cells, top mean %.3f ns, partition flops' mean %.3f ns" $count \
   [expr {[mean_latency core_clk $corner] * 1e9}] [expr {$partition_mean * 1e9}]]
 
 # SRAM CLOCKS

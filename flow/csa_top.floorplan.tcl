@@ -13,7 +13,7 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set stack_height [expr {[llength $partitions] * $partition_height + ([llength $partitions] - 1) * $partition_channel}]
 set core_height [expr {max($stack_height, sqrt($core_area * $height_to_width))}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set fixed_width [expr {$partition_width + $switch_strip + 2 * $bank_width + $bank_column_spacing}]
+set fixed_width [expr {$partition_width + $switch_strip + 2 * $bank_width + $bank_column_spacing + $descq_spacing}]
 set core_width [expr {max($core_area / $core_height, $fixed_width + $east_strip_min)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
@@ -55,7 +55,7 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
 
 # DESCRIPTOR QUEUE
 # At the west side of the east strip, mid-height, pins facing south to the replay logic.
-set east_x [expr {[lindex $column_x 1] + $bank_width + $bank_column_spacing}]
+set east_x [expr {[lindex $column_x 1] + $bank_width + $descq_spacing}]
 set descq_height [expr {[[$descq getMaster] getHeight] / double($dbu)}]
 place_macro -macro_name [$descq getName] -location "[snap $east_x $site_width] [snap [expr {$core_lly + ($core_height - $descq_height) / 2}] 0.01]" -orientation R0 -exact
 

@@ -14,6 +14,13 @@ set_wire_rc -signal -layer Metal3
 set_wire_rc -clock -layer Metal5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# LEVEL STEPS
+# Timing and electrical fixes go ahead of the diodes, since their new wires can break the
+# antenna rule again.
+if {[file exists flow/$level.eco.tcl]} {
+  source flow/$level.eco.tcl
+}
+
 # ANTENNA DIODES
 # A diode goes on each gate pin that check_antennas names, with the cells around it held, and only
 # the nets that gained one are routed again. A pin that still fails gets another in the next round.

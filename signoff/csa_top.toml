@@ -37,6 +37,12 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain leaves top flops for a partition; open while the clock is low, each holds the last top bit through the high phase"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave decodes HTRANS[1] alone: NONSEQ and SEQ each start a transfer, and IDLE and BUSY start none"
+
 # PORT BUDGETS
 # The scan pins do nothing in functional operation. They get half a core period each way, so that
 # the chains' ends still sit near their pins.
@@ -57,8 +63,9 @@ load_ff = 20
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["*fifo.wr_gray", "*fifo.rd_gray"]
-reason = "Gray pointers of the replay, return and status FIFOs between core_clk and hclk"
+from = ["*fifo.wr_gray", "*fifo.rd_gray", "u_ret_fifo.wr_bin[4]", "u_ret_fifo.rd_bin[4]", "u_sts_fifo.wr_bin[3]", "u_sts_fifo.rd_bin[3]", "u_stage.u_replay.u_fifo.wr_bin[4]", "u_stage.u_replay.u_fifo.rd_bin[4]"]
+gated_by = ["hclk_up", "u_hclk_guard.peer_ack", "u_hclk_guard.peer_up", "core_up", "u_core_guard.peer_ack", "u_core_guard.peer_up"]
+reason = "Gray pointers of the replay, return and status FIFOs between core_clk and hclk; each pointer's top bit equals its binary count's, and synthesis merged the two registers. The crossing guards clear the synchronizers while either domain is down"
 
 [[crossing]]
 scheme = "qualified"
@@ -67,31 +74,53 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_stage.u_replay.done_gray", "u_stage.u_replay.done_bin[3]"]
+reason = "Gray count of the replayed IUs that the fabric accepted, from hclk to the replay engine in core_clk; the count's top bit equals its binary's, and synthesis merged the two registers"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ahb_bridge.req", "u_ahb_bridge.ack"]
 reason = "four-phase request and acknowledge of the register bridge"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_bridge.*data*"]
-reason = "bridge address and data, held from request until acknowledge"
+from = ["core_addr", "core_write", "core_wdata", "bridge_rdata"]
+reason = "the bridge's held address, write flag and write data, loaded with the request and kept until the acknowledge is withdrawn, and its held read data, loaded with the acknowledge. Synthesis named these registers after the nets they drive"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.up", "u_hclk_reset.up", "u_core_guard.seen_down", "u_hclk_guard.seen_down"]
-reason = "reset handshake flags between the core and hclk domains"
+from = ["core_up", "hclk_up", "core_seen_down", "hclk_seen_down"]
+reason = "reset handshake flags between the core and hclk domains, which synthesis named after the nets that the reset controllers and guards drive"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_port*.rx_core_ack"]
+reason = "each partition's receive-domain acknowledge, a register in rx_clk, into the core reset controller's acknowledge synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["slot_flag_back"]
+reason = "the ports' slot flags, levels that each port holds until its status frame starts, repeated in core_clk by the status router into the return splitter's synchronizer in hclk"
 
 [[crossing]]
 scheme = "other"
 modes = ["func"]
 from = ["hresetn"]
-to = ["u_ahb_slave.*"]
-reason = "AHB-Lite releases HRESETn on an HCLK edge, so the bus slave takes it directly as its reset"
+to = ["u_ahb_slave.*", "ahb_hrdata", "ahb_hreadyout", "ahb_hresp", "top_addr", "top_wdata", "top_write"]
+reason = "AHB-Lite releases HRESETn on an HCLK edge, so the bus slave takes it directly as its reset. Synthesis named the slave's output registers after the ports and nets they drive"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n", "hresetn", "rx_rst_n*"]
+from = ["core_rst_n", "hresetn"]
 reason = "outside pins, each taken in through its domain's reset controller synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rx_rst_n*"]
+to = ["u_port*.rx_rst_n"]
+reason = "each receive reset pin goes straight to its partition, whose receive reset controller synchronizes it; the partition's own crossings check verifies that chain"
 
 [[crossing]]
 scheme = "other"

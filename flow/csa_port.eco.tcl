@@ -1,0 +1,120 @@
+# EXTRACTED PARASITICS
+# The repairs judge the routed nets. Extraction runs in a session of its own, because it rewrites
+# the router's wires in the database, which detailed routing then refuses (DRT-1010).
+set ::env(EXTRACT_DB) $build/route.odb
+set ::env(EXTRACT_PREFIX) $build/eco
+exec openroad -threads 4 -exit -no_init flow/extract.tcl -log $build/logs/eco_extract.log >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_$corner.spef
+}
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# FORWARDED CLOCK DELAY
+# The tree stage picks the delay cell by the top's window from placed arcs. On the extracted arcs
+# of the partition's own window the forwarded clock needs the next size up (see the ECO section of
+# the settings).
+set delay_cell [$block findInst u_tx.u_tx_cluster.u_clock_delay.u_cell]
+$delay_cell swapMaster [[ord::get_db] findMaster $tx_clock_delay_cell]
+
+# SLEW
+# Long nets to the SRAMs' bottom-edge pins kept the weak drivers that placement gave them.
+# repair_design reads no extracted parasitics here (EST-0027) and left them, so each driver of a
+# pin over its limit takes the next drive strength of its own function until none is left or the
+# function has no larger size.
+proc slew_violators {} {
+  set pins {}
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+proc larger_size {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  set sizes {}
+  foreach candidate [get_lib_cells */${base}_*] {
+    set name [get_name $candidate]
+    if {[regexp "^${base}_(\[0-9\]+)\$" $name -> size] && $size > $drive} {
+      lappend sizes $size
+    }
+  }
+  if {![llength $sizes]} {
+    return ""
+  }
+  return ${base}_[lindex [lsort -integer $sizes] 0]
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set violators [slew_violators]
+  puts "eco slew round $round: [llength $violators] pins over"
+  if {![llength $violators]} break
+  set drivers {}
+  foreach pin $violators {
+    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [larger_size [[$inst getMaster] getName]]
+    if {$master eq "" || [$inst isDoNotTouch]} {
+      puts "eco slew: $name ([[$inst getMaster] getName]) has no larger size"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr resized
+  }
+  if {!$resized} break
+}
+
+# CHANGED CELLS
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+
+# PLACEMENT AND ROUTING OF THE CHANGES
+# Only the new and resized cells move. Their nets lose their wires and are routed again.
+global_route -start_incremental
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+source flow/fence_members.tcl
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set rerouted [$net getName] $net
+  }
+}
+dict for {name net} $rerouted {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [dict size $rerouted] nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1
