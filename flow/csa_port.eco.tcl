@@ -21,6 +21,7 @@ set delay_cell [$block findInst u_tx.u_tx_cluster.u_clock_delay.u_cell]
 $delay_cell swapMaster [[ord::get_db] findMaster $tx_clock_delay_cell]
 
 # SLEW
+source flow/clock_branches.tcl
 # Long nets to the SRAMs' bottom-edge pins kept the weak drivers that placement gave them.
 # repair_design reads no extracted parasitics here (EST-0027) and left them, so each driver of a
 # pin over its limit takes the next drive strength of its own function until none is left or the
@@ -65,11 +66,26 @@ for {set round 1} {$round <= 4} {incr round} {
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
     set master [larger_size [[$inst getMaster] getName]]
-    if {$master eq "" || [$inst isDoNotTouch]} {
-      puts "eco slew: $name ([[$inst getMaster] getName]) has no larger size"
+    if {[$inst isDoNotTouch]} {
+      puts "eco slew: $name is held"
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster $master]
+    if {$master ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr resized
+      continue
+    }
+
+    # A hold delay cell has no larger size: a buffer after it drives the net instead.
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set buffer [place_cell sg13g2_buf_4 eco_slew_buffer$resized [inst_center $inst]]
+    set driven [odb::dbNet_create $block eco_slew_net$resized]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    move_pins $loads $driven
+    puts "eco slew: buffer after $name ([[$inst getMaster] getName])"
     incr resized
   }
   if {!$resized} break

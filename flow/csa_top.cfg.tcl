@@ -26,13 +26,14 @@ set switch_strip 300.0
 set bank_pin_channel 150.0
 # The gaps between pairs and between the columns are the only other ways across the bank block,
 # since the SRAMs block Metal1 to Metal4. Each holds at least one TopMetal1 strap (75.6 um pitch),
-# which feeds the rows in it.
+# which feeds the rows in it. A 120 um column gap still overflowed at the pair channels' mouths.
 set bank_pair_spacing 100.0
 set macro_halo 10.0
-set bank_column_spacing 120.0
-# The descriptor queue stands exactly its halos apart from the second column, so no row is left
-# between them out of the grid's reach.
+set bank_column_spacing 160.0
+# The descriptor queue sits flush with the core's south edge, just east of the second column, so no
+# short rows are left beside it.
 set descq_spacing [expr {2 * $macro_halo}]
+set descq_margin 0.0
 set east_strip_min 400.0
 
 # POWER GRID

@@ -107,6 +107,29 @@ puts [format "top tree: %d delay cells, top mean %.3f ns, partition flops' mean 
 # SRAM CLOCKS
 source flow/sram_leaves.tcl
 
+# FANOUT ON CLOCK NETS
+# The tree builder gives the root of each gated bank clock 16 leaves, twice Liberty's fanout limit.
+# Such a net's loads are split into groups of at most eight by location, each behind a buffer of
+# the driver's size.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8 || [llength [$net getBTerms]]} continue
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  set master [[[$driver getInst] getMaster] getName]
+  set index 0
+  foreach group [leaf_groups $loads [expr {int(ceil([llength $loads] / 8.0))}]] {
+    set buffer [place_cell $master [$net getName]_split$index [centroid $group]]
+    set split [odb::dbNet_create $block [$net getName]_split$index]
+    $split setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split
+    move_pins $group $split
+    incr index
+  }
+  puts "[$net getName]: [llength $loads] loads split behind $index buffers"
+}
+
 # LINK PORTS
 # The link nets run straight from the partition pins to the ports. They are held from repair,
 # which would judge the forwarded clocks by mixed corners.

@@ -54,10 +54,10 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
 }
 
 # DESCRIPTOR QUEUE
-# At the west side of the east strip, mid-height, pins facing south to the replay logic.
+# At the south end of the east strip, pins facing north to the replay logic. At mid-height it stood
+# in the way between the switch and the hclk logic, and global routing overflowed around it.
 set east_x [expr {[lindex $column_x 1] + $bank_width + $descq_spacing}]
-set descq_height [expr {[[$descq getMaster] getHeight] / double($dbu)}]
-place_macro -macro_name [$descq getName] -location "[snap $east_x $site_width] [snap [expr {$core_lly + ($core_height - $descq_height) / 2}] 0.01]" -orientation R0 -exact
+place_macro -macro_name [$descq getName] -location "[snap $east_x $site_width] [snap [expr {$core_lly + $descq_margin}] 0.01]" -orientation MX -exact
 
 # HCLK FENCE
 # The hclk registers and their logic stay on the east strip beside their pins, east of the
