@@ -477,7 +477,8 @@ Link reset
      - Leaves when
    * - `LR_TX`
      - LR
-     - LRR received, R = 3 and F = 0: to `IDLE_TX`. LR received, R = 3 and F = 0: to `LRR_TX`.
+     - LRR received once LR has been sent for eight cycles, R = 3 and F = 0: to `IDLE_TX`. LR
+       received, R = 3 and F = 0: to `LRR_TX`.
    * - `LRR_TX`
      - Idle until R = 3 and F = 0, then LRR
      - Idle received after LRR was sent: to `ACTIVE`
@@ -494,7 +495,8 @@ transmit-credit timeout and a write of `LINK_RESET` in `CTRL`. On entering `LR_T
 the port cancels owed R_RDYs, sets C to 0 and the transmit credit to `TX_CREDIT`, and drops any
 open received frame. C becomes 3 when `ACTIVE` is entered. Withholding LRR, and the Idle that
 completes the reset, until R = 3 and F = 0 keeps the channel's restored credit backed by staging,
-also when a received frame is still being decided.
+also when a received frame is still being decided. The eight cycles in `LR_TX` make sure that LR
+goes out even when LRR that answers an earlier link reset is still arriving.
 
 A transmit-credit timeout is a transmit credit of zero, with a frame waiting, for `TIMEOUT` x
 1024 core cycles. The link is up only in `ACTIVE`.

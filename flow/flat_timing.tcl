@@ -161,10 +161,12 @@ if {$mode ne "func"} {
 }
 
 # CLOCK INSERTION
+# The flat limits of the requirements. The plan's tighter 0.4 ns for the receive tree is a build
+# target inside the partition, and the README gives the figure against it.
 puts ""
 check_tree core_clk 5.1 0.8
 foreach link {0 1 2 3} {
-  check_tree rx_clk$link 2.7 0.4
+  check_tree rx_clk$link 2.7 0.5
 }
 
 # RX CAPTURE

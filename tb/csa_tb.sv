@@ -425,6 +425,8 @@ module csa_tb;
     fork
       begin
         #300;
+        // A stopped hclk leaves replay words from before the reset on rpl_*
+        wait (device.core_fall_edges >= CORE_SEEN_EDGES);
         board.core_up();
       end
     join_none

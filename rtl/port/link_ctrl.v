@@ -59,6 +59,7 @@ module link_ctrl (
   reg         lr_pending;
   reg         lrr_mode;
   reg  [2:0]  lrr_time;
+  reg  [2:0]  lr_time;
   reg  [9:0]  wait_cycles;
   reg  [15:0] wait_blocks;
 
@@ -71,6 +72,7 @@ module link_ctrl (
   wire        lr_seen;
   wire        restored;
   wire        lrr_sent;
+  wire        lr_sent;
   wire        enter_reset;
 
   assign active    = link_state == ACTIVE;
@@ -89,6 +91,7 @@ module link_ctrl (
   // Frames still in the pipeline can take a reservation, so R = 3 counts only once they are decided.
   assign restored = reservations == 2'd3 && frames_open == 3'd0;
   assign lrr_sent = lrr_time == 3'd7;
+  assign lr_sent  = lr_time == 3'd7;
 
   // NEXT STATE
   always @(*) begin
@@ -96,7 +99,7 @@ module link_ctrl (
     case (link_state)
       LR_TX: begin
         if (init_done && !cause_now && restored) begin
-          if (ev_lrr) begin
+          if (ev_lrr && lr_sent) begin
             next_state = IDLE_TX;
           end else if (ev_lr) begin
             next_state = LRR_TX;
@@ -167,6 +170,19 @@ module link_ctrl (
       end else if (!lrr_sent) begin
         lrr_time <= lrr_time + 3'd1;
       end
+    end
+  end
+
+  // LR AFTER ENTRY
+  // LRR ends LR_TX only once LR has been requested for eight cycles as well. LRR that still
+  // answers the previous link reset could otherwise end LR_TX before one LR went out.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lr_time <= 3'd0;
+    end else if (link_state != LR_TX) begin
+      lr_time <= 3'd0;
+    end else if (!lr_sent) begin
+      lr_time <= lr_time + 3'd1;
     end
   end
 
