@@ -357,7 +357,7 @@ About 272,000 um² of cells, 2.25 mm² of SRAM and four partitions at 0.796 mm²
 * A 300 um switch strip runs north to south along the partitions' east edges.
 * The eight banks form two columns of four east of the strip, with rows paired face to face (R0
   above MX) so that each pair shares one 150 um pin channel that reaches the switch strip. The
-  pairs stand 100 um apart and the columns 160 um, since the SRAMs block Metal1 to Metal4 and
+  pairs stand 120 um apart and the columns 160 um, since the SRAMs block Metal1 to Metal4 and
   these gaps are the only routes across the bank block.
 * `u_descq` sits at the south end of the east strip, pins facing north. The replay engine and the
   `hclk` logic lie along the east edge with `rpl_*`, `sts_*`, `ahb_*`, `hclk` and `hresetn`.

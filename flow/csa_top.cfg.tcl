@@ -26,8 +26,9 @@ set switch_strip 300.0
 set bank_pin_channel 150.0
 # The gaps between pairs and between the columns are the only other ways across the bank block,
 # since the SRAMs block Metal1 to Metal4. Each holds at least one TopMetal1 strap (75.6 um pitch),
-# which feeds the rows in it. A 120 um column gap still overflowed at the pair channels' mouths.
-set bank_pair_spacing 100.0
+# which feeds the rows in it. A 120 um column gap and 100 um pair gaps still overflowed at their
+# mouths, by 1,136 and by 4.
+set bank_pair_spacing 120.0
 set macro_halo 10.0
 set bank_column_spacing 160.0
 # The descriptor queue sits flush with the core's south edge, just east of the second column, so no
@@ -68,7 +69,7 @@ set block_latency_file build/csa_port/clock_latency.txt
 set partition_repeater_spacing 400.0
 
 # ROUTING
-set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
 set global_route_repair 1
 set global_route_options {}

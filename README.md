@@ -98,9 +98,13 @@ The build folder is `build/`. Open items are listed in signoff/pending.
 ## RTL freeze
 
 The RTL is frozen at commit 6d69059. After it, an RTL change needs a reason from a report, a review
-or a failing test, written in its commit. One such change has been made: the reset controller's
-state is kept out of FSM recoding, after gate simulation from random starts failed (commit
-message of that change).
+or a failing test, written in its commit. Two such changes have been made:
+
+- The reset controller's state is kept out of FSM recoding, after gate simulation from random
+  starts failed.
+- `LR_TX` takes LRR only after LR has been requested for eight cycles, after gate simulation of
+  the `errors` run failed from two random starts: LRR still answering an earlier link reset
+  could end `LR_TX` before one LR was sent.
 
 ## Documents
 
