@@ -8,6 +8,7 @@ foreach corner $corners {
   read_spef -corner $corner $build/eco_$corner.spef
 }
 
+source flow/clock_branches.tcl
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -20,22 +21,6 @@ foreach inst [$block getInsts] {
 set delay_cell [$block findInst u_tx.u_tx_cluster.u_clock_delay.u_cell]
 $delay_cell swapMaster [[ord::get_db] findMaster $tx_clock_delay_cell]
 
-# SLEW
-source flow/clock_branches.tcl
-# Long nets to the SRAMs' bottom-edge pins kept the weak drivers that placement gave them.
-# repair_design reads no extracted parasitics here (EST-0027) and left them, so each driver of a
-# pin over its limit takes the next drive strength of its own function until none is left or the
-# function has no larger size.
-proc slew_violators {} {
-  set pins {}
-  with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
-    }
-  }
-  return [lsort -unique $pins]
-}
 proc larger_size {master} {
   if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
     return ""
@@ -51,6 +36,44 @@ proc larger_size {master} {
     return ""
   }
   return ${base}_[lindex [lsort -integer $sizes] 0]
+}
+
+# TX DATA SPREAD
+# The window leaves no room for a data bit that runs late of the others: on a rebuild one bit
+# missed TX setup at fast by 0.001 ns, 0.023 ns behind the next, because its flop's output carried
+# twice the others' load. A bit more than 0.01 ns past the median at fast gets the next size of
+# its flop. Arrivals are in ns.
+proc fast_arrival {port} {
+  set path [find_timing_paths -to [get_ports $port] -unconstrained -corner fast -path_delay max -endpoint_path_count 1]
+  list [get_property [lindex [get_property $path points] end] arrival] [get_cells -of_objects [get_property $path startpoint]]
+}
+set tx_bits [lmap port [get_ports tx_data*] {get_full_name $port}]
+set arrivals [lmap bit $tx_bits {lindex [fast_arrival $bit] 0}]
+set median [lindex [lsort -real $arrivals] [expr {[llength $arrivals] / 2}]]
+foreach bit $tx_bits arrival $arrivals {
+  if {$arrival - $median <= 0.01} continue
+  set flop [sta::sta_to_db_inst [lindex [fast_arrival $bit] 1]]
+  set master [larger_size [[$flop getMaster] getName]]
+  if {$master eq ""} continue
+  $flop swapMaster [[ord::get_db] findMaster $master]
+  puts [format "eco tx: %s %.3f ns at fast against a median of %.3f ns, %s to %s, now %.3f ns" $bit \
+    $arrival $median [$flop getName] $master [lindex [fast_arrival $bit] 0]]
+}
+
+# SLEW
+# Long nets to the SRAMs' bottom-edge pins kept the weak drivers that placement gave them.
+# repair_design reads no extracted parasitics here (EST-0027) and left them, so each driver of a
+# pin over its limit takes the next drive strength of its own function until none is left or the
+# function has no larger size.
+proc slew_violators {} {
+  set pins {}
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
 }
 for {set round 1} {$round <= 4} {incr round} {
   set violators [slew_violators]

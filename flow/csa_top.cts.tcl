@@ -119,7 +119,7 @@ foreach net [$block getNets] {
   set master [[[$driver getInst] getMaster] getName]
   set index 0
   foreach group [leaf_groups $loads [expr {int(ceil([llength $loads] / 8.0))}]] {
-    set buffer [place_cell $master [$net getName]_split$index [centroid $group]]
+    set buffer [place_cell $master [$net getName]_split_buffer$index [centroid $group]]
     set split [odb::dbNet_create $block [$net getName]_split$index]
     $split setSigType CLOCK
     [$buffer findITerm A] connect $net

@@ -8,6 +8,8 @@ module csa_tb;
   localparam int      WORKLOAD_WINDOW_CYCLES   = 5000;
   localparam int      CORE_CYCLES_PER_LINE_WORD = 4;
   localparam realtime LR_AFTER_RX_RESET_NS      = 250.0;   // four rx_clk, two core flops and one word, with margin
+  localparam int      SYNC_IDLES                = 5;       // three counted commas, one found by the search, one while the offset settles
+  localparam logic [31:0] WORD_NO_COMMA         = 32'hB5B5B5B5;   // D21.5 in every character
 
   localparam realtime HCLK_PERIOD = 20.0;
   localparam realtime RX_PERIOD   = 18.8216;
@@ -1817,6 +1819,26 @@ module csa_tb;
         #1000;
       end
     $display("note: LR at most %0.1f ns after a receive reset pin fell", worst_lr_delay);
+
+    // WORD SYNCHRONIZATION FROM A SHORT RUN OF IDLES
+    // Data words with no comma carry port 1 through its receive reset, and only SYNC_IDLES Idles
+    // follow before more data, so the port must reach word sync on those commas alone. Each
+    // round holds the pin one rx_clk longer, so that the first comma meets the aligner's word
+    // phase both ways.
+    for (int round = 0; round < 4; round++) begin
+      lr_before = links[1].lr_seen;
+      push_raw(1, WORD_NO_COMMA, 4'b0000, 40);
+      pulse_rx_reset(1, 20 + round);
+      push_raw(1, WORD_IDLE, 4'b1000, SYNC_IDLES);
+      push_raw(1, WORD_NO_COMMA, 4'b0000, 40);
+      while (links[1].raw_words.size() > 30)
+        #20;
+      ahb.read(port_register(1, PORT_LINK), data);
+      if (!data[3])
+        board.fail($sformatf("port 1 has no word sync after %0d Idles (LINK %03h)", SYNC_IDLES, data));
+      wait_link_reset(1, lr_before);
+      #1000;
+    end
 
     all_traffic(1'b1);
     #10000;

@@ -60,10 +60,13 @@ test that fails on them.
 - A status that an `hresetn` cuts after its header was accepted is sent padded with zero words.
 - The reset controllers' state flops have no reset. They rely on every power-up value leading to
   HOLD, which holds for the RTL's encoding only, so the state is kept out of FSM recoding.
-- The TX window is about 0.075 ns wide in all once 5% derate falls on both arcs, and no kit delay
-  cell places the forwarded clock inside it at both corners.
-- The staging switch sends its write data to all eight banks on one net a bit, which the bank
-  columns' SRAMs leave almost no room to route at the top.
+- The TX window at the partition pin leaves a few tens of picoseconds once 5% derate falls on both
+  arcs. The forwarded clock's delay cell and the sizes of late data flops are set by the ECO
+  stage on extracted arcs, and a rebuild that moves the TX cluster can need the ECO's choice
+  looked at again.
+- The receiver reaches word synchronization after five Idles from a cold start (one comma is
+  spent finding the offset and one while it settles), where the interface document gives three
+  K28.5 characters. The bench checks the five.
 - After `hresetn` is released, the `hclk`-side crossing guard opens a few cycles before the core
   side. A core or port access held through that window is served rather than answered with
   ERROR, and takes up to 15 wait states (12 is the specified maximum); one a few cycles later
