@@ -104,3 +104,53 @@ figures in runs/flat_timing.txt. In short:
 * Flat `core_clk` insertion is 5.378 ns with 3.825 ns of skew over 17,321 registers, against
   5.1 ns and 0.8 ns. `rx_clkN` insertion is 1.42 ns with 0.451 ns of skew against 0.4 ns. The 20
   RX capture flops of each port agree within 0.030 ns.
+
+Second pass: the bank block opened
+----------------------------------
+
+The first pass's overflow lay only over the bank block. Each 60 um pair channel had to carry the
+pair's registers, the write data for both columns and the read data of both pairs on its way to
+the switch, about 350 nets against some 250 tracks, and the 20 um column gap gave no other way
+across. The floor plan was opened in three steps, each judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floor plan
+     - Global route
+   * - pair channels 60 um, pair gaps 40 um, column gap 20 um, queue mid-height (first pass)
+     - 45,173 overflow with congestion allowed
+   * - channels 150 um, pair gaps 100 um, column gap 120 um (probe on the earlier placement, 30
+       iterations)
+     - 1,136, half of it around the descriptor queue at mid-height and the rest at the mouths of
+       the column gap
+   * - column gap 160 um, queue at the south edge of the east strip
+     - 4, at the mouths of the middle pair gap (50 iterations)
+   * - pair gaps 120 um, Metal3 adjustment 0.3
+     - 0 after 19 iterations
+
+The same run carried these changes:
+
+* The partition's abstract was written again. Its chain list dated from before the partition's
+  last placement, so four top chains stitched into receive chains (the crossing entries showed
+  it as 16 unlisted scan crossings).
+* The partition pins' clock wires were all brought to the latest pin. Before, they reached
+  1.33, 1.13, 0.94 and 0.83 ns, now 1.405, 1.478, 1.444 and 1.400 ns. The top's register mean
+  is 2.734 ns against 2.710 ns for the partitions' flops.
+* The tree builder gave each gated bank clock's root 16 leaves. Those 12 nets are now split in
+  two by location.
+* The scan ports are timed on their chain's clock, in place of false paths.
+* The partition was rebuilt after the `LR_TX` fix (runs/csa_port.route.rst).
+
+Global route and repair::
+
+    Metal2 ... Metal5   Total overflow 0
+    [INFO RSZ-0094] Found 332 endpoints with setup violations.
+    [INFO RSZ-0040] Inserted 14 buffers.
+    [INFO RSZ-0051] Resized 35 instances: 35 up, 0 up match, 0 down, 0 VT
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    worst slack max 0.045
+    worst slack min 0.065
+
+Detailed routing converged in five passes (17,193, 4,551, 3,821, 9, 0 violations), with 5.6 m of
+wire. `check_antennas` then found 324 nets (401 pins), for the ECO stage's diode rounds.
