@@ -76,7 +76,11 @@ set global_route_options {}
 set detailed_route_options {}
 
 # ECO
-set antenna_rounds 3
+# No diode rounds at this level for now. Each round destroys and reroutes every net that gains a
+# diode, and on the top the incremental global route sent them far round: the first round's 934
+# nets took net _00918_ from 793 to 3,904 um and the slack at slow from +0.045 to -13.8 ns. The
+# 324 antenna nets of the routed top stay listed as open.
+set antenna_rounds 0
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

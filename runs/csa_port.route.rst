@@ -172,3 +172,71 @@ slews, and the mutant score. The project's own checks on this layout: the four-s
 and the scan shift of all eight chains pass, the utilization check passes (55.0% synthesized
 against 54% planned), and the link table fails on the same TX setup at fast (-0.026 ns on
 `tx_data[1]`, runs/csa_port.link_table.csv).
+
+ECO stage and sign-off run 3
+----------------------------
+
+Three fixes went in between run 2 and run 3:
+
+* The ECO stage (flow/csa_port.eco.tcl) now works on the routed database with parasitics
+  extracted in a session of its own, since extraction rewrites the router's wires and detailed
+  routing then refuses them (DRT-1010). It sets the forwarded clock's delay cell to dlygate4sd2,
+  gives a TX data flop that runs more than 0.01 ns behind the median the next size, and takes the
+  drivers of SRAM pins over their slew limit up one size (a hold delay cell gets a buffer after
+  it). `repair_design` was tried first and changed nothing, since it reads no extracted
+  parasitics (EST-0027).
+* Gate simulation of `errors` from seeds 2 and 3 showed a real fault: `LR_TX` ended on LRR that
+  still answered an earlier link reset before the framer's word step had sent one LR. `LR_TX`
+  now takes LRR only after LR has been requested for eight cycles (RTL change after the freeze,
+  commit message gives the evidence). The `reset_stopped` failure was the bench's: it cleared its
+  replay queue while `hclk` was stopped.
+* The bench checks word synchronization after exactly five Idles, which catches the comma-count
+  mutant.
+
+The partition was rebuilt from synthesis (12,010 cells). The ECO log::
+
+    eco tx: tx_data[9] 0.793 ns at fast against a median of 0.761 ns, tx_data\[9\]$_DFFE_PN0P_ to sg13g2_sdfrbpq_2, now 0.781 ns
+    eco slew round 1: 16 pins over
+    eco slew round 2: 0 pins over
+    antenna eco round 1: 19 pins
+    antenna eco round 2: 0 pins
+
+`signoff run signoff/csa_port.toml -j 4 --record` then passed every check but two. Gatesim's
+four pending rows had nothing left under them (all 22 runs pass from every start), which the
+tool counts as a failure until the rows are removed, and they are now removed. Mutants stay open
+at 25 of 30 (26 needed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2
+     - Run 3
+   * - gatesim
+     - 18 of 22
+     - 22 of 22
+   * - TX output setup, fast (ns)
+     - -0.018
+     - +0.012
+   * - TX output hold, slow (ns)
+     - +0.108
+     - +0.014
+   * - setup, func, slow (ns)
+     - +0.055
+     - +0.118 (TX) and +0.525 elsewhere
+   * - hold, worst (ns)
+     - +0.002
+     - +0.014
+   * - SRAM input pins over the slew limit
+     - 20
+     - 0
+   * - IR drop, VSS / VDD
+     - 1.24%
+     - 1.22% / 1.04%, 15.7 mW
+   * - mutants
+     - 24 of 30
+     - 25 of 30
+
+The project's own checks on run 3's layout: four-state and scan shift (8 chains) pass, the link
+table passes at both corners, and utilization fails at 55.1% against the plan's 54% +/- 1,
+because the floor plan sizes the core without the synthesis buffers (signoff/pending).

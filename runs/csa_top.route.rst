@@ -154,3 +154,25 @@ Global route and repair::
 
 Detailed routing converged in five passes (17,193, 4,551, 3,821, 9, 0 violations), with 5.6 m of
 wire. `check_antennas` then found 324 nets (401 pins), for the ECO stage's diode rounds.
+
+Antenna rounds and the extracted timing
+---------------------------------------
+
+The ECO stage's three diode rounds cleared every antenna net (934, 28 and 8 pins, then none), but
+each round destroys and reroutes every net that gained a diode, and the incremental global route
+sent them far round. Net `_00918_` went from 793 um to 3,904 um, the longest nets from 5.6 mm to
+9.0 mm, and the extracted setup slack at slow fell to -13.8 ns (`_27010_`, a nor3_1, took 13.1 ns
+into 0.87 pF). The diode rounds are therefore off at the top (`antenna_rounds 0`), and its 324
+antenna nets stay open.
+
+Without them, the flow's own extracted report still gives -7.114 ns setup at slow (TNS -2,184 ns)
+against +0.045 ns at global route. The worst paths end at bank address and write-data registers
+in the pair channels, driven from cells that the placer put in the gaps between pairs of the
+second column. Those gaps are closed at both sides by SRAMs, which block Metal2 to Metal4, so
+the nets leave the gap sideways and come back round the bank: `u_stage.bank_addr[74]` runs
+1,977 um from `_26909_` (nand4_1, 6.5 ns) in the middle pair gap to `u_stage.u_bank7.addr_q[4]` in
+the channel 465 um below it. Among nets with pins more than 50 um apart, the median wire is 1.04
+times the half perimeter, and the worst are address, write-data and gated bank clock nets at 4 to
+6 times. The next pass keeps logic out of the pair gaps and the column gap by placement
+blockages, so that the bank logic sits in the channels that its SRAM pins face, and repairs on
+the extracted layout.

@@ -9,16 +9,16 @@ csa_port,bench_port3_credit_throttled_us,175
 csa_port,bench_port3_rx_words_per_us,25.15
 csa_port,bench_replay_words_per_kcycle,1000
 csa_port,bench_status_latency_ns,160.28
-csa_port,cell_area_um2,351115
-csa_port,core_area_um2,796297
-csa_port,die_area_um2,810739
-csa_port,excepted_endpoints,160
+csa_port,cell_area_um2,351195
+csa_port,core_area_um2,796903
+csa_port,die_area_um2,811353
+csa_port,excepted_endpoints,155
 csa_port,exceptions,12
-csa_port,hold_slack_ns,0.002435
+csa_port,hold_slack_ns,0.013914
 csa_port,max_delays_ns,9
 csa_port,period_ns,9.4118
-csa_port,power_mw,15.6934
-csa_port,setup_slack_ns,-0.018433
-csa_port,synth_cells,13062
-csa_port,timed_endpoints,19489
-csa_port,wire_length_um,913814
+csa_port,power_mw,15.6733
+csa_port,setup_slack_ns,0.012184
+csa_port,synth_cells,13088
+csa_port,timed_endpoints,19507
+csa_port,wire_length_um,928279
