@@ -130,7 +130,7 @@ reason = "test_mode bypasses the reset synchronizers, so each pin resets its dom
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, their chains and the inferred clock gates' test enables are added after synthesis"
+reason = "scan flops, their chains and the inferred clock gates' test enables are added after synthesis. The layout stitches each partition's chains to the top's by the partition's chain list, so the partitions' scan inputs are rewired; with scan_en at 0 a partition reads them only at its flops' scan data pins, which its own equivalence run covers"
