@@ -65,11 +65,9 @@ set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
 # functional mode. Ports keep both checks.
 set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
 set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
-# The same holds for the core_clk gates' enables from hclk registers, which scan_en overrides, and
-# for the partitions' receive-domain outputs, which enter core_clk synchronizers at unused D pins.
+# The same holds for the core_clk gates' enables from hclk registers, which scan_en overrides.
 set gate_enables {}
 foreach cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
   lappend gate_enables [get_full_name $cell]/GATE
 }
 set_false_path -hold -from [all_registers -clock hclk] -to [get_pins $gate_enables]
-set_false_path -hold -from [get_clocks rx_clk*] -to [all_registers -clock core_clk]

@@ -9,38 +9,47 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 
 ![Routed partition](runs/csa_port.final.png)
 
-The design is **not signed off**. Both levels have been taken through their clock trees and
-routing. The partition has reached its GDS and one whole sign-off run in both modes
-(runs/csa_port.route.rst). The top has routed with overflow over the bank columns: its first pass
-kept the overflow, ended detailed routing with 22,661 violations and wrote its GDS
-(runs/csa_top.route.rst). Its whole sign-off run has not been made. The RTL is frozen at commit 6d69059 (see RTL freeze below).
+The design is **not signed off**. Both levels have reached their GDS and a whole sign-off run in
+both modes.
+
+- The partition passes every check of its third run except the mutant score (25 of 30 caught, 26
+  needed), runs/csa_port.route.rst.
+- The top routes with no overflow and no router violations after its bank block was opened, but
+  its extracted timing misses by 7.1 ns at slow, and its 324 antenna nets are not repaired
+  (runs/csa_top.route.rst). Bank logic placed in the gaps between SRAM pairs is the cause of
+  the timing miss, and the next pass keeps it out of them.
+
+The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
 ## Targets
 
 Figures name the run that made them (run records in runs/). Open targets are marked open.
+"Partition run 3" is `signoff run signoff/csa_port.toml --record` on the partition rebuilt after
+the `LR_TX` fix. "Top run 1" is the whole `signoff run signoff/csa_top.toml` on the top's second
+routing pass without diode rounds.
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload` | met in RTL simulation |
-| Status latency | at most 189.416 ns | 161.1 ns, worst over all runs | bench, every run (`bench_max_status_latency_ns`) | met in RTL simulation |
-| Partition size | 15,000 cells (estimate) | 11,972 logic cells, 15,948 placed | partition sign-off run 2 | met |
+| Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 3 | met in RTL simulation |
+| Status latency | at most 189.416 ns | 160.28 ns | bench, partition run 3 (`bench_status_latency_ns`) | met in RTL simulation |
+| Partition size | 15,000 cells (estimate) | 12,010 synthesized cells | partition run 3 | met |
 | Top size | 17,000 cells (estimate) | 23,714 without buffers at 32 queues | runs/synthesis.rst | open |
-| Setup, partition, func, slow / typ / fast | no negative slack, 5% OCV | +0.055 / +0.005 / -0.018 ns (the last on `tx_data[1]`) | partition sign-off run 2 | open at fast |
-| Hold, partition, func and shift | no negative slack | +0.002 ns worst (fast) | partition sign-off run 2 and its timing rerun | met |
-| TX window (forwarded-clock delay) | inside the window at both corners | sd2 chosen; -0.018 ns output setup at fast, and the link table gives -0.026 ns at fast | partition sign-off run 2; runs/csa_port.link_table.csv | open |
-| Slew at SRAM inputs, partition | Liberty limit 0.595 ns (slow) | 20 pins over, worst 0.982 ns | partition sign-off run 2 | open |
-| Gate-level simulation | every run from random starts | 18 of 22; `errors` and `reset_stopped` fail from two of three random starts | partition sign-off run 2 | open |
-| `core_clk` insertion in the partition | at most 1.5 ns | 1.43 ns sign-off clock latency, 0.42 ns skew | partition sign-off run 2 | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 5.378 ns insertion, 3.825 ns skew over 17,321 registers (slow) | flat timing on the first-pass views (runs/flat_timing.txt) | open |
-| `rx_clk` insertion 2.7 ns, skew 0.4 ns | flat | 1.42 ns insertion, 0.451 ns skew in each port (slow) | flat timing (runs/flat_timing.txt) | open |
-| RX data-minus-clock spread | 0.6 ns per port | 0.030 ns (-0.874 to -0.844 ns) in each port (slow) | flat timing (runs/flat_timing.txt) | met |
-| Static IR drop | 1.5% per level | partition 1.24% (14.9 mV) at 15.7 mW; top not run | partition sign-off run 2 | met at the partition, open at the top |
-| DRC and LVS, partition | clean | DRC and LVS pass, no router violations | partition sign-off run 2 | met |
-| DRC and LVS, top | clean | no whole run | | open |
-| Routing, top | no overflow, no violations | 12,129 overflow after ten iterations; first pass 22,661 detailed-routing violations | runs/csa_top.route.rst | open |
-| Setup and hold, top | no negative slack | -6.667 ns setup, -0.290 ns hold, flow report after the first pass (no repair after the tree) | runs/csa_top.route.rst | open |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | top 27 of 30 and 16 of 20; partition 24 of 30 and 16 of 20 | signoff mutants, both levels | met at the top, open at the partition (signoff/pending) |
-| Coverage | 90% of lines and branches | passes at the partition | partition sign-off run 2 | met at the partition, top in CI |
+| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.012 ns (TX at fast), hold +0.014 ns (TX at slow) | partition run 3 | met |
+| TX window (forwarded-clock delay) | inside the window at both corners | +0.012 ns setup at fast, +0.014 ns hold at slow; link table passes | partition run 3; make link_table | met |
+| Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 3 | met |
+| Gate-level simulation, partition | every run from random starts | 22 of 22 from seeds 1 to 3 and all ones | partition run 3 | met |
+| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.448 ns at slow, port skew 0.26 ns | partition run 3 | met |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.836 ns insertion, 2.617 ns skew at slow (TX flops of `u_port3` to the replay engine's gated registers) | make flat_timing (runs/flat_timing.txt) | open (skew) |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.32 ns insertion, 0.370 ns skew at slow | make flat_timing | met; the plan's 0.4 ns inside the partition met too |
+| RX data-minus-clock spread | 0.6 ns per port | 0.037 ns at slow | make flat_timing | met |
+| Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top see below | partition run 3, top run 1 | met at the partition |
+| DRC and LVS, partition | clean | pass | partition run 3 | met |
+| Routing, top | no overflow, no violations | overflow 0, 0 detailed-routing violations | runs/csa_top.route.rst | met |
+| Antennas, top | none | 324 nets over the ratio | top run 1 | open |
+| Setup and hold, top | no negative slack | -7.114 ns setup at slow (flow's extracted report), hold +0.056 ns | runs/csa_top.route.rst | open |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 25 of 30 and 16 of 20; top 27 of 30 and 16 of 20 (earlier run) | partition run 3 | open at the partition (signoff/pending) |
+| Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches | partition run 3 | met |
+| Utilization | 54% partition, 50% top, at synthesis | partition 55.1%, top 50.1% | make utilization | open at the partition (signoff/pending) |
 
 ## Known weaknesses
 
