@@ -176,3 +176,58 @@ times the half perimeter, and the worst are address, write-data and gated bank c
 6 times. The next pass keeps logic out of the pair gaps and the column gap by placement
 blockages, so that the bank logic sits in the channels that its SRAM pins face, and repairs on
 the extracted layout.
+
+Whole sign-off run 1
+--------------------
+
+`signoff run signoff/csa_top.toml -j 8 --record` ran on the second pass without diode rounds,
+with the partition of its sign-off run 3. Its results, by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+     - Cause
+   * - lock, design, size, structure, bench, grid, crossings, placement, parasitics, corners,
+       power, routing, coverage, macros, exceptions, sdc
+     - pass (crossings 14 of 14, coverage 99.65% of lines)
+     -
+   * - antenna
+     - 324 nets
+     - diode rounds off (above)
+   * - equiv
+     - 32 of 3,210 partition inputs differ
+     - the layout restitches the partitions' scan inputs. With them held at 0 beside scan_en,
+       `--only equiv` passes (build/signoff/top_equiv)
+   * - electrical
+     - 1,602 slew and 479 capacitance misses at slow
+     - nets from the pair gaps round the SRAMs
+   * - slack
+     - setup -7.018 ns, recovery -1.427 ns, scan-out -2.513 ns at slow; TX output hold in shift
+       -0.648 ns
+     - the same long nets; the TX cluster's early clock against the shift SDC's mean reference
+   * - clocks
+     - hclk and core_clk port skew 0.613 and 0.693 ns at slow, clock slew 686 ps at typical
+     - gated bank clock leaves routed round the SRAMs
+   * - constrained
+     - port_hold on the 80 rx_data ports
+     - a shift-mode hold cut that named the partitions as core_clk registers, since removed;
+       the early run then passes
+   * - gatesim
+     - registers, ordering, errors and reset_rx fail from every start, on both netlists
+     - not yet found. The RTL bench passes, and the rtl check finds 1,160 registers whose next
+       state differs from the RTL, among them the return FIFO's synchronizers, and the
+       partitions' rsp_note_valid inputs
+   * - rtl
+     - registers and macros as above
+     -
+   * - ir
+     - 3.14% VDD and 2.54% VSS against 1.5%, in the switch strip
+     - not yet examined
+
+Every miss has a row in signoff/pending. The project's own checks on the same layout: scan shift
+of all 40 chains passes on the final netlist (437 s), four-state passes, the link table passes
+at both corners, utilization passes (50.1% against 50%), and flat timing fails on setup, on
+`core_clk` skew (2.617 ns at slow, from the TX flops of `u_port3` to the replay engine's gated
+registers) and on shift-mode hold (runs/flat_timing.txt).

@@ -21,3 +21,8 @@ cts-2,csa_top,cts,,,,,,,partition pins 1.86 to 2.36 ns behind a 3.8 pF view pin;
 cts-3,csa_top,cts,0.054,,0.079,,,6343433,views after the partition's tree; partition pins 0.83 to 1.33 ns; top tree held back by one delay cell
 route-1,csa_top,route,,,,12129,,,ten iterations; write data to all eight banks and scan bands cannot cross the bank columns
 route-2,csa_top,route,,,,45173,22661,,first pass: overflow kept, no repair at global route, three detailed passes
+route-3,csa_top,route,0.045,,0.065,0,0,,bank block opened (channels 150 um; pair gaps 120 um; column gap 160 um; queue at the south edge); slack at global route after repair
+eco-2,csa_port,eco,0.012,,0.014,,0,,partition rebuilt after the LR_TX fix; ECO: TX delay cell sd2; late TX flop sized up; SRAM pin drivers sized up; two diode rounds
+signoff-3,csa_port,signoff,0.012,,0.014,,0,351200,whole run 3: every check passes but mutants (25 of 30); gatesim's stale pending rows removed after it
+eco-3,csa_top,eco,-13.791,,0.037,0,0,,three diode rounds cleared the antenna nets but rerouted 934 nets far round; not used
+final-2,csa_top,final,-7.114,-2183.735,0.056,0,0,6347651,no diode rounds: 324 antenna nets; bank logic placed in the gaps between SRAM pairs

@@ -14,10 +14,14 @@ both modes.
 
 - The partition passes every check of its third run except the mutant score (25 of 30 caught, 26
   needed), runs/csa_port.route.rst.
-- The top routes with no overflow and no router violations after its bank block was opened, but
-  its extracted timing misses by 7.1 ns at slow, and its 324 antenna nets are not repaired
-  (runs/csa_top.route.rst). Bank logic placed in the gaps between SRAM pairs is the cause of
-  the timing miss, and the next pass keeps it out of them.
+- The top routes with no overflow and no router violations after its bank block was opened. Its
+  whole run 1 passes 16 groups (crossings, bench and coverage among them) and fails antenna,
+  electrical, slack, clocks, gatesim, rtl and ir, each with a row in signoff/pending
+  (runs/csa_top.route.rst). It also failed equiv and constrained, on a configuration and a
+  shift-mode constraint that are now mended, each seen to pass in a run of its own. Bank logic placed in the gaps between SRAM pairs makes the long nets
+  behind the timing and electrical misses. The gate-level failures come with a difference
+  between the synthesized top and its RTL that the rtl check finds and that is not yet
+  explained.
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
@@ -42,11 +46,13 @@ routing pass without diode rounds.
 | `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.836 ns insertion, 2.617 ns skew at slow (TX flops of `u_port3` to the replay engine's gated registers) | make flat_timing (runs/flat_timing.txt) | open (skew) |
 | `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.32 ns insertion, 0.370 ns skew at slow | make flat_timing | met; the plan's 0.4 ns inside the partition met too |
 | RX data-minus-clock spread | 0.6 ns per port | 0.037 ns at slow | make flat_timing | met |
-| Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top see below | partition run 3, top run 1 | met at the partition |
+| Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top 3.14% (VDD), 2.54% (VSS) | partition run 3, top run 1 | met at the partition, open at the top |
 | DRC and LVS, partition | clean | pass | partition run 3 | met |
 | Routing, top | no overflow, no violations | overflow 0, 0 detailed-routing violations | runs/csa_top.route.rst | met |
 | Antennas, top | none | 324 nets over the ratio | top run 1 | open |
-| Setup and hold, top | no negative slack | -7.114 ns setup at slow (flow's extracted report), hold +0.056 ns | runs/csa_top.route.rst | open |
+| Setup and hold, top | no negative slack | -7.018 ns setup at slow, -1.427 ns recovery, -0.648 ns TX output hold in shift | top run 1 | open |
+| Gate-level simulation, top | every run from random starts | 14 of 22: registers, ordering, errors and reset_rx fail on both netlists | top run 1 | open |
+| Crossings, top | every crossing listed | 14 of 14 | top run 1 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | partition 25 of 30 and 16 of 20; top 27 of 30 and 16 of 20 (earlier run) | partition run 3 | open at the partition (signoff/pending) |
 | Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches | partition run 3 | met |
 | Utilization | 54% partition, 50% top, at synthesis | partition 55.1%, top 50.1% | make utilization | open at the partition (signoff/pending) |
