@@ -23,6 +23,10 @@ both modes.
   between the synthesized top and its RTL that the rtl check finds and that is not yet
   explained.
 
+`make signoff` has not yet been run as one command from a clean checkout. Its steps were run one
+by one on the same build: both levels to GDS, both whole sign-off runs, and the project's own
+checks at both levels.
+
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
 ## Targets
