@@ -231,3 +231,15 @@ of all 40 chains passes on the final netlist (437 s), four-state passes, the lin
 at both corners, utilization passes (50.1% against 50%), and flat timing fails on setup, on
 `core_clk` skew (2.617 ns at slow, from the TX flops of `u_port3` to the replay engine's gated
 registers) and on shift-mode hold (runs/flat_timing.txt).
+
+The gate-level failures were traced after the run. The same flow without the clock-gate
+inference step of synthesis (`clockgate`) gives a top netlist that passes the failing
+`registers` run in the sign-off's own simulation setup, and so does one that keeps the inferred
+gates on the return path only; the netlist with all 288 inferred gates fails exactly as the run
+did. The return path's registers that the rtl check names are downstream of the fault. Which
+group of gates is at fault (224 on `core_clk`, 37 on `hclk`, 27 on the replay engine's already
+gated clock) is still to be found by excluding groups in turn, and the top must then be
+synthesized and laid out again.
+
+DRC of the top had not finished when these records were written, after more than an hour of the
+kit's and the extra decks; its result is not known for this run.

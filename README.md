@@ -19,9 +19,10 @@ both modes.
   electrical, slack, clocks, gatesim, rtl and ir, each with a row in signoff/pending
   (runs/csa_top.route.rst). It also failed equiv and constrained, on a configuration and a
   shift-mode constraint that are now mended, each seen to pass in a run of its own. Bank logic placed in the gaps between SRAM pairs makes the long nets
-  behind the timing and electrical misses. The gate-level failures come with a difference
-  between the synthesized top and its RTL that the rtl check finds and that is not yet
-  explained.
+  behind the timing and electrical misses. The gate-level failures, and the difference from the
+  RTL that the rtl check finds, come from the clock gates that synthesis infers at the top: the
+  top netlist made without that step passes the failing `registers` run. Which of the 288
+  inferred gates is at fault is not yet known.
 
 `make signoff` has not yet been run as one command from a clean checkout. Its steps were run one
 by one on the same build: both levels to GDS, both whole sign-off runs, and the project's own
