@@ -240,3 +240,14 @@ at 25 of 30 (26 needed).
 The project's own checks on run 3's layout: four-state and scan shift (8 chains) pass, the link
 table passes at both corners, and utilization fails at 55.1% against the plan's 54% +/- 1,
 because the floor plan sizes the core without the synthesis buffers (signoff/pending).
+
+Run 4
+-----
+
+The test of a receive reset in test mode with `rx_clk0` stopped while the capture pair holds K28.5
+was added to the bench after run 3. The partition's layout is run 3's, unchanged. Partition run 4
+(`signoff run signoff/csa_port.toml -j 6 --record`, 36 minutes) gives SIGNOFF PASS with 28 groups
+passing. Mutants pass with 26 of 30 caught; the survivors are four never-reset or stuck-at faults
+in `u_tx.slot_req`, the SRAM write enables, `u_ctrl.u_pipe.read_pending` and
+`u_ctrl.u_link.tx_credit`, and the control draw's four. The recorded figures equal run 3's
+(setup +0.012 ns, hold +0.014 ns, 15.67 mW).

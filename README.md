@@ -12,9 +12,10 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 The design is **not signed off**. Both levels have reached their GDS and a whole sign-off run in
 both modes.
 
-- The partition passes every check of its third run except the mutant score (25 of 30 caught, 26
-  needed), runs/csa_port.route.rst. A later test (a receive reset in test mode with `rx_clk`
-  stopped) catches 26 of 30 in a mutants-only run; the whole partition run has not been repeated.
+- The partition gives SIGNOFF PASS in its fourth whole run (partition run 4), with the test of a
+  receive reset in test mode with `rx_clk` stopped that brought the mutant score to 26 of 30.
+  Its utilization at synthesis (55.1% against 54% +/- 1, from make utilization) stays open in
+  signoff/pending, since the command does not judge it (runs/csa_port.route.rst).
 - The top's second pass routes with no overflow and no router violations. Its whole run 2 ran to
   the end: 22 groups pass, DRC and LVS among them, and slack, electrical, levels, gatesim,
   antenna, ir and clocks stay open, each with a row in signoff/pending (runs/csa_top.route.rst).
@@ -37,7 +38,8 @@ The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
 Figures name the run that made them (run records in runs/). Open targets are marked open.
 "Partition run 3" is `signoff run signoff/csa_port.toml --record` on the partition rebuilt after
-the `LR_TX` fix. "Top run 1" and "top run 2" are whole `signoff run signoff/csa_top.toml` runs on
+the `LR_TX` fix, and "partition run 4" the same command on the same layout with the later test;
+the two runs recorded the same figures. "Top run 1" and "top run 2" are whole `signoff run signoff/csa_top.toml` runs on
 the top's second routing pass without diode rounds; run 2 is the first to finish DRC.
 
 | Target | Requirement | Measured | Run | State |
