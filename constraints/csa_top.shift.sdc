@@ -65,6 +65,8 @@ set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
 # functional mode. Ports keep both checks.
 set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
 set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
+# The receive domains' acknowledges are launched inside the partitions, so they are named by clock.
+set_false_path -hold -from [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}] -to [all_registers -clock core_clk]
 # The same holds for the core_clk gates' enables from hclk registers, which scan_en overrides.
 set gate_enables {}
 foreach cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {

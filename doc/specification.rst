@@ -352,8 +352,10 @@ Top
 About 272,000 um² of cells, 2.25 mm² of SRAM and four partitions at 0.796 mm² each give about
 11.4 mm² at 50%, about 3.8 mm wide and 3.0 mm high.
 
-* The partitions stack flush with the west edge, `u_port0` to the north, with 25 um channels.
-  The top's link pins sit exactly in front of each partition's link pins.
+* The partitions stack along the west edge, `u_port0` to the north, with 25 um channels. A 40 um
+  strip of rows between the die edge and the partitions holds a buffer for each link port and
+  the receive data delay cells. The top's link pins sit exactly in front of each partition's link
+  pins.
 * A 300 um switch strip runs north to south along the partitions' east edges.
 * The eight banks form two columns of four east of the strip, with rows paired face to face (R0
   above MX) so that each pair shares one 150 um pin channel that reaches the switch strip. The

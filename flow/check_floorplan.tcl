@@ -160,8 +160,8 @@ if {$level eq "csa_port"} {
   set top [lindex $core_box 3]
   foreach partition $partitions {
     lassign [box_um $partition] x0 y0 x1 y1
-    if {[orient $partition] ne "R0" || abs($x0 - [lindex $core_box 0]) > $site_width} {
-      fail "$partition is not R0 and flush with the west edge"
+    if {[orient $partition] ne "R0" || abs($x0 - [lindex $core_box 0] - $port_strip) > $site_width} {
+      fail [format "%s is not R0 with its west edge %.1f um inside the core" $partition $port_strip]
     }
     if {$top - $y1 > $partition_channel + 0.01} {
       fail [format "%s leaves a channel of %.2f um above it" $partition [expr {$top - $y1}]]

@@ -23,6 +23,9 @@ set utilization 0.50
 set height_to_width 0.79
 set die_margin 7.56
 set partition_channel 25.0
+# Rows between the west die edge and the partitions hold the link ports' buffers and the receive
+# delay cells. The row cut leaves 30 um of the strip, two to three cells deep.
+set port_strip 40.0
 set switch_strip 300.0
 # The pair channels carry each pair's registers, the write data for both columns and the read data
 # of both pairs on their way to the switch: about 350 nets across a channel. 60 um channels held

@@ -1,4 +1,5 @@
 source flow/csa_top.legalize.tcl
+source flow/csa_top.rc.tcl
 
 set corner slow
 
@@ -133,9 +134,64 @@ foreach net [$block getNets] {
   puts "[$net getName]: [llength $loads] loads split behind $index buffers"
 }
 
-# LINK PORTS
-# The link nets run straight from the partition pins to the ports. They are held from repair,
-# which would judge the forwarded clocks by mixed corners.
-foreach port [get_ports {tx_clk* tx_data*}] {
-  [[$block findBTerm [get_name $port]] getNet] setDoNotTouch 1
+# LINK PORT BUFFERS
+# Each link port gets a buffer in the port strip, in front of the partition pin it serves. The
+# receive data bits also pass two delay cells there. In shift, their hold at the partition pins
+# counts from the rx_clk port, where the top has no tree of its own, against the 0.43 ns hold that
+# the partition's view gives at the pin, and the second pass missed it by 0.61 ns. The partition
+# had 2.46 ns of receive setup to give (partition run 3, slow corner). The chains and their nets
+# are held from repair, which would judge the forwarded clocks by mixed corners and unmatch the
+# bits of a link.
+proc link_chain {port_name masters} {
+  set bterm [$::block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  set pins [lmap iterm [$port_net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+  set box [$bterm getBBox]
+  set location [list [[$::block getCoreArea] xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set chain {}
+  set index 0
+  foreach master $masters {
+    lappend chain [place_cell $master ${port_name}_link$index $location]
+    incr index
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set net $port_net
+    foreach cell $chain {
+      [$cell findITerm A] connect $net
+      set net [odb::dbNet_create $::block "[$cell getName]_out"]
+      $net setSigType [$port_net getSigType]
+      [$cell findITerm X] connect $net
+    }
+    move_pins $pins $net
+  } else {
+    set net [odb::dbNet_create $::block "${port_name}_partition"]
+    $net setSigType [$port_net getSigType]
+    move_pins $pins $net
+    foreach cell $chain {
+      [$cell findITerm A] connect $net
+      if {$cell eq [lindex $chain end]} {
+        [$cell findITerm X] connect $port_net
+      } else {
+        set net [odb::dbNet_create $::block "[$cell getName]_out"]
+        $net setSigType [$port_net getSigType]
+        [$cell findITerm X] connect $net
+      }
+    }
+  }
+  foreach cell $chain {
+    $cell setDoNotTouch 1
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
 }
+foreach port [get_ports {rx_data*}] {
+  link_chain [get_name $port] {sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+}
+foreach port [get_ports {rx_clk* rx_rst_n* tx_clk* tx_data*}] {
+  link_chain [get_name $port] {sg13g2_buf_4}
+}
+global_connect
+estimate_parasitics -placement

@@ -1,4 +1,5 @@
 source flow/csa_top.legalize.tcl
+source flow/csa_top.rc.tcl
 
 # EXTRACTED PARASITICS
 # Extraction runs in a session of its own, because it rewrites the router's wires in the database,

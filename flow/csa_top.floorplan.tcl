@@ -13,7 +13,7 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set stack_height [expr {[llength $partitions] * $partition_height + ([llength $partitions] - 1) * $partition_channel}]
 set core_height [expr {max($stack_height, sqrt($core_area * $height_to_width))}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set fixed_width [expr {$partition_width + $switch_strip + 2 * $bank_width + $bank_column_spacing + $descq_spacing}]
+set fixed_width [expr {$port_strip + $partition_width + $switch_strip + 2 * $bank_width + $bank_column_spacing + $descq_spacing}]
 set core_width [expr {max($core_area / $core_height, $fixed_width + $east_strip_min)}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
@@ -27,19 +27,20 @@ puts [format "core %.2f x %.2f um, utilization %.1f%%, east strip %.0f um" $core
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {$core_width - $fixed_width}]]
 
 # PARTITIONS
-# Flush with the west edge, port 0 to the north, with narrow channels between them.
+# Behind the port strip on the west edge, port 0 to the north, with narrow channels between them.
+set partition_x [snap [expr {$core_llx + $port_strip}] $site_width]
 set y $core_ury
 foreach partition $partitions {
   set y [expr {$y - $partition_height}]
-  place_macro -macro_name [$partition getName] -location "$core_llx $y" -orientation R0 -exact
+  place_macro -macro_name [$partition getName] -location "$partition_x $y" -orientation R0 -exact
   set y [expr {$y - $partition_channel}]
 }
 
 # STAGING BANKS
 # Two columns of four east of the switch strip. Each pair faces its pins into one shared channel
 # (R0 above MX), which the switch reaches from the west.
-set column_x [list [expr {$core_llx + $partition_width + $switch_strip}] \
-  [expr {$core_llx + $partition_width + $switch_strip + $bank_width + $bank_column_spacing}]]
+set column_x [list [expr {$partition_x + $partition_width + $switch_strip}] \
+  [expr {$partition_x + $partition_width + $switch_strip + $bank_width + $bank_column_spacing}]]
 set block_height [expr {4 * $bank_height + 2 * $bank_pin_channel + $bank_pair_spacing}]
 set block_top [expr {$core_lly + [snap [expr {($core_height + $block_height) / 2}] $row_height]}]
 set row_y [list [expr {$block_top - $bank_height}] \

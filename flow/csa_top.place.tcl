@@ -1,3 +1,9 @@
+# WIRE ESTIMATES
+# The stage's repairs ran on the LEF's wire values. The reports below use those fitted to the
+# extracted top, so that they show what the next stage will repair.
+source flow/csa_top.rc.tcl
+estimate_parasitics -placement
+
 # The clocks are ideal here, so the planned insertions stand in for the trees. core_clk reaches the
 # partition pins at about 2.8 ns, and the partitions' views are timed with ideal clocks inside, so
 # their pins take the 1.5 ns inside as well. The top's own sinks are balanced to the same 4.3 ns.

@@ -1,4 +1,19 @@
 source flow/csa_top.legalize.tcl
+source flow/csa_top.rc.tcl
+
+# ROUTING OVER THE SRAMS
+# The SRAMs' Metal2 and Metal4 obstructions leave narrow gaps beside their supply pins, which the
+# global router counts as capacity. On the third pass two nets were routed through them, and the
+# detailed router finished them only in wrong-way Metal5 across the macro grid's straps (71
+# shorts). The global router gets no Metal2 to Metal4 capacity over the SRAMs.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  set box [$inst getBBox]
+  set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double([$block getDefUnits])}}]
+  foreach layer {Metal2 Metal3 Metal4} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+  }
+}
 
 # RAIL STACKS
 # Metal5 straps lie on rails of their own net, and pdngen joins such a rail to its strap by one
@@ -67,15 +82,18 @@ foreach net_name {VDD VSS} {
 # PARTITION ANTENNAS
 # The partition's view has no antenna figures, so a net that crosses its edge can break the rule
 # in the GDS while check_antennas passes. Each such net gets a diode beside the partition pin it
-# enters, or beside each gate that a partition output drives. Link nets, which run only between
-# a partition pin and a top port, are left out.
+# enters, or beside each gate that a partition output drives. A net that runs straight to a top
+# port is left out.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net location} {
   set inst [odb::dbInst_create $::block $::diode_master "partition_antenna_$::diodes"]
   $inst setLocation {*}$location
   $inst setPlacementStatus PLACED
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm A] connect $net
+  $net setDoNotTouch $held
   incr ::diodes
 }
 proc iterm_center {iterm} {
