@@ -70,3 +70,16 @@ dict for {name net} $rerouted {
 puts "eco: [dict size $rerouted] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1
+
+# KIT WIRE VALUES
+# set_layer_rc writes the fitted values into the database's technology, which every stage from
+# placement on carried forward. The kit's own values are put back before the database is handed on.
+set kit_db [odb::dbDatabase_create]
+odb::read_lef $kit_db $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+foreach layer [[$kit_db getTech] getLayers] {
+  set own [[ord::get_db_tech] findLayer [$layer getName]]
+  $own setResistance [$layer getResistance]
+  $own setCapacitance [$layer getCapacitance]
+  $own setEdgeCapacitance [$layer getEdgeCapacitance]
+}
+odb::dbDatabase_destroy $kit_db
