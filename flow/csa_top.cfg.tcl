@@ -82,7 +82,9 @@ set top_tree_lead 0.2
 # ROUTING
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
-set global_route_repair 1
+# The top repairs once, on extracted parasitics, in the ECO stage. On the fourth pass, hold repair
+# at global route ran over 40 minutes on 1,197 endpoints without a result.
+set global_route_repair 0
 set global_route_options {}
 set detailed_route_options {}
 

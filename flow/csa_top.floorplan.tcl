@@ -57,9 +57,12 @@ foreach bank $banks index {0 1 2 3 4 5 6 7} {
 # BANK GAPS
 # The gap between the pairs is closed at both sides by SRAMs, which block Metal1 to Metal4. Bank
 # logic placed there reached its pins only round the banks, at four to six times the net's half
-# perimeter, so the rows under each column are cut out of it. The column gap keeps its rows, since
-# it runs straight to the pin channels. Placement blockages would serve as well, but the global
-# placer then counts them into the hclk fence as fixed cells and stops (GPL-0301).
+# perimeter, so the rows under each column are cut out of it. The column gap loses its rows over
+# the block's whole height as well. It is the only north-south way through the block, and on the
+# fourth pass the cells placed in it left too few vertical tracks beside the lower pair: an enable
+# from there to its clock gate in the pin channel was routed 3.5 mm round the east column, for a
+# half perimeter of 775 um. Placement blockages would serve as well, but the global placer then
+# counts them into the hclk fence as fixed cells and stops (GPL-0301).
 proc cut_rows_in {llx lly urx ury} {
   set llx [expr {round($llx * $::dbu)}]
   set lly [expr {round($lly * $::dbu)}]
@@ -92,6 +95,7 @@ set pair_gap_ury [lindex $row_y 1]
 foreach x $column_x {
   cut_rows_in $x $pair_gap_lly [expr {$x + $bank_width}] $pair_gap_ury
 }
+cut_rows_in [expr {[lindex $column_x 0] + $bank_width}] [lindex $row_y 3] [lindex $column_x 1] $block_top
 
 # DESCRIPTOR QUEUE
 # At the south end of the east strip, pins facing north to the replay logic. At mid-height it stood
