@@ -1,6 +1,21 @@
 source flow/csa_top.legalize.tcl
 source flow/csa_top.rc.tcl
 
+# LINK CELL SUPPLIES
+# global_connect skips a cell marked dont_touch, as the link port chains have been since the tree
+# stage, so their supply pins are joined here.
+set link_cells [lmap inst [$block getInsts] {
+  expr {[string match *_link* [$inst getName]] && [$inst isDoNotTouch] ? $inst : [continue]}
+}]
+foreach inst $link_cells {
+  $inst setDoNotTouch 0
+}
+global_connect
+foreach inst $link_cells {
+  $inst setDoNotTouch 1
+}
+puts "link cells joined to the supplies: [llength $link_cells]"
+
 # EXTRACTED PARASITICS
 # Extraction runs in a session of its own, because it rewrites the router's wires in the database,
 # which detailed routing then refuses (DRT-1010).

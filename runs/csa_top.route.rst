@@ -329,3 +329,33 @@ buffers (`place15321` to `place15286`). The ECO stage's repair then added 606 ce
 database was finished, and no sign-off run was made on it. The next pass has to find why the router
 took a net across the SRAM grid, build the reset fan-out as a tree of strong buffers ahead of the
 repairs, and add the port-buffer strip.
+
+Fifth pass: column gap without rows, one repair on extracted parasitics
+-----------------------------------------------------------------------
+
+The column gap loses its rows over the bank block's height, so that it carries only routing, and
+the top repairs once, in the ECO stage, on extracted parasitics. The tree stage then read -0.294
+ns of setup and +0.067 ns of hold after repair. Global route had no overflow (6.23 m), with setup
+at -7.649 ns and hold at -0.587 ns unrepaired. Detailed routing finished clean in 33 minutes (eight
+passes, 5.20 m, 325,064 vias), and check_antennas found 399 nets over the ratio.
+
+Extracted, setup was -11.055 ns and hold -0.810 ns. The worst paths end at bank address and write
+registers. The shared bank address (`u_stage.bank_addr`) and write strobes are driven from one pin
+channel and load registers in both, 880 um apart through the bank block, and the routes run round
+it (0.78 pF behind an `sg13g2_o21ai_1`). The ECO stage's repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - repair_design
+     - 411 slew and 288 capacitance violations; 210 buffers, 244 cells resized
+   * - repair_timing -setup
+     - -5.130 to -4.147 ns by 583 resized cells; no buffer could be placed (RSZ-0075 on each try)
+   * - repair_timing -hold
+     - -0.874 to -0.487 ns by 970 hold buffers (RSZ-0064)
+
+The link port chains were left without supply connections by the tree stage, since global_connect
+skips cells marked dont_touch (ODB-0383 in the ECO log); the ECO stage now joins them first (332
+cells).
