@@ -330,6 +330,64 @@ database was finished, and no sign-off run was made on it. The next pass has to 
 took a net across the SRAM grid, build the reset fan-out as a tree of strong buffers ahead of the
 repairs, and add the port-buffer strip.
 
+Fourth pass: wire estimates, port strip, SRAM capacity
+------------------------------------------------------
+
+The third pass read -0.520 ns at global route and -5.656 ns once extracted. The flow estimated
+wires from the LEF, which gives Metal3 0.515 ohm/um and 0.092 fF/um. Fitted over the 13,510 nets
+longer than 50 um of top run 2's layout, sign-off's own extraction gives 0.44 ohm/um on every
+layer, 20 ohm a via and 0.146 (Metal2, Metal3) to 0.202 fF/um (Metal5), 0.178 fF/um over all.
+Placement and global route therefore saw half the load of every long net, and none of the slews
+that extraction found. flow/rc_fit.py writes the fitted values, and the top's stages from
+placement on estimate with them. `set_layer_rc` stores them in the database's technology, so the
+tree builder uses them too, and the ECO stage puts the kit's values back before the hand-off.
+
+The other changes:
+
+- a 40 um strip of rows between the west die edge and the partitions, where each link port gets a
+  `sg13g2_buf_4` and each receive data bit two `sg13g2_dlygate4sd3_1` as well (shift-mode hold
+  at the partition pins, missed by 0.607 ns in top run 2);
+- no global-route capacity on Metal2 to Metal4 over the SRAMs. The third pass's 71 shorts came
+  from two nets sent through the gaps between the SRAM's Metal4 obstructions; the second pass's
+  routed DEF has no Metal2 or Metal4 wire over an SRAM, so the router never used that capacity;
+- a hold exception in shift from the receive clocks to the core registers (the receive
+  acknowledges, captured by no flop while `scan_en` is high), as for core and `hclk`.
+
+Figures at slow, fitted estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ns)
+     - Hold (ns)
+   * - placement, ideal clocks (repaired on LEF values)
+     - -3.489 (core reset recovery through 13 `sg13g2_buf_1`)
+     - -0.703
+   * - tree, before repair
+     - -4.249
+     - -1.036
+   * - tree, after repair
+     - -0.021
+     - +0.054
+   * - global route, before repair (0 overflow, 6.17 m)
+     - -10.306 (1,086 endpoints)
+     -
+   * - global route, after setup repair
+     - -3.367 (624 endpoints)
+     - -1.432 (1,197 endpoints)
+
+In shift at the tree stage, the receive data's hold at the partition pins was +0.18 ns at the
+worst corner, and the TX outputs' -0.382 ns.
+
+Global route sent some nets far round. An enable from a cell in the column gap to its clock gate
+in the pin channel below (`_21172_` to `_40751_`, 775 um of half perimeter) went 3.5 mm round
+the east column, because the column gap beside the lower pair had no vertical tracks left. One
+leg of the core tree, from `clkbuf_5_2_0_core_clk` in the column gap to two buffers in the pin
+channel, took 1.2 ns at fast, which made most of the hold misses. Hold repair at global route
+ran 45 minutes, and the incremental global route after it stopped with GRT-0232 (congestion too
+high). The pass was not routed.
+
 Fifth pass: column gap without rows, one repair on extracted parasitics
 -----------------------------------------------------------------------
 

@@ -29,6 +29,8 @@ final-2,csa_top,final,-7.114,-2183.735,0.056,0,0,6347651,no diode rounds: 324 an
 signoff-2,csa_top,signoff,-7.018,,-0.648,0,0,,whole run 2 on the second pass: complete (DRC clean in 9812 s); fails slack, electrical (new port_buffers item) and levels; rtl passes
 route-3,csa_top,route,-0.520,-0.885,-0.180,0,71,6348117,third pass: no hclk gates inferred; rows cut under the bank columns in the pair gap; rail stacks; 71 Metal5 shorts left (one net over bank column 0)
 eco-4,csa_top,eco,-5.656,-1999.494,-0.126,0,,,third pass extracted before repair: reset fan-out chain of buf_1 repair buffers to bank write data; incremental route stopped with DRT-0206
+cts-5,csa_top,cts,-0.021,,0.054,,,,fourth pass: wire estimates fitted to sign-off's extraction; port strip with link port buffers; before repair -4.249 ns
+groute-5,csa_top,groute,-3.367,-132.0,-1.432,0,,,fourth pass: no capacity over the SRAMs; nets and one clock leg sent round the lower bank pair; hold repair then GRT-0232
 cts-6,csa_top,cts,-0.294,,0.067,,,,fifth pass: rows cut out of the column gap over the bank block
 groute-6,csa_top,groute,-7.649,,-0.587,0,,,fifth pass: no repair at global route
 route-6,csa_top,route,-11.055,-1928.541,-0.810,0,0,,fifth pass: clean detailed route in 33 min; extracted figures before the ECO; 399 antenna nets
