@@ -417,3 +417,14 @@ it (0.78 pF behind an `sg13g2_o21ai_1`). The ECO stage's repair:
 The link port chains were left without supply connections by the tree stage, since global_connect
 skips cells marked dont_touch (ODB-0383 in the ECO log); the ECO stage now joins them first (332
 cells).
+
+The ECO's incremental global route of the 4,206 nets that lost their wires had not finished
+after 65 minutes (FastRoute's maze routing in `updateDirtyRoutes`, seen in a stack trace), and
+the run was stopped. No fifth-pass database reached GDS, and no sign-off run was made on it. The
+routed database before the ECO is pictured in runs/csa_top.route.png.
+
+What limits the top is the bank block: the shared bank address and write strobes load registers
+in both pin channels, and the core clock tree's legs and many data nets must go round the block
+or through the column gap. The next pass needs those buses built per pin channel (a driver and
+registered copy in each, placed there) rather than repaired after routing, and an ECO that
+reroutes fewer nets at a time.

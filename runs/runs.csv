@@ -34,3 +34,4 @@ groute-5,csa_top,groute,-3.367,-132.0,-1.432,0,,,fourth pass: no capacity over t
 cts-6,csa_top,cts,-0.294,,0.067,,,,fifth pass: rows cut out of the column gap over the bank block
 groute-6,csa_top,groute,-7.649,,-0.587,0,,,fifth pass: no repair at global route
 route-6,csa_top,route,-11.055,-1928.541,-0.810,0,0,,fifth pass: clean detailed route in 33 min; extracted figures before the ECO; 399 antenna nets
+eco-6,csa_top,eco,-4.147,-309.3,-0.487,,,,fifth pass ECO repair (estimated after repair); incremental global route of 4206 nets stopped unfinished after 65 min

@@ -25,8 +25,26 @@ both modes.
   registers. The flow now leaves them out, and the netlist without them passes the failing runs.
 - A third top pass with that change, rows cut out of the pair gap, rail via stacks for the IR drop
   and repair on extracted parasitics did not finish: detailed routing left 71 shorts over an SRAM,
-  and extracted setup was -5.656 ns on the core reset's fan-out. The top's figures below are from
-  the second pass.
+  and extracted setup was -5.656 ns on the core reset's fan-out.
+- The flow's wire estimates came from the LEF, at about half the capacitance that sign-off
+  extracts (0.092 against 0.178 fF/um), so placement and global route never saw the long nets'
+  slews. The top now estimates with values fitted to sign-off's extraction (flow/rc_fit.py), gives
+  global route no capacity over the SRAMs, and has a 40 um port strip on the west edge with a
+  buffer at every link port and two delay cells on each receive data bit. The fourth pass showed
+  at global route what extraction had shown before (-10.3 ns before repair), and its hold repair
+  there ended in a placement that global route could not finish.
+- The fifth pass (rows also cut out of the column gap, one repair on extracted parasitics) routes
+  clean with no overflow, and reads -11.055 ns of setup once extracted. The bank address and write
+  strobes, shared by banks in both pin channels, run round the bank block. Its ECO stage repaired
+  to -4.147 ns but its incremental global route had not finished after an hour, so no top database
+  of the fourth or fifth pass reached GDS. The top's figures below are from the second pass. The
+  floor plan's bank block is the limit: every net between the two pin channels, and the core
+  clock tree's legs, must go round it.
+
+![Top after detailed routing, fifth pass, before its ECO](runs/csa_top.route.png)
+
+The committed top flow is the fifth pass's, which does not yet reach GDS; the second pass's
+layout, which sign-off runs 1 and 2 judged, came from the flow before the third pass.
 
 `make signoff` has not yet been run as one command from a clean checkout. Its steps were run one
 by one on the same build: both levels to GDS, both whole sign-off runs, and the project's own
