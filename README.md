@@ -76,12 +76,12 @@ the top's second routing pass without diode rounds; run 2 is the first to finish
 | RX data-minus-clock spread | 0.6 ns per port | 0.037 ns at slow | make flat_timing | met |
 | Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top 3.14% (VDD), 2.54% (VSS) | partition run 3, top runs 1 and 2 | met at the partition, open at the top (the rail stacks of the third pass are not yet in a finished layout) |
 | DRC and LVS | clean | pass at both levels | partition run 3, top run 2 | met |
-| Routing, top | no overflow, no violations | overflow 0, 0 detailed-routing violations | runs/csa_top.route.rst | met |
+| Routing, top | no overflow, no violations | overflow 0, 0 detailed-routing violations on the second pass, and on the fifth before its ECO | runs/csa_top.route.rst | met on the routed passes; the fifth pass's ECO did not finish |
 | Antennas, top | none | 324 nets over the ratio | top run 1 | open |
 | Setup and hold, top | no negative slack | -7.018 ns setup at slow, -1.427 ns recovery, -0.648 ns TX output hold and -0.607 ns rx_data hold in shift | top run 2 | open |
 | Gate-level simulation, top | every run from random starts | 14 of 22: registers, ordering, errors and reset_rx fail on both netlists | top runs 1 and 2 | open (cause found, fix in the flow, not yet laid out) |
 | Crossings, top | every crossing listed | 14 of 14 | top run 1 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 27 of 30 and 16 of 20 | partition mutants-only run after the test-mode receive reset test; top run 2 | met, not yet in a whole partition run |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 27 of 30 and 16 of 20 | partition run 4; top run 2 | met |
 | Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches | partition run 3 | met |
 | Utilization | 54% partition, 50% top, at synthesis | partition 55.1%, top 50.1% | make utilization | open at the partition (signoff/pending) |
 
