@@ -53,8 +53,10 @@ foreach inst [$block getInsts] {
 puts "eco: [llength $changed] cells added or resized"
 
 # PLACEMENT AND ROUTING OF THE CHANGES
-# Only the new and resized cells move. Their nets lose their wires and are routed again.
-global_route -start_incremental
+# Only the new and resized cells move. Every signal net is then routed again, from a fresh global
+# route with the route stage's adjustments: on the fifth pass the incremental global route of the
+# 4,206 nets that the repair touched had not finished after 65 minutes (FastRoute's maze routing in
+# updateDirtyRoutes), while the full global route of the route stage took minutes.
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
@@ -69,22 +71,31 @@ foreach inst $held {
 }
 global_connect
 check_placement -verbose
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set rerouted [$net getName] $net
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: $rerouted nets routed again"
+# The same capacity as in the route stage: none on Metal2 to Metal4 over the SRAMs.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $sram_masters} continue
+  set box [$inst getBBox]
+  set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double([$block getDefUnits])}}]
+  foreach layer {Metal2 Metal3 Metal4} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
   }
 }
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-puts "eco: [dict size $rerouted] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/eco_congestion.rpt \
+  -verbose {*}$global_route_options
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
 
 # KIT WIRE VALUES
 # set_layer_rc writes the fitted values into the database's technology, which every stage from
