@@ -30,7 +30,7 @@ abstract: $(BUILD)/abstract/done
 # is laid anew while the build folder is kept.
 STAMP := $(BUILD)/stamps
 INPUTS_synth := $(RTL) flow/synth.tcl flow/abc.script $(CFG):SYNTHESIS
-INPUTS_floorplan := flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/kit.tcl $(SDC) "$(CFG):FLOOR PLAN"
+INPUTS_floorplan := $(wildcard flow/$(LEVEL).rc.tcl) flow/floorplan.tcl flow/$(LEVEL).floorplan.tcl flow/kit.tcl $(SDC) "$(CFG):FLOOR PLAN"
 INPUTS_pdn := flow/pdn.tcl $(wildcard flow/$(LEVEL).pdn.tcl) "$(CFG):POWER GRID"
 INPUTS_place := $(wildcard flow/$(LEVEL).rc.tcl) flow/place.tcl flow/fence_members.tcl flow/$(LEVEL).place.tcl flow/scan_chains.tcl flow/kit.tcl $(SDC) $(CFG):SCAN $(CFG):PLACEMENT
 INPUTS_cts := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/cts.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/clock_branches.tcl flow/sram_leaves.tcl flow/$(LEVEL).cts.tcl flow/kit.tcl $(SDC) "$(CFG):CLOCK TREE AND REPAIR"

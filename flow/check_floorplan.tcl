@@ -36,8 +36,11 @@ set chain_limit 800
 if {$scan_chain_length > $chain_limit} {
   fail "scan chains of $scan_chain_length flops, at most $chain_limit planned"
 }
-if {$signal_layers ne "Metal2-Metal5"} {
-  fail "signal layers $signal_layers, expected Metal2-Metal5"
+# A partition routes up to Metal5 and leaves TopMetal1 to its supply straps, which the top
+# overlays; the top routes up to TopMetal1, the stack's top layer.
+set expected_layers [dict get {csa_port Metal2-Metal5 csa_top Metal2-TopMetal1} $level]
+if {$signal_layers ne $expected_layers} {
+  fail "signal layers $signal_layers, expected $expected_layers"
 }
 
 # UTILIZATION

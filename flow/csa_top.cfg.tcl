@@ -61,10 +61,14 @@ set scan_chain_length 800
 
 # PLACEMENT
 set place_density 0.60
-set signal_layers Metal2-Metal5
+# The SRAMs block Metal1 to Metal4, and Metal5 runs east-west, so on Metal2 to Metal5 a net
+# between the two pin channels, or a clock leg between them, had to go round the bank block: on
+# the fifth pass the worst nets took 0.9 to 1.3 pF behind single-strength cells. TopMetal1, the
+# stack's top layer, runs north-south over the banks between the supply straps.
+set signal_layers Metal2-TopMetal1
 
 # CLOCK TREE AND REPAIR
-set clock_layers Metal3-Metal5
+set clock_layers Metal3-TopMetal1
 set cts_cluster_diameter 80
 set cts_buffer_distance 250
 # The tree builder would otherwise delay the whole register tree to the partitions' pins plus
@@ -82,9 +86,12 @@ set top_tree_lead 0.2
 # ROUTING
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 50
-# The top repairs once, on extracted parasitics, in the ECO stage. On the fourth pass, hold repair
-# at global route ran over 40 minutes on 1,197 endpoints without a result.
-set global_route_repair 0
+# The top repairs at global route once its nets take direct routes there. Without TopMetal1 the
+# fifth pass read -7.649 ns at global route against -0.294 ns after the tree, and hold repair at
+# global route had run over 40 minutes on 1,197 endpoints on the fourth pass without a result. With
+# TopMetal1 the sixth pass read -3.770 ns and -0.090 ns there, on a few dozen endpoints behind
+# weak drivers. The ECO stage repairs again on extracted parasitics.
+set global_route_repair 1
 set global_route_options {}
 set detailed_route_options {}
 

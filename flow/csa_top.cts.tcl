@@ -190,8 +190,15 @@ proc link_chain {port_name masters} {
 foreach port [get_ports {rx_data*}] {
   link_chain [get_name $port] {sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 }
-foreach port [get_ports {rx_clk* rx_rst_n* tx_clk* tx_data*}] {
+foreach port [get_ports {rx_clk* rx_rst_n*}] {
   link_chain [get_name $port] {sg13g2_buf_4}
+}
+# Each transmit bit and its forwarded clock pass the same two delay cells ahead of the port
+# buffer, so that their relation in the functional mode stays as the partition sets it. In shift,
+# tx_data is timed against the mean core_clk arrival, and the early TX cluster missed that hold by
+# 0.648 ns on the second pass and by 0.382 ns at the fourth pass's tree.
+foreach port [get_ports {tx_clk* tx_data*}] {
+  link_chain [get_name $port] {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_4}
 }
 global_connect
 estimate_parasitics -placement

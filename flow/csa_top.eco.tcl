@@ -30,6 +30,19 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_electrical_before.rpt
 
+# ANTENNA PINS OF THE ROUTED DATABASE
+# Read before the repair, while every net still has its wires.
+check_antennas -report_file $build/reports/antenna_before_eco.rpt
+set antenna_pins {}
+set report [open $build/reports/antenna_before_eco.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[regexp {^  Pin: +(\S+) } $line -> pin_name]} {
+    lappend antenna_pins $pin_name
+  }
+}
+close $report
+puts "eco: [llength $antenna_pins] gate pins over the antenna ratio before the repair"
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -51,6 +64,32 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells added or resized"
+
+# ANTENNA DIODES
+# Each gate pin over the ratio gets a diode beside it ahead of the new route below. The generic
+# diode rounds route only the nets that gained one, by incremental global route, which on the
+# second pass sent them far round; here they take the full route with every other net. A gate that
+# the repair removed is skipped, and the net is taken from the pin as the repair left it.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+foreach pin_name [lsort -unique $antenna_pins] {
+  set gate [$block findInst [file dirname $pin_name]]
+  if {$gate eq "NULL"} continue
+  set iterm [$gate findITerm [file tail $pin_name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set box [$iterm getBBox]
+  set diode [odb::dbInst_create $block $diode_master eco_antenna_$diodes]
+  $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $diode setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set held_net [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  [$diode findITerm A] connect $net
+  $net setDoNotTouch $held_net
+  lappend changed $diode
+  incr diodes
+}
+puts "eco: $diodes antenna diodes"
 
 # PLACEMENT AND ROUTING OF THE CHANGES
 # Only the new and resized cells move. Every signal net is then routed again, from a fresh global

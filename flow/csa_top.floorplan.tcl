@@ -151,3 +151,9 @@ foreach port [$block getBTerms] {
 }
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
+
+# WIRE ESTIMATES
+# The fitted wire values go into the database's technology here, so that the placement stage's
+# buffering reads them too. On the fifth pass it read the LEF's, about half the capacitance of a
+# long net, and left single-strength buffers driving 0.3 to 1.3 pF.
+source flow/csa_top.rc.tcl
