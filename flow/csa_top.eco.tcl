@@ -1,6 +1,28 @@
 source flow/csa_top.legalize.tcl
 source flow/csa_top.rc.tcl
 
+# LINK CELL NAMES
+# The tree stage names each link cell and net after its port, bus index included, as in
+# rx_data0[0]_link0. The SPEF escapes those brackets and sign-off's reader then matches neither
+# cell nor net: top run 4 found 480 nets without parasitics, and its power and IR checks stopped
+# on them. They take the index without brackets here, ahead of the first extraction.
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match {*\[*\]_link*} $name]} {
+    $inst rename [string map {[ _ ] {}} $name]
+    incr renamed
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[string match {*\]_link*} $name] || [string match {*\]_partition} $name]} {
+    $net rename [string map {[ _ ] {}} $name]
+    incr renamed
+  }
+}
+puts "link cells and nets renamed: $renamed"
+
 # LINK CELL SUPPLIES
 # global_connect skips a cell marked dont_touch, as the link port chains have been since the tree
 # stage, so their supply pins are joined here.
@@ -19,7 +41,9 @@ puts "link cells joined to the supplies: [llength $link_cells]"
 # EXTRACTED PARASITICS
 # Extraction runs in a session of its own, because it rewrites the router's wires in the database,
 # which detailed routing then refuses (DRT-1010).
-set ::env(EXTRACT_DB) $build/route.odb
+# It reads the database as renamed and joined above.
+write_db $build/eco_input.odb
+set ::env(EXTRACT_DB) $build/eco_input.odb
 set ::env(EXTRACT_PREFIX) $build/eco
 exec openroad -threads 4 -exit -no_init flow/extract.tcl -log $build/logs/eco_extract.log >@ stdout 2>@ stderr
 foreach corner $corners {

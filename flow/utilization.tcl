@@ -123,6 +123,10 @@ if {$level eq "csa_top" && $final ne ""} {
 
   set channel 25.0
   set switch_strip 300.0
+  # The specification's port strip between the west core edge and the partitions, which the floor
+  # plan snaps down to the site grid (0.48 um).
+  set port_strip 40.0
+  set site 0.48
   set precision 0.01
   foreach upper [lrange $partitions 0 end-1] lower [lrange $partitions 1 end] {
     set width [gap [lindex $upper 1] [lindex $lower 1]]
@@ -141,10 +145,10 @@ if {$level eq "csa_top" && $final ne ""} {
         set nearest [list [lindex $sram 0] $width]
       }
     }
-    puts [format "%s: %.2f um from the west core edge, %.2f um from the die edge, %.2f um from %s (switch strip %.0f)" \
-      $name $west [expr {[lindex $box 0] - [lindex $die 0]}] [lindex $nearest 1] [lindex $nearest 0] $switch_strip]
-    if {$west > $precision} {
-      fail [format "%s stands %.2f um off the west core edge" $name $west]
+    puts [format "%s: %.2f um from the west core edge (port strip %.0f), %.2f um from the die edge, %.2f um from %s (switch strip %.0f)" \
+      $name $west $port_strip [expr {[lindex $box 0] - [lindex $die 0]}] [lindex $nearest 1] [lindex $nearest 0] $switch_strip]
+    if {$west > $port_strip + $precision || $west < $port_strip - $site - $precision} {
+      fail [format "%s stands %.2f um off the west core edge, not behind the %.0f um port strip" $name $west $port_strip]
     }
     if {[lindex $nearest 1] < $switch_strip - $precision} {
       fail [format "%s is %.2f um from %s, inside the switch strip" $name [lindex $nearest 1] [lindex $nearest 0]]
