@@ -56,8 +56,24 @@ set_output_delay {*}$fabric_side -min 0.0 $fabric_outputs
 set core_side [at_mean_arrival core_clk]
 set_input_delay {*}$core_side -max 10.0 [get_ports {core_rst_n scan_in*}]
 set_input_delay {*}$core_side -min 0.0 [get_ports {core_rst_n scan_in*}]
-set_output_delay {*}$core_side -max 10.0 [get_ports scan_out*]
-set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
+# A chain of hclk registers ends on hclk, so its scan output counts from hclk's mean arrival, as the
+# link and fabric pins count from the clock that drives them. Against core_clk's later mean
+# arrival, the hclk chains' outputs missed hold by up to 0.32 ns in top run 4.
+set hclk_registers {}
+foreach cell [all_registers -clock hclk -cells] {
+  dict set hclk_registers [get_full_name $cell] 1
+}
+foreach port [get_ports scan_out*] {
+  set side $core_side
+  foreach start [get_fanin -to $port -flat -startpoints_only -only_cells] {
+    if {[dict exists $hclk_registers [get_full_name $start]]} {
+      set side $fabric_side
+      break
+    }
+  }
+  set_output_delay {*}$side -max 10.0 $port
+  set_output_delay {*}$side -min 0.0 $port
+}
 
 # CLOCK CROSSINGS
 # The functional crossings between the registers of different clocks are captured by no flop
@@ -66,7 +82,16 @@ set_output_delay {*}$core_side -min 0.0 [get_ports scan_out*]
 set_false_path -hold -from [all_registers -clock core_clk] -to [all_registers -clock hclk]
 set_false_path -hold -from [all_registers -clock hclk] -to [all_registers -clock core_clk]
 # The receive domains' acknowledges are launched inside the partitions, so they are named by clock.
-set_false_path -hold -from [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}] -to [all_registers -clock core_clk]
+# The partitions are left out of the targets. all_registers returns them too, since their views
+# hold core_clk checks, and the exception then cut the hold of the 80 rx_data inputs at the
+# partition pins (top run 4).
+set top_core_registers {}
+foreach cell [all_registers -clock core_clk -cells] {
+  if {[get_property $cell ref_name] ne "csa_port"} {
+    lappend top_core_registers $cell
+  }
+}
+set_false_path -hold -from [get_clocks {rx_clk0 rx_clk1 rx_clk2 rx_clk3}] -to $top_core_registers
 # The same holds for the core_clk gates' enables from hclk registers, which scan_en overrides.
 set gate_enables {}
 foreach cell [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
