@@ -353,8 +353,8 @@ About 272,000 um² of cells, 2.25 mm² of SRAM and four partitions at 0.796 mm²
 11.4 mm² at 50%, about 3.8 mm wide and 3.0 mm high.
 
 * The partitions stack along the west edge, `u_port0` to the north, with 25 um channels. A 40 um
-  strip of rows between the die edge and the partitions holds a buffer for each link port and
-  the receive data delay cells. The top's link pins sit exactly in front of each partition's link
+  strip of rows between the die edge and the partitions holds a buffer for each link port, two
+  delay cells on each receive data bit, and two on each transmit bit and forwarded clock alike. The top's link pins sit exactly in front of each partition's link
   pins.
 * A 300 um switch strip runs north to south along the partitions' east edges.
 * The eight banks form two columns of four east of the strip, with rows paired face to face (R0
@@ -374,6 +374,11 @@ Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps, with nothi
 TopMetal1. The Metal5 straps cross the SRAM power pins on Metal4. A partition's supply pins are its
 TopMetal1 straps, and the top's TopMetal1 straps lie on the same pitch and offset so that they
 overlay them. The top is fed where the chip's straps cross its TopMetal1 pins.
+
+A partition routes signals on Metal2 to Metal5 and leaves TopMetal1 to its straps. The top routes
+signals and clocks on Metal2 to TopMetal1: TopMetal1 runs north-south between the supply straps,
+over the SRAMs, and carries the nets and clock legs between the two pin channels, which on Metal2
+to Metal5 had to go round the bank block.
 
 Scan
 ----

@@ -26,7 +26,7 @@ link_table:
 	  log=$(FLAT)/link_table.$(LEVEL).$$corner.log; csv=$(FLAT)/link_table.$(LEVEL).$$corner.csv; rm -f $$csv; \
 	  CORNER=$$corner TABLE=$$csv $(STA) flow/link_table.tcl > $$log 2>&1 || failed="$$failed $$corner"; \
 	  grep -E "^(FAIL|link table)" $$log || tail -n 3 $$log; \
-	  if [ -f $$csv ]; then if [ -f $$table ]; then tail -n +2 $$csv; else cat $$csv; fi >> $$table; fi; \
+	  if [ -f $$csv ]; then if [ -f $$table ]; then tail -n +2 $$csv >> $$table; else cat $$csv > $$table; fi; fi; \
 	done; \
 	echo "table $$table"; \
 	if [ -n "$$failed" ]; then echo "link_table $(LEVEL): FAIL ($$failed )"; exit 1; fi; \

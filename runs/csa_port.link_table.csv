@@ -1,3 +1,4 @@
+level,corner,signal,bit,setup_slack_ns,hold_slack_ns,offset_ns,phy_setup_ns,phy_hold_ns
 csa_port,slow,rx_data,0,2.459,0.394,,,
 csa_port,slow,rx_data,1,2.441,0.410,,,
 csa_port,slow,rx_data,2,2.450,0.402,,,

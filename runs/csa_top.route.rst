@@ -428,3 +428,164 @@ in both pin channels, and the core clock tree's legs and many data nets must go 
 or through the column gap. The next pass needs those buses built per pin channel (a driver and
 registered copy in each, placed there) rather than repaired after routing, and an ECO that
 reroutes fewer nets at a time.
+
+The fifth pass's ECO with a full route
+--------------------------------------
+
+The ECO stage now routes every signal net again from a fresh global route after its repair. On the
+fifth pass the fresh global route (10 min, no overflow) read -7.513 ns, detailed routing
+converged clean, and the flow's extracted report gave -9.564 ns of setup (TNS -1,943 ns) and
+-0.544 ns of hold at slow, with 414 antenna nets. A whole sign-off run was started on this layout
+(top run 3) and stopped once the sixth pass had its GDS; until then it had passed lock, design,
+size, structure, equiv, placement, grid, crossings, bench, corners, coverage, exceptions, sdc,
+routing and macros. All 44 gate-level runs of the synthesized netlist passed, so leaving out the
+`hclk` clock gates (second pass) cured the earlier gate-level failures. On the final netlist every
+test failed from random start 2 ("gap inside replayed IU 456f03e7") and passed from the others;
+see Random starts below.
+
+Sixth pass: TopMetal1 over the bank block
+-----------------------------------------
+
+The fifth pass's worst nets were traced on its extracted layout (the worst 829 setup endpoints):
+`u_stage.u_switch.rr_bank_pipe[1]` to `rr_rdata[4]` took 22.5 ns, through a `sg13g2_nand2_1` in
+the lower pin channel driving 0.914 pF to an `sg13g2_o21ai_1` in the upper pin channel straight
+above it, and the bank address nets from the ingress buffers ran the same way (1.3 pF behind a
+`sg13g2_buf_1`). The SRAMs block Metal1 to Metal4 and Metal5 runs east-west, so a net between
+the two pin channels, 880 um apart, could only go round the block. The clock tree's legs did the
+same: top registers were clocked from 2.3 to 5.0 ns.
+
+The requirements give the stack as Metal1 to TopMetal1, and the top's TopMetal1 carries only the
+supply straps (2.2 um every 37.8 um), so the sixth pass routes top signals and clocks on Metal2
+to TopMetal1; the partition keeps Metal2 to Metal5. It also takes these changes:
+
+- the fitted wire values go into the database at the floor plan, so that the placement stage's
+  buffering reads them (it read the LEF's before, half the capacitance of a long net);
+- each transmit bit and its forwarded clock pass two `sg13g2_dlygate4sd3_1` ahead of the port
+  buffer, for the TX outputs' hold in shift;
+- timing is repaired at global route again, since with direct routes the global route's figures
+  hold;
+- the ECO stage reads the antenna violations of the routed database and puts a diode beside each
+  named gate pin before its full route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (slow corner)
+     - Fifth pass
+     - Sixth pass
+   * - placement
+     - -7.387 ns
+     - -1.425 ns, hold -0.705 ns
+   * - tree, after repair
+     - -0.294 ns, hold +0.067 ns
+     - +0.058 ns, hold +0.077 ns
+   * - global route, before repair
+     - -7.649 ns (TNS -753.5 ns), hold -0.587 ns
+     - -3.770 ns (TNS -66.1 ns), hold -0.090 ns; TopMetal1 2.5% used
+   * - global route, after repair
+     - (not repaired)
+     - +0.098 ns, hold +0.080 ns (7 buffers, 48 resized, 88 hold buffers)
+   * - detailed route
+     - 0 violations, 5.20 m, 33 min
+     - 0 violations, 4.84 m (61 mm of it on TopMetal1), 319,024 vias, 20 min
+   * - extracted, before the ECO
+     - -11.055 ns, hold -0.810 ns
+     - -1.205 ns (TNS -66.4 ns), hold -0.064 ns; 383 antenna nets
+   * - ECO repair
+     - 210 buffers, 583 resized, 970 hold buffers
+     - 144 buffers, 212 resized, 119 hold buffers, 949 diodes
+   * - after the ECO's full route, extracted (flow's report)
+     - -9.564 ns, hold -0.544 ns
+     - -2.446 ns (TNS -43.1 ns), hold -0.127 ns; 204 antenna nets
+
+The sixth pass's worst path after the ECO runs from the ingress buffer `u_stage.g_ingress[3]`
+through the switch's arbitration to `u_stage.u_bank4.u_sram.write`, and its last two gates are
+`sg13g2_nand2_2` cells that take 1.9 and 2.9 ns on long nets. The ECO's setup repair on
+extracted parasitics can only resize: each try to buffer fails with RSZ-0075 (makeBufferedNet
+failed), and the full route after it changes the wires that the repair saw. Global route reads
+about 1.3 ns better than extraction on these paths (+0.098 against -1.205 ns in the route stage,
+-1.071 against -2.446 ns in the ECO). The next step is a repair after the ECO's fresh global route,
+with a setup margin for that difference, before its detailed route.
+
+The project's own checks on the sixth pass (build/flat, make flat_timing, link_table and
+utilization):
+
+- flat timing: setup -2.446 ns and hold -0.125 ns at slow in func; `core_clk` insertion 4.176 ns
+  (limit 5.1) with 2.148 ns of skew at slow and 0.871 ns at fast (limit 0.8); shift hold
+  -0.301 ns (slow) and -0.225 ns (fast); `rx_clkN` insertion 1.47 ns with 0.370 ns of skew; RX
+  data-minus-clock spread 0.102 to 0.137 ns;
+- link table: passes at fast and fails at slow, with 50 TX bits under their hold margin, worst
+  `tx_data1[18]` at -0.125 ns. The transmit delay cells shifted the data against its forwarded
+  clock at slow; the link table of top run 2, without them, passed;
+- utilization: 50.2% at synthesis (plan 50% +/- 1), 53.0% placed at the end; channels 25 um; the
+  partitions stand 39.84 um behind the west core edge, in the port strip. The check expected
+  them flush with the edge until now, and was brought to the specification's port strip (it fails
+  on the second pass's layout, which has none).
+
+Random starts
+-------------
+
+Top run 3's final netlist failed every gate-level test from random start 2 with "gap inside
+replayed IU 456f03e7", and passed from the others. The same binaries that sign-off built for that
+run were then run by hand on the `registers` test from random starts 2 to 41
+(`+verilator+rand+reset+2 +verilator+seed+N`):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Starts that fail
+   * - RTL (the bench build of sign-off's `bench` group)
+     - 15, 20, 29, 33
+   * - synthesized netlist (the same for the fifth and sixth passes)
+     - 22, 25, 37
+   * - fifth pass's final netlist
+     - 2, 10, 28, 38
+
+Each fails on the replay stream ("gap inside replayed IU", once "replay tag ... marked last"
+first). Since the RTL fails too, the cause lies in the RTL or the bench, not in the layout. Three
+changes, each tried in a scratch copy on the failing RTL starts, did not remove it: a reset on the
+replay engine's completion-count synchronizer (`done_sync1`, `done_sync2`), zeroed SRAM
+contents, and initial values on the bench's own counters and flags. The cause is not yet found.
+Sign-off's gate-level runs use starts 1 to 3 and all ones, so a netlist passes or fails them by
+which of its registers a start happens to set.
+
+Top runs 4 and 5
+----------------
+
+Top run 4 is `signoff run signoff/csa_top.toml -j 8 --record` on the sixth pass (commit
+a3257ff's flow). Its power and IR checks stopped on "the parasitics do not fit the layout
+(instance rx_data0\[0\]_link0:A not found)", and parasitics found 640 nets without them: the tree
+stage named the link cells and nets after their ports with the bus index in brackets, which the
+SPEF escapes. The shift constraints cut the hold of the 80 rx_data inputs (constrained,
+port_hold), since `all_registers -clock core_clk` returns the partitions too, and timed the hclk
+chains' scan outputs from core_clk's mean arrival (-0.319 ns of output hold on scan_out[31]).
+
+The ECO stage now renames the link cells and nets before its extraction, and the shift
+constraints leave the partitions out of the receive-clock exception and time each scan output
+from its chain's clock. The ECO and final stages were run again on the sixth pass's routed
+database (the routes differ from run 4's only by the router's choices; setup and internal hold
+agree with run 4's within 1 ps, while the link ports differ, since run 4 had no parasitics on
+them), and top run 5 ran every group but DRC on it
+(`--only` with every other group, -j 7), for time:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   PASS  power        8 of 8 items passed        95.98 mW on test=workload at typical
+   FAIL  ir           2 of 4 items passed        VDD 0.182 %, VSS 0.505 % (limit 1.5); the rest are stale rows
+   PASS  constrained  19 of 19 items passed
+   FAIL  slack        31 of 46 items passed      setup -2.1906 ns, u_stage.read_bank[1] to u_stage.u_bank4.u_sram.write
+   FAIL  gatesim      22 of 30 items passed      every run passes; the 8 failures are stale rows
+   PASS  lvs          12 of 12 items passed
+   SIGNOFF FAIL csa_top (not signed off): 23 passed; failed: gatesim, ir, slack, clocks, electrical; open: antenna
+
+Every run of the bench passes on both netlists from starts 1 to 3 and all ones, so the `hclk`
+clock gates were the whole cause of the earlier gate-level failures. Static drop fell from 3.14%
+to 0.18% (VDD) and from 2.54% to 0.50% (VSS) with the rail stacks of the third pass. The port
+buffers, the receive data's hold in shift, recovery and the earlier port skews pass. What
+remains open is in signoff/pending: setup (-2.191 ns on 46 endpoints), the TX bits' window at
+slow (output hold -0.175 ns and setup -0.087 ns, which the transmit delay cells of this pass
+moved; make link_table agrees), one scan connection's hold (-0.127 ns at fast), `core_clk` port
+skew (0.760 ns) and clock slew at 12 pins, 148 slew and 89 capacitance misses at slow, and 202
+antenna nets.

@@ -35,3 +35,9 @@ cts-6,csa_top,cts,-0.294,,0.067,,,,fifth pass: rows cut out of the column gap ov
 groute-6,csa_top,groute,-7.649,,-0.587,0,,,fifth pass: no repair at global route
 route-6,csa_top,route,-11.055,-1928.541,-0.810,0,0,,fifth pass: clean detailed route in 33 min; extracted figures before the ECO; 399 antenna nets
 eco-6,csa_top,eco,-4.147,-309.3,-0.487,,,,fifth pass ECO repair (estimated after repair); incremental global route of 4206 nets stopped unfinished after 65 min
+final-6,csa_top,final,-9.564,-1943.101,-0.544,0,0,,fifth pass after the ECO's full route (repair then fresh global and detailed route); 414 antenna nets; top run 3 stopped unfinished
+place-7,csa_top,place,-1.425,-280.055,-0.705,,,,sixth pass: fitted wire values from the floor plan on; TopMetal1 in the signal layers
+cts-7,csa_top,cts,0.058,,0.077,,,,sixth pass: TX link delay cells; before repair -1.647 ns and -1.463 ns
+groute-7,csa_top,groute,0.098,,0.080,0,,,sixth pass: TopMetal1 over the bank block; -3.770 ns and -0.090 ns before repair
+route-7,csa_top,route,-1.205,-66.375,-0.064,0,0,,sixth pass: clean detailed route in 20 min; extracted before the ECO; 383 antenna nets
+final-7,csa_top,final,-2.446,-43.144,-0.127,0,0,6396244,sixth pass after the ECO (144 buffers 212 resized 119 hold buffers 949 diodes and a full route); 204 antenna nets; top run 4

@@ -9,46 +9,33 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 
 ![Routed partition](runs/csa_port.final.png)
 
-The design is **not signed off**. Both levels have reached their GDS and a whole sign-off run in
-both modes.
+The design is **not signed off**. Both levels have reached their GDS and whole sign-off runs.
 
-- The partition gives SIGNOFF PASS in its fourth whole run (partition run 4), with the test of a
-  receive reset in test mode with `rx_clk` stopped that brought the mutant score to 26 of 30.
-  Its utilization at synthesis (55.1% against 54% +/- 1, from make utilization) stays open in
-  signoff/pending, since the command does not judge it (runs/csa_port.route.rst).
-- The top's second pass routes with no overflow and no router violations. Its whole run 2 ran to
-  the end: 22 groups pass, DRC and LVS among them, and slack, electrical, levels, gatesim,
-  antenna, ir and clocks stay open, each with a row in signoff/pending (runs/csa_top.route.rst).
-  Bank logic placed in the gap between SRAM pairs makes the long nets behind the timing and
-  electrical misses. The link ports have no port buffers, and no room for them in the floor plan.
-- The top's gate-level failures come from the 37 clock gates that synthesis inferred on `hclk`
-  registers. The flow now leaves them out, and the netlist without them passes the failing runs.
-- A third top pass with that change, rows cut out of the pair gap, rail via stacks for the IR drop
-  and repair on extracted parasitics did not finish: detailed routing left 71 shorts over an SRAM,
-  and extracted setup was -5.656 ns on the core reset's fan-out.
-- The flow's wire estimates came from the LEF, at about half the capacitance that sign-off
-  extracts (0.092 against 0.178 fF/um), so placement and global route never saw the long nets'
-  slews. The top now estimates with values fitted to sign-off's extraction (flow/rc_fit.py), gives
-  global route no capacity over the SRAMs, and has a 40 um port strip on the west edge with a
-  buffer at every link port and two delay cells on each receive data bit. The fourth pass showed
-  at global route what extraction had shown before (-10.3 ns before repair), and its hold repair
-  there ended in a placement that global route could not finish.
-- The fifth pass (rows also cut out of the column gap, one repair on extracted parasitics) routes
-  clean with no overflow, and reads -11.055 ns of setup once extracted. The bank address and write
-  strobes, shared by banks in both pin channels, run round the bank block. Its ECO stage repaired
-  to -4.147 ns but its incremental global route had not finished after an hour, so no top database
-  of the fourth or fifth pass reached GDS. The top's figures below are from the second pass. The
-  floor plan's bank block is the limit: every net between the two pin channels, and the core
-  clock tree's legs, must go round it.
+- The partition gives SIGNOFF PASS in its fourth whole run (partition run 4). Its utilization at
+  synthesis (55.1% against 54% +/- 1, from make utilization) stays open in signoff/pending, since
+  the command does not judge it (runs/csa_port.route.rst).
+- The top's sixth pass routes its signals and clocks on Metal2 to TopMetal1. TopMetal1 carries
+  the nets and clock legs between the bank block's two pin channels straight over the SRAMs, which
+  block Metal1 to Metal4; on Metal2 to Metal5 they went round the block, and the first five passes
+  missed setup by 5 to 11 ns once extracted. The sixth pass met timing at global route (+0.098 ns
+  setup, +0.080 ns hold after repair), routed clean, and reads -2.19 ns of setup at slow in
+  sign-off (top run 5), against -7.02 ns in top run 2 (runs/csa_top.route.rst).
+- Top run 4 is the whole sign-off run of the sixth pass; top run 5 runs every group but DRC on the
+  same pass with the link cells renamed (their bracketed names had kept sign-off from reading
+  their parasitics, and stopped its power and IR checks in run 4) and with the shift constraints
+  corrected. Every gate-level run passes on both netlists in both runs, LVS passes, and what
+  still fails is listed in signoff/pending with its figure: setup and a few hold paths, the TX
+  outputs' hold at slow, which the transmit delay cells of this pass moved, port skew and clock
+  slew, electrical limits on long nets, 202 antenna nets, and the figures under Targets.
+- The bench and both netlists fail the `registers` test from about one random start in ten (for
+  example RTL starts 15, 20, 29 and 33 of 2 to 41), with a gap in the replay stream; the cause is
+  not yet found (runs/csa_top.route.rst, Random starts).
 
-![Top after detailed routing, fifth pass, before its ECO](runs/csa_top.route.png)
-
-The committed top flow is the fifth pass's, which does not yet reach GDS; the second pass's
-layout, which sign-off runs 1 and 2 judged, came from the flow before the third pass.
+![Top after its sixth pass](runs/csa_top.final.png)
 
 `make signoff` has not yet been run as one command from a clean checkout. Its steps were run one
-by one on the same build: both levels to GDS, both whole sign-off runs, and the project's own
-checks at both levels.
+by one on the same build: both levels to GDS, the sign-off runs, and the project's own checks at
+both levels.
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
@@ -58,7 +45,9 @@ Figures name the run that made them (run records in runs/). Open targets are mar
 "Partition run 3" is `signoff run signoff/csa_port.toml --record` on the partition rebuilt after
 the `LR_TX` fix, and "partition run 4" the same command on the same layout with the later test;
 the two runs recorded the same figures. "Top run 1" and "top run 2" are whole `signoff run signoff/csa_top.toml` runs on
-the top's second routing pass without diode rounds; run 2 is the first to finish DRC.
+the top's second routing pass without diode rounds; run 2 is the first to finish DRC. "Top run 4"
+is the whole run on the sixth pass, and "top run 5" every group but DRC on the sixth pass with
+its link cells renamed and the shift constraints corrected (runs/csa_top.route.rst).
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -71,25 +60,38 @@ the top's second routing pass without diode rounds; run 2 is the first to finish
 | Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 3 | met |
 | Gate-level simulation, partition | every run from random starts | 22 of 22 from seeds 1 to 3 and all ones | partition run 3 | met |
 | `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.448 ns at slow, port skew 0.26 ns | partition run 3 | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.836 ns insertion, 2.617 ns skew at slow (TX flops of `u_port3` to the replay engine's gated registers) | make flat_timing (runs/flat_timing.txt) | open (skew) |
-| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.32 ns insertion, 0.370 ns skew at slow | make flat_timing | met; the plan's 0.4 ns inside the partition met too |
-| RX data-minus-clock spread | 0.6 ns per port | 0.037 ns at slow | make flat_timing | met |
-| Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top 3.14% (VDD), 2.54% (VSS) | partition run 3, top runs 1 and 2 | met at the partition, open at the top (the rail stacks of the third pass are not yet in a finished layout) |
-| DRC and LVS | clean | pass at both levels | partition run 3, top run 2 | met |
-| Routing, top | no overflow, no violations | overflow 0, 0 detailed-routing violations on the second pass, and on the fifth before its ECO | runs/csa_top.route.rst | met on the routed passes; the fifth pass's ECO did not finish |
-| Antennas, top | none | 324 nets over the ratio | top run 1 | open |
-| Setup and hold, top | no negative slack | -7.018 ns setup at slow, -1.427 ns recovery, -0.648 ns TX output hold and -0.607 ns rx_data hold in shift | top run 2 | open |
-| Gate-level simulation, top | every run from random starts | 14 of 22: registers, ordering, errors and reset_rx fail on both netlists | top runs 1 and 2 | open (cause found, fix in the flow, not yet laid out) |
-| Crossings, top | every crossing listed | 14 of 14 | top run 1 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 27 of 30 and 16 of 20 | partition run 4; top run 2 | met |
-| Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches | partition run 3 | met |
-| Utilization | 54% partition, 50% top, at synthesis | partition 55.1%, top 50.1% | make utilization | open at the partition (signoff/pending) |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.176 ns insertion, 2.148 ns skew at slow, 0.871 ns at fast (queue registers to the replay engine's gated registers) | make flat_timing on the sixth pass (runs/flat_timing.txt) | open (skew) |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.477 ns insertion, 0.370 ns skew at slow | make flat_timing on the sixth pass | met; the plan's 0.4 ns inside the partition met too |
+| RX data-minus-clock spread | 0.6 ns per port | 0.137 ns at slow (with the receive delay cells) | make flat_timing on the sixth pass | met |
+| TX window at the top | every bit inside at both corners | fast met; slow: 50 bits under their hold margin, worst `tx_data1[18]` -0.125 ns | make link_table on the sixth pass (runs/csa_top.link_table.csv) | open (the sixth pass's transmit delay cells) |
+| Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top 0.182% (VDD), 0.505% (VSS) at 95.98 mW | partition run 3, top run 5 | met |
+| DRC and LVS | clean | pass at the partition; top LVS passes (runs 4 and 5), top DRC DRC_STATE | partition run 3, top runs 4 and 5 | DRC_TARGET |
+| Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations on the sixth pass, before and after its ECO | runs/csa_top.route.rst | met |
+| Antennas, top | none | 202 nets over the ratio | top run 5 | open |
+| Setup and hold, top | no negative slack | setup -2.191 ns at slow; hold -0.127 ns at fast (one scan connection); TX output hold -0.175 ns and setup -0.087 ns at slow; shift met but that scan connection | top run 5 | open |
+| Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones | top runs 4 and 5 | met; the `registers` test fails from about one random start in ten outside the run's starts (Random starts in runs/csa_top.route.rst) |
+| Crossings, top | every crossing listed | 14 of 14 | top run 5 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 4; top run 5 | met |
+| Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches; top bench 99.65% lines, 99.69% branches | partition run 3; top run 5 | met |
+| Utilization | 54% partition, 50% top, at synthesis | partition 55.1%, top 50.2% | make utilization | open at the partition (signoff/pending) |
 
 ## Known weaknesses
 
 These were found by unit benches, the models or reading, and are not yet covered by a fix or a
 test that fails on them.
 
+- The bench's `registers` test fails from about one random start in ten, on the RTL as on both
+  netlists, with a gap in the replay stream (Random starts in runs/csa_top.route.rst). Sign-off's
+  gate-level runs use starts 1 to 3 and all ones, which the sixth pass's netlists pass; the cause
+  is not found.
+- The top's transmit delay cells, added for the TX outputs' hold in shift, moved the TX bits
+  against their forwarded clock at slow (top run 5, make link_table).
+- The top's ECO stage repairs on extracted parasitics and then routes every net again, so the
+  wires that its repair saw change after it: setup went from +0.049 ns on the repair's own
+  estimate to -2.446 ns extracted on the sixth pass.
+- The final stage copies each mode's constraints into the hand-off views, but only the functional
+  constraints are among its stage inputs, so a change to the shift constraints alone does not redo
+  that copy. The sixth pass's shift constraints were copied into its views by hand for top run 5.
 - The partition's release queue holds four frames and has no overflow guard; it relies on credit
   allowing at most three undecided frames.
 - The framer needs the first read-data word within about 30 core cycles of its request and then
