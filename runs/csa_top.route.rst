@@ -589,3 +589,22 @@ slow (output hold -0.175 ns and setup -0.087 ns, which the transmit delay cells 
 moved; make link_table agrees), one scan connection's hold (-0.127 ns at fast), `core_clk` port
 skew (0.760 ns) and clock slew at 12 pins, 148 slew and 89 capacitance misses at slow, and 202
 antenna nets.
+
+Run 4 ended after 2 h 47 min with its DRC:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 11 items passed, 10039 s
+           fail rule/M2.b: 3 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (3239.14, 1081.08) in csa_top, ...
+           fail rule/M3.d: 6 of 'Min. Metal3 area (µm²) = 0.144' at (0.31, 3051.30) in csa_top, ...
+           (M3.b, M4.b and V1.b to V4.b at the same three places as M2.b)
+   SIGNOFF FAIL csa_top (not signed off): 20 passed; failed: gatesim, power, ir, drc, parasitics, slack, clocks, electrical, constrained; open: antenna
+
+The three spacing places lie on one TopMetal1 strap (x 3240.16 um) where it crosses VSS rails in
+the two pin channels: the rail stack that the route stage adds under each TopMetal1 crossing
+stands 0.115 um from the via array that pdngen placed where the same rail meets its Metal5 strap,
+and the flow skips a stack only where one has the same centre. The six area shapes are link pins
+on the west edge (for example rx_data0[7] and tx_data0[6]), which the floor plan draws 0.4 by
+0.2 um, 0.08 um2 against the minimum of 0.144. Both need a rebuild from the floor plan or the route
+stage, and are listed in signoff/pending. The second pass, without rail stacks and with its link
+pins on the partition pins, passed DRC in top run 2.

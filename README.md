@@ -21,12 +21,13 @@ The design is **not signed off**. Both levels have reached their GDS and whole s
   setup, +0.080 ns hold after repair), routed clean, and reads -2.19 ns of setup at slow in
   sign-off (top run 5), against -7.02 ns in top run 2 (runs/csa_top.route.rst).
 - Top run 4 is the whole sign-off run of the sixth pass; top run 5 runs every group but DRC on the
-  same pass with the link cells renamed (their bracketed names had kept sign-off from reading
-  their parasitics, and stopped its power and IR checks in run 4) and with the shift constraints
-  corrected. Every gate-level run passes on both netlists in both runs, LVS passes, and what
-  still fails is listed in signoff/pending with its figure: setup and a few hold paths, the TX
-  outputs' hold at slow, which the transmit delay cells of this pass moved, port skew and clock
-  slew, electrical limits on long nets, 202 antenna nets, and the figures under Targets.
+  same pass with the link cells renamed (their bracketed names had kept sign-off from reading their
+  parasitics, and stopped its power and IR checks in run 4) and with the shift constraints
+  corrected. Every gate-level run passes on both netlists in both runs, LVS passes, DRC (run 4,
+  which ended after 2 h 47 min) fails 8 rules at 9 places, and what still fails is listed in
+  signoff/pending with its figure: DRC, setup and a few hold paths, the TX outputs' hold at slow,
+  which the transmit delay cells of this pass moved, port skew and clock slew, electrical limits on
+  long nets, 202 antenna nets, and the figures under Targets.
 - The bench and both netlists fail the `registers` test from about one random start in ten (for
   example RTL starts 15, 20, 29 and 33 of 2 to 41), with a gap in the replay stream; the cause is
   not yet found (runs/csa_top.route.rst, Random starts).
@@ -65,7 +66,7 @@ its link cells renamed and the shift constraints corrected (runs/csa_top.route.r
 | RX data-minus-clock spread | 0.6 ns per port | 0.137 ns at slow (with the receive delay cells) | make flat_timing on the sixth pass | met |
 | TX window at the top | every bit inside at both corners | fast met; slow: 50 bits under their hold margin, worst `tx_data1[18]` -0.125 ns | make link_table on the sixth pass (runs/csa_top.link_table.csv) | open (the sixth pass's transmit delay cells) |
 | Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top 0.182% (VDD), 0.505% (VSS) at 95.98 mW | partition run 3, top run 5 | met |
-| DRC and LVS | clean | pass at the partition; top LVS passes (runs 4 and 5), top DRC DRC_STATE | partition run 3, top runs 4 and 5 | DRC_TARGET |
+| DRC and LVS | clean | pass at the partition; top LVS passes (runs 4 and 5); top DRC fails 8 rules at 9 places: via spacing at 3 rail stacks beside pdngen's via arrays, and 6 link pins under the Metal3 minimum area | partition run 3, top runs 4 and 5 | met at the partition, open at the top |
 | Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations on the sixth pass, before and after its ECO | runs/csa_top.route.rst | met |
 | Antennas, top | none | 202 nets over the ratio | top run 5 | open |
 | Setup and hold, top | no negative slack | setup -2.191 ns at slow; hold -0.127 ns at fast (one scan connection); TX output hold -0.175 ns and setup -0.087 ns at slow; shift met but that scan connection | top run 5 | open |
