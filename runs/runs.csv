@@ -41,5 +41,5 @@ cts-7,csa_top,cts,0.058,,0.077,,,,sixth pass: TX link delay cells; before repair
 groute-7,csa_top,groute,0.098,,0.080,0,,,sixth pass: TopMetal1 over the bank block; -3.770 ns and -0.090 ns before repair
 route-7,csa_top,route,-1.205,-66.375,-0.064,0,0,,sixth pass: clean detailed route in 20 min; extracted before the ECO; 383 antenna nets
 final-7,csa_top,final,-2.446,-43.144,-0.127,0,0,6396244,sixth pass after the ECO (144 buffers 212 resized 119 hold buffers 949 diodes and a full route); 204 antenna nets; top run 4
-signoff-4,csa_top,signoff,-2.190,-24.47,-0.232,0,9,,top run 4 (whole) on the sixth pass: DRC 8 rules at 9 places; power and IR stopped on the bracketed link cell names; LVS and every gate-level run pass
+signoff-4,csa_top,signoff,-2.190,-24.47,-0.321,0,9,,top run 4 (whole) on the sixth pass: DRC 8 rules at 9 places; power and IR stopped on the bracketed link cell names; LVS and every gate-level run pass
 signoff-5,csa_top,signoff,-2.191,-24.42,-0.175,0,,899082,top run 5 (every group but DRC) on the sixth pass with renamed link cells and corrected shift constraints: IR 0.18% and 0.50%; 95.98 mW
