@@ -80,8 +80,9 @@ set block_latency_file build/csa_port/clock_latency.txt
 set partition_repeater_spacing 400.0
 # The top's registers are held this far ahead of the partitions' mean flop arrival, toward the TX
 # cluster, which is clocked early on its own branch. The shift mode times tx_data against the
-# top's mean arrival, and the second pass missed that hold by 0.648 ns.
-set top_tree_lead 0.2
+# top's mean arrival. The second pass missed that hold by 0.648 ns, and on the sixth pass's layout
+# without its transmit delay cells it reads about -0.08 ns at fast with a lead of 0.2 ns.
+set top_tree_lead 0.35
 
 # ROUTING
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15}
@@ -101,6 +102,10 @@ set detailed_route_options {}
 # nets took net _00918_ from 793 to 3,904 um and the slack at slow from +0.045 to -13.8 ns. The
 # 324 antenna nets of the routed top stay listed as open.
 set antenna_rounds 0
+# Margins of the repair on the ECO's new global route. Extraction read setup 1.3 ns worse than the
+# global route on the sixth pass, most of it on the unrepaired long nets.
+set eco_setup_margin 0.3
+set eco_hold_margin 0.1
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -134,6 +134,46 @@ foreach net [$block getNets] {
   puts "[$net getName]: [llength $loads] loads split behind $index buffers"
 }
 
+# LONG LEAVES
+# A clock gate whose registers lie far apart gets one leaf across all of them: in top run 5 the
+# leaf of _20156_ spanned 800 um, took 2.4 mm of wire and reached 500 ps of slew. A leaf whose
+# sinks span more than the cluster reach is cut by location, each part behind a buffer of its own.
+set leaf_reach 250.0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] < 2} continue
+  set sequential 0
+  set macro 0
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      set macro 1
+    } elseif {[$master isSequential]} {
+      set sequential 1
+    }
+  }
+  # An SRAM stays on the leaf of its read registers.
+  if {!$sequential || $macro} continue
+  set xs [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 1}]
+  set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  if {$span <= $leaf_reach} continue
+  set index 0
+  foreach group [leaf_groups $loads [expr {int(ceil($span / $leaf_reach))}]] {
+    set buffer [place_cell sg13g2_buf_8 [$net getName]_reach_buffer$index [centroid $group]]
+    set part [odb::dbNet_create $block [$net getName]_reach$index]
+    $part setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $part
+    move_pins $group $part
+    incr index
+  }
+  puts [format "%s: sinks across %.0f um split behind %d buffers" [$net getName] $span $index]
+}
+estimate_parasitics -placement
+
 # LINK PORT BUFFERS
 # Each link port gets a buffer in the port strip, in front of the partition pin it serves. The
 # receive data bits also pass two delay cells there. In shift, their hold at the partition pins
@@ -144,6 +184,8 @@ foreach net [$block getNets] {
 # bits of a link.
 proc link_chain {port_name masters} {
   set bterm [$::block findBTerm $port_name]
+  # Names without the bus brackets, which the SPEF would escape and sign-off's reader then misses.
+  set base [string map {[ _ ] {}} $port_name]
   set port_net [$bterm getNet]
   set pins [lmap iterm [$port_net getITerms] {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
   set box [$bterm getBBox]
@@ -151,7 +193,7 @@ proc link_chain {port_name masters} {
   set chain {}
   set index 0
   foreach master $masters {
-    lappend chain [place_cell $master ${port_name}_link$index $location]
+    lappend chain [place_cell $master ${base}_link$index $location]
     incr index
   }
   if {[$bterm getIoType] eq "INPUT"} {
@@ -164,7 +206,7 @@ proc link_chain {port_name masters} {
     }
     move_pins $pins $net
   } else {
-    set net [odb::dbNet_create $::block "${port_name}_partition"]
+    set net [odb::dbNet_create $::block "${base}_partition"]
     $net setSigType [$port_net getSigType]
     move_pins $pins $net
     foreach cell $chain {
@@ -193,12 +235,12 @@ foreach port [get_ports {rx_data*}] {
 foreach port [get_ports {rx_clk* rx_rst_n*}] {
   link_chain [get_name $port] {sg13g2_buf_4}
 }
-# Each transmit bit and its forwarded clock pass the same two delay cells ahead of the port
-# buffer, so that their relation in the functional mode stays as the partition sets it. In shift,
-# tx_data is timed against the mean core_clk arrival, and the early TX cluster missed that hold by
-# 0.648 ns on the second pass and by 0.382 ns at the fourth pass's tree.
+# Each transmit bit and its forwarded clock pass the same two buffers. Every cell that the data
+# and the clock pass apart costs the TX window 10% of its delay at slow under OCV: the two delay
+# cells of the sixth pass (1.1 ns) cost 0.11 ns, and the window then failed in top run 5 by
+# 0.175 ns (hold) and 0.087 ns (setup). The TX outputs' hold in shift is met by the top tree's lead.
 foreach port [get_ports {tx_clk* tx_data*}] {
-  link_chain [get_name $port] {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_buf_4}
+  link_chain [get_name $port] {sg13g2_buf_2 sg13g2_buf_4}
 }
 global_connect
 estimate_parasitics -placement

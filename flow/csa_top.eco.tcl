@@ -2,10 +2,11 @@ source flow/csa_top.legalize.tcl
 source flow/csa_top.rc.tcl
 
 # LINK CELL NAMES
-# The tree stage names each link cell and net after its port, bus index included, as in
-# rx_data0[0]_link0. The SPEF escapes those brackets and sign-off's reader then matches neither
-# cell nor net: top run 4 found 480 nets without parasitics, and its power and IR checks stopped
-# on them. They take the index without brackets here, ahead of the first extraction.
+# Up to the sixth pass the tree stage named each link cell and net after its port, bus index
+# included, as in rx_data0[0]_link0. The SPEF escapes those brackets and sign-off's reader then
+# matches neither cell nor net: top run 4 found 480 nets without parasitics, and its power and IR
+# checks stopped on them. A database of that kind takes the index without brackets here, ahead of
+# the first extraction.
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -158,6 +159,51 @@ global_route -congestion_iterations $congestion_iterations -congestion_report_fi
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_electrical_groute.rpt
+
+# REPAIR ON THE NEW GLOBAL ROUTE
+# The repair above sees the old routes, which the new route replaces. On the sixth pass the new
+# route left 236 slew and 108 capacitance misses behind weak drivers (up to 5.4 ns of slew), since
+# no repair read it, and the worst setup paths ran through them. Slew and capacitance are repaired
+# on it with a margin, and setup with a margin for the gap between global route and extraction.
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $eco_hold_margin
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+puts "eco: [dict size $changed] cells added or resized on the new global route"
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    lappend held $inst
+    $inst setPlacementStatus LOCKED
+  }
+}
+source flow/fence_members.tcl
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_electrical_repaired.rpt
+write_db $build/eco_groute.odb
+
 detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
 
 # KIT WIRE VALUES

@@ -121,7 +121,9 @@ set hclk_x [snap [expr {$east_x + [[$descq getMaster] getWidth] / double($dbu) +
 fence hclk_fence INCLUSIVE [lsort -unique $hclk_cells] [list $hclk_x $core_lly $core_urx $core_ury]
 
 # LINK PINS
-# Each top link pin is placed exactly in front of the partition pin that it feeds.
+# Each top link pin is placed exactly in front of the partition pin that it feeds. A pin is at
+# least 0.8 um long, above the Metal3 minimum area of 0.144 um2, which six pins of twice the
+# partition pin's height (0.4 um) missed in top run 4's DRC.
 foreach partition $partitions {
   set origin [$partition getLocation]
   foreach pin [$partition getITerms] {
@@ -133,7 +135,7 @@ foreach partition $partitions {
     set y [expr {([lindex $origin 1] + ([$box yMin] + [$box yMax]) / 2) / double($dbu)}]
     set height [expr {([$box yMax] - [$box yMin]) / double($dbu)}]
     place_pin -pin_name [[lindex [$net getBTerms] 0] getName] -layer [[$box getTechLayer] getName] \
-      -location "0 $y" -pin_size "[expr {2 * $height}] $height" -force_to_die_boundary
+      -location "0 $y" -pin_size "[expr {max(2 * $height, 0.8)}] $height" -force_to_die_boundary
   }
 }
 

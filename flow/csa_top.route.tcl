@@ -20,7 +20,9 @@ foreach inst [$block getInsts] {
 # via array in the middle of their overlap, with no stack at the TopMetal1 crossings. A rail of
 # the pair gap was fed only 1,300 um east of the switch strip and dropped 3.1% there. Each
 # such rail gets the same Metal1 to Metal5 stack under every TopMetal1 strap that crosses it as
-# the other rails have.
+# the other rails have. A stack is left out where any via of the net on that rail comes within
+# the cut spacing of it: in top run 4, three stacks stood 0.115 um from pdngen's own via arrays
+# where the rail meets its Metal5 strap, and broke the metal and via spacing rules.
 set dbu [$block getDefUnits]
 set stack_vias {}
 foreach name {via1_2_2200_440_1_5_410_410 via2_3_2200_440_1_5_410_410 via3_4_2200_440_1_5_410_410 via4_5_2200_440_1_5_410_410} {
@@ -35,13 +37,13 @@ foreach net_name {VDD VSS} {
   set rails {}
   set straps {}
   set columns {}
-  set stacked {}
+  set rail_vias {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia]} {
         set via [$box getBlockVia]
-        if {$via ne "NULL" && [$via getName] eq [[lindex $stack_vias 0] getName]} {
-          dict set stacked "[expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]" 1
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] in {Metal1 Metal2 Metal3 Metal4}} {
+          dict lappend rail_vias [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
         }
         continue
       }
@@ -58,6 +60,7 @@ foreach net_name {VDD VSS} {
   set wire [odb::dbSWire_create $net ROUTED]
   set added 0
   set half [expr {round(1.1 * $dbu)}]
+  set clearance [expr {round(0.5 * $dbu)}]
   foreach rail $rails {
     lassign $rail y rail_x0 rail_x1
     foreach strap $straps {
@@ -67,11 +70,21 @@ foreach net_name {VDD VSS} {
         lassign $column x column_y0 column_y1
         if {$y < $column_y0 || $y > $column_y1} continue
         if {$x - $half < max($rail_x0, $strap_x0) || $x + $half > min($rail_x1, $strap_x1)} continue
-        if {[dict exists $stacked "$x $y"]} continue
+        set near 0
+        if {[dict exists $rail_vias $y]} {
+          foreach span [dict get $rail_vias $y] {
+            lassign $span via_x0 via_x1
+            if {$via_x1 > $x - $half - $clearance && $via_x0 < $x + $half + $clearance} {
+              set near 1
+              break
+            }
+          }
+        }
+        if {$near} continue
         foreach via $stack_vias {
           odb::dbSBox_create $wire $via $x $y STRIPE
         }
-        dict set stacked "$x $y" 1
+        dict lappend rail_vias $y [list [expr {$x - $half}] [expr {$x + $half}]]
         incr added
       }
     }
