@@ -38,9 +38,10 @@ proc pad_delay {input target measure prefix location} {
 
 # PARTITION CLOCK PINS
 # Each partition's clock pin gets a repeated wire of its own from the clock port, the earliest
-# point there is, led by a buffer at the port. The far partitions' pins cannot be reached much
-# before the top's own mean, so every pin is brought to the latest of them by delay cells ahead of
-# its last buffer. The pins then differ by less than a delay step, where they differed by 0.5 ns.
+# point there is, led by a buffer at the port. Every pin is brought by delay cells ahead of its
+# last buffer to the latest of them, or later where the top's mean asks for it: the partitions'
+# flops are to sit the tree lead after the top's registers. The pins then differ by less than a
+# delay step, where they differed by 0.5 ns.
 set inside {}
 set latency_list [open $block_latency_file]
 foreach line [split [read $latency_list] "\n"] {
@@ -70,7 +71,7 @@ estimate_parasitics -placement
 
 set top_mean [mean_latency core_clk $corner]
 set latest [tcl::mathfunc::max {*}[lmap inst $partitions {latency_of "[$inst getName]/core_clk" core_clk $corner}]]
-set target [expr {max($top_mean - [dict get $inside core_clk] * 1e-9, $latest)}]
+set target [expr {max($top_mean - ([dict get $inside core_clk] - $top_tree_lead) * 1e-9, $latest)}]
 puts [format "partition pins: top mean %.3f ns, partition inside %.3f ns, latest pin %.3f ns, pin target %.3f ns" \
   [expr {$top_mean * 1e9}] [dict get $inside core_clk] [expr {$latest * 1e9}] [expr {$target * 1e9}]]
 foreach inst $partitions {
@@ -137,24 +138,24 @@ foreach net [$block getNets] {
 # LONG LEAVES
 # A clock gate whose registers lie far apart gets one leaf across all of them: in top run 5 the
 # leaf of _20156_ spanned 800 um, took 2.4 mm of wire and reached 500 ps of slew. A leaf whose
-# sinks span more than the cluster reach is cut by location, each part behind a buffer of its own.
-set leaf_reach 250.0
+# registers span more than 600 um is cut by location, each part behind a buffer of its own. The
+# cut adds a buffer to those registers, so it is kept for the few widest leaves.
+set leaf_reach 600.0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
   set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   if {[llength $loads] < 2} continue
-  set sequential 0
-  set macro 0
+  # Only leaves of registers alone: an SRAM stays on the leaf of its read registers, and a net
+  # that also feeds buffers or clock gates lies inside a tree.
+  set registers 1
   foreach iterm $loads {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock]} {
-      set macro 1
-    } elseif {[$master isSequential]} {
-      set sequential 1
+    if {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]} {
+      set registers 0
+      break
     }
   }
-  # An SRAM stays on the leaf of its read registers.
-  if {!$sequential || $macro} continue
+  if {!$registers} continue
   set xs [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 0}]
   set ys [lmap iterm $loads {lindex [inst_center [$iterm getInst]] 1}]
   set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], \
