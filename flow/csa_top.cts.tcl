@@ -4,12 +4,15 @@ source flow/csa_top.rc.tcl
 set corner slow
 
 # DELAY STEPS
-# Delay cells go in ahead of INPUT while each brings MEASURE closer to TARGET. The shortest delay
-# cell is tried first and a buffer after it, so that the result lands within half the last step.
+# Buffers go in ahead of INPUT while each brings MEASURE closer to TARGET, so that the result
+# lands within half a step. Delay cells would take fewer steps, but they keep only 0.27 of their
+# slow delay at fast, where the tree's buffers keep about half: on the seventh pass's first tree
+# the partition pins, padded with them to a 0.3 ns lead at slow, came out 0.1 ns behind the top's
+# mean at fast.
 proc pad_delay {input target measure prefix location} {
   set index 0
   set latency [{*}$measure]
-  foreach master {sg13g2_dlygate4sd1_1 sg13g2_buf_1} {
+  foreach master {sg13g2_buf_1} {
     while {$latency < $target} {
       set delay [place_cell $master ${prefix}_delay$index $location]
       set next [odb::dbNet_create $::block ${prefix}_delayed$index]
