@@ -97,11 +97,12 @@ set global_route_options {}
 set detailed_route_options {}
 
 # ECO
-# No diode rounds at this level for now. Each round destroys and reroutes every net that gains a
-# diode, and on the top the incremental global route sent them far round: the first round's 934
-# nets took net _00918_ from 793 to 3,904 um and the slack at slow from +0.045 to -13.8 ns. The
-# 324 antenna nets of the routed top stay listed as open.
-set antenna_rounds 0
+# One diode round follows the ECO's full route. It destroys and routes again only the nets that
+# gain a diode. On the second pass, without TopMetal1, the incremental global route sent those
+# nets far round (_00918_ from 793 to 3,904 um, slack at slow from +0.045 to -13.8 ns). On the
+# sixth pass's ECO database it took the antenna nets from 202 to 4, with core_clk setup at -2.11 ns
+# against -2.45 ns before and the worst hold at fast unchanged (-0.13 ns), in 25 minutes.
+set antenna_rounds 1
 # Margins of the repair on the ECO's new global route. Extraction read setup 1.3 ns worse than the
 # global route on the sixth pass, most of it on the unrepaired long nets.
 set eco_setup_margin 0.3
