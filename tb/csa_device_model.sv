@@ -33,6 +33,7 @@ module csa_device_model (
   int          core_fall_edges = 1000;
   int          host_fall_edges = 1000;
   int          quiet_edges;
+  bit          host_released;
 
   // RETURN SIDE
   return_item  returns[$];
@@ -100,7 +101,11 @@ module csa_device_model (
       quiet_edges++;
 
     // replay words
-    if (rpl_valid === 1'b1 && rpl_ready) begin
+    // Words are taken only after the first release of hresetn. Until the pin request has passed
+    // the hclk reset synchronizer, rpl_* carries the power-up state of the replay output.
+    if (hresetn)
+      host_released = 1'b1;
+    if (host_released && rpl_valid === 1'b1 && rpl_ready) begin
       if (core_low_edges > CORE_SEEN_EDGES || host_low_edges > HOST_CLOSE_EDGES)
         board.fail("replay word accepted while the logic behind rpl_* was in reset");
       words_accepted++;
