@@ -646,8 +646,10 @@ package csa_ref_pkg;
       end
       next_seq_id[port] = (content[3][31:24] + 1) & 255;
 
-      // The first frame on a path reaches the port a little after it leaves the channel.
-      if (lp_known[port][lp] && !lp_unsure[port][lp] && $realtime - lp_known_at[port][lp] > 3000.0) begin
+      // The port puts the IDs into the header as the frame starts, and the first frame on a path
+      // reaches the port a little after it leaves the channel. A read-data frame can take 20 us to
+      // send, so the margin is counted from its SOF.
+      if (lp_known[port][lp] && !lp_unsure[port][lp] && sof_time - lp_known_at[port][lp] > 3000.0) begin
         if (content[0][23:0] != lp_s_id[port][lp] || content[1][23:0] != lp_d_id[port][lp])
           fail($sformatf("port %0d frame IDs D_ID %06h S_ID %06h, expected %06h %06h", port, content[0][23:0],
                          content[1][23:0], lp_s_id[port][lp], lp_d_id[port][lp]));

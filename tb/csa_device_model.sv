@@ -154,10 +154,15 @@ module csa_device_model (
       sts_valid <= 1'b0;
     end
 
-    // A return cut by hresetn is sent again whole, and the first copy may be lost.
+    // A return cut by hresetn is sent again whole, and the first copy may be lost. A status cut
+    // after its header is still sent by the port, with zeros after the words accepted here.
     if (host_low_edges == 1 && active != null && word_index > 0) begin
-      if (active.expected != null)
+      if (active.expected != null) begin
         active.expected.optional = 1'b1;
+        if (active.words[0][31])
+          for (int i = word_index - 1; i < active.expected.payload.size(); i++)
+            active.expected.payload[i] = '0;
+      end
       active.expected = null;
       word_index = 0;
     end
