@@ -1,6 +1,6 @@
 level,corner,signal,bit,setup_slack_ns,hold_slack_ns,offset_ns,phy_setup_ns,phy_hold_ns
 csa_top,slow,rx_data0,0,1.249,1.621,,,
-csa_top,slow,rx_data0,1,1.235,1.637,,,
+csa_top,slow,rx_data0,1,1.235,1.638,,,
 csa_top,slow,rx_data0,2,1.178,1.691,,,
 csa_top,slow,rx_data0,3,1.228,1.642,,,
 csa_top,slow,rx_data0,4,1.221,1.652,,,
@@ -19,151 +19,151 @@ csa_top,slow,rx_data0,16,1.231,1.641,,,
 csa_top,slow,rx_data0,17,1.185,1.685,,,
 csa_top,slow,rx_data0,18,1.233,1.639,,,
 csa_top,slow,rx_data0,19,1.244,1.627,,,
-csa_top,slow,tx_data0,0,0.087,-0.020,9.729,5.898,7.292
-csa_top,slow,tx_data0,1,0.063,0.004,9.706,5.875,7.316
-csa_top,slow,tx_data0,2,0.066,0.001,9.709,5.878,7.313
-csa_top,slow,tx_data0,3,0.082,-0.015,9.725,5.893,7.297
-csa_top,slow,tx_data0,4,0.072,-0.005,9.715,5.883,7.306
-csa_top,slow,tx_data0,5,0.027,0.041,9.670,5.839,7.353
-csa_top,slow,tx_data0,6,0.012,0.054,9.655,5.824,7.365
-csa_top,slow,tx_data0,7,0.053,0.044,9.681,5.864,7.356
-csa_top,slow,tx_data0,8,0.022,0.072,9.651,5.834,7.384
-csa_top,slow,tx_data0,9,-0.000,0.091,9.628,5.811,7.403
-csa_top,slow,tx_data0,10,0.038,0.031,9.681,5.850,7.343
-csa_top,slow,tx_data0,11,0.067,0.002,9.710,5.879,7.313
-csa_top,slow,tx_data0,12,0.046,0.049,9.674,5.857,7.361
-csa_top,slow,tx_data0,13,0.077,0.021,9.705,5.888,7.333
-csa_top,slow,tx_data0,14,0.091,-0.022,9.734,5.903,7.289
-csa_top,slow,tx_data0,15,0.044,0.024,9.687,5.855,7.336
-csa_top,slow,tx_data0,16,0.043,0.027,9.685,5.854,7.338
-csa_top,slow,tx_data0,17,0.066,-0.000,9.709,5.878,7.312
-csa_top,slow,tx_data0,18,0.118,-0.050,9.761,5.930,7.262
-csa_top,slow,tx_data0,19,0.076,0.021,9.705,5.888,7.332
-csa_top,slow,rx_data1,0,1.262,1.609,,,
+csa_top,slow,tx_data0,0,0.243,0.038,9.777,6.055,7.350
+csa_top,slow,tx_data0,1,0.215,0.060,9.749,6.027,7.372
+csa_top,slow,tx_data0,2,0.224,0.052,9.758,6.036,7.364
+csa_top,slow,tx_data0,3,0.228,0.049,9.763,6.040,7.361
+csa_top,slow,tx_data0,4,0.196,0.074,9.731,6.008,7.385
+csa_top,slow,tx_data0,5,0.232,0.045,9.767,6.044,7.357
+csa_top,slow,tx_data0,6,0.201,0.073,9.735,6.012,7.384
+csa_top,slow,tx_data0,7,0.198,0.098,9.718,6.010,7.409
+csa_top,slow,tx_data0,8,0.215,0.087,9.735,6.027,7.398
+csa_top,slow,tx_data0,9,0.168,0.134,9.688,5.980,7.446
+csa_top,slow,tx_data0,10,0.224,0.052,9.758,6.035,7.364
+csa_top,slow,tx_data0,11,0.250,0.032,9.784,6.062,7.344
+csa_top,slow,tx_data0,12,0.185,0.110,9.705,5.997,7.421
+csa_top,slow,tx_data0,13,0.198,0.099,9.719,6.010,7.410
+csa_top,slow,tx_data0,14,0.216,0.060,9.751,6.028,7.371
+csa_top,slow,tx_data0,15,0.213,0.061,9.748,6.025,7.372
+csa_top,slow,tx_data0,16,0.229,0.049,9.763,6.041,7.361
+csa_top,slow,tx_data0,17,0.243,0.039,9.777,6.054,7.350
+csa_top,slow,tx_data0,18,0.202,0.070,9.736,6.014,7.382
+csa_top,slow,tx_data0,19,0.171,0.120,9.691,5.983,7.431
+csa_top,slow,rx_data1,0,1.262,1.608,,,
 csa_top,slow,rx_data1,1,1.258,1.614,,,
-csa_top,slow,rx_data1,2,1.178,1.691,,,
-csa_top,slow,rx_data1,3,1.196,1.671,,,
+csa_top,slow,rx_data1,2,1.178,1.690,,,
+csa_top,slow,rx_data1,3,1.197,1.671,,,
 csa_top,slow,rx_data1,4,1.247,1.625,,,
-csa_top,slow,rx_data1,5,1.192,1.679,,,
+csa_top,slow,rx_data1,5,1.192,1.678,,,
 csa_top,slow,rx_data1,6,1.206,1.664,,,
 csa_top,slow,rx_data1,7,1.153,1.714,,,
-csa_top,slow,rx_data1,8,1.222,1.649,,,
+csa_top,slow,rx_data1,8,1.223,1.648,,,
 csa_top,slow,rx_data1,9,1.132,1.739,,,
 csa_top,slow,rx_data1,10,1.209,1.665,,,
 csa_top,slow,rx_data1,11,1.158,1.710,,,
-csa_top,slow,rx_data1,12,1.223,1.647,,,
+csa_top,slow,rx_data1,12,1.229,1.641,,,
 csa_top,slow,rx_data1,13,1.243,1.628,,,
 csa_top,slow,rx_data1,14,1.229,1.642,,,
-csa_top,slow,rx_data1,15,1.237,1.635,,,
+csa_top,slow,rx_data1,15,1.238,1.635,,,
 csa_top,slow,rx_data1,16,1.179,1.692,,,
 csa_top,slow,rx_data1,17,1.238,1.634,,,
 csa_top,slow,rx_data1,18,1.237,1.635,,,
 csa_top,slow,rx_data1,19,1.124,1.743,,,
-csa_top,slow,tx_data1,0,0.167,-0.107,9.817,5.979,7.204
-csa_top,slow,tx_data1,1,0.144,-0.084,9.794,5.956,7.228
-csa_top,slow,tx_data1,2,0.127,-0.068,9.777,5.939,7.244
-csa_top,slow,tx_data1,3,0.150,-0.090,9.799,5.962,7.222
-csa_top,slow,tx_data1,4,0.060,0.002,9.710,5.872,7.313
-csa_top,slow,tx_data1,5,0.111,-0.052,9.761,5.923,7.260
-csa_top,slow,tx_data1,6,0.107,-0.045,9.757,5.919,7.266
-csa_top,slow,tx_data1,7,0.158,-0.068,9.793,5.970,7.243
-csa_top,slow,tx_data1,8,0.074,0.016,9.710,5.886,7.328
-csa_top,slow,tx_data1,9,0.095,-0.007,9.730,5.906,7.305
-csa_top,slow,tx_data1,10,0.137,-0.074,9.787,5.949,7.238
-csa_top,slow,tx_data1,11,0.115,-0.056,9.765,5.927,7.256
-csa_top,slow,tx_data1,12,0.064,0.027,9.699,5.875,7.339
-csa_top,slow,tx_data1,13,0.135,-0.045,9.770,5.946,7.267
-csa_top,slow,tx_data1,14,0.138,-0.078,9.788,5.950,7.234
-csa_top,slow,tx_data1,15,0.134,-0.073,9.784,5.946,7.239
-csa_top,slow,tx_data1,16,0.179,-0.118,9.829,5.991,7.193
-csa_top,slow,tx_data1,17,0.141,-0.078,9.791,5.953,7.233
-csa_top,slow,tx_data1,18,0.187,-0.125,9.836,5.999,7.186
-csa_top,slow,tx_data1,19,0.166,-0.078,9.802,5.978,7.234
+csa_top,slow,tx_data1,0,0.241,0.034,9.777,6.053,7.346
+csa_top,slow,tx_data1,1,0.209,0.060,9.744,6.020,7.372
+csa_top,slow,tx_data1,2,0.219,0.051,9.755,6.031,7.363
+csa_top,slow,tx_data1,3,0.230,0.043,9.766,6.042,7.354
+csa_top,slow,tx_data1,4,0.219,0.052,9.755,6.031,7.364
+csa_top,slow,tx_data1,5,0.242,0.033,9.777,6.053,7.345
+csa_top,slow,tx_data1,6,0.215,0.057,9.751,6.027,7.369
+csa_top,slow,tx_data1,7,0.213,0.082,9.735,6.025,7.393
+csa_top,slow,tx_data1,8,0.214,0.083,9.736,6.026,7.394
+csa_top,slow,tx_data1,9,0.192,0.111,9.714,6.004,7.423
+csa_top,slow,tx_data1,10,0.230,0.043,9.766,6.042,7.355
+csa_top,slow,tx_data1,11,0.246,0.030,9.782,6.058,7.342
+csa_top,slow,tx_data1,12,0.218,0.080,9.740,6.030,7.392
+csa_top,slow,tx_data1,13,0.217,0.080,9.739,6.029,7.392
+csa_top,slow,tx_data1,14,0.218,0.053,9.754,6.030,7.365
+csa_top,slow,tx_data1,15,0.191,0.074,9.727,6.003,7.385
+csa_top,slow,tx_data1,16,0.212,0.058,9.748,6.024,7.370
+csa_top,slow,tx_data1,17,0.231,0.042,9.767,6.043,7.354
+csa_top,slow,tx_data1,18,0.251,0.027,9.786,6.062,7.339
+csa_top,slow,tx_data1,19,0.231,0.069,9.753,6.043,7.381
 csa_top,slow,rx_data2,0,1.260,1.610,,,
 csa_top,slow,rx_data2,1,1.223,1.649,,,
 csa_top,slow,rx_data2,2,1.183,1.686,,,
 csa_top,slow,rx_data2,3,1.248,1.622,,,
-csa_top,slow,rx_data2,4,1.203,1.667,,,
+csa_top,slow,rx_data2,4,1.205,1.665,,,
 csa_top,slow,rx_data2,5,1.225,1.647,,,
 csa_top,slow,rx_data2,6,1.182,1.687,,,
 csa_top,slow,rx_data2,7,1.225,1.646,,,
-csa_top,slow,rx_data2,8,1.155,1.712,,,
+csa_top,slow,rx_data2,8,1.156,1.710,,,
 csa_top,slow,rx_data2,9,1.161,1.711,,,
-csa_top,slow,rx_data2,10,1.221,1.652,,,
-csa_top,slow,rx_data2,11,1.211,1.661,,,
-csa_top,slow,rx_data2,12,1.235,1.635,,,
-csa_top,slow,rx_data2,13,1.221,1.649,,,
-csa_top,slow,rx_data2,14,1.247,1.625,,,
-csa_top,slow,rx_data2,15,1.151,1.719,,,
-csa_top,slow,rx_data2,16,1.229,1.644,,,
-csa_top,slow,rx_data2,17,1.227,1.644,,,
+csa_top,slow,rx_data2,10,1.222,1.651,,,
+csa_top,slow,rx_data2,11,1.205,1.667,,,
+csa_top,slow,rx_data2,12,1.236,1.634,,,
+csa_top,slow,rx_data2,13,1.221,1.648,,,
+csa_top,slow,rx_data2,14,1.248,1.624,,,
+csa_top,slow,rx_data2,15,1.150,1.720,,,
+csa_top,slow,rx_data2,16,1.227,1.645,,,
+csa_top,slow,rx_data2,17,1.230,1.641,,,
 csa_top,slow,rx_data2,18,1.174,1.695,,,
-csa_top,slow,rx_data2,19,1.266,1.604,,,
-csa_top,slow,tx_data2,0,0.102,-0.036,9.744,5.913,7.276
-csa_top,slow,tx_data2,1,0.071,-0.003,9.713,5.883,7.309
-csa_top,slow,tx_data2,2,0.075,-0.009,9.717,5.887,7.303
-csa_top,slow,tx_data2,3,0.057,0.011,9.699,5.869,7.323
-csa_top,slow,tx_data2,4,-0.000,0.069,9.642,5.812,7.381
-csa_top,slow,tx_data2,5,0.097,-0.030,9.739,5.909,7.282
-csa_top,slow,tx_data2,6,0.028,0.041,9.671,5.840,7.353
-csa_top,slow,tx_data2,7,-0.013,0.105,9.615,5.799,7.416
-csa_top,slow,tx_data2,8,0.039,0.057,9.667,5.851,7.369
-csa_top,slow,tx_data2,9,-0.023,0.118,9.605,5.789,7.430
-csa_top,slow,tx_data2,10,0.054,0.015,9.696,5.866,7.327
-csa_top,slow,tx_data2,11,0.033,0.033,9.676,5.845,7.345
-csa_top,slow,tx_data2,12,0.054,0.042,9.683,5.866,7.354
-csa_top,slow,tx_data2,13,0.010,0.085,9.638,5.821,7.397
-csa_top,slow,tx_data2,14,0.031,0.038,9.674,5.843,7.350
-csa_top,slow,tx_data2,15,-0.002,0.069,9.641,5.810,7.380
-csa_top,slow,tx_data2,16,0.072,-0.002,9.715,5.884,7.309
-csa_top,slow,tx_data2,17,0.070,-0.000,9.713,5.882,7.312
-csa_top,slow,tx_data2,18,0.067,0.004,9.709,5.879,7.316
-csa_top,slow,tx_data2,19,0.050,0.046,9.678,5.861,7.358
-csa_top,slow,rx_data3,0,1.260,1.611,,,
-csa_top,slow,rx_data3,1,1.234,1.638,,,
-csa_top,slow,rx_data3,2,1.208,1.662,,,
-csa_top,slow,rx_data3,3,1.257,1.613,,,
-csa_top,slow,rx_data3,4,1.243,1.628,,,
-csa_top,slow,rx_data3,5,1.139,1.729,,,
-csa_top,slow,rx_data3,6,1.223,1.648,,,
-csa_top,slow,rx_data3,7,1.214,1.656,,,
-csa_top,slow,rx_data3,8,1.230,1.641,,,
-csa_top,slow,rx_data3,9,1.176,1.698,,,
-csa_top,slow,rx_data3,10,1.225,1.648,,,
-csa_top,slow,rx_data3,11,1.203,1.666,,,
-csa_top,slow,rx_data3,12,1.244,1.625,,,
-csa_top,slow,rx_data3,13,1.239,1.631,,,
-csa_top,slow,rx_data3,14,1.176,1.692,,,
+csa_top,slow,rx_data2,19,1.266,1.605,,,
+csa_top,slow,tx_data2,0,0.232,0.041,9.768,6.044,7.353
+csa_top,slow,tx_data2,1,0.218,0.054,9.753,6.029,7.365
+csa_top,slow,tx_data2,2,0.229,0.043,9.765,6.041,7.355
+csa_top,slow,tx_data2,3,0.240,0.036,9.776,6.052,7.347
+csa_top,slow,tx_data2,4,0.220,0.051,9.755,6.032,7.363
+csa_top,slow,tx_data2,5,0.231,0.041,9.767,6.043,7.353
+csa_top,slow,tx_data2,6,0.220,0.053,9.756,6.032,7.365
+csa_top,slow,tx_data2,7,0.222,0.075,9.744,6.034,7.387
+csa_top,slow,tx_data2,8,0.229,0.072,9.750,6.040,7.383
+csa_top,slow,tx_data2,9,0.173,0.126,9.694,5.984,7.437
+csa_top,slow,tx_data2,10,0.239,0.036,9.774,6.050,7.348
+csa_top,slow,tx_data2,11,0.255,0.023,9.791,6.067,7.335
+csa_top,slow,tx_data2,12,0.210,0.086,9.732,6.022,7.398
+csa_top,slow,tx_data2,13,0.228,0.071,9.750,6.040,7.383
+csa_top,slow,tx_data2,14,0.201,0.067,9.736,6.012,7.379
+csa_top,slow,tx_data2,15,0.191,0.073,9.727,6.003,7.385
+csa_top,slow,tx_data2,16,0.241,0.035,9.777,6.053,7.347
+csa_top,slow,tx_data2,17,0.225,0.047,9.761,6.037,7.359
+csa_top,slow,tx_data2,18,0.256,0.023,9.792,6.068,7.335
+csa_top,slow,tx_data2,19,0.217,0.080,9.739,6.029,7.392
+csa_top,slow,rx_data3,0,1.266,1.605,,,
+csa_top,slow,rx_data3,1,1.240,1.632,,,
+csa_top,slow,rx_data3,2,1.211,1.658,,,
+csa_top,slow,rx_data3,3,1.259,1.611,,,
+csa_top,slow,rx_data3,4,1.235,1.636,,,
+csa_top,slow,rx_data3,5,1.124,1.743,,,
+csa_top,slow,rx_data3,6,1.224,1.648,,,
+csa_top,slow,rx_data3,7,1.213,1.658,,,
+csa_top,slow,rx_data3,8,1.224,1.647,,,
+csa_top,slow,rx_data3,9,1.175,1.699,,,
+csa_top,slow,rx_data3,10,1.223,1.650,,,
+csa_top,slow,rx_data3,11,1.207,1.663,,,
+csa_top,slow,rx_data3,12,1.246,1.623,,,
+csa_top,slow,rx_data3,13,1.238,1.632,,,
+csa_top,slow,rx_data3,14,1.169,1.699,,,
 csa_top,slow,rx_data3,15,1.220,1.653,,,
 csa_top,slow,rx_data3,16,1.235,1.636,,,
-csa_top,slow,rx_data3,17,1.220,1.650,,,
+csa_top,slow,rx_data3,17,1.217,1.653,,,
 csa_top,slow,rx_data3,18,1.250,1.621,,,
-csa_top,slow,rx_data3,19,1.222,1.646,,,
-csa_top,slow,tx_data3,0,0.120,-0.054,9.765,5.931,7.258
-csa_top,slow,tx_data3,1,0.080,-0.018,9.726,5.892,7.293
-csa_top,slow,tx_data3,2,0.081,-0.014,9.726,5.892,7.297
-csa_top,slow,tx_data3,3,0.087,-0.021,9.733,5.899,7.291
-csa_top,slow,tx_data3,4,0.124,-0.059,9.769,5.936,7.252
-csa_top,slow,tx_data3,5,0.109,-0.043,9.755,5.921,7.268
-csa_top,slow,tx_data3,6,0.090,-0.026,9.735,5.901,7.285
-csa_top,slow,tx_data3,7,0.096,-0.002,9.727,5.908,7.310
-csa_top,slow,tx_data3,8,0.040,0.054,9.672,5.852,7.366
-csa_top,slow,tx_data3,9,0.093,-0.003,9.724,5.904,7.309
-csa_top,slow,tx_data3,10,0.074,-0.007,9.719,5.886,7.305
-csa_top,slow,tx_data3,11,0.151,-0.085,9.796,5.963,7.227
-csa_top,slow,tx_data3,12,0.081,0.013,9.713,5.893,7.325
-csa_top,slow,tx_data3,13,0.090,0.004,9.721,5.901,7.316
-csa_top,slow,tx_data3,14,0.089,-0.022,9.734,5.901,7.290
-csa_top,slow,tx_data3,15,0.118,-0.052,9.763,5.930,7.259
-csa_top,slow,tx_data3,16,0.083,-0.018,9.729,5.895,7.294
-csa_top,slow,tx_data3,17,0.106,-0.039,9.751,5.918,7.273
-csa_top,slow,tx_data3,18,0.146,-0.080,9.792,5.958,7.232
-csa_top,slow,tx_data3,19,0.093,0.001,9.724,5.904,7.312
+csa_top,slow,rx_data3,19,1.221,1.647,,,
+csa_top,slow,tx_data3,0,0.245,0.033,9.780,6.056,7.345
+csa_top,slow,tx_data3,1,0.197,0.070,9.732,6.009,7.382
+csa_top,slow,tx_data3,2,0.225,0.048,9.761,6.037,7.359
+csa_top,slow,tx_data3,3,0.222,0.050,9.757,6.034,7.362
+csa_top,slow,tx_data3,4,0.215,0.056,9.751,6.027,7.368
+csa_top,slow,tx_data3,5,0.206,0.062,9.742,6.018,7.374
+csa_top,slow,tx_data3,6,0.221,0.054,9.757,6.033,7.366
+csa_top,slow,tx_data3,7,0.230,0.071,9.751,6.042,7.382
+csa_top,slow,tx_data3,8,0.236,0.067,9.757,6.048,7.379
+csa_top,slow,tx_data3,9,0.178,0.123,9.699,5.989,7.435
+csa_top,slow,tx_data3,10,0.226,0.048,9.761,6.037,7.359
+csa_top,slow,tx_data3,11,0.239,0.037,9.774,6.051,7.349
+csa_top,slow,tx_data3,12,0.204,0.092,9.725,6.016,7.404
+csa_top,slow,tx_data3,13,0.197,0.097,9.719,6.009,7.409
+csa_top,slow,tx_data3,14,0.189,0.077,9.725,6.001,7.389
+csa_top,slow,tx_data3,15,0.238,0.038,9.774,6.050,7.350
+csa_top,slow,tx_data3,16,0.234,0.042,9.769,6.046,7.354
+csa_top,slow,tx_data3,17,0.222,0.050,9.758,6.034,7.362
+csa_top,slow,tx_data3,18,0.244,0.033,9.779,6.055,7.345
+csa_top,slow,tx_data3,19,0.211,0.086,9.732,6.023,7.397
 csa_top,fast,rx_data0,0,1.772,1.351,,,
 csa_top,fast,rx_data0,1,1.767,1.355,,,
 csa_top,fast,rx_data0,2,1.751,1.372,,,
 csa_top,fast,rx_data0,3,1.766,1.357,,,
-csa_top,fast,rx_data0,4,1.763,1.358,,,
+csa_top,fast,rx_data0,4,1.763,1.359,,,
 csa_top,fast,rx_data0,5,1.748,1.373,,,
 csa_top,fast,rx_data0,6,1.761,1.363,,,
 csa_top,fast,rx_data0,7,1.768,1.356,,,
@@ -179,26 +179,26 @@ csa_top,fast,rx_data0,16,1.767,1.355,,,
 csa_top,fast,rx_data0,17,1.754,1.368,,,
 csa_top,fast,rx_data0,18,1.768,1.354,,,
 csa_top,fast,rx_data0,19,1.771,1.352,,,
-csa_top,fast,tx_data0,0,0.059,0.315,9.547,5.871,7.627
-csa_top,fast,tx_data0,1,0.051,0.321,9.540,5.863,7.633
-csa_top,fast,tx_data0,2,0.054,0.320,9.542,5.865,7.632
-csa_top,fast,tx_data0,3,0.058,0.316,9.547,5.870,7.627
-csa_top,fast,tx_data0,4,0.054,0.318,9.543,5.866,7.630
-csa_top,fast,tx_data0,5,0.041,0.330,9.529,5.853,7.642
-csa_top,fast,tx_data0,6,0.038,0.334,9.527,5.850,7.646
-csa_top,fast,tx_data0,7,0.050,0.333,9.533,5.862,7.645
-csa_top,fast,tx_data0,8,0.044,0.341,9.526,5.855,7.653
-csa_top,fast,tx_data0,9,0.035,0.351,9.517,5.847,7.663
-csa_top,fast,tx_data0,10,0.046,0.327,9.535,5.858,7.639
-csa_top,fast,tx_data0,11,0.055,0.319,9.544,5.867,7.631
-csa_top,fast,tx_data0,12,0.050,0.335,9.533,5.862,7.647
-csa_top,fast,tx_data0,13,0.059,0.326,9.541,5.871,7.638
-csa_top,fast,tx_data0,14,0.061,0.313,9.550,5.873,7.625
-csa_top,fast,tx_data0,15,0.047,0.325,9.535,5.858,7.637
-csa_top,fast,tx_data0,16,0.048,0.325,9.536,5.860,7.637
-csa_top,fast,tx_data0,17,0.056,0.319,9.544,5.867,7.630
-csa_top,fast,tx_data0,18,0.070,0.306,9.559,5.882,7.618
-csa_top,fast,tx_data0,19,0.058,0.326,9.540,5.870,7.638
+csa_top,fast,tx_data0,0,0.113,0.349,9.555,5.925,7.661
+csa_top,fast,tx_data0,1,0.105,0.355,9.547,5.917,7.667
+csa_top,fast,tx_data0,2,0.109,0.352,9.550,5.921,7.664
+csa_top,fast,tx_data0,3,0.110,0.351,9.551,5.922,7.663
+csa_top,fast,tx_data0,4,0.101,0.358,9.542,5.913,7.670
+csa_top,fast,tx_data0,5,0.111,0.351,9.553,5.923,7.662
+csa_top,fast,tx_data0,6,0.103,0.358,9.544,5.915,7.670
+csa_top,fast,tx_data0,7,0.104,0.367,9.539,5.916,7.679
+csa_top,fast,tx_data0,8,0.109,0.364,9.544,5.921,7.676
+csa_top,fast,tx_data0,9,0.093,0.381,9.528,5.905,7.692
+csa_top,fast,tx_data0,10,0.110,0.352,9.552,5.922,7.664
+csa_top,fast,tx_data0,11,0.118,0.346,9.559,5.929,7.658
+csa_top,fast,tx_data0,12,0.101,0.370,9.536,5.913,7.682
+csa_top,fast,tx_data0,13,0.106,0.367,9.541,5.917,7.678
+csa_top,fast,tx_data0,14,0.108,0.354,9.549,5.920,7.665
+csa_top,fast,tx_data0,15,0.106,0.354,9.548,5.918,7.666
+csa_top,fast,tx_data0,16,0.112,0.351,9.553,5.924,7.662
+csa_top,fast,tx_data0,17,0.116,0.348,9.557,5.927,7.659
+csa_top,fast,tx_data0,18,0.105,0.356,9.546,5.917,7.668
+csa_top,fast,tx_data0,19,0.097,0.372,9.532,5.909,7.684
 csa_top,fast,rx_data1,0,1.778,1.347,,,
 csa_top,fast,rx_data1,1,1.776,1.348,,,
 csa_top,fast,rx_data1,2,1.753,1.371,,,
@@ -208,10 +208,10 @@ csa_top,fast,rx_data1,5,1.757,1.365,,,
 csa_top,fast,rx_data1,6,1.762,1.363,,,
 csa_top,fast,rx_data1,7,1.746,1.377,,,
 csa_top,fast,rx_data1,8,1.766,1.358,,,
-csa_top,fast,rx_data1,9,1.739,1.381,,,
+csa_top,fast,rx_data1,9,1.740,1.381,,,
 csa_top,fast,rx_data1,10,1.761,1.360,,,
 csa_top,fast,rx_data1,11,1.748,1.375,,,
-csa_top,fast,rx_data1,12,1.767,1.358,,,
+csa_top,fast,rx_data1,12,1.768,1.356,,,
 csa_top,fast,rx_data1,13,1.773,1.351,,,
 csa_top,fast,rx_data1,14,1.768,1.355,,,
 csa_top,fast,rx_data1,15,1.771,1.352,,,
@@ -219,103 +219,103 @@ csa_top,fast,rx_data1,16,1.754,1.368,,,
 csa_top,fast,rx_data1,17,1.771,1.352,,,
 csa_top,fast,rx_data1,18,1.771,1.352,,,
 csa_top,fast,rx_data1,19,1.738,1.382,,,
-csa_top,fast,tx_data1,0,0.081,0.291,9.571,5.893,7.603
-csa_top,fast,tx_data1,1,0.073,0.297,9.564,5.885,7.609
-csa_top,fast,tx_data1,2,0.070,0.301,9.560,5.881,7.613
-csa_top,fast,tx_data1,3,0.076,0.295,9.567,5.888,7.607
-csa_top,fast,tx_data1,4,0.048,0.318,9.538,5.859,7.630
-csa_top,fast,tx_data1,5,0.065,0.306,9.556,5.877,7.617
-csa_top,fast,tx_data1,6,0.064,0.306,9.554,5.875,7.618
-csa_top,fast,tx_data1,7,0.080,0.303,9.564,5.892,7.615
-csa_top,fast,tx_data1,8,0.055,0.324,9.540,5.867,7.636
-csa_top,fast,tx_data1,9,0.060,0.324,9.544,5.872,7.635
-csa_top,fast,tx_data1,10,0.072,0.299,9.563,5.884,7.611
-csa_top,fast,tx_data1,11,0.068,0.304,9.559,5.880,7.616
-csa_top,fast,tx_data1,12,0.052,0.327,9.537,5.864,7.638
-csa_top,fast,tx_data1,13,0.074,0.309,9.559,5.886,7.620
-csa_top,fast,tx_data1,14,0.074,0.299,9.565,5.886,7.610
-csa_top,fast,tx_data1,15,0.071,0.299,9.562,5.883,7.611
-csa_top,fast,tx_data1,16,0.086,0.287,9.577,5.898,7.599
-csa_top,fast,tx_data1,17,0.074,0.297,9.565,5.886,7.609
-csa_top,fast,tx_data1,18,0.089,0.285,9.579,5.901,7.597
-csa_top,fast,tx_data1,19,0.083,0.300,9.567,5.895,7.612
+csa_top,fast,tx_data1,0,0.112,0.349,9.554,5.924,7.660
+csa_top,fast,tx_data1,1,0.103,0.355,9.545,5.915,7.667
+csa_top,fast,tx_data1,2,0.107,0.352,9.549,5.919,7.664
+csa_top,fast,tx_data1,3,0.110,0.350,9.552,5.922,7.662
+csa_top,fast,tx_data1,4,0.106,0.353,9.548,5.918,7.665
+csa_top,fast,tx_data1,5,0.113,0.348,9.555,5.925,7.660
+csa_top,fast,tx_data1,6,0.106,0.354,9.548,5.918,7.666
+csa_top,fast,tx_data1,7,0.108,0.363,9.543,5.920,7.675
+csa_top,fast,tx_data1,8,0.108,0.363,9.544,5.920,7.675
+csa_top,fast,tx_data1,9,0.099,0.375,9.534,5.911,7.687
+csa_top,fast,tx_data1,10,0.111,0.350,9.553,5.923,7.662
+csa_top,fast,tx_data1,11,0.116,0.346,9.558,5.928,7.658
+csa_top,fast,tx_data1,12,0.110,0.362,9.545,5.922,7.674
+csa_top,fast,tx_data1,13,0.110,0.362,9.545,5.921,7.674
+csa_top,fast,tx_data1,14,0.108,0.352,9.550,5.920,7.664
+csa_top,fast,tx_data1,15,0.100,0.358,9.542,5.912,7.670
+csa_top,fast,tx_data1,16,0.107,0.353,9.549,5.919,7.665
+csa_top,fast,tx_data1,17,0.112,0.349,9.554,5.924,7.661
+csa_top,fast,tx_data1,18,0.118,0.345,9.559,5.929,7.657
+csa_top,fast,tx_data1,19,0.113,0.360,9.548,5.924,7.671
 csa_top,fast,rx_data2,0,1.775,1.348,,,
 csa_top,fast,rx_data2,1,1.764,1.358,,,
 csa_top,fast,rx_data2,2,1.752,1.371,,,
-csa_top,fast,rx_data2,3,1.772,1.352,,,
+csa_top,fast,rx_data2,3,1.772,1.351,,,
 csa_top,fast,rx_data2,4,1.759,1.363,,,
-csa_top,fast,rx_data2,5,1.764,1.358,,,
+csa_top,fast,rx_data2,5,1.764,1.357,,,
 csa_top,fast,rx_data2,6,1.752,1.370,,,
 csa_top,fast,rx_data2,7,1.765,1.359,,,
 csa_top,fast,rx_data2,8,1.745,1.377,,,
 csa_top,fast,rx_data2,9,1.746,1.374,,,
-csa_top,fast,rx_data2,10,1.763,1.358,,,
-csa_top,fast,rx_data2,11,1.760,1.362,,,
+csa_top,fast,rx_data2,10,1.764,1.358,,,
+csa_top,fast,rx_data2,11,1.758,1.364,,,
 csa_top,fast,rx_data2,12,1.768,1.356,,,
 csa_top,fast,rx_data2,13,1.764,1.358,,,
-csa_top,fast,rx_data2,14,1.771,1.352,,,
+csa_top,fast,rx_data2,14,1.771,1.351,,,
 csa_top,fast,rx_data2,15,1.744,1.376,,,
-csa_top,fast,rx_data2,16,1.766,1.356,,,
-csa_top,fast,rx_data2,17,1.766,1.356,,,
+csa_top,fast,rx_data2,16,1.765,1.356,,,
+csa_top,fast,rx_data2,17,1.767,1.355,,,
 csa_top,fast,rx_data2,18,1.751,1.370,,,
-csa_top,fast,rx_data2,19,1.778,1.346,,,
-csa_top,fast,tx_data2,0,0.064,0.311,9.552,5.875,7.623
-csa_top,fast,tx_data2,1,0.054,0.319,9.542,5.865,7.631
-csa_top,fast,tx_data2,2,0.057,0.317,9.545,5.868,7.629
-csa_top,fast,tx_data2,3,0.050,0.322,9.539,5.862,7.634
-csa_top,fast,tx_data2,4,0.033,0.337,9.521,5.844,7.648
-csa_top,fast,tx_data2,5,0.063,0.312,9.551,5.875,7.624
-csa_top,fast,tx_data2,6,0.042,0.330,9.530,5.854,7.642
-csa_top,fast,tx_data2,7,0.033,0.351,9.515,5.845,7.662
-csa_top,fast,tx_data2,8,0.048,0.336,9.530,5.860,7.648
-csa_top,fast,tx_data2,9,0.027,0.357,9.510,5.839,7.669
-csa_top,fast,tx_data2,10,0.051,0.324,9.539,5.863,7.635
-csa_top,fast,tx_data2,11,0.046,0.328,9.535,5.858,7.640
-csa_top,fast,tx_data2,12,0.053,0.332,9.535,5.864,7.644
-csa_top,fast,tx_data2,13,0.041,0.344,9.523,5.852,7.656
-csa_top,fast,tx_data2,14,0.044,0.329,9.533,5.856,7.640
-csa_top,fast,tx_data2,15,0.034,0.337,9.523,5.846,7.649
-csa_top,fast,tx_data2,16,0.057,0.318,9.545,5.869,7.630
-csa_top,fast,tx_data2,17,0.057,0.318,9.545,5.868,7.630
-csa_top,fast,tx_data2,18,0.055,0.319,9.543,5.867,7.631
-csa_top,fast,tx_data2,19,0.051,0.333,9.533,5.862,7.645
-csa_top,fast,rx_data3,0,1.776,1.348,,,
-csa_top,fast,rx_data3,1,1.768,1.354,,,
-csa_top,fast,rx_data3,2,1.761,1.363,,,
+csa_top,fast,rx_data2,19,1.777,1.346,,,
+csa_top,fast,tx_data2,0,0.110,0.350,9.552,5.922,7.662
+csa_top,fast,tx_data2,1,0.106,0.354,9.547,5.917,7.665
+csa_top,fast,tx_data2,2,0.110,0.350,9.552,5.922,7.662
+csa_top,fast,tx_data2,3,0.112,0.348,9.554,5.924,7.660
+csa_top,fast,tx_data2,4,0.107,0.353,9.549,5.919,7.664
+csa_top,fast,tx_data2,5,0.111,0.350,9.553,5.923,7.661
+csa_top,fast,tx_data2,6,0.107,0.353,9.549,5.919,7.665
+csa_top,fast,tx_data2,7,0.110,0.361,9.545,5.922,7.673
+csa_top,fast,tx_data2,8,0.113,0.360,9.548,5.924,7.672
+csa_top,fast,tx_data2,9,0.094,0.379,9.530,5.906,7.691
+csa_top,fast,tx_data2,10,0.114,0.348,9.556,5.926,7.660
+csa_top,fast,tx_data2,11,0.119,0.344,9.561,5.931,7.656
+csa_top,fast,tx_data2,12,0.108,0.364,9.543,5.920,7.676
+csa_top,fast,tx_data2,13,0.113,0.360,9.549,5.925,7.671
+csa_top,fast,tx_data2,14,0.104,0.356,9.545,5.915,7.668
+csa_top,fast,tx_data2,15,0.100,0.358,9.542,5.912,7.669
+csa_top,fast,tx_data2,16,0.115,0.347,9.557,5.927,7.659
+csa_top,fast,tx_data2,17,0.111,0.350,9.553,5.923,7.662
+csa_top,fast,tx_data2,18,0.119,0.344,9.561,5.931,7.655
+csa_top,fast,tx_data2,19,0.109,0.362,9.545,5.921,7.674
+csa_top,fast,rx_data3,0,1.778,1.346,,,
+csa_top,fast,rx_data3,1,1.770,1.353,,,
+csa_top,fast,rx_data3,2,1.762,1.362,,,
 csa_top,fast,rx_data3,3,1.776,1.348,,,
-csa_top,fast,rx_data3,4,1.771,1.352,,,
-csa_top,fast,rx_data3,5,1.741,1.380,,,
+csa_top,fast,rx_data3,4,1.769,1.354,,,
+csa_top,fast,rx_data3,5,1.736,1.384,,,
 csa_top,fast,rx_data3,6,1.766,1.358,,,
-csa_top,fast,rx_data3,7,1.763,1.361,,,
-csa_top,fast,rx_data3,8,1.768,1.357,,,
+csa_top,fast,rx_data3,7,1.762,1.361,,,
+csa_top,fast,rx_data3,8,1.766,1.358,,,
 csa_top,fast,rx_data3,9,1.750,1.369,,,
-csa_top,fast,rx_data3,10,1.766,1.356,,,
-csa_top,fast,rx_data3,11,1.760,1.364,,,
+csa_top,fast,rx_data3,10,1.765,1.357,,,
+csa_top,fast,rx_data3,11,1.761,1.363,,,
 csa_top,fast,rx_data3,12,1.772,1.353,,,
 csa_top,fast,rx_data3,13,1.771,1.353,,,
-csa_top,fast,rx_data3,14,1.752,1.370,,,
+csa_top,fast,rx_data3,14,1.750,1.372,,,
 csa_top,fast,rx_data3,15,1.765,1.357,,,
-csa_top,fast,rx_data3,16,1.769,1.354,,,
-csa_top,fast,rx_data3,17,1.766,1.357,,,
+csa_top,fast,rx_data3,16,1.770,1.353,,,
+csa_top,fast,rx_data3,17,1.765,1.358,,,
 csa_top,fast,rx_data3,18,1.774,1.349,,,
 csa_top,fast,rx_data3,19,1.766,1.357,,,
-csa_top,fast,tx_data3,0,0.067,0.305,9.556,5.879,7.617
-csa_top,fast,tx_data3,1,0.056,0.315,9.545,5.868,7.627
-csa_top,fast,tx_data3,2,0.056,0.315,9.545,5.867,7.627
-csa_top,fast,tx_data3,3,0.058,0.313,9.547,5.869,7.625
-csa_top,fast,tx_data3,4,0.068,0.304,9.558,5.880,7.616
-csa_top,fast,tx_data3,5,0.064,0.308,9.554,5.876,7.619
-csa_top,fast,tx_data3,6,0.060,0.313,9.549,5.872,7.625
-csa_top,fast,tx_data3,7,0.062,0.321,9.545,5.874,7.632
-csa_top,fast,tx_data3,8,0.046,0.335,9.530,5.858,7.646
-csa_top,fast,tx_data3,9,0.060,0.327,9.544,5.872,7.638
-csa_top,fast,tx_data3,10,0.055,0.317,9.544,5.867,7.629
-csa_top,fast,tx_data3,11,0.079,0.297,9.568,5.891,7.609
-csa_top,fast,tx_data3,12,0.059,0.324,9.542,5.871,7.636
-csa_top,fast,tx_data3,13,0.062,0.322,9.545,5.874,7.634
-csa_top,fast,tx_data3,14,0.060,0.312,9.549,5.871,7.624
-csa_top,fast,tx_data3,15,0.068,0.305,9.557,5.879,7.617
-csa_top,fast,tx_data3,16,0.059,0.314,9.549,5.871,7.626
-csa_top,fast,tx_data3,17,0.066,0.308,9.555,5.877,7.620
-csa_top,fast,tx_data3,18,0.078,0.297,9.567,5.890,7.609
-csa_top,fast,tx_data3,19,0.062,0.321,9.545,5.874,7.633
+csa_top,fast,tx_data3,0,0.113,0.348,9.555,5.925,7.660
+csa_top,fast,tx_data3,1,0.100,0.358,9.542,5.912,7.670
+csa_top,fast,tx_data3,2,0.109,0.351,9.551,5.921,7.663
+csa_top,fast,tx_data3,3,0.108,0.352,9.550,5.920,7.664
+csa_top,fast,tx_data3,4,0.106,0.354,9.547,5.917,7.666
+csa_top,fast,tx_data3,5,0.104,0.355,9.546,5.916,7.667
+csa_top,fast,tx_data3,6,0.108,0.353,9.550,5.920,7.665
+csa_top,fast,tx_data3,7,0.112,0.360,9.548,5.924,7.672
+csa_top,fast,tx_data3,8,0.115,0.359,9.550,5.927,7.671
+csa_top,fast,tx_data3,9,0.095,0.378,9.531,5.907,7.690
+csa_top,fast,tx_data3,10,0.111,0.351,9.552,5.922,7.663
+csa_top,fast,tx_data3,11,0.115,0.348,9.556,5.927,7.659
+csa_top,fast,tx_data3,12,0.106,0.365,9.542,5.918,7.677
+csa_top,fast,tx_data3,13,0.105,0.366,9.541,5.917,7.678
+csa_top,fast,tx_data3,14,0.101,0.358,9.542,5.913,7.670
+csa_top,fast,tx_data3,15,0.113,0.348,9.555,5.925,7.660
+csa_top,fast,tx_data3,16,0.113,0.349,9.555,5.925,7.660
+csa_top,fast,tx_data3,17,0.110,0.351,9.552,5.922,7.663
+csa_top,fast,tx_data3,18,0.116,0.346,9.558,5.928,7.658
+csa_top,fast,tx_data3,19,0.108,0.363,9.543,5.920,7.675

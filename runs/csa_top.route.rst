@@ -550,6 +550,65 @@ contents, and initial values on the bench's own counters and flags. The cause is
 Sign-off's gate-level runs use starts 1 to 3 and all ones, so a netlist passes or fails them by
 which of its registers a start happens to set.
 
+The cause lay in the bench. At power-up the hclk reset controller's request synchronizer and its
+`up` flop, and the replay FIFO's pointers, have no reset by design, so for the first two or three
+`hclk` edges `rpl_valid`, `rpl_last` and `rpl_data` carry their power-up state while `hresetn` is
+still low. The interface specification lets `rpl_valid` follow the `hclk` domain only from the
+fourth edge, but the device model took those words into its scoreboard: a stray tag marked last,
+or a stray open IU that made every later idle cycle a gap. Seed 15 on the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - hclk edge
+     - hresetn
+     - rpl_valid
+     - rpl_last
+     - rpl_data
+     - model's open IU
+   * - 2
+     - 0
+     - 1
+     - 1
+     - 8a2575ca
+     - no
+   * - 3
+     - 0
+     - 1
+     - 1
+     - 830a514f
+     - yes
+   * - 4
+     - 0
+     - 0
+     - 1
+     - 830a514f
+     - no
+
+Setting the request synchronizer and `up` at time zero, or `rpl_valid` and the FIFO pointers,
+made every start pass, while `rpl_valid` alone or `up` alone did not. The device model now takes
+replay words only after the first release of `hresetn`; the registers test then passes from all 40
+starts (2 to 41), and a word forced onto `rpl_*` after the release still fails the run.
+
+A sweep of every test from starts 2 to 41 then found three failures that do not depend on the
+start, each a bench fault, and one fault in the RTL:
+
+- ordering, seeds 11 and 30: the port puts the logical path's IDs into a frame's header as it
+  starts, but the scoreboard counted its 3 us margin from the EOF, so a long read-data frame that
+  started before the path was learned was flagged. The margin now counts from the SOF.
+- reset_min, seed 16: a status that `hresetn` cuts after its header is completed with zero words
+  and sent (interface specification, return stream), while the model expected the first copy's
+  whole payload. It now expects zeros after the words it had sent.
+- reset_host, seeds 104, 133, 141, 200, 257 and 268 of 1 to 300: the board's `core_up`, 300 ns
+  after the core reset pin's release, deleted every expected return, including one that the device
+  had sent again inside those 300 ns. It now deletes only returns accepted before the release.
+- reset_min, seed 119, with the stricter status check: the transmit framer never clears its status
+  buffer when a status header arrives, so a status cut after one word goes out as
+  `040d257a 00000000 0ac23d51 0b4f183f`, the last two words from the port's previous status. This
+  is an RTL fault in the partition (`tx_framer`); clearing the buffer on each status header
+  passes seeds 16, 59 and 119 and every test from seeds 1 to 3 in a scratch build. The partition's
+  RTL is frozen and signed off, and the change needs a partition rebuild; it is listed as open.
+
 Top runs 4 and 5
 ----------------
 
@@ -608,3 +667,77 @@ on the west edge (for example rx_data0[7] and tx_data0[6]), which the floor plan
 0.2 um, 0.08 um2 against the minimum of 0.144. Both need a rebuild from the floor plan or the route
 stage, and are listed in signoff/pending. The second pass, without rail stacks and with its link
 pins on the partition pins, passed DRC in top run 2.
+
+Seventh pass
+------------
+
+The seventh pass is rebuilt from the floor plan with the fixes that top runs 4 and 5 called for:
+
+- each link pin is at least 0.8 um long (the Metal3 minimum area, which six pins of 0.4 um missed);
+- a rail stack is left out where any Metal1 to Metal5 via of its rail comes within 0.5 um of it
+  (1,007 VSS stacks where there were 1,011);
+- the TX data and forwarded clocks pass a `sg13g2_buf_2` and a `sg13g2_buf_4` only. Every cell that
+  the data and the clock pass apart costs the window 10% of its delay at slow under 5% OCV, and the
+  sixth pass's 1.1 ns of delay cells cost 0.11 ns;
+- the TX outputs' shift hold comes from the tree lead instead: the partition pins are padded to a
+  lead of 0.39 ns at slow over the top's registers, with `sg13g2_buf_1` cells. The first tree of
+  this pass used delay cells, which keep 0.27 of their slow delay at fast while the tree's buffers
+  keep about half, and left the shift hold at fast at -0.11 ns; with buffers it read -0.04 ns at the
+  tree;
+- register leaves whose sinks span more than 600 um are cut by location (9 nets);
+- the wire values are fitted again from top run 5, with TopMetal1 (0.159 fF/um against the LEF's
+  0.11); Metal2 rose from 0.146 to 0.181 fF/um;
+- the ECO stage repairs on its new global route too, with repair_design (20% margins), setup (0.3
+  ns margin) and hold (0.1 ns), before its detailed route. On the sixth pass that route was never
+  repaired and kept 236 slew misses of up to 5.4 ns, through which the worst paths ran;
+- one diode round after the ECO's detailed route. On the sixth pass's ECO database it took the
+  antenna nets from 202 to 4 in 25 minutes, with no loss of setup or hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (slow corner)
+     - Sixth pass
+     - Seventh pass
+   * - placement
+     - -1.425 ns, hold -0.705 ns
+     - -2.500 ns, hold -0.706 ns
+   * - tree, after repair
+     - +0.058 ns, hold +0.077 ns
+     - +0.077 ns, hold +0.080 ns (1,878 hold buffers)
+   * - global route, after repair
+     - +0.098 ns, hold +0.080 ns
+     - -3.305 ns (TNS -8.9 ns), hold +0.065 ns
+   * - detailed route, extracted
+     - -1.205 ns, hold -0.064 ns, 383 antenna nets
+     - -5.495 ns (TNS -136.1 ns), hold -0.124 ns, 362 antenna nets
+   * - ECO's new global route, before and after its repair
+     - -1.071 ns (not repaired)
+     - -0.575 ns, then +0.296 ns with 291 + 13 buffers and 188 hold buffers; -0.940 ns after the
+       incremental route
+   * - ECO's detailed route and diode round
+     - 0 violations, 204 antenna nets
+     - 0 violations; 204 antenna nets, then 13 after 502 diodes
+   * - final, extracted (flow's report)
+     - -2.446 ns (TNS -43.1 ns), hold -0.127 ns
+     - -1.562 ns (TNS -20.0 ns), hold +0.050 ns
+
+The route stage's worst paths run from the upper pin channel to the lower one: `_40616_`, an
+`sg13g2_a22oi_1` at (2110, 1992) um, drives 0.77 pF to an `sg13g2_o21ai_1` at (2099, 1138) um,
+854 um away, and took 6.7 ns. The ECO's repairs buffer them. Its worst path after the ECO,
+`u_stage.read_bank[2]` to `u_stage.u_bank0.u_sram.wdata[28]`, starts at a register clocked at
+3.79 ns and ends at one clocked at 2.80 ns: the replay engine's registers sit behind two clock
+gates and the tree builder does not balance gated branches, so the path gives 1 ns to skew. The
+flat `core_clk` skew (2.065 ns at slow) is the same fault, and the next pass must balance the gated
+branches against the free ones.
+
+The project's own checks on this pass (runs/flat_timing.txt, runs/csa_top.link_table.csv):
+
+- flat timing: setup -1.562 ns and hold +0.023 ns at slow in func; `core_clk` insertion 4.205 ns
+  with 2.065 ns of skew at slow and 0.861 ns at fast (limit 0.8); shift hold +0.170 ns at slow and
+  -0.024 ns at fast (one endpoint); `rx_clkN` insertion 1.477 ns with 0.370 ns of skew; RX spread
+  0.102 to 0.140 ns;
+- link table: passes at both corners (TX setup +0.168 ns and hold +0.023 ns at slow), where the
+  sixth pass failed 50 TX bits at slow;
+- utilization: 50.2% at synthesis, 53.1% placed; channels 25 um.
+

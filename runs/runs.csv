@@ -43,3 +43,8 @@ route-7,csa_top,route,-1.205,-66.375,-0.064,0,0,,sixth pass: clean detailed rout
 final-7,csa_top,final,-2.446,-43.144,-0.127,0,0,6396244,sixth pass after the ECO (144 buffers 212 resized 119 hold buffers 949 diodes and a full route); 204 antenna nets; top run 4
 signoff-4,csa_top,signoff,-2.190,-24.47,-0.321,0,9,,top run 4 (whole) on the sixth pass: DRC 8 rules at 9 places; power and IR stopped on the bracketed link cell names; LVS and every gate-level run pass
 signoff-5,csa_top,signoff,-2.191,-24.42,-0.175,0,,899082,top run 5 (every group but DRC) on the sixth pass with renamed link cells and corrected shift constraints: IR 0.18% and 0.50%; 95.98 mW
+place-8,csa_top,place,-2.500,,-0.706,,,,seventh pass: wire values refitted with TopMetal1 from top run 5 (Metal2 and TopMetal1 capacitance up)
+cts-8,csa_top,cts,0.077,,0.080,,,,seventh pass: TX links on two buffers; partition pins padded with buffers to a 0.39 ns lead at slow; before repair -3.154 ns and -1.252 ns; 1878 hold buffers
+groute-8,csa_top,groute,-3.305,-8.858,0.065,0,,,seventh pass: -5.239 ns before repair; rr_rdata paths across the bank block left at -3.2 ns
+route-8,csa_top,route,-5.495,-136.054,-0.124,0,0,,seventh pass: clean detailed route in 25 min; extracted before the ECO (a22oi_1 driving 0.77 pF across the bank block); 362 antenna nets
+final-8,csa_top,final,-1.562,-19.963,0.050,0,0,6403099,seventh pass after the ECO (repair on extraction and on the new global route with repair_design; full route; one diode round); 13 antenna nets
