@@ -63,11 +63,19 @@ set hclk_registers {}
 foreach cell [all_registers -clock hclk -cells] {
   dict set hclk_registers [get_full_name $cell] 1
 }
+# A partition's receive chain ends on its rx_clk pin, and counts from that receive clock alike.
+# Against core_clk, the chain of port 3 missed output hold by 0.10 ns at fast in top run 6.
 foreach port [get_ports scan_out*] {
   set side $core_side
   foreach start [get_fanin -to $port -flat -startpoints_only -only_cells] {
     if {[dict exists $hclk_registers [get_full_name $start]]} {
       set side $fabric_side
+      break
+    }
+  }
+  foreach start [get_fanin -to $port -flat -startpoints_only] {
+    if {[regexp {^u_port([0-3])/rx_clk$} [get_full_name $start] -> link]} {
+      set side [at_mean_arrival rx_clk$link]
       break
     }
   }
