@@ -14,25 +14,23 @@ The design is **not signed off**. Both levels have reached their GDS and whole s
 - The partition gives SIGNOFF PASS in its fourth whole run (partition run 4). Its utilization at
   synthesis (55.1% against 54% +/- 1, from make utilization) stays open in signoff/pending, since
   the command does not judge it (runs/csa_port.route.rst).
-- The top's sixth pass routes its signals and clocks on Metal2 to TopMetal1. TopMetal1 carries
-  the nets and clock legs between the bank block's two pin channels straight over the SRAMs, which
-  block Metal1 to Metal4; on Metal2 to Metal5 they went round the block, and the first five passes
-  missed setup by 5 to 11 ns once extracted. The sixth pass met timing at global route (+0.098 ns
-  setup, +0.080 ns hold after repair), routed clean, and reads -2.19 ns of setup at slow in
-  sign-off (top run 5), against -7.02 ns in top run 2 (runs/csa_top.route.rst).
-- Top run 4 is the whole sign-off run of the sixth pass; top run 5 runs every group but DRC on the
-  same pass with the link cells renamed (their bracketed names had kept sign-off from reading their
-  parasitics, and stopped its power and IR checks in run 4) and with the shift constraints
-  corrected. Every gate-level run passes on both netlists in both runs, LVS passes, DRC (run 4,
-  which ended after 2 h 47 min) fails 8 rules at 9 places, and what still fails is listed in
-  signoff/pending with its figure: DRC, setup and a few hold paths, the TX outputs' hold at slow,
-  which the transmit delay cells of this pass moved, port skew and clock slew, electrical limits on
-  long nets, 202 antenna nets, and the figures under Targets.
-- The bench and both netlists fail the `registers` test from about one random start in ten (for
-  example RTL starts 15, 20, 29 and 33 of 2 to 41), with a gap in the replay stream; the cause is
-  not yet found (runs/csa_top.route.rst, Random starts).
+- The top's seventh pass routes its signals and clocks on Metal2 to TopMetal1, which carries the
+  nets and clock legs between the bank block's two pin channels straight over the SRAMs (the first
+  five passes, on Metal2 to Metal5, missed setup by 5 to 11 ns once extracted). Its ECO stage
+  repairs on its own new global route before the detailed route and runs one diode round after
+  it. Top run 6, the whole sign-off run of this pass, reads -1.26 ns of setup at slow (-2.19 ns
+  on the sixth pass), meets hold in every mode and corner but a receive chain's scan output in
+  shift (since mended in the shift constraints), passes LVS, IR, power, gate-level simulation,
+  coverage and mutants, and leaves 13 antenna nets (202 before). What still fails is listed in
+  signoff/pending with its figure: setup, the TX outputs' hold at slow by 0.03 ns, `core_clk`
+  port skew and clock slew at 19 pins, a few long nets over the slew and capacitance limits, and
+  the figures under Targets (runs/csa_top.route.rst, Seventh pass).
+- The random-start failures of the bench lay in the bench itself (its device model took the
+  replay output's power-up state as words). A sweep of every test from 40 starts then found three
+  more bench faults, now mended, and one RTL fault in the partition's transmit framer (stale
+  status words after a cut status), which is listed open (runs/csa_top.route.rst, Random starts).
 
-![Top after its sixth pass](runs/csa_top.final.png)
+![Top after its seventh pass](runs/csa_top.final.png)
 
 `make signoff` has not yet been run as one command from a clean checkout. Its steps were run one
 by one on the same build: both levels to GDS, the sign-off runs, and the project's own checks at
@@ -48,7 +46,9 @@ the `LR_TX` fix, and "partition run 4" the same command on the same layout with 
 the two runs recorded the same figures. "Top run 1" and "top run 2" are whole `signoff run signoff/csa_top.toml` runs on
 the top's second routing pass without diode rounds; run 2 is the first to finish DRC. "Top run 4"
 is the whole run on the sixth pass, and "top run 5" every group but DRC on the sixth pass with
-its link cells renamed and the shift constraints corrected (runs/csa_top.route.rst).
+its link cells renamed and the shift constraints corrected. "Top run 6" is the whole run on the
+seventh pass, and "top run 7" its slack group again after the shift constraints' receive-chain
+change (runs/csa_top.route.rst).
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -61,16 +61,16 @@ its link cells renamed and the shift constraints corrected (runs/csa_top.route.r
 | Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 3 | met |
 | Gate-level simulation, partition | every run from random starts | 22 of 22 from seeds 1 to 3 and all ones | partition run 3 | met |
 | `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.448 ns at slow, port skew 0.26 ns | partition run 3 | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.176 ns insertion, 2.148 ns skew at slow, 0.871 ns at fast (queue registers to the replay engine's gated registers) | make flat_timing on the sixth pass (runs/flat_timing.txt) | open (skew) |
-| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.477 ns insertion, 0.370 ns skew at slow | make flat_timing on the sixth pass | met; the plan's 0.4 ns inside the partition met too |
-| RX data-minus-clock spread | 0.6 ns per port | 0.137 ns at slow (with the receive delay cells) | make flat_timing on the sixth pass | met |
-| TX window at the top | every bit inside at both corners | fast met; slow: 50 bits under their hold margin, worst `tx_data1[18]` -0.125 ns | make link_table on the sixth pass (runs/csa_top.link_table.csv) | open (the sixth pass's transmit delay cells) |
-| Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top 0.182% (VDD), 0.505% (VSS) at 95.98 mW | partition run 3, top run 5 | met |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.205 ns insertion, 2.065 ns skew at slow, 0.861 ns at fast (the gated branches behind the replay engine's gates) | make flat_timing on the seventh pass (runs/flat_timing.txt) | open (skew) |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.477 ns insertion, 0.370 ns skew at slow | make flat_timing on the seventh pass | met; the plan's 0.4 ns inside the partition met too |
+| RX data-minus-clock spread | 0.6 ns per port | 0.140 ns at slow (with the receive delay cells) | make flat_timing on the seventh pass | met |
+| TX window at the top | every bit inside at both corners | link table passes at both corners (TX setup +0.168 ns, hold +0.023 ns at slow); sign-off's output hold at slow -0.032 ns on 36 TX bits | make link_table on the seventh pass (runs/csa_top.link_table.csv); top run 6 | open (sign-off's output hold at slow) |
+| Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top 0.26% (VDD), 0.20% (VSS) | partition run 3, top run 6 | met |
 | DRC and LVS | clean | pass at the partition; top LVS passes (runs 4 and 5); top DRC fails 8 rules at 9 places: via spacing at 3 rail stacks beside pdngen's via arrays, and 6 link pins under the Metal3 minimum area | partition run 3, top runs 4 and 5 | met at the partition, open at the top |
-| Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations on the sixth pass, before and after its ECO | runs/csa_top.route.rst | met |
-| Antennas, top | none | 202 nets over the ratio | top run 5 | open |
-| Setup and hold, top | no negative slack | setup -2.191 ns at slow; hold -0.127 ns at fast (one scan connection); TX output hold -0.175 ns and setup -0.087 ns at slow; shift met but that scan connection | top run 5 | open |
-| Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones | top runs 4 and 5 | met; the `registers` test fails from about one random start in ten outside the run's starts (Random starts in runs/csa_top.route.rst) |
+| Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations on the seventh pass, in the route stage and in the ECO | runs/csa_top.route.rst | met |
+| Antennas, top | none | 13 nets over the ratio, worst 343 against 200 | top run 6 | open |
+| Setup and hold, top | no negative slack | setup -1.258 ns at slow (28 endpoints); hold met in every mode and corner but TX output hold -0.032 ns at slow and one receive chain's scan output in shift (-0.102 ns at fast, see top run 7) | top run 6 | open |
+| Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones | top run 6 | met; the bench's random-start failures were bench faults, now mended (Random starts in runs/csa_top.route.rst) |
 | Crossings, top | every crossing listed | 14 of 14 | top run 5 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 4; top run 5 | met |
 | Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches; top bench 99.65% lines, 99.69% branches | partition run 3; top run 5 | met |
@@ -81,15 +81,13 @@ its link cells renamed and the shift constraints corrected (runs/csa_top.route.r
 These were found by unit benches, the models or reading, and are not yet covered by a fix or a
 test that fails on them.
 
-- The bench's `registers` test fails from about one random start in ten, on the RTL as on both
-  netlists, with a gap in the replay stream (Random starts in runs/csa_top.route.rst). Sign-off's
-  gate-level runs use starts 1 to 3 and all ones, which the sixth pass's netlists pass; the cause
-  is not found.
-- The top's transmit delay cells, added for the TX outputs' hold in shift, moved the TX bits
-  against their forwarded clock at slow (top run 5, make link_table).
-- The top's ECO stage repairs on extracted parasitics and then routes every net again, so the
-  wires that its repair saw change after it: setup went from +0.049 ns on the repair's own
-  estimate to -2.446 ns extracted on the sixth pass.
+- The partition's transmit framer never clears its status buffer when a status header arrives, so
+  a status that `hresetn` cuts after its first word is sent with the previous status's words after
+  the zero pad (the bench's reset_min test fails from seed 119; signoff/pending).
+- The top's clock tree leaves the gated branches (staging and replay) up to 1 ns later than the free
+  registers, which costs the worst setup path 1 ns and sets the flat skew and the port skew.
+- The tree stage cuts a wide register leaf into groups of equal count, not at the gaps between
+  its sinks, so one leaf still spans 800 um (clock slew in top run 6).
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
   constraints are among its stage inputs, so a change to the shift constraints alone does not redo
   that copy. The sixth pass's shift constraints were copied into its views by hand for top run 5.
