@@ -741,3 +741,41 @@ The project's own checks on this pass (runs/flat_timing.txt, runs/csa_top.link_t
   sixth pass failed 50 TX bits at slow;
 - utilization: 50.2% at synthesis, 53.1% placed; channels 25 um.
 
+
+Top runs 6 and 7
+----------------
+
+Top run 6 is `signoff run signoff/csa_top.toml -j 8 --record` on the seventh pass (flow of commit
+85258bf). It ran against the pending list of the sixth pass, so its stale rows show as failures
+of their own; the figures are these:
+
+.. code-block:: text
+
+   PASS  equiv, crossings, grid, placement, parasitics, bench, exceptions, constrained, sdc,
+         power, coverage, macros, routing, gatesim (22 of 22), lvs, rtl, ir, mutants
+   OPEN  antenna      13 nets break an antenna rule: ... _15405_ on Metal4 at _21475_/B (ratio 343.10)
+   FAIL  electrical   slew/func/slow: 15 pins over; worst _35256_/B 3.815 ns
+                      capacitance/func/slow: 32 pins over; worst fanout22746/X 584.9 fF
+   FAIL  slack        setup/func/slow: -1.2584 ns, u_stage.read_bank[2] to u_stage.u_bank0.u_sram.wdata[28]
+                      output_hold/func/slow: -0.03169 ns, u_port2/tx_data[11] to tx_data2[11]
+                      output_hold/shift/fast: -0.10166 ns, u_port3/scan_out[7] to scan_out[38]
+   FAIL  clocks       port_skew/func/slow/core_clk: 0.78425 ns; slew/typ: 724.14 ps at u_stage.done_blocks[8]
+   PASS  drc          every rule (8,764 s); the rows of top run 4 are stale
+   SIGNOFF FAIL csa_top (not signed off): 25 passed; failed: drc, slack, clocks, electrical; open: antenna
+
+Against top run 5, setup went from -2.191 to -1.258 ns (46 to 28 endpoints), every internal hold
+miss is gone, the TX outputs' hold at slow went from -0.175 to -0.032 ns and their setup misses
+are gone, the slew misses at slow fell from 148 to 15 pins and the capacitance misses from 89 to
+32, and the antenna nets from 202 to 13. Static drop is 0.26% (VDD) and 0.20% (VSS) at 95.41 mW.
+DRC passes every rule: the link pins of 0.8 um and the rail stacks kept clear of pdngen's vias
+mended the eight rules of top run 4, and its drc group fails only on those stale rows.
+
+The new shift miss is a receive chain: its scan output is launched at `u_port3/rx_clk` and was
+timed against core_clk's mean arrival, which this pass's tree moved 0.2 ns later at fast. The
+shift constraints now count a receive chain's scan output from its receive clock, as the hclk
+chains count from hclk, and top run 7 (`--only slack`, commit 68bad7b) passes every shift item;
+only setup and the TX output hold at slow remain in the slack group.
+
+The clock slew miss is a leaf that the tree stage's cut did not mend: the cut groups a wide leaf's
+registers by count in x order, and left `u_stage.done_blocks[8]` at 2587 um on one buffer with two
+registers at 1781 um. The port skew is the gated branches again, as in the setup path above.

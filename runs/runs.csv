@@ -48,3 +48,5 @@ cts-8,csa_top,cts,0.077,,0.080,,,,seventh pass: TX links on two buffers; partiti
 groute-8,csa_top,groute,-3.305,-8.858,0.065,0,,,seventh pass: -5.239 ns before repair; rr_rdata paths across the bank block left at -3.2 ns
 route-8,csa_top,route,-5.495,-136.054,-0.124,0,0,,seventh pass: clean detailed route in 25 min; extracted before the ECO (a22oi_1 driving 0.77 pF across the bank block); 362 antenna nets
 final-8,csa_top,final,-1.562,-19.963,0.050,0,0,6403099,seventh pass after the ECO (repair on extraction and on the new global route with repair_design; full route; one diode round); 13 antenna nets
+signoff-6,csa_top,signoff,-1.258,-8.277,-0.102,0,0,905937,top run 6 (whole) on the seventh pass: DRC and LVS pass; 13 antenna nets; hold misses only the TX outputs at slow (-0.032 ns) and a receive chain's scan output in shift; 95.41 mW; IR 0.26% and 0.20%
+signoff-7,csa_top,signoff,-1.258,-8.277,-0.032,,,,top run 7 (slack only) after the receive chains' scan outputs count from their receive clocks: every shift item passes

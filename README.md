@@ -20,7 +20,7 @@ The design is **not signed off**. Both levels have reached their GDS and whole s
   repairs on its own new global route before the detailed route and runs one diode round after
   it. Top run 6, the whole sign-off run of this pass, reads -1.26 ns of setup at slow (-2.19 ns
   on the sixth pass), meets hold in every mode and corner but a receive chain's scan output in
-  shift (since mended in the shift constraints), passes LVS, IR, power, gate-level simulation,
+  shift (since mended in the shift constraints), passes DRC, LVS, IR, power, gate-level simulation,
   coverage and mutants, and leaves 13 antenna nets (202 before). What still fails is listed in
   signoff/pending with its figure: setup, the TX outputs' hold at slow by 0.03 ns, `core_clk`
   port skew and clock slew at 19 pins, a few long nets over the slew and capacitance limits, and
@@ -66,13 +66,13 @@ change (runs/csa_top.route.rst).
 | RX data-minus-clock spread | 0.6 ns per port | 0.140 ns at slow (with the receive delay cells) | make flat_timing on the seventh pass | met |
 | TX window at the top | every bit inside at both corners | link table passes at both corners (TX setup +0.168 ns, hold +0.023 ns at slow); sign-off's output hold at slow -0.032 ns on 36 TX bits | make link_table on the seventh pass (runs/csa_top.link_table.csv); top run 6 | open (sign-off's output hold at slow) |
 | Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top 0.26% (VDD), 0.20% (VSS) | partition run 3, top run 6 | met |
-| DRC and LVS | clean | pass at the partition; top LVS passes (runs 4 and 5); top DRC fails 8 rules at 9 places: via spacing at 3 rail stacks beside pdngen's via arrays, and 6 link pins under the Metal3 minimum area | partition run 3, top runs 4 and 5 | met at the partition, open at the top |
+| DRC and LVS | clean | pass at the partition; at the top DRC and LVS pass (top run 6, DRC in 8,764 s) | partition run 3, top run 6 | met |
 | Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations on the seventh pass, in the route stage and in the ECO | runs/csa_top.route.rst | met |
 | Antennas, top | none | 13 nets over the ratio, worst 343 against 200 | top run 6 | open |
 | Setup and hold, top | no negative slack | setup -1.258 ns at slow (28 endpoints); hold met in every mode and corner but TX output hold -0.032 ns at slow and one receive chain's scan output in shift (-0.102 ns at fast, see top run 7) | top run 6 | open |
 | Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones | top run 6 | met; the bench's random-start failures were bench faults, now mended (Random starts in runs/csa_top.route.rst) |
 | Crossings, top | every crossing listed | 14 of 14 | top run 5 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 4; top run 5 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 4; top run 6 | met |
 | Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches; top bench 99.65% lines, 99.69% branches | partition run 3; top run 5 | met |
 | Utilization | 54% partition, 50% top, at synthesis | partition 55.1%, top 50.2% | make utilization | open at the partition (signoff/pending) |
 
