@@ -90,7 +90,11 @@ test that fails on them.
   its sinks, so one leaf still spans 800 um (clock slew in top run 6).
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
   constraints are among its stage inputs, so a change to the shift constraints alone does not redo
-  that copy. The sixth pass's shift constraints were copied into its views by hand for top run 5.
+  that copy. The seventh pass's views hold the shift constraints from before the receive-chain
+  change that top run 7 timed.
+- The ECO stage's incremental global route after its repair on the new global route undoes part
+  of it: setup read +0.296 ns after the repair, -0.940 ns after that route, and -1.258 ns in
+  sign-off (top run 6).
 - The partition's release queue holds four frames and has no overflow guard; it relies on credit
   allowing at most three undecided frames.
 - The framer needs the first read-data word within about 30 core cycles of its request and then
