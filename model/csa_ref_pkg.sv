@@ -428,13 +428,17 @@ package csa_ref_pkg;
           replay_queue[d][i].optional = 1'b1;
     endfunction
 
-    function void core_up();
+    // The core domain is back up. A return taken after the pin release is not deleted, because
+    // the device may send it again before this call and the port then sends it.
+    function void core_up(input realtime released);
       for (int d = 0; d < 256; d++)
         replay_queue[d].delete();
       for (int p = 0; p < 4; p++) begin
         for (int pair = 0; pair < 256; pair++) begin
           reply_queue[p][pair].delete();
-          return_queue[p][pair].delete();
+          for (int i = return_queue[p][pair].size() - 1; i >= 0; i--)
+            if (return_queue[p][pair][i].accepted_at < released)
+              return_queue[p][pair].delete(i);
         end
         core_reset_port(p);
       end

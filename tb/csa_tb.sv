@@ -438,10 +438,11 @@ module csa_tb;
     core_rst_n = 1'b1;
     fork
       begin
+        realtime released = $realtime;
         #300;
         // A stopped hclk leaves replay words from before the reset on rpl_*
         wait (device.core_fall_edges >= CORE_SEEN_EDGES);
-        board.core_up();
+        board.core_up(released);
       end
     join_none
   endtask
@@ -1922,10 +1923,12 @@ module csa_tb;
     #200;
     fork
       begin
+        realtime released;
         @(negedge core_clk);
         core_rst_n = 1'b1;
+        released = $realtime;
         #300;
-        board.core_up();
+        board.core_up(released);
       end
       begin
         @(negedge hclk);
