@@ -1017,6 +1017,32 @@ module csa_tb;
     if (item.expected == null || item.expected.accepted_at < released)
       board.fail("status at zero credit not accepted after the credit returned");
 
+    // read data and a status of one port back to back while two of its frames wait at zero credit
+    // The third header then waits in the staging head register while the return FIFO fills
+    // behind it, and its first payload word waits in the register's spare entry until a frame
+    // slot frees.
+    links[3].hold_rrdy = 1'b1;
+    for (int i = 0; i < 3; i++)
+      send_iu(3, pair_of(3, i), IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+    #6000;
+    first = board.sent_log[3].size();
+    count = device.returns_done;
+    for (int i = 0; i < 4; i++)
+      device.push(read_return(3, 64 * i + 48 + i, (i == 2) ? 64 : 16));
+    device.push(status_return(3, 64 * 3 + 48 + 3, 2));
+    device.push(read_return(1, 64 + 52, 16));
+    while (device.returns_done < count + 2)
+      #100;
+    #4000;
+    if (device.returns_done != count + 2)
+      board.fail($sformatf("%0d returns accepted with two frames of port 3 staged and unsent",
+                           device.returns_done - count));
+    links[3].hold_rrdy = 1'b0;
+    wait_quiet(40000);
+    for (int i = 0; i < 3; i++)
+      board.check_before(3, first, 64 * i + 48 + i, IU_DATA, 64 * (i + 1) + 48 + i + 1, IU_DATA);
+    board.check_before(3, first, 64 * 3 + 48 + 3, IU_DATA, 64 * 3 + 48 + 3, IU_STATUS);
+
     // read data with sts_valid gaps, and hresetn in the middle of a read
     device.gap_percent = 40;
     device.push(build_return(1'b0, 0, 2, 11, 400, 400));
