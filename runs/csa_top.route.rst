@@ -779,3 +779,14 @@ only setup and the TX output hold at slow remain in the slack group.
 The clock slew miss is a leaf that the tree stage's cut did not mend: the cut groups a wide leaf's
 registers by count in x order, and left `u_stage.done_blocks[8]` at 2587 um on one buffer with two
 registers at 1781 um. The port skew is the gated branches again, as in the setup path above.
+
+Two bench changes came after top run 6 and were run at RTL only, in a fresh clone
+(`signoff run signoff/csa_top.toml --only lock,design,bench,coverage,mutants`): the board's
+`core_up` keeps the returns accepted after a core reset's release (reset_host then passes from
+seeds 1 to 300, against 294), and the status test holds two frames of port 3 staged while more
+returns arrive. The first change let the mutant `ret_stage.v:119` ('!consume' stuck at 0, the
+head register's spare word never loaded) survive, since reset_host had caught it only through the
+old deletion, and the mutation run fell to 25 of 30; with the second it is caught by the status
+test and the run passes, 26 of 30 and 17 of 20. The gate-level runs were not repeated with the
+new bench.
+
