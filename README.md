@@ -19,8 +19,9 @@ The design is **not signed off**. Both levels have reached their GDS and whole s
   five passes, on Metal2 to Metal5, missed setup by 5 to 11 ns once extracted). Its ECO stage
   repairs on its own new global route before the detailed route and runs one diode round after
   it. Top run 6, the whole sign-off run of this pass, reads -1.26 ns of setup at slow (-2.19 ns
-  on the sixth pass), meets hold in every mode and corner but a receive chain's scan output in
-  shift (since mended in the shift constraints), passes DRC, LVS, IR, power, gate-level simulation,
+  on the sixth pass), meets hold on every internal path in both modes (at the ports, the TX
+  outputs miss it at slow by 0.03 ns, and a receive chain's scan output missed it in shift until
+  the shift constraints were mended for top run 7), passes DRC, LVS, IR, power, gate-level simulation,
   coverage and mutants, and leaves 13 antenna nets (202 before). What still fails is listed in
   signoff/pending with its figure: setup, the TX outputs' hold at slow by 0.03 ns, `core_clk`
   port skew and clock slew at 19 pins, a few long nets over the slew and capacitance limits, and
