@@ -107,6 +107,11 @@ set antenna_rounds 1
 # global route on the sixth pass, most of it on the unrepaired long nets.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.1
+# The eighth pass's ECO steps: the clock balance (flow/csa_top.balance.tcl), the TX data's weaker
+# last link buffer, and the repair on the new global route in two rounds, each followed by a full
+# global route. They have not yet given a routed database (runs/csa_top.route.rst, Eighth pass),
+# so the flow keeps the seventh pass's ECO until they do; set this to 1 to run them.
+set eco_clock_balance 0
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

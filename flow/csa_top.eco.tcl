@@ -1,6 +1,31 @@
 source flow/csa_top.legalize.tcl
 source flow/csa_top.rc.tcl
 
+# Legalizes the new and resized cells with every other cell held. Where a new cell finds no site
+# within the legalizer's reach, the held cells are freed and the legalizer runs again: on the
+# eighth pass the first repair on the new global route left four buffers without a site among
+# the balance's pads (DPL-0036). A legal cell keeps its site in that second run.
+proc legalize_changed {moving} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+      lappend held $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  uplevel #0 {source flow/fence_members.tcl}
+  set failed [catch {detailed_placement} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "eco: legalizing the changed cells alone failed ($message); legalizing every cell"
+    detailed_placement
+  }
+  global_connect
+  check_placement -verbose
+}
+
 # LINK CELL NAMES
 # Up to the sixth pass the tree stage named each link cell and net after its port, bus index
 # included, as in rx_data0[0]_link0. The SPEF escapes those brackets and sign-off's reader then
@@ -68,9 +93,40 @@ foreach line [split [read $report] "\n"] {
 close $report
 puts "eco: [llength $antenna_pins] gate pins over the antenna ratio before the repair"
 
+# TRANSMIT DATA DRIVERS
+# On top run 6's layout, with sign-off's parasitics and one corner a session, the transmit data
+# held at the slow corner by -0.032 ns (36 of 80 bits) while setup kept 0.104 ns; at typical and
+# fast, setup kept 0.078 and 0.065 ns and hold 0.19 and 0.32 ns. The data's last link buffer, which
+# drives the port, steps down from sg13g2_buf_4 to sg13g2_buf_1, and the data leave later than
+# their forwarded clock: on the same layout hold came to +0.009 ns at slow, and setup to 0.070,
+# 0.056 and 0.054 ns at slow, typical and fast. A weaker first buffer, or a stronger one ahead of
+# the weak driver, read worse at one end of the window or the other. The link chains are built in
+# the tree stage; the change is made here so that it reaches the routed database, with the
+# eighth pass's other ECO steps (eco_clock_balance).
+if {$eco_clock_balance} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match tx_data*_link1 [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+    $inst setDoNotTouch 1
+    incr swapped
+  }
+  puts "eco: $swapped transmit data drivers set to sg13g2_buf_1"
+}
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# CLOCK BALANCE
+# The clock gates' groups are brought to the registers' mean, read on the extraction (see the file
+# for the measures), ahead of the repair on the extraction, which then mends the hold paths that
+# the new skews open. Its new cells are placed with the repair's, and every net is routed again
+# below. It runs with eco_clock_balance set.
+if {$eco_clock_balance} {
+  source flow/csa_top.balance.tcl
 }
 
 # REPAIR
@@ -121,20 +177,11 @@ puts "eco: $diodes antenna diodes"
 # route with the route stage's adjustments: on the fifth pass the incremental global route of the
 # 4,206 nets that the repair touched had not finished after 65 minutes (FastRoute's maze routing in
 # updateDirtyRoutes), while the full global route of the route stage took minutes.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    lappend held $inst
-    $inst setPlacementStatus LOCKED
-  }
+set moving {}
+foreach inst $changed {
+  dict set moving $inst 1
 }
-source flow/fence_members.tcl
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
+legalize_changed $moving
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -166,42 +213,67 @@ report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/repo
 # route left 236 slew and 108 capacitance misses behind weak drivers (up to 5.4 ns of slew), since
 # no repair read it, and the worst setup paths ran through them. Slew and capacitance are repaired
 # on it with a margin, and setup with a margin for the gap between global route and extraction.
-global_route -start_incremental
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [[$inst getMaster] getName]
-}
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $eco_hold_margin
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    dict set changed $name 1
+# The seventh pass then routed the repair's cells by incremental global route, which took setup
+# from +0.296 to -0.940 ns and left 15 slew and 1 capacitance misses (fanout22746/X at 472 fF
+# against 300), all of which top run 6 found again. On the eighth pass the repair after the clock
+# balance changed about 3,000 cells, and the incremental route of their nets was still in
+# FastRoute's maze routing after 50 minutes. With eco_clock_balance set, each round is therefore
+# followed by a full global route, which takes under five minutes here, and a second round repairs
+# on that route. The first round's hold repair there still routes each hold buffer's nets as it
+# goes: on the eighth pass's run it faced -1.019 ns of hold on the new route and ran for over half
+# an hour. Without eco_clock_balance the seventh pass's single round stands.
+if {$eco_clock_balance} {
+  foreach round {1 2} {
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+    repair_timing -hold -hold_margin $eco_hold_margin
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+        dict set changed $inst 1
+      }
+    }
+    puts "eco: [dict size $changed] cells added or resized on the new global route, round $round"
+    legalize_changed $changed
+    global_route -congestion_iterations $congestion_iterations \
+      -congestion_report_file $build/reports/eco_congestion_round$round.rpt -verbose {*}$global_route_options
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
+    report_tns -digits 3
+    report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_electrical_repaired$round.rpt
   }
-}
-puts "eco: [dict size $changed] cells added or resized on the new global route"
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
-    lappend held $inst
-    $inst setPlacementStatus LOCKED
+} else {
+  # The seventh pass's single round, its cells routed by incremental global route.
+  global_route -start_incremental
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $eco_hold_margin
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      dict set changed $inst 1
+    }
+  }
+  puts "eco: [dict size $changed] cells added or resized on the new global route"
+  legalize_changed $changed
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_electrical_repaired.rpt
 }
-source flow/fence_members.tcl
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_electrical_repaired.rpt
 write_db $build/eco_groute.odb
 
 detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options

@@ -790,3 +790,59 @@ old deletion, and the mutation run fell to 25 of 30; with the second it is caugh
 test and the run passes, 26 of 30 and 17 of 20. The gate-level runs were not repeated with the
 new bench.
 
+
+
+Eighth pass (under way)
+-----------------------
+
+The eighth pass starts again from the seventh pass's routed database (its route stage is
+unchanged) and changes the ECO stage only. Its steps stand behind `eco_clock_balance` in the ECO
+section of flow/csa_top.cfg.tcl, which stays 0 until they give a routed database; with it 0 the
+ECO is the seventh pass's. The steps:
+
+- the clock balance (flow/csa_top.balance.tcl), ahead of the repair on the extraction. On the
+  flow's extraction of the routed database the top's 6,230 registers spread from 1.881 to
+  3.821 ns at slow (p5 2.054, p95 3.379, mean 2.819 ns): the 1,382 free registers sat at a mean
+  of 2.269 ns, each clock gate's group a gate and a subtree later, and the replay engine's
+  second-level groups up to 3.744 ns. The balance moved 115 late gates to earlier nets of the
+  free tree by buffered wires, cut 5 register leaves at their widest gaps, gave the early
+  registers of 437 leaves shared with gates a buffer of their own, and padded the early branches
+  with 4,017 `sg13g2_buf_1` cells (one pad adds 0.061 ns there, its net having no wire yet). The
+  registers then read 2.533 to 3.383 ns (p5 2.755, p95 3.203, mean 2.944 ns) on the same
+  extraction;
+- the TX data's last link buffer steps down from `sg13g2_buf_4` to `sg13g2_buf_1`. On top run 6's
+  layout with sign-off's parasitics, one corner a session (the tool's own constraints and
+  derates, the link cells swapped in place), hold at slow went from -0.032 to +0.009 ns and setup
+  to +0.070, +0.056 and +0.054 ns at slow, typical and fast (from +0.104, +0.078 and +0.065 ns).
+  Both link buffers at `sg13g2_buf_1` read -0.001 ns of hold at slow; a `sg13g2_buf_4` ahead of
+  the weak driver +0.013 ns of hold but +0.034 ns of setup;
+- the repair on the new global route in two rounds, each followed by a full global route (under
+  five minutes here);
+- a legalization that frees the held cells when a new cell finds no site.
+
+What the tries found, in order:
+
+- Measured on placement estimates, the balance left the resizer refusing the ECO's next repair
+  (EST-0104, inconsistent parasitics state), twice: once `estimate_parasitics` has run in the
+  session, the netlist edits after it leave the estimator's invalid-net set filled. The balance
+  now measures on the extraction alone, where the new nets count their pins only.
+- A second pass of moves and pads left the spread as it was (2.562 to 3.391 ns against 2.533 to
+  3.383 ns) for 300 more padded branches, and was dropped.
+- With the balance after the repair on the extraction, the repair on the new global route changed
+  about 3,000 cells; four of its buffers found no site among the pads (DPL-0036), and on the next
+  try the incremental global route of the changed nets was still in FastRoute's maze routing
+  after 50 minutes.
+- With the balance ahead of the repair on the extraction, that repair took setup from -2.272 to
+  -1.988 ns (6 endpoints, `rr_rdata[39]`, the route stage's path across the bank block) and hold
+  from 1,187 endpoints to +0.080 ns with 1,151 hold buffers. The new global route then read
+  -2.918 ns of setup and -1.019 ns of hold, and the first round's hold repair, which routes each
+  hold buffer's nets as it goes, had run for over 15 minutes at the time of this record. On the
+  try before, the worst setup endpoint on the new route was `u_stage.u_bank6.u_sram.wdata[1]`
+  (-3.527 ns before the repair, -0.247 ns after it); its path was not read. A likely cause, not
+  yet checked, is that the balance padded the free registers that launch such paths later by up
+  to 0.55 ns, where the old tree's skew had given them time.
+
+Next: build the balance into the tree stage, where the route and every repair see it from the
+start and the pads can be fewer; repair hold at the global route without an incremental route
+behind each buffer; and look at the bank write paths once their launch registers are no longer
+early.

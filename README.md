@@ -86,16 +86,23 @@ test that fails on them.
   a status that `hresetn` cuts after its first word is sent with the previous status's words after
   the zero pad (the bench's reset_min test fails from seed 119; signoff/pending).
 - The top's clock tree leaves the gated branches (staging and replay) up to 1 ns later than the free
-  registers, which costs the worst setup path 1 ns and sets the flat skew and the port skew.
+  registers, which costs the worst setup path 1 ns and sets the flat skew and the port skew. A
+  balance of the routed database in the ECO stage (flow/csa_top.balance.tcl, behind
+  `eco_clock_balance`) brings the registers from 1.881 to 3.821 ns down to 2.533 to 3.383 ns on
+  the extraction, with 115 moved gates, 437 leaf buffers and 4,017 single-strength pads, but has
+  not yet given a routed database (runs/csa_top.route.rst, Eighth pass); the flow runs without it.
+  It belongs in the tree stage, where the route and the repairs would see it from the start.
 - The tree stage cuts a wide register leaf into groups of equal count, not at the gaps between
-  its sinks, so one leaf still spans 800 um (clock slew in top run 6).
+  its sinks, so one leaf still spans 800 um (clock slew in top run 6). The ECO balance above cuts
+  at the gaps.
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
   constraints are among its stage inputs, so a change to the shift constraints alone does not redo
   that copy. The seventh pass's views hold the shift constraints from before the receive-chain
   change that top run 7 timed.
 - The ECO stage's incremental global route after its repair on the new global route undoes part
   of it: setup read +0.296 ns after the repair, -0.940 ns after that route, and -1.258 ns in
-  sign-off (top run 6).
+  sign-off (top run 6). With `eco_clock_balance` the stage repairs in two rounds, each followed by
+  a full global route; that path has not yet reached a routed database.
 - The partition's release queue holds four frames and has no overflow guard; it relies on credit
   allowing at most three undecided frames.
 - The framer needs the first read-data word within about 30 core cycles of its request and then
@@ -109,6 +116,10 @@ test that fails on them.
 - A status that an `hresetn` cuts after its header was accepted is sent padded with zero words.
 - The reset controllers' state flops have no reset. They rely on every power-up value leading to
   HOLD, which holds for the RTL's encoding only, so the state is kept out of FSM recoding.
+- The TX outputs' hold at slow misses by 0.032 ns (top run 6). A weaker last data buffer read
+  +0.009 ns on that layout with sign-off's parasitics, one of the eighth pass's ECO steps behind
+  `eco_clock_balance` (runs/csa_top.route.rst, Eighth pass), so the margin left is a few
+  picoseconds either way.
 - The TX window at the partition pin leaves a few tens of picoseconds once 5% derate falls on both
   arcs. The forwarded clock's delay cell and the sizes of late data flops are set by the ECO
   stage on extracted arcs, and a rebuild that moves the TX cluster can need the ECO's choice
