@@ -798,7 +798,9 @@ Eighth pass (under way)
 The eighth pass starts again from the seventh pass's routed database (its route stage is
 unchanged) and changes the ECO stage only. Its steps stand behind `eco_clock_balance` in the ECO
 section of flow/csa_top.cfg.tcl, which stays 0 until they give a routed database; with it 0 the
-ECO is the seventh pass's. The steps:
+ECO is the seventh pass's: rebuilt so from the seventh pass's routed database (commit 47acf81),
+the ECO stage's log matched the seventh pass's line for line, run times aside, and so did its
+antenna report. The steps:
 
 - the clock balance (flow/csa_top.balance.tcl), ahead of the repair on the extraction. On the
   flow's extraction of the routed database the top's 6,230 registers spread from 1.881 to
