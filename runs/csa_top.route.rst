@@ -837,8 +837,12 @@ What the tries found, in order:
 - With the balance ahead of the repair on the extraction, that repair took setup from -2.272 to
   -1.988 ns (6 endpoints, `rr_rdata[39]`, the route stage's path across the bank block) and hold
   from 1,187 endpoints to +0.080 ns with 1,151 hold buffers. The new global route then read
-  -2.918 ns of setup and -1.019 ns of hold, and the first round's hold repair, which routes each
-  hold buffer's nets as it goes, had run for over 15 minutes at the time of this record. On the
+  -2.918 ns of setup and -1.019 ns of hold. The first round's hold repair, which routes each
+  hold buffer's nets as it goes, ran for about 40 minutes and inserted 13 hold buffers; the round
+  changed 2,451 cells, 10 of which found no site with the other cells held (DPL-0036). Legalized
+  with every cell free (largest move 66.2 um), the full global route after it ended with 8
+  overflows on Metal3 to Metal5 and stopped the stage (GRT-0116), with 6.92 m of wire against
+  6.02 mm on the ECO's first global route. On the
   try before, the worst setup endpoint on the new route was `u_stage.u_bank6.u_sram.wdata[1]`
   (-3.527 ns before the repair, -0.247 ns after it); its path was not read. A likely cause, not
   yet checked, is that the balance padded the free registers that launch such paths later by up
@@ -846,5 +850,6 @@ What the tries found, in order:
 
 Next: build the balance into the tree stage, where the route and every repair see it from the
 start and the pads can be fewer; repair hold at the global route without an incremental route
-behind each buffer; and look at the bank write paths once their launch registers are no longer
-early.
+behind each buffer; let the rounds' global routes end with a few overflows for the detailed
+router to settle (`-allow_congestion`); and look at the bank write paths once their launch
+registers are no longer early.
