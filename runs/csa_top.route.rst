@@ -842,7 +842,7 @@ What the tries found, in order:
   changed 2,451 cells, 10 of which found no site with the other cells held (DPL-0036). Legalized
   with every cell free (largest move 66.2 um), the full global route after it ended with 8
   overflows on Metal3 to Metal5 and stopped the stage (GRT-0116), with 6.92 m of wire against
-  6.02 mm on the ECO's first global route. On the
+  6.02 m on the ECO's first global route. On the
   try before, the worst setup endpoint on the new route was `u_stage.u_bank6.u_sram.wdata[1]`
   (-3.527 ns before the repair, -0.247 ns after it); its path was not read. A likely cause, not
   yet checked, is that the balance padded the free registers that launch such paths later by up
