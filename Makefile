@@ -35,7 +35,7 @@ INPUTS_pdn := flow/pdn.tcl $(wildcard flow/$(LEVEL).pdn.tcl) "$(CFG):POWER GRID"
 INPUTS_place := $(wildcard flow/$(LEVEL).rc.tcl) flow/place.tcl flow/fence_members.tcl flow/$(LEVEL).place.tcl flow/scan_chains.tcl flow/kit.tcl $(SDC) $(CFG):SCAN $(CFG):PLACEMENT
 INPUTS_cts := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/cts.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/clock_branches.tcl flow/sram_leaves.tcl flow/$(LEVEL).cts.tcl flow/kit.tcl $(SDC) "$(CFG):CLOCK TREE AND REPAIR"
 INPUTS_route := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/route.tcl $(wildcard flow/$(LEVEL).route.tcl) flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ROUTING
-INPUTS_eco := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/eco.tcl $(wildcard flow/$(LEVEL).eco.tcl flow/$(LEVEL).balance.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ECO
+INPUTS_eco := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/eco.tcl $(wildcard flow/$(LEVEL).eco.tcl flow/$(LEVEL).balance.tcl flow/$(LEVEL).changes.tcl flow/$(LEVEL).clock_procs.tcl flow/$(LEVEL).eco_routed.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ECO
 INPUTS_final := flow/final.tcl flow/stream.py flow/feed_points.tcl flow/kit.tcl $(SDC) $(CFG):FINISHING
 INPUTS_views := flow/abstract.tcl flow/kit.tcl $(SDC)
 
@@ -61,9 +61,12 @@ $(BUILD)/cts.odb: $(BUILD)/place.odb $(STAMP)/cts.sum
 $(BUILD)/route.odb: $(BUILD)/cts.odb $(STAMP)/route.sum
 	$(OPENROAD) flow/route.tcl -log $(BUILD)/logs/route.log
 
-# Last fixes on the routed database, as an ECO.
+# Last fixes on the routed database, as an ECO. A level with a repair on the routed database runs
+# it in a session of its own on the ECO's result.
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMP)/eco.sum
 	$(OPENROAD) flow/eco.tcl -log $(BUILD)/logs/eco.log
+	$(if $(wildcard flow/$(LEVEL).eco_routed.tcl),mv $(BUILD)/eco.odb $(BUILD)/eco_first.odb)
+	$(if $(wildcard flow/$(LEVEL).eco_routed.tcl),$(OPENROAD) flow/$(LEVEL).eco_routed.tcl -log $(BUILD)/logs/eco_routed.log)
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMP)/final.sum
 	$(OPENROAD) flow/final.tcl -log $(BUILD)/logs/final.log

@@ -107,11 +107,24 @@ set antenna_rounds 1
 # global route on the sixth pass, most of it on the unrepaired long nets.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.1
-# The eighth pass's ECO steps: the clock balance (flow/csa_top.balance.tcl), the TX data's weaker
-# last link buffer, and the repair on the new global route in two rounds, each followed by a full
-# global route. They have not yet given a routed database (runs/csa_top.route.rst, Eighth pass),
-# so the flow keeps the seventh pass's ECO until they do; set this to 1 to run them.
+# The eighth pass's ECO steps: the clock balance (flow/csa_top.balance.tcl) and the repair on the
+# new global route in two rounds, each followed by a full global route. They have not yet given a
+# routed database (runs/csa_top.route.rst, Eighth pass), so the flow keeps the seventh pass's ECO
+# until they do; set this to 1 to run them.
 set eco_clock_balance 0
+# The repair on the routed database (flow/csa_top.eco_routed.tcl), after the ECO's detailed route:
+# margins on the flow's extraction, which read the TX window's hold 0.055 ns better than sign-off
+# in top run 6, and the diode rounds that follow it.
+set routed_electrical_margin 10
+set routed_setup_margin 0.15
+set routed_hold_margin 0.05
+set routed_antenna_rounds 2
+# Clock fixes ahead of that repair: register leaves over this span (um) are cut at their gaps, and
+# port registers further than the aim from the registers' mean are brought back, the early ones
+# to the pad distance before it (seconds).
+set routed_leaf_reach 600.0
+set routed_port_skew_aim 0.25e-9
+set routed_port_skew_pad 0.1e-9
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -1,30 +1,6 @@
 source flow/csa_top.legalize.tcl
 source flow/csa_top.rc.tcl
-
-# Legalizes the new and resized cells with every other cell held. Where a new cell finds no site
-# within the legalizer's reach, the held cells are freed and the legalizer runs again: on the
-# eighth pass the first repair on the new global route left four buffers without a site among
-# the balance's pads (DPL-0036). A legal cell keeps its site in that second run.
-proc legalize_changed {moving} {
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
-      lappend held $inst
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  uplevel #0 {source flow/fence_members.tcl}
-  set failed [catch {detailed_placement} message]
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  if {$failed} {
-    puts "eco: legalizing the changed cells alone failed ($message); legalizing every cell"
-    detailed_placement
-  }
-  global_connect
-  check_placement -verbose
-}
+source flow/csa_top.changes.tcl
 
 # LINK CELL NAMES
 # Up to the sixth pass the tree stage named each link cell and net after its port, bus index
@@ -92,28 +68,6 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 puts "eco: [llength $antenna_pins] gate pins over the antenna ratio before the repair"
-
-# TRANSMIT DATA DRIVERS
-# On top run 6's layout, with sign-off's parasitics and one corner a session, the transmit data
-# held at the slow corner by -0.032 ns (36 of 80 bits) while setup kept 0.104 ns; at typical and
-# fast, setup kept 0.078 and 0.065 ns and hold 0.19 and 0.32 ns. The data's last link buffer, which
-# drives the port, steps down from sg13g2_buf_4 to sg13g2_buf_1, and the data leave later than
-# their forwarded clock: on the same layout hold came to +0.009 ns at slow, and setup to 0.070,
-# 0.056 and 0.054 ns at slow, typical and fast. A weaker first buffer, or a stronger one ahead of
-# the weak driver, read worse at one end of the window or the other. The link chains are built in
-# the tree stage; the change is made here so that it reaches the routed database, with the
-# eighth pass's other ECO steps (eco_clock_balance).
-if {$eco_clock_balance} {
-  set swapped 0
-  foreach inst [$block getInsts] {
-    if {![string match tx_data*_link1 [$inst getName]]} continue
-    $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
-    $inst setDoNotTouch 1
-    incr swapped
-  }
-  puts "eco: $swapped transmit data drivers set to sg13g2_buf_1"
-}
 
 set before {}
 foreach inst [$block getInsts] {
@@ -189,18 +143,7 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: $rerouted nets routed again"
-# The same capacity as in the route stage: none on Metal2 to Metal4 over the SRAMs.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $sram_masters} continue
-  set box [$inst getBBox]
-  set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double([$block getDefUnits])}}]
-  foreach layer {Metal2 Metal3 Metal4} {
-    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
-  }
-}
+set_route_capacity
 global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/eco_congestion.rpt \
   -verbose {*}$global_route_options
 estimate_parasitics -global_routing
@@ -279,14 +222,4 @@ write_db $build/eco_groute.odb
 detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
 
 # KIT WIRE VALUES
-# set_layer_rc writes the fitted values into the database's technology, which every stage from
-# placement on carried forward. The kit's own values are put back before the database is handed on.
-set kit_db [odb::dbDatabase_create]
-odb::read_lef $kit_db $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
-foreach layer [[$kit_db getTech] getLayers] {
-  set own [[ord::get_db_tech] findLayer [$layer getName]]
-  $own setResistance [$layer getResistance]
-  $own setCapacitance [$layer getCapacitance]
-  $own setEdgeCapacitance [$layer getEdgeCapacitance]
-}
-odb::dbDatabase_destroy $kit_db
+restore_kit_rc

@@ -1,0 +1,108 @@
+# Procedures that the top's two ECO sessions share (flow/csa_top.eco.tcl and
+# flow/csa_top.eco_routed.tcl).
+
+# Names and masters of every cell, to find what a repair added or resized.
+proc cell_masters {} {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells added or resized since BEFORE (from cell_masters), as a dictionary of instances.
+proc changed_cells {before} {
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      dict set changed $inst 1
+    }
+  }
+  return $changed
+}
+
+# Legalizes the new and resized cells with every other cell held. Where a new cell finds no site
+# within the legalizer's reach, the held cells are freed and the legalizer runs again: on the
+# eighth pass the first repair on the new global route left four buffers without a site among
+# the balance's pads (DPL-0036). A legal cell keeps its site in that second run.
+proc legalize_changed {moving} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving $inst]} {
+      lappend held $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  uplevel #0 {source flow/fence_members.tcl}
+  set failed [catch {detailed_placement} message]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "eco: legalizing the changed cells alone failed ($message); legalizing every cell"
+    detailed_placement
+  }
+  global_connect
+  check_placement -verbose
+}
+
+# The same global routing capacity as in the route stage: none on Metal2 to Metal4 over the SRAMs.
+proc set_route_capacity {} {
+  foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $::sram_masters} continue
+    set box [$inst getBBox]
+    set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double([$::block getDefUnits])}}]
+    foreach layer {Metal2 Metal3 Metal4} {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+    }
+  }
+}
+
+# set_layer_rc writes the fitted values into the database's technology, which every stage from
+# placement on carried forward. The kit's own values are put back before the database is handed on.
+proc restore_kit_rc {} {
+  set kit_db [odb::dbDatabase_create]
+  odb::read_lef $kit_db $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+  foreach layer [[$kit_db getTech] getLayers] {
+    set own [[ord::get_db_tech] findLayer [$layer getName]]
+    $own setResistance [$layer getResistance]
+    $own setCapacitance [$layer getCapacitance]
+    $own setEdgeCapacitance [$layer getEdgeCapacitance]
+  }
+  odb::dbDatabase_destroy $kit_db
+}
+
+# Locations of every cell, to find what a legalization moved.
+proc cell_locations {} {
+  set locations {}
+  foreach inst [$::block getInsts] {
+    dict set locations $inst [$inst getLocation]
+  }
+  return $locations
+}
+
+# Destroys the wires of every net on a cell that is new, resized (CHANGED) or moved since
+# LOCATIONS (from cell_locations), so that the incremental routes take them again. Returns the
+# number of nets.
+proc unroute_changes {locations changed} {
+  set touched {}
+  foreach inst [$::block getInsts] {
+    if {![dict exists $changed $inst] && [dict exists $locations $inst] \
+      && [dict get $locations $inst] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched $net 1
+    }
+  }
+  dict for {net unused} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $touched]
+}
