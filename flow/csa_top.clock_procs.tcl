@@ -458,3 +458,22 @@ proc hoist_clock_pin {iterm} {
 proc iterm_latency {iterm} {
   latency_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" core_clk $::balance_corner
 }
+
+# Clock gates behind another gate whose own registers sit more than LATE after MEAN move up the
+# buffers of their branch. A gate on the free tree stays, since the top of its chain is the clock
+# port's. Returns the number moved.
+proc hoist_late_gates {mean late} {
+  set latencies [register_latencies]
+  set hoisted 0
+  foreach inst [$::block getInsts] {
+    if {![is_clock_gate $inst] || [clock_root [[$inst findITerm CLK] getNet]] eq $::root_net} continue
+    set groups [gate_groups $inst $latencies]
+    if {![dict exists $groups [$inst getName]]} continue
+    lassign [dict get $groups [$inst getName]] group_mean count
+    if {$group_mean - $mean > $late && [hoist_clock_pin [$inst findITerm CLK]]} {
+      balance_log "[$inst getName]: $count registers at [ns $group_mean] ns, moved up its branch"
+      incr hoisted
+    }
+  }
+  return $hoisted
+}

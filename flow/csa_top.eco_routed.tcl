@@ -62,6 +62,11 @@ set before [cell_masters]
 #   up to routed_port_skew_pad before the mean. A late one has its clock gate moved up the gate's
 #   own branch to the highest net of the buffers above it, and then, if still late, its own clock
 #   pin up to the gate's output; either keeps every register behind the same gates.
+# Ahead of the port registers, every nested clock gate whose registers sit more than
+# routed_gate_late after the mean moves up its own branch the same way. On the seventh pass's
+# ECO database that moved 25 of the replay engine's gates, took the latest register from 3.999 to
+# 3.602 ns (p95 3.547 to 3.396 ns) and setup before the repair from -1.617 to -1.427 ns. Moving
+# the first-level gates too, up to the clock port, took the earliest register to 0.602 ns.
 source flow/clock_branches.tcl
 set balance_corner slow
 set balance_tolerance 0.08e-9
@@ -72,6 +77,8 @@ report_spread "extraction"
 set cut [cut_long_leaves $routed_leaf_reach]
 set latencies [register_latencies]
 set mean [mean_of $latencies]
+hoist_late_gates $mean $routed_gate_late
+set latencies [register_latencies]
 set ports [port_registers $latencies]
 balance_log "[llength $ports] port registers, mean [ns $mean] ns"
 foreach iterm $ports {
