@@ -114,13 +114,15 @@ set eco_hold_margin 0.1
 set eco_clock_balance 0
 # The repair on the routed database (flow/csa_top.eco_routed.tcl), after the ECO's detailed route:
 # margins on the flow's extraction, which read the TX window's hold 0.055 ns better than sign-off
-# in top run 6, and the diode rounds that follow it. On the seventh pass's ECO database a second
-# round's detailed route spent over 30 minutes in one worker on its guide tiles iteration, with 97
-# violations left, and was stopped; one round stands.
+# in top run 6, and the diode rounds that follow it. On the seventh pass's ECO database the
+# detailed route of a diode round here spent 30 to 50 minutes in one worker on its guide tiles
+# iteration (97 violations left in the one case that printed them), and was stopped both times,
+# while the repair's own route of 527 nets took 6 minutes. No round runs here until that is
+# understood; the ECO's first session keeps its own round.
 set routed_electrical_margin 10
 set routed_setup_margin 0.15
 set routed_hold_margin 0.05
-set routed_antenna_rounds 1
+set routed_antenna_rounds 0
 # Clock fixes ahead of that repair: register leaves over this span (um) are cut at their gaps,
 # nested clock gates later than routed_gate_late after the registers' mean move up, and port
 # registers further than the aim from the mean are brought back, the early ones to the pad

@@ -143,6 +143,7 @@ legalize_changed $changed
 puts "eco routed: [unroute_changes $locations $changed] nets routed again"
 global_route -end_incremental
 detailed_route -output_drc $build/reports/eco_routed_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
+write_db $build/eco_routed_repaired.odb
 
 # ANTENNA DIODES
 # A diode goes beside each gate pin that check_antennas names, with every other cell held, and
