@@ -303,7 +303,7 @@ proc move_gates {moves} {
       continue
     }
     lassign $best cost net arrival point distance
-    set name [string map {. _} [$gate getName]]_tap
+    set name [string map {\\ {} . _ [ _ ] _ $ _} [$gate getName]]_tap
     set suffix 0
     while {[$::block findInst ${name}${suffix}_repeater0] ne "NULL"} {
       incr suffix
@@ -331,7 +331,7 @@ proc pad_branches {target} {
       lassign $entry input mean
       set early [expr {$target - $mean}]
       if {$early <= $::balance_tolerance} continue
-      set prefix [string map {. _ [ _ ] _} [$inst getName]]
+      set prefix [string map {\\ {} . _ [ _ ] _ $ _} [$inst getName]]
       if {$::pad_step == 0.0} {
         insert_pads $input 1 $prefix
         set values [branch_registers [node_output $inst] [register_latencies]]

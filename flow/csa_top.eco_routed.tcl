@@ -93,7 +93,7 @@ foreach iterm $ports {
       balance_log "$name: moved up its branch"
     }
   } elseif {$mean - $latency > $routed_port_skew_aim} {
-    set prefix [string map {. _ [ _ ] _ $ _} [[$iterm getInst] getName]]
+    set prefix [string map {\\ {} . _ [ _ ] _ $ _} [[$iterm getInst] getName]]
     if {$pad_step == 0.0} {
       insert_pads $iterm 1 $prefix
       set pad_step [expr {[iterm_latency $iterm] - $latency}]
