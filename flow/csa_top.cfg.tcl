@@ -119,17 +119,15 @@ set eco_clock_balance 0
 # iteration (97 violations left in the one case that printed them), and was stopped both times,
 # while the repair's own route of 527 nets took 6 minutes. No round runs here until that is
 # understood; the ECO's first session keeps its own round.
-set routed_electrical_margin 10
+set routed_capacitance_limit 0.25
 set routed_setup_margin 0.15
 set routed_hold_margin 0.05
 set routed_antenna_rounds 0
-# Clock fixes ahead of that repair: register leaves over this span (um) are cut at their gaps,
-# nested clock gates later than routed_gate_late after the registers' mean move up, and port
-# registers further than the aim from the mean are brought back, the early ones to the pad
+# Clock fixes ahead of that repair: register leaves over this span (um) are cut at their gaps, and
+# early port registers further than the aim from the registers' mean are padded to the pad
 # distance before it (seconds).
 set routed_leaf_reach 600.0
 set routed_port_skew_aim 0.25e-9
-set routed_gate_late 0.3e-9
 set routed_port_skew_pad 0.1e-9
 
 # FINISHING

@@ -106,3 +106,50 @@ proc unroute_changes {locations changed} {
   }
   return [dict size $touched]
 }
+
+# The next drive strength of a cell's function, or nothing.
+proc next_drive {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  set sizes {}
+  foreach candidate [get_lib_cells */${base}_*] {
+    if {[regexp "^${base}_(\[0-9\]+)\$" [get_name $candidate] -> size] && $size > $drive} {
+      lappend sizes $size
+    }
+  }
+  expr {[llength $sizes] ? "${base}_[lindex [lsort -integer $sizes] 0]" : ""}
+}
+
+# Drivers of the signal pins over their slew or capacitance limit take the next drive strength of
+# their function, in up to ROUNDS rounds. The nets keep their routes, so the extraction stays
+# valid for them. Returns the number of cells resized.
+proc size_up_violators {rounds} {
+  set resized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -digits 3}
+    set drivers {}
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+      foreach pin [get_pins -quiet $pin_name] {
+        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+          dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+        }
+      }
+    }
+    set count 0
+    foreach inst [dict keys $drivers] {
+      if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] eq "CLOCK"} continue
+      set master [next_drive [[$inst getMaster] getName]]
+      if {$master eq ""} continue
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      incr count
+    }
+    puts "eco routed: sizing round $round, [dict size $drivers] drivers of pins over, $count resized"
+    incr resized $count
+    if {!$count} break
+  }
+  return $resized
+}

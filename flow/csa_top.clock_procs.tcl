@@ -410,70 +410,8 @@ proc port_registers {latencies} {
   dict keys $found
 }
 
-# The clock gate that drives a clock net through buffers, or nothing.
-proc gate_above {net} {
-  set root [clock_root $net]
-  foreach iterm [$root getITerms] {
-    if {[$iterm isOutputSignal] && [is_clock_gate [$iterm getInst]]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# The nets from a clock net up through its buffers, the highest last.
-proc buffer_chain {net} {
-  set chain [list $net]
-  while 1 {
-    set driver [lindex [lmap pin [$net getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
-    if {$driver eq "" || ![is_clock_buffer [$driver getInst]]} {
-      return $chain
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    lappend chain $net
-  }
-}
-
-# Moves a clock input to the highest net of its buffer chain that has room for another load, which
-# keeps it behind the same clock gates. Returns 1 where it moved.
-proc hoist_clock_pin {iterm} {
-  set old [$iterm getNet]
-  set target ""
-  foreach net [lrange [buffer_chain $old] 1 end] {
-    if {[llength [lmap pin [$net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]] < 8} {
-      set target $net
-    }
-  }
-  if {$target eq ""} {
-    return 0
-  }
-  $iterm disconnect
-  $iterm connect $target
-  prune_branch $old
-  return 1
-}
-
 # The latency of a register's clock pin at the balance corner, read afresh. The database keeps
 # the bus brackets of a name escaped, as the timer's patterns want them.
 proc iterm_latency {iterm} {
   latency_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" core_clk $::balance_corner
-}
-
-# Clock gates behind another gate whose own registers sit more than LATE after MEAN move up the
-# buffers of their branch. A gate on the free tree stays, since the top of its chain is the clock
-# port's. Returns the number moved.
-proc hoist_late_gates {mean late} {
-  set latencies [register_latencies]
-  set hoisted 0
-  foreach inst [$::block getInsts] {
-    if {![is_clock_gate $inst] || [clock_root [[$inst findITerm CLK] getNet]] eq $::root_net} continue
-    set groups [gate_groups $inst $latencies]
-    if {![dict exists $groups [$inst getName]]} continue
-    lassign [dict get $groups [$inst getName]] group_mean count
-    if {$group_mean - $mean > $late && [hoist_clock_pin [$inst findITerm CLK]]} {
-      balance_log "[$inst getName]: $count registers at [ns $group_mean] ns, moved up its branch"
-      incr hoisted
-    }
-  }
-  return $hoisted
 }

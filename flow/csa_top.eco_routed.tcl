@@ -59,14 +59,11 @@ set before [cell_masters]
 #   u_stage.u_queues.sram_wdata[10] at 2.121 ns against 2.915 ns on this extraction) and 2 up to
 #   0.65 ns after it (u_stage.u_replay.list_blocks[4][0] at 3.566 ns, behind the replay engine's
 #   two levels of clock gates). An early port register gets single buffers ahead of its clock pin,
-#   up to routed_port_skew_pad before the mean. A late one has its clock gate moved up the gate's
-#   own branch to the highest net of the buffers above it, and then, if still late, its own clock
-#   pin up to the gate's output; either keeps every register behind the same gates.
-# Ahead of the port registers, every nested clock gate whose registers sit more than
-# routed_gate_late after the mean moves up its own branch the same way. On the seventh pass's
-# ECO database that moved 25 of the replay engine's gates, took the latest register from 3.999 to
-# 3.602 ns (p95 3.547 to 3.396 ns) and setup before the repair from -1.617 to -1.427 ns. Moving
-# the first-level gates too, up to the clock port, took the earliest register to 0.602 ns.
+#   up to routed_port_skew_pad before the mean. The late ones are left: moving their gates up
+#   their branch onto an existing net, tried on the seventh pass's ECO database, read well on the
+#   extraction, where the new connection has no wire yet, and put the replay engine's gated
+#   registers at 5.4 ns once routed (setup -3.669 ns), since the gate's long new wire hung on a
+#   clock gate's output. Such a move needs a buffered tap of its own.
 source flow/clock_branches.tcl
 set balance_corner slow
 set balance_tolerance 0.08e-9
@@ -77,35 +74,26 @@ report_spread "extraction"
 set cut [cut_long_leaves $routed_leaf_reach]
 set latencies [register_latencies]
 set mean [mean_of $latencies]
-hoist_late_gates $mean $routed_gate_late
-set latencies [register_latencies]
 set ports [port_registers $latencies]
 balance_log "[llength $ports] port registers, mean [ns $mean] ns"
 foreach iterm $ports {
   set name "[[$iterm getInst] getName]/CLK"
   set latency [iterm_latency $iterm]
   if {$latency - $mean > $routed_port_skew_aim} {
-    set gate [gate_above [$iterm getNet]]
-    if {$gate ne "" && [hoist_clock_pin [$gate findITerm CLK]]} {
-      balance_log "[$gate getName]: clock pin moved up its branch"
-    }
-    if {[iterm_latency $iterm] - $mean > $routed_port_skew_aim && [hoist_clock_pin $iterm]} {
-      balance_log "$name: moved up its branch"
-    }
-  } elseif {$mean - $latency > $routed_port_skew_aim} {
-    set prefix [string map {\\ {} . _ [ _ ] _ $ _} [[$iterm getInst] getName]]
-    if {$pad_step == 0.0} {
-      insert_pads $iterm 1 $prefix
-      set pad_step [expr {[iterm_latency $iterm] - $latency}]
-      balance_log "one pad adds [ns $pad_step] ns"
-      set latency [expr {$latency + $pad_step}]
-    }
-    set count [expr {int(round(($mean - $routed_port_skew_pad - $latency) / $pad_step))}]
-    if {$count > 0} {
-      insert_pads $iterm $count $prefix
-    }
-  } else {
+    balance_log [format "%s: %s ns, late, left" $name [ns $latency]]
     continue
+  }
+  if {$mean - $latency <= $routed_port_skew_aim} continue
+  set prefix [string map {\\ {} . _ [ _ ] _ $ _} [[$iterm getInst] getName]]
+  if {$pad_step == 0.0} {
+    insert_pads $iterm 1 $prefix
+    set pad_step [expr {[iterm_latency $iterm] - $latency}]
+    balance_log "one pad adds [ns $pad_step] ns"
+    set latency [expr {$latency + $pad_step}]
+  }
+  set count [expr {int(round(($mean - $routed_port_skew_pad - $latency) / $pad_step))}]
+  if {$count > 0} {
+    insert_pads $iterm $count $prefix
   }
   balance_log [format "%s: %s ns, from %s ns" $name [ns [iterm_latency $iterm]] [ns [dict get $latencies $iterm]]]
 }
@@ -132,8 +120,14 @@ foreach inst [$block getInsts] {
 puts "eco routed: $swapped transmit data drivers set to sg13g2_buf_1"
 
 # REPAIR
-repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100
+# By sizing, which keeps every net's route. On the extraction a new net has no wire, so
+# repair_design's buffers came out single-strength: on the seventh pass's ECO database its 80
+# buffers included fanout23045 (sg13g2_buf_1), 2.08 ns on the worst setup path once routed. The
+# capacitance limit is tightened to routed_capacitance_limit for the same reason as the
+# partition's (Liberty's 0.3 pF read 1.7 times over on long nets by sign-off's extraction).
+set_max_capacitance $routed_capacitance_limit [current_design]
+size_up_violators 4
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $routed_hold_margin
 set changed [changed_cells $before]
 puts "eco routed: [dict size $changed] cells added or resized"
