@@ -121,22 +121,30 @@ proc next_drive {master} {
   expr {[llength $sizes] ? "${base}_[lindex [lsort -integer $sizes] 0]" : ""}
 }
 
-# Drivers of the signal pins over their slew or capacitance limit take the next drive strength of
-# their function, in up to ROUNDS rounds. The nets keep their routes, so the extraction stays
-# valid for them. Returns the number of cells resized.
-proc size_up_violators {rounds} {
+# Drivers of pins over their slew or capacitance limit take the next drive strength of their
+# function, in up to ROUNDS rounds. The nets keep their routes, so the extraction stays valid for
+# them. Single-strength drivers, whose Liberty limit is 0.3 pF, are also held to SINGLE_LIMIT pF.
+# Returns the number of cells resized.
+proc size_up_violators {rounds single_limit} {
   set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
-    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -digits 3}
     set drivers {}
-    foreach line [split $report "\n"] {
-      if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
-      foreach pin [get_pins -quiet $pin_name] {
-        foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-          dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    foreach limit [list 1000.0 $single_limit] {
+      set_max_capacitance $limit [current_design]
+      with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -digits 3}
+      foreach line [split $report "\n"] {
+        if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        foreach pin [get_pins -quiet $pin_name] {
+          foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            if {$limit == 1000.0 || [string match *_1 [[$inst getMaster] getName]]} {
+              dict set drivers $inst 1
+            }
+          }
         }
       }
     }
+    set_max_capacitance 1000.0 [current_design]
     set count 0
     foreach inst [dict keys $drivers] {
       if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue

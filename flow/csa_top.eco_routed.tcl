@@ -123,10 +123,9 @@ puts "eco routed: $swapped transmit data drivers set to sg13g2_buf_1"
 # By sizing, which keeps every net's route. On the extraction a new net has no wire, so
 # repair_design's buffers came out single-strength: on the seventh pass's ECO database its 80
 # buffers included fanout23045 (sg13g2_buf_1), 2.08 ns on the worst setup path once routed. The
-# capacitance limit is tightened to routed_capacitance_limit for the same reason as the
-# partition's (Liberty's 0.3 pF read 1.7 times over on long nets by sign-off's extraction).
-set_max_capacitance $routed_capacitance_limit [current_design]
-size_up_violators 4
+# single-strength drivers are held to routed_capacitance_limit, as in the partition, whose
+# sign-off read a long net 1.7 times over the flow's extraction.
+size_up_violators 4 $routed_capacitance_limit
 repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $routed_hold_margin
 set changed [changed_cells $before]
