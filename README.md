@@ -11,25 +11,25 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 
 The design is **not signed off**. Both levels have reached their GDS and whole sign-off runs.
 
-- The partition gives SIGNOFF PASS in its fourth whole run (partition run 4). Its utilization at
-  synthesis (55.1% against 54% +/- 1, from make utilization) stays open in signoff/pending, since
-  the command does not judge it (runs/csa_port.route.rst).
-- The top's seventh pass routes its signals and clocks on Metal2 to TopMetal1, which carries the
-  nets and clock legs between the bank block's two pin channels straight over the SRAMs (the first
-  five passes, on Metal2 to Metal5, missed setup by 5 to 11 ns once extracted). Its ECO stage
-  repairs on its own new global route before the detailed route and runs one diode round after
-  it. Top run 6, the whole sign-off run of this pass, reads -1.26 ns of setup at slow (-2.19 ns
-  on the sixth pass), meets hold on every internal path in both modes (at the ports, the TX
-  outputs miss it at slow by 0.03 ns, and a receive chain's scan output missed it in shift until
-  the shift constraints were mended for top run 7), passes DRC, LVS, IR, power, gate-level simulation,
-  coverage and mutants, and leaves 13 antenna nets (202 before). What still fails is listed in
-  signoff/pending with its figure: setup, the TX outputs' hold at slow by 0.03 ns, `core_clk`
-  port skew and clock slew at 19 pins, a few long nets over the slew and capacitance limits, and
-  the figures under Targets (runs/csa_top.route.rst, Seventh pass).
-- The random-start failures of the bench lay in the bench itself (its device model took the
-  replay output's power-up state as words). A sweep of every test from 40 starts then found three
-  more bench faults, now mended, and one RTL fault in the partition's transmit framer (stale
-  status words after a cut status), which is listed open (runs/csa_top.route.rst, Random starts).
+- The partition gives SIGNOFF PASS in its sixth whole run (partition run 6), on its rebuild after
+  the transmit framer's status fix (stale status words after a status that `hresetn` cuts,
+  caught by the bench's `status_cut` test). The rebuild's three new faults, a forwarded clock
+  loaded by a far scan successor, a slew buffer's net left unrouted and two long nets over their
+  limits on sign-off's extraction, were mended in its ECO stage. Its utilization at synthesis is
+  now 54.8% against 54% +/- 1 (runs/csa_port.route.rst, Runs 5 and 6).
+- The top's figures come from top run 8, the whole sign-off run of the ninth pass on the
+  partition from before that fix. The ninth pass adds a repair session on the extraction of the
+  ECO's routed database, which sizes the drivers of slew and capacitance misses, repairs setup and
+  hold, pads the early port registers, cuts wide register leaves at their gaps and weakens the TX
+  data's last link buffer. Setup went from -1.258 ns (top run 6) to -0.158 ns on 2 endpoints,
+  hold is met in every mode and corner with the TX outputs, and `core_clk` port skew is down to
+  the two late registers behind the replay engine's gates. What still fails is listed in
+  signoff/pending with its figure: setup, 18 antenna nets, port skew at slow, clock slew at 13
+  pins, a few pins over the slew and capacitance limits (two of them SRAM outputs), and the flat
+  skew under Targets (runs/csa_top.route.rst, Ninth pass).
+- The top has not yet been built and signed off on the rebuilt partition. Its rebuild from the
+  floor plan on it has reached GDS in the build folder, but no sign-off run has been made of it,
+  so the repository's top and its sign-off record describe the earlier partition until then.
 
 ![Top after its seventh pass](runs/csa_top.final.png)
 
@@ -49,60 +49,62 @@ the top's second routing pass without diode rounds; run 2 is the first to finish
 is the whole run on the sixth pass, and "top run 5" every group but DRC on the sixth pass with
 its link cells renamed and the shift constraints corrected. "Top run 6" is the whole run on the
 seventh pass, and "top run 7" its slack group again after the shift constraints' receive-chain
-change (runs/csa_top.route.rst).
+change. "Top run 8" is the whole run on the ninth pass, on the partition from before the framer's
+status fix, and "partition run 6" the whole run on the partition rebuilt with that fix
+(runs/csa_top.route.rst, runs/csa_port.route.rst).
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 3 | met in RTL simulation |
 | Status latency | at most 189.416 ns | 160.28 ns | bench, partition run 3 (`bench_status_latency_ns`) | met in RTL simulation |
-| Partition size | 15,000 cells (estimate) | 12,010 synthesized cells | partition run 3 | met |
+| Partition size | 15,000 cells (estimate) | 13,330 synthesized cells | partition run 6 | met |
 | Top size | 17,000 cells (estimate) | 23,714 without buffers at 32 queues | runs/synthesis.rst | open |
-| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.012 ns (TX at fast), hold +0.014 ns (TX at slow) | partition run 3 | met |
-| TX window (forwarded-clock delay) | inside the window at both corners | +0.012 ns setup at fast, +0.014 ns hold at slow; link table passes | partition run 3; make link_table | met |
-| Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 3 | met |
-| Gate-level simulation, partition | every run from random starts | 22 of 22 from seeds 1 to 3 and all ones | partition run 3 | met |
-| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.448 ns at slow, port skew 0.26 ns | partition run 3 | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.205 ns insertion, 2.065 ns skew at slow, 0.861 ns at fast (the gated branches behind the replay engine's gates) | make flat_timing on the seventh pass (runs/flat_timing.txt) | open (skew) |
-| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.477 ns insertion, 0.370 ns skew at slow | make flat_timing on the seventh pass | met; the plan's 0.4 ns inside the partition met too |
-| RX data-minus-clock spread | 0.6 ns per port | 0.140 ns at slow (with the receive delay cells) | make flat_timing on the seventh pass | met |
-| TX window at the top | every bit inside at both corners | link table passes at both corners (TX setup +0.168 ns, hold +0.023 ns at slow); sign-off's output hold at slow -0.032 ns on 36 TX bits | make link_table on the seventh pass (runs/csa_top.link_table.csv); top run 6 | open (sign-off's output hold at slow) |
-| Static IR drop | 1.5% per level | partition 1.22% (VSS), 1.04% (VDD) at 15.7 mW; top 0.26% (VDD), 0.20% (VSS) | partition run 3, top run 6 | met |
+| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.0135 ns (TX at fast), hold +0.0097 ns | partition run 6 | met |
+| TX window (forwarded-clock delay) | inside the window at both corners | +0.0135 ns setup at fast, +0.033 ns hold at slow; link table passes | partition run 6; make link_table on its layout | met |
+| Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 6 | met |
+| Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones, `status_cut` included | partition run 6 | met |
+| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.491 ns at slow, port skew 0.261 ns | partition run 6 | met |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.214 ns insertion, 2.072 ns skew at slow, 0.863 ns at fast (the gated branches behind the replay engine's gates) | make flat_timing on the ninth pass (runs/flat_timing.txt) | open (skew) |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.477 ns insertion, 0.370 ns skew at slow | make flat_timing on the ninth pass | met; the plan's 0.4 ns inside the partition met too |
+| RX data-minus-clock spread | 0.6 ns per port | 0.140 ns at slow (with the receive delay cells) | make flat_timing on the ninth pass | met |
+| TX window at the top | every bit inside at both corners | link table passes at both corners (TX setup +0.137 ns and hold +0.066 ns at slow, setup +0.082 ns at fast); sign-off's output hold met at every corner | make link_table on the ninth pass (runs/csa_top.link_table.csv); top run 8 | met |
+| Static IR drop | 1.5% per level | partition 0.92% (VSS), 1.14% (VDD) at 15.85 mW; top 0.26% (VDD), 0.20% (VSS) | partition run 6, top run 6 | met |
 | DRC and LVS | clean | pass at the partition; at the top DRC and LVS pass (top run 6, DRC in 8,764 s) | partition run 3, top run 6 | met |
 | Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations on the seventh pass, in the route stage and in the ECO | runs/csa_top.route.rst | met |
-| Antennas, top | none | 13 nets over the ratio, worst 343 against 200 | top run 6 | open |
-| Setup and hold, top | no negative slack | setup -1.258 ns at slow (28 endpoints); hold met in every mode and corner but TX output hold -0.032 ns at slow and one receive chain's scan output in shift (-0.102 ns at fast, see top run 7) | top run 6 | open |
-| Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones | top run 6 | met; the bench's random-start failures were bench faults, now mended (Random starts in runs/csa_top.route.rst) |
+| Antennas, top | none | 18 nets over the ratio, worst 442 against 200 | top run 8 | open |
+| Setup and hold, top | no negative slack | setup -0.158 ns at slow (2 endpoints, TNS -0.273 ns); hold met in every mode and corner, the TX outputs included | top run 8 | open (setup) |
+| Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones | top run 8 | met |
 | Crossings, top | every crossing listed | 14 of 14 | top run 5 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 4; top run 6 | met |
 | Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches; top bench 99.65% lines, 99.69% branches | partition run 3; top run 5 | met |
-| Utilization | 54% partition, 50% top, at synthesis | partition 55.1%, top 50.2% | make utilization | open at the partition (signoff/pending) |
+| Utilization | 54% partition, 50% top, at synthesis | partition 54.8%, top 50.2% | make utilization (partition on run 6's layout) | met |
 
 ## Known weaknesses
 
 These were found by unit benches, the models or reading, and are not yet covered by a fix or a
 test that fails on them.
 
-- The partition's transmit framer never clears its status buffer when a status header arrives, so
-  a status that `hresetn` cuts after its first word is sent with the previous status's words after
-  the zero pad (the bench's reset_min test fails from seed 119; signoff/pending).
 - The top's clock tree leaves the gated branches (staging and replay) up to 1 ns later than the free
-  registers, which costs the worst setup path 1 ns and sets the flat skew and the port skew. A
-  balance of the routed database in the ECO stage (flow/csa_top.balance.tcl, behind
-  `eco_clock_balance`) brings the registers from 1.881 to 3.821 ns down to 2.533 to 3.383 ns on
-  the extraction, with 115 moved gates, 437 leaf buffers and 4,017 single-strength pads, but has
-  not yet given a routed database (runs/csa_top.route.rst, Eighth pass); the flow runs without it.
-  It belongs in the tree stage, where the route and the repairs would see it from the start.
+  registers, which sets the flat skew, the last port skew miss and the worst setup path's launch.
+  The ninth pass's routed repair pads only the early port registers. Moving a late gate onto an
+  earlier net read well on the extraction and badly once routed, since the new wire hung on a
+  clock gate's output; a move needs a buffered tap of its own, as the eighth pass's balance
+  (flow/csa_top.balance.tcl, behind `eco_clock_balance`, no routed database yet) had. It belongs in
+  the tree stage, where the route and the repairs would see it from the start.
 - The tree stage cuts a wide register leaf into groups of equal count, not at the gaps between
-  its sinks, so one leaf still spans 800 um (clock slew in top run 6). The ECO balance above cuts
-  at the gaps.
+  its sinks. The routed repair cuts leaves wider than 600 um at their gaps afterwards; 13 clock
+  pins still read over 150 ps of slew at typical (top run 8).
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
   constraints are among its stage inputs, so a change to the shift constraints alone does not redo
   that copy. The seventh pass's views hold the shift constraints from before the receive-chain
   change that top run 7 timed.
-- The ECO stage's incremental global route after its repair on the new global route undoes part
-  of it: setup read +0.296 ns after the repair, -0.940 ns after that route, and -1.258 ns in
-  sign-off (top run 6). With `eco_clock_balance` the stage repairs in two rounds, each followed by
-  a full global route; that path has not yet reached a routed database.
+- The routed repair judges its changes on the extraction of the routed database, where a new
+  net has no wire until it is routed, so it sizes and does not buffer. A path whose weak gate has
+  no larger size (the worst setup path's `sg13g2_a22oi_1` into 87 fF, top run 8) stays, as do
+  SRAM outputs over their 64 fF limit.
+- The routed repair runs no diode round: its detailed route after a diode round stalled for 30 to
+  50 minutes in one worker on the guide tiles iteration, twice, so the antenna nets of its changes
+  stay (18 in top run 8 against 13 in top run 6).
 - The partition's release queue holds four frames and has no overflow guard; it relies on credit
   allowing at most three undecided frames.
 - The framer needs the first read-data word within about 30 core cycles of its request and then
@@ -116,14 +118,16 @@ test that fails on them.
 - A status that an `hresetn` cuts after its header was accepted is sent padded with zero words.
 - The reset controllers' state flops have no reset. They rely on every power-up value leading to
   HOLD, which holds for the RTL's encoding only, so the state is kept out of FSM recoding.
-- The TX outputs' hold at slow misses by 0.032 ns (top run 6). A weaker last data buffer read
-  +0.009 ns on that layout with sign-off's parasitics, one of the eighth pass's ECO steps behind
-  `eco_clock_balance` (runs/csa_top.route.rst, Eighth pass), so the margin left is a few
-  picoseconds either way.
+- The TX outputs' hold at slow is met by a weaker last data buffer, set in the routed repair, with
+  a few picoseconds either way between the window's two ends.
 - The TX window at the partition pin leaves a few tens of picoseconds once 5% derate falls on both
   arcs. The forwarded clock's delay cell and the sizes of late data flops are set by the ECO
   stage on extracted arcs, and a rebuild that moves the TX cluster can need the ECO's choice
-  looked at again.
+  looked at again: the rebuild after the framer's fix missed hold by 0.313 ns until the divider's
+  far scan successor was put behind a buffer.
+- The partition's ECO holds signal nets to 0.18 pF and SRAM inputs to 0.535 ns because sign-off's
+  extraction read a 1.4 mm net at 1.7 times the flow's. The cause of that difference was not
+  looked into.
 - The receiver reaches word synchronization after five Idles from a cold start (one comma is
   spent finding the offset and one while it settles), where the interface document gives three
   K28.5 characters. The bench checks the five.
@@ -161,13 +165,16 @@ The build folder is `build/`. Open items are listed in signoff/pending.
 ## RTL freeze
 
 The RTL is frozen at commit 6d69059. After it, an RTL change needs a reason from a report, a review
-or a failing test, written in its commit. Two such changes have been made:
+or a failing test, written in its commit. Three such changes have been made:
 
 - The reset controller's state is kept out of FSM recoding, after gate simulation from random
   starts failed.
 - `LR_TX` takes LRR only after LR has been requested for eight cycles, after gate simulation of
   the `errors` run failed from two random starts: LRR still answering an earlier link reset
   could end `LR_TX` before one LR was sent.
+- The transmit framer clears its status buffer on each accepted status header, after `reset_min`
+  runs failed on stale status words from about 1% of starts; the bench's `status_cut` test fails
+  on the framer before the change.
 
 ## Documents
 
