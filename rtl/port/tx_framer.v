@@ -321,6 +321,11 @@ module tx_framer (
         end else begin
           sts_waiting    <= 1'b1;
           sts_discarding <= 1'b0;
+          // A status that hresetn cuts short is sent with zero words after those it had, never
+          // with words of the port's previous status.
+          for (i = 0; i < 4; i = i + 1) begin
+            sts_buffer[i] <= 32'd0;
+          end
         end
         sts_receiving <= ~sts_last;
       end else if (sts_valid) begin
