@@ -68,6 +68,8 @@ set detailed_route_options {}
 # which leaves about 0.019 ns of setup at fast and 0.014 ns of hold at slow.
 set tx_clock_delay_cell sg13g2_dlygate4sd2_1
 set antenna_rounds 3
+# The SRAM inputs' slew limit in the ECO's repair, 90% of their 0.595 ns at slow.
+set eco_sram_slew 0.535
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -8,10 +8,38 @@ foreach corner $corners {
   read_spef -corner $corner $build/eco_$corner.spef
 }
 
+# Every edit below is made inside the incremental global route, which routes only the nets that
+# change after its start: on the rebuild after the framer's status fix a slew buffer made ahead of
+# it kept its site in legalization, and its net was left without a wire (partition run 5).
+global_route -start_incremental
+
 source flow/clock_branches.tcl
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# FORWARDED CLOCK DIVIDER
+# Scan stitching by location can give the divider a far successor. On the rebuild after the
+# framer's status fix its output also ran 550 um to the scan input of
+# u_tx.u_framer.read_buffer[129], which loaded it with 59 fF (0.59 ns at slow), and the forwarded
+# clock left 0.3 ns late: TX hold at slow missed by 0.313 ns in partition run 5. The divider's scan
+# successor is fed through a buffer beside it.
+set divider [$block findInst {u_tx.u_tx_cluster.divider$_DFF_PN0_}]
+set divider_net [[$divider findITerm Q] getNet]
+set scan_loads [lmap iterm [$divider_net getITerms] {
+  expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
+}]
+if {[llength $scan_loads]} {
+  set held_net [$divider_net isDoNotTouch]
+  $divider_net setDoNotTouch 0
+  set scan_buffer [place_cell sg13g2_buf_1 tx_divider_scan_buffer [inst_center $divider]]
+  set scan_net [odb::dbNet_create $block tx_divider_scan]
+  [$scan_buffer findITerm A] connect $divider_net
+  [$scan_buffer findITerm X] connect $scan_net
+  move_pins $scan_loads $scan_net
+  $divider_net setDoNotTouch $held_net
+  puts "eco tx: [llength $scan_loads] scan loads of the divider behind tx_divider_scan_buffer"
 }
 
 # FORWARDED CLOCK DELAY
@@ -73,6 +101,13 @@ proc slew_violators {} {
       lappend pins $pin
     }
   }
+  # The SRAM inputs are held to a tighter limit, since sign-off's extraction read A_DIN[19] at
+  # 0.636 ns against 0.595 ns where this one had passed it (partition run 5).
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $::eco_sram_slew} {
+      lappend pins [get_full_name $pin]
+    }
+  }
   return [lsort -unique $pins]
 }
 for {set round 1} {$round <= 4} {incr round} {
@@ -126,7 +161,6 @@ puts "eco: [llength $changed] cells added or resized"
 
 # PLACEMENT AND ROUTING OF THE CHANGES
 # Only the new and resized cells move. Their nets lose their wires and are routed again.
-global_route -start_incremental
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
