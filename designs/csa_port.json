@@ -102,7 +102,8 @@
       "+test=reset_host",
       "+test=reset_min +seed=1",
       "+test=reset_sweep",
-      "+test=reset_stopped"
+      "+test=reset_stopped",
+      "+test=status_cut"
     ]
   },
   "spec": "doc/interface.rst",

@@ -141,7 +141,8 @@
       "+test=reset_rx",
       "+test=reset_min +seed=1",
       "+test=reset_sweep",
-      "+test=reset_stopped"
+      "+test=reset_stopped",
+      "+test=status_cut"
     ]
   },
   "spec": "doc/interface.rst",

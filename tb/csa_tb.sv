@@ -1137,6 +1137,70 @@ module csa_tb;
     all_traffic(1'b0);
   endtask
 
+  // STATUS CUT BY HRESETN
+  task automatic run_status_cut();
+    int          port = 2;
+    int          first;
+    int          prior;
+    int          full_pair;
+    int          cut_pair;
+    return_item  cut;
+    tx_item      cut_expected;
+    logic [31:0] expected_payload[$];
+
+    device.status_percent = 0;
+    device.read_percent = 0;
+    device.gap_percent = 0;
+    device.ready_percent = 100;
+
+    for (int round = 0; round < 2; round++) begin
+      full_pair = pair_of(port, 1 + 2 * round);
+      cut_pair = pair_of(port, 2 + 2 * round);
+
+      // full status, its payload words non-zero through the port number in their top byte
+      first = board.sent_log[port].size();
+      prior = board.statuses_measured;
+      device.push(status_return(port, full_pair, 4));
+      wait_status_accepted(prior, 20000);
+      wait_quiet(20000);
+      expect_sent(port, first, full_pair, IU_STATUS, 1, "full status before the cut");
+
+      // next status, cut after its header and first payload word
+      first = board.sent_log[port].size();
+      cut = status_return(port, cut_pair, 4 - round);
+      device.push(cut);
+      for (int t = 0; t < 2000 && !accepted(cut); t++) begin
+        @(posedge hclk);
+        #1;
+      end
+      if (!accepted(cut)) begin
+        board.fail($sformatf("port %0d status for pair %02h was never accepted", port, cut_pair));
+        return;
+      end
+      cut_expected = cut.expected;
+      pulse_host_reset(4);
+
+      expected_payload.delete();
+      expected_payload.push_back(cut.words[1]);
+      for (int i = 2; i < cut.words.size(); i++)
+        expected_payload.push_back(32'h0);
+      if (!cut_expected.optional || cut_expected.payload != expected_payload) begin
+        board.fail($sformatf("hresetn did not cut the status for pair %02h after its first payload word:%s",
+                             cut_pair, hex_list(cut_expected.payload, 4)));
+        return;
+      end
+
+      // The device model leaves every cut return optional, because a cut read-data copy may be
+      // lost. A status cut after its header is still sent, so its frame is required here and no
+      // later frame may stand in for it.
+      cut_expected.optional = 1'b0;
+
+      // cut frame, then the whole status sent again by the device
+      wait_quiet(40000);
+      expect_sent(port, first, cut_pair, IU_STATUS, 2, "status cut by hresetn and its resend");
+    end
+  endtask
+
   // ORDERING CASES
   task automatic run_ordering();
     int          first;
@@ -2315,6 +2379,7 @@ module csa_tb;
       "reset_min":     run_reset_min();
       "reset_sweep":   run_reset_sweep();
       "reset_stopped": run_reset_stopped();
+      "status_cut":    run_status_cut();
       default:         board.fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run(test_name != "workload");
