@@ -70,6 +70,9 @@ set tx_clock_delay_cell sg13g2_dlygate4sd2_1
 set antenna_rounds 3
 # The SRAM inputs' slew limit in the ECO's repair, 90% of their 0.595 ns at slow.
 set eco_sram_slew 0.535
+# The ECO's capacitance limit in pF. Sign-off read the scan input's 1.4 mm net3544 at 313.7 fF
+# against Liberty's 300 fF where the flow's extraction reads 186 fF (partition run 5).
+set eco_capacitance_limit 0.18
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

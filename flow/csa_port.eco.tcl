@@ -88,14 +88,14 @@ foreach bit $tx_bits arrival $arrivals {
     $arrival $median [$flop getName] $master [lindex [fast_arrival $bit] 0]]
 }
 
-# SLEW
+# SLEW AND CAPACITANCE
 # Long nets to the SRAMs' bottom-edge pins kept the weak drivers that placement gave them.
 # repair_design reads no extracted parasitics here (EST-0027) and left them, so each driver of a
 # pin over its limit takes the next drive strength of its own function until none is left or the
 # function has no larger size.
 proc slew_violators {} {
   set pins {}
-  with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -digits 3}
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
       lappend pins $pin
@@ -110,6 +110,9 @@ proc slew_violators {} {
   }
   return [lsort -unique $pins]
 }
+# Capacitance is held to eco_capacitance_limit (see the ECO section of the settings).
+set_max_capacitance $eco_capacitance_limit [current_design]
+set slew_buffers 0
 for {set round 1} {$round <= 4} {incr round} {
   set violators [slew_violators]
   puts "eco slew round $round: [llength $violators] pins over"
@@ -123,6 +126,9 @@ for {set round 1} {$round <= 4} {incr round} {
   set resized 0
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
+    # The tree's own buffers drive more than the ECO's capacitance limit by design.
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
     set master [larger_size [[$inst getMaster] getName]]
     if {[$inst isDoNotTouch]} {
       puts "eco slew: $name is held"
@@ -134,16 +140,19 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
 
-    # A hold delay cell has no larger size: a buffer after it drives the net instead.
+    # A hold delay cell has no larger size: a buffer after it drives the net instead. Any other
+    # cell without a larger size is left as it is.
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set net [$output getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set buffer [place_cell sg13g2_buf_4 eco_slew_buffer$resized [inst_center $inst]]
-    set driven [odb::dbNet_create $block eco_slew_net$resized]
+    set buffer [place_cell sg13g2_buf_4 eco_slew_buffer$slew_buffers [inst_center $inst]]
+    set driven [odb::dbNet_create $block eco_slew_net$slew_buffers]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $driven
     move_pins $loads $driven
     puts "eco slew: buffer after $name ([[$inst getMaster] getName])"
+    incr slew_buffers
     incr resized
   }
   if {!$resized} break
