@@ -251,3 +251,71 @@ passing. Mutants pass with 26 of 30 caught; the survivors are four never-reset o
 in `u_tx.slot_req`, the SRAM write enables, `u_ctrl.u_pipe.read_pending` and
 `u_ctrl.u_link.tx_credit`, and the control draw's four. The recorded figures equal run 3's
 (setup +0.012 ns, hold +0.014 ns, 15.67 mW).
+
+Runs 5 and 6
+------------
+
+The transmit framer never cleared its status buffer when a status header arrived, so a status
+that `hresetn` cut after its first word went out with words of the port's previous status after
+the zero pad. The committed `reset_min` run missed it (about 1% of starts from 1 to 600 fail on
+the old framer); the new directed test `status_cut` fails on it:
+
+.. code-block:: text
+
+   fail run/test=status_cut: BENCH FAIL (10 errors), after: ERROR 9718143: port 2 frame for pair 8d out of
+   order or wrong: IU 40000000 payload 284b92f7 00000000 268b62d5 27cc32dd, expected IU 40000000 payload
+   284b92f7 00000000 00000000 00000000
+
+The framer now clears the buffer on each accepted status header, and the partition was rebuilt
+from synthesis at 8 threads. Its floor plan grew from 1270.08 x 638.82 um to 1272 x 642.6 um, its
+pins moved with it, and the scan stitching gave two chains to `rx_clk` in other places, so the top
+has to be rebuilt from its floor plan on it.
+
+The first sign-off run on the rebuilt layout (run 5) was stopped after its timing groups with
+three faults, each mended in the ECO stage:
+
+- TX output hold at slow missed by 0.313 ns (20 of 96 endpoints). The scan stitching had given the
+  forwarded clock's divider a successor 550 um away (`u_tx.u_framer.read_buffer[129]`), which
+  loaded the divider's output with 59 fF (0.59 ns at slow) and left the forwarded clock 0.3 ns
+  late. The divider's scan load now goes through a buffer beside it;
+- `eco_slew_net9` had no wire. The ECO made its slew buffers ahead of `global_route
+  -start_incremental`, and one that kept its site in legalization never reached the incremental
+  route. The route now starts before every edit;
+- slew at SRAM input `A_DIN[19]` read 0.636 ns against 0.595 ns, and after the first fixes
+  `input3544/X` read 313.7 fF against 300 fF, where the flow's extraction reads 186 fF on that
+  1.4 mm scan input net. The ECO holds SRAM inputs to 0.535 ns and signal nets to 0.18 pF, skipping
+  the clock tree's buffers and any cell without a larger size but the hold delay cells.
+
+Run 6 (`signoff run signoff/csa_port.toml -j 6 --record`, 42 minutes) gives SIGNOFF PASS with 28
+groups passing, `status_cut` included in the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 4 (run 3's layout)
+     - Run 6
+   * - TX output setup, fast (ns)
+     - +0.012
+     - +0.0135
+   * - TX output hold, slow (ns)
+     - +0.014
+     - +0.033
+   * - worst hold (ns)
+     - +0.014
+     - +0.0097
+   * - power, typical (mW)
+     - 15.67
+     - 15.85
+   * - IR drop, VSS / VDD
+     - 1.22% / 1.04%
+     - 0.92% / 1.14%
+   * - mutants
+     - 26 of 30
+     - 26 of 30 (3 proved equivalent)
+   * - synthesized cells
+     - 13,088
+     - 13,330
+
+The survivors are `u_tx.slot_req` never reset and two SRAM write enables stuck. The project's own
+checks (four-state, scan shift, link table, utilization) were not run on this layout yet.

@@ -9,19 +9,19 @@ csa_port,bench_port3_credit_throttled_us,175
 csa_port,bench_port3_rx_words_per_us,25.15
 csa_port,bench_replay_words_per_kcycle,1000
 csa_port,bench_status_latency_ns,160.28
-csa_port,cell_area_um2,351195
-csa_port,core_area_um2,796903
-csa_port,die_area_um2,811353
+csa_port,cell_area_um2,354258
+csa_port,core_area_um2,802894
+csa_port,die_area_um2,817387
 csa_port,excepted_endpoints,155
 csa_port,exceptions,12
-csa_port,hold_slack_ns,0.013914
+csa_port,hold_slack_ns,0.009675
 csa_port,max_delays_ns,9
 csa_port,period_ns,9.4118
-csa_port,power_mw,15.6733
-csa_port,setup_slack_ns,0.012184
-csa_port,synth_cells,13088
+csa_port,power_mw,15.8495
+csa_port,setup_slack_ns,0.013489
+csa_port,synth_cells,13330
 csa_port,timed_endpoints,19507
-csa_port,wire_length_um,928279
+csa_port,wire_length_um,939523
 csa_top,bench_port0_credit_throttled_us,164.5
 csa_top,bench_port0_rx_words_per_us,25.89
 csa_top,bench_port1_credit_throttled_us,211.5
