@@ -318,4 +318,6 @@ groups passing, `status_cut` included in the bench:
      - 13,330
 
 The survivors are `u_tx.slot_req` never reset and two SRAM write enables stuck. The project's own
-checks (four-state, scan shift, link table, utilization) were not run on this layout yet.
+checks on run 6's layout pass: four-state, scan shift, the link table at both corners, and
+utilization at 54.8% against the plan's 54% +/- 1 (55.1% before the rebuild, 250,082 um2 of cells
+with 8,199 um2 of buffers in 802,894 um2 of core).
