@@ -8,10 +8,38 @@ foreach corner $corners {
   read_spef -corner $corner $build/eco_$corner.spef
 }
 
+# Every edit below is made inside the incremental global route, which routes only the nets that
+# change after its start: on the rebuild after the framer's status fix a slew buffer made ahead of
+# it kept its site in legalization, and its net was left without a wire (partition run 5).
+global_route -start_incremental
+
 source flow/clock_branches.tcl
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# FORWARDED CLOCK DIVIDER
+# Scan stitching by location can give the divider a far successor. On the rebuild after the
+# framer's status fix its output also ran 550 um to the scan input of
+# u_tx.u_framer.read_buffer[129], which loaded it with 59 fF (0.59 ns at slow), and the forwarded
+# clock left 0.3 ns late: TX hold at slow missed by 0.313 ns in partition run 5. The divider's scan
+# successor is fed through a buffer beside it.
+set divider [$block findInst {u_tx.u_tx_cluster.divider$_DFF_PN0_}]
+set divider_net [[$divider findITerm Q] getNet]
+set scan_loads [lmap iterm [$divider_net getITerms] {
+  expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD" ? $iterm : [continue]}
+}]
+if {[llength $scan_loads]} {
+  set held_net [$divider_net isDoNotTouch]
+  $divider_net setDoNotTouch 0
+  set scan_buffer [place_cell sg13g2_buf_1 tx_divider_scan_buffer [inst_center $divider]]
+  set scan_net [odb::dbNet_create $block tx_divider_scan]
+  [$scan_buffer findITerm A] connect $divider_net
+  [$scan_buffer findITerm X] connect $scan_net
+  move_pins $scan_loads $scan_net
+  $divider_net setDoNotTouch $held_net
+  puts "eco tx: [llength $scan_loads] scan loads of the divider behind tx_divider_scan_buffer"
 }
 
 # FORWARDED CLOCK DELAY
@@ -60,21 +88,31 @@ foreach bit $tx_bits arrival $arrivals {
     $arrival $median [$flop getName] $master [lindex [fast_arrival $bit] 0]]
 }
 
-# SLEW
+# SLEW AND CAPACITANCE
 # Long nets to the SRAMs' bottom-edge pins kept the weak drivers that placement gave them.
 # repair_design reads no extracted parasitics here (EST-0027) and left them, so each driver of a
 # pin over its limit takes the next drive strength of its own function until none is left or the
 # function has no larger size.
 proc slew_violators {} {
   set pins {}
-  with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -digits 3}
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
       lappend pins $pin
     }
   }
+  # The SRAM inputs are held to a tighter limit, since sign-off's extraction read A_DIN[19] at
+  # 0.636 ns against 0.595 ns where this one had passed it (partition run 5).
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+    if {[get_property $pin slew_max] > $::eco_sram_slew} {
+      lappend pins [get_full_name $pin]
+    }
+  }
   return [lsort -unique $pins]
 }
+# Capacitance is held to eco_capacitance_limit (see the ECO section of the settings).
+set_max_capacitance $eco_capacitance_limit [current_design]
+set slew_buffers 0
 for {set round 1} {$round <= 4} {incr round} {
   set violators [slew_violators]
   puts "eco slew round $round: [llength $violators] pins over"
@@ -88,6 +126,9 @@ for {set round 1} {$round <= 4} {incr round} {
   set resized 0
   foreach name [dict keys $drivers] {
     set inst [$block findInst $name]
+    # The tree's own buffers drive more than the ECO's capacitance limit by design.
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
     set master [larger_size [[$inst getMaster] getName]]
     if {[$inst isDoNotTouch]} {
       puts "eco slew: $name is held"
@@ -99,16 +140,19 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
 
-    # A hold delay cell has no larger size: a buffer after it drives the net instead.
+    # A hold delay cell has no larger size: a buffer after it drives the net instead. Any other
+    # cell without a larger size is left as it is.
+    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set net [$output getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set buffer [place_cell sg13g2_buf_4 eco_slew_buffer$resized [inst_center $inst]]
-    set driven [odb::dbNet_create $block eco_slew_net$resized]
+    set buffer [place_cell sg13g2_buf_4 eco_slew_buffer$slew_buffers [inst_center $inst]]
+    set driven [odb::dbNet_create $block eco_slew_net$slew_buffers]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $driven
     move_pins $loads $driven
     puts "eco slew: buffer after $name ([[$inst getMaster] getName])"
+    incr slew_buffers
     incr resized
   }
   if {!$resized} break
@@ -126,7 +170,6 @@ puts "eco: [llength $changed] cells added or resized"
 
 # PLACEMENT AND ROUTING OF THE CHANGES
 # Only the new and resized cells move. Their nets lose their wires and are routed again.
-global_route -start_incremental
 set held {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
