@@ -124,9 +124,11 @@ puts "eco routed: $swapped transmit data drivers set to sg13g2_buf_1"
 # repair_design's buffers came out single-strength: on the seventh pass's ECO database its 80
 # buffers included fanout23045 (sg13g2_buf_1), 2.08 ns on the worst setup path once routed. The
 # single-strength drivers are held to routed_capacitance_limit, as in the partition, whose
-# sign-off read a long net 1.7 times over the flow's extraction.
+# sign-off read a long net 1.7 times over the flow's extraction. Gate cloning is left out for the
+# same reason as buffering: on the rebuild on the fixed partition one clone placed 1.2 mm away
+# hung on a sg13g2_nand4_1, which then took 3.89 ns (setup -3.699 ns at the final stage).
 size_up_violators 4 $routed_capacitance_limit
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
 repair_timing -hold -hold_margin $routed_hold_margin
 set changed [changed_cells $before]
 puts "eco routed: [dict size $changed] cells added or resized"
