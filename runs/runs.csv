@@ -52,5 +52,7 @@ signoff-6,csa_top,signoff,-1.258,-8.277,-0.102,0,0,905937,top run 6 (whole) on t
 signoff-7,csa_top,signoff,-1.258,-8.277,-0.032,,,,top run 7 (slack only) after the receive chains' scan outputs count from their receive clocks: every shift item passes
 final-9,csa_top,final,-0.419,-1.705,0.031,,,,ninth pass on the seventh pass's ECO database: routed repair by sizing (try 4); flow extraction
 signoff-8,csa_top,signoff,-0.158,-0.273,,,,,top run 8 (whole) on the ninth pass with partition run 4's partition: hold met everywhere; 18 antenna nets; port skew 0.658 ns at slow; clock slew 340 ps at 13 pins
-signoff-9,csa_port,signoff,0.0135,,0.0097,0,0,354258,partition run 6 (whole) on the rebuild with the framer's status fix: SIGNOFF PASS; TX hold +0.033 ns at slow; 15.85 mW; IR 0.92% and 1.14%
-final-10,csa_top,final,-3.699,-47.830,0.003,,,,top rebuilt from its floor plan on partition run 6's partition with the ninth pass's flow; flow extraction; not signed off
+signoff-6,csa_port,signoff,0.0135,,0.0097,0,0,354258,partition run 6 (whole) on the rebuild with the framer's status fix: SIGNOFF PASS; TX hold +0.033 ns at slow; 15.85 mW; IR 0.92% and 1.14%
+final-10,csa_top,final,-3.699,-47.830,0.003,,,,top rebuilt from its floor plan on partition run 6's partition with the ninth pass's flow; a clone 1.2 mm away on a nand4_1; flow extraction
+final-11,csa_top,final,-1.398,-33.625,0.022,,,,the same rebuild with the routed repair without gate cloning; flow extraction
+signoff-9,csa_top,signoff,-1.062,-9.309,-0.180,0,,,top run 9 (every group but DRC, bench, coverage, mutants) on the top rebuilt on partition run 6: LVS passes; 31 antenna nets; hold misses at fast and at the TX outputs in shift; clock slew 459 ps at 19 pins

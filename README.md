@@ -9,7 +9,8 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 
 ![Routed partition](runs/csa_port.final.png)
 
-The design is **not signed off**. Both levels have reached their GDS and whole sign-off runs.
+The design is **not signed off**. Both levels have reached their GDS. The partition has a whole
+sign-off run that passes; the top's last whole run is on the partition from before its rebuild.
 
 - The partition gives SIGNOFF PASS in its sixth whole run (partition run 6), on its rebuild after
   the transmit framer's status fix (stale status words after a status that `hresetn` cuts,
@@ -17,21 +18,19 @@ The design is **not signed off**. Both levels have reached their GDS and whole s
   loaded by a far scan successor, a slew buffer's net left unrouted and two long nets over their
   limits on sign-off's extraction, were mended in its ECO stage. Its utilization at synthesis is
   now 54.8% against 54% +/- 1 (runs/csa_port.route.rst, Runs 5 and 6).
-- The top's figures come from top run 8, the whole sign-off run of the ninth pass on the
-  partition from before that fix. The ninth pass adds a repair session on the extraction of the
-  ECO's routed database, which sizes the drivers of slew and capacitance misses, repairs setup and
-  hold, pads the early port registers, cuts wide register leaves at their gaps and weakens the TX
-  data's last link buffer. Setup went from -1.258 ns (top run 6) to -0.158 ns on 2 endpoints,
-  hold is met in every mode and corner with the TX outputs, and `core_clk` port skew is down to
-  the two late registers behind the replay engine's gates. What still fails is listed in
-  signoff/pending with its figure: setup, 18 antenna nets, port skew at slow, clock slew at 13
-  pins, a few pins over the slew and capacitance limits (two of them SRAM outputs), and the flat
-  skew under Targets (runs/csa_top.route.rst, Ninth pass).
-- The top has not yet been built and signed off on the rebuilt partition. Its rebuild from the
-  floor plan on it has reached GDS in the build folder, but no sign-off run has been made of it,
-  so the repository's top and its sign-off record describe the earlier partition until then.
+- The top was rebuilt from its floor plan on that partition with the ninth pass's flow, which adds
+  a repair session on the extraction of the ECO's routed database: it sizes the drivers of slew
+  and capacitance misses, repairs setup and hold, pads the early port registers, cuts wide
+  register leaves at their gaps and weakens the TX data's last link buffer. On the earlier
+  partition that flow took setup from -1.258 ns (top run 6) to -0.158 ns on 2 endpoints with hold
+  met everywhere (top run 8, a whole run). On the rebuilt partition the top's tree leaves the gated
+  branches later still, and top run 9 (every group but DRC; bench, coverage and mutants pass in a
+  run of their own) reads -1.062 ns of setup, a few hold misses at fast and at the TX outputs in
+  shift, 31 antenna nets, clock slew at 19 pins and a few pins over the slew and capacitance
+  limits, among them an SRAM output. Each stands in signoff/pending with its figure
+  (runs/csa_top.route.rst, Ninth pass).
 
-![Top after its seventh pass](runs/csa_top.final.png)
+![Top rebuilt on the fixed partition](runs/csa_top.final.png)
 
 `make signoff` has not yet been run as one command from a clean checkout. Its steps were run one
 by one on the same build: both levels to GDS, the sign-off runs, and the project's own checks at
@@ -50,8 +49,9 @@ is the whole run on the sixth pass, and "top run 5" every group but DRC on the s
 its link cells renamed and the shift constraints corrected. "Top run 6" is the whole run on the
 seventh pass, and "top run 7" its slack group again after the shift constraints' receive-chain
 change. "Top run 8" is the whole run on the ninth pass, on the partition from before the framer's
-status fix, and "partition run 6" the whole run on the partition rebuilt with that fix
-(runs/csa_top.route.rst, runs/csa_port.route.rst).
+status fix, "partition run 6" the whole run on the partition rebuilt with that fix, and "top run
+9" every group but DRC, bench, coverage and mutants on the top rebuilt on it; those three ran on
+the same commit in a run of their own (runs/csa_top.route.rst, runs/csa_port.route.rst).
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -64,20 +64,20 @@ status fix, and "partition run 6" the whole run on the partition rebuilt with th
 | Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 6 | met |
 | Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones, `status_cut` included | partition run 6 | met |
 | `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.491 ns at slow, port skew 0.261 ns | partition run 6 | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.214 ns insertion, 2.072 ns skew at slow, 0.863 ns at fast (the gated branches behind the replay engine's gates) | make flat_timing on the ninth pass (runs/flat_timing.txt) | open (skew) |
-| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.477 ns insertion, 0.370 ns skew at slow | make flat_timing on the ninth pass | met; the plan's 0.4 ns inside the partition met too |
-| RX data-minus-clock spread | 0.6 ns per port | 0.140 ns at slow (with the receive delay cells) | make flat_timing on the ninth pass | met |
-| TX window at the top | every bit inside at both corners | link table passes at both corners (TX setup +0.137 ns and hold +0.066 ns at slow, setup +0.082 ns at fast); sign-off's output hold met at every corner | make link_table on the ninth pass (runs/csa_top.link_table.csv); top run 8 | met |
-| Static IR drop | 1.5% per level | partition 0.92% (VSS), 1.14% (VDD) at 15.85 mW; top 0.26% (VDD), 0.20% (VSS) | partition run 6, top run 6 | met |
-| DRC and LVS | clean | pass at the partition; at the top DRC and LVS pass (top run 6, DRC in 8,764 s) | partition run 3, top run 6 | met |
-| Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations on the seventh pass, in the route stage and in the ECO | runs/csa_top.route.rst | met |
-| Antennas, top | none | 18 nets over the ratio, worst 442 against 200 | top run 8 | open |
-| Setup and hold, top | no negative slack | setup -0.158 ns at slow (2 endpoints, TNS -0.273 ns); hold met in every mode and corner, the TX outputs included | top run 8 | open (setup) |
-| Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones | top run 8 | met |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.729 ns insertion, 2.398 ns skew at slow, 1.086 ns at fast (the gated branches behind the replay engine's gates) | make flat_timing on the rebuilt top (runs/flat_timing.txt) | open (skew) |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.533 ns insertion, 0.427 ns skew at slow | make flat_timing on the rebuilt top | met; the plan's 0.4 ns inside the partition met too |
+| RX data-minus-clock spread | 0.6 ns per port | 0.122 ns at slow (with the receive delay cells) | make flat_timing on the rebuilt top | met |
+| TX window at the top | every bit inside at both corners | link table passes at both corners (TX setup +0.104 ns and hold +0.088 ns at slow, setup +0.074 ns at fast); sign-off's output hold met in func, missed in shift (-0.063 ns typical, -0.180 ns fast) | make link_table on the rebuilt top (runs/csa_top.link_table.csv); top run 9 | open (shift) |
+| Static IR drop | 1.5% per level | partition 0.92% (VSS), 1.14% (VDD) at 15.85 mW; top 0.36% (VSS), 0.16% (VDD) | partition run 6, top run 9 | met |
+| DRC and LVS | clean | pass at the partition; at the top LVS passes on the rebuilt top (top run 9, DRC not run), and DRC and LVS passed on the earlier partition's top (top run 6) | partition run 6, top runs 6 and 9 | open (top DRC not run on the rebuilt top) |
+| Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations in the route stage, the ECO and the routed repair of the rebuilt top | runs/csa_top.route.rst; top run 9 (routing) | met |
+| Antennas, top | none | 31 nets over the ratio, worst 658 against 200 (18 in top run 8) | top run 9 | open |
+| Setup and hold, top | no negative slack | setup -1.062 ns at slow (34 endpoints); hold -0.039 ns at fast (7 endpoints), -0.088 ns at the reset input in shift, TX outputs in shift -0.063 ns (typical) and -0.180 ns (fast). Top run 8, on the earlier partition: setup -0.158 ns on 2 endpoints, hold met | top run 9 | open |
+| Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones, `status_cut` included | top run 9 | met |
 | Crossings, top | every crossing listed | 14 of 14 | top run 5 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 4; top run 6 | met |
-| Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches; top bench 99.65% lines, 99.69% branches | partition run 3; top run 5 | met |
-| Utilization | 54% partition, 50% top, at synthesis | partition 54.8%, top 50.2% | make utilization (partition on run 6's layout) | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 6; the top's bench run on the merged commit | met |
+| Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches; top bench 99.65% lines, 99.69% branches | partition run 6; the top's bench run on the merged commit | met |
+| Utilization | 54% partition, 50% top, at synthesis | partition 54.8%, top 50.2% | make utilization (partition on run 6's layout, top rebuilt on it) | met |
 
 ## Known weaknesses
 
@@ -92,8 +92,8 @@ test that fails on them.
   (flow/csa_top.balance.tcl, behind `eco_clock_balance`, no routed database yet) had. It belongs in
   the tree stage, where the route and the repairs would see it from the start.
 - The tree stage cuts a wide register leaf into groups of equal count, not at the gaps between
-  its sinks. The routed repair cuts leaves wider than 600 um at their gaps afterwards; 13 clock
-  pins still read over 150 ps of slew at typical (top run 8).
+  its sinks. The routed repair cuts leaves wider than 600 um at their gaps afterwards; 19 clock
+  pins still read over 150 ps of slew at typical (top run 9).
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
   constraints are among its stage inputs, so a change to the shift constraints alone does not redo
   that copy. The seventh pass's views hold the shift constraints from before the receive-chain
@@ -104,7 +104,7 @@ test that fails on them.
   SRAM outputs over their 64 fF limit.
 - The routed repair runs no diode round: its detailed route after a diode round stalled for 30 to
   50 minutes in one worker on the guide tiles iteration, twice, so the antenna nets of its changes
-  stay (18 in top run 8 against 13 in top run 6).
+  stay (31 in top run 9 and 18 in top run 8, against 13 in top run 6).
 - The partition's release queue holds four frames and has no overflow guard; it relies on credit
   allowing at most three undecided frames.
 - The framer needs the first read-data word within about 30 core cycles of its request and then
