@@ -90,14 +90,15 @@ test that fails on them.
   earlier net read well on the extraction and badly once routed, since the new wire hung on a
   clock gate's output; a move needs a buffered tap of its own, as the eighth pass's balance
   (flow/csa_top.balance.tcl, behind `eco_clock_balance`, no routed database yet) had. It belongs in
-  the tree stage, where the route and the repairs would see it from the start.
+  the tree stage, where the route and the repairs would see it from the start. On the rebuilt
+  partition the tree's registers reach 4.455 ns (p95 4.301 ns against 3.499 ns before), and setup
+  reads -1.062 ns (top run 9).
 - The tree stage cuts a wide register leaf into groups of equal count, not at the gaps between
   its sinks. The routed repair cuts leaves wider than 600 um at their gaps afterwards; 19 clock
   pins still read over 150 ps of slew at typical (top run 9).
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
   constraints are among its stage inputs, so a change to the shift constraints alone does not redo
-  that copy. The seventh pass's views hold the shift constraints from before the receive-chain
-  change that top run 7 timed.
+  that copy.
 - The routed repair judges its changes on the extraction of the routed database, where a new
   net has no wire until it is routed, so it sizes and does not buffer. A path whose weak gate has
   no larger size (the worst setup path's `sg13g2_a22oi_1` into 87 fF, top run 8) stays, as do
@@ -119,7 +120,9 @@ test that fails on them.
 - The reset controllers' state flops have no reset. They rely on every power-up value leading to
   HOLD, which holds for the RTL's encoding only, so the state is kept out of FSM recoding.
 - The TX outputs' hold at slow is met by a weaker last data buffer, set in the routed repair, with
-  a few picoseconds either way between the window's two ends.
+  a few picoseconds either way between the window's two ends. In shift they miss hold on the
+  rebuilt top (-0.180 ns at fast, top run 9), where they are timed against the top's mean
+  arrival, which its tree put later.
 - The TX window at the partition pin leaves a few tens of picoseconds once 5% derate falls on both
   arcs. The forwarded clock's delay cell and the sizes of late data flops are set by the ECO
   stage on extracted arcs, and a rebuild that moves the TX cluster can need the ECO's choice
