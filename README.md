@@ -69,7 +69,7 @@ the same commit in a run of their own (runs/csa_top.route.rst, runs/csa_port.rou
 | RX data-minus-clock spread | 0.6 ns per port | 0.122 ns at slow (with the receive delay cells) | make flat_timing on the rebuilt top | met |
 | TX window at the top | every bit inside at both corners | link table passes at both corners (TX setup +0.104 ns and hold +0.088 ns at slow, setup +0.074 ns at fast); sign-off's output hold met in func, missed in shift (-0.063 ns typical, -0.180 ns fast) | make link_table on the rebuilt top (runs/csa_top.link_table.csv); top run 9 | open (shift) |
 | Static IR drop | 1.5% per level | partition 0.92% (VSS), 1.14% (VDD) at 15.85 mW; top 0.36% (VSS), 0.16% (VDD) | partition run 6, top run 9 | met |
-| DRC and LVS | clean | pass at the partition; at the top LVS passes on the rebuilt top (top run 9, DRC not run), and DRC and LVS passed on the earlier partition's top (top run 6) | partition run 6, top runs 6 and 9 | open (top DRC not run on the rebuilt top) |
+| DRC and LVS | clean | pass at the partition; at the top LVS passes on the rebuilt top (top run 9, DRC not run), and DRC and LVS pass on the ninth pass's top on the earlier partition (top run 8, DRC in 6,045 s) | partition run 6, top runs 8 and 9 | open (top DRC not run on the rebuilt top) |
 | Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations in the route stage, the ECO and the routed repair of the rebuilt top | runs/csa_top.route.rst; top run 9 (routing) | met |
 | Antennas, top | none | 31 nets over the ratio, worst 658 against 200 (18 in top run 8) | top run 9 | open |
 | Setup and hold, top | no negative slack | setup -1.062 ns at slow (34 endpoints); hold -0.039 ns at fast (7 endpoints), -0.088 ns at the reset input in shift, TX outputs in shift -0.063 ns (typical) and -0.180 ns (fast). Top run 8, on the earlier partition: setup -0.158 ns on 2 endpoints, hold met | top run 9 | open |
