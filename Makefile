@@ -62,11 +62,15 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(STAMP)/route.sum
 	$(OPENROAD) flow/route.tcl -log $(BUILD)/logs/route.log
 
 # Last fixes on the routed database, as an ECO. A level with a repair on the routed database runs
-# it in a session of its own on the ECO's result.
+# it in sessions of its own on the ECO's result, routed_passes of them (its settings).
+ROUTED_PASSES := $(if $(wildcard flow/$(LEVEL).eco_routed.tcl),$(shell awk '$$1 == "set" && $$2 == "routed_passes" {print $$3}' $(CFG)))
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMP)/eco.sum
 	$(OPENROAD) flow/eco.tcl -log $(BUILD)/logs/eco.log
-	$(if $(wildcard flow/$(LEVEL).eco_routed.tcl),mv $(BUILD)/eco.odb $(BUILD)/eco_first.odb)
-	$(if $(wildcard flow/$(LEVEL).eco_routed.tcl),$(OPENROAD) flow/$(LEVEL).eco_routed.tcl -log $(BUILD)/logs/eco_routed.log)
+	$(if $(ROUTED_PASSES),mv $(BUILD)/eco.odb $(BUILD)/eco_first.odb)
+	$(if $(ROUTED_PASSES),for pass in $$(seq 1 $(ROUTED_PASSES)); do \
+	  ROUTED_PASS=$$pass $(OPENROAD) flow/$(LEVEL).eco_routed.tcl -log $(BUILD)/logs/eco_routed$$pass.log || exit 1; \
+	done)
+	$(if $(ROUTED_PASSES),cp $(BUILD)/eco_pass$(ROUTED_PASSES).odb $(BUILD)/eco.odb)
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMP)/final.sum
 	$(OPENROAD) flow/final.tcl -log $(BUILD)/logs/final.log

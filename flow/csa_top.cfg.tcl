@@ -117,7 +117,17 @@ set eco_hold_margin 0.1
 # minutes. No round runs after that route until that is understood; the gate pins that break the
 # rule on the ECO's database get their diodes ahead of it instead.
 set routed_capacitance_limit 0.25
+# SRAM outputs are buffered over 90% of their 64 fF limit, and partition outputs whose net reaches a
+# pin over 90% of the 2.507 ns slew limit: sign-off's extraction read such nets up to 3% over where
+# the flow's had them within (top run 10). A gate on a failing setup path whose own stage takes
+# more than routed_weak_stage ns gets a buffer at its output.
+set routed_macro_capacitance_limit 0.0576
+set routed_block_slew_limit 2.25
+set routed_weak_stage 0.5
 set routed_setup_margin 0.15
+# The repair on the routed database runs twice: the second pass mends the nets that the first
+# pass's route lengthened (flow/csa_top.eco_routed.tcl, PASSES).
+set routed_passes 2
 set routed_hold_margin 0.1
 set routed_antenna_rounds 0
 # Clock fixes ahead of that repair: register leaves over this span (um) are cut at their gaps, and

@@ -162,15 +162,20 @@ proc size_up_violators {rounds single_limit} {
   return $resized
 }
 
-# Macro outputs over their capacitance limit, which sizing cannot mend, each drive a buffer of
-# MASTER beside the pin, which takes every load of the pin's net. Returns the number of buffers.
-proc buffer_macro_outputs {master} {
+# SRAM outputs over LIMIT pF, which sizing cannot mend, each drive a buffer of MASTER beside the
+# pin, which takes every load of the pin's net. The limit lies under the SRAMs' own 64 fF, since
+# sign-off's extraction read u_stage.u_bank1.u_sram.u_macro/A_DOUT[0] at 65.69 fF in top run 10
+# where the flow's had it within. Partition outputs are left out: they drive a buffer of their own
+# inside the partition. Returns the number of buffers.
+proc buffer_macro_outputs {master limit} {
+  set_max_capacitance $limit [current_design]
   with_output_to_variable report {report_check_types -max_capacitance -violators -digits 3}
+  set_max_capacitance 1000.0 [current_design]
   set outputs {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
     set inst [$::block findInst [file dirname $pin_name]]
-    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ni $::sram_masters} continue
     set iterm [$inst findITerm [file tail $pin_name]]
     if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
     dict set outputs $iterm $pin_name
@@ -188,7 +193,99 @@ proc buffer_macro_outputs {master} {
       $load disconnect
       $load connect $buffered
     }
-    puts "eco routed: $pin_name over its capacitance limit, [llength $loads] loads behind $name"
+    puts "eco routed: $pin_name over [expr {$limit * 1000}] fF, [llength $loads] loads behind $name"
   }
   return [dict size $outputs]
+}
+
+# Partition outputs whose net reaches a load over LIMIT ns of slew each drive a buffer of MASTER
+# beside the pin, which takes every load of the net: the driver inside the partition cannot be
+# sized from here. Sign-off read u_port2/scan_out[2]'s net at 2.613 ns against 2.507 ns at
+# wire20107/A in top run 10, where the flow's extraction had it within. Returns the number of
+# buffers.
+proc buffer_block_outputs {master limit} {
+  set_max_transition $limit [current_design]
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
+  set_max_transition 1000.0 [current_design]
+  set outputs {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    foreach pin [get_pins -quiet $pin_name] {
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set iterm [sta::sta_to_db_pin $driver]
+        if {$iterm eq "" || $iterm eq "NULL" || ![[[$iterm getInst] getMaster] isBlock]} continue
+        if {[[[$iterm getInst] getMaster] getName] ni $::block_masters} continue
+        dict set outputs $iterm [get_full_name $driver]
+      }
+    }
+  }
+  dict for {iterm pin_name} $outputs {
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch] || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} continue
+    set loads [lmap load [$net getITerms] {expr {$load ne $iterm && [$load isInputSignal] ? $load : [continue]}}]
+    set box [$iterm getBBox]
+    set name [string map {\\ {} . _ [ _ ] _ / _} $pin_name]_buffer
+    set buffer [place_cell $master $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set buffered [odb::dbNet_create $::block ${name}ed]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach load $loads {
+      $load disconnect
+      $load connect $buffered
+    }
+    puts "eco routed: $pin_name drives a pin over [format %.3f $limit] ns of slew, [llength $loads] loads behind $name"
+  }
+  return [dict size $outputs]
+}
+
+# Logic gates on setup paths with less than MARGIN ns of slack whose own stage takes more than
+# STAGE_LIMIT ns each drive a buffer of MASTER beside their output, which takes every load of the
+# gate's net and so the net's route. On top run 10's layout the worst paths lost 1.4 to 1.6 ns in
+# single-strength gates with no larger drive in the library (_37592_, sg13g2_a221oi_1 into 102 fF
+# at 2.02 ns of slew, and _38088_ and _38373_ alike), and as much again in the gate after them,
+# which took that slew. Sizing cannot mend them and the repair's own buffering is left out (see
+# the repair's comment). Registers, buffers, delay cells and clock nets are left alone. Times are
+# in the timer's units, ns. Returns the number of buffers.
+proc buffer_weak_drivers {master margin stage_limit} {
+  set drivers {}
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "output" \
+        && $arrival - $previous > $stage_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "" && $iterm ne "NULL"} {
+          dict set drivers $iterm [list [get_full_name $pin] [expr {$arrival - $previous}]]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  set count 0
+  dict for {iterm found} $drivers {
+    lassign $found pin_name delay
+    set inst [$iterm getInst]
+    if {[$inst isDoNotTouch]} continue
+    set cell [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] || [string match sg13g2_buf_* $cell] \
+      || [string match sg13g2_dlygate* $cell]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set box [$iterm getBBox]
+    set name [string map {\\ {} . _ [ _ ] _ / _ $ _} [$inst getName]]_weak_buffer
+    # A driver that an earlier pass buffered already drives only its buffer.
+    if {[$::block findInst $name] ne "NULL"} continue
+    set buffer [place_cell $master $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set input [odb::dbNet_create $::block ${name}_in]
+    $iterm disconnect
+    $iterm connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    puts [format "eco routed: %s (%s) took %.3f ns, now behind %s" $pin_name $cell $delay $name]
+    incr count
+  }
+  return $count
 }

@@ -16,19 +16,30 @@ if {[info exists routed_block_views]} {
 }
 source flow/kit.tcl
 
+# PASSES
+# The session runs routed_passes times, each on the database that the one before wrote, as
+# ROUTED_PASS 1, 2 and so on. The first pass makes the clock, link and reset changes and the
+# repair; the later ones repair again on a fresh extraction, since each pass's route takes some
+# nets that it did not change onto longer routes: after the first pass on top run 10's ECO
+# database, _14589_ (from _20296_, sg13g2_nand2_2) went from 0.243 to 0.661 pF and its path to
+# -2.122 ns on the final stage's extraction.
+set pass $::env(ROUTED_PASS)
+set input [expr {$pass == 1 ? "$build/eco_first.odb" : "$build/eco_pass[expr {$pass - 1}].odb"}]
+
 # EXTRACTED PARASITICS
 # Extraction rewrites the router's wires in its database, which detailed routing then refuses
-# (DRT-1010), so it runs in a session of its own on the ECO's database as written.
-set ::env(EXTRACT_DB) $build/eco_first.odb
-set ::env(EXTRACT_PREFIX) $build/eco_routed
-exec openroad -threads 4 -exit -no_init flow/extract.tcl -log $build/logs/eco_routed_extract.log >@ stdout 2>@ stderr
+# (DRT-1010), so it runs in a session of its own on the input database as written.
+set ::env(EXTRACT_DB) $input
+set ::env(EXTRACT_PREFIX) $build/eco_routed$pass
+exec openroad -threads 4 -exit -no_init flow/extract.tcl -log $build/logs/eco_routed${pass}_extract.log >@ stdout 2>@ stderr
 
-read_db $build/eco_first.odb
+read_db $input
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 source flow/csa_top.legalize.tcl
 source flow/csa_top.rc.tcl
 source flow/csa_top.changes.tcl
+source flow/clock_branches.tcl
 set ::clock_tree_built 1
 source flow/repair_sdc.tcl
 read_sdc $repair_sdc
@@ -36,22 +47,22 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach corner $corners {
-  read_spef -corner $corner $build/eco_routed_$corner.spef
+  read_spef -corner $corner $build/eco_routed${pass}_$corner.spef
 }
 file mkdir $build/reports
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_routed_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_routed${pass}_electrical_before.rpt
 
-# ANTENNA PINS OF THE ECO'S DATABASE
+# ANTENNA PINS OF THE INPUT DATABASE
 # Read while every net still has its wires. The ECO's own diode round leaves some (19 nets in
-# top run 9's build); each such gate pin gets a diode here, which the repair's single route below
-# takes with its own changes. A diode round after that route was left out (see the ECO section of
-# the settings).
-check_antennas -report_file $build/reports/eco_routed_antenna_before.rpt
+# top run 9's build), and each pass's route some more; each such gate pin gets a diode here,
+# which the pass's single route below takes with its own changes. A diode round after that route
+# was left out (see the ECO section of the settings).
+check_antennas -report_file $build/reports/eco_routed${pass}_antenna_before.rpt
 set antenna_pins {}
-set report [open $build/reports/eco_routed_antenna_before.rpt]
+set report [open $build/reports/eco_routed${pass}_antenna_before.rpt]
 foreach line [split [read $report] "\n"] {
   if {[regexp {^  Pin: +(\S+) } $line -> pin_name]} {
     lappend antenna_pins $pin_name
@@ -73,7 +84,12 @@ foreach pin_name [lsort -unique $antenna_pins] {
   }
   set iterm [$gate findITerm [file tail $pin_name]]
   set box [$iterm getBBox]
-  set diode [odb::dbInst_create $block $diode_master eco_routed_diode_$diodes]
+  set name eco_routed_diode_$diodes
+  while {[$block findInst $name] ne "NULL"} {
+    incr diodes
+    set name eco_routed_diode_$diodes
+  }
+  set diode [odb::dbInst_create $block $diode_master $name]
   $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $diode setPlacementStatus PLACED
   set net [$iterm getNet]
@@ -83,77 +99,145 @@ foreach pin_name [lsort -unique $antenna_pins] {
   $net setDoNotTouch $held_net
   incr diodes
 }
-puts "eco routed: $diodes antenna diodes on the ECO's database"
+puts "eco routed: pass $pass, [llength [lsort -unique $antenna_pins]] antenna diodes on the input database"
 
-# CLOCK FIXES
-# Top run 6 failed the clock checks in two places that the tree stage left:
-# - clock slew at typical, 724 ps against 150 ps at u_stage.done_blocks[8] CLK, on a register leaf
-#   that the tree stage had cut by count in x order, leaving one register 800 um from the rest.
-#   Each register leaf that spans more than routed_leaf_reach um is cut at its widest gaps;
-# - port skew at slow, 0.784 ns against 0.5 ns: of the 26 registers on the top's port paths, 10
-#   sat up to 0.8 ns before the registers' mean (free registers, such as
-#   u_stage.u_queues.sram_wdata[10] at 2.121 ns against 2.915 ns on this extraction) and 2 up to
-#   0.65 ns after it (u_stage.u_replay.list_blocks[4][0] at 3.566 ns, behind the replay engine's
-#   two levels of clock gates). An early port register gets single buffers ahead of its clock pin,
-#   up to routed_port_skew_pad before the mean. The late ones are left: moving their gates up
-#   their branch onto an existing net, tried on the seventh pass's ECO database, read well on the
-#   extraction, where the new connection has no wire yet, and put the replay engine's gated
-#   registers at 5.4 ns once routed (setup -3.669 ns), since the gate's long new wire hung on a
-#   clock gate's output. Such a move needs a buffered tap of its own.
-source flow/clock_branches.tcl
-set balance_corner slow
-set balance_tolerance 0.08e-9
-set pad_step 0.0
-set root_net [[$block findBTerm core_clk] getNet]
-source flow/csa_top.clock_procs.tcl
-report_spread "extraction"
-set cut [cut_long_leaves $routed_leaf_reach]
-set latencies [register_latencies]
-set mean [mean_of $latencies]
-set ports [port_registers $latencies]
-balance_log "[llength $ports] port registers, mean [ns $mean] ns"
-foreach iterm $ports {
-  set name "[[$iterm getInst] getName]/CLK"
-  set latency [iterm_latency $iterm]
-  if {$latency - $mean > $routed_port_skew_aim} {
-    balance_log [format "%s: %s ns, late, left" $name [ns $latency]]
-    continue
-  }
-  if {$mean - $latency <= $routed_port_skew_aim} continue
-  set prefix [string map {\\ {} . _ [ _ ] _ $ _} [[$iterm getInst] getName]]
-  if {$pad_step == 0.0} {
-    insert_pads $iterm 1 $prefix
-    set pad_step [expr {[iterm_latency $iterm] - $latency}]
-    balance_log "one pad adds [ns $pad_step] ns"
-    set latency [expr {$latency + $pad_step}]
-  }
-  set count [expr {int(round(($mean - $routed_port_skew_pad - $latency) / $pad_step))}]
-  if {$count > 0} {
-    insert_pads $iterm $count $prefix
-  }
-  balance_log [format "%s: %s ns, from %s ns" $name [ns [iterm_latency $iterm]] [ns [dict get $latencies $iterm]]]
-}
-report_spread "fixed"
+# The clock, link and reset changes are the first pass's.
+if {$pass == 1} {
 
-# TRANSMIT DATA DRIVERS
-# On top run 6's layout, with sign-off's parasitics and one corner a session, the transmit data
-# held at the slow corner by -0.032 ns (36 of 80 bits) while setup kept 0.104 ns; at typical and
-# fast, setup kept 0.078 and 0.065 ns and hold 0.19 and 0.32 ns. The data's last link buffer, which
-# drives the port, steps down from sg13g2_buf_4 to sg13g2_buf_1, and the data leave later than
-# their forwarded clock: on the same layout hold came to +0.009 ns at slow, and setup to 0.070,
-# 0.056 and 0.054 ns at slow, typical and fast. A weaker first buffer, or a stronger one ahead of
-# the weak driver, read worse at one end of the window or the other. The link chains are built in
-# the tree stage and held from repair; the change is made here so that it reaches the routed
-# database, whose link nets are routed again below.
-set swapped 0
-foreach inst [$block getInsts] {
-  if {![string match tx_data*_link1 [$inst getName]]} continue
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
-  $inst setDoNotTouch 1
-  incr swapped
+  # CLOCK FIXES
+  # Top run 6 failed the clock checks in two places that the tree stage left:
+  # - clock slew at typical, 724 ps against 150 ps at u_stage.done_blocks[8] CLK, on a register leaf
+  #   that the tree stage had cut by count in x order, leaving one register 800 um from the rest.
+  #   Each register leaf that spans more than routed_leaf_reach um is cut at its widest gaps;
+  # - port skew at slow, 0.784 ns against 0.5 ns: of the 26 registers on the top's port paths, 10
+  #   sat up to 0.8 ns before the registers' mean (free registers, such as
+  #   u_stage.u_queues.sram_wdata[10] at 2.121 ns against 2.915 ns on this extraction) and 2 up to
+  #   0.65 ns after it (u_stage.u_replay.list_blocks[4][0] at 3.566 ns, behind the replay engine's
+  #   two levels of clock gates). An early port register gets single buffers ahead of its clock pin,
+  #   up to routed_port_skew_pad before the mean. The late ones are left: moving their gates up
+  #   their branch onto an existing net, tried on the seventh pass's ECO database, read well on the
+  #   extraction, where the new connection has no wire yet, and put the replay engine's gated
+  #   registers at 5.4 ns once routed (setup -3.669 ns), since the gate's long new wire hung on a
+  #   clock gate's output. Such a move needs a buffered tap of its own.
+  set balance_corner slow
+  set balance_tolerance 0.08e-9
+  set pad_step 0.0
+  set root_net [[$block findBTerm core_clk] getNet]
+  source flow/csa_top.clock_procs.tcl
+  report_spread "extraction"
+  set cut [cut_long_leaves $routed_leaf_reach]
+  set latencies [register_latencies]
+  set mean [mean_of $latencies]
+  set ports [port_registers $latencies]
+  balance_log "[llength $ports] port registers, mean [ns $mean] ns"
+  foreach iterm $ports {
+    set name "[[$iterm getInst] getName]/CLK"
+    set latency [iterm_latency $iterm]
+    if {$latency - $mean > $routed_port_skew_aim} {
+      balance_log [format "%s: %s ns, late, left" $name [ns $latency]]
+      continue
+    }
+    if {$mean - $latency <= $routed_port_skew_aim} continue
+    set prefix [string map {\\ {} . _ [ _ ] _ $ _} [[$iterm getInst] getName]]
+    if {$pad_step == 0.0} {
+      insert_pads $iterm 1 $prefix
+      set pad_step [expr {[iterm_latency $iterm] - $latency}]
+      balance_log "one pad adds [ns $pad_step] ns"
+      set latency [expr {$latency + $pad_step}]
+    }
+    set count [expr {int(round(($mean - $routed_port_skew_pad - $latency) / $pad_step))}]
+    if {$count > 0} {
+      insert_pads $iterm $count $prefix
+    }
+    balance_log [format "%s: %s ns, from %s ns" $name [ns [iterm_latency $iterm]] [ns [dict get $latencies $iterm]]]
+  }
+  report_spread "fixed"
+
+  # PARTITION CLOCK PINS ON THE EXTRACTION
+  # The tree stage set the partitions' clock pins and the top tree's root delay on placement
+  # estimates, so that the top's registers would sit top_tree_lead ns ahead of the partitions' mean
+  # flop arrival; there the pins reached 2.16 to 2.23 ns and the top's mean 3.16 ns at slow. On
+  # sign-off's extraction of top run 10 the pins came out at 1.82 to 1.99 ns and the top's mean at
+  # 3.31 ns, so the partitions' flops sat 0.13 ns behind the top's mean at slow and 0.25 ns ahead
+  # of it at fast, and the shift mode's TX output hold, which counts from the top's mean, failed by
+  # 0.173 ns at fast. Here the delay cells ahead of the top tree's root come out, which brings every
+  # top register earlier and keeps the flat insertion down, and each partition pin takes buffers
+  # ahead of its driver, as many as bring it nearest the top's new mean less the partitions'
+  # inside latency and the lead (the first one measures the step). The nets that change are
+  # routed again.
+  set inside {}
+  set latency_list [open $block_latency_file]
+  foreach line [split [read $latency_list] "\n"] {
+    if {[string match "#*" $line] || [llength $line] < 3} continue
+    dict set inside [lindex $line 0] [lindex $line 1]
+  }
+  close $latency_list
+  set tree_input [[$block findInst core_clk_tree_driver] findITerm A]
+  set removed 0
+  while 1 {
+    set net [$tree_input getNet]
+    set delay [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+    if {$delay eq "" || ![string match core_clk_tree_delay* [$delay getName]]} break
+    set source [[$delay findITerm A] getNet]
+    $tree_input disconnect
+    $delay setDoNotTouch 0
+    $net setDoNotTouch 0
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $tree_input connect $source
+    incr removed
+  }
+  if {[[$tree_input getNet] getWire] ne "NULL"} {
+    odb::dbWire_destroy [[$tree_input getNet] getWire]
+  }
+  set top_mean [mean_of [register_latencies]]
+  set pin_target [expr {$top_mean - ([dict get $inside core_clk] - $top_tree_lead) * 1e-9}]
+  balance_log "$removed root delay cells removed, top mean [ns $top_mean] ns, partition pin target [ns $pin_target] ns"
+  set pin_step 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $block_masters} continue
+    set pin_name "[$inst getName]/core_clk"
+    set input [[$block findInst [$inst getName]_clk_driver] findITerm A]
+    set prefix [$inst getName]_clk_routed
+    set latency [latency_of $pin_name core_clk $balance_corner]
+    set from $latency
+    if {$pin_step == 0.0 && $pin_target - $latency > 0.0} {
+      insert_pads $input 1 $prefix
+      set pin_step [expr {[latency_of $pin_name core_clk $balance_corner] - $latency}]
+      balance_log "one pad at a partition pin adds [ns $pin_step] ns"
+      set latency [expr {$latency + $pin_step}]
+    }
+    if {$pin_step > 0.0} {
+      set count [expr {int(round(($pin_target - $latency) / $pin_step))}]
+      if {$count > 0} {
+        insert_pads $input $count $prefix
+      }
+    }
+    balance_log [format "%s: %s ns, from %s ns" $pin_name [ns [latency_of $pin_name core_clk $balance_corner]] [ns $from]]
+  }
+  report_spread "partition pins"
+
+  # TRANSMIT DATA DRIVERS
+  # On top run 6's layout, with sign-off's parasitics and one corner a session, the transmit
+  # data held at the slow corner by -0.032 ns (36 of 80 bits) while setup kept 0.104 ns; at
+  # typical and fast, setup kept 0.078 and 0.065 ns and hold 0.19 and 0.32 ns. The data's last
+  # link buffer, which drives the port, steps down from sg13g2_buf_4 to sg13g2_buf_1, and the data
+  # leave later than their forwarded clock: on the same layout hold came to +0.009 ns at slow, and
+  # setup to 0.070, 0.056 and 0.054 ns at slow, typical and fast. A weaker first buffer, or a
+  # stronger one ahead of the weak driver, read worse at one end of the window or the other. The
+  # link chains are built in the tree stage and held from repair; the change is made here so that
+  # it reaches the routed database, whose link nets are routed again below.
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match tx_data*_link1 [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_1]
+    $inst setDoNotTouch 1
+    incr swapped
+  }
+  puts "eco routed: $swapped transmit data drivers set to sg13g2_buf_1"
+
 }
-puts "eco routed: $swapped transmit data drivers set to sg13g2_buf_1"
 
 # REPAIR
 # By sizing, which keeps every net's route. On the extraction a new net has no wire, so
@@ -165,37 +249,57 @@ puts "eco routed: $swapped transmit data drivers set to sg13g2_buf_1"
 # hung on a sg13g2_nand4_1, which then took 3.89 ns (setup -3.699 ns at the final stage).
 # An SRAM output over its capacitance limit, which sizing cannot mend, drives a buffer beside the
 # pin instead: top run 9 found u_stage.u_bank5.u_sram.u_macro/A_DOUT[61] at 80.6 fF against 64 fF
-# at slow.
-puts "eco routed: [buffer_macro_outputs sg13g2_buf_4] SRAM outputs buffered"
+# at slow. Partition outputs over the slew limit get a buffer beside the pin in the same way, and
+# the gates that no size mends a buffer at their output (flow/csa_top.changes.tcl).
+puts "eco routed: [buffer_macro_outputs sg13g2_buf_4 $routed_macro_capacitance_limit] SRAM outputs buffered"
+puts "eco routed: [buffer_block_outputs sg13g2_buf_8 $routed_block_slew_limit] partition outputs buffered"
 size_up_violators 4 $routed_capacitance_limit
-repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning
-repair_timing -hold -hold_margin $routed_hold_margin
+# On the second pass the setup repair stopped at its first move with RSZ-0074 (no tree from the
+# global routes for u_stage.g_ingress[0].u_ingress.cur_block[2], a net that the first pass had
+# given a hold buffer): there the resizer reads the first pass's guides, which the first pass
+# itself never did (EST-0027). Later passes leave buffer removal out, and a repair that stops on
+# such a net is reported and passed over; the weak-driver buffers below still follow.
+set later_pass_options [expr {$pass > 1 ? {-skip_buffer_removal} : {}}]
+if {[catch {repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 100 -skip_buffering \
+  -skip_gate_cloning {*}$later_pass_options} message]} {
+  puts "eco routed: pass $pass, setup repair stopped: $message"
+}
+if {[catch {repair_timing -hold -hold_margin $routed_hold_margin} message]} {
+  puts "eco routed: pass $pass, hold repair stopped: $message"
+}
+# Last, since the nets that it splits lose their extraction and every repair after it would read
+# them without wires.
+puts "eco routed: [buffer_weak_drivers sg13g2_buf_8 $routed_setup_margin $routed_weak_stage] weak drivers buffered"
 
-# RESET INPUT DELAY
-# In shift the core reset input counts from core_clk's mean register arrival with no hold margin
-# of its own, and func leaves its hold false, so no repair sees it: top run 9 missed it by
-# 0.088 ns at fast into u_core_reset.u_request_sync.stage1, whose clock comes after the mean. The
-# input passes two delay cells beside its port, about 0.47 ns at fast; func allows the reset 9 ns
-# from the port.
-set port [$block findBTerm core_rst_n]
-set port_net [$port getNet]
-set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set box [$port getBBox]
-set core [$block getCoreArea]
-set location [list [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}] \
-  [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]]
-set net $port_net
-foreach index {0 1} {
-  set cell [place_cell sg13g2_dlygate4sd3_1 core_rst_n_delay$index $location]
-  [$cell findITerm A] connect $net
-  set net [odb::dbNet_create $block core_rst_n_delayed$index]
-  [$cell findITerm X] connect $net
+if {$pass == 1} {
+
+  # RESET INPUT DELAY
+  # In shift the core reset input counts from core_clk's mean register arrival with no hold margin
+  # of its own, and func leaves its hold false, so no repair sees it: top run 9 missed it by
+  # 0.088 ns at fast into u_core_reset.u_request_sync.stage1, whose clock comes after the mean. The
+  # input passes two delay cells beside its port, about 0.47 ns at fast; func allows the reset 9 ns
+  # from the port.
+  set port [$block findBTerm core_rst_n]
+  set port_net [$port getNet]
+  set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set location [list [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}] \
+    [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+  set net $port_net
+  foreach index {0 1} {
+    set cell [place_cell sg13g2_dlygate4sd3_1 core_rst_n_delay$index $location]
+    [$cell findITerm A] connect $net
+    set net [odb::dbNet_create $block core_rst_n_delayed$index]
+    [$cell findITerm X] connect $net
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "eco routed: core_rst_n behind two delay cells, [llength $loads] loads"
+
 }
-foreach iterm $loads {
-  $iterm disconnect
-  $iterm connect $net
-}
-puts "eco routed: core_rst_n behind two delay cells, [llength $loads] loads"
 
 set changed [changed_cells $before]
 puts "eco routed: [dict size $changed] cells added or resized"
@@ -204,8 +308,8 @@ legalize_changed $changed
 # Every net of a changed or moved cell is routed again.
 puts "eco routed: [unroute_changes $locations $changed] nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_routed_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
-write_db $build/eco_routed_repaired.odb
+detailed_route -output_drc $build/reports/eco_routed${pass}_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
+write_db $build/eco_routed${pass}_repaired.odb
 
 # ANTENNA DIODES
 # A diode goes beside each gate pin that check_antennas names, with every other cell held, and
@@ -258,7 +362,7 @@ check_antennas -report_file $build/reports/antenna.rpt
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_routed_electrical_after.rpt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_routed${pass}_electrical_after.rpt
 
 restore_kit_rc
-write_db $build/eco.odb
+write_db $build/eco_pass$pass.odb

@@ -3,6 +3,15 @@ design = "designs/csa_top.json"
 # Detailed routing, DRC and LVS of the 3.8 x 3.0 mm top take longer than the default time-outs.
 patience = 3
 
+# The kit's main DRC rules only, as a release applies them over 10,000 cells. The checked layout
+# now holds the partitions' and the SRAMs' own layouts (281 cells in top run 10's, against 54 in
+# top run 2's), and the extra rules' decks run flat on all of it: in a run of its own on top run
+# 10's layout the latch-up deck (extra1) took 4,076 s, and alone on a quiet machine it had not
+# finished after 52 minutes, against 1,278 s in top run 2; the longest extra deck took 7,838 s
+# there.
+[decks]
+extra_rules = false
+
 [files]
 synth = "build/csa_top/synth.v"
 odb = "build/csa_top/final.odb"
