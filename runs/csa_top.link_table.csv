@@ -99,36 +99,36 @@ csa_top,slow,rx_data2,16,1.253,1.618,,,
 csa_top,slow,rx_data2,17,1.269,1.602,,,
 csa_top,slow,rx_data2,18,1.230,1.640,,,
 csa_top,slow,rx_data2,19,1.237,1.633,,,
-csa_top,slow,tx_data2,0,0.189,0.101,9.722,6.001,7.412
-csa_top,slow,tx_data2,1,0.192,0.096,9.725,6.004,7.408
+csa_top,slow,tx_data2,0,0.189,0.101,9.722,6.000,7.412
+csa_top,slow,tx_data2,1,0.192,0.096,9.725,6.003,7.408
 csa_top,slow,tx_data2,2,0.176,0.108,9.709,5.988,7.420
 csa_top,slow,tx_data2,3,0.193,0.095,9.727,6.005,7.407
-csa_top,slow,tx_data2,4,0.191,0.097,9.725,6.003,7.409
-csa_top,slow,tx_data2,5,0.178,0.108,9.711,5.990,7.419
+csa_top,slow,tx_data2,4,0.191,0.097,9.724,6.003,7.409
+csa_top,slow,tx_data2,5,0.178,0.108,9.711,5.990,7.420
 csa_top,slow,tx_data2,6,0.188,0.128,9.706,5.999,7.440
-csa_top,slow,tx_data2,7,0.178,0.145,9.697,5.990,7.456
-csa_top,slow,tx_data2,8,0.171,0.115,9.704,5.982,7.427
-csa_top,slow,tx_data2,9,0.140,0.166,9.659,5.952,7.478
+csa_top,slow,tx_data2,7,0.177,0.145,9.696,5.989,7.457
+csa_top,slow,tx_data2,8,0.172,0.114,9.705,5.984,7.426
+csa_top,slow,tx_data2,9,0.142,0.165,9.661,5.954,7.476
 csa_top,slow,tx_data2,10,0.174,0.112,9.707,5.986,7.424
-csa_top,slow,tx_data2,11,0.145,0.135,9.678,5.956,7.447
-csa_top,slow,tx_data2,12,0.181,0.142,9.699,5.993,7.453
-csa_top,slow,tx_data2,13,0.181,0.104,9.714,5.993,7.416
+csa_top,slow,tx_data2,11,0.144,0.135,9.678,5.956,7.447
+csa_top,slow,tx_data2,12,0.181,0.142,9.699,5.992,7.454
+csa_top,slow,tx_data2,13,0.181,0.104,9.715,5.993,7.415
 csa_top,slow,tx_data2,14,0.125,0.150,9.659,5.937,7.462
-csa_top,slow,tx_data2,15,0.199,0.090,9.733,6.011,7.402
+csa_top,slow,tx_data2,15,0.199,0.090,9.732,6.011,7.402
 csa_top,slow,tx_data2,16,0.196,0.094,9.729,6.008,7.406
 csa_top,slow,tx_data2,17,0.159,0.151,9.677,5.970,7.463
-csa_top,slow,tx_data2,18,0.140,0.165,9.659,5.952,7.477
-csa_top,slow,tx_data2,19,0.138,0.141,9.671,5.949,7.452
-csa_top,slow,rx_data3,0,1.246,1.627,,,
+csa_top,slow,tx_data2,18,0.140,0.165,9.658,5.952,7.477
+csa_top,slow,tx_data2,19,0.137,0.141,9.671,5.949,7.452
+csa_top,slow,rx_data3,0,1.246,1.628,,,
 csa_top,slow,rx_data3,1,1.238,1.634,,,
 csa_top,slow,rx_data3,2,1.195,1.676,,,
 csa_top,slow,rx_data3,3,1.238,1.634,,,
 csa_top,slow,rx_data3,4,1.225,1.646,,,
-csa_top,slow,rx_data3,5,1.227,1.645,,,
-csa_top,slow,rx_data3,6,1.211,1.662,,,
-csa_top,slow,rx_data3,7,1.158,1.711,,,
+csa_top,slow,rx_data3,5,1.227,1.646,,,
+csa_top,slow,rx_data3,6,1.210,1.662,,,
+csa_top,slow,rx_data3,7,1.157,1.712,,,
 csa_top,slow,rx_data3,8,1.219,1.653,,,
-csa_top,slow,rx_data3,9,1.147,1.725,,,
+csa_top,slow,rx_data3,9,1.146,1.725,,,
 csa_top,slow,rx_data3,10,1.208,1.664,,,
 csa_top,slow,rx_data3,11,1.157,1.716,,,
 csa_top,slow,rx_data3,12,1.209,1.665,,,
@@ -136,18 +136,18 @@ csa_top,slow,rx_data3,13,1.223,1.650,,,
 csa_top,slow,rx_data3,14,1.193,1.676,,,
 csa_top,slow,rx_data3,15,1.234,1.637,,,
 csa_top,slow,rx_data3,16,1.219,1.651,,,
-csa_top,slow,rx_data3,17,1.210,1.660,,,
+csa_top,slow,rx_data3,17,1.209,1.660,,,
 csa_top,slow,rx_data3,18,1.232,1.638,,,
 csa_top,slow,rx_data3,19,1.219,1.651,,,
 csa_top,slow,tx_data3,0,0.145,0.136,9.678,5.957,7.448
-csa_top,slow,tx_data3,1,0.171,0.115,9.703,5.983,7.426
+csa_top,slow,tx_data3,1,0.171,0.115,9.704,5.983,7.426
 csa_top,slow,tx_data3,2,0.178,0.109,9.711,5.990,7.421
 csa_top,slow,tx_data3,3,0.187,0.103,9.719,5.999,7.415
 csa_top,slow,tx_data3,4,0.180,0.108,9.712,5.991,7.420
 csa_top,slow,tx_data3,5,0.167,0.119,9.699,5.978,7.430
 csa_top,slow,tx_data3,6,0.156,0.155,9.673,5.967,7.467
-csa_top,slow,tx_data3,7,0.156,0.164,9.674,5.967,7.476
-csa_top,slow,tx_data3,8,0.168,0.119,9.700,5.980,7.431
+csa_top,slow,tx_data3,7,0.156,0.164,9.674,5.968,7.476
+csa_top,slow,tx_data3,8,0.168,0.119,9.701,5.980,7.431
 csa_top,slow,tx_data3,9,0.128,0.178,9.646,5.940,7.489
 csa_top,slow,tx_data3,10,0.164,0.122,9.696,5.976,7.434
 csa_top,slow,tx_data3,11,0.170,0.116,9.703,5.982,7.428
@@ -155,10 +155,10 @@ csa_top,slow,tx_data3,12,0.161,0.159,9.679,5.973,7.471
 csa_top,slow,tx_data3,13,0.194,0.096,9.727,6.006,7.408
 csa_top,slow,tx_data3,14,0.116,0.159,9.649,5.928,7.471
 csa_top,slow,tx_data3,15,0.155,0.127,9.687,5.966,7.439
-csa_top,slow,tx_data3,16,0.166,0.118,9.699,5.978,7.430
+csa_top,slow,tx_data3,16,0.167,0.118,9.699,5.978,7.430
 csa_top,slow,tx_data3,17,0.136,0.170,9.654,5.948,7.482
 csa_top,slow,tx_data3,18,0.151,0.160,9.668,5.962,7.472
-csa_top,slow,tx_data3,19,0.144,0.139,9.676,5.955,7.450
+csa_top,slow,tx_data3,19,0.143,0.139,9.675,5.954,7.451
 csa_top,fast,rx_data0,0,1.768,1.355,,,
 csa_top,fast,rx_data0,1,1.776,1.349,,,
 csa_top,fast,rx_data0,2,1.762,1.362,,,
@@ -259,25 +259,25 @@ csa_top,fast,rx_data2,16,1.772,1.351,,,
 csa_top,fast,rx_data2,17,1.777,1.347,,,
 csa_top,fast,rx_data2,18,1.765,1.359,,,
 csa_top,fast,rx_data2,19,1.767,1.357,,,
-csa_top,fast,tx_data2,0,0.096,0.371,9.536,5.907,7.683
+csa_top,fast,tx_data2,0,0.095,0.371,9.536,5.907,7.683
 csa_top,fast,tx_data2,1,0.098,0.369,9.538,5.909,7.681
-csa_top,fast,tx_data2,2,0.094,0.372,9.534,5.905,7.684
+csa_top,fast,tx_data2,2,0.093,0.372,9.534,5.905,7.684
 csa_top,fast,tx_data2,3,0.098,0.369,9.538,5.910,7.681
 csa_top,fast,tx_data2,4,0.097,0.369,9.538,5.909,7.681
 csa_top,fast,tx_data2,5,0.093,0.373,9.533,5.905,7.685
 csa_top,fast,tx_data2,6,0.098,0.381,9.532,5.910,7.693
 csa_top,fast,tx_data2,7,0.093,0.389,9.527,5.905,7.701
-csa_top,fast,tx_data2,8,0.090,0.375,9.531,5.902,7.687
-csa_top,fast,tx_data2,9,0.084,0.391,9.518,5.896,7.703
+csa_top,fast,tx_data2,8,0.091,0.375,9.531,5.902,7.687
+csa_top,fast,tx_data2,9,0.085,0.391,9.519,5.897,7.703
 csa_top,fast,tx_data2,10,0.093,0.373,9.534,5.905,7.685
-csa_top,fast,tx_data2,11,0.085,0.380,9.526,5.897,7.691
+csa_top,fast,tx_data2,11,0.085,0.380,9.526,5.897,7.692
 csa_top,fast,tx_data2,12,0.094,0.388,9.528,5.906,7.700
-csa_top,fast,tx_data2,13,0.095,0.371,9.535,5.907,7.683
-csa_top,fast,tx_data2,14,0.079,0.384,9.519,5.890,7.696
+csa_top,fast,tx_data2,13,0.095,0.371,9.536,5.907,7.683
+csa_top,fast,tx_data2,14,0.078,0.384,9.519,5.890,7.696
 csa_top,fast,tx_data2,15,0.100,0.367,9.540,5.912,7.679
-csa_top,fast,tx_data2,16,0.099,0.368,9.539,5.910,7.680
+csa_top,fast,tx_data2,16,0.098,0.368,9.539,5.910,7.680
 csa_top,fast,tx_data2,17,0.089,0.387,9.523,5.901,7.699
-csa_top,fast,tx_data2,18,0.085,0.391,9.519,5.896,7.703
+csa_top,fast,tx_data2,18,0.085,0.391,9.518,5.896,7.703
 csa_top,fast,tx_data2,19,0.083,0.381,9.523,5.895,7.693
 csa_top,fast,rx_data3,0,1.769,1.354,,,
 csa_top,fast,rx_data3,1,1.768,1.355,,,
@@ -318,4 +318,4 @@ csa_top,fast,tx_data3,15,0.088,0.377,9.528,5.900,7.689
 csa_top,fast,tx_data3,16,0.091,0.375,9.531,5.903,7.686
 csa_top,fast,tx_data3,17,0.084,0.392,9.518,5.896,7.704
 csa_top,fast,tx_data3,18,0.087,0.390,9.521,5.899,7.701
-csa_top,fast,tx_data3,19,0.084,0.380,9.524,5.896,7.692
+csa_top,fast,tx_data3,19,0.084,0.381,9.524,5.896,7.692

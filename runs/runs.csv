@@ -62,3 +62,6 @@ route-12,csa_top,route,-7.473,-1021.274,-0.041,0,0,,tenth pass route stage on th
 final-12,csa_top,final,-1.377,-30.304,0.059,,,,top run 10's layout: the ninth pass's ECO database with the routed repair's new steps (ECO-database diodes, SRAM output buffers, reset delay, hold margin 0.1 ns); flow extraction
 final-13,csa_top,final,-1.969,-71.493,-0.348,,,,the same with clock pin buffers on trunk nets and macro outputs held to 57.6 fF; dropped; flow extraction
 signoff-10,csa_top,signoff,-1.037,-8.509,-0.173,0,,,top run 10 (every group but DRC, bench, coverage, mutants; LVS passes in a run of its own; DRC stopped unfinished, extra1 and extra2 clean): hold met in func and at the reset input; TX outputs' hold in shift -0.173 ns at fast; 23 antenna nets; clock slew 456 ps at 19 pins; one SRAM output at 65.7 fF
+final-14,csa_top,final,-2.122,-56.071,-0.032,,,,eleventh pass: the routed repair's first pass on top run 10's ECO database (root delays out, partition pins padded on the extraction, weak drivers buffered); the route lengthened _14589_; flow extraction
+final-15,csa_top,final,-0.669,-8.618,0.041,,,,eleventh pass: the routed repair's second pass on the first's database (236 cells changed); top run 11's layout; flow extraction
+signoff-11,csa_top,signoff,-0.184,-0.774,-0.021,0,,,top run 11 (whole run; DRC with the kit's main rules and LVS pass): setup 6 endpoints; hold -0.021 ns at fast on 2 endpoints; TX outputs' shift hold met; 5 antenna nets; 3 slew pins and 1 capacitance pin on _14589_; clock slew 457 ps at 19 pins
