@@ -125,10 +125,13 @@ set routed_macro_capacitance_limit 0.0576
 set routed_block_slew_limit 2.25
 set routed_weak_stage 0.5
 set routed_setup_margin 0.15
-# The repair on the routed database runs twice: the second pass mends the nets that the first
-# pass's route lengthened (flow/csa_top.eco_routed.tcl, PASSES).
-set routed_passes 2
+# The repair on the routed database runs three times: each later pass mends the nets that the
+# route before it lengthened (flow/csa_top.eco_routed.tcl, PASSES).
+set routed_passes 3
 set routed_hold_margin 0.1
+# A third pass at 0.15 ns, tried after top run 11 read -0.021 ns at fast into
+# u_ret_stage.head_entry[4], found 1,901 endpoints under that margin and gave 473 hold buffers and
+# 3,732 nets to route again, and was stopped (runs/csa_top.route.rst, Eleventh pass).
 set routed_antenna_rounds 0
 # Clock fixes ahead of that repair: register leaves over this span (um) are cut at their gaps, and
 # early port registers further than the aim from the registers' mean are padded to the pad

@@ -289,3 +289,47 @@ proc buffer_weak_drivers {master margin stage_limit} {
   }
   return $count
 }
+
+# Loads on setup paths with less than MARGIN ns of slack whose wire from their driver takes more
+# than WIRE_LIMIT ns move behind a buffer of MASTER halfway between the driver and them, which
+# splits the wire in two. Clock nets, held nets and port nets are left alone. Times are in the
+# timer's units, ns. Returns the number of buffers.
+proc buffer_long_wires {master margin wire_limit} {
+  set nets {}
+  set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $margin]
+  foreach path $paths {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input" && $arrival - $previous > $wire_limit} {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm ne "" && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+          dict set nets [$iterm getNet] $iterm [expr {$arrival - $previous}]
+        }
+      }
+      set previous $arrival
+    }
+  }
+  set count 0
+  dict for {net loads} $nets {
+    if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} continue
+    set box [$driver getBBox]
+    set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set to [centroid [dict keys $loads]]
+    set location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
+    set name [string map {\\ {} . _ [ _ ] _ / _ $ _} [$net getName]]_wire_buffer
+    if {[$::block findInst $name] ne "NULL"} continue
+    set buffer [place_cell $master $name $location]
+    set split [odb::dbNet_create $::block ${name}ed]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $split
+    move_pins [dict keys $loads] $split
+    puts [format "eco routed: %s, %d loads up to %.3f ns of wire, behind %s" [$net getName] [dict size $loads] \
+      [tcl::mathfunc::max {*}[dict values $loads]] $name]
+    incr count
+  }
+  return $count
+}

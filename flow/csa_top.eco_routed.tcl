@@ -270,6 +270,13 @@ if {[catch {repair_timing -hold -hold_margin $routed_hold_margin} message]} {
 # Last, since the nets that it splits lose their extraction and every repair after it would read
 # them without wires.
 puts "eco routed: [buffer_weak_drivers sg13g2_buf_8 $routed_setup_margin $routed_weak_stage] weak drivers buffered"
+# From the third pass on, which was added after top run 11, a load whose wire alone takes more
+# than routed_weak_stage ns on such a path moves behind a buffer halfway along
+# (flow/csa_top.changes.tcl): on top run 11's layout the worst paths lost 0.78 and 1.27 ns in the
+# wires into fanout23369 and into u_stage.u_bank4.u_sram.wdata[43].
+if {$pass >= 3} {
+  puts "eco routed: [buffer_long_wires sg13g2_buf_8 $routed_setup_margin $routed_weak_stage] long wires split"
+}
 
 if {$pass == 1} {
 
