@@ -65,3 +65,5 @@ signoff-10,csa_top,signoff,-1.037,-8.509,-0.173,0,,,top run 10 (every group but 
 final-14,csa_top,final,-2.122,-56.071,-0.032,,,,eleventh pass: the routed repair's first pass on top run 10's ECO database (root delays out, partition pins padded on the extraction, weak drivers buffered); the route lengthened _14589_; flow extraction
 final-15,csa_top,final,-0.669,-8.618,0.041,,,,eleventh pass: the routed repair's second pass on the first's database (236 cells changed); top run 11's layout; flow extraction
 signoff-11,csa_top,signoff,-0.184,-0.774,-0.021,0,,,top run 11 (whole run; DRC with the kit's main rules and LVS pass): setup 6 endpoints; hold -0.021 ns at fast on 2 endpoints; TX outputs' shift hold met; 5 antenna nets; 3 slew pins and 1 capacitance pin on _14589_; clock slew 457 ps at 19 pins
+final-16,csa_top,final,-0.361,-0.668,0.054,,,,eleventh pass: the routed repair's third pass (7 long wires split); top run 12's layout; -0.098 ns on 3 endpoints with the func constraints alone; flow extraction
+signoff-12,csa_top,signoff,0.034,0,-0.018,0,,,top run 12 (whole run; DRC with the kit's main rules and LVS pass): setup met; hold -0.018 ns at fast on 2 endpoints; 2 antenna nets; _20296_ over its slew and capacitance limits; clock slew 457 ps at 19 pins
