@@ -125,9 +125,15 @@ set routed_macro_capacitance_limit 0.0576
 set routed_block_slew_limit 2.25
 set routed_weak_stage 0.5
 set routed_setup_margin 0.15
-# The repair on the routed database runs three times: each later pass mends the nets that the
+# The repair on the routed database runs four times: each later pass mends the nets that the
 # route before it lengthened (flow/csa_top.eco_routed.tcl, PASSES).
-set routed_passes 3
+set routed_passes 4
+# The fourth pass's limits: the cells' slow slew limit (ns), and the hold slack (ns) and
+# launch-to-capture clock spread (ns) at fast under and over which a register pair gets a delay
+# cell.
+set routed_slew_limit 2.507
+set routed_skewed_hold_margin 0.2
+set routed_skewed_hold_spread 0.5
 set routed_hold_margin 0.1
 # A third pass at 0.15 ns, tried after top run 11 read -0.021 ns at fast into
 # u_ret_stage.head_entry[4], found 1,901 endpoints under that margin and gave 473 hold buffers and

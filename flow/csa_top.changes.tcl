@@ -333,3 +333,98 @@ proc buffer_long_wires {master margin wire_limit} {
   }
   return $count
 }
+
+# Pins over FRACTION of the slew limit, read with a design limit of FRACTION times SLEW_LIMIT ns:
+# their drivers take the next drive strength, and a driver with no larger size drives a buffer of
+# MASTER beside its output, which takes the net and its route. Returns the number of cells changed.
+proc mend_slew_margin {master slew_limit fraction} {
+  set_max_transition [expr {$slew_limit * $fraction}] [current_design]
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
+  set_max_transition 1000.0 [current_design]
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    foreach pin [get_pins -quiet $pin_name] {
+      foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set iterm [sta::sta_to_db_pin $driver]
+        if {$iterm ne "" && $iterm ne "NULL"} {
+          dict set drivers $iterm [get_full_name $driver]
+        }
+      }
+    }
+  }
+  set count 0
+  dict for {iterm pin_name} $drivers {
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || $net eq "NULL" || [$net getSigType] eq "CLOCK" \
+      || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+    set next [next_drive [[$inst getMaster] getName]]
+    if {$next ne ""} {
+      $inst swapMaster [[ord::get_db] findMaster $next]
+      puts "eco routed: $pin_name over [format %.2f [expr {$slew_limit * $fraction}]] ns of slew, sized to $next"
+    } else {
+      set box [$iterm getBBox]
+      set name [string map {\\ {} . _ [ _ ] _ / _ $ _} [$inst getName]]_slew_buffer
+      if {[$::block findInst $name] ne "NULL"} continue
+      set buffer [place_cell $master $name [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      set input [odb::dbNet_create $::block ${name}_in]
+      $iterm disconnect
+      $iterm connect $input
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $net
+      puts "eco routed: $pin_name over [format %.2f [expr {$slew_limit * $fraction}]] ns of slew, now behind $name"
+    }
+    incr count
+  }
+  return $count
+}
+
+# Hold endpoints under MARGIN ns of hold slack at the fast corner whose capture clock arrives more
+# than SKEW ns after their launch clock, and that keep more than SETUP_ROOM ns of setup slack, get
+# a delay cell of MASTER ahead of their data pin, beside the register. The flow's extraction and
+# sign-off's differ most on such pairs, whose clocks part early in the tree: on top run 12's
+# layout sign-off read u_ret_stage.head_entry[4] at -0.018 ns, 1.04 ns of skew, where the flow's
+# extraction had it over its 0.1 ns margin. Returns the number of delay cells.
+proc pad_skewed_holds {master margin skew setup_room} {
+  set found {}
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 5000 -endpoint_path_count 1 -slack_max $margin]
+  foreach path $paths {
+    # The path's first point is the launching register's output. Each search frees the paths of
+    # the one before, and a timing update frees them too, so nothing is timed inside this loop.
+    set start [get_property [lindex [get_property $path points] 0] pin]
+    set end [get_property $path endpoint]
+    set start_iterm [sta::sta_to_db_pin $start]
+    set end_iterm [sta::sta_to_db_pin $end]
+    if {$start_iterm eq "" || $start_iterm eq "NULL" || $end_iterm eq "" || $end_iterm eq "NULL"} continue
+    if {[[$end_iterm getMTerm] getName] ne "D"} continue
+    if {[[$end_iterm getInst] findITerm CLK] eq "NULL" || [[$start_iterm getInst] findITerm CLK] eq "NULL"} continue
+    # Names as the database keeps them, which the timer's patterns take.
+    dict set found $end_iterm [list "[[$start_iterm getInst] getName]/CLK" $end [get_property $path slack]]
+  }
+  set count 0
+  dict for {iterm entry} $found {
+    lassign $entry launch_name end slack
+    set end_name [get_full_name $end]
+    set clock_name "[[$iterm getInst] getName]/CLK"
+    # Pairs of other clocks (hclk) have no core_clk arrival and are left out.
+    if {[catch {expr {([latency_of $clock_name core_clk fast] - [latency_of $launch_name core_clk fast]) * 1e9}} \
+      spread] || $spread <= $skew} continue
+    set setup [get_property $end slack_max]
+    if {$setup <= $setup_room} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    set name [string map {\\ {} . _ [ _ ] _ / _ $ _} [[$iterm getInst] getName]]_skew_hold
+    if {[$::block findInst $name] ne "NULL"} continue
+    set delay [place_cell $master $name [inst_center [$iterm getInst]]]
+    set delayed [odb::dbNet_create $::block ${name}_out]
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    $iterm disconnect
+    $iterm connect $delayed
+    puts [format "eco routed: %s hold %.3f ns with the capture clock %.3f ns after the launch, behind %s" \
+      $end_name $slack $spread $name]
+    incr count
+  }
+  return $count
+}

@@ -264,6 +264,19 @@ if {[catch {repair_timing -setup -setup_margin $routed_setup_margin -repair_tns 
   -skip_gate_cloning {*}$later_pass_options} message]} {
   puts "eco routed: pass $pass, setup repair stopped: $message"
 }
+# From the fourth pass on, which was added after top run 12, pins over 90% of the slew limit are
+# mended by size or by a buffer at their driver, and register pairs whose clocks part early get a
+# delay cell ahead of the data pin where their hold is near the margin (flow/csa_top.changes.tcl):
+# top run 12 read _20296_'s net at 628 fF against 600 fF and 3.535 ns of slew at _20297_/B1,
+# which sizing could not mend (sg13g2_nand2_2 has no larger size), and hold at -0.018 ns into
+# u_ret_stage.head_entry[4]. Both come ahead of the hold repair, which then sees them: after it,
+# a slew buffer at _34798_ sped a hold path into u_stage.g_ingress[1].u_ingress.iu_queue[0] to
+# -0.022 ns on the final stage's extraction.
+if {$pass >= 4} {
+  puts "eco routed: [mend_slew_margin sg13g2_buf_8 $routed_slew_limit 0.9] drivers mended for slew"
+  puts "eco routed: [pad_skewed_holds sg13g2_dlygate4sd1_1 $routed_skewed_hold_margin \
+    $routed_skewed_hold_spread 0.5] skewed hold pairs padded"
+}
 if {[catch {repair_timing -hold -hold_margin $routed_hold_margin} message]} {
   puts "eco routed: pass $pass, hold repair stopped: $message"
 }
