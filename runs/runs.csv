@@ -67,3 +67,6 @@ final-15,csa_top,final,-0.669,-8.618,0.041,,,,eleventh pass: the routed repair's
 signoff-11,csa_top,signoff,-0.184,-0.774,-0.021,0,,,top run 11 (whole run; DRC with the kit's main rules and LVS pass): setup 6 endpoints; hold -0.021 ns at fast on 2 endpoints; TX outputs' shift hold met; 5 antenna nets; 3 slew pins and 1 capacitance pin on _14589_; clock slew 457 ps at 19 pins
 final-16,csa_top,final,-0.361,-0.668,0.054,,,,eleventh pass: the routed repair's third pass (7 long wires split); top run 12's layout; -0.098 ns on 3 endpoints with the func constraints alone; flow extraction
 signoff-12,csa_top,signoff,0.034,0,-0.018,0,,,top run 12 (whole run; DRC with the kit's main rules and LVS pass): setup met; hold -0.018 ns at fast on 2 endpoints; 2 antenna nets; _20296_ over its slew and capacitance limits; clock slew 457 ps at 19 pins
+final-17,csa_top,final,-0.360,-0.593,-0.022,,,,eleventh pass: the routed repair's fourth pass with the slew and skewed-hold steps after its hold repair; a slew buffer sped a hold path; dropped; flow extraction
+final-18,csa_top,final,-0.361,-0.861,0.101,,,,eleventh pass: the fourth pass with those steps ahead of its hold repair; -0.177 ns with the func constraints; top run 13's layout; flow extraction
+signoff-13,csa_top,signoff,0.034,0,0.031,0,,,top run 13 (whole run; DRC with the kit's main rules and LVS pass): setup and hold met in both modes at every corner; no slew or capacitance miss; 6 antenna nets; clock slew 458 ps at 19 pins
