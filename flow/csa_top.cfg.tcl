@@ -125,9 +125,10 @@ set routed_macro_capacitance_limit 0.0576
 set routed_block_slew_limit 2.25
 set routed_weak_stage 0.5
 set routed_setup_margin 0.15
-# The repair on the routed database runs four times: each later pass mends the nets that the
-# route before it lengthened (flow/csa_top.eco_routed.tcl, PASSES).
-set routed_passes 4
+# The repair on the routed database runs five times: each later pass mends the nets that the
+# route before it lengthened (flow/csa_top.eco_routed.tcl, PASSES); the fifth gives diodes to the
+# six antenna nets of the fourth's own changes, with 22 cells sized or added.
+set routed_passes 5
 # The fourth pass's limits: the cells' slow slew limit (ns), and the hold slack (ns) and
 # launch-to-capture clock spread (ns) at fast under and over which a register pair gets a delay
 # cell.
