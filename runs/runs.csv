@@ -70,3 +70,5 @@ signoff-12,csa_top,signoff,0.034,0,-0.018,0,,,top run 12 (whole run; DRC with th
 final-17,csa_top,final,-0.360,-0.593,-0.022,,,,eleventh pass: the routed repair's fourth pass with the slew and skewed-hold steps after its hold repair; a slew buffer sped a hold path; dropped; flow extraction
 final-18,csa_top,final,-0.361,-0.861,0.101,,,,eleventh pass: the fourth pass with those steps ahead of its hold repair; -0.177 ns with the func constraints; top run 13's layout; flow extraction
 signoff-13,csa_top,signoff,0.034,0,0.031,0,,,top run 13 (whole run; DRC with the kit's main rules and LVS pass): setup and hold met in both modes at every corner; no slew or capacitance miss; 6 antenna nets; clock slew 458 ps at 19 pins
+final-19,csa_top,final,-0.360,-0.605,0.101,,,,eleventh pass: the routed repair's fifth pass (13 diodes on the fourth's six antenna nets); -0.047 ns with the func constraints; top run 14's layout; flow extraction
+signoff-14,csa_top,signoff,0.034,0,0.031,0,,,top run 14 (whole run; DRC with the kit's main rules and LVS pass): setup and hold met in both modes at every corner; no slew, capacitance or antenna miss; clock slew 458 ps at 19 pins the only open item
