@@ -11,7 +11,8 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 
 The design is **not signed off**. Both levels have reached their GDS. The partition has a whole
 sign-off run that passes; the top's has one open item left, the clock slew at 19 registers (top
-run 14).
+run 14). The project's own flat timing still misses the flat `core_clk` skew (2.430 ns against
+0.8 ns) and the flat shift hold on two scan outputs (-0.109 ns at fast).
 
 - The partition gives SIGNOFF PASS in its sixth whole run (partition run 6), on its rebuild after
   the transmit framer's status fix (stale status words after a status that `hresetn` cuts,
