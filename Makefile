@@ -1,6 +1,10 @@
 LEVEL ?= csa_port
 BUILD := build/$(LEVEL)
-THREADS ?= 4
+# The thread counts are pinned: detailed routing's result depends on them, and a stage repeats
+# exactly only at the count that it was recorded with. The repair passes on the routed database
+# run at 4, every other stage at 8.
+THREADS := 8
+ROUTED_THREADS := 4
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 RTL_csa_port := $(wildcard rtl/common/*.v rtl/port/*.v)
 RTL_csa_top := $(wildcard rtl/*/*.v)
@@ -68,7 +72,7 @@ $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMP)/eco.sum
 	$(OPENROAD) flow/eco.tcl -log $(BUILD)/logs/eco.log
 	$(if $(ROUTED_PASSES),mv $(BUILD)/eco.odb $(BUILD)/eco_first.odb)
 	$(if $(ROUTED_PASSES),for pass in $$(seq 1 $(ROUTED_PASSES)); do \
-	  ROUTED_PASS=$$pass $(OPENROAD) flow/$(LEVEL).eco_routed.tcl -log $(BUILD)/logs/eco_routed$$pass.log || exit 1; \
+	  ROUTED_PASS=$$pass openroad -threads $(ROUTED_THREADS) -exit -no_init flow/$(LEVEL).eco_routed.tcl -log $(BUILD)/logs/eco_routed$$pass.log || exit 1; \
 	done)
 	$(if $(ROUTED_PASSES),cp $(BUILD)/eco_pass$(ROUTED_PASSES).odb $(BUILD)/eco.odb)
 
@@ -141,7 +145,7 @@ clean:
 # The top places each partition by its placed views and routes it by its routed ones.
 ifeq ($(LEVEL),csa_top)
 build/csa_port/abstract/done build/csa_port/views/done: FORCE
-	$(MAKE) LEVEL=csa_port THREADS=$(THREADS) $(notdir $(@D))
+	$(MAKE) LEVEL=csa_port $(notdir $(@D))
 
 build/csa_port/abstract/%: build/csa_port/abstract/done
 	@test -f $@

@@ -4,7 +4,7 @@
 set -u
 export TMPDIR=/tmp
 cd "$(dirname "$0")/.."
-threads=${THREADS:-8}
+jobs=${SIGNOFF_JOBS:-12}
 
 passed=0
 failed=0
@@ -23,13 +23,13 @@ step() {
 }
 
 # LAYOUT
-step port_layout make views image LEVEL=csa_port STAGE=final THREADS=$threads
-step top_layout make final image LEVEL=csa_top STAGE=final THREADS=$threads
+step port_layout make views image LEVEL=csa_port STAGE=final
+step top_layout make final image LEVEL=csa_top STAGE=final
 
 # SIGN-OFF
 # An open item on the pending list leaves a run OPEN, which passes here; SIGNOFF FAIL does not.
-step port_signoff signoff run signoff/csa_port.toml -j $threads --record
-step top_signoff signoff run signoff/csa_top.toml -j $threads --record
+step port_signoff signoff run signoff/csa_port.toml -j $jobs --record
+step top_signoff signoff run signoff/csa_top.toml -j $jobs --record
 
 # OWN CHECKS
 step port_fourstate make fourstate LEVEL=csa_port
