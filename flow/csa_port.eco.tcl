@@ -119,13 +119,17 @@ for {set round 1} {$round <= 4} {incr round} {
   if {![llength $violators]} break
   set drivers {}
   foreach pin $violators {
+    # A port over its limit has no driver here. The drivers are taken as database instances,
+    # since a name with brackets reads differently in the timer and the database: the rebuild
+    # from a clean checkout stopped here on one (invalid command name "NULL").
+    if {[llength [get_ports -quiet $pin]]} continue
     foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
     }
   }
   set resized 0
-  foreach name [dict keys $drivers] {
-    set inst [$block findInst $name]
+  foreach inst [dict keys $drivers] {
+    set name [$inst getName]
     # The tree's own buffers drive more than the ECO's capacitance limit by design.
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
