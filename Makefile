@@ -39,7 +39,8 @@ INPUTS_pdn := flow/pdn.tcl $(wildcard flow/$(LEVEL).pdn.tcl) "$(CFG):POWER GRID"
 INPUTS_place := $(wildcard flow/$(LEVEL).rc.tcl) flow/place.tcl flow/fence_members.tcl flow/$(LEVEL).place.tcl flow/scan_chains.tcl flow/kit.tcl $(SDC) $(CFG):SCAN $(CFG):PLACEMENT
 INPUTS_cts := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/cts.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/clock_branches.tcl flow/sram_leaves.tcl flow/$(LEVEL).cts.tcl flow/kit.tcl $(SDC) "$(CFG):CLOCK TREE AND REPAIR"
 INPUTS_route := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/route.tcl $(wildcard flow/$(LEVEL).route.tcl) flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ROUTING
-INPUTS_eco := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/eco.tcl $(wildcard flow/$(LEVEL).eco.tcl flow/$(LEVEL).changes.tcl flow/$(LEVEL).clock_procs.tcl flow/$(LEVEL).eco_routed.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ECO
+INPUTS_eco := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/eco.tcl $(wildcard flow/$(LEVEL).eco.tcl flow/$(LEVEL).changes.tcl flow/$(LEVEL).clock_procs.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ECO
+INPUTS_routed := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl flow/$(LEVEL).eco_routed.tcl flow/$(LEVEL).changes.tcl flow/$(LEVEL).clock_procs.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ECO
 INPUTS_final := flow/final.tcl flow/stream.py flow/feed_points.tcl flow/kit.tcl $(SDC) $(CFG):FINISHING
 INPUTS_views := flow/abstract.tcl flow/kit.tcl $(SDC)
 
@@ -66,15 +67,26 @@ $(BUILD)/route.odb: $(BUILD)/cts.odb $(STAMP)/route.sum
 	$(OPENROAD) flow/route.tcl -log $(BUILD)/logs/route.log
 
 # Last fixes on the routed database, as an ECO. A level with a repair on the routed database runs
-# it in sessions of its own on the ECO's result, routed_passes of them (its settings).
+# it in sessions of its own on the ECO's result, routed_passes of them (its settings), each a stage
+# of its own on the one before, so that a change to that repair redoes its passes and not the ECO.
 ROUTED_PASSES := $(if $(wildcard flow/$(LEVEL).eco_routed.tcl),$(shell awk '$$1 == "set" && $$2 == "routed_passes" {print $$3}' $(CFG)))
+ifeq ($(ROUTED_PASSES),)
 $(BUILD)/eco.odb: $(BUILD)/route.odb $(STAMP)/eco.sum
 	$(OPENROAD) flow/eco.tcl -log $(BUILD)/logs/eco.log
-	$(if $(ROUTED_PASSES),mv $(BUILD)/eco.odb $(BUILD)/eco_first.odb)
-	$(if $(ROUTED_PASSES),for pass in $$(seq 1 $(ROUTED_PASSES)); do \
-	  ROUTED_PASS=$$pass openroad -threads $(ROUTED_THREADS) -exit -no_init flow/$(LEVEL).eco_routed.tcl -log $(BUILD)/logs/eco_routed$$pass.log || exit 1; \
-	done)
-	$(if $(ROUTED_PASSES),cp $(BUILD)/eco_pass$(ROUTED_PASSES).odb $(BUILD)/eco.odb)
+else
+$(BUILD)/eco_first.odb: $(BUILD)/route.odb $(STAMP)/eco.sum
+	$(OPENROAD) flow/eco.tcl -log $(BUILD)/logs/eco.log
+	mv $(BUILD)/eco.odb $@
+
+define routed_pass
+$(BUILD)/eco_pass$(1).odb: $(2) $(STAMP)/routed.sum
+	ROUTED_PASS=$(1) openroad -threads $(ROUTED_THREADS) -exit -no_init flow/$(LEVEL).eco_routed.tcl -log $(BUILD)/logs/eco_routed$(1).log
+endef
+$(foreach pass,$(shell seq 1 $(ROUTED_PASSES)),$(eval $(call routed_pass,$(pass),$(BUILD)/$(if $(filter 1,$(pass)),eco_first,eco_pass$(shell expr $(pass) - 1)).odb)))
+
+$(BUILD)/eco.odb: $(BUILD)/eco_pass$(ROUTED_PASSES).odb
+	cp $< $@
+endif
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMP)/final.sum
 	$(OPENROAD) flow/final.tcl -log $(BUILD)/logs/final.log

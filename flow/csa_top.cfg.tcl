@@ -125,10 +125,12 @@ set routed_macro_capacitance_limit 0.0576
 set routed_block_slew_limit 2.25
 set routed_weak_stage 0.5
 set routed_setup_margin 0.15
-# The repair on the routed database runs five times: each later pass mends the nets that the
+# The repair on the routed database runs eight times: each later pass mends the nets that the
 # route before it lengthened (flow/csa_top.eco_routed.tcl, PASSES); the fifth gives diodes to the
-# six antenna nets of the fourth's own changes, with 22 cells sized or added.
-set routed_passes 5
+# six antenna nets of the fourth's own changes, with 22 cells sized or added. The sixth mends the
+# clock pins' slew and the seventh delays the receive chains' scan outputs (below); the seventh
+# and eighth repair the timing that those change.
+set routed_passes 8
 # The fourth pass's limits: the cells' slow slew limit (ns), and the hold slack (ns) and
 # launch-to-capture clock spread (ns) at fast under and over which a register pair gets a delay
 # cell.
@@ -146,6 +148,22 @@ set routed_antenna_rounds 0
 set routed_leaf_reach 600.0
 set routed_port_skew_aim 0.25e-9
 set routed_port_skew_pad 0.1e-9
+# From the sixth pass on, clock pins over routed_clock_slew_limit ns of slew at slow on the flow's
+# extraction (sign-off's limit, 150 ps, is at typical) move behind a buffer at the centroid of
+# their group, the pins of one net within routed_clock_pin_reach um of each other; the net that the
+# buffer joins keeps its wire where routed_clock_pin_keep_wires is 1. On top run 14's layout the
+# sixth pass buffered 27 groups, and on the nominal extraction the worst clock pin then read
+# 0.112 ns at typical (0.465 ns before). Of the 7,780 clock pins, 2,682 moved by more than 20 ps
+# with the wires kept, and 3,198 with those nets routed afresh, where hold at typical read 0.033
+# against 0.045 ns.
+set routed_clock_pin_pass 6
+set routed_clock_slew_limit 0.15
+set routed_clock_pin_reach 150.0
+set routed_clock_pin_keep_wires 1
+# The seventh pass puts two delay cells ahead of each receive chain's scan output
+# (flow/csa_top.eco_routed.tcl, RECEIVE CHAIN OUTPUTS).
+set routed_output_delay_pass 7
+set routed_delayed_outputs {scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39]}
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

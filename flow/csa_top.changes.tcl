@@ -95,7 +95,7 @@ proc unroute_changes {locations changed} {
       && [dict get $locations $inst] eq [$inst getLocation]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $::kept_wires $net]} continue
       dict set touched $net 1
     }
   }
@@ -427,4 +427,87 @@ proc pad_skewed_holds {master margin skew setup_room} {
     incr count
   }
   return $count
+}
+
+# Clock pins over LIMIT ns of slew, which the tree leaves far from their driver on the flow's
+# extraction (registers and clock gates on its trunk nets, or a leaf's sinks far from their
+# buffer), move behind a sg13g2_buf_8 at the centroid of their group: the pins of one net that lie
+# within REACH um of each other form a group. Where KEEP is 1, the net that the buffer's input
+# joins keeps its wire, which the detailed route then mends at the changed pin, so that the rest
+# of the net, a trunk for other branches, keeps its route. Returns the number of buffers.
+proc buffer_clock_pins {limit reach keep} {
+  set by_net {}
+  foreach pin [get_pins */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    dict lappend by_net $net $iterm
+  }
+  set buffers 0
+  dict for {net iterms} $by_net {
+    set index 0
+    foreach group [gap_groups $iterms $reach] {
+      set name [$net getName]_pin_buffer$index
+      while {[$::block findInst $name] ne "NULL"} {
+        incr index
+        set name [$net getName]_pin_buffer$index
+      }
+      set buffer [place_cell sg13g2_buf_8 $name [centroid $group]]
+      set part [odb::dbNet_create $::block [$net getName]_pin$index]
+      $part setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $part
+      move_pins $group $part
+      puts "eco routed: [$net getName]: [llength $group] clock pins behind $name"
+      if {$keep} {
+        dict set ::kept_wires $net 1
+      }
+      incr index
+      incr buffers
+    }
+  }
+  return $buffers
+}
+
+# Each output port in PORTS takes COUNT cells of MASTER between its driver and the port, the last
+# one beside the port. Returns the number of cells placed.
+proc delay_output_ports {ports master count} {
+  set placed 0
+  set core [$::block getCoreArea]
+  foreach port_name $ports {
+    set port [$::block findBTerm $port_name]
+    if {$port eq "NULL"} {
+      error "eco routed: no port $port_name"
+    }
+    set port_net [$port getNet]
+    set drivers [lmap iterm [$port_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1} {
+      error "eco routed: $port_name has [llength $drivers] drivers"
+    }
+    set box [$port getBBox]
+    set location [list [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}] \
+      [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+    set prefix [string map {[ _ ] _} $port_name]_delay
+    set net [odb::dbNet_create $::block ${prefix}ed0]
+    set driver [lindex $drivers 0]
+    set held_net [$port_net isDoNotTouch]
+    $port_net setDoNotTouch 0
+    $driver disconnect
+    $driver connect $net
+    for {set index 0} {$index < $count} {incr index} {
+      set cell [place_cell $master $prefix$index $location]
+      [$cell findITerm A] connect $net
+      if {$index == $count - 1} {
+        set net $port_net
+      } else {
+        set net [odb::dbNet_create $::block ${prefix}ed[expr {$index + 1}]]
+      }
+      [$cell findITerm X] connect $net
+      incr placed
+    }
+    $port_net setDoNotTouch $held_net
+  }
+  return $placed
 }

@@ -40,6 +40,7 @@ source flow/csa_top.legalize.tcl
 source flow/csa_top.rc.tcl
 source flow/csa_top.changes.tcl
 source flow/clock_branches.tcl
+source flow/csa_top.clock_procs.tcl
 set ::clock_tree_built 1
 source flow/repair_sdc.tcl
 read_sdc $repair_sdc
@@ -101,6 +102,32 @@ foreach pin_name [lsort -unique $antenna_pins] {
 }
 puts "eco routed: pass $pass, [llength [lsort -unique $antenna_pins]] antenna diodes on the input database"
 
+# CLOCK PIN SLEW
+# Top run 14 failed the clock slew at typical on 19 clock pins (457.6 ps against 150 ps at
+# slot_flag_back[1]), registers and clock gates that the tree left on its trunk nets up to
+# 1,446 um from their buffer, and a gated leaf whose seven registers sat 750 um from theirs. From
+# routed_clock_pin_pass on, each such pin moves behind a buffer at its group's centroid
+# (flow/csa_top.changes.tcl). The tenth pass's try, a buffer beside each register whose trunk net
+# was then routed afresh, moved the branches below that net; here the trunk keeps its wire and the
+# detailed route mends it at the changed pin. The later passes repair the timing that the moved
+# clocks change.
+set ::kept_wires {}
+if {$pass >= $routed_clock_pin_pass} {
+  puts "eco routed: [buffer_clock_pins $routed_clock_slew_limit $routed_clock_pin_reach $routed_clock_pin_keep_wires] clock pin buffers"
+}
+
+# RECEIVE CHAIN OUTPUTS
+# In shift a receive chain's scan output counts from its receive clock's mean arrival. In the flat
+# netlist that is the mean of the partition's receive flops, later than the chain's last flop, and
+# on top run 14's layout scan_out[38] and scan_out[39] missed hold there by 0.109 ns at fast (flat
+# timing), where the top's own sign-off, which reads the partition's views, kept 1.27 ns. In
+# routed_output_delay_pass, each of the eight receive chains' outputs passes two delay cells
+# beside its port (about 0.47 ns at fast, as at the core reset input); their func setup kept
+# 3.44 ns at slow in top run 14.
+if {$pass == $routed_output_delay_pass} {
+  puts "eco routed: [delay_output_ports $routed_delayed_outputs sg13g2_dlygate4sd3_1 2] delay cells at the receive chains' scan outputs"
+}
+
 # The clock, link and reset changes are the first pass's.
 if {$pass == 1} {
 
@@ -123,7 +150,6 @@ if {$pass == 1} {
   set balance_tolerance 0.08e-9
   set pad_step 0.0
   set root_net [[$block findBTerm core_clk] getNet]
-  source flow/csa_top.clock_procs.tcl
   report_spread "extraction"
   set cut [cut_long_leaves $routed_leaf_reach]
   set latencies [register_latencies]
