@@ -40,7 +40,7 @@ INPUTS_place := $(wildcard flow/$(LEVEL).rc.tcl) flow/place.tcl flow/fence_membe
 INPUTS_cts := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/cts.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/clock_branches.tcl flow/sram_leaves.tcl flow/$(LEVEL).cts.tcl flow/kit.tcl $(SDC) "$(CFG):CLOCK TREE AND REPAIR"
 INPUTS_route := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/route.tcl $(wildcard flow/$(LEVEL).route.tcl) flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ROUTING
 INPUTS_eco := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/eco.tcl $(wildcard flow/$(LEVEL).eco.tcl flow/$(LEVEL).changes.tcl flow/$(LEVEL).clock_procs.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ECO
-INPUTS_routed := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl flow/$(LEVEL).eco_routed.tcl flow/$(LEVEL).changes.tcl flow/$(LEVEL).clock_procs.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ECO
+INPUTS_routed := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl flow/$(LEVEL).eco_routed.tcl flow/$(LEVEL).changes.tcl flow/$(LEVEL).clock_procs.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) "$(CFG):ROUTED REPAIR"
 INPUTS_final := flow/final.tcl flow/stream.py flow/feed_points.tcl flow/kit.tcl $(SDC) $(CFG):FINISHING
 INPUTS_views := flow/abstract.tcl flow/kit.tcl $(SDC)
 

@@ -107,6 +107,7 @@ set antenna_rounds 1
 # global route on the sixth pass, most of it on the unrepaired long nets.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.1
+# ROUTED REPAIR
 # The repair on the routed database (flow/csa_top.eco_routed.tcl), after the ECO's detailed route:
 # margins on the flow's extraction, which read the TX window's hold 0.055 ns better than sign-off
 # in top run 6, and the diode rounds that follow it. The hold margin was 0.05 ns up to top run 9,
@@ -129,8 +130,9 @@ set routed_setup_margin 0.15
 # route before it lengthened (flow/csa_top.eco_routed.tcl, PASSES); the fifth gives diodes to the
 # six antenna nets of the fourth's own changes, with 22 cells sized or added. The sixth mends the
 # clock pins' slew and the seventh delays the receive chains' scan outputs (below); the seventh
-# and eighth repair the timing that those change.
-set routed_passes 8
+# and eighth repair the timing that those change, and the ninth gives a diode to the one antenna
+# net of the eighth's own changes (_00985_, ratio 456 against 200, in top run 15).
+set routed_passes 9
 # The fourth pass's limits: the cells' slow slew limit (ns), and the hold slack (ns) and
 # launch-to-capture clock spread (ns) at fast under and over which a register pair gets a delay
 # cell.
