@@ -72,3 +72,7 @@ final-18,csa_top,final,-0.361,-0.861,0.101,,,,eleventh pass: the fourth pass wit
 signoff-13,csa_top,signoff,0.034,0,0.031,0,,,top run 13 (whole run; DRC with the kit's main rules and LVS pass): setup and hold met in both modes at every corner; no slew or capacitance miss; 6 antenna nets; clock slew 458 ps at 19 pins
 final-19,csa_top,final,-0.360,-0.605,0.101,,,,eleventh pass: the routed repair's fifth pass (13 diodes on the fourth's six antenna nets); -0.047 ns with the func constraints; top run 14's layout; flow extraction
 signoff-14,csa_top,signoff,0.034,0,0.031,0,,,top run 14 (whole run; DRC with the kit's main rules and LVS pass): setup and hold met in both modes at every corner; no slew, capacitance or antenna miss; clock slew 458 ps at 19 pins the only open item
+final-20,csa_top,final,-0.045,-0.045,0.100,,,,twelfth pass: routed-repair passes 6 to 8 (27 clock pin buffers with the trunk nets' wires kept; two delay cells at each receive chain's scan output); top run 15's layout; flow extraction
+signoff-15,csa_top,signoff,0.034,0,0.031,0,,,top run 15 (whole run; DRC with the kit's main rules and LVS pass): clock slew 108 ps (met); 1 antenna net of the eighth pass's own changes; the two clock slew pending rows stale
+final-21,csa_top,final,-0.024,-0.024,0.100,,,,twelfth pass: the ninth routed-repair pass (1 diode); top run 16's layout; flow extraction
+signoff-16,csa_top,signoff,0.034,0,0.031,0,,,top run 16 (whole run; DRC with the kit's main rules and LVS pass): SIGNOFF PASS; register setup +0.338 ns; hold +0.066 ns at fast; clock slew 108 ps

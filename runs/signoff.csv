@@ -32,7 +32,7 @@ csa_top,bench_port3_credit_throttled_us,175
 csa_top,bench_port3_rx_words_per_us,25.15
 csa_top,bench_replay_words_per_kcycle,1000
 csa_top,bench_status_latency_ns,160.28
-csa_top,cell_area_um2,933500
+csa_top,cell_area_um2,936631
 csa_top,core_area_um2,1.21138e+07
 csa_top,die_area_um2,1.22208e+07
 csa_top,excepted_endpoints,1194
@@ -40,8 +40,8 @@ csa_top,exceptions,16
 csa_top,hold_slack_ns,0.030896
 csa_top,max_delays_ns,9
 csa_top,period_ns,9.4118
-csa_top,power_mw,97.0983
+csa_top,power_mw,97.2816
 csa_top,setup_slack_ns,0.033966
 csa_top,synth_cells,28215
 csa_top,timed_endpoints,42235
-csa_top,wire_length_um,4.94826e+06
+csa_top,wire_length_um,4.94987e+06

@@ -9,10 +9,11 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 
 ![Routed partition](runs/csa_port.final.png)
 
-The design is **not signed off**. Both levels have reached their GDS. The partition has a whole
-sign-off run that passes; the top's has one open item left, the clock slew at 19 registers (top
-run 14). The project's own flat timing still misses the flat `core_clk` skew (2.430 ns against
-0.8 ns) and the flat shift hold on two scan outputs (-0.109 ns at fast).
+Both levels give SIGNOFF PASS in a whole run: the partition in partition run 6, the top in top
+run 16. The requirements are not all met: the project's own flat timing misses the flat
+`core_clk` skew (2.472 ns against 0.8 ns), a target that three different balancing attempts have
+missed, and reads -0.024 ns of flat setup on the flow's own extraction, where the top's sign-off
+reads +0.338 ns on the same path (signoff/pending).
 
 - The partition gives SIGNOFF PASS in its sixth whole run (partition run 6), on its rebuild after
   the transmit framer's status fix (stale status words after a status that `hresetn` cuts,
@@ -29,18 +30,23 @@ run 14). The project's own flat timing still misses the flat `core_clk` skew (2.
   each gate that no size mends on a failing path, the later ones mend the nets that the route
   before them lengthened, the third also splits long wires on failing paths, the fourth mends
   pins over 90% of the slew limit and pads register pairs whose clocks part early, and the fifth
-  gives diodes to the fourth's antenna nets. Top run 14, a whole run with DRC (the kit's main
-  rules, as a release applies them over 10,000 cells) and LVS, which pass, meets setup and hold at
-  every corner in both modes (register setup +0.307 ns; -1.037 ns on 31 endpoints in top run 10)
-  and every slew, capacitance and antenna limit. Open is the clock slew at 19 registers that the
-  tree left on its trunk nets (458 ps against 150 ps), in signoff/pending with its figure
-  (runs/csa_top.route.rst, Eleventh pass).
+  gives diodes to the fourth's antenna nets (top run 14: one open item, the clock slew at 19
+  registers that the tree left on its trunk nets, 458 ps against 150 ps). The twelfth pass adds
+  four: the sixth puts those clock pins behind a buffer each group while the trunk nets keep their
+  wires, the seventh puts delay cells at the receive chains' scan outputs (the flat shift hold),
+  and the eighth and ninth repair and give the last diode. Top run 16, a whole run with DRC (the
+  kit's main rules, as a release applies them over 10,000 cells) and LVS, passes every check:
+  clock slew 108 ps at worst, register setup +0.338 ns at slow, hold +0.066 ns at fast
+  (runs/csa_top.route.rst, Twelfth pass).
 
 ![Top rebuilt on the fixed partition](runs/csa_top.final.png)
 
-`make signoff` has not yet been run as one command from a clean checkout. Its steps were run one
-by one on the same build: both levels to GDS, the sign-off runs, and the project's own checks at
-both levels.
+The signed-off layouts were made stage by stage in build folders of their own. `make signoff` was
+started as one command on a clean checkout and had not finished when this was written: its
+partition reached GDS, with a placement that differs slightly from partition run 6's (legalized
+HPWL 749,208.3 um against 749,219.9 um from the same stage inputs; the stage repeats exactly on
+this machine), so its layouts are not the recorded ones and need their own sign-off runs; its top
+was in the ECO stage (runs/csa_top.route.rst, Twelfth pass).
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
@@ -60,7 +66,8 @@ status fix, "partition run 6" the whole run on the partition rebuilt with that f
 the same commit in a run of their own. "Top run 10" is the same groups on that top with the tenth
 pass's routed repair, with LVS in a run of its own and a DRC run stopped unfinished, on the
 same layout. "Top run 11" to "top run 14" are whole runs with `--record` on that top with the
-eleventh pass's routed repair in two, three, four and five passes (runs/csa_top.route.rst,
+eleventh pass's routed repair in two, three, four and five passes, and "top run 15" and "top run
+16" whole runs with `--record` with the twelfth pass's in eight and nine (runs/csa_top.route.rst,
 runs/csa_port.route.rst).
 
 | Target | Requirement | Measured | Run | State |
@@ -74,19 +81,21 @@ runs/csa_port.route.rst).
 | Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 6 | met |
 | Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones, `status_cut` included | partition run 6 | met |
 | `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.491 ns at slow, port skew 0.261 ns | partition run 6 | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.463 ns insertion, 2.430 ns skew at slow, 1.099 ns at fast (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 14's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
-| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.533 ns insertion, 0.427 ns skew at slow | make flat_timing on top run 14's layout | met; the plan's 0.4 ns inside the partition met too |
-| RX data-minus-clock spread | 0.6 ns per port | 0.122 ns at slow (with the receive delay cells) | make flat_timing on top run 14's layout | met |
-| TX window at the top | every bit inside at both corners | link table passes at both corners; sign-off's output setup and hold met in func and shift at every corner | make link_table on top run 14's layout (runs/csa_top.link_table.csv); top run 14 | met |
-| Static IR drop | 1.5% per level | partition 0.92% (VSS), 1.14% (VDD) at 15.85 mW; top 0.35% (VSS), 0.16% (VDD) | partition run 6, top run 14 | met |
-| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 6, top run 14 | met (main rules at the top) |
-| Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations in the route stage, the ECO and each pass of the routed repair of the rebuilt top | runs/csa_top.route.rst; top run 14 (routing) | met |
-| Antennas, top | none | no net over the ratio (6 in top run 13, 23 in top run 10) | top run 14 | met |
-| Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.307 ns at slow, TX outputs' setup +0.034 ns at typical, hold +0.041 ns at fast, TX outputs' hold +0.031 ns at slow; no slew or capacitance miss; clock slew 458 ps at 19 register clock pins against 150 ps (open, Known weaknesses) | top run 14 | met (timing); open (clock slew) |
-| Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones, `status_cut` included | top run 14 | met |
-| Crossings, top | every crossing listed | 14 of 14 | top run 14 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 6; top run 14 | met |
-| Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches; top bench 99.65% lines, 99.69% branches | partition run 6; top run 14 | met |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.505 ns insertion, 2.472 ns skew at slow, 1.080 ns at fast (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 16's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.533 ns insertion, 0.427 ns skew at slow | make flat_timing on top run 16's layout | met; the plan's 0.4 ns inside the partition met too |
+| RX data-minus-clock spread | 0.6 ns per port | 0.122 ns at slow (with the receive delay cells) | make flat_timing on top run 16's layout | met |
+| TX window at the top | every bit inside at both corners | link table passes at both corners; sign-off's output setup and hold met in func and shift at every corner | make link_table on top run 16's layout (runs/csa_top.link_table.csv); top run 16 | met |
+| Static IR drop | 1.5% per level | partition 0.92% (VSS), 1.14% (VDD) at 15.85 mW; top 0.35% (VSS), 0.16% (VDD) | partition run 6, top run 16 | met |
+| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 6, top run 16 | met (main rules at the top) |
+| Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations in the route stage, the ECO and each pass of the routed repair of the rebuilt top | runs/csa_top.route.rst; top run 16 (routing) | met |
+| Antennas, top | none | no net over the ratio (1 in top run 15, 6 in top run 13, 23 in top run 10) | top run 16 | met |
+| Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.338 ns at slow, TX outputs' setup +0.034 ns at typical, hold +0.066 ns at fast, TX outputs' hold +0.031 ns at slow; no slew or capacitance miss | top run 16 | met |
+| Clock slew, top | 150 ps at typical | 108.44 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14) | top run 16 | met |
+| Flat setup and hold | no negative slack | hold met in both modes at both corners (shift hold at fast +0.041 ns; -0.109 ns on two receive-chain scan outputs in top run 14); setup -0.024 ns at slow on the flow's own extraction, on the path that the top's sign-off reads at +0.338 ns | make flat_timing on top run 16's layout | open (setup, on the flow's extraction) |
+| Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones, `status_cut` included | top run 16 | met |
+| Crossings, top | every crossing listed | 14 of 14 | top run 16 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 6; top run 16 | met |
+| Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches; top bench 99.65% lines, 99.69% branches | partition run 6; top run 16 | met |
 | Utilization | 54% partition, 50% top, at synthesis | partition 54.8%, top 50.2% | make utilization (partition on run 6's layout, top rebuilt on it) | met |
 
 ## Known weaknesses
@@ -103,13 +112,19 @@ test that fails on them.
   routed repair pads only the early port registers and sets the partitions' clock pins against
   the top's mean. The next attempt is a trunk of its own in the channels and over the blocked
   areas on TopMetal1 and Metal5, routed ahead of the signal nets and held. Setup and hold are met
-  only after five passes of repair on the routed database, the fourth and fifth of which pad 52
-  register pairs whose capture clock comes over 0.5 ns after the launch (top run 14).
+  only after nine passes of repair on the routed database, which pad 83 register pairs whose
+  capture clock comes over 0.5 ns after the launch (top run 16).
 - The tree stage cuts a wide register leaf into groups of equal count, not at the gaps between
-  its sinks, and leaves some registers on its trunk nets. The routed repair cuts leaves wider than
-  600 um at their gaps afterwards; 19 clock pins still read over 150 ps of slew at typical (top
-  run 14). A buffer beside each such register in the routed repair rerouted the trunk nets it
-  joined and was dropped.
+  its sinks, and leaves some registers and clock gates on its trunk nets, up to 1,446 um from their
+  buffer. The routed repair mends both afterwards: it cuts leaves wider than 600 um at their gaps,
+  and its sixth pass puts each clock pin over 0.15 ns of slew at slow behind a buffer while the
+  trunk net keeps its wire (108 ps at worst at typical in top run 16, 458 ps in top run 14). The
+  registers behind those 27 buffers come a buffer later, which the same pass's hold steps met.
+- The signed-off layouts do not come from one `make signoff` on a clean checkout. On this machine
+  the partition's placement stage, from the same inputs, legalizes slightly differently from
+  partition run 6's (749,208.3 against 749,219.9 um of HPWL) and repeats that exactly, so the
+  rebuilt layouts are new ones that need their own sign-off runs; that rebuild was unfinished when
+  this was written. Its partition ECO stopped on a driver name with brackets, now mended.
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
   constraints are among its stage inputs, so a change to the shift constraints alone does not redo
   that copy.
@@ -119,12 +134,16 @@ test that fails on them.
   Each pass's route takes some nets that it did not change onto longer routes, which the next
   pass mends as far as it can and its own route can repeat: the first pass took `_14589_` from
   0.243 to 0.661 pF, which the fourth pass put behind a buffer. Each pass is judged on the flow's
-  extraction, which read register setup 0.354 ns worse than sign-off's on top run 14's layout.
+  extraction, which read register setup 0.362 ns worse than sign-off's on top run 16's layout.
 - The routed repair runs no diode round after a pass's own route: that detailed route stalled for
   30 to 50 minutes in one worker on the guide tiles iteration, twice. Each pass puts diodes on its
   input database's antenna pins ahead of its route instead, so the antenna nets of the last pass's
-  own changes would stay; the fifth pass changes few enough cells (22) that none was left in top
-  run 14 (6 after the fourth pass in top run 13).
+  own changes would stay: 6 after the fourth pass (top run 13), 22 after the sixth and one after
+  the eighth (top run 15). The ninth pass changes 2 cells, and none was left in top run 16.
+- The flat timing reads the flow's own extraction (the hand-off views' SPEF), which read register
+  setup about 0.35 ns worse than sign-off's at slow: on top run 16's layout flat setup reads
+  -0.024 ns where the top's sign-off reads +0.338 ns, on paths whose launch and capture clocks
+  part by over 1.5 ns (the tree's skew above).
 - The top's DRC runs the kit's main rules only, as a release applies them over 10,000 cells
   (`decks.extra_rules = false`): the extra decks, which run flat on a layout that now holds the
   partitions' and SRAMs' own layouts, took hours (the latch-up deck over 52 minutes alone on a
@@ -147,7 +166,7 @@ test that fails on them.
 - The TX outputs' hold at slow is met by a weaker last data buffer, set in the routed repair, with
   a few picoseconds either way between the window's two ends. In shift they are timed against the
   top's mean arrival, which the routed repair sets against the partitions' clock pins on the
-  extraction (met in top runs 11 to 14; -0.173 ns at fast in top run 10).
+  extraction (met in top runs 11 to 16; -0.173 ns at fast in top run 10).
 - The TX window at the partition pin leaves a few tens of picoseconds once 5% derate falls on both
   arcs. The forwarded clock's delay cell and the sizes of late data flops are set by the ECO
   stage on extracted arcs, and a rebuild that moves the TX cluster can need the ECO's choice
