@@ -12,8 +12,8 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 Both levels give SIGNOFF PASS in a whole run: the partition in partition run 6, the top in top
 run 16. The requirements are not all met: the project's own flat timing misses the flat
 `core_clk` skew (2.472 ns against 0.8 ns), a target that three different balancing attempts have
-missed, and reads -0.024 ns of flat setup on the flow's own extraction, where the top's sign-off
-reads +0.338 ns on the same path (signoff/pending).
+missed. Flat setup reads -0.024 ns on the flow's own extraction and +0.104 ns on sign-off's
+(signoff/pending).
 
 - The partition gives SIGNOFF PASS in its sixth whole run (partition run 6), on its rebuild after
   the transmit framer's status fix (stale status words after a status that `hresetn` cuts,
@@ -91,7 +91,7 @@ runs/csa_port.route.rst).
 | Antennas, top | none | no net over the ratio (1 in top run 15, 6 in top run 13, 23 in top run 10) | top run 16 | met |
 | Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.338 ns at slow, TX outputs' setup +0.034 ns at typical, hold +0.066 ns at fast, TX outputs' hold +0.031 ns at slow; no slew or capacitance miss | top run 16 | met |
 | Clock slew, top | 150 ps at typical | 108.44 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14) | top run 16 | met |
-| Flat setup and hold | no negative slack | hold met in both modes at both corners (shift hold at fast +0.041 ns; -0.109 ns on two receive-chain scan outputs in top run 14); setup -0.024 ns at slow on the flow's own extraction, on the path that the top's sign-off reads at +0.338 ns | make flat_timing on top run 16's layout | open (setup, on the flow's extraction) |
+| Flat setup and hold | no negative slack | on sign-off's extraction setup +0.104 ns at slow, hold +0.009 ns at fast; on the flow's own, setup -0.024 ns at slow (the path that the top's sign-off reads at +0.338 ns) and shift hold +0.041 ns at fast (-0.109 ns on two receive-chain scan outputs in top run 14) | make flat_timing on top run 16's layout, on both extractions (runs/flat_timing.txt) | met on sign-off's extraction; open on the flow's |
 | Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones, `status_cut` included | top run 16 | met |
 | Crossings, top | every crossing listed | 14 of 14 | top run 16 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 6; top run 16 | met |
@@ -140,10 +140,11 @@ test that fails on them.
   input database's antenna pins ahead of its route instead, so the antenna nets of the last pass's
   own changes would stay: 6 after the fourth pass (top run 13), 22 after the sixth and one after
   the eighth (top run 15). The ninth pass changes 2 cells, and none was left in top run 16.
-- The flat timing reads the flow's own extraction (the hand-off views' SPEF), which read register
-  setup about 0.35 ns worse than sign-off's at slow: on top run 16's layout flat setup reads
-  -0.024 ns where the top's sign-off reads +0.338 ns, on paths whose launch and capture clocks
-  part by over 1.5 ns (the tree's skew above).
+- The flat timing reads the flow's own extraction (the hand-off views' SPEF) unless TOP_VIEWS and
+  PORT_VIEWS point it elsewhere. That extraction read register setup about 0.35 ns worse than
+  sign-off's at slow: on top run 16's layout flat setup reads -0.024 ns on it and +0.104 ns on
+  sign-off's, on a path whose launch clock comes 1.56 ns after its capture clock (the tree's skew
+  above). Flat hold at fast on sign-off's extraction is +0.009 ns.
 - The top's DRC runs the kit's main rules only, as a release applies them over 10,000 cells
   (`decks.extra_rules = false`): the extra decks, which run flat on a layout that now holds the
   partitions' and SRAMs' own layouts, took hours (the latch-up deck over 52 minutes alone on a
