@@ -46,7 +46,8 @@ started as one command on a clean checkout and had not finished when this was wr
 partition reached GDS, with a placement that differs slightly from partition run 6's (legalized
 HPWL 749,208.3 um against 749,219.9 um from the same stage inputs; the stage repeats exactly on
 this machine), so its layouts are not the recorded ones and need their own sign-off runs; its top
-was in the ECO stage (runs/csa_top.route.rst, Twelfth pass).
+reached the third of its nine routed-repair passes, whose detailed route stalled in one worker
+(runs/csa_top.route.rst, Twelfth pass).
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
