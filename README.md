@@ -34,8 +34,9 @@ missed. Flat setup reads -0.024 ns on the flow's own extraction and +0.104 ns on
   registers that the tree left on its trunk nets, 458 ps against 150 ps). The twelfth pass adds
   four: the sixth puts those clock pins behind one buffer for each group of them, while the trunk
   nets keep their wires, the seventh puts delay cells at the receive chains' scan outputs (the flat
-  shift hold), and the eighth and ninth repair and give the last diode. Top run 16, a whole run with DRC (the
-  kit's main rules, as a release applies them over 10,000 cells) and LVS, passes every check:
+  shift hold), and the eighth and ninth repair and give the last diode. Top run 16, a whole run
+  with DRC (the kit's main rules, as a release applies them over 10,000 cells) and LVS, passes
+  every check:
   clock slew 108 ps at worst, register setup +0.338 ns at slow, hold +0.066 ns at fast
   (runs/csa_top.route.rst, Twelfth pass).
 
