@@ -36,9 +36,8 @@ missed. Flat setup reads -0.024 ns on the flow's own extraction and +0.104 ns on
   nets keep their wires, the seventh puts delay cells at the receive chains' scan outputs (the flat
   shift hold), and the eighth and ninth repair and give the last diode. Top run 16, a whole run
   with DRC (the kit's main rules, as a release applies them over 10,000 cells) and LVS, passes
-  every check:
-  clock slew 108 ps at worst, register setup +0.338 ns at slow, hold +0.066 ns at fast
-  (runs/csa_top.route.rst, Twelfth pass).
+  every check: clock slew 108 ps at worst, register setup +0.338 ns at slow, hold +0.066 ns at
+  fast (runs/csa_top.route.rst, Twelfth pass).
 
 ![Top rebuilt on the fixed partition](runs/csa_top.final.png)
 
