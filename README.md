@@ -142,8 +142,8 @@ test that fails on them.
   own changes would stay: 6 after the fourth pass (top run 13), 22 after the sixth and one after
   the eighth (top run 15). The ninth pass changes 2 cells, and none was left in top run 16.
   The same kind of stall met a pass's own route once: the clean rebuild's third pass sat in its
-  second detailed-routing iteration at 81 violations for over half an hour; the cause was not
-  found.
+  second detailed-routing iteration at 81 violations for 57 minutes and was stopped; gdb found it
+  in one worker's rule-checker set-up, and the cause was not found further.
 - The flat timing reads the flow's own extraction (the hand-off views' SPEF) unless TOP_VIEWS and
   PORT_VIEWS point it elsewhere. That extraction read register setup about 0.35 ns worse than
   sign-off's at slow: on top run 16's layout flat setup reads -0.024 ns on it and +0.104 ns on
