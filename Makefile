@@ -1,10 +1,10 @@
 LEVEL ?= csa_port
 BUILD := build/$(LEVEL)
 # The thread counts are pinned: detailed routing's result depends on them, and a stage repeats
-# exactly only at the count that it was recorded with. The repair passes on the routed database
-# run at 4, every other stage at 8.
+# exactly only at the count that it was recorded with. Every stage runs at 8; the repair passes on
+# the routed database ran at 4 up to top run 16.
 THREADS := 8
-ROUTED_THREADS := 4
+ROUTED_THREADS := 8
 OPENROAD := openroad -threads $(THREADS) -exit -no_init
 RTL_csa_port := $(wildcard rtl/common/*.v rtl/port/*.v)
 RTL_csa_top := $(wildcard rtl/*/*.v)

@@ -115,8 +115,9 @@ set eco_hold_margin 0.1
 # at +0.022 ns. On the seventh pass's ECO database the detailed route of a diode round here spent
 # 30 to 50 minutes in one worker on its guide tiles iteration (97 violations left in the one case
 # that printed them), and was stopped both times, while the repair's own route of 527 nets took 6
-# minutes. No round runs after that route until that is understood; the gate pins that break the
-# rule on the ECO's database get their diodes ahead of it instead.
+# minutes. No round runs after that route; the gate pins that break the rule on the ECO's database
+# get their diodes ahead of it instead. The stall was later traced to those workers' length
+# (flow/csa_top.eco_routed.tcl, GUIDE PIECES).
 set routed_capacitance_limit 0.25
 # SRAM outputs are buffered over 90% of their 64 fF limit, and partition outputs whose net reaches a
 # pin over 90% of the 2.507 ns slew limit: sign-off's extraction read such nets up to 3% over where
@@ -166,6 +167,10 @@ set routed_clock_pin_keep_wires 1
 # (flow/csa_top.eco_routed.tcl, RECEIVE CHAIN OUTPUTS).
 set routed_output_delay_pass 7
 set routed_delayed_outputs {scan_out[32] scan_out[33] scan_out[34] scan_out[35] scan_out[36] scan_out[37] scan_out[38] scan_out[39]}
+# Signal guides longer than this (um) go into each detailed route as pieces of this length, so
+# that the router's guide-tiles workers stay short (flow/csa_top.eco_routed.tcl, GUIDE PIECES):
+# ten gcells, against the seven of the router's own workers.
+set routed_guide_piece 72.0
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -351,10 +351,100 @@ set changed [changed_cells $before]
 puts "eco routed: [dict size $changed] cells added or resized"
 legalize_changed $changed
 
+# GUIDE PIECES
+# Once no more than 100 violations are left after its third iteration, the detailed router repairs
+# the rest in its guide-tiles flow: one worker over each global-route guide that meets a violation,
+# merged with the guides of the same direction that it overlaps. A guide runs the whole length of
+# a straight global route. On the third pass of a rebuild from a clean checkout, 81 violations
+# were left (62 shorts, 19 spacing misses), and their nets' guides ran up to 1,281.6 um along the
+# rows, between y = 1,051 and 1,137 um. A worker over them holds a long stretch of each supply
+# rail, and its rule checker's set-up (FlexGCWorker initNet_pins_polygonCorners_helper) had not
+# ended after 57 minutes; a second run on the same database stopped at the same place. Each signal
+# guide longer than routed_guide_piece um therefore goes into the detailed route as pieces of that
+# length, which overlap by one gcell, and is put back afterwards, since the next session's global
+# route reads the guides. On that database the pieces changed the routes a little (1,298, 103 and
+# 77 violations after the first three iterations, against 1,300, 105 and 81), and the guide-tiles
+# iteration then took 9 seconds; the route ended clean after its sixth iteration.
+proc split_guides {piece_um} {
+  set block [ord::get_db_block]
+  set piece [expr {round($piece_um * [$block getDefUnits])}]
+  set saved {}
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set guides [$net getGuides]
+    set long 0
+    foreach guide $guides {
+      set box [$guide getBox]
+      if {[$guide getViaLayer] in [list NULL [$guide getLayer]] && max([$box dx], [$box dy]) > $piece} {
+        set long 1
+        break
+      }
+    }
+    if {!$long} {
+      continue
+    }
+    set originals {}
+    foreach guide $guides {
+      set box [$guide getBox]
+      lappend originals [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+      odb::dbGuide_destroy $guide
+    }
+    lappend saved $net $originals
+    foreach original $originals {
+      lassign $original layer via x0 y0 x1 y1 congested jumper term
+      set boxes [list [list $x0 $y0 $x1 $y1]]
+      if {$via in [list NULL $layer]} {
+        if {$x1 - $x0 > $piece && $x1 - $x0 >= $y1 - $y0} {
+          set gcell [expr {$y1 - $y0}]
+          set boxes {}
+          for {set x $x0} {$x < $x1 - $gcell} {incr x $piece} {
+            lappend boxes [list $x $y0 [expr {min($x + $piece + $gcell, $x1)}] $y1]
+          }
+          incr split
+        } elseif {$y1 - $y0 > $piece && $y1 - $y0 > $x1 - $x0} {
+          set gcell [expr {$x1 - $x0}]
+          set boxes {}
+          for {set y $y0} {$y < $y1 - $gcell} {incr y $piece} {
+            lappend boxes [list $x0 $y $x1 [expr {min($y + $piece + $gcell, $y1)}]]
+          }
+          incr split
+        }
+      }
+      foreach box $boxes {
+        set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect {*}$box] $congested]
+        $guide setIsJumper $jumper
+        $guide setIsConnectedToTerm $term
+      }
+    }
+  }
+  puts "eco routed: $split guides over $piece_um um on [expr {[llength $saved] / 2}] nets cut into pieces"
+  return $saved
+}
+
+proc restore_guides {saved} {
+  foreach {net originals} $saved {
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach original $originals {
+      lassign $original layer via x0 y0 x1 y1 congested jumper term
+      set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+  }
+}
+
 # Every net of a changed or moved cell is routed again.
 puts "eco routed: [unroute_changes $locations $changed] nets routed again"
 global_route -end_incremental
+set saved_guides [split_guides $routed_guide_piece]
 detailed_route -output_drc $build/reports/eco_routed${pass}_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
+restore_guides $saved_guides
 write_db $build/eco_routed${pass}_repaired.odb
 
 # ANTENNA DIODES
@@ -398,7 +488,9 @@ for {set round 1} {$round <= $routed_antenna_rounds} {incr round} {
   legalize_changed $diodes
   puts "eco routed: [unroute_changes $locations $diodes] nets routed again"
   global_route -end_incremental
+  set saved_guides [split_guides $routed_guide_piece]
   detailed_route -output_drc $build/reports/eco_routed_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
+  restore_guides $saved_guides
 }
 check_antennas -report_file $build/reports/antenna.rpt
 
