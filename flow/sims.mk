@@ -4,10 +4,15 @@ NETLIST ?= build/$(LEVEL)/views/$(LEVEL).v $(if $(filter csa_top,$(LEVEL)),build
 CHAINS ?= build/$(LEVEL)/scan_chains.txt
 SIM_DIR ?= build/$(LEVEL)
 
-.PHONY: fourstate scan_shift
+.PHONY: fourstate scan_shift antenna_strict
 
 fourstate:
 	tests/fourstate.sh --work $(SIM_DIR)/fourstate $(LEVEL)
 
 scan_shift:
 	tests/scan_shift.sh --work $(SIM_DIR)/scan_shift $(LEVEL) $(CHAINS) $(NETLIST)
+
+# The kit's antenna rules, with a driver counted only on the layers that join it (runs 30 minutes
+# at the top).
+antenna_strict:
+	tests/antenna_strict.sh --work $(SIM_DIR)/antenna $(LEVEL)

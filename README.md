@@ -207,8 +207,8 @@ rumur.
 | `make check` | the test command of every landing (CI): bench, coverage and mutants at both levels, the partition through global placement with its checks, early constraint runs |
 | `make synth floorplan pdn place cts route eco final LEVEL=csa_port` | flow stages with a database each, redone when the content of their inputs changes; `LEVEL=csa_top` for the top |
 | `make views LEVEL=csa_port` | the partition's hand-off views in build/csa_port/views |
-| `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks (four-state and scan shift simulations, flat timing, link table, utilization) |
-| `make fourstate scan_shift flat_timing link_table utilization LEVEL=...` | the project's own checks one at a time |
+| `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks (four-state and scan shift simulations, the strict antenna check, flat timing, link table, utilization) |
+| `make fourstate scan_shift antenna_strict flat_timing link_table utilization LEVEL=...` | the project's own checks one at a time |
 | `make model` | the two Murphi models (outside CI) |
 | `signoff run signoff/csa_top.toml` | sign-off of a level |
 
