@@ -20,6 +20,7 @@ counts = collections.Counter()
 gates = {}
 for item in items.iter("item"):
     category = item.findtext("category", "").strip("'")
+    cell = item.findtext("cell", "")
     counts[category] += 1
     if not category.startswith("Ant.b_"):
         continue
@@ -37,16 +38,16 @@ for item in items.iter("item"):
         print(f"antenna_strict {level}: FAIL (an item without a gate polygon in {category})")
         sys.exit(1)
     total = max(value for name, value in values.items() if name.startswith("sum_"))
-    key = (round(box[0] / 20), round(box[1] / 20), round(total, 3))
-    gates.setdefault(key, (box, total, values))
+    key = (cell, round(box[0] / 20), round(box[1] / 20), round(total, 3))
+    gates.setdefault(key, (cell, box, total, values))
 
 # SUMMARY
 for category, count in sorted(counts.items()):
     print(f"{category:20s} {count:5d} items")
-for box, total, values in sorted(gates.values(), key=lambda gate: -gate[1]):
+for cell, box, total, values in sorted(gates.values(), key=lambda gate: -gate[2]):
     layers = ", ".join(f"{name[:-6]} {value:.1f}" for name, value in sorted(values.items())
                        if name.endswith("_ratio") and value >= 1.0)
-    print(f"gate at ({box[0]:.2f}, {box[1]:.2f}) um: cumulative ratio {total:.1f} ({layers})")
+    print(f"gate in {cell} at ({box[0]:.2f}, {box[1]:.2f}) um: cumulative ratio {total:.1f} ({layers})")
 if counts:
     print(f"antenna_strict {level}: FAIL ({sum(counts.values())} items, {len(gates)} gates over the cumulative limit)")
     sys.exit(1)
