@@ -1568,6 +1568,42 @@ module csa_tb;
     links[0].hold_lrr = 1'b0;
     wait_links_up(20000);
 
+    // LINK_RESET WHILE LRR ARRIVES
+    // LRR ends LR_TX only after LR has been sent for eight core cycles, so at least two LR
+    // words go out each time. Before each round rx_clk of port 2 is held low for one more half
+    // period, which moves the arriving LRR words by about a core cycle against the port's own
+    // word boundary, and each write lands on a random core cycle.
+    links[2].hold_lrr = 1'b1;
+    lr_before = links[2].lr_seen;
+    write_timed(port_register(2, PORT_CTRL), 32'h0400_0301);
+    wait_lr_seen(2, lr_before, 5000);
+    #1000;
+    for (int round = 0; round < 4; round++) begin
+      if (round > 0) begin
+        @(negedge rx_clk[2]);
+        rx_run[2] = 1'b0;
+        #(RX_PERIOD * (round + 0.5) / 2.0);
+        rx_run[2] = 1'b1;
+      end
+      push_raw(2, WORD_LRR, 4'b1000, 300);
+      #600;
+      for (int i = 0; i < 12; i++) begin
+        repeat ($urandom_range(15))
+          @(posedge hclk);
+        lr_before = links[2].lr_seen;
+        ahb.write(port_register(2, PORT_CTRL), 32'h0400_0301);
+        #400;
+        if (links[2].lr_seen - lr_before < 2)
+          board.fail($sformatf("port 2 sent %0d LR after LINK_RESET with LRR arriving",
+                               links[2].lr_seen - lr_before));
+      end
+      while (links[2].raw_words.size() > 0)
+        #50;
+      #500;
+    end
+    links[2].hold_lrr = 1'b0;
+    wait_links_up(20000);
+
     // DR-13: a status for port 0, which has no transmit credit, heads sts_* until the timeout
     ahb.write(port_register(0, PORT_RET_DROPPED), 32'h0);
     write_timed(port_register(0, PORT_CTRL), 32'h0001_0300);
@@ -1731,6 +1767,30 @@ module csa_tb;
     check_timed(port_register(2, PORT_CTRL), 32'h0400_0300, '1);
   endtask
 
+  // Every pair state reads 0 after a core reset, also while the port still clears the SRAM,
+  // and each register request gets exactly one answer meanwhile. The first read retries until
+  // the core domain answers, so it lands early in the clearing walk.
+  task automatic pair_state_after_release(input int port);
+    logic [31:0] data;
+    bit          error;
+    int          tries = 0;
+    do begin
+      ahb.access(port_register(port, PORT_PAIR_DATA), 1'b0, 32'h0, 3'd2, data, error);
+      tries++;
+    end while (error && tries < 400);
+    if (error)
+      board.fail($sformatf("PAIR_DATA of port %0d never answered after the core reset", port));
+    else if (data != 32'h0)
+      board.fail($sformatf("port %0d PAIR_DATA reads %08h after the core reset", port, data));
+    else if (ahb.last_waits < wait_states_low(port_register(port, PORT_PAIR_DATA)) ||
+             ahb.last_waits > wait_states_high(port_register(port, PORT_PAIR_DATA)))
+      board.fail($sformatf("first PAIR_DATA read of port %0d took %0d wait states", port, ahb.last_waits));
+    check_timed(port_register(port, PORT_CTRL), 32'h0400_0300, '1);
+    check_timed(port_register(port, PORT_PAIR_ADDR), 32'h0, '1);
+    check_timed(port_register(port, PORT_PAIR_DATA), 32'h0, '1);
+    check_timed(port_register(port, PORT_CTRL), 32'h0400_0300, '1);
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] value;
     device.status_percent = 40;
@@ -1778,6 +1838,16 @@ module csa_tb;
       for (int p = 0; p < 4; p++)
         check_counter(p, PORT_BAD_FRAMES, 0, "BAD_FRAMES");
     end
+
+    // TRANSMIT CREDIT ACROSS A CORE RESET
+    // TX_CREDIT 1 takes effect in the link reset that starts as the core domain goes down.
+    // The core reset then returns the field to 3, and the link comes back with that credit.
+    write_timed(port_register(0, PORT_CTRL), 32'h0400_0100);
+    pulse_core_reset(4);
+    pair_state_after_release(0);
+    recover();
+    for (int p = 0; p < 4; p++)
+      check_timed(port_register(p, PORT_LINK), 32'h0000_07FB, '1);
 
     all_traffic(1'b1);
     #8000;
