@@ -95,7 +95,7 @@ runs/csa_port.route.rst).
 | Flat setup and hold | no negative slack | on sign-off's extraction setup +0.104 ns at slow, hold +0.009 ns at fast; on the flow's own, setup -0.024 ns at slow (the path that the top's sign-off reads at +0.338 ns) and shift hold +0.041 ns at fast (-0.109 ns on two receive-chain scan outputs in top run 14) | make flat_timing on top run 16's layout, on both extractions (runs/flat_timing.txt) | met on sign-off's extraction; open on the flow's |
 | Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones, `status_cut` included | top run 16 | met |
 | Crossings, top | every crossing listed | 14 of 14 | top run 16 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 16 of 20; top 26 of 30 and 17 of 20 | partition run 6; top run 16 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 (16 and 26 before the testbench's four new checks) | `signoff run --only bench,mutants` at both levels on commit 2ef1fba's testbench; partition run 6 and top run 16 before | met |
 | Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches; top bench 99.65% lines, 99.69% branches | partition run 6; top run 16 | met |
 | Utilization | 54% partition, 50% top, at synthesis | partition 54.8%, top 50.2% | make utilization (partition on run 6's layout, top rebuilt on it) | met |
 
@@ -190,6 +190,17 @@ test that fails on them.
 - `LINK_RESETS` counts entries into LR_TX or LRR_TX from IDLE_TX or ACTIVE only, not the moves
   between LR_TX and LRR_TX, which the register description's wording would count.
 - If both ends ever sit in LRR_TX sending LRR, neither leaves it (found by reading, not simulated).
+- Eleven mutants survive the testbench, each for a stated reason. Four lost resets (`slot_req`
+  in the transmitter, `read_pending` in the pair pipe, `is_lr` in the ordered-set detector and
+  `flag_repeat` in the status router) reload on every `core_clk` edge from signals that the same
+  core reset holds, which lasts at least five cycles with the clock running. Four leave an SRAM
+  writing or reading where no consumer looks: every consumer takes the read data exactly two
+  cycles after its own read (`u_rxbuf` and `u_pairstate`). In the receive reset controller, `up`
+  high for one receive cycle during DRAIN and a timer that starts at 31 and skips the 4-cycle
+  hold change no output, since the specification sets only a minimum. An aligner that skips its
+  two-cycle settle still needs three commas at one offset, as the specification asks. All twelve
+  bench runs are in use, so new checks go into existing runs, and the link tests drive one port
+  each while top-level mutants land on any port.
 - The bench clears its return queues 300 ns after a core reset is released, while the core domain
   is back within about 150 ns, so a return accepted in between would be reported as unexpected.
 
