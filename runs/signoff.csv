@@ -9,19 +9,19 @@ csa_port,bench_port3_credit_throttled_us,175
 csa_port,bench_port3_rx_words_per_us,25.15
 csa_port,bench_replay_words_per_kcycle,1000
 csa_port,bench_status_latency_ns,160.28
-csa_port,cell_area_um2,354258
+csa_port,cell_area_um2,354233
 csa_port,core_area_um2,802894
 csa_port,die_area_um2,817387
 csa_port,excepted_endpoints,155
 csa_port,exceptions,12
-csa_port,hold_slack_ns,0.009675
+csa_port,hold_slack_ns,0.008295
 csa_port,max_delays_ns,9
 csa_port,period_ns,9.4118
-csa_port,power_mw,15.8495
-csa_port,setup_slack_ns,0.013489
+csa_port,power_mw,15.8467
+csa_port,setup_slack_ns,0.013498
 csa_port,synth_cells,13330
 csa_port,timed_endpoints,19507
-csa_port,wire_length_um,939523
+csa_port,wire_length_um,939475
 csa_top,bench_port0_credit_throttled_us,164.5
 csa_top,bench_port0_rx_words_per_us,25.89
 csa_top,bench_port1_credit_throttled_us,211.5
@@ -32,16 +32,16 @@ csa_top,bench_port3_credit_throttled_us,175
 csa_top,bench_port3_rx_words_per_us,25.15
 csa_top,bench_replay_words_per_kcycle,1000
 csa_top,bench_status_latency_ns,160.28
-csa_top,cell_area_um2,936631
+csa_top,cell_area_um2,942410
 csa_top,core_area_um2,1.21138e+07
 csa_top,die_area_um2,1.22208e+07
-csa_top,excepted_endpoints,1194
+csa_top,excepted_endpoints,1192
 csa_top,exceptions,16
-csa_top,hold_slack_ns,0.030896
+csa_top,hold_slack_ns,0.020865
 csa_top,max_delays_ns,9
 csa_top,period_ns,9.4118
-csa_top,power_mw,97.2816
-csa_top,setup_slack_ns,0.033966
+csa_top,power_mw,97.5302
+csa_top,setup_slack_ns,0.036823
 csa_top,synth_cells,28215
-csa_top,timed_endpoints,42235
-csa_top,wire_length_um,4.94987e+06
+csa_top,timed_endpoints,42234
+csa_top,wire_length_um,5.00556e+06

@@ -9,11 +9,15 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 
 ![Routed partition](runs/csa_port.final.png)
 
-Both levels give SIGNOFF PASS in a whole run: the partition in partition run 6, the top in top
-run 16. The requirements are not all met: the project's own flat timing misses the flat
-`core_clk` skew (2.472 ns against 0.8 ns), a target that three different balancing attempts have
-missed. Flat setup reads -0.024 ns on the flow's own extraction and +0.104 ns on sign-off's
-(signoff/pending).
+Both levels have given SIGNOFF PASS in a whole run, the partition in partition runs 6 and 7 and
+the top in top run 16, but the design is not signed off. `make signoff` from a clean checkout
+(commit c8ddf24) rebuilt every level: its partition gives SIGNOFF PASS (partition run 7), and its
+top fails one item, the `core_clk` port skew in shift at slow (1.283 ns against 1.2 ns at 4 of
+3,963 port registers, top run 17), which top run 16's layout met at 1.159 ns. The project's own
+flat timing misses the flat `core_clk` skew (2.707 ns against 0.8 ns on the rebuild), a target
+that three different balancing attempts have missed, and on the rebuild flat setup as well
+(-0.142 ns on sign-off's extraction). The strict antenna check finds gates over the ratio at both
+levels that sign-off's check passes. All of these stand in signoff/pending.
 
 - The partition gives SIGNOFF PASS in its sixth whole run (partition run 6), on its rebuild after
   the transmit framer's status fix (stale status words after a status that `hresetn` cuts,
@@ -41,13 +45,12 @@ missed. Flat setup reads -0.024 ns on the flow's own extraction and +0.104 ns on
 
 ![Top rebuilt on the fixed partition](runs/csa_top.final.png)
 
-The signed-off layouts were made stage by stage in build folders of their own. `make signoff` was
-started as one command on a clean checkout and had not finished when this was written: its
-partition reached GDS, with a placement that differs slightly from partition run 6's (legalized
-HPWL 749,208.3 um against 749,219.9 um from the same stage inputs; the stage repeats exactly on
-this machine), so its layouts are not the recorded ones and need their own sign-off runs; its top
-reached the third of its nine routed-repair passes, whose detailed route stalled in one worker
-(runs/csa_top.route.rst, Twelfth pass).
+Top run 16's layouts were made stage by stage in build folders of their own. The rebuild from a
+clean checkout differs from them from the partition's placement on (legalized HPWL 749,208.3 um
+against 749,219.9 um from the same stage inputs; the stage repeats exactly on this machine). Its
+third routed-repair pass first stalled in the detailed router's guide-tiles flow, which every
+routed pass now avoids by cutting long guides into pieces for its route (runs/csa_top.route.rst,
+Thirteenth pass). The pictures are the rebuild's.
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
@@ -82,17 +85,19 @@ runs/csa_port.route.rst).
 | Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 6 | met |
 | Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones, `status_cut` included | partition run 6 | met |
 | `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.491 ns at slow, port skew 0.261 ns | partition run 6 | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.505 ns insertion, 2.472 ns skew at slow, 1.080 ns at fast (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 16's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.619 ns insertion, 2.707 ns skew at slow, 1.217 ns at fast on the rebuild; 4.505, 2.472 and 1.080 ns on top run 16's layout (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make signoff at c8ddf24 and make flat_timing on top run 16's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
 | `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.533 ns insertion, 0.427 ns skew at slow | make flat_timing on top run 16's layout | met; the plan's 0.4 ns inside the partition met too |
 | RX data-minus-clock spread | 0.6 ns per port | 0.122 ns at slow (with the receive delay cells) | make flat_timing on top run 16's layout | met |
 | TX window at the top | every bit inside at both corners | link table passes at both corners; sign-off's output setup and hold met in func and shift at every corner | make link_table on top run 16's layout (runs/csa_top.link_table.csv); top run 16 | met |
 | Static IR drop | 1.5% per level | partition 0.92% (VSS), 1.14% (VDD) at 15.85 mW; top 0.35% (VSS), 0.16% (VDD) | partition run 6, top run 16 | met |
 | DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 6, top run 16 | met (main rules at the top) |
 | Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations in the route stage, the ECO and each pass of the routed repair of the rebuilt top | runs/csa_top.route.rst; top run 16 (routing) | met |
-| Antennas, top | none | no net over the ratio (1 in top run 15, 6 in top run 13, 23 in top run 10) | top run 16 | met |
+| Antennas, top | none | no net over the ratio (1 in top run 15, 6 in top run 13, 23 in top run 10) | top run 16; top run 17 | met |
+| Antennas, each layer counting only the drivers joined up to it | none | 11 gates on top run 16's GDS (399.6 at worst, at a partition input), 1 gate in the rebuilt partition (209.1, at an SRAM pin) | make antenna_strict | open |
 | Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.338 ns at slow, TX outputs' setup +0.034 ns at typical, hold +0.066 ns at fast, TX outputs' hold +0.031 ns at slow; no slew or capacitance miss | top run 16 | met |
-| Clock slew, top | 150 ps at typical | 108.44 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14) | top run 16 | met |
-| Flat setup and hold | no negative slack | on sign-off's extraction setup +0.104 ns at slow, hold +0.009 ns at fast; on the flow's own, setup -0.024 ns at slow (the path that the top's sign-off reads at +0.338 ns) and shift hold +0.041 ns at fast (-0.109 ns on two receive-chain scan outputs in top run 14) | make flat_timing on top run 16's layout, on both extractions (runs/flat_timing.txt) | met on sign-off's extraction; open on the flow's |
+| Clock slew, top | 150 ps at typical | 108.44 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14); 102.41 ps on the rebuild | top run 16; top run 17 | met |
+| `core_clk` port skew, top, in shift | 1.2 ns | 1.283 ns at slow at 4 of 3,963 port registers on the rebuild; 1.159 ns in top run 16 | top run 17; top run 16 | open on the rebuild |
+| Flat setup and hold | no negative slack | on the rebuild setup -0.238 ns at slow on the flow's extraction and -0.142 ns on sign-off's, hold met; on top run 16's layout setup -0.024 and +0.104 ns, hold +0.009 ns at fast on sign-off's extraction | make signoff at c8ddf24 and make flat_timing on top run 16's layout, on both extractions (runs/flat_timing.txt) | open (setup on the rebuild) |
 | Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones, `status_cut` included | top run 16 | met |
 | Crossings, top | every crossing listed | 14 of 14 | top run 16 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 (16 and 26 before the testbench's four new checks) | `signoff run --only bench,mutants` at both levels on commit 2ef1fba's testbench; partition run 6 and top run 16 before | met |
@@ -121,11 +126,14 @@ test that fails on them.
   and its sixth pass puts each clock pin over 0.15 ns of slew at slow behind a buffer while the
   trunk net keeps its wire (108 ps at worst at typical in top run 16, 458 ps in top run 14). The
   registers behind those 27 buffers come a buffer later, which the same pass's hold steps met.
-- The signed-off layouts do not come from one `make signoff` on a clean checkout. On this machine
-  the partition's placement stage, from the same inputs, legalizes slightly differently from
-  partition run 6's (749,208.3 against 749,219.9 um of HPWL) and repeats that exactly, so the
-  rebuilt layouts are new ones that need their own sign-off runs; that rebuild was unfinished when
-  this was written. Its partition ECO stopped on a driver name with brackets, now mended.
+- The signed-off top (top run 16) does not come from one `make signoff` on a clean checkout. On
+  this machine the partition's placement stage, from the same inputs, legalizes slightly
+  differently from partition run 6's and repeats that exactly, so the rebuild's layouts are new
+  ones. The rebuilt partition passes (partition run 7); the rebuilt top misses the port skew in
+  shift by 0.083 ns (top run 17), where the nine routed-repair passes that were tuned on top
+  run 16's layout do nothing about late port registers.
+- The route and ECO stages' own detailed routes don't cut their guides, unlike the routed repair,
+  and can stall in the guide-tiles flow as the rebuild's third routed pass did.
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
   constraints are among its stage inputs, so a change to the shift constraints alone does not redo
   that copy.
@@ -136,14 +144,18 @@ test that fails on them.
   pass mends as far as it can and its own route can repeat: the first pass took `_14589_` from
   0.243 to 0.661 pF, which the fourth pass put behind a buffer. Each pass is judged on the flow's
   extraction, which read register setup 0.362 ns worse than sign-off's on top run 16's layout.
-- The routed repair runs no diode round after a pass's own route: that detailed route stalled for
-  30 to 50 minutes in one worker on the guide tiles iteration, twice. Each pass puts diodes on its
+- The routed repair runs no diode round after a pass's own route. Each pass puts diodes on its
   input database's antenna pins ahead of its route instead, so the antenna nets of the last pass's
   own changes would stay: 6 after the fourth pass (top run 13), 22 after the sixth and one after
-  the eighth (top run 15). The ninth pass changes 2 cells, and none was left in top run 16.
-  The same kind of stall met a pass's own route once: the clean rebuild's third pass sat in its
-  second detailed-routing iteration at 81 violations for 57 minutes and was stopped; gdb found it
-  in one worker's rule-checker set-up, and the cause was not found further.
+  the eighth (top run 15), none in top runs 16 and 17. The diode rounds had stalled in the
+  detailed router's guide-tiles flow, which long guides now avoid (routed_guide_piece), but no
+  round has been run since.
+- Sign-off's antenna check passes gates that a driver joins only through a higher metal. The strict
+  check finds 11 such gates over the ratio on top run 16's GDS: six partition input buffers whose
+  nets hold and repair buffers redrive after the route stage's diodes, two SRAM input gates whose
+  macro metal alone gives 173 and 248, and three top cells at 200.1 to 200.7. A diode put back
+  beside each partition pin at the top (142 on the rebuild, in a trial pass) left 13 gates, up to
+  799.6, so the diode belongs inside the partition at its input buffer.
 - The flat timing reads the flow's own extraction (the hand-off views' SPEF) unless TOP_VIEWS and
   PORT_VIEWS point it elsewhere. That extraction read register setup about 0.35 ns worse than
   sign-off's at slow: on top run 16's layout flat setup reads -0.024 ns on it and +0.104 ns on
