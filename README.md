@@ -15,8 +15,8 @@ the top in top run 16, but the design is not signed off. `make signoff` from a c
 top fails one item, the `core_clk` port skew in shift at slow (1.283 ns against 1.2 ns at 4 of
 3,963 port registers, top run 17), which top run 16's layout met at 1.159 ns. The project's own
 flat timing misses the flat `core_clk` skew (2.707 ns against 0.8 ns on the rebuild), a target
-that three different balancing attempts have missed, and on the rebuild flat setup as well
-(-0.142 ns on sign-off's extraction). The strict antenna check finds gates over the ratio at both
+that three different balancing attempts have missed, and on the rebuild flat setup and hold as
+well (-0.142 ns and -0.045 ns on sign-off's extraction). The strict antenna check finds gates over the ratio at both
 levels that sign-off's check passes. All of these stand in signoff/pending.
 
 - The partition gives SIGNOFF PASS in its sixth whole run (partition run 6), on its rebuild after
@@ -97,7 +97,7 @@ runs/csa_port.route.rst).
 | Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.338 ns at slow, TX outputs' setup +0.034 ns at typical, hold +0.066 ns at fast, TX outputs' hold +0.031 ns at slow; no slew or capacitance miss | top run 16 | met |
 | Clock slew, top | 150 ps at typical | 108.44 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14); 102.41 ps on the rebuild | top run 16; top run 17 | met |
 | `core_clk` port skew, top, in shift | 1.2 ns | 1.283 ns at slow at 4 of 3,963 port registers on the rebuild; 1.159 ns in top run 16 | top run 17; top run 16 | open on the rebuild |
-| Flat setup and hold | no negative slack | on the rebuild setup -0.238 ns at slow on the flow's extraction and -0.142 ns on sign-off's, hold met; on top run 16's layout setup -0.024 and +0.104 ns, hold +0.009 ns at fast on sign-off's extraction | make signoff at c8ddf24 and make flat_timing on top run 16's layout, on both extractions (runs/flat_timing.txt) | open (setup on the rebuild) |
+| Flat setup and hold | no negative slack | on the rebuild setup -0.238 ns at slow on the flow's extraction and -0.142 ns on sign-off's, hold +0.061 ns at fast on the flow's and -0.045 ns on sign-off's; on top run 16's layout setup -0.024 and +0.104 ns, hold +0.009 ns at fast on sign-off's extraction | make signoff at c8ddf24 and make flat_timing on top run 16's layout, on both extractions (runs/flat_timing.txt) | open (setup and hold on the rebuild) |
 | Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones, `status_cut` included | top run 16 | met |
 | Crossings, top | every crossing listed | 14 of 14 | top run 16 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 (16 and 26 before the testbench's four new checks) | `signoff run --only bench,mutants` at both levels on commit 2ef1fba's testbench; partition run 6 and top run 16 before | met |
