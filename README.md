@@ -94,7 +94,7 @@ runs/csa_port.route.rst).
 | Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations in the route stage, the ECO and each pass of the routed repair of the rebuilt top | runs/csa_top.route.rst; top run 16 (routing) | met |
 | Antennas, top | none | no net over the ratio (1 in top run 15, 6 in top run 13, 23 in top run 10) | top run 16; top run 17 | met |
 | Antennas, each layer counting only the drivers joined up to it | none | 11 gates on top run 16's GDS (399.6 at worst, at a partition input), 1 gate in the rebuilt partition (209.1, at an SRAM pin) | make antenna_strict | open |
-| Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.338 ns at slow, TX outputs' setup +0.034 ns at typical, hold +0.066 ns at fast, TX outputs' hold +0.031 ns at slow; no slew or capacitance miss | top run 16 | met |
+| Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.338 ns at slow, TX outputs' setup +0.034 ns at typical, hold +0.066 ns at fast, TX outputs' hold +0.031 ns at slow; no slew or capacitance miss; on the rebuild setup +0.037 ns and hold +0.021 ns | top run 16; top run 17 | met |
 | Clock slew, top | 150 ps at typical | 108.44 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14); 102.41 ps on the rebuild | top run 16; top run 17 | met |
 | `core_clk` port skew, top, in shift | 1.2 ns | 1.283 ns at slow at 4 of 3,963 port registers on the rebuild; 1.159 ns in top run 16 | top run 17; top run 16 | open on the rebuild |
 | Flat setup and hold | no negative slack | on the rebuild setup -0.238 ns at slow on the flow's extraction and -0.142 ns on sign-off's, hold +0.061 ns at fast on the flow's and -0.045 ns on sign-off's; on top run 16's layout setup -0.024 and +0.104 ns, hold +0.009 ns at fast on sign-off's extraction | make signoff at c8ddf24 and make flat_timing on top run 16's layout, on both extractions (runs/flat_timing.txt) | open (setup and hold on the rebuild) |
