@@ -93,7 +93,7 @@ runs/csa_port.route.rst).
 | DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 6, top run 16 | met (main rules at the top) |
 | Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations in the route stage, the ECO and each pass of the routed repair of the rebuilt top | runs/csa_top.route.rst; top run 16 (routing) | met |
 | Antennas, top | none | no net over the ratio (1 in top run 15, 6 in top run 13, 23 in top run 10) | top run 16; top run 17 | met |
-| Antennas, each layer counting only the drivers joined up to it | none | 11 gates on top run 16's GDS (399.6 at worst, at a partition input), 1 gate in the rebuilt partition (209.1, at an SRAM pin) | make antenna_strict | open |
+| Antennas, each layer counting only the drivers joined up to it | none | 15 gates on the rebuilt top (799.6 at worst, at a partition input), 11 on top run 16's GDS (399.6), 1 gate in the rebuilt partition (209.1, at an SRAM pin) | make antenna_strict | open |
 | Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.338 ns at slow, TX outputs' setup +0.034 ns at typical, hold +0.066 ns at fast, TX outputs' hold +0.031 ns at slow; no slew or capacitance miss; on the rebuild setup +0.037 ns and hold +0.021 ns | top run 16; top run 17 | met |
 | Clock slew, top | 150 ps at typical | 108.44 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14); 102.41 ps on the rebuild | top run 16; top run 17 | met |
 | `core_clk` port skew, top, in shift | 1.2 ns | 1.283 ns at slow at 4 of 3,963 port registers on the rebuild; 1.159 ns in top run 16 | top run 17; top run 16 | open on the rebuild |
@@ -154,8 +154,9 @@ test that fails on them.
   check finds 11 such gates over the ratio on top run 16's GDS: six partition input buffers whose
   nets hold and repair buffers redrive after the route stage's diodes, two SRAM input gates whose
   macro metal alone gives 173 and 248, and three top cells at 200.1 to 200.7. A diode put back
-  beside each partition pin at the top (142 on the rebuild, in a trial pass) left 13 gates, up to
-  799.6, so the diode belongs inside the partition at its input buffer.
+  beside each partition pin at the top (142 on the rebuild, in a trial pass) took the rebuild from
+  15 such gates to 13, the worst three unchanged at up to 799.6, so the diode belongs inside the
+  partition at its input buffer.
 - The flat timing reads the flow's own extraction (the hand-off views' SPEF) unless TOP_VIEWS and
   PORT_VIEWS point it elsewhere. That extraction read register setup about 0.35 ns worse than
   sign-off's at slow: on top run 16's layout flat setup reads -0.024 ns on it and +0.104 ns on
