@@ -72,7 +72,8 @@ pass's routed repair, with LVS in a run of its own and a DRC run stopped unfinis
 same layout. "Top run 11" to "top run 14" are whole runs with `--record` on that top with the
 eleventh pass's routed repair in two, three, four and five passes, and "top run 15" and "top run
 16" whole runs with `--record` with the twelfth pass's in eight and nine (runs/csa_top.route.rst,
-runs/csa_port.route.rst).
+runs/csa_port.route.rst). "Partition run 7" and "top run 17" are the whole runs with `--record`
+that `make signoff` made on a clean checkout at commit c8ddf24, on the rebuilt layouts.
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
