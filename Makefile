@@ -41,6 +41,7 @@ INPUTS_cts := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/c
 INPUTS_route := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/route.tcl $(wildcard flow/$(LEVEL).route.tcl) flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ROUTING
 INPUTS_eco := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl) flow/eco.tcl $(wildcard flow/$(LEVEL).eco.tcl flow/$(LEVEL).changes.tcl flow/$(LEVEL).clock_procs.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) $(CFG):ECO
 INPUTS_routed := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl flow/$(LEVEL).eco_routed.tcl flow/$(LEVEL).changes.tcl flow/$(LEVEL).clock_procs.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) "$(CFG):ROUTED REPAIR"
+INPUTS_late := $(wildcard flow/$(LEVEL).legalize.tcl flow/$(LEVEL).rc.tcl flow/$(LEVEL).eco_late.tcl flow/$(LEVEL).eco_routed.tcl flow/$(LEVEL).changes.tcl flow/$(LEVEL).clock_procs.tcl) flow/extract.tcl flow/clock_branches.tcl flow/fence_members.tcl flow/repair_sdc.tcl flow/kit.tcl $(SDC) "$(CFG):ROUTED REPAIR" "$(CFG):LATE CLOCK BRANCHES"
 INPUTS_final := flow/final.tcl flow/stream.py flow/feed_points.tcl flow/kit.tcl $(SDC) $(CFG):FINISHING
 INPUTS_views := flow/abstract.tcl flow/kit.tcl $(SDC)
 
@@ -84,8 +85,9 @@ $(BUILD)/eco_pass$(1).odb: $(2) $(STAMP)/routed.sum
 endef
 $(foreach pass,$(shell seq 1 $(ROUTED_PASSES)),$(eval $(call routed_pass,$(pass),$(BUILD)/$(if $(filter 1,$(pass)),eco_first,eco_pass$(shell expr $(pass) - 1)).odb)))
 
-$(BUILD)/eco.odb: $(BUILD)/eco_pass$(ROUTED_PASSES).odb
-	cp $< $@
+# Then the late clock branches, in a stage of their own (flow/csa_top.eco_late.tcl).
+$(BUILD)/eco.odb: $(BUILD)/eco_pass$(ROUTED_PASSES).odb $(STAMP)/late.sum
+	openroad -threads $(ROUTED_THREADS) -exit -no_init flow/$(LEVEL).eco_late.tcl -log $(BUILD)/logs/eco_late.log
 endif
 
 $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMP)/final.sum

@@ -172,6 +172,27 @@ set routed_delayed_outputs {scan_out[32] scan_out[33] scan_out[34] scan_out[35] 
 # ten gcells, against the seven of the router's own workers.
 set routed_guide_piece 72.0
 
+# LATE CLOCK BRANCHES
+# The last repair on the routed database (flow/csa_top.eco_late.tcl). Registers later than the
+# mean core_clk arrival by more than late_clock_aim (seconds, at slow) are read; on their clock
+# paths, a group of a net's loads (gaps of late_clock_group_reach um) that the net's wire alone
+# delays by more than late_clock_wire_limit moves behind a late_clock_repeater at its centroid,
+# when every register below the group is later than the mean by late_clock_floor at least, so
+# that none of them comes out early.
+set late_clock_aim 1.05e-9
+set late_clock_wire_limit 0.2e-9
+set late_clock_group_reach 200.0
+set late_clock_floor 0.0
+set late_clock_repeater sg13g2_buf_16
+# Each repeater then takes pads ahead of it (flow/csa_top.eco_late.tcl, PADS), at most
+# late_clock_pads, while the setup slack into its registers is more than late_clock_setup_give
+# (seconds) below its value before the repeater, or its latest register earlier than the aim.
+# Top run 17's sign-off read 0.25 ns of setup into the bank registers below clknet_6_28_0_core_clk
+# (rw_addr[4] into u_stage.u_bank0.access_q), of which the give keeps about 0.07 ns.
+set late_clock_setup_give 0.18e-9
+set late_clock_pads 8
+set late_clock_antenna_rounds 2
+
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set chip_strap_pitch 151.2

@@ -15,7 +15,7 @@ With Metal5 straps added at an arbitrary offset, pdngen gave up::
     [ERROR PDN-0179] Unable to repair all channels.
 
 Metal1 and Metal5 both run east-west, so a rail meets Metal5 only where a strap lies over it, and
-the rail's via stack to TopMetal1 must pass Metal5. We fixed three things:
+the rail's via stack to TopMetal1 must pass Metal5. Three things were changed:
 
 * Each Metal5 strap is centred on a rail of its own net (VSS 15.12 um above the core's bottom, VDD
   nine rows later, pitch 75.6 um), so no stack meets a strap of the other net.
@@ -27,7 +27,7 @@ the rail's via stack to TopMetal1 must pass Metal5. We fixed three things:
   spacing for the same reason.
 
 The grid now has 938 (VDD) and 954 (VSS) rail stacks to TopMetal1 and 244 Metal5 to TopMetal1 vias
-each. Two SRAM-edge vias are missing (PDN-0110 at x = 849.6 um, VSS), which we have not judged.
+each. Two SRAM-edge vias are missing (PDN-0110 at x = 849.6 um, VSS), which has not been judged.
 
 Placed timing
 -------------

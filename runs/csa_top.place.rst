@@ -110,7 +110,7 @@ FIFO's read pointer back to itself::
    14.208 v u_ret_fifo.rd_gray[1]$_SDFFE_PP0P_/D (sg13g2_sdfrbpq_1)
    -1.176   slack (VIOLATED)
 
-Long paths and the RTL changes we propose (the RTL was not changed):
+Long paths and the RTL changes that they suggest (the RTL was not changed):
 
 .. list-table::
    :header-rows: 1

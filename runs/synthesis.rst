@@ -1,7 +1,7 @@
 First synthesis and the queue count
 ===================================
 
-We synthesized both levels with the flow's synthesis step (Yosys with read_slang, clock gates by
+Both levels were synthesized with the flow's synthesis step (Yosys with read_slang, clock gates by
 `clockgate -pos`, ABC for delay) on the RTL of commit b7616a9, the first commit in which the whole
 design elaborates. Cell counts are given with and without the single-input buffers that ABC and
 `insbuf` leave in the netlist, because the estimates count logic cells.

@@ -1,0 +1,317 @@
+# LATE CLOCK BRANCHES
+# The last stage on the routed database, after the routed passes (flow/csa_top.eco_routed.tcl).
+# In shift every scan register is a port register, since scan_en reaches its scan multiplexer,
+# and sign-off holds each within 1.2 ns of the mean core_clk arrival at slow. On top run 17's
+# layout four registers missed that (u_core_regs.scratch[12] at 4.247 ns against the mean of
+# 2.964 ns) and 280 more sat within 6 ps of it, all below two nets of the tree's sixth level:
+# clknet_6_28_0_core_clk, whose driver stands about 450 um south of its five leaves with the
+# bank block between, took 3,052 um of wire round it (0.524 pF) and reached its leaves 0.555 ns
+# after its driver with 1.1 ns of slew; clknet_6_29_0_core_clk took 1,770 um and 0.262 ns.
+# Below them hang the clock gates of banks 0 and 1 and of the core register block.
+#
+# Here every clock net on the path of a register that is later than the mean by more than
+# late_clock_aim is read on the extraction, and each group of its loads (gaps of
+# late_clock_group_reach um) that its wire alone delays by more than late_clock_wire_limit moves
+# behind a late_clock_repeater at the group's centroid, when every register below the group is
+# later than the mean by late_clock_floor at least. The net then has one wire to the repeater in
+# place of one to each load. The new and changed nets are routed by incremental global and
+# detailed route, with the routed passes' guide pieces; then each repeater takes pads ahead of it
+# (PADS below), and the gate pins that then break the antenna rule get a diode each in up to
+# late_clock_antenna_rounds rounds.
+source flow/$::env(LEVEL).cfg.tcl
+if {[info exists routed_block_views]} {
+  set block_views $routed_block_views
+}
+source flow/kit.tcl
+
+set input $build/eco_pass$routed_passes.odb
+
+# EXTRACTED PARASITICS
+# In a session of its own, as in the routed passes.
+set ::env(EXTRACT_DB) $input
+set ::env(EXTRACT_PREFIX) $build/eco_late
+exec openroad -threads 4 -exit -no_init flow/extract.tcl -log $build/logs/eco_late_extract.log >@ stdout 2>@ stderr
+
+read_db $input
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+source flow/csa_top.legalize.tcl
+source flow/csa_top.rc.tcl
+source flow/csa_top.changes.tcl
+source flow/clock_branches.tcl
+source flow/csa_top.clock_procs.tcl
+set ::clock_tree_built 1
+source flow/repair_sdc.tcl
+read_sdc $repair_sdc
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_late_$corner.spef
+}
+file mkdir $build/reports
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# The guide-piece procedures of the routed passes (flow/csa_top.eco_routed.tcl, GUIDE PIECES), read
+# from that script so that they are written once and the passes' inputs stay as they are.
+proc source_procedure {file name} {
+  set script [open $file]
+  set lines [split [read $script] "\n"]
+  close $script
+  set start [lsearch -glob $lines "proc $name \{*"]
+  set end [lsearch -exact -start $start $lines "\}"]
+  if {$start < 0 || $end < 0} {
+    error "eco late: procedure $name not found in $file"
+  }
+  uplevel #0 [join [lrange $lines $start $end] "\n"]
+}
+foreach name {split_guides restore_guides} {
+  source_procedure flow/csa_top.eco_routed.tcl $name
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The registers' clock pins below the given load pins, through buffers, inverters and clock gates.
+proc registers_below {iterms latencies} {
+  set found {}
+  foreach iterm $iterms {
+    if {[dict exists $latencies $iterm]} {
+      lappend found $iterm
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master] && ![string match sg13g2_*lgcp_* $master]} continue
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set loads [lmap load [[$output getNet] getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        lappend found {*}[registers_below $loads $latencies]
+      }
+    }
+  }
+  return $found
+}
+
+# The worst setup slack into the given registers, at slow.
+proc group_setup {clock_pins} {
+  set cells [lmap iterm $clock_pins {get_cells [[$iterm getInst] getName]}]
+  set worst 1.0
+  foreach path [find_timing_paths -to $cells -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack] * 1e-9)}]
+  }
+  return $worst
+}
+
+proc pin_latency {iterm} {
+  latency_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" core_clk $::balance_corner
+}
+
+# LATE REGISTERS
+set balance_corner slow
+set latencies [register_latencies]
+set mean [mean_of $latencies]
+report_spread "before"
+set late_nets {}
+set late 0
+dict for {iterm latency} $latencies {
+  if {$latency - $mean <= $late_clock_aim} continue
+  incr late
+  set net [$iterm getNet]
+  while {$net ne "NULL" && ![dict exists $late_nets $net]} {
+    dict set late_nets $net 1
+    set driver [clock_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isBlock]} break
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+}
+balance_log "$late registers more than [ns $late_clock_aim] ns after the mean of [ns $mean] ns, [dict size $late_nets] clock nets on their paths"
+
+# REPEATERS
+# Every group is measured before any net changes.
+set moves {}
+foreach net [dict keys $late_nets] {
+  set driver [clock_driver $net]
+  if {$driver eq "" || [llength [$net getBTerms]]} continue
+  set start [pin_latency $driver]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  foreach group [gap_groups $loads $late_clock_group_reach] {
+    set wire 0.0
+    foreach iterm $group {
+      set wire [expr {max($wire, [pin_latency $iterm] - $start)}]
+    }
+    if {$wire <= $late_clock_wire_limit} continue
+    set below [registers_below $group $latencies]
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $below {dict get $latencies $iterm}]]
+    if {$earliest - $mean < $late_clock_floor} {
+      balance_log [format "%s: %d loads, wire %s ns, left: %d registers below from %s ns" [$net getName] \
+        [llength $group] [ns $wire] [llength $below] [ns $earliest]]
+      continue
+    }
+    lappend moves $net $group $wire [group_setup $below]
+  }
+}
+
+set_route_capacity
+global_route -start_incremental
+set locations [cell_locations]
+set before [cell_masters]
+set ::kept_wires {}
+set placed {}
+set repeaters 0
+foreach {net group wire setup} $moves {
+  set name [$net getName]_late_repeater$repeaters
+  set repeater [place_cell $late_clock_repeater $name [centroid $group]]
+  set part [odb::dbNet_create $block [$net getName]_late$repeaters]
+  $part setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm X] connect $part
+  move_pins $group $part
+  set below [registers_below [list [$repeater findITerm A]] $latencies]
+  set latest [tcl::mathfunc::max {*}[lmap iterm $below {dict get $latencies $iterm}]]
+  lappend placed $repeater $below $setup
+  balance_log [format "%s: %d loads behind %s, wire %s ns, %d registers below up to %s ns, setup %s ns" \
+    [$net getName] [llength $group] $name [ns $wire] [llength $below] [ns [expr {$latest - $mean}]] [ns $setup]]
+  incr repeaters
+}
+balance_log "$repeaters repeaters"
+
+set changed [changed_cells $before]
+legalize_changed $changed
+puts "eco late: [unroute_changes $locations $changed] nets routed again"
+global_route -end_incremental
+set saved_guides [split_guides $routed_guide_piece]
+detailed_route -output_drc $build/reports/eco_late_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
+restore_guides $saved_guides
+
+# PADS
+# A repeater takes its registers the whole way that the wire had delayed them, which is more
+# than sign-off's port skew needs and more than the setup paths into them allow: on top run 17's
+# layout the bank registers came 0.632 ns earlier, and setup into u_stage.u_bank0.addr_q[6] fell
+# by 0.624 ns. So the repeaters' routes are extracted in a session of their own, and each
+# repeater then takes single-strength buffers ahead of its input, beside it, one at a time, while
+# the setup slack into its registers is more than late_clock_setup_give below its value before the
+# repeater, or its latest register is earlier than late_clock_aim after the new mean, up to
+# late_clock_pads. The net into the pads keeps its wire, which the detailed route mends at the
+# moved pin. The pads' own short nets have no wire yet, and the timer reads the kept net without
+# its wire to the first pad, so the latencies and slacks read after the first pad are corrected by
+# that wire's delay (the repeater input's latency before the pad less the pad input's after it):
+# with three pads and no correction, the bank registers were read 0.058 ns earlier than their
+# extraction once routed.
+write_db $build/eco_late_repeaters.odb
+set ::env(EXTRACT_DB) $build/eco_late_repeaters.odb
+set ::env(EXTRACT_PREFIX) $build/eco_late_repeaters
+exec openroad -threads 4 -exit -no_init flow/extract.tcl -log $build/logs/eco_late_repeaters_extract.log >@ stdout 2>@ stderr
+foreach corner $corners {
+  read_spef -corner $corner $build/eco_late_repeaters_$corner.spef
+}
+set before_latencies [dict map {iterm latency} $latencies {expr {$latency - $mean}}]
+set latencies [register_latencies]
+set mean [mean_of $latencies]
+report_spread "repeaters"
+global_route -start_incremental
+set locations [cell_locations]
+set before [cell_masters]
+foreach {repeater below setup_before} $placed {
+  set input [$repeater findITerm A]
+  set latest_pin [lindex $below 0]
+  foreach iterm $below {
+    if {[dict get $latencies $iterm] > [dict get $latencies $latest_pin]} {
+      set latest_pin $iterm
+    }
+  }
+  set from [expr {[dict get $latencies $latest_pin] - $mean}]
+  set latest $from
+  set setup [group_setup $below]
+  set setup_repeated $setup
+  dict set ::kept_wires [$input getNet] 1
+  set input_latency [pin_latency $input]
+  set bias 0.0
+  set pads 0
+  while {$pads < $late_clock_pads && ($setup < $setup_before - $late_clock_setup_give || $latest < $late_clock_aim)} {
+    insert_pads $input 1 [$repeater getName]
+    incr pads
+    if {$pads == 1} {
+      set bias [expr {$input_latency - [pin_latency [[[clock_driver [$input getNet]] getInst] findITerm A]]}]
+    }
+    set latest [expr {[iterm_latency $latest_pin] + $bias - $mean}]
+    set setup [expr {[group_setup $below] + $bias}]
+  }
+  balance_log [format "%s: %d pads, latest register %s ns after the mean (%s ns after the repeater, %s ns before it), setup %s ns (%s and %s ns)" \
+    [$repeater getName] $pads [ns $latest] [ns $from] [ns [dict get $before_latencies $latest_pin]] [ns $setup] \
+    [ns $setup_repeated] [ns $setup_before]]
+}
+set changed [changed_cells $before]
+if {[dict size $changed]} {
+  legalize_changed $changed
+  puts "eco late: [unroute_changes $locations $changed] nets routed again"
+  global_route -end_incremental
+  set saved_guides [split_guides $routed_guide_piece]
+  detailed_route -output_drc $build/reports/eco_late_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
+  restore_guides $saved_guides
+} else {
+  global_route -end_incremental
+}
+
+# ANTENNA DIODES
+# As in the routed passes: a diode beside each gate pin that check_antennas names, with every
+# other cell held, and only the nets that gained one routed again.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set index 0
+for {set round 1} {$round <= $late_clock_antenna_rounds} {incr round} {
+  check_antennas -report_file $build/reports/eco_late_antenna_round$round.rpt
+  set pins {}
+  set report [open $build/reports/eco_late_antenna_round$round.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^  Pin: +(\S+) } $line -> pin_name]} {
+      lappend pins $pin_name
+    }
+  }
+  close $report
+  puts "eco late: antenna round $round, [llength $pins] gate pins"
+  if {![llength $pins]} break
+  global_route -start_incremental
+  set locations [cell_locations]
+  set diodes {}
+  foreach pin_name [lsort -unique $pins] {
+    set gate [$block findInst [file dirname $pin_name]]
+    if {$gate eq "NULL"} {
+      error "eco late: gate of $pin_name not found"
+    }
+    set iterm [$gate findITerm [file tail $pin_name]]
+    set box [$iterm getBBox]
+    set diode [odb::dbInst_create $block $diode_master eco_late_antenna_$index]
+    $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $diode setPlacementStatus PLACED
+    set net [$iterm getNet]
+    set held_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    [$diode findITerm A] connect $net
+    $net setDoNotTouch $held_net
+    dict set diodes $diode 1
+    incr index
+  }
+  legalize_changed $diodes
+  puts "eco late: [unroute_changes $locations $diodes] nets routed again"
+  global_route -end_incremental
+  set saved_guides [split_guides $routed_guide_piece]
+  detailed_route -output_drc $build/reports/eco_late_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
+  restore_guides $saved_guides
+}
+check_antennas -report_file $build/reports/antenna.rpt
+
+restore_kit_rc
+write_db $build/eco.odb
