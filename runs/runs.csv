@@ -79,3 +79,5 @@ signoff-16,csa_top,signoff,0.034,0,0.031,0,,,top run 16 (whole run; DRC with the
 signoff-7,csa_port,signoff,0.0135,,0.0083,0,0,354233,partition run 7 (whole; make signoff from a clean checkout at commit c8ddf24): SIGNOFF PASS on the rebuilt placement (HPWL 749208.3 um); 15.85 mW; IR 0.92% and 1.13%
 final-22,csa_top,final,-0.238,-2.510,0.070,,,,rebuild from a clean checkout (make signoff at c8ddf24): nine routed-repair passes at 8 threads with guide pieces; worst path a core reset recovery into u_stage.u_bank5; flow extraction
 signoff-17,csa_top,signoff,0.037,0,0.021,0,,942410,top run 17 (whole; make signoff at c8ddf24; DRC with the kit's main rules and LVS pass): SIGNOFF FAIL on core_clk port skew in shift at slow (1.283 ns against 1.2 at 4 of 3963 port registers); clock slew 102 ps; 97.53 mW
+final-23,csa_top,final,-0.238,-2.755,0.070,,,,the late clock branches after the nine routed passes (two repeaters; five pads on the bank branch); worst path a core reset recovery into u_stage.u_bank5; flow extraction
+signoff-18,csa_top,signoff,0.037,0,0.034,0,,942537,top run 18 (whole; the rebuild's build folder with the late clock branches; DRC with the kit's main rules and LVS pass): SIGNOFF PASS; port skew in shift 1.188 ns at slow on its early side; clock slew 102 ps; 97.46 mW

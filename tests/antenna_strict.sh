@@ -16,6 +16,9 @@ level=${1:?level}
 gds=${gds:-build/$level/final.gds}
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 mkdir -p "$work"
+# The deck writes its report relative to the layout's folder, so both paths are made absolute.
+work=$(realpath "$work")
+gds=$(realpath -m "$gds")
 deck=$work/antenna_strict.drc
 report=$work/$level.lyrdb
 log=$work/$level.log

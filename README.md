@@ -9,15 +9,18 @@ target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow dri
 
 ![Routed partition](runs/csa_port.final.png)
 
-Both levels have given SIGNOFF PASS in a whole run, the partition in partition runs 6 and 7 and
-the top in top run 16, but the design is not signed off. `make signoff` from a clean checkout
-(commit c8ddf24) rebuilt every level: its partition gives SIGNOFF PASS (partition run 7), and its
-top fails one item, the `core_clk` port skew in shift at slow (1.283 ns against 1.2 ns at 4 of
-3,963 port registers, top run 17), which top run 16's layout met at 1.159 ns. The project's own
-flat timing misses the flat `core_clk` skew (2.707 ns against 0.8 ns on the rebuild), a target
-that three different balancing attempts have missed, and on the rebuild flat setup and hold as
-well (-0.142 ns and -0.045 ns on sign-off's extraction). The strict antenna check finds gates over the ratio at both
-levels that sign-off's check passes. All of these stand in signoff/pending.
+Both levels give SIGNOFF PASS on the layouts rebuilt from a clean checkout. `make signoff` at
+commit c8ddf24 rebuilt every level: its partition passes (partition run 7), and its top missed one
+item, the `core_clk` port skew in shift at slow (1.283 ns against 1.2 ns at 4 of 3,963 port
+registers, top run 17). A stage of late clock branches after the routed repair (commit 3456487),
+which `make` redid in that build folder with the final stage, mends the two clock nets behind it,
+and the top passes every check there (top run 18: port skew 1.188 ns, setup +0.037 ns, hold
++0.034 ns). Targets of the requirements stay open all the same: the project's own flat timing
+misses the flat `core_clk` skew (2.500 ns against 0.8 ns on sign-off's extraction), a target that
+three different balancing attempts have missed, and flat setup and hold as well (-0.141 ns and
+-0.003 ns on sign-off's extraction); the strict antenna check finds gates over the ratio at both
+levels that sign-off's check passes; and the top has more cells than the plan's estimate. All of
+these stand in signoff/pending or in the targets below.
 
 - The partition gives SIGNOFF PASS in its sixth whole run (partition run 6), on its rebuild after
   the transmit framer's status fix (stale status words after a status that `hresetn` cuts,
@@ -50,7 +53,11 @@ clean checkout differs from them from the partition's placement on (legalized HP
 against 749,219.9 um from the same stage inputs; the stage repeats exactly on this machine). Its
 third routed-repair pass first stalled in the detailed router's guide-tiles flow, which every
 routed pass now avoids by cutting long guides into pieces for its route (runs/csa_top.route.rst,
-Thirteenth pass). The pictures are the rebuild's.
+Thirteenth pass). On the rebuild, two sixth-level `core_clk` nets took routes of 3,052 um and
+1,770 um round the bank block to leaves about 450 um away, which put the banks' and the core
+registers' clocks up to 1.28 ns after the mean; the late clock branches put a repeater at each
+net's far leaves and pad the bank branch back until the setup into it is within 0.18 ns of where
+it was (Fourteenth pass). The pictures are top run 18's.
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
@@ -73,7 +80,9 @@ same layout. "Top run 11" to "top run 14" are whole runs with `--record` on that
 eleventh pass's routed repair in two, three, four and five passes, and "top run 15" and "top run
 16" whole runs with `--record` with the twelfth pass's in eight and nine (runs/csa_top.route.rst,
 runs/csa_port.route.rst). "Partition run 7" and "top run 17" are the whole runs with `--record`
-that `make signoff` made on a clean checkout at commit c8ddf24, on the rebuilt layouts.
+that `make signoff` made on a clean checkout at commit c8ddf24, on the rebuilt layouts, and "top
+run 18" the whole run with `--record` in the same build folder after `make` redid the late clock
+branches and the final stage at commit 3456487.
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
@@ -86,19 +95,19 @@ that `make signoff` made on a clean checkout at commit c8ddf24, on the rebuilt l
 | Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 6 | met |
 | Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones, `status_cut` included | partition run 6 | met |
 | `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.491 ns at slow, port skew 0.261 ns | partition run 6 | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.619 ns insertion, 2.707 ns skew at slow, 1.217 ns at fast on the rebuild; 4.505, 2.472 and 1.080 ns on top run 16's layout (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make signoff at c8ddf24 and make flat_timing on top run 16's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.383 ns insertion, 2.500 ns skew at slow, 1.254 ns at fast on sign-off's extraction of top run 18's layout (4.465, 2.553 and 1.085 ns on the flow's); 4.506, 2.624 and 1.468 ns on top run 17's (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 18's layout, on both extractions (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result; two upper nets mended by the late clock branches (fourteenth pass) |
 | `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.533 ns insertion, 0.427 ns skew at slow | make flat_timing on top run 16's layout | met; the plan's 0.4 ns inside the partition met too |
 | RX data-minus-clock spread | 0.6 ns per port | 0.122 ns at slow (with the receive delay cells) | make flat_timing on top run 16's layout | met |
 | TX window at the top | every bit inside at both corners | link table passes at both corners; sign-off's output setup and hold met in func and shift at every corner | make link_table on top run 16's layout (runs/csa_top.link_table.csv); top run 16 | met |
-| Static IR drop | 1.5% per level | partition 0.92% (VSS), 1.14% (VDD) at 15.85 mW; top 0.35% (VSS), 0.16% (VDD) | partition run 6, top run 16 | met |
-| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 6, top run 16 | met (main rules at the top) |
+| Static IR drop | 1.5% per level | partition 0.92% (VSS), 1.14% (VDD) at 15.85 mW; top 0.40% (VSS), 0.16% (VDD) | partition run 6, top run 18 | met |
+| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 7, top run 18 | met (main rules at the top) |
 | Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations in the route stage, the ECO and each pass of the routed repair of the rebuilt top | runs/csa_top.route.rst; top run 16 (routing) | met |
-| Antennas, top | none | no net over the ratio (1 in top run 15, 6 in top run 13, 23 in top run 10) | top run 16; top run 17 | met |
+| Antennas, top | none | no net over the ratio (1 in top run 15, 6 in top run 13, 23 in top run 10) | top runs 16 to 18 | met |
 | Antennas, each layer counting only the drivers joined up to it | none | 15 gates on the rebuilt top (799.6 at worst, at a partition input), 11 on top run 16's GDS (399.6), 1 gate in the rebuilt partition (209.1, at an SRAM pin) | make antenna_strict | open |
-| Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.338 ns at slow, TX outputs' setup +0.034 ns at typical, hold +0.066 ns at fast, TX outputs' hold +0.031 ns at slow; no slew or capacitance miss; on the rebuild setup +0.037 ns and hold +0.021 ns | top run 16; top run 17 | met |
-| Clock slew, top | 150 ps at typical | 108.44 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14); 102.41 ps on the rebuild | top run 16; top run 17 | met |
-| `core_clk` port skew, top, in shift | 1.2 ns | 1.283 ns at slow at 4 of 3,963 port registers on the rebuild; 1.159 ns in top run 16 | top run 17; top run 16 | open on the rebuild |
-| Flat setup and hold | no negative slack | on the rebuild setup -0.238 ns at slow on the flow's extraction and -0.142 ns on sign-off's, hold +0.061 ns at fast on the flow's and -0.045 ns on sign-off's; on top run 16's layout setup -0.024 and +0.104 ns, hold +0.009 ns at fast on sign-off's extraction | make signoff at c8ddf24 and make flat_timing on top run 16's layout, on both extractions (runs/flat_timing.txt) | open (setup and hold on the rebuild) |
+| Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.064 ns at slow, +0.037 ns at worst, hold +0.034 ns; no slew or capacitance miss; +0.338 ns and +0.066 ns in top run 16 | top run 18; top run 16 | met |
+| Clock slew, top | 150 ps at typical | 102.41 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14) | top run 18 | met |
+| `core_clk` port skew, top, in shift | 1.2 ns | 1.188 ns at slow, on the early side (`u_sts_router.repeat2_data[25]`), 0 of 3,963 port registers over; 1.283 ns on the late side in top run 17 | top run 18; top run 17 | met, with 12 ps left |
+| Flat setup and hold | no negative slack | on top run 18's layout setup -0.238 ns at slow on the flow's extraction and -0.141 ns on sign-off's, hold +0.061 ns at fast on the flow's and -0.003 ns on sign-off's; on top run 17's -0.142 and -0.045 ns on sign-off's, on top run 16's +0.104 and +0.009 ns | make flat_timing on top run 18's layout, on both extractions (runs/flat_timing.txt) | open (setup and hold) |
 | Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones, `status_cut` included | top run 16 | met |
 | Crossings, top | every crossing listed | 14 of 14 | top run 16 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 (16 and 26 before the testbench's four new checks) | `signoff run --only bench,mutants` at both levels on commit 2ef1fba's testbench; partition run 6 and top run 16 before | met |
@@ -127,12 +136,20 @@ test that fails on them.
   and its sixth pass puts each clock pin over 0.15 ns of slew at slow behind a buffer while the
   trunk net keeps its wire (108 ps at worst at typical in top run 16, 458 ps in top run 14). The
   registers behind those 27 buffers come a buffer later, which the same pass's hold steps met.
-- The signed-off top (top run 16) does not come from one `make signoff` on a clean checkout. On
-  this machine the partition's placement stage, from the same inputs, legalizes slightly
-  differently from partition run 6's and repeats that exactly, so the rebuild's layouts are new
-  ones. The rebuilt partition passes (partition run 7); the rebuilt top misses the port skew in
-  shift by 0.083 ns (top run 17), where the nine routed-repair passes that were tuned on top
-  run 16's layout do nothing about late port registers.
+- The signed-off top (top run 18) comes from the build folder of one `make signoff` on a clean
+  checkout (commit c8ddf24), in which `make` then redid the new late clock branches and the final
+  stage from their changed inputs; a whole `make signoff` from a clean checkout of the later commit
+  has not been run (about six hours). On this machine the partition's placement stage, from the
+  same inputs, legalizes slightly differently from partition run 6's and repeats that exactly, so
+  the rebuild's layouts are new ones, and the nine routed-repair passes that were tuned on top run
+  16's layout did nothing about its late port registers (top run 17).
+- The late clock branches mend the two upper clock nets behind the late registers of top run 17
+  and leave the rest of the tree's detours: `clknet_3_3_1_core_clk` (0.332 ns of wire) has early
+  registers below it and was left. The bank branch's pads are single-strength buffers in the clock
+  path, about 0.1 ns a step, and the setup give that chose five of them (0.18 ns) was set on this
+  layout after a give of 0.12 ns had stopped at six, too few for the port skew. The port skew in
+  shift now has 12 ps left, on its early side (`u_sts_router.repeat2_data[25]`, 1.188 ns before
+  the mean), which no stage pads in shift.
 - The route and ECO stages' own detailed routes don't cut their guides, unlike the routed repair,
   and can stall in the guide-tiles flow as the rebuild's third routed pass did.
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
