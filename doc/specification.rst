@@ -209,6 +209,10 @@ by script, because the plan needs them where a balanced tree would not put them:
 * At the top, each partition's `core_clk` pin gets a repeated wire of its own from the clock port,
   and the top's own tree is held back by delay cells until the top registers' mean insertion meets
   that of the partitions' flops (the top's insertion plus the partition's own mean).
+* At the top, after the repair on the routed database, a tree net whose wire alone delays a group
+  of its loads by more than 0.2 ns, on the clock path of registers that sit over 1.05 ns after the
+  mean, gets a repeater beside that group, and single-strength pads ahead of the repeater bring
+  the setup into its registers back within 0.18 ns of its value before (the late clock branches).
 
 The forwarded-clock delay cell is chosen among the kit's delay cells from the placed TX arcs at
 both corners, by the margins of the top's sign-off, where the partition is a Liberty view and 5%
@@ -228,7 +232,7 @@ acknowledged again. Each side of a crossing is opened only while its own domain 
 both up, and its pointers and synchronizers are cleared by a synchronous flush, never by the other
 domain's asynchronous reset.
 
-We chose this over clearing both sides asynchronously from either reset because an asynchronous
+This was chosen over clearing both sides asynchronously from either reset because an asynchronous
 clear of flops that running logic samples in the same clock (a pointer, a valid flag, `sts_ready`)
 can be captured partly old and partly new, and the crossing constraints do not time it. Holding
 the resetting domain's pointers until the peer has closed means a peer never sees a pointer jump
@@ -246,7 +250,7 @@ differ by at most 0.3 ns within a port. At the block pin it is valid from 2.7 ns
 after `rx_clkN`, which the SDC states as an input delay of `T_rx - 2.7` (max) and 1.2 (min).
 With 0.565 ns of uncertainty, 5% OCV on about 2 ns of clock insertion and the flop's setup and
 hold, data minus clock at a capture flop must lie between about -1.2 and +1.5 ns, and the 20
-capture flops must agree within 0.6 ns. We spend that as:
+capture flops must agree within 0.6 ns. That is spent as:
 
 * 0.1 ns of clock skew among the capture flops (one driver, three leaves of fanout 8 or less),
 * 0.4 ns of data mismatch,

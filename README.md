@@ -247,7 +247,7 @@ rumur.
 | Command | What it does |
 | --- | --- |
 | `make check` | the test command of every landing (CI): bench, coverage and mutants at both levels, the partition through global placement with its checks, early constraint runs |
-| `make synth floorplan pdn place cts route eco final LEVEL=csa_port` | flow stages with a database each, redone when the content of their inputs changes; `LEVEL=csa_top` for the top |
+| `make synth floorplan pdn place cts route eco final LEVEL=csa_port` | flow stages with a database each, redone when the content of their inputs changes; `LEVEL=csa_top` for the top, whose `eco` also runs the nine routed-repair passes and the late clock branches, each a stage of its own |
 | `make views LEVEL=csa_port` | the partition's hand-off views in build/csa_port/views |
 | `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks (four-state and scan shift simulations, the strict antenna check, flat timing, link table, utilization) |
 | `make fourstate scan_shift antenna_strict flat_timing link_table utilization LEVEL=...` | the project's own checks one at a time |
