@@ -103,7 +103,7 @@ branches and the final stage at commit 3456487.
 | DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 7, top run 18 | met (main rules at the top) |
 | Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations in the route stage, the ECO and each pass of the routed repair of the rebuilt top | runs/csa_top.route.rst; top run 16 (routing) | met |
 | Antennas, top | none | no net over the ratio (1 in top run 15, 6 in top run 13, 23 in top run 10) | top runs 16 to 18 | met |
-| Antennas, each layer counting only the drivers joined up to it | none | 15 gates on the rebuilt top (799.6 at worst, at a partition input), 11 on top run 16's GDS (399.6), 1 gate in the rebuilt partition (209.1, at an SRAM pin) | make antenna_strict | open |
+| Antennas, each layer counting only the drivers joined up to it | none | 15 gates on the rebuilt top, top runs 17 and 18 alike (799.6 at worst, at a partition input), 11 on top run 16's GDS (399.6), 1 gate in the rebuilt partition (209.1, at an SRAM pin) | make antenna_strict | open |
 | Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.064 ns at slow, +0.037 ns at worst, hold +0.034 ns; no slew or capacitance miss; +0.338 ns and +0.066 ns in top run 16 | top run 18; top run 16 | met |
 | Clock slew, top | 150 ps at typical | 102.41 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14) | top run 18 | met |
 | `core_clk` port skew, top, in shift | 1.2 ns | 1.188 ns at slow, on the early side (`u_sts_router.repeat2_data[25]`), 0 of 3,963 port registers over; 1.283 ns on the late side in top run 17 | top run 18; top run 17 | met, with 12 ps left |
