@@ -57,7 +57,7 @@ Thirteenth pass). On the rebuild, two sixth-level `core_clk` nets took routes of
 1,770 um round the bank block to leaves about 450 um away, which put the banks' and the core
 registers' clocks up to 1.28 ns after the mean; the late clock branches put a repeater at each
 net's far leaves and pad the bank branch back until the setup into it is within 0.18 ns of where
-it was (Fourteenth pass). The pictures are top run 18's.
+it was (Fourteenth pass). The top's picture is top run 18's, the partition's partition run 7's.
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
