@@ -324,9 +324,9 @@ Symbol alignment and synchronization
 The receiver searches for K28.5 at any of the 20 bit offsets of two consecutive symbol pairs. It
 acquires word synchronization after three K28.5 characters at the same offset, each on a word
 boundary, with no code violation between them. It loses synchronization after four consecutive
-invalid transmission words (a code violation or disparity error in any character, or a K
-character other than K28.5 in character 0), and then searches again. Decoding starts with
-negative running disparity.
+invalid transmission words (a code violation or disparity error in any character, a K character
+in character 1, 2 or 3, or a K character other than K28.5 in character 0), and then searches
+again. Decoding starts with negative running disparity.
 
 Frame format
 ~~~~~~~~~~~~
@@ -469,6 +469,8 @@ follow the last R_RDY before a SOF. R_RDYs are sent only between frames.
 Link reset
 ~~~~~~~~~~
 
+In the table, one LR, LRR or Idle word counts as received.
+
 .. list-table::
    :header-rows: 1
 
@@ -478,22 +480,24 @@ Link reset
    * - `LR_TX`
      - LR
      - LRR received once LR has been sent for eight cycles, R = 3 and F = 0: to `IDLE_TX`. LR
-       received, R = 3 and F = 0: to `LRR_TX`.
+       received, R = 3 and F = 0: to `LRR_TX`. A link reset cause keeps the port in `LR_TX`
+       while it lasts.
    * - `LRR_TX`
      - Idle until R = 3 and F = 0, then LRR
-     - Idle received after LRR was sent: to `ACTIVE`
+     - Idle received after LRR was sent: to `ACTIVE`. A link reset cause: to `LR_TX`.
    * - `IDLE_TX`
      - Idle
-     - Idle received: to `ACTIVE`. LR received: to `LRR_TX`.
+     - Idle received: to `ACTIVE`. LR received: to `LRR_TX`. A link reset cause: to `LR_TX`.
    * - `ACTIVE`
      - frames and fill words
      - LR received: to `LRR_TX`. A link reset cause: to `LR_TX`.
 
 The link reset causes are: the end of a core reset, the receive domain coming back up after its
-reset, a loss of synchronization (the port stays in `LR_TX` until synchronization is back), a
+reset, a loss of synchronization, a
 transmit-credit timeout and a write of `LINK_RESET` in `CTRL`. On entering `LR_TX` or `LRR_TX`
 the port cancels owed R_RDYs, sets C to 0 and the transmit credit to `TX_CREDIT`, and drops any
-open received frame. C becomes 3 when `ACTIVE` is entered. Withholding LRR, and the Idle that
+open received frame without counting it. C becomes 3 when `ACTIVE` is entered. Withholding
+LRR, and the Idle that
 completes the reset, until R = 3 and F = 0 keeps the channel's restored credit backed by staging,
 also when a received frame is still being decided. The eight cycles in `LR_TX` make sure that LR
 goes out even when LRR that answers an earlier link reset is still arriving.
@@ -648,7 +652,8 @@ The same tag word starts each IU on `cmd_*`.
 Each IU is placed at the tail of its device queue, number device id mod `NUM_QUEUES`, in the
 order in which the top receives the IUs. IUs of two ports that arrive in the same cycle are
 queued port 0 first. The replay engine serves the non-empty queues round-robin, one whole IU at a
-time, so the IUs of one device leave in arrival order. An IU's descriptor and blocks are freed when
+time, so the IUs of one device leave in arrival order. The engine picks up to eight IUs ahead of
+`rpl_*`, and the round-robin applies at the pick. An IU's descriptor and blocks are freed when
 the last word is accepted on `rpl_*`. Replay words of an IU are sent without gaps while
 `rpl_ready` is high and whole IUs are staged.
 
@@ -683,7 +688,9 @@ IU that a core reset cuts is completed on `sts_*` and dropped, and the next word
 `hresetn` the device model starts with a header. A status that an `hresetn` cuts after its header
 was accepted is completed with zero words and sent. A frame that is open when the link leaves
 `ACTIVE` is finished with its CRC and EOFt before LR, LRR or Idle is sent. Read data is accepted as fast as the return FIFO allows, staged whole and
-then noted to its port. A status is held at the head of `sts_*` (`sts_ready` low) until its
+then noted to its port. A port has at most two read-data frames staged or being staged. A later
+one waits at the head of the return FIFO, with the returns behind it, until the payload of one of
+them has been sent to the port. A status is held at the head of `sts_*` (`sts_ready` low) until its
 port has granted a slot, and is then accepted at one word per cycle.
 
 A port whose link is not `ACTIVE` grants every slot at once and drops the statuses and read data
@@ -757,7 +764,8 @@ Core and port accesses cross into `core_clk` through a request and acknowledge h
    * - 0x004
      - `CTRL`
      - RW
-     - [0] replay enable (1 after reset)
+     - [0] replay enable (1 after reset). When it is cleared, an IU already started on `rpl_*` is
+       finished and no new one starts.
    * - 0x008
      - `IRQ_STATUS`
      - W1C
@@ -766,7 +774,8 @@ Core and port accesses cross into `core_clk` through a request and acknowledge h
    * - 0x00C
      - `IRQ_ENABLE`
      - RW
-     - same bits; `ahb_irq` = OR of status and enable
+     - same bits. `ahb_irq` is high while any bit is set in both `IRQ_STATUS` and `IRQ_ENABLE`,
+       one `hclk` cycle behind them.
    * - 0x010
      - `MALFORMED`
      - RO, write clears
@@ -794,7 +803,8 @@ Core and port accesses cross into `core_clk` through a request and acknowledge h
    * - 0x100
      - `FREE_BLOCKS`
      - RO
-     - free staging blocks, 512 after reset
+     - free staging blocks, 512 after reset. Reserved blocks count as free (512 at idle with
+       every reservation held).
    * - 0x104
      - `QUEUED_IUS`
      - RO
@@ -844,7 +854,7 @@ Core and port accesses cross into `core_clk` through a request and acknowledge h
    * - 0x14
      - `CODE_VIOLATIONS`
      - RO, write clears
-     -
+     - frames dropped for an invalid word (invalid words between frames are not counted)
    * - 0x18
      - `OVERLENGTH`
      - RO, write clears
@@ -860,11 +870,12 @@ Core and port accesses cross into `core_clk` through a request and acknowledge h
    * - 0x24
      - `SYNC_LOSSES`
      - RO, write clears
-     -
+     - losses of word synchronization by invalid words (a receive reset is not counted)
    * - 0x28
      - `LINK_RESETS`
      - RO, write clears
-     - entries into `LR_TX` or `LRR_TX`, the one after a core reset included
+     - link resets begun: entries into `LR_TX` or `LRR_TX` from `ACTIVE` or `IDLE_TX`, the one
+       after a core reset included
    * - 0x2C
      - `RET_DROPPED`
      - RO, write clears
@@ -902,6 +913,8 @@ Collisions on one register or resource
      - sent in the order of `sts_*`
    * - local reply and a device return of one pair already noted to the port
      - the reply waits behind the return
+   * - local reply and a read-data return of one pair not yet noted to the port
+     - either order
    * - two IUs of one pair in consecutive cycles
      - decided in order, each on the state left by the one before
 

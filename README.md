@@ -218,8 +218,6 @@ test that fails on them.
   side. A core or port access held through that window is served rather than answered with
   ERROR, and takes up to 15 wait states (12 is the specified maximum); one a few cycles later
   takes 10 to 11 (4 to 8 specified). Seen in a directed bench probe, not yet in a committed test.
-- `LINK_RESETS` counts entries into LR_TX or LRR_TX from IDLE_TX or ACTIVE only, not the moves
-  between LR_TX and LRR_TX, which the register description's wording would count.
 - If both ends ever sit in LRR_TX sending LRR, neither leaves it (found by reading, not simulated).
 - Eleven mutants survive the testbench, each for a stated reason. Four lost resets (`slot_req`
   in the transmitter, `read_pending` in the pair pipe, `is_lr` in the ordered-set detector and
