@@ -493,14 +493,13 @@ In the table, one LR, LRR or Idle word counts as received.
      - LR received: to `LRR_TX`. A link reset cause: to `LR_TX`.
 
 The link reset causes are: the end of a core reset, the receive domain coming back up after its
-reset, a loss of synchronization, a
-transmit-credit timeout and a write of `LINK_RESET` in `CTRL`. On entering `LR_TX` or `LRR_TX`
-the port cancels owed R_RDYs, sets C to 0 and the transmit credit to `TX_CREDIT`, and drops any
-open received frame without counting it. C becomes 3 when `ACTIVE` is entered. Withholding
-LRR, and the Idle that
-completes the reset, until R = 3 and F = 0 keeps the channel's restored credit backed by staging,
-also when a received frame is still being decided. The eight cycles in `LR_TX` make sure that LR
-goes out even when LRR that answers an earlier link reset is still arriving.
+reset, a loss of synchronization, a transmit-credit timeout and a write of `LINK_RESET` in
+`CTRL`. On entering `LR_TX` or `LRR_TX` the port cancels owed R_RDYs, sets C to 0 and the
+transmit credit to `TX_CREDIT`, and drops any open received frame without counting it. C becomes
+3 when `ACTIVE` is entered. Withholding LRR, and the Idle that completes the reset, until R = 3
+and F = 0 keeps the channel's restored credit backed by staging, also when a received frame is
+still being decided. The eight cycles in `LR_TX` make sure that LR goes out even when LRR that
+answers an earlier link reset is still arriving.
 
 A transmit-credit timeout is a transmit credit of zero, with a frame waiting, for `TIMEOUT` x
 1024 core cycles. The link is up only in `ACTIVE`.
@@ -870,7 +869,7 @@ Core and port accesses cross into `core_clk` through a request and acknowledge h
    * - 0x24
      - `SYNC_LOSSES`
      - RO, write clears
-     - losses of word synchronization by invalid words (a receive reset is not counted)
+     - losses of word synchronization by four invalid words (a receive reset is not counted)
    * - 0x28
      - `LINK_RESETS`
      - RO, write clears
