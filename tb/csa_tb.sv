@@ -1202,6 +1202,28 @@ module csa_tb;
   endtask
 
   // ORDERING CASES
+  // Two IUs answered locally wait in the receive buffer behind a maximum IU that is still
+  // leaving on cmd_*. The IU that the channel sends on their credit must still find room.
+  task automatic replies_behind_long_iu();
+    int frames_before;
+
+    ahb.write(port_register(0, PORT_BAD_FRAMES), 32'h0);
+    send_iu(0, 'h10, IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+    send_iu(0, 'h20, IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+    wait_quiet(20000);
+    read_counter(0, PORT_FRAMES_RX, frames_before);
+
+    send_iu(0, 'h10, IU_DATA, 1'b0, 1'b0, 0, 0, 524);
+    send_iu(0, 'h20, IU_DATA, 1'b0, 1'b0, 0, 0, 7);
+    send_iu(0, 'h40, IU_CONTROL, 1'b0, 1'b0, 1, 0, 0);
+    send_iu(0, 'h41, IU_CONTROL, 1'b0, 1'b0, 1, 0, 0);
+    send_iu(0, 'h20, IU_DATA, 1'b0, 1'b0, 0, 0, 25);
+    wait_quiet(60000);
+    void'(board.pending(1'b1));
+    check_counter(0, PORT_FRAMES_RX, frames_before + 5, "FRAMES_RX");
+    check_counter(0, PORT_BAD_FRAMES, 0, "BAD_FRAMES");
+  endtask
+
   task automatic run_ordering();
     int          first;
     int          count;
@@ -1213,6 +1235,7 @@ module csa_tb;
 
     device.status_percent = 0;
     device.read_percent = 0;
+    replies_behind_long_iu();
 
     // returns of one port leave in arrival order, local replies wait behind returns of their pair
     links[0].hold_rrdy = 1'b1;
