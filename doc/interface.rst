@@ -454,8 +454,10 @@ with SOF, whether the frame was kept or dropped. Every R_RDY is backed by a comm
 the top reserves 17 staging blocks (one maximum IU) for the port, and a good frame released to
 the top uses one reservation. The port holds at most 3 reservations. With C the channel's credit
 as the port tracks it (3 after a link reset, one less for each SOF received, one more for each
-R_RDY sent), F the received frames not yet released or dropped, and R the reservations held, the
-port keeps C + F <= R. An owed R_RDY is sent once C + F + 1 <= R.
+R_RDY sent), F the received frames that still hold space in the receive buffer, and R the
+reservations held, the port keeps C + F <= R. An owed R_RDY is sent once C + F + 1 <= R. A kept
+frame frees its space, and a forwarded one its reservation, in arrival order once it has left on
+`cmd_*` or been answered locally.
 
 The channel's credit for the port's own frames (transmit credit) is 3 after a link reset (the
 `TX_CREDIT` field), one less for each frame sent and one more for each R_RDY received.

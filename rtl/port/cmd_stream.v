@@ -20,6 +20,7 @@ module cmd_stream (
   input  wire        buf_rd_grant,
   input  wire [31:0] buf_rd_data,
   output reg         buf_free,
+  output reg         forward_freed,     // the freed frame was sent on cmd_*
 
   // COMMAND WORDS
   input  wire        cmd_credit,
@@ -93,10 +94,11 @@ module cmd_stream (
   // BODY READ
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sending    <= 1'b0;
-      read_addr  <= 10'd0;
-      words_left <= 10'd0;
-      buf_free   <= 1'b0;
+      sending       <= 1'b0;
+      read_addr     <= 10'd0;
+      words_left    <= 10'd0;
+      buf_free      <= 1'b0;
+      forward_freed <= 1'b0;
     end else begin
       if (start_tag) begin
         sending    <= 1'b1;
@@ -110,7 +112,8 @@ module cmd_stream (
         end
       end
 
-      buf_free <= pop;
+      buf_free      <= pop;
+      forward_freed <= body_last;
     end
   end
 

@@ -15,9 +15,9 @@ module link_ctrl (
   input  wire        ev_idle,
   output wire        rx_accept,
 
-  // DECISIONS AND RESERVATIONS
-  input  wire        frame_decided,
-  input  wire        frame_forwarded,
+  // FREED FRAMES AND RESERVATIONS
+  input  wire        frame_freed,
+  input  wire        forward_freed,
   input  wire        resv_grant,
 
   // TRANSMIT SIDE
@@ -52,7 +52,7 @@ module link_ctrl (
   localparam MODE_IDLE   = 2'd3;
 
   reg  [1:0]  next_state;
-  reg  [2:0]  frames_open;             // frames that began and are not yet dropped or decided
+  reg  [2:0]  frames_open;             // frames that began and still hold receive-buffer space
   reg         rx_up_before;
   reg         init_done_before;
   reg         cause_pending;
@@ -88,7 +88,8 @@ module link_ctrl (
   assign cause       = cause_now || cause_pending;
   assign lr_seen     = ev_lr || lr_pending;
 
-  // Frames still in the pipeline can take a reservation, so R = 3 counts only once they are decided.
+  // A frame keeps its buffer space and any reservation until it has left on cmd_*, so R = 3
+  // counts only once no frame holds space.
   assign restored = reservations == 2'd3 && frames_open == 3'd0;
   assign lrr_sent = lrr_time == 3'd7;
   assign lr_sent  = lr_time == 3'd7;
@@ -196,6 +197,8 @@ module link_ctrl (
   end
 
   // RECEIVE CREDIT
+  // A frame leaves F, and a forwarded one gives back its reservation, only when cmd_stream
+  // frees its buffer space. Frames answered locally wait there behind any frame still on cmd_*.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_credit <= 2'd0;
@@ -214,8 +217,8 @@ module link_ctrl (
         end
       end
 
-      frames_open  <= frames_open + {2'd0, ev_sof} - {2'd0, ev_drop} - {2'd0, frame_decided};
-      reservations <= reservations + {1'b0, resv_grant} - {1'b0, frame_forwarded};
+      frames_open  <= frames_open + {2'd0, ev_sof} - {2'd0, ev_drop} - {2'd0, frame_freed};
+      reservations <= reservations + {1'b0, resv_grant} - {1'b0, forward_freed};
     end
   end
 

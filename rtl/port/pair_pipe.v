@@ -21,8 +21,6 @@ module pair_pipe (
   output wire [7:0]  decided_sequence,
   output wire [9:0]  decided_length,
   output wire [9:0]  decided_addr,
-  output reg         frame_decided,
-  output reg         frame_forwarded,
   output reg         sequence_error,
 
   // LOCAL REPLIES
@@ -213,15 +211,11 @@ module pair_pipe (
   // WRITE STAGE
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_state     <= 25'd0;
-      frame_decided   <= 1'b0;
-      frame_forwarded <= 1'b0;
-      sequence_error  <= 1'b0;
+      write_state    <= 25'd0;
+      sequence_error <= 1'b0;
     end else begin
-      write_state     <= state_next[24:0];
-      frame_decided   <= decide_valid;
-      frame_forwarded <= decide_valid && forward;
-      sequence_error  <= decide_valid && out_of_sequence;
+      write_state    <= state_next[24:0];
+      sequence_error <= decide_valid && out_of_sequence;
     end
   end
 

@@ -74,8 +74,7 @@ module port_ctrl (
   wire [7:0]  decided_sequence;
   wire [9:0]  decided_length;
   wire [9:0]  decided_addr;
-  wire        frame_decided;
-  wire        frame_forwarded;
+  wire        forward_freed;
   wire        sequence_error;
   wire        state_read_request;
   wire [7:0]  pair_addr;
@@ -107,8 +106,6 @@ module port_ctrl (
     .decided_sequence   (decided_sequence),
     .decided_length     (decided_length),
     .decided_addr       (decided_addr),
-    .frame_decided      (frame_decided),
-    .frame_forwarded    (frame_forwarded),
     .sequence_error     (sequence_error),
     .lr_valid           (lr_valid),
     .lr_pair            (lr_pair),
@@ -140,6 +137,7 @@ module port_ctrl (
     .buf_rd_grant  (buf_rd_grant),
     .buf_rd_data   (buf_rd_data),
     .buf_free      (buf_free),
+    .forward_freed (forward_freed),
     .cmd_credit    (cmd_credit),
     .cmd_valid     (cmd_valid),
     .cmd_data      (cmd_data),
@@ -160,8 +158,8 @@ module port_ctrl (
     .ev_lrr             (ev_lrr),
     .ev_idle            (ev_idle),
     .rx_accept          (rx_accept),
-    .frame_decided      (frame_decided),
-    .frame_forwarded    (frame_forwarded),
+    .frame_freed        (buf_free),
+    .forward_freed      (forward_freed),
     .resv_grant         (cmd_resv_grant),
     .tx_mode            (tx_mode),
     .link_up            (link_up),

@@ -186,8 +186,10 @@ test that fails on them.
   quiet machine against 1,278 s in top run 2). Top run 8, on the earlier partition, is the last
   top run with the extra rules, which passed; in top run 10's stopped run extra1 and extra2 had
   passed.
-- The partition's release queue holds four frames and has no overflow guard; it relies on credit
-  allowing at most three undecided frames.
+- Credit bounds the frames that hold receive-buffer space to three, but not their words: three
+  maximum frames hold 1,578 words and the buffer 1,024. A frame can still be dropped for lack of
+  room while the frames ahead of it wait undecided, as they do when the reply queue is full behind
+  a channel that returns no R_RDY (the `ordering` run checks one such drop).
 - The framer needs the first read-data word within about 30 core cycles of its request and then
   one word per four cycles on average. The top meets this in every bench run, but no check holds
   it under the worst bank load.
@@ -259,7 +261,7 @@ The build folder is `build/`. Open items are listed in signoff/pending.
 ## RTL freeze
 
 The RTL is frozen at commit 6d69059. After it, an RTL change needs a reason from a report, a review
-or a failing test, written in its commit. Three such changes have been made:
+or a failing test, written in its commit. Four such changes have been made:
 
 - The reset controller's state is kept out of FSM recoding, after gate simulation from random
   starts failed.
@@ -269,6 +271,9 @@ or a failing test, written in its commit. Three such changes have been made:
 - The transmit framer clears its status buffer on each accepted status header, after `reset_min`
   runs failed on stale status words from about 1% of starts; the bench's `status_cut` test fails
   on the framer before the change.
+- The port's receive credit counts a frame until its buffer space is freed, not only until it is
+  decided, after the `ordering` run's test of IUs answered locally behind a maximum IU failed: the
+  channel's next frame met a full release queue and was dropped.
 
 ## Documents
 
