@@ -1895,10 +1895,14 @@ module csa_tb;
     if (!error)
       board.fail("byte access right after hresetn was not answered with ERROR");
 
-    // a core register access right after hresetn while the core domain is still in reset
+    // The device stops returning first, so that the resets below cut no return.
     device.status_percent = 0;
     device.read_percent = 0;
     wait_quiet(20000);
+    host_release_sweep();
+    host_release_first_write();
+
+    // a core register access right after hresetn while the core domain is still in reset
     fork
       pulse_core_reset(100);
       begin
@@ -1921,6 +1925,80 @@ module csa_tb;
     @(negedge hclk);
     hresetn = 1'b1;
     ahb.access(address, 1'b0, 32'h0, size, data, error);
+  endtask
+
+  // A core and a port register read at each distance from the release of a short hresetn, with
+  // the core domain up throughout. Each is answered ERROR or served in its group's time.
+  task automatic host_release_sweep();
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [11:0] address;
+    bit          error;
+    int          last_refused = -1;
+    for (int distance = 0; distance <= 24; distance++)
+      for (int group = 0; group < 2; group++) begin
+        address = group == 0 ? REG_NUM_QUEUES : port_register(distance % 4, PORT_CTRL);
+        expected = group == 0 ? 32'd32 : 32'h0400_0300;
+        pulse_host_reset(4);
+        repeat (distance)
+          @(negedge hclk);
+        ahb.access(address, 1'b0, 32'h0, 3'd2, data, error);
+        if (ahb.last_waits > 12)
+          board.fail($sformatf("read of %03h %0d cycles after hresetn took %0d wait states (error %0d)", address,
+                               distance, ahb.last_waits, error));
+        else if (!error && ahb.last_waits < wait_states_low(address))
+          board.fail($sformatf("read of %03h %0d cycles after hresetn took %0d wait states", address, distance,
+                               ahb.last_waits));
+        else if (!error && data != expected)
+          board.fail($sformatf("read of %03h %0d cycles after hresetn gave %08h", address, distance, data));
+        else if (error && distance == 24)
+          board.fail($sformatf("read of %03h 24 cycles after hresetn answered ERROR", address));
+        if (error)
+          last_refused = distance;
+      end
+    $display("note: core and port reads refused up to %0d cycles after hresetn", last_refused);
+  endtask
+
+  // A write in the first or second cycle after hresetn's release is carried out exactly when it is
+  // answered OKAY, and the transfers after it are served.
+  task automatic host_release_first_write();
+    logic [31:0] data;
+    logic [31:0] core_value = 32'h5555_AAAA;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [11:0] address;
+    bit          refused;
+    bit          error;
+    int          tries;
+    for (int distance = 0; distance < 2; distance++)
+      for (int group = 0; group < 2; group++) begin
+        address = group == 0 ? REG_SCRATCH : REG_CORE_SCRATCH;
+        value = 32'hC0DE_0000 + 32'(distance * 2 + group);
+        pulse_host_reset(4);
+        repeat (distance)
+          @(negedge hclk);
+        ahb.access(address, 1'b1, value, 3'd2, data, refused);
+        if (refused && group == 0)
+          board.fail($sformatf("write of %03h %0d cycles after hresetn answered ERROR", address, distance));
+        if (group == 0)
+          expected = refused ? 32'h0 : value;
+        else
+          expected = refused ? core_value : value;
+        if (group == 1)
+          core_value = expected;
+        tries = 0;
+        do begin
+          ahb.access(address, 1'b0, 32'h0, 3'd2, data, error);
+          tries++;
+        end while (error && tries < 40);
+        if (error)
+          board.fail($sformatf("%03h never answered after hresetn", address));
+        else if (data != expected)
+          board.fail($sformatf("write of %03h %0d cycles after hresetn (error %0d) left %08h", address, distance,
+                               refused, data));
+        check_timed(REG_ID, ID_VALUE, '1);
+        check_timed(REG_NUM_QUEUES, 32'd32, '1);
+      end
   endtask
 
   task automatic run_reset_rx();
