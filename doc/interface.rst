@@ -960,5 +960,5 @@ The first access after a reset ends behaves as in normal operation once the doma
 are up. An `hclk` register access in the first cycles after `hresetn` is released is held with
 wait states until the `hclk` domain is up, and is then served. A
 core or port register access gets ERROR until both the `hclk` and core domains are up and the
-crossing between them has reopened (at most 12 `hclk` cycles after the later release), and is
-served normally after that.
+crossing between them has reopened on both sides (at most 14 `hclk` cycles after the later
+release), and is served normally after that.

@@ -88,8 +88,8 @@ reason = "Gray count of the replayed IUs that the fabric accepted, from hclk to 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_bridge.req", "u_ahb_bridge.ack"]
-reason = "four-phase request and acknowledge of the register bridge"
+from = ["u_ahb_bridge.req", "u_ahb_bridge.ack", "u_ahb_bridge.core_side_open"]
+reason = "four-phase request and acknowledge of the register bridge, and the core side's open flag, which the bridge registers in core_clk for the hclk side"
 
 [[crossing]]
 scheme = "qualified"

@@ -2,11 +2,13 @@
 module ahb_bridge (
   // HCLK SIDE
   input  wire        hclk,
+  input  wire        hclk_open,
   input  wire        hclk_flush,
   input  wire        start,
   input  wire [9:0]  addr,
   input  wire        write,
   input  wire [31:0] wdata,
+  output wire        open,              // both sides of the crossing are open
   output wire        idle,
   output wire        done,
   output wire [31:0] rdata,             // valid with done
@@ -33,9 +35,11 @@ module ahb_bridge (
   reg  [31:0] held_rdata;
 
   reg         busy;
+  reg         core_side_open;
 
   wire        ack_seen;
   wire        req_seen;
+  wire        core_side_seen;
 
   // HCLK SIDE
   sync_2ff #(.WIDTH(1)) u_ack_sync (
@@ -44,6 +48,15 @@ module ahb_bridge (
     .sync_out (ack_seen)
   );
 
+  // The core side opens some cycles after the hclk side once hresetn is released, and holds a
+  // request until then, so the hclk side counts as open only once it has seen the core side open.
+  sync_2ff #(.WIDTH(1)) u_open_sync (
+    .clk      (hclk),
+    .async_in (core_side_open),
+    .sync_out (core_side_seen)
+  );
+
+  assign open  = hclk_open && core_side_seen;
   assign idle  = !req && !ack_seen;
   assign done  = req && ack_seen;
   assign rdata = held_rdata;
@@ -83,10 +96,12 @@ module ahb_bridge (
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_req <= 1'b0;
-      busy     <= 1'b0;
+      core_req       <= 1'b0;
+      busy           <= 1'b0;
+      core_side_open <= 1'b0;
     end else begin
-      core_req <= 1'b0;
+      core_side_open <= core_open;
+      core_req       <= 1'b0;
       if (req_seen && !ack && !busy && core_open) begin
         core_req <= 1'b1;
         busy     <= 1'b1;

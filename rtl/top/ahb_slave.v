@@ -3,7 +3,6 @@ module ahb_slave (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        up,                // hclk domain up
-  input  wire        core_open,         // core domain up and the crossing open
 
   // AHB-LITE
   input  wire        hsel,
@@ -28,6 +27,7 @@ module ahb_slave (
   output wire [9:0]  bridge_addr,
   output wire        bridge_write,
   output wire [31:0] bridge_wdata,
+  input  wire        bridge_open,       // both sides of the crossing are open
   input  wire        bridge_idle,
   input  wire        bridge_done,
   input  wire [31:0] bridge_rdata
@@ -59,8 +59,8 @@ module ahb_slave (
 
   assign top_addr     = addr[5:0];
   // A core or port read starts the crossing in its address phase, one cycle ahead of a write.
-  assign early_read   = (state == IDLE) && start && !unsupported && !to_top && !hwrite && core_open && bridge_idle;
-  assign bridge_start = early_read || ((state == BRIDGE) && core_open && bridge_idle);
+  assign early_read   = (state == IDLE) && start && !unsupported && !to_top && !hwrite && bridge_open && bridge_idle;
+  assign bridge_start = early_read || ((state == BRIDGE) && bridge_open && bridge_idle);
   assign bridge_addr  = (state == IDLE) ? haddr[11:2] : addr;
   assign bridge_write = (state == IDLE) ? 1'b0 : write;
   assign bridge_wdata = hwdata;
@@ -96,7 +96,7 @@ module ahb_slave (
             addr      <= haddr[11:2];
             write     <= hwrite;
             hreadyout <= 1'b0;
-            if (unsupported || (!to_top && !core_open)) begin
+            if (unsupported || (!to_top && !bridge_open)) begin
               hresp <= 1'b1;
               state <= ERROR;
             end else if (to_top) begin
@@ -111,7 +111,7 @@ module ahb_slave (
 
         HELD: begin
           if (up) begin
-            if (held_unsupported || (!held_to_top && !core_open)) begin
+            if (held_unsupported || (!held_to_top && !bridge_open)) begin
               hresp <= 1'b1;
               state <= ERROR;
             end else if (held_to_top) begin
@@ -132,7 +132,7 @@ module ahb_slave (
         end
 
         BRIDGE: begin
-          if (!core_open) begin
+          if (!bridge_open) begin
             hresp <= 1'b1;
             state <= ERROR;
           end else if (bridge_idle) begin
@@ -145,7 +145,7 @@ module ahb_slave (
             hreadyout <= 1'b1;
             hrdata    <= write ? 32'd0 : bridge_rdata;
             state     <= IDLE;
-          end else if (!core_open) begin
+          end else if (!bridge_open) begin
             hresp <= 1'b1;
             state <= ERROR;
           end

@@ -147,6 +147,7 @@ module csa_top #(
   wire [9:0]   bridge_addr;
   wire         bridge_write;
   wire [31:0]  bridge_wdata;
+  wire         bridge_open;
   wire         bridge_idle;
   wire         bridge_done;
   wire [31:0]  bridge_rdata;
@@ -539,7 +540,6 @@ module csa_top #(
     .clk          (hclk),
     .rst_n        (hresetn),
     .up           (hclk_up),
-    .core_open    (hclk_open),
     .hsel         (ahb_hsel),
     .haddr        (ahb_haddr),
     .htrans       (ahb_htrans),
@@ -558,6 +558,7 @@ module csa_top #(
     .bridge_addr  (bridge_addr),
     .bridge_write (bridge_write),
     .bridge_wdata (bridge_wdata),
+    .bridge_open  (bridge_open),
     .bridge_idle  (bridge_idle),
     .bridge_done  (bridge_done),
     .bridge_rdata (bridge_rdata)
@@ -580,11 +581,13 @@ module csa_top #(
 
   ahb_bridge u_ahb_bridge (
     .hclk       (hclk),
+    .hclk_open  (hclk_open),
     .hclk_flush (hclk_flush),
     .start      (bridge_start),
     .addr       (bridge_addr),
     .write      (bridge_write),
     .wdata      (bridge_wdata),
+    .open       (bridge_open),
     .idle       (bridge_idle),
     .done       (bridge_done),
     .rdata      (bridge_rdata),

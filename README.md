@@ -214,10 +214,6 @@ test that fails on them.
 - The receiver reaches word synchronization after five Idles from a cold start (one comma is
   spent finding the offset and one while it settles), where the interface document gives three
   K28.5 characters. The bench checks the five.
-- After `hresetn` is released, the `hclk`-side crossing guard opens a few cycles before the core
-  side. A core or port access held through that window is served rather than answered with
-  ERROR, and takes up to 15 wait states (12 is the specified maximum); one a few cycles later
-  takes 10 to 11 (4 to 8 specified). Seen in a directed bench probe, not yet in a committed test.
 - `LINK_RESETS` counts entries into LR_TX or LRR_TX from IDLE_TX or ACTIVE only, not the moves
   between LR_TX and LRR_TX, which the register description's wording would count.
 - If both ends ever sit in LRR_TX sending LRR, neither leaves it (found by reading, not simulated).
@@ -259,7 +255,7 @@ The build folder is `build/`. Open items are listed in signoff/pending.
 ## RTL freeze
 
 The RTL is frozen at commit 6d69059. After it, an RTL change needs a reason from a report, a review
-or a failing test, written in its commit. Three such changes have been made:
+or a failing test, written in its commit. Four such changes have been made:
 
 - The reset controller's state is kept out of FSM recoding, after gate simulation from random
   starts failed.
@@ -269,6 +265,9 @@ or a failing test, written in its commit. Three such changes have been made:
 - The transmit framer clears its status buffer on each accepted status header, after `reset_min`
   runs failed on stale status words from about 1% of starts; the bench's `status_cut` test fails
   on the framer before the change.
+- The AHB slave takes the register bridge as open only once the `hclk` side has seen the core side
+  open as well, after core and port reads just after `hresetn` took up to 18 wait states in the
+  `reset_host` run.
 
 ## Documents
 
