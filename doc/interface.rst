@@ -957,8 +957,10 @@ makes the port enter `LR_TX` as soon as the receive domain goes down, and the li
 once it is up again.
 
 The first access after a reset ends behaves as in normal operation once the domains involved
-are up. An `hclk` register access in the first cycles after `hresetn` is released is held with
-wait states until the `hclk` domain is up, and is then served. A
-core or port register access gets ERROR until both the `hclk` and core domains are up and the
-crossing between them has reopened on both sides (at most 14 `hclk` cycles after the later
-release), and is served normally after that.
+are up. The AHB slave takes `hresetn` through a two-flop synchronizer of its own. It is idle with
+`ahb_hreadyout` high from the pin's fall, and a transfer in the first cycle after the release is
+taken and answered with wait states while the slave leaves reset. An `hclk` register access in the
+first cycles after `hresetn` is released is held with wait states until the `hclk` domain is up,
+and is then served. A core or port register access gets ERROR until both the `hclk` and core
+domains are up and the crossing between them has reopened on both sides (at most 14 `hclk` cycles
+after the later release), and is served normally after that.

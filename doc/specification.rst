@@ -230,7 +230,9 @@ seen it down, closed its own side and acknowledged (or 24 of its own cycles when
 stopped). Only then is the domain's logic reset, and it comes back up once every peer has
 acknowledged again. Each side of a crossing is opened only while its own domain and the peer are
 both up, and its pointers and synchronizers are cleared by a synchronous flush, never by the other
-domain's asynchronous reset.
+domain's asynchronous reset. The AHB slave also takes `hresetn` through a reset synchronizer of its
+own, so that it is idle as soon as the pin falls and can take a transfer in the first cycle after
+the release.
 
 This was chosen over clearing both sides asynchronously from either reset because an asynchronous
 clear of flops that running logic samples in the same clock (a pointer, a valid flag, `sts_ready`)

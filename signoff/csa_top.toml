@@ -112,17 +112,10 @@ from = ["slot_flag_back"]
 reason = "the ports' slot flags, levels that each port holds until its status frame starts, repeated in core_clk by the status router into the return splitter's synchronizer in hclk"
 
 [[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["hresetn"]
-to = ["u_ahb_slave.*", "ahb_hrdata", "ahb_hreadyout", "ahb_hresp", "top_addr", "top_wdata", "top_write"]
-reason = "AHB-Lite releases HRESETn on an HCLK edge, so the bus slave takes it directly as its reset. Synthesis named the slave's output registers after the ports and nets they drive"
-
-[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "hresetn"]
-reason = "outside pins, each taken in through its domain's reset controller synchronizer"
+reason = "outside pins, each taken in through its domain's reset controller synchronizer, and hresetn also through the AHB slave's reset synchronizer"
 
 [[crossing]]
 scheme = "other"

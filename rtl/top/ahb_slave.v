@@ -1,7 +1,7 @@
 // AHB-Lite slave: top hclk registers with one wait state, core and port registers through the bridge.
 module ahb_slave (
   input  wire        clk,
-  input  wire        rst_n,
+  input  wire        rst_n,             // from the slave's own reset synchronizer
   input  wire        up,                // hclk domain up
 
   // AHB-LITE
@@ -12,7 +12,7 @@ module ahb_slave (
   input  wire [2:0]  hsize,
   input  wire [31:0] hwdata,
   input  wire        hready,
-  output reg         hreadyout,
+  output wire        hreadyout,
   output reg         hresp,
   output reg  [31:0] hrdata,
 
@@ -41,6 +41,8 @@ module ahb_slave (
   localparam HELD   = 3'd5;
 
   reg  [2:0] state;
+  reg        ready;
+  reg  [2:0] caught;                     // a transfer taken in reset, by its age in edges
   reg  [9:0] addr;                       // word address
   reg        write;
   reg        held_unsupported;
@@ -51,11 +53,15 @@ module ahb_slave (
   wire       unsupported;
   wire       to_top;
   wire       early_read;
+  wire       held_in_reset;
 
   assign request     = hsel && htrans[1] && hready;
   assign start       = request && up;
   assign unsupported = (hsize != 3'd2) || (haddr[1:0] != 2'b00) || (haddr[11:8] > 4'd5);
   assign to_top      = (haddr[11:8] == 4'd0);
+
+  assign held_in_reset = |caught;
+  assign hreadyout     = ready && !held_in_reset;
 
   assign top_addr     = addr[5:0];
   // A core or port read starts the crossing in its address phase, one cycle ahead of a write.
@@ -65,16 +71,36 @@ module ahb_slave (
   assign bridge_write = (state == IDLE) ? 1'b0 : write;
   assign bridge_wdata = hwdata;
 
+  // FIRST TRANSFERS AFTER RESET
+  // The slave leaves reset two or three edges after hresetn rises, and a master may start in the
+  // first cycle after it. A transfer taken in that time is kept here, with hreadyout low, until the
+  // slave holds it. These flops have no reset: no transfer starts while hresetn is low, so any
+  // power-up value has shifted out within three edges of the reset.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      caught <= 3'd0;
+    end else begin
+      caught <= {caught[1:0], request};
+    end
+  end
+
+  // ADDRESS PHASE
+  // The state is IDLE throughout a reset, so an address phase is also kept while the slave is in it.
+  always @(posedge clk) begin
+    if (request && state == IDLE) begin
+      addr             <= haddr[11:2];
+      write            <= hwrite;
+      held_unsupported <= unsupported;
+      held_to_top      <= to_top;
+    end
+  end
+
   // A transfer that arrives while the domain is not yet up is held with wait states and
   // served once it is up, so that no address phase is taken by logic that a reset clears.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= IDLE;
-      addr      <= 10'd0;
-      write     <= 1'b0;
-      held_unsupported <= 1'b0;
-      held_to_top      <= 1'b0;
-      hreadyout <= 1'b1;
+      ready     <= 1'b1;
       hresp     <= 1'b0;
       hrdata    <= 32'd0;
       top_write <= 1'b0;
@@ -83,19 +109,13 @@ module ahb_slave (
       top_write <= 1'b0;
       case (state)
         IDLE: begin
-          hreadyout <= 1'b1;
-          hresp     <= 1'b0;
-          if (request && !up) begin
-            addr             <= haddr[11:2];
-            write            <= hwrite;
-            held_unsupported <= unsupported;
-            held_to_top      <= to_top;
-            hreadyout        <= 1'b0;
-            state            <= HELD;
+          ready <= 1'b1;
+          hresp <= 1'b0;
+          if (held_in_reset || (request && !up)) begin
+            ready <= 1'b0;
+            state <= HELD;
           end else if (start) begin
-            addr      <= haddr[11:2];
-            write     <= hwrite;
-            hreadyout <= 1'b0;
+            ready <= 1'b0;
             if (unsupported || (!to_top && !bridge_open)) begin
               hresp <= 1'b1;
               state <= ERROR;
@@ -124,7 +144,7 @@ module ahb_slave (
 
         // The write lands one cycle after the data phase, before any following read.
         TOP: begin
-          hreadyout <= 1'b1;
+          ready     <= 1'b1;
           hrdata    <= write ? 32'd0 : top_rdata;
           top_write <= write;
           top_wdata <= hwdata;
@@ -142,7 +162,7 @@ module ahb_slave (
 
         WAIT: begin
           if (bridge_done) begin
-            hreadyout <= 1'b1;
+            ready     <= 1'b1;
             hrdata    <= write ? 32'd0 : bridge_rdata;
             state     <= IDLE;
           end else if (!bridge_open) begin
@@ -152,7 +172,7 @@ module ahb_slave (
         end
 
         default: begin
-          hreadyout <= 1'b1;
+          ready     <= 1'b1;
           state     <= IDLE;
         end
       endcase

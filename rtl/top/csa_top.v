@@ -67,6 +67,7 @@ module csa_top #(
   wire         hclk_open;
   wire         hclk_flush;
   wire         hclk_seen_down;
+  wire         ahb_rst_n;
   wire [3:0]   rx_core_ack;
 
   // PARTITION SIGNALS
@@ -533,12 +534,19 @@ module csa_top #(
   );
 
   // REGISTER ACCESS
-  // The slave takes hresetn itself, because AHB-Lite releases HRESETn on an HCLK edge and a
-  // master may start in the first cycle after it. The rest of the hclk logic leaves reset a few
-  // cycles later, and the slave holds such a first transfer with wait states until then.
+  // The slave has a reset synchronizer of its own beside the hclk reset controller, because it must
+  // be idle with hreadyout high as soon as hresetn falls and take a transfer in the first cycle
+  // after the release, long before the controller releases the domain.
+  reset_sync u_ahb_reset (
+    .clk       (hclk),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (ahb_rst_n)
+  );
+
   ahb_slave u_ahb_slave (
     .clk          (hclk),
-    .rst_n        (hresetn),
+    .rst_n        (ahb_rst_n),
     .up           (hclk_up),
     .hsel         (ahb_hsel),
     .haddr        (ahb_haddr),

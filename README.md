@@ -255,7 +255,7 @@ The build folder is `build/`. Open items are listed in signoff/pending.
 ## RTL freeze
 
 The RTL is frozen at commit 6d69059. After it, an RTL change needs a reason from a report, a review
-or a failing test, written in its commit. Four such changes have been made:
+or a failing test, written in its commit. Five such changes have been made:
 
 - The reset controller's state is kept out of FSM recoding, after gate simulation from random
   starts failed.
@@ -268,6 +268,9 @@ or a failing test, written in its commit. Four such changes have been made:
 - The AHB slave takes the register bridge as open only once the `hclk` side has seen the core side
   open as well, after core and port reads just after `hresetn` took up to 18 wait states in the
   `reset_host` run.
+- The AHB slave takes `hresetn` through a reset synchronizer of its own and keeps a transfer that
+  arrives before the synchronizer releases it, so that the release is timed at its flops; the
+  synchronizer alone fails the `reset_host` run's writes in the first cycle after `hresetn`.
 
 ## Documents
 
