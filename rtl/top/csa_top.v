@@ -67,6 +67,7 @@ module csa_top #(
   wire         hclk_open;
   wire         hclk_flush;
   wire         hclk_seen_down;
+  wire         ahb_rst_n;
   wire [3:0]   rx_core_ack;
 
   // PARTITION SIGNALS
@@ -147,6 +148,7 @@ module csa_top #(
   wire [9:0]   bridge_addr;
   wire         bridge_write;
   wire [31:0]  bridge_wdata;
+  wire         bridge_open;
   wire         bridge_idle;
   wire         bridge_done;
   wire [31:0]  bridge_rdata;
@@ -532,14 +534,20 @@ module csa_top #(
   );
 
   // REGISTER ACCESS
-  // The slave takes hresetn itself, because AHB-Lite releases HRESETn on an HCLK edge and a
-  // master may start in the first cycle after it. The rest of the hclk logic leaves reset a few
-  // cycles later, and the slave holds such a first transfer with wait states until then.
+  // The slave has a reset synchronizer of its own beside the hclk reset controller, because it must
+  // be idle with hreadyout high as soon as hresetn falls and take a transfer in the first cycle
+  // after the release, long before the controller releases the domain.
+  reset_sync u_ahb_reset (
+    .clk       (hclk),
+    .rst_in_n  (hresetn),
+    .test_mode (test_mode),
+    .rst_out_n (ahb_rst_n)
+  );
+
   ahb_slave u_ahb_slave (
     .clk          (hclk),
-    .rst_n        (hresetn),
+    .rst_n        (ahb_rst_n),
     .up           (hclk_up),
-    .core_open    (hclk_open),
     .hsel         (ahb_hsel),
     .haddr        (ahb_haddr),
     .htrans       (ahb_htrans),
@@ -558,6 +566,7 @@ module csa_top #(
     .bridge_addr  (bridge_addr),
     .bridge_write (bridge_write),
     .bridge_wdata (bridge_wdata),
+    .bridge_open  (bridge_open),
     .bridge_idle  (bridge_idle),
     .bridge_done  (bridge_done),
     .bridge_rdata (bridge_rdata)
@@ -580,11 +589,13 @@ module csa_top #(
 
   ahb_bridge u_ahb_bridge (
     .hclk       (hclk),
+    .hclk_open  (hclk_open),
     .hclk_flush (hclk_flush),
     .start      (bridge_start),
     .addr       (bridge_addr),
     .write      (bridge_write),
     .wdata      (bridge_wdata),
+    .open       (bridge_open),
     .idle       (bridge_idle),
     .done       (bridge_done),
     .rdata      (bridge_rdata),

@@ -216,10 +216,6 @@ test that fails on them.
 - The receiver reaches word synchronization after five Idles from a cold start (one comma is
   spent finding the offset and one while it settles), where the interface document gives three
   K28.5 characters. The bench checks the five.
-- After `hresetn` is released, the `hclk`-side crossing guard opens a few cycles before the core
-  side. A core or port access held through that window is served rather than answered with
-  ERROR, and takes up to 15 wait states (12 is the specified maximum); one a few cycles later
-  takes 10 to 11 (4 to 8 specified). Seen in a directed bench probe, not yet in a committed test.
 - If both ends ever sit in LRR_TX sending LRR, neither leaves it (found by reading, not simulated).
 - Eleven mutants survive the testbench, each for a stated reason. Four lost resets (`slot_req`
   in the transmitter, `read_pending` in the pair pipe, `is_lr` in the ordered-set detector and
@@ -259,7 +255,7 @@ The build folder is `build/`. Open items are listed in signoff/pending.
 ## RTL freeze
 
 The RTL is frozen at commit 6d69059. After it, an RTL change needs a reason from a report, a review
-or a failing test, written in its commit. Four such changes have been made:
+or a failing test, written in its commit. These changes have been made:
 
 - The reset controller's state is kept out of FSM recoding, after gate simulation from random
   starts failed.
@@ -272,6 +268,12 @@ or a failing test, written in its commit. Four such changes have been made:
 - The port's receive credit counts a frame until its buffer space is freed, not only until it is
   decided, after the `ordering` run's test of IUs answered locally behind a maximum IU failed: the
   channel's next frame met a full release queue and was dropped.
+- The AHB slave takes the register bridge as open only once the `hclk` side has seen the core side
+  open as well, after core and port reads just after `hresetn` took up to 18 wait states in the
+  `reset_host` run.
+- The AHB slave takes `hresetn` through a reset synchronizer of its own and keeps a transfer that
+  arrives before the synchronizer releases it, so that the release is timed at its flops; the
+  synchronizer alone fails the `reset_host` run's writes in the first cycle after `hresetn`.
 
 ## Documents
 
