@@ -2243,6 +2243,232 @@ module csa_tb;
     all_traffic(1'b0);
   endtask
 
+  // STOPPED CLOCKS
+  task automatic wait_ports_up(input bit [3:0] ports, input realtime limit, input string what);
+    realtime start = $realtime;
+    bit      up;
+    do begin
+      #200;
+      up = 1'b1;
+      for (int p = 0; p < 4; p++)
+        if (ports[p])
+          up &= links[p].active();
+    end while (!up && $realtime - start < limit);
+    for (int p = 0; p < 4; p++)
+      if (ports[p] && !links[p].active())
+        board.fail($sformatf("link %0d did not come up %s", p, what));
+  endtask
+
+  task automatic check_idle_staging(input string what);
+    logic [31:0] value;
+    ahb.read(REG_QUEUED_IUS, value);
+    if (value != 0)
+      board.fail($sformatf("QUEUED_IUS reads %0d at idle %s", value, what));
+    ahb.read(REG_FREE_BLOCKS, value);
+    if (value != 512)
+      board.fail($sformatf("FREE_BLOCKS reads %0d at idle %s", value, what));
+  endtask
+
+  // hclk and the PHY clock of port 0 do not run from power-up, with hresetn and rx_rst_n0 low.
+  // The core domain and ports 1 to 3 must come up without them, and port 0 must read its
+  // receive domain down until its clock runs and its receive reset is applied. core_rst_n is
+  // held until the core domain has waited out its 24 cycles for hclk and reset its logic, so that
+  // the links are judged only after that.
+  task automatic power_on_clocks_stopped();
+    logic [31:0] data;
+    bit          error;
+
+    // The pins rise for a moment before the first clock edge and fall again, so that the
+    // asynchronous clears in simulation act as they do on a pin that is low from power-up.
+    core_rst_n = 1'b1;
+    hresetn = 1'b1;
+    rx_rst_n = '1;
+    #1;
+    core_rst_n = 1'b0;
+    hresetn = 1'b0;
+    rx_rst_n = '0;
+    #200;
+    choose_ids();
+    fork
+      begin
+        #(400 + $urandom_range(300));
+        @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      for (int p = 1; p < 4; p++)
+        fork
+          automatic int port = p;
+          begin
+            #($urandom_range(300));
+            rx_rst_n[port] = 1'b1;
+          end
+        join_none
+    join
+    wait_ports_up(4'b1110, 40000, "with hclk and rx_clk0 stopped from power-up");
+    if (links[0].active())
+      board.fail("link 0 came up with rx_clk0 stopped from power-up");
+
+    // hclk starts with hresetn low
+    hclk_run = 1'b1;
+    repeat (6)
+      @(posedge hclk);
+    @(negedge hclk);
+    hresetn = 1'b1;
+    first_host_release = $realtime;
+    repeat (12)
+      @(posedge hclk);
+    ahb.access(REG_CORE_SCRATCH, 1'b0, 32'h0, 3'd2, data, error);
+    if (error)
+      board.fail("core registers answer ERROR 12 hclk cycles after hresetn with rx_clk0 stopped");
+    for (int p = 0; p < 4; p++) begin
+      ahb.access(port_register(p, PORT_LINK), 1'b0, 32'h0, 3'd2, data, error);
+      if (error)
+        board.fail($sformatf("LINK of port %0d answers ERROR with rx_clk0 stopped", p));
+      else if (p == 0 && (data[4] || data[2:0] == 3'd3))
+        board.fail($sformatf("port 0 LINK reads %03h with rx_clk0 stopped from power-up", data));
+      else if (p != 0 && data[2:0] != 3'd3)
+        board.fail($sformatf("port %0d LINK reads %03h with rx_clk0 stopped", p, data));
+    end
+
+    // traffic on ports 1 to 3
+    for (int p = 1; p < 4; p++)
+      traffic_on[p] = 1'b1;
+    #10000;
+    all_traffic(1'b0);
+    wait_quiet(40000);
+    check_idle_staging("after hclk started late");
+
+    // the clock of port 0 starts with its pin still low
+    @(negedge core_clk);
+    rx_run[0] = 1'b1;
+    repeat (20)
+      @(posedge rx_clk[0]);
+    ahb.read(port_register(0, PORT_LINK), data);
+    if (data[4] || data[2:0] == 3'd3 || links[0].active())
+      board.fail($sformatf("port 0 LINK reads %03h with rx_clk0 running and its pin low", data));
+    @(negedge rx_clk[0]);
+    rx_rst_n[0] = 1'b1;
+    wait_links_up(30000);
+  endtask
+
+  // hresetn while core_clk is stopped, with a long IU partly out on rpl_* and three behind it
+  task automatic host_reset_core_stopped_cut();
+    device.status_percent = 0;
+    device.read_percent = 0;
+    device.ready_percent = 50;
+    for (int round = 0; round < 3; round++) begin
+      wait_quiet(20000);
+      send_iu(1, pair_of(1, 12), IU_COMMAND, 1'b0, 1'b0, 0, 0, 300);
+      for (int i = 13; i < 16; i++)
+        send_iu(1, pair_of(1, i), IU_COMMAND, 1'b0, 1'b0, 0, 0, 4);
+      for (int t = 0; t < 40000 && !(device.in_iu && device.tag[9:0] == 10'd302 && device.body.size() >= 20); t++)
+        @(posedge hclk);
+      if (!(device.in_iu && device.tag[9:0] == 10'd302))
+        board.fail("the long IU was never replayed before the hclk reset");
+      @(negedge core_clk);
+      core_run = 1'b0;
+      repeat (2)
+        @(posedge hclk);
+      pulse_host_reset(4);
+      repeat (40)
+        @(posedge hclk);
+      core_run = 1'b1;
+    end
+    wait_quiet(40000);
+    device.ready_percent = 100;
+    wait_quiet(20000);
+    if (board.pending(1'b0) != 0)
+      board.fail($sformatf("%0d IUs never replayed after hresetn with core_clk stopped", board.pending(1'b0)));
+    check_idle_staging("after hresetn with core_clk stopped and an IU cut");
+  endtask
+
+  // The same with nothing in flight, then the command blocks filled nearly to the end with replay
+  // stalled, and drained. One IU is replayed before each reset, so that the completion count
+  // stands away from zero.
+  task automatic host_reset_core_stopped_idle();
+    bit sent;
+
+    device.status_percent = 0;
+    device.read_percent = 0;
+    for (int round = 0; round < 3; round++) begin
+      send_iu(2, pair_of(2, 12 + round), IU_COMMAND, 1'b0, 1'b0, 0, 0, 4);
+      wait_quiet(30000);
+      @(negedge core_clk);
+      core_run = 1'b0;
+      repeat (2)
+        @(posedge hclk);
+      pulse_host_reset(4);
+      repeat (40)
+        @(posedge hclk);
+      core_run = 1'b1;
+      recover();
+      check_idle_staging($sformatf("after hresetn %0d with core_clk stopped", round + 1));
+    end
+
+    device.ready_percent = 0;
+    for (int p = 0; p < 4; p++) begin
+      send_iu(p, pair_of(p, 11), IU_COMMAND, 1'b0, 1'b0, 0, 0, 2);
+      for (int i = 0; i < 5; i++)
+        send_iu(p, pair_of(p, 11), IU_DATA, 1'b0, 1'b0, 0, 0, 524);
+    end
+    for (int t = 0; t < 800; t++) begin
+      #500;
+      sent = 1'b1;
+      for (int p = 0; p < 4; p++)
+        sent &= links[p].frames.size() == 0 && links[p].current == null;
+      if (sent)
+        break;
+    end
+    #5000;
+    device.ready_percent = 100;
+    wait_quiet(500000);
+    check_idle_staging("after the staging was filled and drained");
+  endtask
+
+  // The receive domain of port 3 is reset and its clock then stops with the pin still low, as
+  // on loss of signal. A core reset follows, and the core domain must come back up without it.
+  task automatic core_reset_rx_stopped();
+    logic [31:0] data;
+    bit          error;
+
+    device.status_percent = 40;
+    device.read_percent = 20;
+    all_traffic(1'b1);
+    #6000;
+    @(negedge rx_clk[3]);
+    rx_rst_n[3] = 1'b0;
+    rx_fall_at[3] = $realtime;
+    links[3].expect_link_reset();
+    repeat (6)
+      @(posedge rx_clk[3]);
+    #(RX_PERIOD / 4.0);
+    rx_run[3] = 1'b0;
+    #($urandom_range(20000, 5000));
+    pulse_core_reset(4);
+    repeat (12)
+      @(posedge hclk);
+    ahb.access(REG_CORE_SCRATCH, 1'b0, 32'h0, 3'd2, data, error);
+    if (error)
+      board.fail("core registers answer ERROR 12 hclk cycles after core_rst_n with rx_clk3 stopped in reset");
+    wait_ports_up(4'b0111, 30000, "after a core reset with rx_clk3 stopped");
+    ahb.access(port_register(3, PORT_LINK), 1'b0, 32'h0, 3'd2, data, error);
+    if (error || data[4] || data[2:0] == 3'd3)
+      board.fail($sformatf("port 3 LINK reads %03h (error %0d) with rx_clk3 stopped in reset", data, error));
+    traffic_on[3] = 1'b0;
+    #10000;
+    all_traffic(1'b0);
+    wait_quiet(40000);
+
+    // the clock comes back and the pin is released
+    @(negedge core_clk);
+    rx_run[3] = 1'b1;
+    repeat (6)
+      @(posedge rx_clk[3]);
+    #(RX_PERIOD / 2.0);
+    rx_rst_n[3] = 1'b1;
+    recover();
+  endtask
+
   task automatic run_reset_stopped();
     logic [31:0] data;
     logic [19:0] earlier;
@@ -2372,6 +2598,10 @@ module csa_tb;
       #1000;
     end
 
+    host_reset_core_stopped_idle();
+    host_reset_core_stopped_cut();
+    core_reset_rx_stopped();
+
     all_traffic(1'b1);
     #8000;
     all_traffic(1'b0);
@@ -2422,9 +2652,10 @@ module csa_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     case (test_name)
-      "workload": watchdog_limit = 400000.0;
-      "errors":   watchdog_limit = 1500000.0;
-      default:    watchdog_limit = 800000.0;
+      "workload":      watchdog_limit = 400000.0;
+      "errors":        watchdog_limit = 1500000.0;
+      "reset_stopped": watchdog_limit = 1500000.0;
+      default:         watchdog_limit = 800000.0;
     endcase
 
     // zlib.crc32 of these eight words, sent character 0 first, is ea3fa89a
@@ -2432,9 +2663,16 @@ module csa_tb;
                 32'h00010005, 32'h80010000}) != 32'hEA3FA89A)
       board.fail("reference CRC disagrees with zlib");
 
-    power_on();
-    choose_ids();
-    wait_links_up(40000);
+    // This run starts with hclk and rx_clk0 stopped.
+    if (test_name == "reset_stopped") begin
+      hclk_run = 1'b0;
+      rx_run[0] = 1'b0;
+      power_on_clocks_stopped();
+    end else begin
+      power_on();
+      choose_ids();
+      wait_links_up(40000);
+    end
     #2000;
 
     case (test_name)
