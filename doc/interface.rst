@@ -914,8 +914,14 @@ low for at least 4 cycles of its own clock, with that clock running. The domain 
 ports through which other domains hand it work, waits until every peer domain has seen it down
 and closed its own side (or 24 of its own cycles, where a peer clock is stopped), and resets its
 logic. It stays in reset at least 4 cycles and until its pin is released. It comes back up once
-every peer has acknowledged, and each peer reopens its side of the crossing after it has seen the
-domain up. In `test_mode` every reset pin acts directly and asynchronously.
+every peer has acknowledged again, or after another 24 of its own cycles where a peer clock is
+stopped. The crossing to a peer that has not acknowledged stays closed, with this domain's
+pointers kept, until that peer has seen the domain down, while the other crossings reopen. Each
+peer reopens its side of a crossing after it has seen the domain up. A receive domain
+acknowledges while it is itself down, so a core reset does not wait for a receive domain held in
+reset with its clock stopped. No peer opens a crossing to a domain whose logic has not been reset
+with its clock running since its pin last fell, so a domain whose clock has never run reads down.
+In `test_mode` every reset pin acts directly and asynchronously.
 
 .. list-table::
    :header-rows: 1
@@ -954,11 +960,14 @@ fourth `hclk` edge after `hresetn` falls, and the core domain from the fifth `hc
 still be in reset after a short pin has been released. During a core reset `tx_clkN` and
 `tx_dataN` may stop or carry invalid symbols, and each link starts again with LR. A receive reset
 makes the port enter `LR_TX` as soon as the receive domain goes down, and the link reset completes
-once it is up again.
+once it is up again. While one receive domain is down, also with its `rx_clkN` stopped, its port
+reads the receive domain down in `LINK` and stays out of `ACTIVE`, and the core domain, the other
+ports and the replay and return paths run normally.
 
 The first access after a reset ends behaves as in normal operation once the domains involved
 are up. An `hclk` register access in the first cycles after `hresetn` is released is held with
 wait states until the `hclk` domain is up, and is then served. A
 core or port register access gets ERROR until both the `hclk` and core domains are up and the
 crossing between them has reopened (at most 12 `hclk` cycles after the later release), and is
-served normally after that.
+served normally after that. A core reset that waits out both limits, for a receive clock that
+stopped while its domain was up, takes up to 48 core cycles longer.

@@ -225,12 +225,24 @@ There is one reset pin per domain: `core_rst_n`, `hresetn` and `rx_rst_nN`. The 
 and what each reset clears are in the interface specification.
 
 Every domain has a reset controller. The pin is taken in through a synchronizer. The domain then
-lowers its up flag, which closes its side of every crossing, and waits until each peer domain has
+lowers its up flags, which closes its side of every crossing, and waits until each peer domain has
 seen it down, closed its own side and acknowledged (or 24 of its own cycles when a peer clock is
 stopped). Only then is the domain's logic reset, and it comes back up once every peer has
-acknowledged again. Each side of a crossing is opened only while its own domain and the peer are
-both up, and its pointers and synchronizers are cleared by a synchronous flush, never by the other
-domain's asynchronous reset.
+acknowledged again, or after another 24 cycles. The controller keeps one up flag for each peer,
+and the flag to a peer that has not acknowledged stays low until that peer has seen the domain
+down, so that only that crossing stays closed. Each side of a crossing is opened only while its
+own domain and the peer are both up, and its pointers and synchronizers are cleared by a
+synchronous flush, never by the other domain's asynchronous reset.
+
+The up flags have no reset, so those of a domain whose clock has never run hold their power-up
+values. Each controller therefore also sends its peers a flag that its pin clears directly and
+that is set once the domain's logic has been reset with the clock running, and a closed side
+opens only while that flag is set. A side that is open ignores its fall and closes with the up
+flag, so transfers in flight still cross. The core domain's flag does not enter the partitions: a
+receive side that opens on a core domain that has never run only fills its own FIFO, which it
+flushes once the core clock runs. A receive domain also acknowledges while it is down, and its
+pin sets that acknowledge directly, so that the core domain need not wait for a receive clock
+that has stopped, or has never run, with its pin low.
 
 This was chosen over clearing both sides asynchronously from either reset because an asynchronous
 clear of flops that running logic samples in the same clock (a pointer, a valid flag, `sts_ready`)

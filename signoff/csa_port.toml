@@ -166,13 +166,20 @@ reason = "receive FIFO words, read only behind the synchronized write pointer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_up_in", "u_rx.rx_ctrl_up", "u_rx.core_seen_down", "u_rx.sync"]
+from = ["core_up_in", "u_rx.rx_ctrl_up", "u_rx.rx_reset_done", "u_rx.rx_seen_down", "u_rx.core_seen_down", "u_rx.sync"]
 reason = "reset handshake flags and the word-sync flag between the receive and core domains"
 
 [[crossing]]
 scheme = "other"
 from = ["rx_core_ack"]
 reason = "the receive domain's reset acknowledge leaves the partition; the top's core reset controller takes it through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["rx_rst_n"]
+to = ["u_rx.rx_reset_done", "rx_core_ack"]
+reason = "the pin clears the receive domain's reset-done flag and sets its reset acknowledge directly, so that both hold with rx_clk stopped. The flag is set only in the controller's HOLD state and the acknowledge is read only through the top's core reset controller synchronizer, and a pin released with rx_clk running leaves the controller in HOLD for two more cycles"
 
 [[crossing]]
 scheme = "reset"

@@ -98,7 +98,7 @@ reason = "the bridge's held address, write flag and write data, loaded with the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_up", "hclk_up", "core_seen_down", "hclk_seen_down"]
+from = ["core_up", "hclk_up", "core_seen_down", "hclk_seen_down", "core_reset_done", "hclk_reset_done"]
 reason = "reset handshake flags between the core and hclk domains, which synthesis named after the nets that the reset controllers and guards drive"
 
 [[crossing]]
@@ -117,6 +117,13 @@ modes = ["func"]
 from = ["hresetn"]
 to = ["u_ahb_slave.*", "ahb_hrdata", "ahb_hreadyout", "ahb_hresp", "top_addr", "top_wdata", "top_write"]
 reason = "AHB-Lite releases HRESETn on an HCLK edge, so the bus slave takes it directly as its reset. Synthesis named the slave's output registers after the ports and nets they drive"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "hresetn"]
+to = ["core_reset_done", "hclk_reset_done"]
+reason = "each pin clears its domain's reset-done flag directly, so that a pin held low with the clock stopped reads as not reset. The flag is set only in the controller's HOLD state and read only through the peer guard's synchronizer, and a pin released with the clock running leaves the controller in HOLD for two more cycles"
 
 [[crossing]]
 scheme = "reset"

@@ -4,7 +4,7 @@ module port_rx (
   input  wire        rx_clk,
   input  wire [19:0] rx_data,
   input  wire        rx_rst_n,
-  output wire        rx_core_ack,
+  output reg         rx_core_ack,
 
   // CORE CLOCK AND RESET
   input  wire        core_clk,
@@ -51,9 +51,11 @@ module port_rx (
   // RX DOMAIN
   wire        rx_rst_int_n;
   wire        rx_ctrl_up;
+  wire        rx_reset_done;
   wire        rx_open;
   wire        rx_flush;
   wire        rx_seen_down;
+  wire        rx_ack_set_n;
   wire [19:0] pair;
   wire [19:0] aligned;
   wire        word_start;
@@ -105,35 +107,53 @@ module port_rx (
 
   // RESET HANDSHAKE
   reset_ctrl #(.PEERS(1)) u_rx_reset (
-    .clk       (rx_clk),
-    .rst_pin_n (rx_rst_n),
-    .test_mode (test_mode),
-    .peer_ack  (core_seen_down),
-    .rst_n     (rx_rst_int_n),
-    .up        (rx_ctrl_up)
+    .clk        (rx_clk),
+    .rst_pin_n  (rx_rst_n),
+    .test_mode  (test_mode),
+    .peer_ack   (core_seen_down),
+    .rst_n      (rx_rst_int_n),
+    .up         (rx_ctrl_up),
+    .reset_done (rx_reset_done)
   );
 
+  // The core domain's reset flag does not reach the partition. A receive side that opens on
+  // a core domain that never ran only fills its own FIFO, which it flushes once the core clock
+  // runs and the core domain goes down.
   xdom_guard u_rx_guard (
-    .clk          (rx_clk),
-    .own_up       (rx_ctrl_up),
-    .peer_up_raw  (core_up),
-    .peer_ack_raw (core_seen_down),
-    .open         (rx_open),
-    .flush        (rx_flush),
-    .seen_down    (rx_seen_down)
+    .clk           (rx_clk),
+    .own_up        (rx_ctrl_up),
+    .peer_up_raw   (core_up),
+    .peer_ack_raw  (core_seen_down),
+    .peer_done_raw (1'b1),
+    .open          (rx_open),
+    .flush         (rx_flush),
+    .seen_down     (rx_seen_down)
   );
 
   xdom_guard u_core_guard (
-    .clk          (core_clk),
-    .own_up       (core_up),
-    .peer_up_raw  (rx_ctrl_up),
-    .peer_ack_raw (rx_seen_down),
-    .open         (core_open),
-    .flush        (core_flush),
-    .seen_down    (core_seen_down)
+    .clk           (core_clk),
+    .own_up        (core_up),
+    .peer_up_raw   (rx_ctrl_up),
+    .peer_ack_raw  (rx_seen_down),
+    .peer_done_raw (rx_reset_done),
+    .open          (core_open),
+    .flush         (core_flush),
+    .seen_down     (core_seen_down)
   );
 
-  assign rx_core_ack = rx_seen_down;
+  // The receive side also acknowledges while its own domain is down, and its pin sets the flag
+  // at once, so that a core reset need not wait for a receive domain held in reset with its
+  // clock stopped or never started. The guard flushes whenever it sees the core down, so the
+  // flush term follows its seen_down flag.
+  assign rx_ack_set_n = rx_rst_n || test_mode;
+
+  always @(posedge rx_clk or negedge rx_ack_set_n) begin
+    if (!rx_ack_set_n) begin
+      rx_core_ack <= 1'b1;
+    end else begin
+      rx_core_ack <= rx_flush || !rx_ctrl_up;
+    end
+  end
 
   // CAPTURE, ALIGN AND DECODE
   rx_capture u_capture (

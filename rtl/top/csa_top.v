@@ -59,8 +59,11 @@ module csa_top #(
   // CLOCK DOMAIN STATE
   wire         core_rst_n_int;
   wire         core_up;
+  wire [3:0]   core_rx_up;
+  wire         core_reset_done;
   wire         hclk_rst_n_int;
   wire         hclk_up;
+  wire         hclk_reset_done;
   wire         core_open;
   wire         core_flush;
   wire         core_seen_down;
@@ -161,41 +164,45 @@ module csa_top #(
 
   // RESETS AND CROSSING GUARDS
   reset_ctrl #(.PEERS(5)) u_core_reset (
-    .clk       (core_clk),
-    .rst_pin_n (core_rst_n),
-    .test_mode (test_mode),
-    .peer_ack  ({hclk_seen_down, rx_core_ack}),
-    .rst_n     (core_rst_n_int),
-    .up        (core_up)
+    .clk        (core_clk),
+    .rst_pin_n  (core_rst_n),
+    .test_mode  (test_mode),
+    .peer_ack   ({hclk_seen_down, rx_core_ack}),
+    .rst_n      (core_rst_n_int),
+    .up         ({core_up, core_rx_up}),
+    .reset_done (core_reset_done)
   );
 
   reset_ctrl #(.PEERS(1)) u_hclk_reset (
-    .clk       (hclk),
-    .rst_pin_n (hresetn),
-    .test_mode (test_mode),
-    .peer_ack  (core_seen_down),
-    .rst_n     (hclk_rst_n_int),
-    .up        (hclk_up)
+    .clk        (hclk),
+    .rst_pin_n  (hresetn),
+    .test_mode  (test_mode),
+    .peer_ack   (core_seen_down),
+    .rst_n      (hclk_rst_n_int),
+    .up         (hclk_up),
+    .reset_done (hclk_reset_done)
   );
 
   xdom_guard u_core_guard (
-    .clk          (core_clk),
-    .own_up       (core_up),
-    .peer_up_raw  (hclk_up),
-    .peer_ack_raw (hclk_seen_down),
-    .open         (core_open),
-    .flush        (core_flush),
-    .seen_down    (core_seen_down)
+    .clk           (core_clk),
+    .own_up        (core_up),
+    .peer_up_raw   (hclk_up),
+    .peer_ack_raw  (hclk_seen_down),
+    .peer_done_raw (hclk_reset_done),
+    .open          (core_open),
+    .flush         (core_flush),
+    .seen_down     (core_seen_down)
   );
 
   xdom_guard u_hclk_guard (
-    .clk          (hclk),
-    .own_up       (hclk_up),
-    .peer_up_raw  (core_up),
-    .peer_ack_raw (core_seen_down),
-    .open         (hclk_open),
-    .flush        (hclk_flush),
-    .seen_down    (hclk_seen_down)
+    .clk           (hclk),
+    .own_up        (hclk_up),
+    .peer_up_raw   (core_up),
+    .peer_ack_raw  (core_seen_down),
+    .peer_done_raw (core_reset_done),
+    .open          (hclk_open),
+    .flush         (hclk_flush),
+    .seen_down     (hclk_seen_down)
   );
 
   // PORT PARTITIONS
@@ -207,7 +214,7 @@ module csa_top #(
     .tx_data        (tx_data0),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_int),
-    .core_up        (core_up),
+    .core_up        (core_rx_up[0]),
     .rx_core_ack    (rx_core_ack[0]),
     .port_id        (2'd0),
     .cmd_valid      (cmd_valid[0]),
@@ -248,7 +255,7 @@ module csa_top #(
     .tx_data        (tx_data1),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_int),
-    .core_up        (core_up),
+    .core_up        (core_rx_up[1]),
     .rx_core_ack    (rx_core_ack[1]),
     .port_id        (2'd1),
     .cmd_valid      (cmd_valid[1]),
@@ -289,7 +296,7 @@ module csa_top #(
     .tx_data        (tx_data2),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_int),
-    .core_up        (core_up),
+    .core_up        (core_rx_up[2]),
     .rx_core_ack    (rx_core_ack[2]),
     .port_id        (2'd2),
     .cmd_valid      (cmd_valid[2]),
@@ -330,7 +337,7 @@ module csa_top #(
     .tx_data        (tx_data3),
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n_int),
-    .core_up        (core_up),
+    .core_up        (core_rx_up[3]),
     .rx_core_ack    (rx_core_ack[3]),
     .port_id        (2'd3),
     .cmd_valid      (cmd_valid[3]),
