@@ -19,18 +19,19 @@ module reset_ctrl #(
   localparam PEER_LIMIT = 5'd24;
   localparam HOLD_MIN   = 5'd4;
 
-  wire             request;
-  wire [PEERS-1:0] ack_sync;
-  wire             all_acked;
-  wire             pin_clear_n;
+  wire               request;
+  wire [PEERS-1:0]   ack_sync;
+  wire               all_acked;
+  wire               pin_clear_n;
 
   // Kept in its own encoding: these flops have no reset, and a recoded state could power up in a
   // code with no way out.
   (* fsm_encoding = "none" *)
-  reg  [1:0]       state;
-  reg  [4:0]       timer;
-  reg              rst_q_n;
-  reg  [PEERS-1:0] acked;          // peer has seen this domain down since it last went down
+  reg  [1:0]         state;
+  reg  [4:0]         timer;
+  reg                rst_q_n;
+  reg  [2*PEERS-1:0] ack_late;
+  reg  [PEERS-1:0]   acked;        // peer has seen this domain down since it last went down
 
   // REQUEST AND ACKNOWLEDGE SYNCHRONIZERS
   sync_2ff #(.WIDTH(1)) u_request_sync (
@@ -91,14 +92,16 @@ module reset_ctrl #(
 
   // PER-PEER UP FLAGS
   // A domain that came up on the limit keeps the crossing to a silent peer closed, and its flag
-  // to that peer low, until the peer has seen it down. The flag rises two cycles after the
-  // acknowledge's synchronizer, so that the guard's own synchronizer of it, which can resolve a
-  // cycle later, has started its flush before the crossing opens.
+  // to that peer low, until the peer has seen it down. The acknowledge counts three cycles after
+  // its synchronizer: the guard's own synchronizer of it can resolve a cycle later, and the
+  // flush that it starts must run for two cycles, as the replay completion count needs, before
+  // the crossing opens.
   always @(posedge clk) begin
+    ack_late <= {ack_late[PEERS-1:0], ack_sync};
     if (state == RUN) begin
-      acked <= acked | ack_sync;
+      acked <= acked | ack_late[2*PEERS-1:PEERS];
     end else begin
-      acked <= ack_sync;
+      acked <= ack_late[2*PEERS-1:PEERS];
     end
   end
 

@@ -87,6 +87,7 @@ module replay_engine #(
 
   reg [3:0]  done_bin;
   reg [3:0]  done_gray;
+  reg        flush_seen;
   reg        at_boundary;
 
   wire        engine_clk;
@@ -363,11 +364,13 @@ module replay_engine #(
 
   // COMPLETION COUNT
   // Every accepted last word counts, including one taken in the cycle the crossing closes.
-  // The count is cleared by the domain reset and not by the flush. The reset comes only
-  // after the core side has seen this domain down and stopped taking completions, and a
-  // core reset leaves the count alone, because the core side takes it as it stands.
-  always @(posedge hclk or negedge hclk_rst_n) begin
-    if (!hclk_rst_n) begin
+  // The count is a crossing pointer, with no reset, cleared once the flush has lasted two
+  // cycles. The core side acknowledges when it sees this domain down but takes completions
+  // for seven cycles more, and the second flush cycle keeps the cleared count from reaching
+  // it before it has closed.
+  always @(posedge hclk) begin
+    flush_seen <= hclk_flush;
+    if (hclk_flush && flush_seen) begin
       done_bin  <= 4'd0;
       done_gray <= 4'd0;
     end else if (accept_last) begin

@@ -194,8 +194,7 @@ test that fails on them.
 - The port counts LRR as sent once it has asked for it for eight cycles, rather than from the
   transmitter.
 - The replay engine synchronizes its completion count with two registers of its own rather than
-  `sync_2ff`, and its `hclk`-side counter is cleared by the `hclk` reset rather than by the
-  crossing's flush.
+  `sync_2ff`.
 - A status that an `hresetn` cuts after its header was accepted is sent padded with zero words.
 - The reset controllers' state flops have no reset. They rely on every power-up value leading to
   HOLD, which holds for the RTL's encoding only, so the state is kept out of FSM recoding.
