@@ -258,7 +258,7 @@ The build folder is `build/`. Open items are listed in signoff/pending.
 ## RTL freeze
 
 The RTL is frozen at commit 6d69059. After it, an RTL change needs a reason from a report, a review
-or a failing test, written in its commit. Three such changes have been made:
+or a failing test, written in its commit. Five such changes have been made:
 
 - The reset controller's state is kept out of FSM recoding, after gate simulation from random
   starts failed.
@@ -268,6 +268,13 @@ or a failing test, written in its commit. Three such changes have been made:
 - The transmit framer clears its status buffer on each accepted status header, after `reset_min`
   runs failed on stale status words from about 1% of starts; the bench's `status_cut` test fails
   on the framer before the change.
+- The reset controllers leave WAIT on the 24-cycle limit as well, keep one up flag for each
+  peer, and tell their peers when the domain's logic has been reset with its clock running, after
+  the `reset_stopped` run's tests with `rx_clk` or `hclk` stopped failed: the core domain never
+  came back up without them, and a domain whose clock had never run showed its power-up up flag.
+- The replay engine's completion count is cleared by the crossing's flush instead of the `hclk`
+  reset, after the `reset_stopped` run's `hresetn` tests with `core_clk` stopped failed on blocks
+  freed twice and cut IUs never sent again.
 
 ## Documents
 
