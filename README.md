@@ -196,8 +196,7 @@ test that fails on them.
 - The port counts LRR as sent once it has asked for it for eight cycles, rather than from the
   transmitter.
 - The replay engine synchronizes its completion count with two registers of its own rather than
-  `sync_2ff`, and its `hclk`-side counter is cleared by the `hclk` reset rather than by the
-  crossing's flush.
+  `sync_2ff`.
 - A status that an `hresetn` cuts after its header was accepted is sent padded with zero words.
 - The reset controllers' state flops have no reset. They rely on every power-up value leading to
   HOLD, which holds for the RTL's encoding only, so the state is kept out of FSM recoding.
@@ -274,6 +273,13 @@ or a failing test, written in its commit. These changes have been made:
 - The AHB slave takes `hresetn` through a reset synchronizer of its own and keeps a transfer that
   arrives before the synchronizer releases it, so that the release is timed at its flops; the
   synchronizer alone fails the `reset_host` run's writes in the first cycle after `hresetn`.
+- The reset controllers leave WAIT on the 24-cycle limit as well, keep one up flag for each
+  peer, and tell their peers when the domain's logic has been reset with its clock running, after
+  the `reset_stopped` run's tests with `rx_clk` or `hclk` stopped failed: the core domain never
+  came back up without them, and a domain whose clock had never run showed its power-up up flag.
+- The replay engine's completion count is cleared by the crossing's flush instead of the `hclk`
+  reset, after the `reset_stopped` run's `hresetn` tests with `core_clk` stopped failed on blocks
+  freed twice and cut IUs never sent again.
 
 ## Documents
 
