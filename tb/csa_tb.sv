@@ -2606,6 +2606,10 @@ module csa_tb;
     #200;
     pulse_host_reset(4);
     #1000;
+
+    // The hclk domain comes up on its two 24-cycle limits and serves its own registers.
+    #1000;
+    check_timed(REG_ID, ID_VALUE, '1);
     core_run = 1'b1;
     recover();
     check_timed(REG_CTRL, 32'h1, '1);
