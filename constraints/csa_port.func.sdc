@@ -67,6 +67,6 @@ set_max_delay 9.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
 
 # ASYNCHRONOUS RESET
-# rx_rst_n has no clock. It is bounded like a crossing and released through the receive reset synchronizer, so it has no hold check.
+# rx_rst_n has no clock. With test_mode low it reaches the receive reset synchronizer, the reset-done flag that it clears and the core acknowledge that it sets. Each takes a release at any edge: the synchronizer resolves it in its two flops, the flag is released while HOLD sets it for two more cycles, and the acknowledge loads 1 while the domain is down. So it is bounded like a crossing and has no hold check.
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]

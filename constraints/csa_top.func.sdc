@@ -117,7 +117,7 @@ set_max_delay 9.0 -ignore_clock_latency -from [get_clocks rx_clk*] -to [get_cloc
 set_false_path -hold -from [get_clocks rx_clk*] -to [get_clocks core_clk]
 
 # ASYNCHRONOUS RESETS
-# The reset pins have no clock. With test_mode held low each reaches only two-flop synchronizers, its domain's reset controller's and, for hresetn, the AHB slave's reset synchronizer, which take a release at any edge. So each pin is bounded like a crossing and has no hold or removal check.
+# The reset pins have no clock. With test_mode low each reaches its domain's reset controller synchronizer, the reset-done flag that it clears directly and, for hresetn, the AHB slave's reset synchronizer. Each takes a release at any edge: a synchronizer resolves it in its two flops, and the reset-done flag is released while the controller's HOLD state sets it for two more cycles. So each pin is bounded like a crossing and has no hold or removal check.
 # The AHB slave's flops are released by that synchronizer's second flop on hclk, and keep their recovery and removal checks.
 set_max_delay 9.0 -ignore_clock_latency -from [get_ports {core_rst_n hresetn rx_rst_n*}]
 set_false_path -hold -from [get_ports {core_rst_n hresetn rx_rst_n*}]

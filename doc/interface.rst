@@ -983,7 +983,7 @@ are up. The AHB slave takes `hresetn` through a two-flop synchronizer of its own
 `ahb_hreadyout` high from the pin's fall, and a transfer in the first cycle after the release is
 taken and answered with wait states while the slave leaves reset. An `hclk` register access in the
 first cycles after `hresetn` is released is held with wait states until the `hclk` domain is up,
-and is then served. A core or port register access gets ERROR until both the `hclk` and core
+and is then served, with `core_clk` stopped as well. A core or port register access gets ERROR until both the `hclk` and core
 domains are up and the crossing between them has reopened on both sides (at most 14 `hclk` cycles
 after the later release), and is served normally after that. A core reset that waits out both
 limits, for a receive clock that stopped while its domain was up, takes up to 48 core cycles

@@ -8,6 +8,7 @@ module reset_ctrl #(
   input  wire [PEERS-1:0] peer_ack,   // each peer has seen this domain down and closed
   output wire             rst_n,      // domain reset, asserted and released on clk
   output reg  [PEERS-1:0] up,         // domain running and the peer acknowledged, crossing may open
+  output reg              running,    // domain running, whatever its peers
   output reg              reset_done  // logic reset with the clock running since the pin last fell
 );
 
@@ -106,7 +107,8 @@ module reset_ctrl #(
   end
 
   always @(posedge clk) begin
-    up <= {PEERS{(state == RUN) && !request}} & acked;
+    running <= (state == RUN) && !request;
+    up      <= {PEERS{(state == RUN) && !request}} & acked;
   end
 
   // RESET DONE

@@ -113,6 +113,7 @@ module port_rx (
     .peer_ack   (core_seen_down),
     .rst_n      (rx_rst_int_n),
     .up         (rx_ctrl_up),
+    .running    (),
     .reset_done (rx_reset_done)
   );
 

@@ -63,6 +63,7 @@ module csa_top #(
   wire         core_reset_done;
   wire         hclk_rst_n_int;
   wire         hclk_up;
+  wire         hclk_running;
   wire         hclk_reset_done;
   wire         core_open;
   wire         core_flush;
@@ -172,6 +173,7 @@ module csa_top #(
     .peer_ack   ({hclk_seen_down, rx_core_ack}),
     .rst_n      (core_rst_n_int),
     .up         ({core_up, core_rx_up}),
+    .running    (),
     .reset_done (core_reset_done)
   );
 
@@ -182,6 +184,7 @@ module csa_top #(
     .peer_ack   (core_seen_down),
     .rst_n      (hclk_rst_n_int),
     .up         (hclk_up),
+    .running    (hclk_running),
     .reset_done (hclk_reset_done)
   );
 
@@ -554,7 +557,7 @@ module csa_top #(
   ahb_slave u_ahb_slave (
     .clk          (hclk),
     .rst_n        (ahb_rst_n),
-    .up           (hclk_up),
+    .up           (hclk_running),
     .hsel         (ahb_hsel),
     .haddr        (ahb_haddr),
     .htrans       (ahb_htrans),
