@@ -21,6 +21,7 @@ module csa_device_model (
   int          read_min = 1;
   int          read_max = 32;
   bit          returns_enabled = 1'b1;
+  bit          drive_in_reset = 1'b0;   // keep sending after hresetn falls until the hclk side closes
 
   // REPLAY SIDE
   bit          in_iu;
@@ -41,6 +42,7 @@ module csa_device_model (
   int          word_index;
   int          returns_done;
   int          statuses_queued;
+  int          cut_edge;
 
   initial begin
     rpl_ready = 1'b0;
@@ -156,7 +158,8 @@ module csa_device_model (
 
     // A return cut by hresetn is sent again whole, and the first copy may be lost. A status cut
     // after its header is still sent by the port, with zeros after the words accepted here.
-    if (host_low_edges == 1 && active != null && word_index > 0) begin
+    cut_edge = drive_in_reset ? HOST_CLOSE_EDGES : 1;
+    if (host_low_edges == cut_edge && active != null && word_index > 0) begin
       if (active.expected != null) begin
         active.expected.optional = 1'b1;
         if (active.words[0][31])
@@ -166,7 +169,7 @@ module csa_device_model (
       active.expected = null;
       word_index = 0;
     end
-    if (host_low_edges == 1)
+    if (host_low_edges == cut_edge)
       sts_valid <= 1'b0;
 
     // The null test stays apart because Verilator drops it from this condition when joined with &&.
@@ -176,7 +179,7 @@ module csa_device_model (
         word_index = 0;
       end
     end
-    if (active != null && host_low_edges == 0) begin
+    if (active != null && host_low_edges < cut_edge) begin
       if (sts_valid && !(sts_ready === 1'b1)) begin
         sts_valid <= 1'b1;
       end else if ($urandom_range(99) >= gap_percent || word_index == 0) begin

@@ -2119,6 +2119,127 @@ module csa_tb;
     all_traffic(1'b0);
   endtask
 
+  function automatic bit last_word_offered(input return_item item);
+    if (device.active != item)
+      return 1'b0;
+    return device.word_index == item.words.size() - 1;
+  endfunction
+
+  // RETURNS ACCEPTED WHOLE BEFORE HRESETN
+  // Four read-data returns for random ports back to back, then hresetn from the cycle of the
+  // last word to nine cycles after it. Each return was accepted whole, so each is sent. The
+  // device then keeps sending after hresetn falls, until the hclk side closes sts_* at the fourth
+  // edge, so that a status or read data can end at any of those edges.
+  task automatic host_reset_after_returns();
+    int         port [4];
+    int         pair [4];
+    int         first [4];
+    return_item item;
+
+    for (int round = 0; round < 20; round++) begin
+      for (int p = 0; p < 4; p++)
+        first[p] = board.sent_log[p].size();
+      for (int i = 0; i < 4; i++) begin
+        port[i] = $urandom_range(3);
+        pair[i] = 64 * $urandom_range(3) + 4 * (round % 10) + i;
+        item = read_return(port[i], pair[i], $urandom_range(6, 2));
+        device.push(item);
+      end
+
+      // from half a cycle before the edge that takes the last word
+      for (int t = 0; t < 2000 && !last_word_offered(item); t++) begin
+        @(posedge hclk);
+        #1;
+      end
+      repeat (round % 10)
+        @(posedge hclk);
+      pulse_host_reset(4);
+      wait_quiet(20000);
+      for (int i = 0; i < 4; i++)
+        expect_sent(port[i], first[port[i]], pair[i], IU_DATA, 1,
+                    $sformatf("read data with hresetn %0d cycles after its last word", round % 10));
+    end
+
+    device.drive_in_reset = 1'b1;
+    for (int offset = 0; offset < 6; offset++)
+      for (int status = 0; status < 2; status++) begin
+        port[0] = 1 + status;
+        pair[0] = 64 * (offset % 4) + 48 + offset;
+        first[0] = board.sent_log[port[0]].size();
+        item = status ? status_return(port[0], pair[0], 4) : read_return(port[0], pair[0], 6);
+        device.push(item);
+        for (int t = 0; t < 2000 && !accepted(item); t++) begin
+          @(posedge hclk);
+          #1;
+        end
+        repeat (offset)
+          @(posedge hclk);
+        pulse_host_reset(4);
+        wait_quiet(20000);
+        expect_sent(port[0], first[0], pair[0], status ? IU_STATUS : IU_DATA, 1,
+                    $sformatf("return with hresetn %0d cycles after its header", offset));
+      end
+    device.drive_in_reset = 1'b0;
+  endtask
+
+  // A one-word read data waits for a frame slot behind two 64-word frames of its port, which
+  // has no transmit credit, and hresetn comes 3 us after it was accepted. In the first round
+  // one-word read data for other ports fill the return FIFO behind it until sts_ready falls. In
+  // the second a status of port 0 follows, whose slot request waits behind it in the FIFO. The
+  // device gives that status up in the reset, so the request must not reach the port afterwards,
+  // where the slot would stop port 0.
+  task automatic host_reset_behind_frames();
+    int port = 3;
+    int first [4];
+    int done;
+    int held;
+
+    for (int round = 0; round < 2; round++) begin
+      links[port].hold_rrdy = 1'b1;
+      for (int i = 0; i < 3; i++)
+        send_iu(port, pair_of(port, i), IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+      #6000;
+      for (int p = 0; p < 4; p++)
+        first[p] = board.sent_log[p].size();
+      done = device.returns_done;
+      for (int i = 0; i < 3; i++)
+        device.push(read_return(port, 64 * i + 56 + round, (i == 2) ? 1 : 64));
+      if (round == 0)
+        for (int i = 0; i < 10; i++)
+          device.push(read_return(i % 3, 64 * (i / 3) + 58, 1));
+      else
+        device.push(status_return(0, 58, 2));
+      for (int t = 0; t < 4000 && device.returns_done < done + 3; t++)
+        @(posedge hclk);
+      #3000;
+      held = device.returns_done - done;
+      if (round == 0 && held >= 13)
+        board.fail("the return FIFO never filled behind the read data waiting for a frame slot");
+      pulse_host_reset(4);
+      if (round == 1) begin
+        if (device.active == null || device.word_index != 0)
+          board.fail("the status of port 0 was not held on sts_* through hresetn");
+        device.active = null;
+        device.push(read_return(0, 59, 2));
+        device.push(status_return(0, 60, 1));
+      end
+      #2000;
+      links[port].hold_rrdy = 1'b0;
+      wait_quiet(60000);
+      for (int i = 0; i < 3; i++)
+        expect_sent(port, first[port], 64 * i + 56 + round, IU_DATA, 1, "read data accepted whole before hresetn");
+      if (round == 0) begin
+        for (int i = 0; i < 10; i++)
+          expect_sent(i % 3, first[i % 3], 64 * (i / 3) + 58, IU_DATA, 1,
+                      $sformatf("read data %0d behind the frame slot wait", i));
+      end else begin
+        expect_sent(0, first[0], 59, IU_DATA, 1, "read data after a withdrawn slot request");
+        expect_sent(0, first[0], 60, IU_STATUS, 1, "status after a withdrawn slot request");
+        board.check_before(0, first[0], 59, IU_DATA, 60, IU_STATUS);
+      end
+    end
+  endtask
+
   // A minimum-length reset in each cycle of a transfer between clocks.
   task automatic run_reset_sweep();
     logic [31:0] data;
@@ -2177,6 +2298,8 @@ module csa_tb;
       pulse_host_reset(4);
       wait_quiet(20000);
     end
+    host_reset_after_returns();
+    host_reset_behind_frames();
 
     // core_rst_n against the return and status crossings
     for (int offset = 0; offset < 18; offset++) begin
