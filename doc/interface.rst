@@ -932,9 +932,11 @@ domain up. In `test_mode` every reset pin acts directly and asynchronously.
        stops writing its FIFO
    * - `hresetn`
      - 4 `hclk` (80 ns)
-     - AHB slave and `hclk` registers, replay FIFO read side, return and status FIFO write sides
+     - AHB slave and `hclk` registers, replay FIFO read side, return split (the return and
+       status FIFOs keep their contents)
      - the replay engine sends again from its first word every IU whose last word was not
-       accepted; partly received read data is dropped; a pending slot request is withdrawn
+       accepted; every return whose last word was accepted is sent; partly received read data
+       is dropped; a pending slot request is withdrawn
    * - `rx_rst_nN`
      - 4 `rx_clkN` (75.3 ns)
      - capture, alignment, decoders and the FIFO write side of port N
@@ -945,7 +947,8 @@ Transfers accepted before a domain starts its reset are carried out. When a peer
 stopped during a reset, the resetting domain keeps its crossing pointers until the peer has seen
 it down, so after the peer's clock restarts the peer can still take, for up to two of its own
 cycles, words that were written before the reset began. It then closes, and both sides reopen
-empty.
+empty. The return and status FIFOs are the exception: only a core reset clears them, and across
+an `hclk` reset they keep their pointers and contents while the core side reads on.
 
 Seen at the pins, a domain is in reset from the fourth edge of its own clock after its pin falls
 until it is up again. `sts_ready`, `rpl_valid` and the AHB slave follow the `hclk` domain from the

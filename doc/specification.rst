@@ -239,6 +239,18 @@ the resetting domain's pointers until the peer has closed means a peer never see
 while it is open, even when the peer's clock is stopped during the reset. In `test_mode` each pin
 resets its domain directly.
 
+The return and status FIFOs are flushed only while the core domain is down. An `hclk` reset
+leaves their pointers and contents, and the core side reads on, so that a return accepted whole
+before the reset is still staged and sent. For this the return split takes a word only when the
+return FIFO has room for it behind its skid buffer, which is then empty before the reset clears
+it. Two cycles after the crossing closes, the split writes a zero word marked last into the status
+FIFO. Inside a status it ends the status that the reset cut. Between statuses it tells the core
+side that everything written before the close is in the FIFOs, so the slot requests among those
+entries are dropped. An IU cut short is dropped when the next header or slot request reaches the
+staging. The split's last write lands on the third `hclk` edge after the close, and the `hclk`
+logic is reset no earlier than the fourth, because the reset controller waits for the core side's
+acknowledge.
+
 Timing budgets
 --------------
 

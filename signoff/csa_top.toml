@@ -73,8 +73,8 @@ load_ff = 20
 [[crossing]]
 scheme = "synchroniser"
 from = ["*fifo.wr_gray", "*fifo.rd_gray", "u_ret_fifo.wr_bin[4]", "u_ret_fifo.rd_bin[4]", "u_sts_fifo.wr_bin[3]", "u_sts_fifo.rd_bin[3]", "u_stage.u_replay.u_fifo.wr_bin[4]", "u_stage.u_replay.u_fifo.rd_bin[4]"]
-gated_by = ["hclk_up", "u_hclk_guard.peer_ack", "u_hclk_guard.peer_up", "core_up", "u_core_guard.peer_ack", "u_core_guard.peer_up"]
-reason = "Gray pointers of the replay, return and status FIFOs between core_clk and hclk; each pointer's top bit equals its binary count's, and synthesis merged the two registers. The crossing guards clear the synchronizers while either domain is down"
+gated_by = ["hclk_up", "u_hclk_guard.peer_ack", "u_hclk_guard.peer_up", "hclk_seen_down", "core_up", "u_core_guard.peer_ack", "u_core_guard.peer_up"]
+reason = "Gray pointers of the replay, return and status FIFOs between core_clk and hclk; each pointer's top bit equals its binary count's, and synthesis merged the two registers. The crossing guards clear the replay FIFO's synchronizers while either domain is down, and the return and status FIFOs' only while the core domain is down: on the hclk side from hclk_seen_down, on the core side from core_up and the core guard's synchronized flags"
 
 [[crossing]]
 scheme = "qualified"

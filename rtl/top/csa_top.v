@@ -122,9 +122,12 @@ module csa_top #(
   wire         ret_wr_en;
   wire [33:0]  ret_wr_data;
   wire         ret_wr_full;
+  wire [4:0]   ret_wr_level;
   wire         ret_rd_en;
   wire [33:0]  ret_rd_data;
   wire         ret_rd_empty;
+  wire [4:0]   ret_rd_level;
+  wire         ret_rd_flush;
   wire         sts_wr_en;
   wire [32:0]  sts_wr_data;
   wire         sts_wr_full;
@@ -134,6 +137,7 @@ module csa_top #(
   wire         sts_rd_empty;
   wire [3:0]   sts_taken;
   wire [3:0]   sts_sent;
+  wire         sts_closed;
   wire [3:0]   slot_flag_back;
   wire         malformed;
   wire         sts_iu;
@@ -434,17 +438,23 @@ module csa_top #(
   );
 
   // RETURN SPLIT AND CROSSINGS
+  // The return and status FIFOs are cleared only while the core domain is down. An hclk reset
+  // leaves them as they are, and the core side reads on, so that every return accepted whole
+  // before the reset is still sent.
+  assign ret_rd_flush = core_flush && !core_up;
+
   ret_split u_ret_split (
     .clk          (hclk),
     .rst_n        (hclk_rst_n_int),
     .open         (hclk_open),
-    .flush        (hclk_flush),
+    .flush        (hclk_seen_down),
     .sts_valid    (sts_valid),
     .sts_ready    (sts_ready),
     .sts_data     (sts_data),
     .ret_wr_en    (ret_wr_en),
     .ret_wr_data  (ret_wr_data),
     .ret_wr_full  (ret_wr_full),
+    .ret_wr_level (ret_wr_level),
     .sts_wr_en    (sts_wr_en),
     .sts_wr_data  (sts_wr_data),
     .sts_wr_full  (sts_wr_full),
@@ -456,28 +466,28 @@ module csa_top #(
 
   async_fifo #(.WIDTH(34), .ADDR(4)) u_ret_fifo (
     .wr_clk   (hclk),
-    .wr_flush (hclk_flush),
+    .wr_flush (hclk_seen_down),
     .wr_en    (ret_wr_en),
     .wr_data  (ret_wr_data),
     .wr_full  (ret_wr_full),
-    .wr_level (),
+    .wr_level (ret_wr_level),
     .rd_clk   (core_clk),
-    .rd_flush (core_flush),
+    .rd_flush (ret_rd_flush),
     .rd_en    (ret_rd_en),
     .rd_data  (ret_rd_data),
     .rd_empty (ret_rd_empty),
-    .rd_level ()
+    .rd_level (ret_rd_level)
   );
 
   async_fifo #(.WIDTH(33), .ADDR(3)) u_sts_fifo (
     .wr_clk   (hclk),
-    .wr_flush (hclk_flush),
+    .wr_flush (hclk_seen_down),
     .wr_en    (sts_wr_en),
     .wr_data  (sts_wr_data),
     .wr_full  (sts_wr_full),
     .wr_level (sts_wr_level),
     .rd_clk   (core_clk),
-    .rd_flush (core_flush),
+    .rd_flush (ret_rd_flush),
     .rd_en    (sts_rd_en),
     .rd_data  (sts_rd_data),
     .rd_empty (sts_rd_empty),
@@ -488,11 +498,12 @@ module csa_top #(
   ret_stage u_ret_stage (
     .clk            (core_clk),
     .rst_n          (core_rst_n_int),
-    .open           (core_open),
-    .flush          (core_flush),
+    .up             (core_up),
+    .flush          (ret_rd_flush),
     .ret_rd_en      (ret_rd_en),
     .ret_rd_data    (ret_rd_data),
     .ret_rd_empty   (ret_rd_empty),
+    .ret_rd_level   (ret_rd_level),
     .rw_req         (rw_req),
     .rw_addr        (rw_addr),
     .rw_wdata       (rw_wdata),
@@ -504,6 +515,7 @@ module csa_top #(
     .rr_rdata       (rr_rdata),
     .sts_taken      (sts_taken),
     .sts_sent       (sts_sent),
+    .sts_closed     (sts_closed),
     .note_valid     (note_valid),
     .note_data      (note_data),
     .rd_req         (rd_req_q),
@@ -518,12 +530,13 @@ module csa_top #(
   sts_router u_sts_router (
     .clk          (core_clk),
     .rst_n        (core_rst_n_int),
-    .open         (core_open),
+    .up           (core_up),
     .sts_rd_en    (sts_rd_en),
     .sts_rd_data  (sts_rd_data),
     .sts_rd_empty (sts_rd_empty),
     .taken        (sts_taken),
     .sent         (sts_sent),
+    .closed       (sts_closed),
     .sts_valid    (port_sts_valid),
     .sts_data     (port_sts_data),
     .sts_last     (port_sts_last),

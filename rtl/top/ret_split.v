@@ -3,7 +3,7 @@ module ret_split (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        open,            // core side of the crossing is up
-  input  wire        flush,
+  input  wire        flush,           // the core domain is down and the FIFO write sides are cleared
 
   // RETURN STREAM
   input  wire        sts_valid,
@@ -14,6 +14,7 @@ module ret_split (
   output wire        ret_wr_en,
   output wire [33:0] ret_wr_data,     // {kind, data}
   input  wire        ret_wr_full,
+  input  wire [4:0]  ret_wr_level,
 
   // STATUS FIFO WRITE SIDE
   output wire        sts_wr_en,
@@ -64,10 +65,17 @@ module ret_split (
   reg  [34:0] buf0;                   // {to status FIFO, kind, data}
   reg  [34:0] buf1;
 
+  reg         open_d1;
+  reg         open_d2;
+
   wire [3:0]  flag_seen;
   wire        take;
   wire        pop;
   wire [1:0]  count_next;
+  wire [5:0]  ret_held;
+  wire        ret_fits;
+  wire        ret_space;
+  wire        close_mark;
 
   wire        look_status;
   wire [1:0]  look_port;
@@ -102,6 +110,30 @@ module ret_split (
 
   assign take = sts_valid && sts_ready;
 
+  // RETURN FIFO ROOM
+  // An entry enters the skid buffer only if the return FIFO has room for it behind every entry
+  // already there. The buffer then always drains within two cycles, before an hclk reset that
+  // closed the crossing can clear it.
+  assign ret_held  = {1'b0, ret_wr_level} + {4'd0, buf_valid[0]} + {4'd0, buf_valid[1]};
+  assign ret_fits  = (ret_held < 6'd16);
+  assign ret_space = (ret_held + {5'd0, push} < 6'd16);
+
+  // CLOSE MARK
+  // In the second cycle after the crossing closes, when no word can be taken, one zero word
+  // marked last goes to the status FIFO. It ends a status that the close cut short, and between
+  // statuses it tells the core side that every entry written before the close is in the FIFOs.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_d1 <= 1'b0;
+      open_d2 <= 1'b0;
+    end else begin
+      open_d1 <= open;
+      open_d2 <= open_d1;
+    end
+  end
+
+  assign close_mark = open_d2 && !open_d1 && !open;
+
   // IU SEQUENCE
   always @(*) begin
     state_next     = state;
@@ -125,7 +157,7 @@ module ret_split (
           end else if (!look_status) begin
             state_next = ACCEPT;
             dest_next  = TO_RET;
-          end else if (!flag_seen[look_port] && !buf_valid[1]) begin
+          end else if (!flag_seen[look_port] && !buf_valid[1] && ret_fits) begin
             push           = 1'b1;
             state_next     = SLOT;
             slot_port_next = look_port;
@@ -164,6 +196,11 @@ module ret_split (
         end
       end
     endcase
+
+    if (close_mark) begin
+      push       = 1'b1;
+      push_entry = {1'b1, KIND_LAST, 32'd0};
+    end
   end
 
   // SKID BUFFER TO THE FIFOS
@@ -230,7 +267,8 @@ module ret_split (
       first       <= first_next;
       slot_port   <= slot_port_next;
       sts_ready   <= open && (state_next == ACCEPT) &&
-                     ((dest_next == TO_NONE) || (!flush && count_next < 2'd2));
+                     ((dest_next == TO_NONE) ||
+                      (!flush && count_next < 2'd2 && (dest_next == TO_STS || ret_space)));
       malformed   <= bad_iu;
       iu_accepted <= take && first;
     end

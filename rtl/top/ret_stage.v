@@ -2,13 +2,14 @@
 module ret_stage (
   input  wire         clk,
   input  wire         rst_n,
-  input  wire         open,              // hclk side of the crossing is up
-  input  wire         flush,             // the crossing's read side is cleared
+  input  wire         up,                // the core domain is up
+  input  wire         flush,             // the core domain is down and the FIFO read side is cleared
 
   // RETURN FIFO READ SIDE
   output wire         ret_rd_en,
   input  wire [33:0]  ret_rd_data,       // {kind, data}
   input  wire         ret_rd_empty,
+  input  wire [4:0]   ret_rd_level,
 
   // BANK WRITE CLIENT
   output wire         rw_req,
@@ -26,6 +27,7 @@ module ret_stage (
   // STATUS PROGRESS FROM THE ROUTER
   input  wire [3:0]   sts_taken,         // a status header left the status FIFO
   input  wire [3:0]   sts_sent,          // a status header is at the port boundary
+  input  wire         sts_closed,        // the hclk side has closed, and all it wrote is in the FIFOs
 
   // PORTS
   output reg  [3:0]   note_valid,
@@ -97,9 +99,13 @@ module ret_stage (
   wire        abort;
   wire [8:0]  write_block;
 
+  reg  [4:0]  stale_left;                // entries ahead that were written before the last close
+  wire        stale;
+
   // The FIFO is read into a two-word head register, so that its read enable depends only on
-  // the register's fill and not on the decode of the word behind the FIFO's read mux.
-  assign ret_rd_en  = open && !ret_rd_empty && (head_count != 2'd2);
+  // the register's fill and not on the decode of the word behind the FIFO's read mux. It is read
+  // on while the hclk domain is down, because an hclk reset leaves the return FIFO as it is.
+  assign ret_rd_en  = up && !ret_rd_empty && (head_count != 2'd2);
   assign head_valid = (head_count != 2'd0);
 
   always @(posedge clk or negedge rst_n) begin
@@ -130,16 +136,34 @@ module ret_stage (
   assign completes_line = word_index[0] || (head_kind == KIND_LAST);
   assign line_free      = !line_valid || rw_grant;
 
-  assign pop_word   = (wr_state == STAGE) && open && head_payload && (!completes_line || line_free);
-  assign pop_header = (wr_state == IDLE) && open && head_valid && (head_kind == KIND_HEAD) &&
+  assign pop_word   = (wr_state == STAGE) && up && head_payload && (!completes_line || line_free);
+  assign pop_header = (wr_state == IDLE) && up && head_valid && (head_kind == KIND_HEAD) &&
                       (frames[head_port] != 2'd2);
-  assign pop_other  = (wr_state == IDLE) && open && head_valid && (head_kind != KIND_HEAD);
+  assign pop_other  = (wr_state == IDLE) && up && head_valid && (head_kind != KIND_HEAD);
   assign consume    = pop_word || pop_header || pop_other;
 
   assign final_done = (wr_state == STAGE) && line_valid && line_final && rw_grant;
 
-  // An IU cut short by an hclk reset gives its frame slot straight back.
-  assign abort = (wr_state == STAGE) && !final_done && !open;
+  // An IU cut short by an hclk reset is followed in the FIFO by the first header or slot request
+  // written after the reset. It is dropped there and gives its frame slot straight back.
+  assign abort = (wr_state == STAGE) && head_valid && !head_payload && !(line_valid && line_final);
+
+  // STALE SLOT REQUESTS
+  // A slot request written before the hclk side closed belongs to a status that the reset
+  // withdrew. On the close every entry ahead is counted, and slot requests among them are dropped.
+  assign stale = sts_closed || (stale_left != 5'd0);
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_left <= 5'd0;
+    end else if (flush) begin
+      stale_left <= 5'd0;
+    end else if (sts_closed) begin
+      stale_left <= {3'd0, head_count} + ret_rd_level - {4'd0, consume};
+    end else if (consume && stale_left != 5'd0) begin
+      stale_left <= stale_left - 5'd1;
+    end
+  end
 
   // Frame slot k of port p holds blocks 34p + 17k to 34p + 17k + 16 of the free list's read-data
   // pool. The slot base 17 {p, k} is {p, k, 0, p, k}, so only the block index needs an adder.
@@ -232,7 +256,7 @@ module ret_stage (
       slot_started <= 4'd0;
     end else begin
       for (slot_port = 0; slot_port < 4; slot_port = slot_port + 1) begin
-        if (pop_other && head_kind == KIND_SLOT && head_port == slot_port[1:0]) begin
+        if (pop_other && head_kind == KIND_SLOT && head_port == slot_port[1:0] && !stale) begin
           slot_req[slot_port]          <= 1'b1;
           slot_pair[8*slot_port +: 8]  <= head_word[27:20];
         end else if (sts_sent[slot_port]) begin
@@ -240,7 +264,7 @@ module ret_stage (
           slot_started[slot_port] <= 1'b0;
         end else if (sts_taken[slot_port]) begin
           slot_started[slot_port] <= 1'b1;
-        end else if (!open && !slot_started[slot_port]) begin
+        end else if (sts_closed && !slot_started[slot_port]) begin
           slot_req[slot_port] <= 1'b0;
         end
       end

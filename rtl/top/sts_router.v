@@ -2,7 +2,7 @@
 module sts_router (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        open,              // hclk side of the crossing is up
+  input  wire        up,                // the core domain is up
 
   // STATUS FIFO READ SIDE
   output wire        sts_rd_en,
@@ -12,6 +12,7 @@ module sts_router (
   // SLOT PROGRESS
   output reg  [3:0]  taken,
   output reg  [3:0]  sent,
+  output reg         closed,            // the close mark of the hclk side was read between statuses
 
   // PORT BOUNDARY
   output reg  [3:0]  sts_valid,
@@ -52,13 +53,15 @@ module sts_router (
   reg  [3:0]  flag_repeat;
 
   wire        pop;
-  wire        pad;
+  wire        mark;
 
   // FIFO READ
-  // A status cut by an hclk reset is closed with one zero word, so that the port can end the
-  // frame that it has already started.
-  assign pop       = open && !sts_rd_empty;
-  assign pad       = !open && in_status;
+  // The FIFO is read on while the hclk domain is down, because an hclk reset leaves it as it is.
+  // The close mark of the hclk side is a zero word marked last. Inside a status it is that
+  // status's last word, so that the port can end the frame that it has already started. Between
+  // statuses, where every header has bit 31 set, it is not sent on.
+  assign pop       = up && !sts_rd_empty;
+  assign mark      = pop && !in_status && !sts_rd_data[31];
   assign sts_rd_en = pop;
 
   always @(posedge clk or negedge rst_n) begin
@@ -69,19 +72,19 @@ module sts_router (
       read_last  <= 1'b0;
       read_data  <= 32'd0;
       taken      <= 4'd0;
+      closed     <= 1'b0;
     end else begin
-      read_valid <= pop || pad;
-      read_head  <= pop && !in_status;
-      read_last  <= pad || sts_rd_data[32];
-      read_data  <= pad ? 32'd0 : sts_rd_data[31:0];
+      read_valid <= pop && !mark;
+      read_head  <= pop && !mark && !in_status;
+      read_last  <= sts_rd_data[32];
+      read_data  <= sts_rd_data[31:0];
       taken      <= 4'd0;
+      closed     <= mark;
       if (pop) begin
         in_status <= !sts_rd_data[32];
-        if (!in_status) begin
+        if (!in_status && !mark) begin
           taken[sts_rd_data[29:28]] <= 1'b1;
         end
-      end else if (pad) begin
-        in_status <= 1'b0;
       end
     end
   end

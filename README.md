@@ -259,7 +259,7 @@ The build folder is `build/`. Open items are listed in signoff/pending.
 ## RTL freeze
 
 The RTL is frozen at commit 6d69059. After it, an RTL change needs a reason from a report, a review
-or a failing test, written in its commit. Three such changes have been made:
+or a failing test, written in its commit. Four such changes have been made:
 
 - The reset controller's state is kept out of FSM recoding, after gate simulation from random
   starts failed.
@@ -269,6 +269,9 @@ or a failing test, written in its commit. Three such changes have been made:
 - The transmit framer clears its status buffer on each accepted status header, after `reset_min`
   runs failed on stale status words from about 1% of starts; the bench's `status_cut` test fails
   on the framer before the change.
+- An `hclk` reset leaves the return and status FIFOs as they are and the core side reads on,
+  after the `reset_sweep` run lost read data accepted whole before `hresetn` (waiting for a frame
+  slot, being staged or still in the FIFO) and sent accepted status words as zeros.
 
 ## Documents
 
