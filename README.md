@@ -280,6 +280,11 @@ or a failing test, written in its commit. These changes have been made:
 - The replay engine's completion count is cleared by the crossing's flush instead of the `hclk`
   reset, after the `reset_stopped` run's `hresetn` tests with `core_clk` stopped failed on blocks
   freed twice and cut IUs never sent again.
+- An `hclk` reset leaves the return and status FIFOs as they are and the core side reads on,
+  after the `reset_sweep` run lost read data accepted whole before `hresetn` (waiting for a frame
+  slot, being staged or still in the FIFO) and sent accepted status words as zeros.
+- The AHB slave serves the `hclk` registers once its domain runs, whatever `core_clk` does, after
+  the `reset_stopped` run's read of `ID` after `hresetn` with `core_clk` stopped never completed.
 
 ## Documents
 
