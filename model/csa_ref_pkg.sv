@@ -361,9 +361,11 @@ package csa_ref_pkg;
     logic [31:0] pair_candidates [4][256][$];
     logic [23:0] lp_s_id [4][4];
     logic [23:0] lp_d_id [4][4];
+    logic [23:0] lp_prior_s_id [4][4];   // the IDs before the last change, 0 after a core reset
+    logic [23:0] lp_prior_d_id [4][4];
     bit          lp_known [4][4];
     bit          lp_unsure [4][4];
-    realtime     lp_known_at [4][4];
+    realtime     lp_changed_at [4][4];
     int          next_seq_id [4];
 
     replay_item  replay_queue [256][$];
@@ -412,6 +414,8 @@ package csa_ref_pkg;
       for (int lp = 0; lp < 4; lp++) begin
         lp_known[port][lp] = 1'b0;
         lp_unsure[port][lp] = 1'b0;
+        lp_prior_s_id[port][lp] = '0;
+        lp_prior_d_id[port][lp] = '0;
       end
       next_seq_id[port] = -1;
       recent[port].delete();
@@ -507,10 +511,16 @@ package csa_ref_pkg;
       if (frame.port == trace_port && pair == trace_pair)
         trace_states.push_back(frame.state_after);
       good_frames[frame.port]++;
-      lp_s_id[frame.port][frame.lp] = s_id;
-      lp_d_id[frame.port][frame.lp] = d_id;
-      if (!lp_known[frame.port][frame.lp])
-        lp_known_at[frame.port][frame.lp] = $realtime;
+      if (!lp_known[frame.port][frame.lp] || s_id != lp_s_id[frame.port][frame.lp] ||
+          d_id != lp_d_id[frame.port][frame.lp]) begin
+        if (lp_known[frame.port][frame.lp]) begin
+          lp_prior_s_id[frame.port][frame.lp] = lp_s_id[frame.port][frame.lp];
+          lp_prior_d_id[frame.port][frame.lp] = lp_d_id[frame.port][frame.lp];
+        end
+        lp_s_id[frame.port][frame.lp] = s_id;
+        lp_d_id[frame.port][frame.lp] = d_id;
+        lp_changed_at[frame.port][frame.lp] = $realtime;
+      end
       lp_known[frame.port][frame.lp] = 1'b1;
       if (result.sequence_error)
         sequence_errors[frame.port]++;
@@ -650,19 +660,16 @@ package csa_ref_pkg;
       end
       next_seq_id[port] = (content[3][31:24] + 1) & 255;
 
-      // The port puts the IDs into the header as the frame starts, and the first frame on a path
-      // reaches the port a little after it leaves the channel. A read-data frame can take 20 us to
-      // send, so the margin is counted from its SOF.
-      if (lp_known[port][lp] && !lp_unsure[port][lp] && sof_time - lp_known_at[port][lp] > 3000.0) begin
-        if (content[0][23:0] != lp_s_id[port][lp] || content[1][23:0] != lp_d_id[port][lp])
-          fail($sformatf("port %0d frame IDs D_ID %06h S_ID %06h, expected %06h %06h", port, content[0][23:0],
-                         content[1][23:0], lp_s_id[port][lp], lp_d_id[port][lp]));
-      end else begin
-        if (!((content[0][23:0] == 24'h0 && content[1][23:0] == 24'h0) ||
-              (content[0][23:0] == lp_s_id[port][lp] && content[1][23:0] == lp_d_id[port][lp])))
-          fail($sformatf("port %0d frame IDs D_ID %06h S_ID %06h unexpected", port, content[0][23:0],
-                         content[1][23:0]));
-      end
+      // The port puts the IDs into the header as the frame starts, and a frame that changes them
+      // reaches the port a little after it leaves the channel, so for 3 us after a change a header
+      // may still carry the pair from before it, but never one ID of each. A read-data frame can
+      // take 20 us to send, so the margin is counted from its SOF.
+      if (!(content[0][23:0] == lp_s_id[port][lp] && content[1][23:0] == lp_d_id[port][lp]) &&
+          !((!lp_known[port][lp] || lp_unsure[port][lp] || sof_time - lp_changed_at[port][lp] <= 3000.0) &&
+            content[0][23:0] == lp_prior_s_id[port][lp] && content[1][23:0] == lp_prior_d_id[port][lp]))
+        fail($sformatf("port %0d frame IDs D_ID %06h S_ID %06h, expected %06h %06h (before them %06h %06h)", port,
+                       content[0][23:0], content[1][23:0], lp_s_id[port][lp], lp_d_id[port][lp],
+                       lp_prior_s_id[port][lp], lp_prior_d_id[port][lp]));
 
       if (content[6] != sb_header(lp, pair & 63))
         fail($sformatf("port %0d SB header %08h for pair %02h", port, content[6], pair));

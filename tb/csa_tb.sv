@@ -8,7 +8,7 @@ module csa_tb;
   localparam int      WORKLOAD_WINDOW_CYCLES   = 5000;
   localparam int      CORE_CYCLES_PER_LINE_WORD = 4;
   localparam realtime LR_AFTER_RX_RESET_NS      = 250.0;   // four rx_clk, two core flops and one word, with margin
-  localparam int      SYNC_IDLES                = 5;       // three counted commas, one found by the search, one while the offset settles
+  localparam int      SYNC_IDLES                = 3;
   localparam logic [31:0] WORD_NO_COMMA         = 32'hB5B5B5B5;   // D21.5 in every character
 
   localparam realtime HCLK_PERIOD = 20.0;
@@ -971,6 +971,34 @@ module csa_tb;
     wait_quiet(20000);
   endtask
 
+  // IDS CHANGING UNDER A RETURN
+  // Every status IU from the channel carries new IDs for the path and is decided in the port. A
+  // one-word return for the same path follows its SOF by one more core cycle each round, so that
+  // the new IDs land at every point of the return frame's header.
+  task automatic ids_under_returns(input int port, input int lp);
+    int        pair = lp * 64 + 17;
+    int        checked;
+    link_frame frame;
+
+    for (int delay = 0; delay < 200; delay++) begin
+      links[port].channel_id[lp] = 24'($urandom);
+      links[port].port_side_id[lp] = 24'($urandom);
+      frame = make_iu(port, pair, IU_STATUS, 1'b0, 1'b0, 0, 0, 0, FAULT_NONE, 0);
+      checked = board.frames_checked[port];
+      queue_frame(frame);
+      while (links[port].current != frame)
+        #2;
+      repeat (delay)
+        @(posedge core_clk);
+      device.push(delay % 2 == 0 ? status_return(port, pair, 1) : read_return(port, pair, 1));
+      for (int t = 0; t < 1000 && board.frames_checked[port] == checked; t++)
+        #10;
+      if (board.frames_checked[port] == checked)
+        board.fail($sformatf("port %0d sent no frame for the return %0d cycles after a new ID", port, delay));
+    end
+    wait_quiet(20000);
+  endtask
+
   // STATUS LATENCY CASES
   task automatic run_status();
     return_item item;
@@ -1128,6 +1156,8 @@ module csa_tb;
       expect_sent(3, first, 128 + 60 + offset, IU_STATUS, 1, "status with an rx reset in its slot");
     end
     board.slot_watch[3] = 1'b0;
+
+    ids_under_returns(0, 2);
 
     // statuses under mixed traffic
     device.status_percent = 60;
@@ -1419,6 +1449,74 @@ module csa_tb;
     all_traffic(1'b0);
   endtask
 
+  // WORD SYNCHRONIZATION FROM K IDLES
+  // After a loss of synchronization, or from a cold start of the receive domain, 20 data words
+  // with no comma and then k Idles reach the port, and only data words follow. LINK[3] is read
+  // during those data words.
+  task automatic sync_from_idles(input int port, input bit cold);
+    logic [31:0] data;
+    int          lr_before;
+    string       start = "after a loss of sync";
+
+    if (cold)
+      start = "from a cold start";
+
+    for (int idles = 1; idles <= 6; idles++) begin
+      lr_before = links[port].lr_seen;
+      if (cold) begin
+        push_raw(port, WORD_NO_COMMA, 4'b0000, 40);
+        pulse_rx_reset(port, 20);
+      end else begin
+        push_raw(port, 32'h1C95B5B5, 4'b1000, 6);
+      end
+      push_raw(port, WORD_NO_COMMA, 4'b0000, 20);
+      push_raw(port, WORD_IDLE, 4'b1000, idles);
+      push_raw(port, WORD_NO_COMMA, 4'b0000, 40);
+      while (links[port].raw_words.size() > 30)
+        #20;
+      ahb.read(port_register(port, PORT_LINK), data);
+      if (data[3] != (idles >= SYNC_IDLES))
+        board.fail($sformatf("port %0d LINK[3] is %0d after %0d Idles %s (LINK %03h)", port, data[3], idles, start,
+                             data));
+      wait_link_reset(port, lr_before);
+      #1000;
+    end
+  endtask
+
+  // LOSS RIGHT AFTER ACQUISITION
+  // Each round starts the receive domain cold on a bit stream slipped by one more bit, so that
+  // the commas come at every bit offset. The third of three Idles carries K28.0 in character 1,
+  // which makes it invalid, and more invalid words follow it before data: the port must keep
+  // word sync after three invalid words and lose it after four.
+  task automatic loss_after_sync(input int port);
+    logic [31:0] data;
+    int          lr_before;
+    int          losses;
+    int          invalid;
+
+    for (int round = 0; round < 42; round++) begin
+      invalid = (round < 40) ? 3 : 4;
+      lr_before = links[port].lr_seen;
+      read_counter(port, PORT_SYNC_LOSSES, losses);
+      push_raw(port, WORD_NO_COMMA, 4'b0000, 40);
+      pulse_rx_reset(port, 20);
+      links[port].bits.push_back(1'b0);
+      push_raw(port, WORD_IDLE, 4'b1000, 2);
+      push_raw(port, {K28_5, 8'h1C, 8'hB5, 8'hB5}, 4'b1100, 1);
+      push_raw(port, 32'h1C95B5B5, 4'b1000, invalid - 1);
+      push_raw(port, WORD_NO_COMMA, 4'b0000, 40);
+      while (links[port].raw_words.size() > 30)
+        #20;
+      ahb.read(port_register(port, PORT_LINK), data);
+      if (data[3] != (invalid < 4))
+        board.fail($sformatf("port %0d LINK[3] is %0d after three Idles and %0d invalid words, round %0d (LINK %03h)",
+                             port, data[3], invalid, round, data));
+      check_counter(port, PORT_SYNC_LOSSES, losses + (invalid < 4 ? 0 : 1), "SYNC_LOSSES");
+      wait_link_reset(port, lr_before);
+      #1000;
+    end
+  endtask
+
   // LINK ERRORS
   task automatic run_errors();
     int          baseline [4][12];
@@ -1524,6 +1622,10 @@ module csa_tb;
     push_raw(0, WORD_IDLE, 4'b1000, 2);
     wait_link_reset(0, lr_before);
     check_counter(0, PORT_SYNC_LOSSES, value + 1, "SYNC_LOSSES");
+
+    sync_from_idles(0, 1'b0);
+    sync_from_idles(0, 1'b1);
+    loss_after_sync(0);
 
     // LR from both ends: the channel withholds LRR, so the port can only have sent LRR after
     // taking the channel's LR in LR_TX
