@@ -586,7 +586,8 @@ Transmitted frames
 
 Every frame that the port sends is SOFi3, header, payload, CRC, EOFt. The header is built as
 follows, where LP is the logical path of the pair. The port keeps the S_ID and D_ID of the last
-good frame received on each logical path (0 after a core reset).
+good frame received on each logical path (0 after a core reset). A frame takes both from the same
+received frame, as they stand when its header starts.
 
 .. list-table::
    :header-rows: 1

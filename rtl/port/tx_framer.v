@@ -151,6 +151,7 @@ module tx_framer (
   wire [23:0] d_id     = lp_s_id[frame_lp*24 +: 24];
   wire [23:0] s_id     = lp_d_id[frame_lp*24 +: 24];
 
+  reg [23:0] frame_s_id;         // taken with D_ID, so that both come from one received frame
   reg [31:0] iu_header;
   reg [31:0] header_word;
 
@@ -162,7 +163,7 @@ module tx_framer (
     endcase
     case (header_index)
       3'd0:    header_word = {8'h00, d_id};
-      3'd1:    header_word = {8'h00, s_id};
+      3'd1:    header_word = {8'h00, frame_s_id};
       3'd2:    header_word = 32'h1B990000;
       3'd3:    header_word = {seq_id, 24'h000000};
       3'd4:    header_word = {8'h00, frame_pair, 16'hFFFF};
@@ -276,6 +277,7 @@ module tx_framer (
       payload_left   <= 10'd0;
       status_index   <= 2'd0;
       seq_id         <= 8'd0;
+      frame_s_id     <= 24'd0;
       read_left      <= 10'd0;
       read_discard   <= 1'b0;
       read_take      <= 1'b0;
@@ -364,6 +366,9 @@ module tx_framer (
         case (state)
           STATE_HEADER: begin
             header_index <= header_index + 3'd1;
+            if (header_index == 3'd0) begin
+              frame_s_id <= s_id;
+            end
             if (header_index == 3'd3) begin
               seq_id <= seq_id + 8'd1;
             end
