@@ -81,8 +81,11 @@ module rx_align (
   assign comma_high = (aligned[19:10] == K28_5_MINUS) || (aligned[19:10] == K28_5_PLUS);
 
   // ACQUIRE AND LOSE
-  // A new offset reaches the aligned register two cycles after it is chosen, so the check
-  // waits out those cycles before it looks at commas or code errors.
+  // The comma that gives the offset counts as the first of three. The new offset reaches aligned
+  // two cycles after it is chosen and the decoders' code flags a cycle later, so CHECK skips one
+  // cycle and ignores code flags in the next. SYNC starts a cycle after the third comma, because
+  // the word before it was decoded from a running disparity left by the old offset and must stay
+  // out of the loss count.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= HUNT;
@@ -97,11 +100,12 @@ module rx_align (
 
       case (state)
         HUNT: begin
-          comma_count <= 2'd0;
+          comma_count <= 2'd1;
           bad_words   <= 2'd0;
           if (|comma_hit) begin
             offset <= first_hit;
             settle <= 2'd2;
+            phase  <= 1'b1;
             state  <= CHECK;
           end
         end
@@ -109,20 +113,15 @@ module rx_align (
         CHECK: begin
           if (settle != 2'd0) begin
             settle <= settle - 2'd1;
-          end else if (comma_count == 2'd0) begin
-            if (pair_code_error || comma_high) begin
+          end
+          if (comma_count == 2'd3) begin
+            state <= SYNC;
+            sync  <= 1'b1;
+          end else if (settle != 2'd2) begin
+            if ((pair_code_error && settle == 2'd0) || comma_high || (comma_low && phase)) begin
               state <= HUNT;
             end else if (comma_low) begin
-              comma_count <= 2'd1;
-              phase       <= 1'b1;
-            end
-          end else if (pair_code_error || comma_high || (comma_low && phase)) begin
-            state <= HUNT;
-          end else if (comma_low) begin
-            comma_count <= comma_count + 2'd1;
-            if (comma_count == 2'd2) begin
-              state <= SYNC;
-              sync  <= 1'b1;
+              comma_count <= comma_count + 2'd1;
             end
           end
         end

@@ -211,9 +211,6 @@ test that fails on them.
 - The partition's ECO holds signal nets to 0.18 pF and SRAM inputs to 0.535 ns because sign-off's
   extraction read a 1.4 mm net at 1.7 times the flow's. The cause of that difference was not
   looked into.
-- The receiver reaches word synchronization after five Idles from a cold start (one comma is
-  spent finding the offset and one while it settles), where the interface document gives three
-  K28.5 characters. The bench checks the five.
 - After `hresetn` is released, the `hclk`-side crossing guard opens a few cycles before the core
   side. A core or port access held through that window is served rather than answered with
   ERROR, and takes up to 15 wait states (12 is the specified maximum); one a few cycles later
@@ -221,17 +218,18 @@ test that fails on them.
 - `LINK_RESETS` counts entries into LR_TX or LRR_TX from IDLE_TX or ACTIVE only, not the moves
   between LR_TX and LRR_TX, which the register description's wording would count.
 - If both ends ever sit in LRR_TX sending LRR, neither leaves it (found by reading, not simulated).
-- Eleven mutants survive the testbench, each for a stated reason. Four lost resets (`slot_req`
-  in the transmitter, `read_pending` in the pair pipe, `is_lr` in the ordered-set detector and
-  `flag_repeat` in the status router) reload on every `core_clk` edge from signals that the same
-  core reset holds, which lasts at least five cycles with the clock running. Four leave an SRAM
-  writing or reading where no consumer looks: every consumer takes the read data exactly two
-  cycles after its own read (`u_rxbuf` and `u_pairstate`). In the receive reset controller, `up`
-  high for one receive cycle during DRAIN and a timer that starts at 31 and skips the 4-cycle
-  hold change no output, since the specification sets only a minimum. An aligner that skips its
-  two-cycle settle still needs three commas at one offset, as the specification asks. All twelve
-  bench runs are in use, so new checks go into existing runs, and the link tests drive one port
-  each while top-level mutants land on any port.
+- Eleven mutants survived the testbench of commit 2ef1fba, each for a stated reason. Four lost
+  resets (`slot_req` in the transmitter, `read_pending` in the pair pipe, `is_lr` in the
+  ordered-set detector and `flag_repeat` in the status router) reload on every `core_clk` edge
+  from signals that the same core reset holds, which lasts at least five cycles with the clock
+  running. Four leave an SRAM writing or reading where no consumer looks: every consumer takes the
+  read data exactly two cycles after its own read (`u_rxbuf` and `u_pairstate`). In the receive
+  reset controller, `up` high for one receive cycle during DRAIN and a timer that starts at 31 and
+  skips the 4-cycle hold change no output, since the specification sets only a minimum. The
+  eleventh, on that commit's aligner, skipped its settle and still needed three commas at one
+  offset. The mutants have not been run on the present aligner, which counts the comma that gives
+  its offset. All twelve bench runs are in use, so new checks go into existing runs, and the link
+  tests drive one port each while top-level mutants land on any port.
 - The bench clears its return queues 300 ns after a core reset is released, while the core domain
   is back within about 150 ns, so a return accepted in between would be reported as unexpected.
 
