@@ -36,6 +36,8 @@ Link credit
 * When replay falls behind, reservations stop, R_RDYs stop, and the channels are throttled by
   credit. Nothing overflows, so the receive buffer holds one whole frame and the start of the
   next in normal operation.
+* A frame counts against the credit until its receive-buffer space is freed, so a local reply
+  that waits behind a forwarded IU on `cmd_*` holds its R_RDY back until then.
 * A link reset restores the channel's credit to 3, so the port completes a link reset only when
   it holds three reservations (51 blocks).
 

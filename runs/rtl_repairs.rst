@@ -1,0 +1,81 @@
+RTL repairs after the second sign-off
+=====================================
+
+Eight cases run at the top's ports with legal input broke the interface specification: a good
+frame dropped behind locally answered frames, blocks freed twice and IUs lost across `hresetn`
+with `core_clk` stopped or `hclk` late, the core domain held down by a stopped `rx_clk`, read
+data accepted whole and then lost across `hresetn`, a frame with the IDs of two received frames,
+word sync after five commas, up to 18 wait states just after `hresetn`, and an AHB slave released
+by the pin with no check at its flops. Each got a directed test in an existing bench run, which
+failed on the RTL before its mend, and the mend. A ninth repair came out of the fourth: once the
+reset controllers leave WAIT on their limit, the AHB slave held every `hclk` register access while
+`core_clk` was stopped.
+
+The commit of each mend gives the cause and the change; the table gives the test and the bench
+line before and after. Every run is `signoff run ... --only design,bench` or the same bench
+binary on one run, seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Test (run)
+     - Before the mend
+     - After
+   * - Receive credit counts a frame until its buffer space is freed
+     - `replies_behind_long_iu` (`ordering`)
+     - `port 0 BAD_FRAMES is 1, expected 0`, `IU never replayed: tag 0800081b`
+     - pass at both levels
+   * - Replay completion count kept and cleared by the crossing's flush
+     - `host_reset_core_stopped_idle`, `host_reset_core_stopped_cut` (`reset_stopped`)
+     - `QUEUED_IUS reads 2044 at idle after hresetn 1 with core_clk stopped`, `FREE_BLOCKS reads
+       629 ...`, `17 IUs never replayed`
+     - pass
+   * - Reset controllers leave WAIT on the 24-cycle limit, one up flag per peer, reset-done flag
+     - `power_on_clocks_stopped`, `core_reset_rx_stopped` (`reset_stopped`)
+     - `link 1 did not come up with hclk and rx_clk0 stopped from power-up`, `core registers
+       answer ERROR 12 hclk cycles after core_rst_n with rx_clk3 stopped in reset`
+     - pass
+   * - Return and status FIFOs kept across `hresetn`, core side reads on
+     - `host_reset_after_returns`, `host_reset_behind_frames` (`reset_sweep`)
+     - `port 3 sent 0 frames of IU type 0 for pair 1b, expected 1`, status words sent as zeros
+     - pass
+   * - Framer takes S_ID in the word time of D_ID
+     - `ids_under_returns` (`status`)
+     - `port 0 frame IDs D_ID 06422c S_ID 7d3e28, expected 516358 7d3e28`
+     - pass at both levels
+   * - Aligner counts the offset's comma as the first of three
+     - `sync_from_idles`, `loss_after_sync` (`errors`), the three-Idle checks of `reset_rx`
+       and `reset_stopped`
+     - `port 0 LINK[3] is 0 after 3 Idles after a loss of sync (LINK 670)`
+     - pass at both levels
+   * - AHB slave takes the bridge as open once both sides are
+     - `host_release_sweep` (`reset_host`)
+     - `read of 204 0 cycles after hresetn took 18 wait states`
+     - ERROR up to 12 edges after the release, served in range from then on
+   * - AHB slave released through its own reset synchronizer, first transfers kept
+     - `host_release_first_write` (`reset_host`)
+     - passes on the direct release (a zero-delay simulation releases every flop at one edge);
+       fails on the synchronizer without the kept transfer: `write of 01c 0 cycles after
+       hresetn (error 0) left 00000000`
+     - pass, and the slave's recovery and removal are ordinary `hclk` checks
+   * - AHB slave serves `hclk` registers once its domain runs
+     - read of `ID` 2 us after `hresetn` with `core_clk` stopped (`reset_stopped`)
+     - `AHB access to 000 never completes`
+     - pass
+
+Bench time grew from 7.4 s to about 10 s of simulation per level, inside the 40 s bar. The whole
+bench at the top after the merges passed 12 of 12 runs (496 s with the Verilator build, on a
+loaded machine).
+
+Not settled here:
+
+* The reset-done flag and the receive acknowledge are cleared or set by their pins directly. The
+  crossing entries and SDC comments give the reason, which the sign-off crossing check has not
+  yet judged on a layout.
+* Credit bounds frames, not words. Three maximum frames need 1,578 words and the receive buffer
+  holds 1,024, so a frame can still be dropped while the frames ahead wait for a full reply queue.
+* Reading `reset_ctrl` shows that a pin that falls again within about three cycles of the domain
+  coming up can leave DRAIN on the acknowledge still held from the last reset.
+* The core or port registers reopen up to 14 `hclk` cycles after the later release, where the
+  interface specification gave 12, because the `hclk` side now waits to see the core side open.

@@ -213,6 +213,16 @@ test that fails on them.
   extraction read a 1.4 mm net at 1.7 times the flow's. The cause of that difference was not
   looked into.
 - If both ends ever sit in LRR_TX sending LRR, neither leaves it (found by reading, not simulated).
+- A reset pin that falls again within about three cycles of its domain coming up can leave DRAIN
+  on the acknowledge still held from the reset before, so the domain resets before its peers
+  have closed (found by reading `reset_ctrl`, not simulated).
+- Before word sync the aligner checks only the comma character of the word that gives its
+  offset, so a code violation in that word's other characters goes unseen. A hand-made mutant
+  that lets CHECK look at commas in its first settle cycle passes every bench run: it matters
+  only when a new offset lies exactly 10 bits before the old one, which no run produces.
+- The bench's frame scoreboard takes only two resent copies of a return into one sent frame, so
+  a long return cut by three or more `hresetn` pulses in a row would be reported wrong. The
+  directed `hresetn` tests stop the device's returns before they cut them.
 - Eleven mutants survived the testbench of commit 2ef1fba, each for a stated reason. Four lost
   resets (`slot_req` in the transmitter, `read_pending` in the pair pipe, `is_lr` in the
   ordered-set detector and `flag_repeat` in the status router) reload on every `core_clk` edge
