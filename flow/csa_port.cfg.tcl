@@ -73,6 +73,14 @@ set eco_sram_slew 0.535
 # The ECO's capacitance limit in pF. Sign-off read the scan input's 1.4 mm net3544 at 313.7 fF
 # against Liberty's 300 fF where the flow's extraction reads 186 fF (partition run 5).
 set eco_capacitance_limit 0.18
+# Sign-off's extraction read reg_rdata[0]/D at 2.508 ns of slew against the cells' 2.507 ns at slow
+# where this one had passed it (partition run 8), so pins within 95% of that limit are repaired.
+set cell_slew_limit 2.5074
+set eco_slew_fraction 0.95
+# Hold margin in ns of the shift-mode repair of the top's inputs. Sign-off's extraction missed
+# hold in shift at fast by up to 0.004 ns at six of them, rsp_rd_data[13] the worst (partition
+# run 8).
+set eco_shift_hold_margin 0.03
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -88,6 +88,17 @@ foreach bit $tx_bits arrival $arrivals {
     $arrival $median [$flop getName] $master [lindex [fast_arrival $bit] 0]]
 }
 
+# SHIFT INPUT HOLD
+# The shift constraints give the top's inputs a minimum delay of 0 against 0.2 ns in func, so the
+# tree stage's hold repair, which reads the functional constraints, can leave those paths short in
+# shift. Hold is repaired here with the top's inputs at the shift minimum, and the functional
+# minimum is put back afterwards.
+set top_side [at_mean_arrival core_clk]
+set top_inputs [get_ports -filter "direction == input" {core_up port_id* cmd_* rsp_* reg_*}]
+set_input_delay {*}$top_side -min 0.0 $top_inputs
+repair_timing -hold -hold_margin $eco_shift_hold_margin
+set_input_delay {*}$top_side -min 0.2 $top_inputs
+
 # SLEW AND CAPACITANCE
 # Long nets to the SRAMs' bottom-edge pins kept the weak drivers that placement gave them.
 # repair_design reads no extracted parasitics here (EST-0027) and left them, so each driver of a
@@ -110,8 +121,10 @@ proc slew_violators {} {
   }
   return [lsort -unique $pins]
 }
-# Capacitance is held to eco_capacitance_limit (see the ECO section of the settings).
+# Capacitance is held to eco_capacitance_limit, and the standard cells' slew to eco_slew_fraction
+# of their limit (see the ECO section of the settings).
 set_max_capacitance $eco_capacitance_limit [current_design]
+set_max_transition [expr {$eco_slew_fraction * $cell_slew_limit}] [current_design]
 set slew_buffers 0
 for {set round 1} {$round <= 4} {incr round} {
   set violators [slew_violators]
