@@ -126,6 +126,7 @@ proc slew_violators {} {
 set_max_capacitance $eco_capacitance_limit [current_design]
 set_max_transition [expr {$eco_slew_fraction * $cell_slew_limit}] [current_design]
 set slew_buffers 0
+set slew_buffered {}
 for {set round 1} {$round <= 4} {incr round} {
   set violators [slew_violators]
   puts "eco slew round $round: [llength $violators] pins over"
@@ -157,9 +158,11 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
 
-    # A hold delay cell has no larger size: a buffer after it drives the net instead. Any other
-    # cell without a larger size is left as it is.
-    if {![string match sg13g2_dlygate* [[$inst getMaster] getName]]} continue
+    # A cell with no larger size, a hold delay cell or an o21ai_1 for example, gets a buffer after
+    # it that drives the net instead, once: its own net keeps the extracted wire until the route
+    # below, so it still reads slow in the next round. The largest buffers are left as they are.
+    if {[dict exists $slew_buffered $name] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    dict set slew_buffered $name 1
     set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
     set net [$output getNet]
     set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
