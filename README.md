@@ -293,6 +293,11 @@ or a failing test, written in its commit. These changes have been made:
   slot, being staged or still in the FIFO) and sent accepted status words as zeros.
 - The AHB slave serves the `hclk` registers once its domain runs, whatever `core_clk` does, after
   the `reset_stopped` run's read of `ID` after `hresetn` with `core_clk` stopped never completed.
+- The transmit framer takes a frame's S_ID in the word time of its D_ID, after the `status` run's
+  `ids_under_returns` test saw a frame with the IDs of two received frames.
+- The aligner counts the comma that gives its offset as the first of three and enters sync a
+  cycle after the third, after the `errors` run's `sync_from_idles` test found no word sync after
+  three Idles.
 
 ## Documents
 
