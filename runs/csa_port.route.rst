@@ -321,3 +321,54 @@ The survivors are `u_tx.slot_req` never reset and two SRAM write enables stuck. 
 checks on run 6's layout pass: four-state, scan shift, the link table at both corners, and
 utilization at 54.8% against the plan's 54% +/- 1 (55.1% before the rebuild, 250,082 um2 of cells
 with 8,199 um2 of buffers in 802,894 um2 of core).
+
+Runs 8 to 10
+------------
+
+The partition was rebuilt from synthesis on the repaired RTL (runs/rtl_repairs.rst): 13,253
+synthesized cells, legalized HPWL 727,571 um, setup +0.058 ns and hold -0.434 ns at placement
+before the tree stage's repair. The first sign-off run on it (run 8) was stopped after its timing
+groups, which failed two items on sign-off's extraction::
+
+  fail slew/func/slow_1p08V_125C: 1 pins over; worst reg_rdata[0]$_DFF_PN0_/D 2.508 ns (at most 2.507)
+  fail hold/shift/fast_1p32V_m40C: -0.003862 ns (at least 0), rsp_rd_data[13] to u_tx.rd_data[13]$_DFF_PN0_/D; 6 of 6758 endpoints miss
+
+The tree stage repairs hold on the functional constraints, where the top's inputs have a minimum
+delay of 0.2 ns, while the shift constraints give them 0. The ECO now repairs hold with those
+inputs at the shift minimum (margin 0.03 ns, 141 hold buffers), and holds the standard cells'
+slew to 95% of their 2.507 ns limit on its own extraction. Run 9 passed slack, and was stopped
+once electrical showed the same pin: its driver, `_15270_` (o21ai_1), has no larger size, and only
+hold delay cells got a buffer after them. The ECO now buffers every such cell once (the largest
+buffers aside). Only the ECO stage and those after it were redone each time.
+
+Run 10 (`signoff run signoff/csa_port.toml -j 7 --record`, 28 minutes beside the top's routed
+repair) gives SIGNOFF PASS with 28 checks, DRC and LVS included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 7
+     - Run 10
+   * - setup (ns)
+     - +0.0135
+     - +0.0199
+   * - hold (ns)
+     - +0.0083
+     - +0.0114
+   * - power, typical (mW)
+     - 15.85
+     - 15.80
+   * - mutants
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - synthesized cells
+     - 13,330
+     - 13,253
+
+The project's own checks on run 10's layout: four-state, scan shift (8 chains) and utilization
+(54.8%) pass. The strict antenna check finds one gate at 238.0 (209.1 on run 7's layout). The link
+table fails at slow: TX hold at the partition pins is -0.003 ns at `tx_data[14]`, with the window
+at slow 0.176 ns wide and placed 0.09 ns later than on run 7's layout (hold +0.094 ns there),
+while setup at fast keeps +0.012 ns. The cause of that shift was not found: the forwarded clock's
+delay cell is the same, and the ECO's TX steps changed nothing in this run.

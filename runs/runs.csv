@@ -81,3 +81,9 @@ final-22,csa_top,final,-0.238,-2.510,0.070,,,,rebuild from a clean checkout (mak
 signoff-17,csa_top,signoff,0.037,0,0.021,0,,942410,top run 17 (whole; make signoff at c8ddf24; DRC with the kit's main rules and LVS pass): SIGNOFF FAIL on core_clk port skew in shift at slow (1.283 ns against 1.2 at 4 of 3963 port registers); clock slew 102 ps; 97.53 mW
 final-23,csa_top,final,-0.238,-2.755,0.070,,,,the late clock branches after the nine routed passes (two repeaters; five pads on the bank branch); worst path a core reset recovery into u_stage.u_bank5; flow extraction
 signoff-18,csa_top,signoff,0.037,0,0.034,0,,942537,top run 18 (whole; the rebuild's build folder with the late clock branches; DRC with the kit's main rules and LVS pass): SIGNOFF PASS; port skew in shift 1.188 ns at slow on its early side; clock slew 102 ps; 97.46 mW
+place-5,csa_port,place,0.058,,-0.434,,,,rebuild on the repaired RTL (13253 synthesized cells); legalized HPWL 727571 um; hold repaired in the tree stage
+signoff-8,csa_port,signoff,,,-0.004,0,,,partition run 8 (stopped after its timing groups): hold in shift at fast -0.0039 ns at rsp_rd_data[13] (6 endpoints) and slew 2.508 ns at reg_rdata[0]/D against 2.507 ns; crossings and routing pass
+eco-3,csa_port,eco,0.488,0.000,0.010,,0,,ECO with shift-mode hold at the top's inputs (141 hold buffers) and slew held to 95% of the cells' limit; flow extraction
+signoff-9,csa_port,signoff,0.020,,0.011,0,,,partition run 9 (stopped after electrical slack lvs routing power bench): slew at reg_rdata[0]/D still 2.508 ns (its o21ai_1 has no larger size); slack passes
+eco-4,csa_port,eco,0.488,0.000,0.012,,0,,ECO buffers after every cell over the slew bar without a larger size (o21ai_1 _15270_ and two flops besides seven hold delay cells); flow extraction
+signoff-10,csa_port,signoff,0.0199,,0.0114,0,0,359329,partition run 10 (whole with --record) on the repaired RTL: SIGNOFF PASS (28 checks); 15.80 mW; mutants 26 of 30 and 19 of 20; link table misses TX hold at slow by 0.003 ns (tx_data[14])
