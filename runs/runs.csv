@@ -87,3 +87,5 @@ eco-3,csa_port,eco,0.488,0.000,0.010,,0,,ECO with shift-mode hold at the top's i
 signoff-9,csa_port,signoff,0.020,,0.011,0,,,partition run 9 (stopped after electrical slack lvs routing power bench): slew at reg_rdata[0]/D still 2.508 ns (its o21ai_1 has no larger size); slack passes
 eco-4,csa_port,eco,0.488,0.000,0.012,,0,,ECO buffers after every cell over the slew bar without a larger size (o21ai_1 _15270_ and two flops besides seven hold delay cells); flow extraction
 signoff-10,csa_port,signoff,0.0199,,0.0114,0,0,359329,partition run 10 (whole with --record) on the repaired RTL: SIGNOFF PASS (28 checks); 15.80 mW; mutants 26 of 30 and 19 of 20; link table misses TX hold at slow by 0.003 ns (tx_data[14])
+place-9,csa_top,place,-1.167,-114.439,-0.703,,,,rebuild on the repaired RTL and on partition run 10's abstract (28409 synthesized cells); worst paths the core reset's recovery
+final-24,csa_top,final,0.072,0.000,0.100,0,0,,rebuild on the repaired RTL: route redone on the partition's new abstract; nine routed passes at 8 threads about 4.5 min each; late clock branches added no repeater; flow extraction
