@@ -32,16 +32,16 @@ csa_top,bench_port3_credit_throttled_us,175
 csa_top,bench_port3_rx_words_per_us,25.15
 csa_top,bench_replay_words_per_kcycle,1000
 csa_top,bench_status_latency_ns,160.28
-csa_top,cell_area_um2,942537
-csa_top,core_area_um2,1.21138e+07
-csa_top,die_area_um2,1.22208e+07
-csa_top,excepted_endpoints,1192
+csa_top,cell_area_um2,916150
+csa_top,core_area_um2,1.21287e+07
+csa_top,die_area_um2,1.22357e+07
+csa_top,excepted_endpoints,1046
 csa_top,exceptions,16
-csa_top,hold_slack_ns,0.033744
+csa_top,hold_slack_ns,-0.000661
 csa_top,max_delays_ns,9
 csa_top,period_ns,9.4118
-csa_top,power_mw,97.4632
-csa_top,setup_slack_ns,0.036823
-csa_top,synth_cells,28215
-csa_top,timed_endpoints,42234
-csa_top,wire_length_um,5.00342e+06
+csa_top,power_mw,96.5853
+csa_top,setup_slack_ns,0.040223
+csa_top,synth_cells,28396
+csa_top,timed_endpoints,42404
+csa_top,wire_length_um,4.88017e+06
