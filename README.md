@@ -7,57 +7,41 @@ status accept locally, and the top level (`csa_top`) stages the IUs in eight SRA
 per device and replays them on a 32-bit stream, taking status and read data back on another. The
 target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed partition](runs/csa_port.final.png)
+![Routed partition, partition run 10](runs/csa_port.final.png)
 
-Both levels give SIGNOFF PASS on the layouts rebuilt from a clean checkout. `make signoff` at
-commit c8ddf24 rebuilt every level: its partition passes (partition run 7), and its top missed one
-item, the `core_clk` port skew in shift at slow (1.283 ns against 1.2 ns at 4 of 3,963 port
-registers, top run 17). A stage of late clock branches after the routed repair (commit 3456487),
-which `make` redid in that build folder with the final stage, mends the two clock nets behind it,
-and the top passes every check there (top run 18: port skew 1.188 ns, setup +0.037 ns, hold
-+0.034 ns). Targets of the requirements stay open all the same: the project's own flat timing
-misses the flat `core_clk` skew (2.500 ns against 0.8 ns on sign-off's extraction), a target that
-three different balancing attempts have missed, and flat setup and hold as well (-0.141 ns and
--0.003 ns on sign-off's extraction); the strict antenna check finds gates over the ratio at both
-levels that sign-off's check passes; and the top has more cells than the plan's estimate. All of
-these stand in signoff/pending or in the targets below.
+The RTL was repaired after the last sign-off in nine places, each with a directed test in the
+bench that fails before its mend (runs/rtl_repairs.rst): receive credit, the replay completion
+count and the reset controllers with a stopped or late peer clock, return data across `hresetn`,
+the IDs of a transmitted frame, word sync after three commas, and the AHB slave's reset, its wait
+states after `hresetn` and its `hclk` registers with `core_clk` stopped. Both levels were laid out
+again on it in one build folder with `make`, stage by stage.
 
-- The partition gives SIGNOFF PASS in its sixth whole run (partition run 6), on its rebuild after
-  the transmit framer's status fix (stale status words after a status that `hresetn` cuts,
-  caught by the bench's `status_cut` test). The rebuild's three new faults, a forwarded clock
-  loaded by a far scan successor, a slew buffer's net left unrouted and two long nets over their
-  limits on sign-off's extraction, were mended in its ECO stage. Its utilization at synthesis is
-  now 54.8% against 54% +/- 1 (runs/csa_port.route.rst, Runs 5 and 6).
-- The top was rebuilt from its floor plan on that partition with the ninth pass's flow, which adds
-  a repair session on the extraction of the ECO's routed database. On the rebuilt partition the
-  top's tree leaves the gated branches later, and the tree's upper nets route round the bank block
-  and the partitions (tenth pass, dropped). The eleventh pass runs that routed repair in passes,
-  each on a fresh extraction: the first takes the delay cells ahead of the top tree's root out and
-  pads the partitions' clock pins to the top's mean on the extraction, every pass gives a buffer to
-  each gate that no size mends on a failing path, the later ones mend the nets that the route
-  before them lengthened, the third also splits long wires on failing paths, the fourth mends
-  pins over 90% of the slew limit and pads register pairs whose clocks part early, and the fifth
-  gives diodes to the fourth's antenna nets (top run 14: one open item, the clock slew at 19
-  registers that the tree left on its trunk nets, 458 ps against 150 ps). The twelfth pass adds
-  four: the sixth puts those clock pins behind one buffer for each group of them, while the trunk
-  nets keep their wires, the seventh puts delay cells at the receive chains' scan outputs (the flat
-  shift hold), and the eighth and ninth repair and give the last diode. Top run 16, a whole run
-  with DRC (the kit's main rules, as a release applies them over 10,000 cells) and LVS, passes
-  every check: clock slew 108 ps at worst, register setup +0.338 ns at slow, hold +0.066 ns at
-  fast (runs/csa_top.route.rst, Twelfth pass).
+- The partition gives SIGNOFF PASS in partition run 10 (setup +0.0199 ns, hold +0.0114 ns,
+  15.80 mW, IR 1.35% on VDD). Its first two runs on the new layout called for two ECO steps: hold
+  in shift at the top's inputs, and slew held to 95% of the cells' limit with a buffer after any
+  cell that has no larger size (runs/csa_port.route.rst, Runs 8 to 10). Only the ECO stage and
+  those after it were redone, in a copy of the build folder, and the result was moved back.
+- The top was rebuilt from synthesis on that partition with the flow of top run 18: nine passes
+  of routed repair and the late clock branches, which found no net to mend. Its route stage was
+  redone once the partition's first ECO step had moved an obstruction edge in the partition's
+  abstract; its ECO stage read the partition's timing views of that first step, and its routed
+  passes those of the second. Flow extraction at the final stage: setup +0.072 ns, hold +0.100 ns
+  (runs/csa_top.route.rst, Fifteenth pass). Top run 19 gives SIGNOFF FAIL: 25 checks pass, DRC
+  and LVS among them, and five groups fail. Gate simulation of `reset_stopped` fails from two
+  random starts, which the RTL bench does not reproduce; by reading, the return and status FIFOs,
+  now kept across an `hclk` reset, can be read after a power-up with `hclk` stopped before either
+  side has flushed them. This needs an RTL mend and the top rebuilt. The top was made with the partition's abstract from its clock tree
+  stage, whose obstructions the partition's ECO cells now cross, so the hand-off LEF differs
+  from it. Output hold at `tx_data1[0]` (-0.0007 ns), one capacitance (605.8 fF against 600 fF)
+  and the `core_clk` port skew in func (0.591 ns against 0.5 ns) and shift (1.326 ns against
+  1.2 ns) miss as well. The top is not signed off on the repaired RTL.
 
-![Top rebuilt on the fixed partition](runs/csa_top.final.png)
+Open items stand in signoff/pending and in the targets below: the top's five failed groups, the
+flat `core_clk` and `rx_clk` skew, the strict antenna check at both levels, the partition's link
+table at slow, and the top's size against the plan's estimate. Figures from partition runs before run 8 and top runs up to 18
+are of layouts on the RTL before the repairs, and are marked so where they still stand.
 
-Top run 16's layouts were made stage by stage in build folders of their own. The rebuild from a
-clean checkout differs from them from the partition's placement on (legalized HPWL 749,208.3 um
-against 749,219.9 um from the same stage inputs; the stage repeats exactly on this machine). Its
-third routed-repair pass first stalled in the detailed router's guide-tiles flow, which every
-routed pass now avoids by cutting long guides into pieces for its route (runs/csa_top.route.rst,
-Thirteenth pass). On the rebuild, two sixth-level `core_clk` nets took routes of 3,052 um and
-1,770 um round the bank block to leaves about 450 um away, which put the banks' and the core
-registers' clocks up to 1.28 ns after the mean; the late clock branches put a repeater at each
-net's far leaves and pad the bank branch back until the setup into it is within 0.18 ns of where
-it was (Fourteenth pass). The top's picture is top run 18's, the partition's partition run 7's.
+![Top rebuilt on the repaired RTL](runs/csa_top.final.png)
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
@@ -82,37 +66,41 @@ eleventh pass's routed repair in two, three, four and five passes, and "top run 
 runs/csa_port.route.rst). "Partition run 7" and "top run 17" are the whole runs with `--record`
 that `make signoff` made on a clean checkout at commit c8ddf24, on the rebuilt layouts, and "top
 run 18" the whole run with `--record` in the same build folder after `make` redid the late clock
-branches and the final stage at commit 3456487.
+branches and the final stage at commit 3456487. "Partition run 8" to "partition run 10" are runs on the
+partition rebuilt on the repaired RTL, of which runs 8 and 9 were stopped once their timing
+groups had failed and run 10 is whole with `--record`; "top run 19" is the whole run with
+`--record` on the top rebuilt on it. Every figure from an earlier run is of a layout on the RTL
+before the repairs.
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 3 | met in RTL simulation |
-| Status latency | at most 189.416 ns | 160.28 ns | bench, partition run 3 (`bench_status_latency_ns`) | met in RTL simulation |
-| Partition size | 15,000 cells (estimate) | 13,330 synthesized cells | partition run 6 | met |
-| Top size | 17,000 cells (estimate) | 23,714 without buffers at 32 queues | runs/synthesis.rst | open |
-| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.0135 ns (TX at fast), hold +0.0097 ns | partition run 6 | met |
-| TX window (forwarded-clock delay) | inside the window at both corners | +0.0135 ns setup at fast, +0.033 ns hold at slow; link table passes | partition run 6; make link_table on its layout | met |
-| Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 6 | met |
-| Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones, `status_cut` included | partition run 6 | met |
-| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.491 ns at slow, port skew 0.261 ns | partition run 6 | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.383 ns insertion, 2.500 ns skew at slow, 1.254 ns at fast on sign-off's extraction of top run 18's layout (4.465, 2.553 and 1.085 ns on the flow's); 4.506, 2.624 and 1.468 ns on top run 17's (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 18's layout, on both extractions (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result; two upper nets mended by the late clock branches (fourteenth pass) |
-| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.533 ns insertion, 0.427 ns skew at slow | make flat_timing on top run 16's layout | met; the plan's 0.4 ns inside the partition met too |
-| RX data-minus-clock spread | 0.6 ns per port | 0.122 ns at slow (with the receive delay cells) | make flat_timing on top run 16's layout | met |
-| TX window at the top | every bit inside at both corners | link table passes at both corners; sign-off's output setup and hold met in func and shift at every corner | make link_table on top run 16's layout (runs/csa_top.link_table.csv); top run 16 | met |
-| Static IR drop | 1.5% per level | partition 0.92% (VSS), 1.14% (VDD) at 15.85 mW; top 0.40% (VSS), 0.16% (VDD) | partition run 6, top run 18 | met |
-| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 7, top run 18 | met (main rules at the top) |
-| Routing, top | no overflow, no violations | overflow 0 and 0 detailed-routing violations in the route stage, the ECO and each pass of the routed repair of the rebuilt top | runs/csa_top.route.rst; top run 16 (routing) | met |
-| Antennas, top | none | no net over the ratio (1 in top run 15, 6 in top run 13, 23 in top run 10) | top runs 16 to 18 | met |
-| Antennas, each layer counting only the drivers joined up to it | none | 15 gates on the rebuilt top, top runs 17 and 18 alike (799.6 at worst, at a partition input), 11 on top run 16's GDS (399.6), 1 gate in the rebuilt partition (209.1, at an SRAM pin) | make antenna_strict | open |
-| Setup and hold, top | no negative slack | met at every corner in both modes: register setup +0.064 ns at slow, +0.037 ns at worst, hold +0.034 ns; no slew or capacitance miss; +0.338 ns and +0.066 ns in top run 16 | top run 18; top run 16 | met |
-| Clock slew, top | 150 ps at typical | 102.41 ps at worst, 0 of 7,553 clock pins over (458 ps at 19 pins in top run 14) | top run 18 | met |
-| `core_clk` port skew, top, in shift | 1.2 ns | 1.188 ns at slow, on the early side (`u_sts_router.repeat2_data[25]`), 0 of 3,963 port registers over; 1.283 ns on the late side in top run 17 | top run 18; top run 17 | met, with 12 ps left |
-| Flat setup and hold | no negative slack | on top run 18's layout setup -0.238 ns at slow on the flow's extraction and -0.141 ns on sign-off's, hold +0.061 ns at fast on the flow's and -0.003 ns on sign-off's; on top run 17's -0.142 and -0.045 ns on sign-off's, on top run 16's +0.104 and +0.009 ns | make flat_timing on top run 18's layout, on both extractions (runs/flat_timing.txt) | open (setup and hold) |
-| Gate-level simulation, top | every run from random starts | every run passes on both netlists from starts 1 to 3 and all ones, `status_cut` included | top run 16 | met |
-| Crossings, top | every crossing listed | 14 of 14 | top run 16 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 17 of 20 (16 and 26 before the testbench's four new checks) | `signoff run --only bench,mutants` at both levels on commit 2ef1fba's testbench; partition run 6 and top run 16 before | met |
-| Coverage | 90% of lines and branches | partition 99.75% lines, 99.82% branches; top bench 99.65% lines, 99.69% branches | partition run 6; top run 16 | met |
-| Utilization | 54% partition, 50% top, at synthesis | partition 54.8%, top 50.2% | make utilization (partition on run 6's layout, top rebuilt on it) | met |
+| Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 10 | met in RTL simulation |
+| Status latency | at most 189.416 ns | 160.28 ns | bench, partition run 10 (`bench_status_latency_ns`) | met in RTL simulation |
+| Partition size | 15,000 cells (estimate) | 13,253 synthesized cells | partition run 10 | met |
+| Top size | 17,000 cells (estimate) | 28,396 synthesized cells, 26,007 without buffers, on the repaired RTL (23,714 without buffers at 32 queues on commit a70c14f's RTL, runs/synthesis.rst) | top run 19; make synth | open |
+| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.0199 ns, hold +0.0114 ns (hold in shift -0.004 ns in partition run 8, before the ECO's shift hold step) | partition run 10 | met |
+| TX window (forwarded-clock delay) | inside the window at both corners | sign-off's TX output setup and hold met at every corner; the link table misses hold at slow by 0.003 ns (`tx_data[14]`) with setup at fast +0.012 ns (+0.094 ns hold at slow on partition run 7's layout) | partition run 10; make link_table on its layout (runs/csa_port.link_table.csv) | open (link table) |
+| Slew, capacitance, fanout, partition | Liberty limits | no pin over (one slew at 2.508 ns against 2.507 ns in partition runs 8 and 9) | partition run 10 | met |
+| Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones | partition run 10 | met |
+| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.486 ns at slow, port skew 0.213 ns | partition run 10 | met |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.491 ns insertion, 2.509 ns skew at slow, 1.068 ns at fast on the flow's extraction of top run 19's layout; 4.383 ns, 2.500 ns and 1.254 ns on sign-off's extraction of top run 18's (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 19's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result; two upper nets mended by the late clock branches (fourteenth pass) |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.989 ns insertion, 0.583 ns skew at slow, 504 registers each (1.528 ns and 0.426 ns with 499 on top run 18's layout) | make flat_timing on top run 19's layout | open (skew) |
+| RX data-minus-clock spread | 0.6 ns per port | 0.232 ns at slow at worst (port 1) | make flat_timing on top run 19's layout | met |
+| TX window at the top | every bit inside at both corners | link table passes at both corners; sign-off's output hold misses at `tx_data1[0]` by 0.0007 ns at slow | make link_table on top run 19's layout (runs/csa_top.link_table.csv); top run 19 | open (sign-off's output hold) |
+| Static IR drop | 1.5% per level | partition 1.35% (VDD), 0.83% (VSS) at 15.80 mW; top 0.15% (VDD), 0.31% (VSS) | partition run 10, top run 19 | met |
+| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 10, top run 19 | met (main rules at the top) |
+| Routing, top | no overflow, no violations | overflow 0 and no detailed-routing violation left in the route stage, the ECO and each routed pass; sign-off's routing check passes | top run 19 | met |
+| Antennas, top | none | no net over the ratio | top run 19 | met |
+| Antennas, each layer counting only the drivers joined up to it | none | partition 1 gate (238.0) on partition run 10's GDS; top 15 gates on top runs 17 and 18 (799.6 at worst, at a partition input), not yet read on top run 19's | make antenna_strict | open |
+| Setup and hold, top | no negative slack | setup +0.040 ns at worst; hold -0.0007 ns at `tx_data1[0]` (output hold at slow, 1 of 190 endpoints); on top run 18's layout, the RTL before the repairs, +0.037 and +0.034 ns | top run 19 | open (output hold) |
+| Clock slew, top | 150 ps at typical | 107.2 ps at worst | top run 19 | met |
+| `core_clk` port skew, top | 0.5 ns in func, 1.2 ns in shift | func 0.591 ns at 5 of 26 port registers, shift 1.326 ns at 4 of 3,969 (1.188 ns in shift in top run 18) | top run 19 | open |
+| Flat setup and hold | no negative slack | setup +0.072 ns, hold +0.064 ns at slow and +0.022 ns at fast on the flow's extraction of top run 19's layout (sign-off's extraction not read); -0.141 and -0.003 ns on sign-off's extraction of top run 18's | make flat_timing on top run 19's layout (runs/flat_timing.txt) | met on the flow's extraction; sign-off's not read |
+| Gate-level simulation, top | every run from random starts | `reset_stopped` fails from random start 2 on the synthesized netlist and 3 on the final one; the other 22 runs pass | top run 19 | open |
+| Crossings, top | every crossing listed | 14 of 14 entries, 2,449 crossings | top run 19 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | partition run 10; top run 19 | met |
+| Coverage | 90% of lines and branches | partition 99.52% lines, 99.64% branches; top bench 99.41% lines, 99.50% branches | `signoff run --only coverage -v` at both levels on the repaired RTL | met |
+| Utilization | 54% partition, 50% top, at synthesis | partition 54.8%, top 50.2% | make utilization on partition run 10's and top run 19's layouts | met |
 
 ## Known weaknesses
 
@@ -136,20 +124,21 @@ test that fails on them.
   and its sixth pass puts each clock pin over 0.15 ns of slew at slow behind a buffer while the
   trunk net keeps its wire (108 ps at worst at typical in top run 16, 458 ps in top run 14). The
   registers behind those 27 buffers come a buffer later, which the same pass's hold steps met.
-- The signed-off top (top run 18) comes from the build folder of one `make signoff` on a clean
-  checkout (commit c8ddf24), in which `make` then redid the new late clock branches and the final
-  stage from their changed inputs; a whole `make signoff` from a clean checkout of the later commit
-  has not been run (about six hours). On this machine the partition's placement stage, from the
-  same inputs, legalizes slightly differently from partition run 6's and repeats that exactly, so
-  the rebuild's layouts are new ones, and the nine routed-repair passes that were tuned on top run
-  16's layout did nothing about its late port registers (top run 17).
-- The late clock branches mend the two upper clock nets behind the late registers of top run 17
-  and leave the rest of the tree's detours: `clknet_3_3_1_core_clk` (0.332 ns of wire) has early
-  registers below it and was left. The bank branch's pads are single-strength buffers in the clock
-  path, about 0.1 ns a step, and the setup give that chose five of them (0.18 ns) was set on this
-  layout after a give of 0.12 ns had stopped at six, too few for the port skew. The port skew in
-  shift now has 12 ps left, on its early side (`u_sts_router.repeat2_data[25]`, 1.188 ns before
-  the mean), which no stage pads in shift.
+- Partition run 10 and top run 19 come from one build folder in which `make` built every stage
+  from the committed files, except that the partition's two ECO changes were made in a copy of
+  that folder and moved back, and the top's route was removed by hand to be redone on the
+  partition's new abstract. A whole `make signoff` from a clean checkout has not been run on the
+  repaired RTL, and whether one gives the same layouts has not been checked.
+- The top's stages read the partition's abstract from its clock tree stage for its LEF
+  throughout, and only the routed views' Liberty from the route stage on, so any ECO change of
+  the partition's that moves an obstruction edge leaves the top on an older LEF (top run 19's
+  macros check).
+- The late clock branches mended the two upper clock nets behind the late registers of top run 17
+  and leave the rest of the tree's detours. On top run 19's layout they found the late registers
+  below `clknet_4_7_0_core_clk` (0.486 ns of wire) and left that net, since its group also holds
+  registers from 2.8 ns, and the port skew misses in func and shift there. The bank branch's pads
+  are single-strength buffers in the clock path, about 0.1 ns a step, and their setup give
+  (0.18 ns) was set on top run 18's layout.
 - The route and ECO stages' own detailed routes don't cut their guides, unlike the routed repair,
   and can stall in the guide-tiles flow as the rebuild's third routed pass did.
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
@@ -208,7 +197,15 @@ test that fails on them.
   arcs. The forwarded clock's delay cell and the sizes of late data flops are set by the ECO
   stage on extracted arcs, and a rebuild that moves the TX cluster can need the ECO's choice
   looked at again: the rebuild after the framer's fix missed hold by 0.313 ns until the divider's
-  far scan successor was put behind a buffer.
+  far scan successor was put behind a buffer. On partition run 10's layout the link table misses
+  hold at slow by 0.003 ns at `tx_data[14]`, with setup at fast at +0.012 ns, and the window at
+  slow lies 0.09 ns later than on partition run 7's layout, for a reason not yet found.
+- Gate simulation of `reset_stopped` fails from two of its random starts (top run 19: an
+  unexpected frame, a frame over 533 words, `FREE_BLOCKS` at 509 after `hclk` started late). The
+  RTL bench passes from its own start and from starts 2 to 5 in a run of its own, so the failure
+  was not reproduced in RTL. By reading, the likely cause is that the return and status FIFOs are
+  kept across an `hclk` reset and read on the core side while the core domain is up, so after a
+  power-up with `hclk` stopped and the core domain up neither side need have flushed them.
 - The partition's ECO holds signal nets to 0.18 pF and SRAM inputs to 0.535 ns because sign-off's
   extraction read a 1.4 mm net at 1.7 times the flow's. The cause of that difference was not
   looked into.
@@ -223,17 +220,16 @@ test that fails on them.
 - The bench's frame scoreboard takes only two resent copies of a return into one sent frame, so
   a long return cut by three or more `hresetn` pulses in a row would be reported wrong. The
   directed `hresetn` tests stop the device's returns before they cut them.
-- Eleven mutants survived the testbench of commit 2ef1fba, each for a stated reason. Four lost
-  resets (`slot_req` in the transmitter, `read_pending` in the pair pipe, `is_lr` in the
-  ordered-set detector and `flag_repeat` in the status router) reload on every `core_clk` edge
-  from signals that the same core reset holds, which lasts at least five cycles with the clock
-  running. Four leave an SRAM writing or reading where no consumer looks: every consumer takes the
-  read data exactly two cycles after its own read (`u_rxbuf` and `u_pairstate`). In the receive
-  reset controller, `up` high for one receive cycle during DRAIN and a timer that starts at 31 and
-  skips the 4-cycle hold change no output, since the specification sets only a minimum. The
-  eleventh, on that commit's aligner, skipped its settle and still needed three commas at one
-  offset. The mutants have not been run on the present aligner, which counts the comma that gives
-  its offset. All twelve bench runs are in use, so new checks go into existing runs, and the link
+- Ten mutants survive the testbench on the repaired RTL, each for a stated reason (partition run
+  10 and `signoff run signoff/csa_top.toml --only lock,design,bench,coverage,mutants` on the same
+  commit). Four lost resets (`slot_req` in the transmitter, `read_pending` in the pair pipe,
+  `is_lr` in the ordered-set detector and `flag_repeat` in the status router) reload on every
+  `core_clk` edge from signals that the same core reset holds, which lasts at least five cycles
+  with the clock running. Four leave an SRAM writing or reading where no consumer looks: every
+  consumer takes the read data exactly two cycles after its own read (`u_rxbuf` and
+  `u_pairstate`). In the receive reset controller, `up` high during DRAIN and a hold timer that
+  runs on past its 4-cycle minimum change no output, since the specification sets only a
+  minimum. All twelve bench runs are in use, so new checks go into existing runs, and the link
   tests drive one port each while top-level mutants land on any port.
 - The bench clears its return queues 300 ns after a core reset is released, while the core domain
   is back within about 150 ns, so a return accepted in between would be reported as unexpected.
