@@ -91,7 +91,7 @@ before the repairs.
 | DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 10, top run 19 | met (main rules at the top) |
 | Routing, top | no overflow, no violations | overflow 0 and no detailed-routing violation left in the route stage, the ECO and each routed pass; sign-off's routing check passes | top run 19 | met |
 | Antennas, top | none | no net over the ratio | top run 19 | met |
-| Antennas, each layer counting only the drivers joined up to it | none | partition 1 gate (238.0) on partition run 10's GDS; top 15 gates on top runs 17 and 18 (799.6 at worst, at a partition input), not yet read on top run 19's | make antenna_strict | open |
+| Antennas, each layer counting only the drivers joined up to it | none | partition 1 gate (238.0) on partition run 10's GDS; top 11 gates on top run 19's GDS (276.7 at worst), 15 on top runs 17 and 18 (799.6 at worst, at a partition input) | make antenna_strict | open |
 | Setup and hold, top | no negative slack | setup +0.040 ns at worst; hold -0.0007 ns at `tx_data1[0]` (output hold at slow, 1 of 190 endpoints); on top run 18's layout, the RTL before the repairs, +0.037 and +0.034 ns | top run 19 | open (output hold) |
 | Clock slew, top | 150 ps at typical | 107.2 ps at worst | top run 19 | met |
 | `core_clk` port skew, top | 0.5 ns in func, 1.2 ns in shift | func 0.591 ns at 5 of 26 port registers, shift 1.326 ns at 4 of 3,969 (1.188 ns in shift in top run 18) | top run 19 | open |
