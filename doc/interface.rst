@@ -969,7 +969,10 @@ stopped during a reset, the resetting domain keeps its crossing pointers until t
 it down, so after the peer's clock restarts the peer can still take, for up to two of its own
 cycles, words that were written before the reset began. It then closes, and both sides reopen
 empty. The return and status FIFOs are the exception: only a core reset clears them, and across
-an `hclk` reset they keep their pointers and contents while the core side reads on.
+an `hclk` reset they keep their pointers and contents while the core side reads on. After a core
+reset they open only once the crossing between the core and `hclk` domains has opened: until then
+both sides are held empty and `sts_ready` stays low, so that a power-up state left on the `hclk`
+side by a clock that did not run is never read.
 
 Seen at the pins, a domain is in reset from the fourth edge of its own clock after its pin falls
 until it is up again. `sts_ready`, `rpl_valid` and the AHB slave follow the `hclk` domain from the

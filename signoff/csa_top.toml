@@ -73,8 +73,8 @@ load_ff = 20
 [[crossing]]
 scheme = "synchroniser"
 from = ["*fifo.wr_gray", "*fifo.rd_gray", "u_ret_fifo.wr_bin[4]", "u_ret_fifo.rd_bin[4]", "u_sts_fifo.wr_bin[3]", "u_sts_fifo.rd_bin[3]", "u_stage.u_replay.u_fifo.wr_bin[4]", "u_stage.u_replay.u_fifo.rd_bin[4]"]
-gated_by = ["hclk_up", "u_hclk_guard.peer_ack", "u_hclk_guard.peer_up", "hclk_seen_down", "core_up", "u_core_guard.peer_ack", "u_core_guard.peer_up"]
-reason = "Gray pointers of the replay, return and status FIFOs between core_clk and hclk; each pointer's top bit equals its binary count's, and synthesis merged the two registers. The crossing guards clear the replay FIFO's synchronizers while either domain is down, and the return and status FIFOs' only while the core domain is down: on the hclk side from hclk_seen_down, on the core side from core_up and the core guard's synchronized flags"
+gated_by = ["hclk_up", "u_hclk_guard.peer_ack", "u_hclk_guard.peer_up", "hclk_seen_down", "ret_kept_hclk", "core_up", "u_core_guard.peer_ack", "u_core_guard.peer_up", "ret_kept"]
+reason = "Gray pointers of the replay, return and status FIFOs between core_clk and hclk; each pointer's top bit equals its binary count's, and synthesis merged the two registers. The crossing guards clear the replay FIFO's synchronizers while either domain is down, and the return and status FIFOs' only while the core domain is down or the crossing has not opened since the core reset: on the hclk side from hclk_seen_down and the synchronized ret_kept flag, on the core side from core_up, ret_kept and the core guard's synchronized flags"
 
 [[crossing]]
 scheme = "qualified"
@@ -98,8 +98,8 @@ reason = "the bridge's held address, write flag and write data, loaded with the 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_up", "hclk_up", "core_seen_down", "hclk_seen_down", "core_reset_done", "hclk_reset_done"]
-reason = "reset handshake flags between the core and hclk domains, which synthesis named after the nets that the reset controllers and guards drive"
+from = ["core_up", "hclk_up", "core_seen_down", "hclk_seen_down", "core_reset_done", "hclk_reset_done", "ret_kept"]
+reason = "reset handshake flags between the core and hclk domains, and the core domain's flag that the return crossing has opened since the core reset, which synthesis named after the nets that the reset controllers and guards drive"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -133,6 +133,10 @@ module csa_top #(
   wire         ret_rd_empty;
   wire [4:0]   ret_rd_level;
   wire         ret_rd_flush;
+  wire         ret_wr_flush;
+  wire         ret_wr_open;
+  wire         ret_kept_hclk;
+  reg          ret_kept;
   wire         sts_wr_en;
   wire [32:0]  sts_wr_data;
   wire         sts_wr_full;
@@ -450,16 +454,35 @@ module csa_top #(
   );
 
   // RETURN SPLIT AND CROSSINGS
-  // The return and status FIFOs are cleared only while the core domain is down. An hclk reset
-  // leaves them as they are, and the core side reads on, so that every return accepted whole
-  // before the reset is still sent.
-  assign ret_rd_flush = core_flush && !core_up;
+  // The return and status FIFOs are cleared only by a core reset. An hclk reset leaves them as
+  // they are, and the core side reads on, so that every return accepted whole before the reset
+  // is still sent. Their pointers are trusted only once the crossing has opened since the core
+  // reset (ret_kept): until then the core side is held empty while the core domain is up, and the
+  // hclk side is held empty and takes nothing. So a power-up state of either side, as left by a
+  // clock that did not run during its domain's reset, is never read.
+  always @(posedge core_clk or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      ret_kept <= 1'b0;
+    end else if (core_open) begin
+      ret_kept <= 1'b1;
+    end
+  end
+
+  sync_2ff #(.WIDTH(1)) u_ret_kept_sync (
+    .clk      (hclk),
+    .async_in (ret_kept),
+    .sync_out (ret_kept_hclk)
+  );
+
+  assign ret_rd_flush = core_up ? !ret_kept : core_flush;
+  assign ret_wr_flush = hclk_seen_down || !ret_kept_hclk;
+  assign ret_wr_open  = hclk_open && ret_kept_hclk;
 
   ret_split u_ret_split (
     .clk          (hclk),
     .rst_n        (hclk_rst_n_int),
-    .open         (hclk_open),
-    .flush        (hclk_seen_down),
+    .open         (ret_wr_open),
+    .flush        (ret_wr_flush),
     .sts_valid    (sts_valid),
     .sts_ready    (sts_ready),
     .sts_data     (sts_data),
@@ -478,7 +501,7 @@ module csa_top #(
 
   async_fifo #(.WIDTH(34), .ADDR(4)) u_ret_fifo (
     .wr_clk   (hclk),
-    .wr_flush (hclk_seen_down),
+    .wr_flush (ret_wr_flush),
     .wr_en    (ret_wr_en),
     .wr_data  (ret_wr_data),
     .wr_full  (ret_wr_full),
@@ -493,7 +516,7 @@ module csa_top #(
 
   async_fifo #(.WIDTH(33), .ADDR(3)) u_sts_fifo (
     .wr_clk   (hclk),
-    .wr_flush (hclk_seen_down),
+    .wr_flush (ret_wr_flush),
     .wr_en    (sts_wr_en),
     .wr_data  (sts_wr_data),
     .wr_full  (sts_wr_full),

@@ -2,8 +2,8 @@
 module ret_split (
   input  wire        clk,
   input  wire        rst_n,
-  input  wire        open,            // core side of the crossing is up
-  input  wire        flush,           // the core domain is down and the FIFO write sides are cleared
+  input  wire        open,            // the return crossing is open
+  input  wire        flush,           // the FIFO write sides are held empty
 
   // RETURN STREAM
   input  wire        sts_valid,
