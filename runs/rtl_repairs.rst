@@ -63,6 +63,24 @@ binary on one run, seed 1.
      - read of `ID` 2 us after `hresetn` with `core_clk` stopped (`reset_stopped`)
      - `AHB access to 000 never completes`
      - pass
+   * - Return and status FIFOs open only once the crossing has opened since the core reset
+     - `power_on_clocks_stopped` (`reset_stopped`) from random power-up states
+       (`+verilator+rand+reset+2`, seeds 1 to 48), after top run 19's gate-level runs failed
+       from their random starts 2 and 3
+     - states 7, 19 and 46: `port 2 sent an unexpected frame for pair 6e: IU 40000000 payload
+       00000000 ...`; gate level: `FREE_BLOCKS reads 509 at idle after hclk started late`
+     - pass from all 48 states (`make powerup_sweep`)
+   * - Aligner starts its count again at a comma on other character boundaries
+     - `sync_after_slip` (`errors`), and the test_mode receive reset with `rx_clk0` stopped
+       (`reset_stopped`) from the same random states
+     - `port 0 has no word sync after 3 Idles behind one Idle and a slip of 1 bits (LINK 670)`,
+       for slips of 1 to 3 bits; states 24, 25, 44 and 45: `port 0 has no word sync after 3
+       Idles following a test_mode receive reset (LINK 670)`, and from state 25 link 0 never
+       came up again (CHECK held at offset 15 while the commas came at offset 11)
+     - pass
+
+The last two rows came after the first layout on these repairs: the gate-level runs of top run
+19, and the same bench then run from 48 random power-up states.
 
 Bench time grew from 7.4 s to about 10 s of simulation per level, inside the 40 s bar. The whole
 bench at the top after the merges passed 12 of 12 runs (496 s with the Verilator build, on a

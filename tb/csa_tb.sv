@@ -1506,6 +1506,38 @@ module csa_tb;
     end
   endtask
 
+  // STRAY COMMA BEFORE SYNC
+  // Each round starts the receive domain cold with one Idle, slips the bit stream by 1 to 9 bits
+  // in the data words after it, and then sends three Idles: the port must take word sync from
+  // those three at their own offset, as the symbol alignment rule asks, and not stay on the
+  // offset of the first comma.
+  task automatic sync_after_slip(input int port);
+    logic [31:0] data;
+    int          lr_before;
+
+    for (int slip = 1; slip <= 9; slip++) begin
+      lr_before = links[port].lr_seen;
+      push_raw(port, WORD_NO_COMMA, 4'b0000, 40);
+      pulse_rx_reset(port, 20);
+      push_raw(port, WORD_IDLE, 4'b1000, 1);
+      push_raw(port, WORD_NO_COMMA, 4'b0000, 4);
+      while (links[port].raw_words.size() > 2)
+        #20;
+      for (int b = 0; b < slip; b++)
+        links[port].bits.push_back(1'b0);
+      push_raw(port, WORD_IDLE, 4'b1000, SYNC_IDLES);
+      push_raw(port, WORD_NO_COMMA, 4'b0000, 40);
+      while (links[port].raw_words.size() > 30)
+        #20;
+      ahb.read(port_register(port, PORT_LINK), data);
+      if (!data[3])
+        board.fail($sformatf("port %0d has no word sync after %0d Idles behind one Idle and a slip of %0d bits (LINK %03h)",
+                             port, SYNC_IDLES, slip, data));
+      wait_link_reset(port, lr_before);
+      #1000;
+    end
+  endtask
+
   // LOSS RIGHT AFTER ACQUISITION
   // Each round starts the receive domain cold on a bit stream slipped by one more bit, so that
   // the commas come at every bit offset. The third of three Idles carries K28.0 in character 1,
@@ -1649,6 +1681,7 @@ module csa_tb;
     sync_from_idles(0, 1'b0);
     sync_from_idles(0, 1'b1);
     loss_after_sync(0);
+    sync_after_slip(0);
 
     // LR from both ends: the channel withholds LRR, so the port can only have sent LRR after
     // taking the channel's LR in LR_TX

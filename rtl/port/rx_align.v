@@ -29,6 +29,8 @@ module rx_align (
   reg         phase;               // 1 while aligned holds characters 2 and 3
 
   reg  [4:0]  first_hit;
+  reg  [19:0] moved_hit;           // commas off the chosen offset's character boundaries
+  reg  [4:0]  moved_first;
   wire [39:0] window;
   wire [19:0] comma_now;
   wire [19:0] shifted;
@@ -36,6 +38,7 @@ module rx_align (
   wire        comma_high;
 
   integer n;
+  integer m;
   genvar  i;
 
   // COMMA SEARCH
@@ -66,6 +69,16 @@ module rx_align (
     end
   end
 
+  always @(*) begin
+    moved_first = 5'd0;
+    for (m = 19; m >= 0; m = m - 1) begin
+      moved_hit[m] = comma_hit[m] && (m != offset) && (m != offset + 10) && (m + 10 != offset);
+      if (moved_hit[m]) begin
+        moved_first = m[4:0];
+      end
+    end
+  end
+
   // BARREL ALIGNMENT
   assign shifted = window[{1'b0, offset} +: 20];
 
@@ -83,9 +96,13 @@ module rx_align (
   // ACQUIRE AND LOSE
   // The comma that gives the offset counts as the first of three. The new offset reaches aligned
   // two cycles after it is chosen and the decoders' code flags a cycle later, so CHECK skips one
-  // cycle and ignores code flags in the next. SYNC starts a cycle after the third comma, because
-  // the word before it was decoded from a running disparity left by the old offset and must stay
-  // out of the loss count.
+  // cycle and ignores code flags in the next. A comma on other character boundaries in CHECK,
+  // from its first cycle on, starts the count again at its own offset, as one in HUNT does: a
+  // stray comma, such as random bits or a slipped bit stream can form, would otherwise hold CHECK
+  // at an offset where the true commas never align, and where D21.5 data decodes without a code
+  // violation at every shift. The comma that chose the offset has left the window by then. SYNC starts a cycle after the third comma, because the word
+  // before it was decoded from a running disparity left by the old offset and must stay out of
+  // the loss count.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state       <= HUNT;
@@ -117,6 +134,11 @@ module rx_align (
           if (comma_count == 2'd3) begin
             state <= SYNC;
             sync  <= 1'b1;
+          end else if (|moved_hit) begin
+            offset      <= moved_first;
+            settle      <= 2'd2;
+            phase       <= 1'b1;
+            comma_count <= 2'd1;
           end else if (settle != 2'd2) begin
             if ((pair_code_error && settle == 2'd0) || comma_high || (comma_low && phase)) begin
               state <= HUNT;
