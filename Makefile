@@ -97,8 +97,8 @@ $(BUILD)/final.odb: $(BUILD)/eco.odb $(STAMP)/final.sum
 	$(if $(filter csa_top,$(LEVEL)),$(OPENROAD) flow/feed_points.tcl -log $(BUILD)/logs/feed_points.log)
 
 # HAND-OFF VIEWS
-# The partition's views after its clock tree let the top start before the partition is routed.
-# The routed partition's views replace them from the top's routing on.
+# The partition's views after its clock tree, for a first look at the top before the partition is
+# routed (make abstract). The top's own flow reads only the routed partition's views.
 $(BUILD)/abstract/done: $(BUILD)/cts.odb $(STAMP)/views.sum
 	rm -rf $(BUILD)/abstract.new
 	mkdir -p $(BUILD)/abstract.new $(BUILD)/abstract
@@ -156,20 +156,16 @@ model:
 clean:
 	rm -rf $(BUILD)
 
-# The top places each partition by its placed views and routes it by its routed ones.
+# The top is made on the routed partition's views from its floor plan on (flow/csa_top.cfg.tcl).
 ifeq ($(LEVEL),csa_top)
-build/csa_port/abstract/done build/csa_port/views/done: FORCE
-	$(MAKE) LEVEL=csa_port $(notdir $(@D))
-
-build/csa_port/abstract/%: build/csa_port/abstract/done
-	@test -f $@
+build/csa_port/views/done: FORCE
+	$(MAKE) LEVEL=csa_port views
 
 build/csa_port/views/%: build/csa_port/views/done
 	@test -f $@
 
-build/csa_top/floorplan.odb: build/csa_port/abstract/csa_port.lef
-build/csa_top/place.odb: build/csa_port/abstract/csa_port.scan_chains.txt
-build/csa_top/route.odb: build/csa_port/views/csa_port.lef
+build/csa_top/floorplan.odb: build/csa_port/views/csa_port.lef
+build/csa_top/place.odb: build/csa_port/views/csa_port.scan_chains.txt
 build/csa_top/final.odb: build/csa_port/views/csa_port.gds
 endif
 

@@ -2,8 +2,9 @@ set level csa_top
 set build build/csa_top
 set sram_masters {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
 set block_masters {csa_port}
-set block_views build/csa_port/abstract
-set routed_block_views build/csa_port/views
+# The top is made on the routed partition's views from its floor plan on, so that its layout
+# holds the partition's hand-off LEF and its tree meets the routed partition's clock latency.
+set block_views build/csa_port/views
 set func_sdc constraints/csa_top.func.sdc
 
 # SYNTHESIS
@@ -119,6 +120,9 @@ set eco_hold_margin 0.1
 # get their diodes ahead of it instead. The stall was later traced to those workers' length
 # (flow/csa_top.eco_routed.tcl, GUIDE PIECES).
 set routed_capacitance_limit 0.25
+# Double-strength drivers are held to 95% of their 0.6 pF limit: sign-off read place17678
+# (sg13g2_buf_2) at 605.8 fF in top run 19, where the flow's extraction had it within the limit.
+set routed_double_capacitance_limit 0.57
 # SRAM outputs are buffered over 90% of their 64 fF limit, and partition outputs whose net reaches a
 # pin over 90% of the 2.507 ns slew limit: sign-off's extraction read such nets up to 3% over where
 # the flow's had them within (top run 10). A gate on a failing setup path whose own stage takes
@@ -175,11 +179,14 @@ set routed_guide_piece 72.0
 # LATE CLOCK BRANCHES
 # The last repair on the routed database (flow/csa_top.eco_late.tcl). Registers later than the
 # mean core_clk arrival by more than late_clock_aim (seconds, at slow) are read; on their clock
-# paths, a group of a net's loads (gaps of late_clock_group_reach um) that the net's wire alone
-# delays by more than late_clock_wire_limit moves behind a late_clock_repeater at its centroid,
-# when every register below the group is later than the mean by late_clock_floor at least, so
-# that none of them comes out early.
+# paths, the loads of a group (gaps of late_clock_group_reach um) that the net's wire alone
+# delays by more than late_clock_wire_limit move behind a late_clock_repeater at their centroid,
+# each load with a late register below it and every register below it later than the mean by
+# late_clock_floor at least, so that none of them comes out early.
 set late_clock_aim 1.05e-9
+# Registers on functional port paths, which sign-off holds within 0.5 ns of the mean in func,
+# are aimed at 0.35 ns, with the same 0.15 ns of room as the others have under 1.2 ns in shift.
+set late_port_aim 0.35e-9
 set late_clock_wire_limit 0.2e-9
 set late_clock_group_reach 200.0
 set late_clock_floor 0.0

@@ -123,13 +123,14 @@ proc next_drive {master} {
 
 # Drivers of pins over their slew or capacitance limit take the next drive strength of their
 # function, in up to ROUNDS rounds. The nets keep their routes, so the extraction stays valid for
-# them. Single-strength drivers, whose Liberty limit is 0.3 pF, are also held to SINGLE_LIMIT pF.
+# them. Single-strength drivers, whose Liberty limit is 0.3 pF, are also held to SINGLE_LIMIT pF,
+# and double-strength ones, whose limit is at most 0.6 pF, to DOUBLE_LIMIT pF.
 # Returns the number of cells resized.
-proc size_up_violators {rounds single_limit} {
+proc size_up_violators {rounds single_limit double_limit} {
   set resized 0
   for {set round 1} {$round <= $rounds} {incr round} {
     set drivers {}
-    foreach limit [list 1000.0 $single_limit] {
+    foreach limit [list 1000.0 $single_limit $double_limit] strength {* 1 2} {
       set_max_capacitance $limit [current_design]
       with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -digits 3}
       foreach line [split $report "\n"] {
@@ -137,7 +138,7 @@ proc size_up_violators {rounds single_limit} {
         foreach pin [get_pins -quiet $pin_name] {
           foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-            if {$limit == 1000.0 || [string match *_1 [[$inst getMaster] getName]]} {
+            if {$strength eq "*" || [string match *_$strength [[$inst getMaster] getName]]} {
               dict set drivers $inst 1
             }
           }

@@ -11,9 +11,6 @@
 # the ECO's session has estimated global-route parasitics, after which the resizer refused repairs
 # on read parasitics (EST-0104, runs/csa_top.route.rst, Eighth pass).
 source flow/$::env(LEVEL).cfg.tcl
-if {[info exists routed_block_views]} {
-  set block_views $routed_block_views
-}
 source flow/kit.tcl
 
 # PASSES
@@ -279,7 +276,7 @@ if {$pass == 1} {
 # the gates that no size mends a buffer at their output (flow/csa_top.changes.tcl).
 puts "eco routed: [buffer_macro_outputs sg13g2_buf_4 $routed_macro_capacitance_limit] SRAM outputs buffered"
 puts "eco routed: [buffer_block_outputs sg13g2_buf_8 $routed_block_slew_limit] partition outputs buffered"
-size_up_violators 4 $routed_capacitance_limit
+size_up_violators 4 $routed_capacitance_limit $routed_double_capacitance_limit
 # On the second pass the setup repair stopped at its first move with RSZ-0074 (no tree from the
 # global routes for u_stage.g_ingress[0].u_ingress.cur_block[2], a net that the first pass had
 # given a hold buffer): there the resizer reads the first pass's guides, which the first pass

@@ -1,7 +1,4 @@
 source flow/$::env(LEVEL).cfg.tcl
-if {[info exists routed_block_views]} {
-  set block_views $routed_block_views
-}
 source flow/kit.tcl
 read_db $build/eco.odb
 

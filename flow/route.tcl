@@ -1,9 +1,4 @@
 source flow/$::env(LEVEL).cfg.tcl
-# EARLY_VIEWS=1 routes the top against the partition's views after its tree, while the partition
-# itself is still being routed.
-if {[info exists routed_block_views] && ![info exists ::env(EARLY_VIEWS)]} {
-  set block_views $routed_block_views
-}
 source flow/kit.tcl
 read_db $build/cts.odb
 set block [ord::get_db_block]

@@ -13,11 +13,11 @@ settings = {}
 with open(os.path.join("flow", level + ".cfg.tcl")) as cfg:
     for line in cfg:
         words = line.split(None, 2)
-        if len(words) == 3 and words[0] == "set" and words[1] in ("sram_masters", "block_masters", "routed_block_views"):
+        if len(words) == 3 and words[0] == "set" and words[1] in ("sram_masters", "block_masters", "block_views"):
             settings[words[1]] = words[2].strip().strip("{}").split()
 srams = settings.get("sram_masters", [])
 blocks = settings.get("block_masters", [])
-block_views = settings.get("routed_block_views", [""])[0]
+block_views = settings.get("block_views", [""])[0]
 
 lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_tech.lef"),
         os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
