@@ -1,0 +1,2 @@
+# RAIL STACKS
+source flow/rail_stacks.tcl
