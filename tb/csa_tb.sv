@@ -2897,8 +2897,10 @@ module csa_tb;
     // TEST_MODE RECEIVE RESET WITH RX_CLK STOPPED
     // The clock of port 0 stops while the pair register holds a K28.5, and the pin then resets
     // the receive domain directly, so that comma must be gone. Idles follow at once, 5 bits or a
-    // pair and 5 bits off the old word boundary, and must bring word sync as after any reset.
-    for (int round = 0; round < 2; round++) begin
+    // pair and 5 bits off the old word boundary, and must bring word sync as after any reset. In
+    // the third round two Idles follow on the old word boundary, where a comma left in the pair
+    // register would count as the first of three: they must not bring word sync.
+    for (int round = 0; round < 3; round++) begin
       wait_quiet(30000);
       lr_before = links[0].lr_seen;
       offset = -1;
@@ -2934,8 +2936,12 @@ module csa_tb;
         board.fail($sformatf("port 0 held no whole K28.5 in one pair before the test_mode receive reset (%0d)", offset));
 
       // The channel has only the tail of its current word queued here.
-      links[0].start_offset(5 + 20 * round);
-      push_raw(0, WORD_IDLE, 4'b1000, SYNC_IDLES);
+      if (round < 2) begin
+        links[0].start_offset(5 + 20 * round);
+        push_raw(0, WORD_IDLE, 4'b1000, SYNC_IDLES);
+      end else begin
+        push_raw(0, WORD_IDLE, 4'b1000, SYNC_IDLES - 1);
+      end
       push_raw(0, WORD_NO_COMMA, 4'b0000, 40);
       rx_run[0] = 1'b0;
       #100;
@@ -2954,9 +2960,12 @@ module csa_tb;
       while (links[0].raw_words.size() > 30)
         #20;
       ahb.read(port_register(0, PORT_LINK), data);
-      if (!data[3])
+      if (round < 2 && !data[3])
         board.fail($sformatf("port 0 has no word sync after %0d Idles following a test_mode receive reset (LINK %03h)",
                              SYNC_IDLES, data));
+      if (round == 2 && data[3])
+        board.fail($sformatf("port 0 has word sync after %0d Idles on the old word boundary following a test_mode receive reset (LINK %03h)",
+                             SYNC_IDLES - 1, data));
       wait_link_reset(0, lr_before);
       #1000;
     end
