@@ -72,6 +72,13 @@ set signal_layers Metal2-TopMetal1
 set clock_layers Metal3-TopMetal1
 set cts_cluster_diameter 80
 set cts_buffer_distance 250
+# A scan chain's end further than scan_end_aim (seconds, at slow) from its clock's mean register
+# arrival changes places with the register among the chain's scan_end_reach nearest it whose
+# arrival is nearest the mean, when that is nearer by scan_end_gain (flow/csa_top.cts.tcl, SCAN
+# CHAIN ENDS). The aim leaves 0.3 ns of sign-off's 0.5 ns for the stages after the tree.
+set scan_end_aim 0.2e-9
+set scan_end_gain 0.1e-9
+set scan_end_reach 100
 # The tree builder would otherwise delay the whole register tree to the partitions' pins plus
 # their Liberty insertion. The partition pins get branches of their own after the tree.
 set cts_options {-no_insertion_delay}

@@ -9,19 +9,17 @@
 # after its driver with 1.1 ns of slew; clknet_6_29_0_core_clk took 1,770 um and 0.262 ns.
 # Below them hang the clock gates of banks 0 and 1 and of the core register block.
 #
-# Here every clock net on the path of a register that is later than the mean by more than
-# late_clock_aim is read on the extraction, and each group of its loads (gaps of
-# late_clock_group_reach um) that its wire alone delays by more than late_clock_wire_limit moves
-# behind a late_clock_repeater at the group's centroid, when every register below the group is
-# later than the mean by late_clock_floor at least. The net then has one wire to the repeater in
-# place of one to each load. The new and changed nets are routed by incremental global and
+# Here every clock net on the path of a register that is later than the mean by more than its
+# aim (late_clock_aim, or late_port_aim for a register on a functional port path) is read on the
+# extraction, and in each group of its loads (gaps of late_clock_group_reach um) that its wire
+# alone delays by more than late_clock_wire_limit, the loads with such a register below them and
+# every register below them later than the mean by late_clock_floor at least move behind a
+# late_clock_repeater at their centroid. The net then has one wire to the repeater in place of
+# one to each of those loads. The new and changed nets are routed by incremental global and
 # detailed route, with the routed passes' guide pieces; then each repeater takes pads ahead of it
 # (PADS below), and the gate pins that then break the antenna rule get a diode each in up to
 # late_clock_antenna_rounds rounds.
 source flow/$::env(LEVEL).cfg.tcl
-if {[info exists routed_block_views]} {
-  set block_views $routed_block_views
-}
 source flow/kit.tcl
 
 set input $build/eco_pass$routed_passes.odb
@@ -113,15 +111,58 @@ proc pin_latency {iterm} {
   latency_of "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" core_clk $::balance_corner
 }
 
+# The clock pins of the registers on functional port paths: the ends of paths from data inputs,
+# and the starts of paths to outputs, with scan_en, test_mode and the reset pins left out. In
+# core_clk these are the scan chains' first and last registers, since the scan data pins keep
+# their budgets in func. Sign-off holds them within 0.5 ns of the mean core_clk arrival there,
+# where top run 19 read u_stage.u_replay.walk_index[3], first of chain 20, 0.591 ns after it.
+proc port_register_pins {latencies} {
+  set by_inst {}
+  dict for {iterm latency} $latencies {
+    dict set by_inst [$iterm getInst] $iterm
+  }
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    set name [get_name $port]
+    if {$name in {scan_en test_mode core_rst_n hresetn} || [string match rx_rst_n* $name]} continue
+    lappend inputs $port
+  }
+  set found {}
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[dict exists $by_inst $inst]} {
+      dict set found [dict get $by_inst $inst] 1
+    }
+  }
+  return [dict keys $found]
+}
+
 # LATE REGISTERS
+# Every register later than the mean by late_clock_aim is a target, and a register on a
+# functional port path already when later by late_port_aim. Each target keeps the tighter aim.
 set balance_corner slow
 set latencies [register_latencies]
 set mean [mean_of $latencies]
 report_spread "before"
+set targets {}
+dict for {iterm latency} $latencies {
+  if {$latency - $mean > $late_clock_aim} {
+    dict set targets $iterm $late_clock_aim
+  }
+}
+set port_pins [port_register_pins $latencies]
+set port_late 0
+foreach iterm $port_pins {
+  if {[dict get $latencies $iterm] - $mean > $late_port_aim} {
+    dict set targets $iterm $late_port_aim
+    incr port_late
+  }
+}
+balance_log "[llength $port_pins] registers on functional port paths, $port_late later than the mean by more than [ns $late_port_aim] ns"
 set late_nets {}
 set late 0
-dict for {iterm latency} $latencies {
-  if {$latency - $mean <= $late_clock_aim} continue
+dict for {iterm aim} $targets {
   incr late
   set net [$iterm getNet]
   while {$net ne "NULL" && ![dict exists $late_nets $net]} {
@@ -138,7 +179,7 @@ dict for {iterm latency} $latencies {
     set net [$input getNet]
   }
 }
-balance_log "$late registers more than [ns $late_clock_aim] ns after the mean of [ns $mean] ns, [dict size $late_nets] clock nets on their paths"
+balance_log "$late registers later than their aims after the mean of [ns $mean] ns, [dict size $late_nets] clock nets on their paths"
 
 # REPEATERS
 # Every group is measured before any net changes.
@@ -154,14 +195,35 @@ foreach net [dict keys $late_nets] {
       set wire [expr {max($wire, [pin_latency $iterm] - $start)}]
     }
     if {$wire <= $late_clock_wire_limit} continue
+    # The loads that move are those with a target below them and no register below them earlier
+    # than the mean by late_clock_floor; the others keep the net's wire. On top run 19's layout
+    # clknet_4_7_0_core_clk had its late registers beside others from 2.8 ns, which had kept
+    # the whole group from moving.
+    set movable {}
+    set aim ""
+    foreach iterm $group {
+      set below [registers_below [list $iterm] $latencies]
+      if {![llength $below]} continue
+      set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $latencies $pin}]]
+      set aims [lmap pin $below {expr {[dict exists $targets $pin] ? [dict get $targets $pin] : [continue]}}]
+      if {![llength $aims] || $earliest - $mean < $late_clock_floor} continue
+      lappend movable $iterm
+      if {$aim ne ""} {
+        lappend aims $aim
+      }
+      set aim [tcl::mathfunc::min {*}$aims]
+    }
     set below [registers_below $group $latencies]
-    set earliest [tcl::mathfunc::min {*}[lmap iterm $below {dict get $latencies $iterm}]]
-    if {$earliest - $mean < $late_clock_floor} {
+    if {![llength $movable]} {
+      set earliest [tcl::mathfunc::min {*}[lmap iterm $below {dict get $latencies $iterm}]]
       balance_log [format "%s: %d loads, wire %s ns, left: %d registers below from %s ns" [$net getName] \
         [llength $group] [ns $wire] [llength $below] [ns $earliest]]
       continue
     }
-    lappend moves $net $group $wire [group_setup $below]
+    if {[llength $movable] < [llength $group]} {
+      balance_log [format "%s: %d of %d loads move, wire %s ns" [$net getName] [llength $movable] [llength $group] [ns $wire]]
+    }
+    lappend moves $net $movable $wire [group_setup [registers_below $movable $latencies]] $aim
   }
 }
 
@@ -172,7 +234,7 @@ set before [cell_masters]
 set ::kept_wires {}
 set placed {}
 set repeaters 0
-foreach {net group wire setup} $moves {
+foreach {net group wire setup aim} $moves {
   set name [$net getName]_late_repeater$repeaters
   set repeater [place_cell $late_clock_repeater $name [centroid $group]]
   set part [odb::dbNet_create $block [$net getName]_late$repeaters]
@@ -182,12 +244,51 @@ foreach {net group wire setup} $moves {
   move_pins $group $part
   set below [registers_below [list [$repeater findITerm A]] $latencies]
   set latest [tcl::mathfunc::max {*}[lmap iterm $below {dict get $latencies $iterm}]]
-  lappend placed $repeater $below $setup
+  lappend placed $repeater $below $setup $aim
   balance_log [format "%s: %d loads behind %s, wire %s ns, %d registers below up to %s ns, setup %s ns" \
     [$net getName] [llength $group] $name [ns $wire] [llength $below] [ns [expr {$latest - $mean}]] [ns $setup]]
   incr repeaters
 }
 balance_log "$repeaters repeaters"
+
+# SIZES
+# A clock buffer on a target's path takes the next size up, to sg13g2_buf_16 at most, where every
+# register below it is later than the mean by late_clock_floor and the worst setup slack into them
+# is more than late_clock_setup_give, walking up from the target until a buffer fails that or a
+# clock gate or the root is reached. On top run 19's layout the four shift registers that missed
+# sign-off's port skew (core_rdata[11] at 4.134 ns against the mean of 2.809 ns) sat behind two
+# sg13g2_buf_8 that reach them from their clock gate's tree, 0.516 ns between them, with
+# registers from 2.8 ns under the net above.
+set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set sized 0
+set seen {}
+dict for {iterm aim} $targets {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0 || [dict exists $seen $inst]} break
+    dict set seen $inst 1
+    set below [registers_below [list [$inst findITerm A]] $latencies]
+    if {![llength $below]} break
+    set earliest [tcl::mathfunc::min {*}[lmap pin $below {dict get $latencies $pin}]]
+    if {$earliest - $mean < $late_clock_floor || [group_setup $below] < $late_clock_setup_give} break
+    if {$index < [llength $sizes] - 1} {
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      $inst setDoNotTouch $held
+      balance_log [format "%s: %s to %s, %d registers below from %s ns" [$inst getName] $master \
+        [lindex $sizes [expr {$index + 1}]] [llength $below] [ns [expr {$earliest - $mean}]]]
+      incr sized
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+balance_log "$sized clock buffers sized up"
 
 set changed [changed_cells $before]
 legalize_changed $changed
@@ -204,7 +305,7 @@ restore_guides $saved_guides
 # by 0.624 ns. So the repeaters' routes are extracted in a session of their own, and each
 # repeater then takes single-strength buffers ahead of its input, beside it, one at a time, while
 # the setup slack into its registers is more than late_clock_setup_give below its value before the
-# repeater, or its latest register is earlier than late_clock_aim after the new mean, up to
+# repeater, or its latest register is earlier than its aim after the new mean, up to
 # late_clock_pads. The net into the pads keeps its wire, which the detailed route mends at the
 # moved pin. The pads' own short nets have no wire yet, and the timer reads the kept net without
 # its wire to the first pad, so the latencies and slacks read after the first pad are corrected by
@@ -225,7 +326,7 @@ report_spread "repeaters"
 global_route -start_incremental
 set locations [cell_locations]
 set before [cell_masters]
-foreach {repeater below setup_before} $placed {
+foreach {repeater below setup_before aim} $placed {
   set input [$repeater findITerm A]
   set latest_pin [lindex $below 0]
   foreach iterm $below {
@@ -241,7 +342,7 @@ foreach {repeater below setup_before} $placed {
   set input_latency [pin_latency $input]
   set bias 0.0
   set pads 0
-  while {$pads < $late_clock_pads && ($setup < $setup_before - $late_clock_setup_give || $latest < $late_clock_aim)} {
+  while {$pads < $late_clock_pads && ($setup < $setup_before - $late_clock_setup_give || $latest < $aim)} {
     insert_pads $input 1 [$repeater getName]
     incr pads
     if {$pads == 1} {
