@@ -16,3 +16,8 @@ scan_shift:
 # at the top).
 antenna_strict:
 	tests/antenna_strict.sh --work $(SIM_DIR)/antenna $(LEVEL)
+
+# Bench tests of the top from 48 random power-up states each, on the RTL.
+.PHONY: powerup_sweep
+powerup_sweep:
+	tests/powerup_sweep.sh --work build/csa_top/powerup_sweep

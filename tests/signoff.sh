@@ -43,6 +43,7 @@ step port_link_table make link_table LEVEL=csa_port
 step top_link_table make link_table LEVEL=csa_top
 step port_utilization make utilization LEVEL=csa_port
 step top_utilization make utilization LEVEL=csa_top
+step powerup_sweep make powerup_sweep
 
 if [ -n "$failed_names" ]; then
   echo "failed:$failed_names"
