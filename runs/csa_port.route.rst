@@ -372,3 +372,65 @@ table fails at slow: TX hold at the partition pins is -0.003 ns at `tx_data[14]`
 at slow 0.176 ns wide and placed 0.09 ns later than on run 7's layout (hold +0.094 ns there),
 while setup at fast keeps +0.012 ns. The cause of that shift was not found: the forwarded clock's
 delay cell is the same, and the ECO's TX steps changed nothing in this run.
+
+Runs 11 and 12
+--------------
+
+The partition was rebuilt from synthesis for the aligner's repair (a comma off the chosen offset's
+character boundaries starts the count again; runs/rtl_repairs.rst): 13,329 synthesized cells.
+Run 11 (`signoff run signoff/csa_port.toml -j 7 --record`, whole) gave SIGNOFF FAIL on two
+groups::
+
+  fail drop/VSS: 1.8301 % (at most 1.5), 22 mV at output4557 (1265.24, 169.887)
+  fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)
+
+The drop lay along the east end of the VSS rail at y = 170.1 um, from x = 1,219 um to the edge
+(324 nodes over 12 mV). That rail lies under a Metal5 strap, and pdngen joins such a rail to its
+strap by one via array in the middle of their overlap, here at x = 637.2 um, while the other
+rails get a Metal1 to Metal5 stack at every TopMetal1 crossing. The top had given its own such
+rails the missing stacks since top run 4; that code now lives in flow/rail_stacks.tcl and the
+partition's route stage sources it too (106 stacks on VDD, 116 on VSS). Only the route stage and
+those after it were redone.
+
+The new mutant draw (the RTL had changed) left rx_capture's pair register without its reset alive:
+since the repair, a K28.5 left in that register no longer holds the aligner in CHECK. The bench's
+test_mode receive reset in `reset_stopped` got a third round with two Idles on the old word
+boundary, where such a comma would count as the first of three; it fails on that mutant (`port 0
+has word sync after 2 Idles on the old word boundary following a test_mode receive reset (LINK
+678)`) and passes on the RTL.
+
+Run 12 (`signoff run signoff/csa_port.toml -j 7 --record`, 23 minutes beside the top's route and
+ECO stages) gives SIGNOFF PASS with 28 checks, DRC and LVS included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10
+     - Run 12
+   * - setup (ns)
+     - +0.0199
+     - +0.0127
+   * - hold (ns)
+     - +0.0114
+     - +0.0163
+   * - power, typical (mW)
+     - 15.80
+     - 16.11
+   * - IR drop, VDD and VSS
+     - 1.35%, 0.83%
+     - 0.12%, 0.09%
+   * - mutants
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.52%, 99.64%
+     - 99.52%, 99.65%
+   * - synthesized cells
+     - 13,253
+     - 13,329
+
+The survivors are `u_tx.slot_req` and `u_ctrl.u_pipe.read_pending` never reset, which reload on
+every edge from signals that the same reset holds, and three SRAM enables: the read enable held
+during writes of `u_rxbuf` and `u_pairstate`, whose model then writes through while every
+consumer has taken its read data a cycle before, and `sram_enable` stuck at 1.
