@@ -147,14 +147,17 @@ report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/repo
 # route left 236 slew and 108 capacitance misses behind weak drivers (up to 5.4 ns of slew), since
 # no repair read it, and the worst setup paths ran through them. Slew and capacitance are repaired
 # on it with a margin, and setup with a margin for the gap between global route and extraction,
-# and the changed cells are routed by incremental global route. On the seventh pass that took
+# and then every net is routed again. On the seventh pass that took
 # setup from +0.296 to -0.940 ns and left 15 slew and 1 capacitance misses (fanout22746/X at 472 fF
 # against 300), all of which top run 6 found again; the repair on the routed database
 # (flow/csa_top.eco_routed.tcl) follows for them. The eighth pass's two rounds, each followed by a
 # full global route, ran behind a clock balance in this stage and gave no routed database
 # (runs/csa_top.route.rst, Eighth pass); the balance was then tried in the tree stage (Tenth pass)
-# and dropped.
-global_route -start_incremental
+# and dropped. The changed cells were routed by incremental global route up to top run 19; on the
+# rebuild for the return FIFOs' repair this repair changed 1,708 cells (248 hold buffers among
+# them; the new partition's views ask up to 0.28 ns more hold at some inputs, reg_valid 0.365 ns
+# against 0.083 ns at fast), and the incremental route was still in maze routing after 35
+# minutes, where the full route above takes two.
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -171,7 +174,8 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] cells added or resized on the new global route"
 legalize_changed $changed
-global_route -end_incremental
+global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/eco_congestion_repaired.rpt \
+  -verbose {*}$global_route_options
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
