@@ -115,6 +115,9 @@ set antenna_rounds 1
 # global route on the sixth pass, most of it on the unrepaired long nets.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.1
+# The incremental global route after the ECO's repair on the global route stops after this many
+# iterations against overflow (flow/csa_top.eco.tcl, REPAIR ON THE NEW GLOBAL ROUTE).
+set eco_incremental_iterations 5
 # ROUTED REPAIR
 # The repair on the routed database (flow/csa_top.eco_routed.tcl), after the ECO's detailed route:
 # margins on the flow's extraction, which read the TX window's hold 0.055 ns better than sign-off

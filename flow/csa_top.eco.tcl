@@ -153,11 +153,15 @@ report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/repo
 # (flow/csa_top.eco_routed.tcl) follows for them. The eighth pass's two rounds, each followed by a
 # full global route, ran behind a clock balance in this stage and gave no routed database
 # (runs/csa_top.route.rst, Eighth pass); the balance was then tried in the tree stage (Tenth pass)
-# and dropped. The changed cells were routed by incremental global route up to top run 19; on the
-# rebuild for the return FIFOs' repair this repair changed 1,708 cells (248 hold buffers among
-# them; the new partition's views ask up to 0.28 ns more hold at some inputs, reg_valid 0.365 ns
-# against 0.083 ns at fast), and the incremental route was still in maze routing after 35
-# minutes, where the full route above takes two.
+# and dropped. On the rebuild for the return FIFOs' repair this repair changed 1,708 cells (248
+# hold buffers among them; the new partition's views ask up to 0.28 ns more hold at some inputs,
+# reg_valid 0.365 ns against 0.083 ns at fast), and the incremental route of the changed cells was
+# still in its maze iterations against overflow after 35 minutes. A full route of every net in
+# their place ended with an overflow of 7 after its 50 iterations and took a clock net the long
+# way round, so that u_stage.g_ingress[1].u_ingress.buffer[7][32] was clocked 6.5 ns after the
+# edge (setup -6.5 ns, hold -1.15 ns on the extraction). The incremental route now stops after
+# eco_incremental_iterations of them and leaves any overflow to the detailed route.
+global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
@@ -174,8 +178,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] cells added or resized on the new global route"
 legalize_changed $changed
-global_route -congestion_iterations $congestion_iterations -congestion_report_file $build/reports/eco_congestion_repaired.rpt \
-  -verbose {*}$global_route_options
+grt::set_congestion_iterations $eco_incremental_iterations
+grt::set_allow_congestion 1
+global_route -end_incremental
+grt::set_allow_congestion 0
+grt::set_congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
