@@ -115,8 +115,10 @@ set antenna_rounds 1
 # global route on the sixth pass, most of it on the unrepaired long nets.
 set eco_setup_margin 0.3
 set eco_hold_margin 0.1
-# The incremental global route after the ECO's repair on the global route stops after this many
-# iterations against overflow (flow/csa_top.eco.tcl, REPAIR ON THE NEW GLOBAL ROUTE).
+# The ECO's repair on its new global route (flow/csa_top.eco.tcl, REPAIR ON THE NEW GLOBAL ROUTE) is
+# off since its incremental route stalled on the rebuild for the return FIFOs' repair; where it is
+# on, that route stops after eco_incremental_iterations iterations against overflow.
+set eco_groute_repair 0
 set eco_incremental_iterations 5
 # ROUTED REPAIR
 # The repair on the routed database (flow/csa_top.eco_routed.tcl), after the ECO's detailed route:

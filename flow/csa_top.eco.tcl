@@ -159,8 +159,11 @@ report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/repo
 # still in its maze iterations against overflow after 35 minutes. A full route of every net in
 # their place ended with an overflow of 7 after its 50 iterations and took a clock net the long
 # way round, so that u_stage.g_ingress[1].u_ingress.buffer[7][32] was clocked 6.5 ns after the
-# edge (setup -6.5 ns, hold -1.15 ns on the extraction). The incremental route now stops after
-# eco_incremental_iterations of them and leaves any overflow to the detailed route.
+# edge (setup -6.5 ns, hold -1.15 ns on the extraction). With the incremental route's iterations
+# capped at five it was again in its maze iterations after 25 minutes. The repair runs only where
+# eco_groute_repair is set, and is off from then on: the routed repair's passes, which size, pad
+# holds and mend slew on the extraction, follow for what it did.
+if {$eco_groute_repair} {
 global_route -start_incremental
 set before {}
 foreach inst [$block getInsts] {
@@ -188,6 +191,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 report_check_types -max_slew -max_capacitance -violators -digits 3 > $build/reports/eco_electrical_repaired.rpt
+}
 write_db $build/eco_groute.odb
 
 detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
