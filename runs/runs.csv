@@ -90,3 +90,5 @@ signoff-10,csa_port,signoff,0.0199,,0.0114,0,0,359329,partition run 10 (whole wi
 place-9,csa_top,place,-1.167,-114.439,-0.703,,,,rebuild on the repaired RTL and on partition run 10's abstract (28409 synthesized cells); worst paths the core reset's recovery
 final-24,csa_top,final,0.072,0.000,0.100,0,0,,rebuild on the repaired RTL: route redone on the partition's new abstract; nine routed passes at 8 threads about 4.5 min each; late clock branches added no repeater; flow extraction
 signoff-19,csa_top,signoff,0.040,,-0.0007,0,0,916150,top run 19 (whole with --record) on the repaired RTL: SIGNOFF FAIL (25 pass; gatesim reset_stopped from random starts 2 and 3; partition LEF against the abstract; TX hold at tx_data1[0]; capacitance at place17678; port skew func 0.591 and shift 1.326 ns); 96.59 mW
+signoff-11,csa_port,signoff,0.0084,,0.0219,0,0,361200,partition run 11 (whole with --record) on the aligner's repair: SIGNOFF FAIL (IR VSS 1.83% at a rail fed by one via array; mutants 25 of 30)
+signoff-12,csa_port,signoff,0.0127,,0.0163,0,0,361254,partition run 12 (whole with --record) with rail stacks and the two-Idle test: SIGNOFF PASS (28 checks); 16.11 mW; IR 0.12% and 0.09%; mutants 26 of 30 and 19 of 20; link table passes

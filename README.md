@@ -7,41 +7,40 @@ status accept locally, and the top level (`csa_top`) stages the IUs in eight SRA
 per device and replays them on a 32-bit stream, taking status and read data back on another. The
 target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed partition, partition run 10](runs/csa_port.final.png)
+![Routed partition, partition run 12](runs/csa_port.final.png)
 
-The RTL was repaired after the last sign-off in nine places, each with a directed test in the
+The RTL was repaired after the last sign-off in eleven places, each with a directed test in the
 bench that fails before its mend (runs/rtl_repairs.rst): receive credit, the replay completion
 count and the reset controllers with a stopped or late peer clock, return data across `hresetn`,
-the IDs of a transmitted frame, word sync after three commas, and the AHB slave's reset, its wait
-states after `hresetn` and its `hclk` registers with `core_clk` stopped. Both levels were laid out
-again on it in one build folder with `make`, stage by stage.
+the return FIFOs after a power-up with `hclk` stopped, the IDs of a transmitted frame, word sync
+after three commas and after a stray comma, and the AHB slave's reset, its wait states after
+`hresetn` and its `hclk` registers with `core_clk` stopped. Both levels were laid out again on it in
+one build folder with `make`, stage by stage.
 
-- The partition gives SIGNOFF PASS in partition run 10 (setup +0.0199 ns, hold +0.0114 ns,
-  15.80 mW, IR 1.35% on VDD). Its first two runs on the new layout called for two ECO steps: hold
-  in shift at the top's inputs, and slew held to 95% of the cells' limit with a buffer after any
-  cell that has no larger size (runs/csa_port.route.rst, Runs 8 to 10). Only the ECO stage and
-  those after it were redone, in a copy of the build folder, and the result was moved back.
-- The top was rebuilt from synthesis on that partition with the flow of top run 18: nine passes
-  of routed repair and the late clock branches, which found no net to mend. Its route stage was
-  redone once the partition's first ECO step had moved an obstruction edge in the partition's
-  abstract; its ECO stage read the partition's timing views of that first step, and its routed
-  passes those of the second. Flow extraction at the final stage: setup +0.072 ns, hold +0.100 ns
-  (runs/csa_top.route.rst, Fifteenth pass). Top run 19 gives SIGNOFF FAIL: 25 checks pass, DRC
-  and LVS among them, and five groups fail. Gate simulation of `reset_stopped` fails from two
-  random starts, which the RTL bench does not reproduce; by reading, the return and status FIFOs,
-  now kept across an `hclk` reset, can be read after a power-up with `hclk` stopped before either
-  side has flushed them. This needs an RTL mend and the top rebuilt. The top was made with the partition's abstract from its clock tree
-  stage, whose obstructions the partition's ECO cells now cross, so the hand-off LEF differs
-  from it. Output hold at `tx_data1[0]` (-0.0007 ns), one capacitance (605.8 fF against 600 fF)
-  and the `core_clk` port skew in func (0.591 ns against 0.5 ns) and shift (1.326 ns against
-  1.2 ns) miss as well. The top is not signed off on the repaired RTL.
+- The partition gives SIGNOFF PASS in partition run 12 (setup +0.0127 ns, hold +0.0163 ns,
+  16.11 mW, IR 0.12% on VDD and 0.09% on VSS, mutants 26 of 30 and 19 of 20). Partition run 11,
+  the first on the aligner's repair, failed IR (1.83% on VSS at a rail fed by one via array) and
+  mutants (25 of 30); the partition's route stage now adds the top's rail stacks, and the bench got
+  a test that the surviving mutant fails (runs/csa_port.route.rst, Runs 11 and 12).
+- The top is not signed off on the final RTL. Its last sign-off is top run 19 (SIGNOFF FAIL, 25
+  checks pass, DRC and LVS among them), on the RTL before the return FIFOs' and the aligner's
+  repairs and on partition run 10. The rebuild on the final RTL and on partition run 12 carries the
+  flow changes that top run 19's failures called for: the partition's hand-off LEF from the floor
+  plan on, scan chain ends near the mean clock arrival from the tree stage, a capacitance margin
+  for double-strength drivers, and late clock branches for port registers (runs/csa_top.route.rst,
+  Sixteenth pass). Its ECO stage stalled three times in the global routes after its repair on the
+  new global route, whose 1,708 changes include 248 hold buffers that the new partition's views
+  call for; that repair is now off, and the rebuild was in its routed repair passes at landing.
+  On the rebuild's synthesized netlist sign-off's gate simulation passes all twelve runs from
+  three random starts and all ones (`reset_stopped` had failed from one on top run 19's), and on
+  the final RTL the top's bench, coverage (99.41% lines, 99.50% branches) and mutants (27 of 30,
+  18 of 20) pass.
 
-Open items stand in signoff/pending and in the targets below: the top's five failed groups, the
-flat `core_clk` and `rx_clk` skew, the strict antenna check at both levels, the partition's link
-table at slow, and the top's size against the plan's estimate. Figures from partition runs before run 8 and top runs up to 18
-are of layouts on the RTL before the repairs, and are marked so where they still stand.
+Open items stand in signoff/pending and in the targets below. Figures from partition runs before
+run 11 and top runs up to 19 are of layouts on the RTL before the last two repairs, and are marked
+so where they still stand.
 
-![Top rebuilt on the repaired RTL](runs/csa_top.final.png)
+![Top run 19's layout, on the RTL before the last two repairs](runs/csa_top.final.png)
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
@@ -69,38 +68,40 @@ run 18" the whole run with `--record` in the same build folder after `make` redi
 branches and the final stage at commit 3456487. "Partition run 8" to "partition run 10" are runs on the
 partition rebuilt on the repaired RTL, of which runs 8 and 9 were stopped once their timing
 groups had failed and run 10 is whole with `--record`; "top run 19" is the whole run with
-`--record` on the top rebuilt on it. Every figure from an earlier run is of a layout on the RTL
-before the repairs.
+`--record` on the top rebuilt on it. "Partition run 11" and "partition run 12" are whole runs
+with `--record` on the partition rebuilt for the aligner's repair, run 12 after the rail stacks.
+Every figure from a run before partition run 11 or from top run 19 and earlier is of a layout on
+the RTL before the last two repairs.
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 10 | met in RTL simulation |
-| Status latency | at most 189.416 ns | 160.28 ns | bench, partition run 10 (`bench_status_latency_ns`) | met in RTL simulation |
-| Partition size | 15,000 cells (estimate) | 13,253 synthesized cells | partition run 10 | met |
-| Top size | 17,000 cells (estimate) | 28,396 synthesized cells, 26,007 without buffers, on the repaired RTL (23,714 without buffers at 32 queues on commit a70c14f's RTL, runs/synthesis.rst) | top run 19; make synth | open |
-| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.0199 ns, hold +0.0114 ns (hold in shift -0.004 ns in partition run 8, before the ECO's shift hold step) | partition run 10 | met |
-| TX window (forwarded-clock delay) | inside the window at both corners | sign-off's TX output setup and hold met at every corner; the link table misses hold at slow by 0.003 ns (`tx_data[14]`) with setup at fast +0.012 ns (+0.094 ns hold at slow on partition run 7's layout) | partition run 10; make link_table on its layout (runs/csa_port.link_table.csv) | open (link table) |
-| Slew, capacitance, fanout, partition | Liberty limits | no pin over (one slew at 2.508 ns against 2.507 ns in partition runs 8 and 9) | partition run 10 | met |
-| Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones | partition run 10 | met |
-| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.486 ns at slow, port skew 0.213 ns | partition run 10 | met |
+| Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 12 | met in RTL simulation |
+| Status latency | at most 189.416 ns | 160.28 ns | bench, partition run 12 (`bench_status_latency_ns`) | met in RTL simulation |
+| Partition size | 15,000 cells (estimate) | 13,329 synthesized cells | partition run 12 | met |
+| Top size | 17,000 cells (estimate) | 28,408 synthesized cells on the final RTL (28,396 on top run 19's; 23,714 without buffers at 32 queues on commit a70c14f's RTL, runs/synthesis.rst) | make synth | open |
+| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.0127 ns, hold +0.0163 ns | partition run 12 | met |
+| TX window (forwarded-clock delay) | inside the window at both corners | sign-off's TX output setup and hold met at every corner; the link table passes at both corners, hold at slow +0.017 ns (`tx_data[2]`) and setup at fast +0.008 ns (`tx_data[9]`) at worst (-0.003 ns hold on partition run 10's layout) | partition run 12; make link_table on its layout (runs/csa_port.link_table.csv) | met |
+| Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 12 | met |
+| Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones | partition run 12 | met |
+| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.492 ns at slow, port skew 0.227 ns | partition run 12 | met |
 | `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.491 ns insertion, 2.509 ns skew at slow, 1.068 ns at fast on the flow's extraction of top run 19's layout; 4.383 ns, 2.500 ns and 1.254 ns on sign-off's extraction of top run 18's (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 19's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result; two upper nets mended by the late clock branches (fourteenth pass) |
 | `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.989 ns insertion, 0.583 ns skew at slow, 504 registers each (1.528 ns and 0.426 ns with 499 on top run 18's layout) | make flat_timing on top run 19's layout | open (skew) |
 | RX data-minus-clock spread | 0.6 ns per port | 0.232 ns at slow at worst (port 1) | make flat_timing on top run 19's layout | met |
 | TX window at the top | every bit inside at both corners | link table passes at both corners; sign-off's output hold misses at `tx_data1[0]` by 0.0007 ns at slow | make link_table on top run 19's layout (runs/csa_top.link_table.csv); top run 19 | open (sign-off's output hold) |
-| Static IR drop | 1.5% per level | partition 1.35% (VDD), 0.83% (VSS) at 15.80 mW; top 0.15% (VDD), 0.31% (VSS) | partition run 10, top run 19 | met |
-| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 10, top run 19 | met (main rules at the top) |
+| Static IR drop | 1.5% per level | partition 0.12% (VDD), 0.09% (VSS) at 16.11 mW; top 0.15% (VDD), 0.31% (VSS) on top run 19's layout | partition run 12, top run 19 | met |
+| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses), on top run 19's layout | partition run 12, top run 19 | met at the partition; the top on the final RTL not yet run |
 | Routing, top | no overflow, no violations | overflow 0 and no detailed-routing violation left in the route stage, the ECO and each routed pass; sign-off's routing check passes | top run 19 | met |
 | Antennas, top | none | no net over the ratio | top run 19 | met |
-| Antennas, each layer counting only the drivers joined up to it | none | partition 1 gate (238.0) on partition run 10's GDS; top 11 gates on top run 19's GDS (276.7 at worst), 15 on top runs 17 and 18 (799.6 at worst, at a partition input) | make antenna_strict | open |
+| Antennas, each layer counting only the drivers joined up to it | none | partition 1 gate (206.9 and 204.5) on partition run 12's GDS; top 11 gates on top run 19's GDS (276.7 at worst), 15 on top runs 17 and 18 (799.6 at worst, at a partition input) | make antenna_strict | open |
 | Setup and hold, top | no negative slack | setup +0.040 ns at worst; hold -0.0007 ns at `tx_data1[0]` (output hold at slow, 1 of 190 endpoints); on top run 18's layout, the RTL before the repairs, +0.037 and +0.034 ns | top run 19 | open (output hold) |
 | Clock slew, top | 150 ps at typical | 107.2 ps at worst | top run 19 | met |
 | `core_clk` port skew, top | 0.5 ns in func, 1.2 ns in shift | func 0.591 ns at 5 of 26 port registers, shift 1.326 ns at 4 of 3,969 (1.188 ns in shift in top run 18) | top run 19 | open |
 | Flat setup and hold | no negative slack | setup +0.072 ns, hold +0.064 ns at slow and +0.022 ns at fast on the flow's extraction of top run 19's layout (sign-off's extraction not read); -0.141 and -0.003 ns on sign-off's extraction of top run 18's | make flat_timing on top run 19's layout (runs/flat_timing.txt) | met on the flow's extraction; sign-off's not read |
-| Gate-level simulation, top | every run from random starts | `reset_stopped` fails from random start 2 on the synthesized netlist and 3 on the final one; the other 22 runs pass | top run 19 | open |
+| Gate-level simulation, top | every run from random starts | on the final RTL's synthesized netlist all twelve runs pass from seeds 1 to 3 and all ones; the final netlist on the final RTL not yet run (top run 19's fails `reset_stopped` from seed 3) | `signoff run signoff/csa_top.toml --only gatesim` on the rebuild's netlist; top run 19 | open (final netlist) |
 | Crossings, top | every crossing listed | 14 of 14 entries, 2,449 crossings | top run 19 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | partition run 10; top run 19 | met |
-| Coverage | 90% of lines and branches | partition 99.52% lines, 99.64% branches; top bench 99.41% lines, 99.50% branches | `signoff run --only coverage -v` at both levels on the repaired RTL | met |
-| Utilization | 54% partition, 50% top, at synthesis | partition 54.8%, top 50.2% | make utilization on partition run 10's and top run 19's layouts | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 on the final RTL | partition run 12; `signoff run signoff/csa_top.toml --only lock,design,bench,coverage,mutants` | met |
+| Coverage | 90% of lines and branches | partition 99.52% lines, 99.65% branches; top bench 99.41% lines, 99.50% branches | partition run 12; the same top run on the final RTL | met |
+| Utilization | 54% partition, 50% top, at synthesis | partition 54.9%, top 50.2% | make utilization on partition run 12's and top run 19's layouts | met |
 
 ## Known weaknesses
 
@@ -124,21 +125,19 @@ test that fails on them.
   and its sixth pass puts each clock pin over 0.15 ns of slew at slow behind a buffer while the
   trunk net keeps its wire (108 ps at worst at typical in top run 16, 458 ps in top run 14). The
   registers behind those 27 buffers come a buffer later, which the same pass's hold steps met.
-- Partition run 10 and top run 19 come from one build folder in which `make` built every stage
-  from the committed files, except that the partition's two ECO changes were made in a copy of
-  that folder and moved back, and the top's route was removed by hand to be redone on the
-  partition's new abstract. A whole `make signoff` from a clean checkout has not been run on the
-  repaired RTL, and whether one gives the same layouts has not been checked.
-- The top's stages read the partition's abstract from its clock tree stage for its LEF
-  throughout, and only the routed views' Liberty from the route stage on, so any ECO change of
-  the partition's that moves an obstruction edge leaves the top on an older LEF (top run 19's
-  macros check).
+- Partition run 12 and the top's rebuild come from one build folder in which `make` built every stage from
+  the committed files. The partition's route stage and those after it were redone for the rail
+  stacks; the top's first rebuild was stopped in its ECO stage for the partition's change, and
+  its ECO stage was stopped twice more and redone after the changes recorded in
+  runs/csa_top.route.rst (Sixteenth pass). A whole `make signoff` from a clean checkout has not
+  been run on the repaired RTL, and whether one gives the same layouts has not been checked.
 - The late clock branches mended the two upper clock nets behind the late registers of top run 17
-  and leave the rest of the tree's detours. On top run 19's layout they found the late registers
-  below `clknet_4_7_0_core_clk` (0.486 ns of wire) and left that net, since its group also holds
-  registers from 2.8 ns, and the port skew misses in func and shift there. The bank branch's pads
-  are single-strength buffers in the clock path, about 0.1 ns a step, and their setup give
-  (0.18 ns) was set on top run 18's layout.
+  and leave the rest of the tree's detours. Scan chain ends behind two clock gates sit 0.5 to
+  0.6 ns after the mean, and the tree stage now swaps a chain end that far from the mean with a
+  nearer register of its chain, on placement estimates. On top run 19's layout the late registers
+  of the shift port skew sat below two clock gates' trees and their reach buffers, and sizing those
+  buffers gained 0.06 ns there. The bank branch's pads are single-strength buffers in the clock
+  path, about 0.1 ns a step, and their setup give (0.18 ns) was set on top run 18's layout.
 - The route and ECO stages' own detailed routes don't cut their guides, unlike the routed repair,
   and can stall in the guide-tiles flow as the rebuild's third routed pass did.
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
@@ -197,18 +196,17 @@ test that fails on them.
   arcs. The forwarded clock's delay cell and the sizes of late data flops are set by the ECO
   stage on extracted arcs, and a rebuild that moves the TX cluster can need the ECO's choice
   looked at again: the rebuild after the framer's fix missed hold by 0.313 ns until the divider's
-  far scan successor was put behind a buffer. On partition run 10's layout the link table misses
-  hold at slow by 0.003 ns at `tx_data[14]`, with setup at fast at +0.012 ns, and the window at
-  slow lies 0.09 ns later than on partition run 7's layout, for a reason not yet found.
-- Gate simulation of `reset_stopped` fails from two of its random starts (top run 19: an
-  unexpected frame, a frame over 533 words, `FREE_BLOCKS` at 509 after `hclk` started late). The
-  RTL bench passes from its own start and from starts 2 to 5 in a run of its own, so the failure
-  was not reproduced in RTL. By reading, the likely cause is that the return and status FIFOs are
-  kept across an `hclk` reset and read on the core side while the core domain is up, so after a
-  power-up with `hclk` stopped and the core domain up neither side need have flushed them.
+  far scan successor was put behind a buffer. On partition run 10's layout the link table missed
+  hold at slow by 0.003 ns at `tx_data[14]`, for a reason not found; on partition run 12's it
+  passes with +0.017 ns of hold at slow and +0.008 ns of setup at fast.
 - The partition's ECO holds signal nets to 0.18 pF and SRAM inputs to 0.535 ns because sign-off's
   extraction read a 1.4 mm net at 1.7 times the flow's. The cause of that difference was not
   looked into.
+- Partition run 12's views ask the top for up to 0.28 ns more hold at some inputs than partition
+  run 10's (reg_valid 0.365 ns at fast), which the top pads: its ECO's repair on the global route
+  added 248 hold buffers. The ECO's incremental global route of such a repair had stalled in its
+  iterations against overflow, and now stops after five of them and leaves any overflow to the
+  detailed route. Why the partition's input paths got shorter was not looked into.
 - If both ends ever sit in LRR_TX sending LRR, neither leaves it (found by reading, not simulated).
 - A reset pin that falls again within about three cycles of its domain coming up can leave DRAIN
   on the acknowledge still held from the reset before, so the domain resets before its peers
@@ -220,17 +218,18 @@ test that fails on them.
 - The bench's frame scoreboard takes only two resent copies of a return into one sent frame, so
   a long return cut by three or more `hresetn` pulses in a row would be reported wrong. The
   directed `hresetn` tests stop the device's returns before they cut them.
-- Ten mutants survive the testbench on the repaired RTL, each for a stated reason (partition run
-  10 and `signoff run signoff/csa_top.toml --only lock,design,bench,coverage,mutants` on the same
-  commit). Four lost resets (`slot_req` in the transmitter, `read_pending` in the pair pipe,
-  `is_lr` in the ordered-set detector and `flag_repeat` in the status router) reload on every
-  `core_clk` edge from signals that the same core reset holds, which lasts at least five cycles
-  with the clock running. Four leave an SRAM writing or reading where no consumer looks: every
-  consumer takes the read data exactly two cycles after its own read (`u_rxbuf` and
-  `u_pairstate`). In the receive reset controller, `up` high during DRAIN and a hold timer that
-  runs on past its 4-cycle minimum change no output, since the specification sets only a
-  minimum. All twelve bench runs are in use, so new checks go into existing runs, and the link
-  tests drive one port each while top-level mutants land on any port.
+- Ten mutants survive the testbench on the final RTL, each for a stated reason (partition run 12,
+  and `signoff run signoff/csa_top.toml --only lock,design,bench,coverage,mutants` on the same
+  RTL). Four lost resets (`slot_req` in the transmitter, `read_pending` in the pair pipe, `is_lr`
+  in the ordered-set detector and `flag_repeat` in the status router) reload on every `core_clk`
+  edge from signals that the same core reset holds, which lasts at least five cycles with the
+  clock running. Four leave an SRAM reading during writes or always enabled where no consumer
+  looks: every consumer takes the read data the cycle after its own read (`u_rxbuf`,
+  `u_pairstate`, and `sram_enable` of the receive buffer). In the receive reset controller, `up`
+  high during DRAIN and a hold timer that runs on past its 4-cycle minimum change no output,
+  since the specification sets only a minimum. All twelve bench runs are in use, so new checks go
+  into existing runs, and the link tests drive one port each while top-level mutants land on any
+  port.
 - The bench clears its return queues 300 ns after a core reset is released, while the core domain
   is back within about 150 ns, so a return accepted in between would be reported as unexpected.
 
@@ -248,8 +247,9 @@ rumur.
 | `make check` | the test command of every landing (CI): bench, coverage and mutants at both levels, the partition through global placement with its checks, early constraint runs |
 | `make synth floorplan pdn place cts route eco final LEVEL=csa_port` | flow stages with a database each, redone when the content of their inputs changes; `LEVEL=csa_top` for the top, whose `eco` also runs the nine routed-repair passes and the late clock branches, each a stage of its own |
 | `make views LEVEL=csa_port` | the partition's hand-off views in build/csa_port/views |
-| `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks (four-state and scan shift simulations, the strict antenna check, flat timing, link table, utilization) |
+| `make signoff` | every level to GDS, the sign-off command at each level, then the project's own checks (four-state and scan shift simulations, the strict antenna check, flat timing, link table, utilization, the power-up sweep) |
 | `make fourstate scan_shift antenna_strict flat_timing link_table utilization LEVEL=...` | the project's own checks one at a time |
+| `make powerup_sweep` | the top's RTL bench runs `reset_stopped`, `reset_host` and `reset_core` from 48 random power-up states each (Verilator, about 5 minutes) |
 | `make model` | the two Murphi models (outside CI) |
 | `signoff run signoff/csa_top.toml` | sign-off of a level |
 
@@ -294,6 +294,14 @@ or a failing test, written in its commit. These changes have been made:
 - The aligner counts the comma that gives its offset as the first of three and enters sync a
   cycle after the third, after the `errors` run's `sync_from_idles` test found no word sync after
   three Idles.
+- The return and status FIFOs open only once the crossing has opened since the core reset, and
+  both sides are held empty until then, after top run 19's gate-level `reset_stopped` runs
+  failed from two random starts and the RTL bench failed from power-up states 7, 19 and 46 of
+  48: with `hclk` stopped from power-up, neither side need have been flushed.
+- The aligner starts its count again at a comma off the chosen offset's character boundaries,
+  after the `errors` run's new `sync_after_slip` test found no word sync after three Idles behind
+  a stray comma, and the test_mode receive reset of `reset_stopped` left link 0 down for good from
+  one power-up state.
 
 ## Documents
 
