@@ -30,7 +30,9 @@ one build folder with `make`, stage by stage.
   for double-strength drivers, and late clock branches for port registers (runs/csa_top.route.rst,
   Sixteenth pass). Its ECO stage stalled three times in the global routes after its repair on the
   new global route, whose 1,708 changes include 248 hold buffers that the new partition's views
-  call for; that repair is now off, and the rebuild was in its routed repair passes at landing.
+  call for; that repair is now off. The rebuild was then stopped in its fourth routed pass, with
+  setup not converging (-4.8 ns at that pass's input) behind two upper clock nets that the ECO's
+  full route had detoured (0.85 and 1.22 ns), so the top has no layout on the final RTL.
   On the rebuild's synthesized netlist sign-off's gate simulation passes all twelve runs from
   three random starts and all ones (`reset_stopped` had failed from one on top run 19's), and on
   the final RTL the top's bench, coverage (99.41% lines, 99.50% branches) and mutants (27 of 30,
