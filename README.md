@@ -14,8 +14,8 @@ bench that fails before its mend (runs/rtl_repairs.rst): receive credit, the rep
 count and the reset controllers with a stopped or late peer clock, return data across `hresetn`,
 the return FIFOs after a power-up with `hclk` stopped, the IDs of a transmitted frame, word sync
 after three commas and after a stray comma, and the AHB slave's reset, its wait states after
-`hresetn` and its `hclk` registers with `core_clk` stopped. Both levels were laid out again on it in
-one build folder with `make`, stage by stage.
+`hresetn` and its `hclk` registers with `core_clk` stopped. The partition was laid out again on it
+in one build folder with `make`, stage by stage; the top's rebuild did not finish.
 
 - The partition gives SIGNOFF PASS in partition run 12 (setup +0.0127 ns, hold +0.0163 ns,
   16.11 mW, IR 0.12% on VDD and 0.09% on VSS, mutants 26 of 30 and 19 of 20). Partition run 11,
@@ -28,8 +28,8 @@ one build folder with `make`, stage by stage.
   flow changes that top run 19's failures called for: the partition's hand-off LEF from the floor
   plan on, scan chain ends near the mean clock arrival from the tree stage, a capacitance margin
   for double-strength drivers, and late clock branches for port registers (runs/csa_top.route.rst,
-  Sixteenth pass). Its ECO stage stalled three times in the global routes after its repair on the
-  new global route, whose 1,708 changes include 248 hold buffers that the new partition's views
+  Sixteenth pass). Its ECO stage failed three times in the global route after its repair on the
+  new global route (two incremental routes stalled, and a full route ended congested), whose 1,708 changes include 248 hold buffers that the new partition's views
   call for; that repair is now off. The rebuild was then stopped in its fourth routed pass, with
   setup not converging (-4.8 ns at that pass's input) behind two upper clock nets that the ECO's
   full route had detoured (0.85 and 1.22 ns), so the top has no layout on the final RTL.
