@@ -470,9 +470,10 @@ frames, and each frame still arriving, at the maximum payload of 526 words, agai
 only when C = 0, no frame is arriving and released frames hold at most 498 words.
 
 The channel's credit for the port's own frames (transmit credit) is 3 after a link reset (the
-`TX_CREDIT` field), one less for each frame sent and one more for each R_RDY received in `ACTIVE`.
-An R_RDY received in the other states answers a frame from before the link reset, and is not
-counted.
+`TX_CREDIT` field), one less for each frame sent in `ACTIVE` and one more for each R_RDY received
+in `ACTIVE`. An R_RDY received in the other states answers a frame from before the link reset, and
+is not counted; a frame that starts in the cycle in which the port takes a link reset cause is
+sent on the credit from before the link reset, and is not counted either.
 
 Fill words
 ~~~~~~~~~~

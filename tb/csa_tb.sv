@@ -782,6 +782,43 @@ module csa_tb;
     wait_link_reset(port, prior);
   endtask
 
+  // LINK RESET AT A FRAME START
+  // A link reset is started just after a one-word read data has been taken on sts_*, so that its
+  // cause often meets the start of the read-data frame. That frame belongs to the credit from
+  // before the link reset, so the transmit credit reads TX_CREDIT once the link reset completes.
+  task automatic link_reset_at_frame_start(input int port, input int rounds);
+    logic [31:0] value;
+    int          count;
+    int          prior;
+
+    for (int credit = 3; credit >= 1; credit -= 2) begin
+      write_timed(port_register(port, PORT_CTRL), 32'h0400_0000 | (credit << 8));
+      links[port].tx_credit_limit = credit;
+      for (int round = 0; round < rounds; round++) begin
+        count = device.returns_done;
+        device.push(read_return(port, pair_of(port, round % 8), 1));
+        while (device.returns_done == count)
+          @(posedge hclk);
+        if ($urandom_range(3) == 0)
+          repeat ($urandom_range(59))
+            @(posedge hclk);
+        prior = links[port].lr_seen;
+        ahb.write(port_register(port, PORT_CTRL), 32'h0400_0001 | (credit << 8));
+        wait_link_reset(port, prior);
+        ahb.read(port_register(port, PORT_LINK), value);
+        if (value[10:9] != credit)
+          board.fail($sformatf("port %0d transmit credit %0d after a link reset with TX_CREDIT %0d (LINK %03h, round %0d)",
+                               port, value[10:9], credit, value, round));
+      end
+      wait_quiet(20000);
+    end
+
+    prior = links[port].lr_seen;
+    write_timed(port_register(port, PORT_CTRL), 32'h0400_0301);
+    links[port].tx_credit_limit = 3;
+    wait_link_reset(port, prior);
+  endtask
+
   // REGISTERS AND COLLISIONS
   task automatic run_registers();
     logic [31:0] value;
@@ -1017,6 +1054,7 @@ module csa_tb;
     wait_link_reset(3, prior);
 
     rrdy_during_link_reset(3);
+    link_reset_at_frame_start(2, 120);
 
     // PAIR_DATA while frames of the pair are decided
     board.trace_port = 0;

@@ -80,6 +80,7 @@ module link_ctrl (
   wire        enter_reset;
   wire [2:0]  frames_may_come;
   wire        rrdy_counted;
+  wire        frame_counted;
 
   assign active    = link_state == ACTIVE;
   assign link_up   = active;
@@ -164,7 +165,7 @@ module link_ctrl (
   end
 
   // LRR AFTER RESERVATIONS
-  // LRR is requested from the first cycle with R = 3 and F = 0, and counts as sent once lrr_mode
+  // LRR is requested from the first cycle that restored holds, and counts as sent once lrr_mode
   // has held it for eight cycles, which covers the transmitter's word boundary and encode latency.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,17 +247,21 @@ module link_ctrl (
 
   // TRANSMIT CREDIT
   // The channel restores its credit when the link reset completes, so an R_RDY that it sent
-  // for a frame from before the reset, received outside ACTIVE, is no credit.
+  // for a frame from before the reset, received outside ACTIVE, is no credit. frame_sent comes a
+  // cycle after the frame's start, so a frame started in the cycle that takes a link reset cause
+  // reaches link_ctrl after the credit was set to TX_CREDIT. It belongs to the credit from before
+  // the reset, so only a frame_sent in ACTIVE is taken off the credit.
   assign rrdy_counted = active && ev_rrdy;
+  assign frame_counted = active && frame_sent;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_credit <= 2'd3;
     end else if (enter_reset) begin
       tx_credit <= tx_credit_init;
-    end else if (frame_sent && !rrdy_counted && tx_credit != 2'd0) begin
+    end else if (frame_counted && !rrdy_counted && tx_credit != 2'd0) begin
       tx_credit <= tx_credit - 2'd1;
-    end else if (rrdy_counted && !frame_sent && tx_credit != 2'd3) begin
+    end else if (rrdy_counted && !frame_counted && tx_credit != 2'd3) begin
       tx_credit <= tx_credit + 2'd1;
     end
   end
