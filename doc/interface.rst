@@ -463,11 +463,15 @@ frame frees its space, and a forwarded one its reservation, in arrival order onc
 
 Those C + F + 1 frames, at most three, are decided without waiting for the transmitter while the
 port's queue of local replies is empty, since it has room for a reply to each. While replies are
-queued, a frame can wait undecided behind a transmitter without credit, and an owed R_RDY also
-waits until the receive buffer has room for every frame that the channel may then send: C + 1
-frames, and each frame still arriving, at the maximum payload of 526 words, against the buffer's
-1,024 words less those of released frames that it still holds. With these sizes that R_RDY goes out
-only when C = 0, no frame is arriving and released frames hold at most 498 words.
+queued, a frame can wait undecided behind a transmitter without credit, and credit is then given
+only when the receive buffer also has room for every frame that the channel may then send, each
+at the maximum payload of 526 words, against the buffer's 1,024 words less those of released
+frames that it still holds. The rule holds for both ways in which the channel gets credit:
+
+- An owed R_RDY: room for C + 1 frames and each frame still arriving. With these sizes that R_RDY
+  goes out only when C = 0, no frame is arriving and released frames hold at most 498 words.
+- The credit of 3 that completing a link reset gives: room for three frames, which the buffer
+  never has, so the link reset completes only once no reply is queued (see Link reset).
 
 The channel's credit for the port's own frames (transmit credit) is 3 after a link reset (the
 `TX_CREDIT` field), one less for each frame sent in `ACTIVE` and one more for each R_RDY received
@@ -494,11 +498,11 @@ In the table, one LR, LRR or Idle word counts as received.
      - Leaves when
    * - `LR_TX`
      - LR
-     - LRR received once LR has been sent for eight cycles, R = 3 and F = 0: to `IDLE_TX`. LR
-       received, R = 3 and F = 0: to `LRR_TX`. A link reset cause keeps the port in `LR_TX`
-       while it lasts.
+     - LRR received once LR has been sent for eight cycles, R = 3, F = 0 and no reply queued: to
+       `IDLE_TX`. LR received, R = 3, F = 0 and no reply queued: to `LRR_TX`. A link reset cause
+       keeps the port in `LR_TX` while it lasts.
    * - `LRR_TX`
-     - Idle until R = 3 and F = 0, then LRR
+     - Idle until R = 3, F = 0 and no reply is queued, then LRR
      - Idle received after LRR was sent: to `ACTIVE`. A link reset cause: to `LR_TX`.
    * - `IDLE_TX`
      - Idle
@@ -513,7 +517,9 @@ reset, a loss of synchronization, a transmit-credit timeout and a write of `LINK
 transmit credit to `TX_CREDIT`, and drops any open received frame without counting it. C becomes
 3 when `ACTIVE` is entered. Withholding LRR, and the Idle that completes the reset, until R = 3
 and F = 0 keeps the channel's restored credit backed by staging, also when a received frame is
-still being decided. The eight cycles in `LR_TX` make sure that LR goes out even when LRR that
+still being decided, and until no reply is queued keeps it backed by room in the receive buffer
+(see Credit). While the link is down the transmitter drops its queued returns, a read data by
+pulling its payload at the line's word rate, so the reply queue drains. The eight cycles in `LR_TX` make sure that LR goes out even when LRR that
 answers an earlier link reset is still arriving.
 
 A transmit-credit timeout is a transmit credit of zero, with a frame waiting, for `TIMEOUT` x

@@ -1390,6 +1390,89 @@ module csa_tb;
       forget_lost_ius();
   endtask
 
+  // FRAMES AFTER A LINK RESET WITH REPLIES QUEUED
+  // The port's transmitter has no credit, two long read data wait behind it, and status accepts
+  // fill the reply queues until one is left undecided. A link reset then gives the channel a credit
+  // of 3, which the channel spends at once on a status accept and two maximum data IUs. Both data
+  // IUs must find room and be replayed: the credit that a link reset restores promises room as an
+  // R_RDY does.
+  task automatic frames_after_link_reset(input int tx_credit);
+    int          frames_before;
+    int          sent_before;
+    int          count;
+    int          prior;
+    realtime     start;
+    logic [31:0] value;
+    bit          undecided;
+
+    ahb.write(port_register(0, PORT_BAD_FRAMES), 32'h0);
+    send_iu(0, 'h10, IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+    for (int i = 0; i < 24; i++)
+      send_iu(0, 'h40 + i, IU_COMMAND, 1'b0, 1'b0, 0, 0, 0);
+    wait_quiet(60000);
+    write_timed(port_register(0, PORT_CTRL), 32'h0000_0300);
+
+    // three frames on the port's credit of 3, then two read data that wait for credit
+    links[0].hold_rrdy = 1'b1;
+    sent_before = links[0].frames_received;
+    for (int i = 0; i < 3; i++)
+      send_iu(0, 'h30 + i, IU_COMMAND, 1'b1, 1'b0, 0, 0, 0);
+    for (int t = 0; t < 400 && links[0].frames_received - sent_before < 3; t++)
+      #100;
+    count = device.returns_done;
+    device.push(read_return(0, 'h10, 512));
+    device.push(read_return(0, 'h10, 512));
+    for (int t = 0; t < 2000 && device.returns_done < count + 2; t++)
+      #100;
+    if (device.returns_done < count + 2)
+      board.fail("port 0 did not take two read data while its transmit credit was 0");
+
+    // status accepts until one is left undecided
+    undecided = 1'b0;
+    for (int i = 0; i < 24 && !undecided; i++) begin
+      send_iu(0, 'h40 + i, IU_CONTROL, 1'b0, 1'b0, 1, 0, 0);
+      #10000;
+      ahb.write(port_register(0, PORT_PAIR_ADDR), 'h40 + i);
+      ahb.read(port_register(0, PORT_PAIR_DATA), value);
+      undecided = value[24];
+    end
+    if (!undecided)
+      board.fail("port 0 decided every status accept with its transmit credit at 0");
+
+    // link reset, then the restored credit spent at once
+    links[0].tx_credit_limit = tx_credit;
+    prior = links[0].lr_seen;
+    start = $realtime;
+    write_timed(port_register(0, PORT_CTRL), 32'h0000_0001 | (tx_credit << 8));
+    wait_lr_seen(0, prior, 20000);
+    while (!links[0].active() && $realtime - start < 200000)
+      #100;
+    if (!links[0].active())
+      board.fail("port 0 did not complete its link reset");
+    $display("note: port 0 link reset with TX_CREDIT %0d behind two queued read data took %0.2f us", tx_credit,
+             ($realtime - start) / 1000.0);
+    read_counter(0, PORT_FRAMES_RX, frames_before);
+    send_iu(0, 'h60, IU_CONTROL, 1'b0, 1'b0, 1, 0, 0);
+    send_iu(0, 'h10, IU_DATA, 1'b0, 1'b0, 0, 0, 524);
+    send_iu(0, 'h10, IU_DATA, 1'b0, 1'b0, 0, 0, 524);
+    wait_credit_spent(0, 100000);
+    #5000;
+    links[0].hold_rrdy = 1'b0;
+    wait_quiet(100000);
+
+    check_counter(0, PORT_FRAMES_RX, frames_before + 3, "FRAMES_RX");
+    check_counter(0, PORT_BAD_FRAMES, 0, "BAD_FRAMES");
+
+    // With TX_CREDIT 0 the reply to the last status accept waits until the next link reset.
+    prior = links[0].lr_seen;
+    write_timed(port_register(0, PORT_CTRL), 32'h0400_0301);
+    links[0].tx_credit_limit = 3;
+    wait_link_reset(0, prior);
+    wait_quiet(20000);
+    if (board.pending(1'b1) != 0)
+      forget_lost_ius();
+  endtask
+
   task automatic run_ordering();
     int          first;
     int          count;
@@ -1404,6 +1487,8 @@ module csa_tb;
     device.read_percent = 0;
     replies_behind_long_iu();
     frames_behind_undecided_reply();
+    frames_after_link_reset(0);
+    frames_after_link_reset(1);
 
     // returns of one port leave in arrival order, local replies wait behind returns of their pair
     links[0].hold_rrdy = 1'b1;
@@ -3293,7 +3378,7 @@ module csa_tb;
     case (test_name)
       "workload":      watchdog_limit = 400000.0;
       "errors":        watchdog_limit = 1500000.0;
-      "ordering":      watchdog_limit = 1500000.0;
+      "ordering":      watchdog_limit = 2500000.0;
       "reset_stopped": watchdog_limit = 1500000.0;
       default:         watchdog_limit = 800000.0;
     endcase

@@ -96,8 +96,12 @@ module link_ctrl (
   assign lr_seen     = ev_lr || lr_pending;
 
   // A frame keeps its buffer space and any reservation until it has left on cmd_*, so R = 3
-  // counts only once no frame holds space.
-  assign restored = reservations == 2'd3 && frames_open == 3'd0;
+  // counts only once no frame holds space. The credit of 3 that completing a link reset gives the
+  // channel is held to the rule of an R_RDY (RECEIVE CREDIT below): while replies are queued it
+  // would need room for three maximum frames, and the receive buffer holds two, so the link reset
+  // also waits until no reply is queued. The link is down meanwhile, so the transmitter drops its
+  // queued returns and the reply queue drains.
+  assign restored = reservations == 2'd3 && frames_open == 3'd0 && !replies_queued;
   assign lrr_sent = lrr_time == 3'd7;
   assign lr_sent  = lr_time == 3'd7;
 
