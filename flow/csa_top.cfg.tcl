@@ -75,8 +75,8 @@ set cts_cluster_diameter 80
 set cts_buffer_distance 250
 # A scan chain's end further than scan_end_aim (seconds, at slow) from its clock's mean register
 # arrival changes places with the register among the chain's scan_end_reach nearest it whose
-# arrival is nearest the mean, when that is nearer by scan_end_gain (flow/csa_top.cts.tcl, SCAN
-# CHAIN ENDS). The aim leaves 0.3 ns of sign-off's 0.5 ns for the stages after the tree.
+# arrival is nearest the mean, when that is nearer by scan_end_gain (flow/csa_top.scan_ends.tcl).
+# The aim leaves 0.3 ns of sign-off's 0.5 ns for the stages after the tree.
 set scan_end_aim 0.2e-9
 set scan_end_gain 0.1e-9
 set scan_end_reach 100
@@ -121,6 +121,11 @@ set eco_hold_margin 0.1
 # on, that route stops after eco_incremental_iterations iterations against overflow.
 set eco_groute_repair 0
 set eco_incremental_iterations 5
+# The ECO moves a scan chain's end that the extraction of the routed database reads further than
+# eco_scan_end_aim (seconds, at slow) from its clock's mean register arrival, as the tree stage
+# does on the placement's estimate (flow/csa_top.scan_ends.tcl), with the same gain and reach. It
+# leaves 0.35 ns of sign-off's 0.5 ns for the routed passes and the late clock branches.
+set eco_scan_end_aim 0.15e-9
 # ROUTED REPAIR
 # The repair on the routed database (flow/csa_top.eco_routed.tcl), after the ECO's detailed route:
 # margins on the flow's extraction, which read the TX window's hold 0.055 ns better than sign-off

@@ -74,6 +74,13 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# SCAN CHAIN ENDS
+# Again on the extraction (flow/csa_top.scan_ends.tcl), ahead of the repair, which then repairs
+# hold on the new scan paths. The three nets of a swap are routed again with every signal net
+# below; until then the timer reads their moved pins without wire.
+source flow/csa_top.scan_ends.tcl
+swap_scan_ends eco $eco_scan_end_aim
+
 # REPAIR
 # repair_design warns that it estimates no parasitics here (EST-0027), but it reads the extracted
 # ones for the nets it has not touched.
