@@ -519,7 +519,8 @@ transmit credit to `TX_CREDIT`, and drops any open received frame without counti
 and F = 0 keeps the channel's restored credit backed by staging, also when a received frame is
 still being decided, and until no reply is queued keeps it backed by room in the receive buffer
 (see Credit). While the link is down the transmitter drops its queued returns, a read data by
-pulling its payload at the line's word rate, so the reply queue drains. The eight cycles in `LR_TX` make sure that LR goes out even when LRR that
+pulling its payload, so the reply queue drains: behind two read data of 512 words a link reset took
+7.82 us from the `CTRL` write to `ACTIVE` in the bench's ordering run (`frames_after_link_reset`). The eight cycles in `LR_TX` make sure that LR goes out even when LRR that
 answers an earlier link reset is still arriving.
 
 A transmit-credit timeout is a transmit credit of zero, with a frame waiting, for `TIMEOUT` x
