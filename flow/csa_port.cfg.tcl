@@ -43,8 +43,14 @@ set scan_chain_length 800
 set place_density 0.60
 # On the netlist of the credit and word-sync repairs the default initial density penalty let the
 # placer's wirelength grow eighteenfold within 150 iterations and stop on a step length of NaN
-# (GPL-0305); 1e-4 converged at iteration 395 at about the wirelength of the run before.
-set place_options {-init_density_penalty 0.0001}
+# (GPL-0305); 1e-4 converged at iteration 395 at about the wirelength of the run before. On the
+# netlist of the link-reset repairs the wirelength grew again, from 0.56 to 1.37 m within 50
+# iterations, right after the timing-driven step at overflow 0.19 kept the resizer's changes (1,219
+# buffers removed and 1,208 inserted), and global routing overflowed by 21,342. With those changes
+# left virtual (the place stage's own repair_design follows), placements from the same power grid
+# converged at 0.52 m of legalized wirelength with the penalty of 1e-4 and without it; with the
+# changes kept and a net weight limit of 1.2 the wirelength still doubled.
+set place_options {-init_density_penalty 0.0001 -keep_resize_below_overflow 0}
 set signal_layers Metal2-Metal5
 
 # CLOCK TREE AND REPAIR

@@ -163,3 +163,38 @@ Not settled here:
 * A link reset restores the channel's credit to 3 whatever the reply queue holds. Three maximum
   frames sent at once after it, while replies are queued and the transmitter has no credit, can
   still find the buffer full.
+
+RTL repairs after partition run 15
+==================================
+
+Two more cases run at the top's ports with legal input broke the interface specification: a good
+frame dropped after a link reset while local replies were still queued (the case left open above),
+and a transmit credit one short after a link reset whose cause met the start of a frame. Each got a
+directed test in an existing bench run, which failed on the RTL before its mend, and the mend. Both
+are changes to `link_ctrl`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair
+     - Test (run)
+     - Before the mend
+     - After
+   * - A `frame_sent` counts against the transmit credit only in `ACTIVE`
+     - `link_reset_at_frame_start`, 120 link resets each with `TX_CREDIT` 3 and 1, written just
+       after a one-word read data was taken on `sts_*` (`registers`)
+     - `port 2 transmit credit 2 after a link reset with TX_CREDIT 3 (LINK 5fb, round 2)`, and
+       rounds 4, 6 and on
+     - pass
+   * - A link reset completes only once no local reply is queued, the rule of an R_RDY applied to
+       the credit of 3 that the link reset gives
+     - `frames_after_link_reset` with `TX_CREDIT` 0 and 1 (`ordering`)
+     - `port 0 FRAMES_RX is 61, expected 62`, `port 0 BAD_FRAMES is 1, expected 0`, `IU never
+       replayed: tag 04001a0e`, and the same with `TX_CREDIT` 1
+     - pass; the link reset took 7.82 us from the `CTRL` write to `ACTIVE` behind two queued read
+       data of 512 words
+
+The ordering run's watchdog went from 1.5 to 2.5 ms for the new test; Verilator reported the run's
+end at 1 ms of simulated time (rounded, 2.0 s of wall time). Every other bench run passed on the mended RTL (`workload`, `registers`,
+`status`, `ordering`, `errors`, `reset_core`, `reset_host`, `reset_rx`, `reset_min`, `reset_sweep`,
+`reset_stopped`, `status_cut`, Verilator, one seed each).
