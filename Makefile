@@ -156,7 +156,8 @@ model:
 clean:
 	rm -rf $(BUILD)
 
-# The top is made on the routed partition's views from its floor plan on (flow/csa_top.cfg.tcl).
+# The top is made on the routed partition's views from its floor plan on (flow/csa_top.cfg.tcl), and
+# its tree on the partition's clock latency. A view is replaced only when its content changes.
 ifeq ($(LEVEL),csa_top)
 build/csa_port/views/done: FORCE
 	$(MAKE) LEVEL=csa_port views
@@ -164,7 +165,8 @@ build/csa_port/views/done: FORCE
 build/csa_port/views/%: build/csa_port/views/done
 	@test -f $@
 
-build/csa_top/floorplan.odb: build/csa_port/views/csa_port.lef
+build/csa_top/floorplan.odb: build/csa_port/views/csa_port.lef $(foreach corner,slow typ fast,build/csa_port/views/csa_port_$(corner).lib)
+build/csa_top/cts.odb: build/csa_port/clock_latency.txt
 build/csa_top/place.odb: build/csa_port/views/csa_port.scan_chains.txt
 build/csa_top/final.odb: build/csa_port/views/csa_port.gds
 endif

@@ -89,7 +89,29 @@ set cell_slew_limit 2.5074
 set eco_slew_fraction 0.95
 # TX cells sized by hand in the ECO (flow/csa_port.eco.tcl, TX WINDOW SIZES): a port, the cell
 # that drives it (buffer) or the register behind it, and the size.
-set tx_window_sizes {tx_clk buffer sg13g2_buf_2 tx_data[8] buffer sg13g2_buf_2 tx_data[8] register sg13g2_sdfrbpq_2}
+set tx_window_sizes {
+  tx_clk buffer sg13g2_buf_1
+  tx_data[0] register sg13g2_sdfrbpq_1  tx_data[0] buffer sg13g2_buf_1
+  tx_data[1] register sg13g2_sdfrbpq_1  tx_data[1] buffer sg13g2_buf_2
+  tx_data[2] register sg13g2_sdfrbpq_2  tx_data[2] buffer sg13g2_buf_2
+  tx_data[3] register sg13g2_sdfrbpq_1  tx_data[3] buffer sg13g2_buf_1
+  tx_data[4] register sg13g2_sdfrbpq_1  tx_data[4] buffer sg13g2_buf_1
+  tx_data[5] register sg13g2_sdfrbpq_2  tx_data[5] buffer sg13g2_buf_1
+  tx_data[6] register sg13g2_sdfrbpq_2  tx_data[6] buffer sg13g2_buf_2
+  tx_data[7] register sg13g2_sdfrbpq_1  tx_data[7] buffer sg13g2_buf_1
+  tx_data[8] register sg13g2_sdfrbpq_2  tx_data[8] buffer sg13g2_buf_2
+  tx_data[9] register sg13g2_sdfrbpq_1  tx_data[9] buffer sg13g2_buf_2
+  tx_data[10] register sg13g2_sdfrbpq_1  tx_data[10] buffer sg13g2_buf_1
+  tx_data[11] register sg13g2_sdfrbpq_2  tx_data[11] buffer sg13g2_buf_1
+  tx_data[12] register sg13g2_sdfrbpq_2  tx_data[12] buffer sg13g2_buf_1
+  tx_data[13] register sg13g2_sdfrbpq_2  tx_data[13] buffer sg13g2_buf_2
+  tx_data[14] register sg13g2_sdfrbpq_2  tx_data[14] buffer sg13g2_buf_1
+  tx_data[15] register sg13g2_sdfrbpq_1  tx_data[15] buffer sg13g2_buf_1
+  tx_data[16] register sg13g2_sdfrbpq_1  tx_data[16] buffer sg13g2_buf_2
+  tx_data[17] register sg13g2_sdfrbpq_1  tx_data[17] buffer sg13g2_buf_2
+  tx_data[18] register sg13g2_sdfrbpq_1  tx_data[18] buffer sg13g2_buf_1
+  tx_data[19] register sg13g2_sdfrbpq_1  tx_data[19] buffer sg13g2_buf_2
+}
 # Hold margin in ns of the shift-mode repair of the top's inputs. Sign-off's extraction missed
 # hold in shift at fast by up to 0.004 ns at six of them, rsp_rd_data[13] the worst (partition
 # run 8).

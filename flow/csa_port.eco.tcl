@@ -112,14 +112,20 @@ foreach bit $tx_bits arrival $arrivals {
 }
 
 # TX WINDOW SIZES
-# Sizes set by hand for the layout of the credit and word-sync repairs, from single-corner timing
-# of its hand-off views (each corner in a session of its own, as sign-off times them): with the
-# forwarded clock's port buffer at sg13g2_buf_1 six bits missed output hold at slow by up to
-# 0.011 ns, and tx_data[8] kept 0.003 ns of setup at fast. A stronger clock buffer brings the
-# forwarded rise earlier at both corners (hold at slow +0.020 ns at tx_data[14], setup at fast
-# -0.008 ns at tx_data[8]), and a stronger port buffer and flop for tx_data[8] win that back (setup
-# at fast +0.007 ns, at tx_data[17]). A rebuild that moves the TX cluster needs the list looked at
-# again (make link_table LEVEL=csa_port).
+# Sizes set by hand for the layout, from single-corner timing of its hand-off views (each corner in
+# a session of its own, as sign-off times them), since with several corners loaded the forwarded
+# clock's latency mixes them. On the layout of the link-reset repairs, with the earlier list (the
+# forwarded clock's port buffer at sg13g2_buf_2, tx_data[8]'s buffer and flop one size up), every
+# bit sat at -0.012 to +0.016 ns of output setup at fast with 0.062 to 0.124 ns of output hold at
+# slow, and sign-off failed tx_data[6] by 0.006 ns. The clock's port buffer back at sg13g2_buf_1
+# brings the forwarded rise later (setup at fast +0.012 ns, hold at slow -0.035 ns at every bit),
+# and each bit then takes the flop (sg13g2_sdfrbpq_1 or _2) and port buffer (sg13g2_buf_1 or _2)
+# of the four whose smaller of setup at fast and hold at slow less 0.02 ns is largest, the 0.02 ns
+# being about what the top's window has read less hold than the partition's: on the views before
+# this ECO, setup at fast +0.011 ns (tx_data[6]) and hold at slow +0.036 ns (tx_data[19]) at worst.
+# tx_data[6] launches from another leaf of the TX cluster's clock than the divider and reads about
+# 0.02 ns later than its neighbours at every size. A rebuild that moves the TX cluster needs the
+# list looked at again (make link_table LEVEL=csa_port).
 foreach {port part master} $tx_window_sizes {
   if {$part eq "register"} {
     set cells [lmap cell [get_fanin -flat -to [get_ports $port] -startpoints_only -only_cells] {sta::sta_to_db_inst $cell}]
