@@ -145,10 +145,6 @@ test that fails on them.
   quiet machine against 1,278 s in top run 2). Top run 8, on the earlier partition, is the last
   top run with the extra rules, which passed; in top run 10's stopped run extra1 and extra2 had
   passed.
-- The receive buffer's room is checked before an R_RDY only while local replies are queued. A
-  link reset restores the channel's credit to 3 whatever that queue holds, so three maximum frames
-  sent at once after it, while replies are queued and the transmitter has no credit, can still
-  find the buffer full (found by reading, not simulated).
 - The framer needs the first read-data word within about 30 core cycles of its request and then
   one word per four cycles on average. The top meets this in every bench run, but no check holds
   it under the worst bank load.
@@ -294,6 +290,12 @@ or a failing test, written in its commit. These changes have been made:
 - Word sync reads 0 while the receive domain is down, after the `reset_stopped` run's LINK reads
   found it set with `rx_clk3` stopped in reset and, from 16 of 48 power-up states, with `rx_clk0`
   never running.
+- A frame counts against the transmit credit only in `ACTIVE`, after the `registers` run's
+  `link_reset_at_frame_start` test read the transmit credit at 2 after link resets with
+  `TX_CREDIT` 3 whose cause met the start of a read-data frame.
+- A link reset completes only once no local reply is queued, after the `ordering` run's
+  `frames_after_link_reset` test saw a good data IU dropped for lack of room when the channel spent
+  the restored credit of 3 at once while replies were queued, with `TX_CREDIT` 0 and 1.
 
 ## Documents
 
