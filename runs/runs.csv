@@ -99,3 +99,5 @@ final-25,csa_top,final,-0.117,,0.100,0,0,,rebuild on partition run 14 from the f
 signoff-21,csa_top,signoff,0.0423,,0.0263,0,0,911593,top run 21 (whole with --record) after the late stage's load buffers: SIGNOFF FAIL (levels, LVS and DRC inside the partition, whose GDS had been written again after partition run 14); port skew open; 33.6 mW without the partitions
 signoff-15,csa_port,signoff,0.0130,,0.0004,0,0,368588,partition run 15 (whole with --record) on the layout of run 14 with its GDS written again and the final bench: SIGNOFF PASS (28 checks); 16.85 mW; mutants 26 of 30 and 19 of 20; port registers' mean core_clk 1.535 ns at slow
 signoff-22,csa_top,signoff,0.0423,,0.0263,0,0,911593,top run 22 (whole with --record) on the same layout after partition run 15: SIGNOFF OPEN (29 checks pass; port skew func 0.607 ns and shift 1.2125 ns open); 101.0 mW; IR 0.29% and 0.17%; mutants 27 of 30 and 18 of 20
+signoff-16,csa_port,signoff,-0.0061,,,0,,,partition run 16 (whole with --record) on the layout of the link-reset repairs before the TX window sizes were set for it: slack failed (tx_data[6] output setup at fast -0.006 ns); stopped after its LVS to redo the ECO, not recorded
+signoff-17,csa_port,signoff,0.0151,,0.0353,0,0,,partition run 17 (whole with --record) on the ECO with this layout's TX window sizes: SIGNOFF PASS (28 checks); 16.80 mW; IR 0.08%; mutants 26 of 30 and 19 of 20; port registers' mean core_clk 1.559 ns at slow
