@@ -527,3 +527,72 @@ same layout, after the bench's `loss_on_code_violations` test and after the ECO,
 views were redone for a comment in the ECO script (final DEF and database byte-identical to run
 14's, GDS written anew): SIGNOFF PASS with 28 checks and the figures of run 14, mutants 26 of 30
 and 19 of 20.
+
+Runs 16 and 17
+--------------
+
+The partition was rebuilt from synthesis for the two link-reset repairs after run 15
+(runs/rtl_repairs.rst, RTL repairs after partition run 15). The first route stage stopped with a
+global-route overflow of 21,342 (GRT-0116): the placer's legalized wirelength was 2.0 m against
+0.52 m later. Its wirelength had grown from 0.56 to 1.37 m within 50 iterations right after the
+timing-driven step at overflow 0.19, which kept the resizer's changes (1,219 buffers removed and
+1,208 inserted). Three placements from the same power grid, four threads each: with those changes
+left virtual (`-keep_resize_below_overflow 0`) the placer converged at 0.52 m with the initial
+density penalty of 1e-4 and at 0.53 m without it; with the changes kept and a net weight limit of
+1.2 it gave 1.05 m. The settings now carry the first (`place_options`), and the rebuild from
+placement routed with no overflow.
+
+Run 16 (`signoff run signoff/csa_port.toml -j 6 --record`, whole) failed slack: `tx_data[6]` output
+setup at fast by 0.006 ns. The link table on that layout read every bit at -0.012 to +0.016 ns of
+setup at fast and 0.062 to 0.124 ns of hold at slow, so the window sat early at every bit. The run
+was stopped after its LVS (every check up to it passed) to redo the ECO, and recorded nothing.
+Single-corner timing of the views (sta, one corner a session) with each candidate size, the
+forwarded clock's port buffer at `sg13g2_buf_1` or `_2` and each bit's flop at `sg13g2_sdfrbpq_1`
+or `_2` and port buffer at `sg13g2_buf_1` or `_2`, chose the clock's `buf_1` (+0.012 ns of setup at
+fast and -0.035 ns of hold at slow at every bit) and for each bit the pair with the largest smaller
+of setup at fast and of hold at slow less 0.02 ns, what the top's window has read less hold than
+the partition's (`tx_window_sizes`). `tx_data[6]` launches from another leaf of the TX cluster's
+clock than the divider and read about 0.02 ns later than its neighbours at every size; no size
+alone brought it above -0.000 ns. The ECO, final stage and views were redone with that list, and
+the link table then passed at both corners (setup at fast +0.008 ns, hold at slow +0.041 ns).
+
+Run 17 (`signoff run signoff/csa_port.toml -j 6 --record`, 33 minutes beside the top's rebuild)
+gives SIGNOFF PASS with 28 checks, DRC and LVS included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - Run 17
+   * - setup (ns)
+     - +0.0130
+     - +0.0151 (`tx_data[6]` output setup at fast)
+   * - hold (ns)
+     - +0.0004
+     - +0.0353 (`tx_data[1]` output hold in shift at fast)
+   * - TX output hold at slow, setup at fast (ns)
+     - +0.044, +0.013
+     - +0.056 (`tx_data[9]`), +0.015 (sign-off); +0.041, +0.008 (link table)
+   * - power, typical (mW)
+     - 16.85
+     - 16.80
+   * - IR drop
+     - 0.08%
+     - 0.08%
+   * - mutants
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.28%, 99.12%
+     - 99.28%, 99.12%
+   * - port registers' mean `core_clk` arrival at slow (ns)
+     - 1.535
+     - 1.559
+   * - synthesized cells
+     - 13,293
+     - 13,252
+
+The survivors are those of run 15: `u_tx.slot_req` and `u_ctrl.u_pipe.read_pending` never reset,
+the read enables of `u_rxbuf` and `u_pairstate` held during writes, and, of the control draw,
+`u_rx.u_buffer.sram_enable` stuck at 1.
