@@ -313,13 +313,42 @@ foreach limit [list $routed_capacitance_limit $routed_double_capacitance_limit] 
   }
 }
 set_max_capacitance 1000.0 [current_design]
+
+# SLOW DRIVERS ON LATE PATHS
+# Top run 23 failed setup at slow by 0.193 ns at 20 bank write-data registers, all behind
+# u_stage.g_ingress[2].u_ingress.buf_rd[0]. Each path crossed a single-strength AND-OR gate that
+# drives a long wire, at 1.2 to 1.3 ns each: _37961_ (sg13g2_a221oi_1) at 97.5 fF and 1.94 ns of
+# slew, _37800_ (sg13g2_a21oi_1) at 115.1 fF, _38190_ (sg13g2_a221oi_1) at 91.3 fF. The routed
+# passes size for slew and capacitance limits, which these are under, and their setup repair on
+# the extraction left them. So on every setup path at slow with less than late_slow_setup slack,
+# each single-strength driver whose output slew is over late_slow_slew drives a buffer of
+# late_load_buffer beside its output as above, which takes the whole net. Stronger drivers over it
+# are the placement's buffers in front of the banks' pins, which a smaller buffer would weaken.
+set slow_paths [find_timing_paths -path_delay max -corner slow -slack_max $late_slow_setup \
+  -group_path_count 1000 -endpoint_path_count 1]
+set slow_drivers 0
+foreach path $slow_paths {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[catch {get_property $pin direction} direction] || $direction ne "output"} continue
+    if {[get_property $pin slew_max] <= $late_slow_slew * 1e9} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL" || [dict exists $load_drivers $iterm]} continue
+    if {![string match *_1 [[[$iterm getInst] getMaster] getName]]} continue
+    dict set load_drivers $iterm [list [get_full_name $pin] slew]
+    incr slow_drivers
+  }
+}
+puts "eco late: [llength $slow_paths] setup paths under [format %.3f $late_slow_setup] ns at slow, $slow_drivers drivers over [format %.3f [expr {$late_slow_slew * 1e9}]] ns of slew on them"
+
 set load_buffers 0
 dict for {iterm found} $load_drivers {
   lassign $found pin_name limit
   set inst [$iterm getInst]
   set net [$iterm getNet]
   if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || $net eq "NULL" || [$net getSigType] eq "CLOCK" \
-    || [$net isDoNotTouch] || [llength [$net getBTerms]] || [next_drive [[$inst getMaster] getName]] ne ""} continue
+    || [$net isDoNotTouch] || [llength [$net getBTerms]]} continue
+  if {$limit ne "slew" && [next_drive [[$inst getMaster] getName]] ne ""} continue
   set name [string map {\\ {} . _ [ _ ] _ / _ $ _} [$inst getName]]_load_buffer
   set buffer [place_cell $late_load_buffer $name [inst_center $inst]]
   set input [odb::dbNet_create $block ${name}_in]
@@ -327,10 +356,14 @@ dict for {iterm found} $load_drivers {
   $iterm connect $input
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $net
-  puts "eco late: $pin_name over [format %.3f $limit] pF with no larger size, now behind $name"
+  if {$limit eq "slew"} {
+    puts "eco late: $pin_name on a late path over the slew limit, now behind $name"
+  } else {
+    puts "eco late: $pin_name over [format %.3f $limit] pF with no larger size, now behind $name"
+  }
   incr load_buffers
 }
-puts "eco late: $load_buffers buffers after drivers with no larger size"
+puts "eco late: $load_buffers buffers after drivers with no larger size or on late paths"
 
 set changed [changed_cells $before]
 legalize_changed $changed

@@ -101,3 +101,4 @@ signoff-15,csa_port,signoff,0.0130,,0.0004,0,0,368588,partition run 15 (whole wi
 signoff-22,csa_top,signoff,0.0423,,0.0263,0,0,911593,top run 22 (whole with --record) on the same layout after partition run 15: SIGNOFF OPEN (29 checks pass; port skew func 0.607 ns and shift 1.2125 ns open); 101.0 mW; IR 0.29% and 0.17%; mutants 27 of 30 and 18 of 20
 signoff-16,csa_port,signoff,-0.0061,,,0,,,partition run 16 (whole with --record) on the layout of the link-reset repairs before the TX window sizes were set for it: slack failed (tx_data[6] output setup at fast -0.006 ns); stopped after its LVS to redo the ECO, not recorded
 signoff-17,csa_port,signoff,0.0151,,0.0353,0,0,,partition run 17 (whole with --record) on the ECO with this layout's TX window sizes: SIGNOFF PASS (28 checks); 16.80 mW; IR 0.08%; mutants 26 of 30 and 19 of 20; port registers' mean core_clk 1.559 ns at slow
+signoff-23,csa_top,signoff,-0.1931,,0.0440,0,0,,top run 23 (whole with --record) on partition run 17, rebuilt from the floor plan with the ECO's scan chain ends: SIGNOFF FAIL on setup at slow (-0.193 ns at 20 bank write-data registers behind u_stage.g_ingress[2].u_ingress.buf_rd[0]) and on the port-skew pending rows, which nothing failed under (func 0.437 ns, shift 1.118 ns); 100.4 mW; IR 0.31%; mutants 27 of 30 and 18 of 20
