@@ -221,10 +221,11 @@ set late_clock_antenna_rounds 2
 # limit (flow/csa_top.eco_late.tcl, LOADS OF CELLS WITH NO LARGER SIZE).
 set late_load_buffer sg13g2_buf_4
 # Setup paths at slow under late_slow_setup (ns) of slack on the flow's extraction, which read
-# register setup about 0.35 ns worse than sign-off's, get a buffer after each driver over
+# register setup about 0.35 ns worse than sign-off's, get a buffer after each single-strength driver,
+# and each double-strength one with no larger size, over
 # late_slow_slew (seconds) of output slew (flow/csa_top.eco_late.tcl, SLOW DRIVERS ON LATE PATHS).
 set late_slow_setup 0.1
-set late_slow_slew 0.9e-9
+set late_slow_slew 0.7e-9
 
 # FINISHING
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

@@ -322,8 +322,11 @@ set_max_capacitance 1000.0 [current_design]
 # passes size for slew and capacitance limits, which these are under, and their setup repair on
 # the extraction left them. So on every setup path at slow with less than late_slow_setup slack,
 # each single-strength driver whose output slew is over late_slow_slew drives a buffer of
-# late_load_buffer beside its output as above, which takes the whole net. Stronger drivers over it
-# are the placement's buffers in front of the banks' pins, which a smaller buffer would weaken.
+# late_load_buffer beside its output as above, which takes the whole net, and so does each
+# double-strength one with no larger size. Stronger drivers over it are the placement's buffers in
+# front of the banks' pins, which a smaller buffer would weaken. With the limit at 0.9 ns, top run
+# 24 still failed setup at slow by 0.016 ns at u_stage.u_bank5.u_sram.wdata[37], behind _38573_
+# (sg13g2_a21oi_2, the largest) at 115.4 fF, 0.76 ns of slew and 0.656 ns.
 set slow_paths [find_timing_paths -path_delay max -corner slow -slack_max $late_slow_setup \
   -group_path_count 1000 -endpoint_path_count 1]
 set slow_drivers 0
@@ -334,7 +337,8 @@ foreach path $slow_paths {
     if {[get_property $pin slew_max] <= $late_slow_slew * 1e9} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "" || $iterm eq "NULL" || [dict exists $load_drivers $iterm]} continue
-    if {![string match *_1 [[[$iterm getInst] getMaster] getName]]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {!([string match *_1 $master] || ([string match *_2 $master] && [next_drive $master] eq ""))} continue
     dict set load_drivers $iterm [list [get_full_name $pin] slew]
     incr slow_drivers
   }
