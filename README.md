@@ -7,7 +7,7 @@ status accept locally, and the top level (`csa_top`) stages the IUs in eight SRA
 per device and replays them on a 32-bit stream, taking status and read data back on another. The
 target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed partition, partition run 15](runs/csa_port.final.png)
+![Routed partition, partition run 17](runs/csa_port.final.png)
 
 The RTL was repaired after the last sign-off, each repair with a directed test in the bench that
 fails before its mend (runs/rtl_repairs.rst): receive credit and the receive buffer's room,
@@ -45,15 +45,15 @@ targets are marked open.
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 15 | met in RTL simulation |
-| Status latency | at most 189.416 ns | 160.86 ns | bench, partition run 15 (`bench_status_latency_ns`) | met in RTL simulation |
-| Partition size | 15,000 cells (estimate) | 13,293 synthesized cells | partition run 15 | met |
+| Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 17 | met in RTL simulation |
+| Status latency | at most 189.416 ns | 160.86 ns | bench, partition run 17 (`bench_status_latency_ns`) | met in RTL simulation |
+| Partition size | 15,000 cells (estimate) | 13,252 synthesized cells | partition run 17 | met |
 | Top size | 17,000 cells (estimate) | 28,395 synthesized cells (23,714 without buffers at 32 queues on commit a70c14f's RTL, runs/synthesis.rst) | top run 22 | open |
-| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.0130 ns (`tx_data[17]` output setup at fast), hold +0.0004 ns (a scan input in shift at fast) | partition run 15 | met |
-| TX window (forwarded-clock delay) | inside the window at both corners | sign-off's TX output hold at slow +0.044 ns (`tx_data[14]`) and setup at fast +0.013 ns (`tx_data[17]`); the link table passes at both corners, hold at slow +0.029 ns and setup at fast +0.005 ns (`tx_data[13]`) at worst | partition run 15; make link_table on its layout (runs/csa_port.link_table.csv) | met |
-| Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 15 | met |
-| Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones | partition run 15 | met |
-| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.535 ns at slow (1.492 ns in partition run 12), port skew 0.298 ns | partition run 15 | open (0.035 ns over); the top's tree is built to the views' latency |
+| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.0151 ns (`tx_data[6]` output setup at fast), hold +0.0353 ns (`tx_data[1]` output hold in shift at fast) | partition run 17 | met |
+| TX window (forwarded-clock delay) | inside the window at both corners | sign-off's TX output hold at slow +0.056 ns (`tx_data[9]`) and setup at fast +0.015 ns (`tx_data[6]`); the link table passes at both corners, hold at slow +0.041 ns and setup at fast +0.008 ns at worst | partition run 17; make link_table on its layout (runs/csa_port.link_table.csv) | met |
+| Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 17 | met |
+| Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones | partition run 17 | met |
+| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.559 ns at slow (1.535 ns in partition run 15, 1.492 ns in partition run 12), port skew 0.242 ns | partition run 17 | open (0.059 ns over); the top's tree is built to the views' latency |
 | `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.449 ns insertion, 2.386 ns skew at slow, 1.008 ns at fast on the flow's extraction of top run 22's layout (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 22's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
 | `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 2.038 ns insertion, 0.645 ns skew at slow, 544 registers each | make flat_timing on top run 22's layout | open (skew) |
 | RX data-minus-clock spread | 0.6 ns per port | 0.152 ns at slow at worst (port 1) | make flat_timing on top run 22's layout | met |
