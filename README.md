@@ -18,26 +18,27 @@ the return FIFOs after a power-up with `hclk` stopped, the IDs of a transmitted 
 slave's reset, its wait states after `hresetn` and its `hclk` registers with `core_clk` stopped.
 Both levels were laid out again on the final RTL in one build folder with `make`.
 
-- The partition gives SIGNOFF PASS in partition run 15 (setup +0.0130 ns, hold +0.0004 ns, 16.85
-  mW, IR 0.08% on VDD and 0.07% on VSS). Partition run 13 failed mutants (25 of 30), and the bench
-  got a test that the survivor fails; run 14 passed on the same layout, and run 15 repeats it on
-  the final bench and on the GDS that the top holds (runs/csa_port.route.rst, Runs 13 and 14).
-- The top gives SIGNOFF OPEN in top run 22: every check passes, DRC with the kit's main rules and
-  LVS among them, but the port skew of `core_clk`, open in func (0.607 ns against 0.5 ns) and in
-  shift (1.2125 ns against 1.2 ns) at two registers each. Top run 20 also failed one capacitance
-  (308.2 fF against 300 fF), which the late stage now mends, and top run 21 failed DRC, LVS and
-  levels inside the partition because the partition's GDS had been written again after its
-  sign-off (runs/csa_top.route.rst, Seventeenth pass).
+- The partition gives SIGNOFF PASS in partition run 17 (setup +0.0151 ns, hold +0.0353 ns, 16.80
+  mW, IR 0.08%). Partition run 16, on the same placement before the ECO's TX window sizes were set
+  for it, failed `tx_data[6]` output setup at fast by 0.006 ns and was stopped after its LVS; the
+  first rebuild's route stage had stopped on a global-route overflow after the placer diverged
+  (runs/csa_port.route.rst, Runs 16 and 17).
+- The top gives SIGNOFF PASS in top run 25 (setup +0.021 ns, hold +0.044 ns, `core_clk` port skew
+  0.436 ns in func and 1.118 ns in shift, 100.4 mW, DRC with the kit's main rules and LVS). Top run
+  23 failed setup at slow by 0.193 ns behind single-strength gates on long wires, and the two
+  port-skew pending rows, which nothing failed under any more; top run 24 failed setup at slow by
+  0.016 ns at one endpoint and was stopped after its slack check. Each time the late stage was
+  changed and redone alone (runs/csa_top.route.rst, Eighteenth pass).
 
 Open items stand in signoff/pending and in the targets below.
 
-![Top run 22's layout](runs/csa_top.final.png)
+![Top run 25's layout](runs/csa_top.final.png)
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
 ## Targets
 
-Figures name the run that made them (run records in runs/). "Partition run 15" and "top run 22"
+Figures name the run that made them (run records in runs/). "Partition run 17" and "top run 25"
 are whole `signoff run signoff/csa_port.toml --record` and `signoff run signoff/csa_top.toml
 --record` runs on the layouts of the final RTL and the final bench. The project's own checks
 (`make flat_timing`, `link_table`, `utilization`, `antenna_strict`) read the same layouts. Open
@@ -48,30 +49,30 @@ targets are marked open.
 | Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 17 | met in RTL simulation |
 | Status latency | at most 189.416 ns | 160.86 ns | bench, partition run 17 (`bench_status_latency_ns`) | met in RTL simulation |
 | Partition size | 15,000 cells (estimate) | 13,252 synthesized cells | partition run 17 | met |
-| Top size | 17,000 cells (estimate) | 28,395 synthesized cells (23,714 without buffers at 32 queues on commit a70c14f's RTL, runs/synthesis.rst) | top run 22 | open |
+| Top size | 17,000 cells (estimate) | 28,395 synthesized cells (23,714 without buffers at 32 queues on commit a70c14f's RTL, runs/synthesis.rst) | top run 25 | open |
 | Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.0151 ns (`tx_data[6]` output setup at fast), hold +0.0353 ns (`tx_data[1]` output hold in shift at fast) | partition run 17 | met |
 | TX window (forwarded-clock delay) | inside the window at both corners | sign-off's TX output hold at slow +0.056 ns (`tx_data[9]`) and setup at fast +0.015 ns (`tx_data[6]`); the link table passes at both corners, hold at slow +0.041 ns and setup at fast +0.008 ns at worst | partition run 17; make link_table on its layout (runs/csa_port.link_table.csv) | met |
 | Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 17 | met |
 | Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones | partition run 17 | met |
 | `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.559 ns at slow (1.535 ns in partition run 15, 1.492 ns in partition run 12), port skew 0.242 ns | partition run 17 | open (0.059 ns over); the top's tree is built to the views' latency |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.449 ns insertion, 2.386 ns skew at slow, 1.008 ns at fast on the flow's extraction of top run 22's layout (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 22's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
-| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 2.038 ns insertion, 0.645 ns skew at slow, 544 registers each | make flat_timing on top run 22's layout | open (skew) |
-| RX data-minus-clock spread | 0.6 ns per port | 0.152 ns at slow at worst (port 1) | make flat_timing on top run 22's layout | met |
-| TX window at the top | every bit inside at both corners | sign-off's TX output hold at slow +0.026 ns (`tx_data2[16]`) and setup at fast +0.048 ns (`tx_data3[5]`); link table passes at both corners, hold at slow +0.086 ns, setup at fast +0.074 ns at worst | top run 22; make link_table on its layout (runs/csa_top.link_table.csv) | met |
-| Static IR drop | 1.5% per level | partition 0.08% (VDD), 0.07% (VSS) at 16.85 mW; top 0.29% (VDD), 0.17% (VSS) at 101.0 mW | partition run 15, top run 22 | met |
-| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 15, top run 22 | met |
-| Routing, top | no overflow, no violations | overflow 0 and no detailed-routing violation left in the route stage, the ECO, each routed pass and the late stage; sign-off's routing check passes | top run 22 | met |
-| Antennas, top | none | no net over the ratio | top run 22 | met |
-| Antennas, each layer counting only the drivers joined up to it | none | partition 1 gate (201.6); top 10 gates (1457.2 at worst, near a partition's east edge) | make antenna_strict on partition run 15's and top run 22's GDS | open |
-| Setup and hold, top | no negative slack | setup +0.042 ns at worst (typical), +0.047 ns at slow; hold +0.026 ns (`tx_data2[16]` output hold at slow) | top run 22 | met |
-| Clock slew, top | 150 ps at typical | 108.5 ps at worst | top run 22 | met |
-| `core_clk` port skew, top | 0.5 ns in func, 1.2 ns in shift | func 0.607 ns at 2 of 26 port registers (a scan chain's first register behind a clock gate), shift 1.2125 ns at 2 of 3,970 | top run 22 | open |
-| Flat setup and hold | no negative slack | setup -0.125 ns, hold +0.070 ns at slow and +0.024 ns at fast on the flow's extraction of top run 22's layout (sign-off's extraction not read; it read register setup about 0.35 ns better than the flow's on top run 16's layout) | make flat_timing on top run 22's layout (runs/flat_timing.txt) | open |
-| Gate-level simulation, top | every run from random starts | all twelve runs on the synthesized and the final netlist from seeds 1 to 3 and all ones | top run 22 | met |
-| Crossings, top | every crossing listed | 14 of 14 entries, 2,450 crossings | top run 22 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | partition run 15, top run 22 | met |
-| Coverage | 90% of lines and branches | partition 99.28% lines, 99.12% branches; top bench 99.29% lines, 99.21% branches | partition run 15, top run 22 | met |
-| Utilization | 54% partition, 50% top, at synthesis | partition 54.6%, top 50.2% | make utilization on partition run 15's and top run 22's layouts | met |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.337 ns insertion, 2.387 ns skew at slow, 0.990 ns at fast on the flow's extraction of top run 25's layout (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 25's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.936 ns insertion, 0.545 ns skew at slow, 544 registers each | make flat_timing on top run 25's layout | open (skew) |
+| RX data-minus-clock spread | 0.6 ns per port | 0.152 ns at slow at worst (port 0) | make flat_timing on top run 25's layout | met |
+| TX window at the top | every bit inside at both corners | sign-off's TX output hold at slow +0.044 ns (`tx_data1[1]`) and setup at fast +0.046 ns (`tx_data0[18]`); link table passes at both corners, hold at slow +0.113 ns, setup at fast +0.073 ns at worst | top run 25; make link_table on its layout (runs/csa_top.link_table.csv) | met |
+| Static IR drop | 1.5% per level | partition 0.08% at 16.80 mW; top 0.31% (VDD), 0.15% (VSS) at 100.4 mW | partition run 17, top run 25 | met |
+| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 17, top run 25 | met |
+| Routing, top | no overflow, no violations | overflow 0 and no detailed-routing violation left in the route stage, the ECO, each routed pass and the late stage; sign-off's routing check passes | top run 25 | met |
+| Antennas, top | none | no net over the ratio | top run 25 | met |
+| Antennas, each layer counting only the drivers joined up to it | none | partition 1 gate (250.1) on partition run 17's GDS; top 5 gates (276.5 at worst, near the partitions' east edges) on top run 24's GDS, before the late stage's last 24 buffers (not run on top run 25's) | make antenna_strict | open |
+| Setup and hold, top | no negative slack | setup +0.021 ns at slow (`u_stage.u_bank1.u_sram.wdata[44]`), +0.040 ns at typical, +0.046 ns at fast; hold +0.044 ns (`tx_data1[1]` output hold at slow) | top run 25 | met |
+| Clock slew, top | 150 ps at typical | 105.7 ps at worst | top run 25 | met |
+| `core_clk` port skew, top | 0.5 ns in func, 1.2 ns in shift | func 0.436 ns (`u_stage.u_replay.list_first[4][6]`), shift 1.118 ns (`u_stage.u_queues.sram_wdata[10]`, early) | top run 25 | met |
+| Flat setup and hold | no negative slack | setup -0.286 ns, hold +0.113 ns at slow and +0.010 ns at fast on the flow's extraction of top run 25's layout (sign-off's extraction not read; it read register setup about 0.35 ns better than the flow's on top run 16's layout) | make flat_timing on top run 25's layout (runs/flat_timing.txt) | open |
+| Gate-level simulation, top | every run from random starts | all twelve runs on the synthesized and the final netlist from seeds 1 to 3 and all ones | top run 25 | met |
+| Crossings, top | every crossing listed | 14 of 14 entries, no crossing without an entry | top run 25 | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | partition run 17, top run 25 | met |
+| Coverage | 90% of lines and branches | partition 99.28% lines, 99.12% branches; top bench 99.29% lines, 99.21% branches | partition run 17, top run 25 | met |
+| Utilization | 54% partition, 50% top, at synthesis | partition 54.6%, top 50.2% | make utilization on partition run 17's and top run 25's layouts | met |
 
 ## Known weaknesses
 
@@ -95,20 +96,30 @@ test that fails on them.
   and its sixth pass puts each clock pin over 0.15 ns of slew at slow behind a buffer while the
   trunk net keeps its wire (108 ps at worst at typical in top run 16, 458 ps in top run 14). The
   registers behind those 27 buffers come a buffer later, which the same pass's hold steps met.
-- Partition runs 14 and 15 and top run 22 come from one build folder in which `make` built every
-  stage from the committed files, with stages redone as the flow changed (runs/csa_port.route.rst,
-  Runs 13 and 14; runs/csa_top.route.rst, Seventeenth pass). A whole `make signoff` from a clean
+- Partition run 17 and top run 25 come from one build folder in which `make` built every stage
+  from the committed files, with stages redone as the flow changed (runs/csa_port.route.rst, Runs
+  16 and 17; runs/csa_top.route.rst, Eighteenth pass). A whole `make signoff` from a clean
   checkout has not been run on the final RTL, and whether one gives the same layouts has not been
   checked.
 - The late clock branches mended the two upper clock nets behind the late registers of top run 17
   and leave the rest of the tree's detours. Scan chain ends behind two clock gates sit 0.5 to
-  0.6 ns after the mean, and the tree stage now swaps a chain end that far from the mean with a
-  nearer register of its chain, on placement estimates; after routing one such end still came
-  0.607 ns after the mean in top run 22 (the func port skew), and no step on the routed database
-  can move a chain end. On top run 19's layout the late registers
+  0.6 ns after the mean, and a chain end that far from the mean changes places with a nearer
+  register of its chain in the tree stage, on placement estimates, and again in the ECO, on the
+  extraction of the routed database; the routed passes and the late stage still move clocks after
+  that, and nothing moves an end then. On top run 19's layout the late registers
   of the shift port skew sat below two clock gates' trees and their reach buffers, and sizing those
   buffers gained 0.06 ns there. The bank branch's pads are single-strength buffers in the clock
   path, about 0.1 ns a step, and their setup give (0.18 ns) was set on top run 18's layout.
+- The routed passes do not converge on setup on the flow's extraction: each pass's own route gives
+  back what its repair won. On the rebuild the passes' inputs read -0.41 to -1.02 ns from the
+  second pass on and the late stage's input -0.586 ns (-0.117 ns in top run 22), and sign-off read
+  -0.193 ns at slow (top run 23) behind single-strength gates on long wires. The late stage now
+  puts a buffer after each weak driver over 0.7 ns of slew on the setup paths under 0.1 ns there,
+  by rule and on the flow's extraction, which reads register setup about 0.35 ns worse than
+  sign-off's (24 buffers on the final layout).
+- The partition's placer diverged on two new netlists (runs 13 and 16, the second after its
+  timing-driven step kept the resizer's changes); only the route stage's overflow stops such a
+  placement, since no check on the placer's wirelength stands ahead of it.
 - The route and ECO stages' own detailed routes don't cut their guides, unlike the routed repair,
   and can stall in the guide-tiles flow as the rebuild's third routed pass did.
 - The final stage copies each mode's constraints into the hand-off views, but only the functional
@@ -161,17 +172,17 @@ test that fails on them.
   extraction (met in top runs 11 to 16; -0.173 ns at fast in top run 10).
 - The TX window at the partition pin leaves a few tens of picoseconds once 5% derate falls on both
   arcs. The forwarded clock's delay cell and the sizes of late data flops are set by the ECO
-  stage on extracted arcs, and three cells (the forwarded clock's port buffer, `tx_data[8]`'s
-  port buffer and flop) are sized by a list in the settings, chosen by single-corner timing of the
-  views of the layout before those sizes; a rebuild that moves the TX cluster needs both looked at again (make
-  link_table LEVEL=csa_port), as the rebuild after the framer's fix did when it missed hold by
+  stage on extracted arcs, and the forwarded clock's port buffer and every data bit's flop and
+  port buffer are sized by a list in the settings, chosen by single-corner timing of the views of
+  the layout before those sizes, with 0.02 ns of hold at slow left for the top; a rebuild that
+  moves the TX cluster needs both looked at again (make link_table LEVEL=csa_port), as the rebuild after the framer's fix did when it missed hold by
   0.313 ns until the divider's far scan successor was put behind a buffer. Window slacks read
   inside the ECO, with several corners loaded, were about 0.1 ns off, so the ECO cannot choose
   those sizes itself.
 - The GDS carries the time it was written, so a final stage redone on an unchanged layout writes a
   new GDS, and the top's sign-off then no longer counts the partition as signed off (top run 21
   failed levels, LVS and DRC inside the partition for that reason, on the layout of partition run
-  14, whose final stage had been redone for a comment). Partition run 15 judged the GDS that the
+  14, whose final stage had been redone for a comment). Partition run 17 judged the GDS that the
   top holds.
 - The partition's ECO holds signal nets to 0.18 pF and SRAM inputs to 0.535 ns because sign-off's
   extraction read a 1.4 mm net at 1.7 times the flow's. The cause of that difference was not
@@ -192,8 +203,8 @@ test that fails on them.
 - The bench's frame scoreboard takes only two resent copies of a return into one sent frame, so
   a long return cut by three or more `hresetn` pulses in a row would be reported wrong. The
   directed `hresetn` tests stop the device's returns before they cut them.
-- Ten mutants survive the testbench on the final RTL, each for a stated reason (partition run 15
-  and top run 22). Four lost resets (`slot_req` in the transmitter, `read_pending` in the pair pipe, `is_lr`
+- Ten mutants survive the testbench on the final RTL, each for a stated reason (partition run 17
+  and top run 25). Four lost resets (`slot_req` in the transmitter, `read_pending` in the pair pipe, `is_lr`
   in the ordered-set detector and `flag_repeat` in the status router) reload on every `core_clk`
   edge from signals that the same core reset holds, which lasts at least five cycles with the
   clock running. Four leave an SRAM reading during writes or always enabled where no consumer
