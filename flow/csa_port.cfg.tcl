@@ -61,6 +61,9 @@ set cts_options {}
 set setup_margin 0.05
 set hold_margin 0.08
 set tx_repeater_spacing 350.0
+# The receive tree's earliest register on the placement's estimate at slow, in ns (flow/csa_port.cts.tcl,
+# RECEIVE TREE INSERTION): the specification's 1.2 ns and 0.05 ns for the routed wires.
+set rx_tree_floor 1.25
 set tx_branch_latency 1.1
 set tx_delay_candidates {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 

@@ -1,5 +1,25 @@
 set corner slow
 
+# CLOCK PIN DRIVER
+# The core_clk pin stands at the partition's south-east corner and the tree builder's roots near
+# its middle, so whatever drives the pin drove about 900 um of wire: on the routed extraction of
+# partition run 17 the roots' inputs came 0.32 ns after the pin behind the constraints' driving
+# cell (0.18 ns on the placement's estimate), and the registers' mean arrival was 1.56 ns against
+# the specification's 1.5 ns inside a partition. An sg13g2_buf_16 at the pin now drives the roots.
+# The TX cluster's branch keeps a wire of its own from the pin.
+set root [[$block findBTerm core_clk] getNet]
+set tree_roots [lmap pin [$root getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+set pin_driver [place_cell sg13g2_buf_16 core_clk_pin_driver [net_driver_location $root]]
+set driven [odb::dbNet_create $block core_clk_pin_driven]
+$driven setSigType CLOCK
+foreach pin $tree_roots {
+  $pin disconnect
+  $pin connect $driven
+}
+[$pin_driver findITerm A] connect $root
+[$pin_driver findITerm X] connect $driven
+puts "core_clk pin driver: [llength $tree_roots] tree roots"
+
 # TX CLUSTER
 # The forwarded clock's divider and the 20 data flops hang on a branch of their own from the
 # clock pin, so that their insertion stays near 1.1 ns while the rest of the tree balances.
@@ -52,8 +72,51 @@ $driver_input connect $tap
 puts [format "rx capture: %d flops, branch %.3f ns, tap %s at %.3f ns, mean %.3f ns, before %.3f ns" \
   [llength $capture_sinks] [expr {$branch * 1e9}] [$tap getName] [expr {$tap_latency * 1e9}] [expr {$mean * 1e9}] [expr {$before * 1e9}]]
 
+# RECEIVE TREE INSERTION
+# With its gates and buffers kept in the receive fence, the receive tree came out at 1.02 to
+# 1.18 ns on the routed extraction (a trial of this stage on partition run 17's placement), under
+# the specification's 1.2 to 1.8 ns. The rx_clk pin now drives an sg13g2_buf_16 beside it, which
+# drives the tree's roots, and delay cells go ahead of that buffer until the earliest register
+# comes at rx_tree_floor or later on the placement's estimate, which read the routed registers
+# about 0.06 ns early in that trial.
+proc earliest_arrival {clock} {
+  tcl::mathfunc::min {*}[lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    get_property $pin arrival_max_rise
+  }]
+}
+set root [[$block findBTerm rx_clk] getNet]
+set tree_roots [lmap pin [$root getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+set rx_driver [place_cell sg13g2_buf_16 rx_clk_pin_driver [net_driver_location $root]]
+set driven [odb::dbNet_create $block rx_clk_pin_driven]
+$driven setSigType CLOCK
+foreach pin $tree_roots {
+  $pin disconnect
+  $pin connect $driven
+}
+set driver_input [$rx_driver findITerm A]
+$driver_input connect $root
+[$rx_driver findITerm X] connect $driven
+estimate_parasitics -placement
+set index 0
+while {[earliest_arrival rx_clk] < $rx_tree_floor} {
+  set delay [place_cell sg13g2_dlygate4sd1_1 rx_clk_delay$index [inst_center $rx_driver]]
+  set next [odb::dbNet_create $block rx_clk_delayed$index]
+  $next setSigType CLOCK
+  set input [$driver_input getNet]
+  $driver_input disconnect
+  [$delay findITerm A] connect $input
+  [$delay findITerm X] connect $next
+  $driver_input connect $next
+  estimate_parasitics -placement
+  incr index
+}
+puts [format "rx tree: %d delay cells, earliest register %.3f ns, mean %.3f ns" $index \
+  [earliest_arrival rx_clk] [expr {[mean_latency rx_clk $corner] * 1e9}]]
+
 # SRAM CLOCKS
 source flow/sram_leaves.tcl
+# Cells added inside a fence join it before legalization, which would push them out of it.
+source flow/fence_members.tcl
 detailed_placement
 estimate_parasitics -placement
 

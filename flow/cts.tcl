@@ -16,6 +16,12 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -apply_ndr none {*}$cts_options
 global_connect
+# The tree builder places its buffers, and moves the clock gates, to the middle of what they
+# drive. Those inside a fence join it before any legalization, which would otherwise push them out
+# of the fence that their registers stand in: in partition run 17 the receive tree's gates and
+# buffers moved up to 180 um out of the receive fence, and its skew on the placement's estimate
+# grew from 0.09 ns after the tree to 0.34 ns after this stage.
+source flow/fence_members.tcl
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

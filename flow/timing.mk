@@ -6,7 +6,7 @@ THREADS ?= 4
 STA := sta -no_init -no_splash -exit -threads $(THREADS)
 FLAT := build/flat
 
-.PHONY: flat_timing link_table utilization
+.PHONY: flat_timing link_table utilization clock_budget
 
 flat_timing:
 	@mkdir -p $(FLAT)
@@ -14,7 +14,7 @@ flat_timing:
 	for corner in slow fast; do for mode in func shift; do \
 	  log=$(FLAT)/flat_timing.$$mode.$$corner.log; \
 	  CORNER=$$corner MODE=$$mode $(STA) flow/flat_timing.tcl > $$log 2>&1 || failed="$$failed $$mode/$$corner"; \
-	  grep -E "^(setup|hold|core_clk|rx_clk|rx_data. data|tx_data. data|FAIL|flat timing)" $$log || tail -n 3 $$log; \
+	  grep -E "^(setup|hold|  setup|  hold|core_clk|rx_clk|rx_data. data|tx_data. data|FAIL|flat timing)" $$log || tail -n 3 $$log; \
 	done; done; \
 	if [ -n "$$failed" ]; then echo "flat_timing: FAIL ($$failed ), logs in $(FLAT)"; exit 1; fi; \
 	echo "flat_timing: PASS"
@@ -38,3 +38,16 @@ utilization:
 	openroad -threads $(THREADS) -exit -no_init -no_splash flow/utilization.tcl -log $$log > /dev/null; status=$$?; \
 	grep -E "^($(LEVEL) |channel |u_port|north |FAIL|utilization )" $$log || tail -n 3 $$log; \
 	exit $$status
+
+# The partition's receive tree and core_clk insertion against the specification's budgets, on its
+# hand-off views (flow/clock_budget.tcl), at both corners.
+clock_budget:
+	@mkdir -p $(FLAT)
+	@failed=""; \
+	for corner in slow fast; do \
+	  log=$(FLAT)/clock_budget.$$corner.log; \
+	  CORNER=$$corner $(STA) flow/clock_budget.tcl > $$log 2>&1 || failed="$$failed $$corner"; \
+	  grep -E "^(rx_clk|core_clk|  *earliest|  *registers|FAIL|clock budget)" $$log || tail -n 3 $$log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "clock_budget: FAIL ($$failed ), logs in $(FLAT)"; exit 1; fi; \
+	echo "clock_budget: PASS"

@@ -38,6 +38,7 @@ step port_scan_shift make scan_shift LEVEL=csa_port
 step top_scan_shift make scan_shift LEVEL=csa_top
 step port_antenna_strict make antenna_strict LEVEL=csa_port
 step top_antenna_strict make antenna_strict LEVEL=csa_top
+step port_clock_budget make clock_budget LEVEL=csa_port
 step flat_timing make flat_timing LEVEL=csa_top
 step port_link_table make link_table LEVEL=csa_port
 step top_link_table make link_table LEVEL=csa_top
