@@ -210,6 +210,11 @@ by script, because the plan needs them where a balanced tree would not put them:
   partition's `core_clk` pin, with repeaters and delay cells up to about 1.1 ns of insertion.
 * The 20 RX capture flops hang on one driver and three leaves, tapped from the receive tree where
   the leaves come out at the domain's mean insertion.
+* The tree builder's buffers and the clock gates that it moves join the fence that they stand in
+  before any legalization, so the receive tree stays inside the receive fence.
+* Each of the partition's `core_clk` and `rx_clk` pins drives one sg13g2_buf_16 beside it, which
+  drives the tree's roots. Delay cells ahead of the receive pin's buffer bring the receive tree's
+  earliest register to 1.25 ns at slow on the placement's estimate, inside its 1.2 to 1.8 ns.
 * Each SRAM's clock pin gets a buffer of its own beside the leaf of most of its read flops, unless
   those flops sit behind another clock gate.
 * At the top, each partition's `core_clk` pin gets a repeated wire of its own from the clock port,

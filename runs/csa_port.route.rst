@@ -596,3 +596,93 @@ gives SIGNOFF PASS with 28 checks, DRC and LVS included.
 The survivors are those of run 15: `u_tx.slot_req` and `u_ctrl.u_pipe.read_pending` never reset,
 the read enables of `u_rxbuf` and `u_pairstate` held during writes, and, of the control draw,
 `u_rx.u_buffer.sram_enable` stuck at 1.
+
+Run 18: the clock budgets
+-------------------------
+
+`make clock_budget LEVEL=csa_port` (flow/clock_budget.tcl) reads the partition's hand-off netlist
+and the flow's extraction, one corner a session, and fails when the receive tree is over the
+specification's 0.4 ns of skew or outside its 1.2 to 1.8 ns of insertion at slow, or when the
+`core_clk` registers' mean arrival is over 1.5 ns at slow. Partition run 17's layout, rebuilt in a
+new build folder from commit 24fb885, fails it::
+
+    rx_clk    insertion 1.235 to 1.701 ns (window 1.2 to 1.8 at slow)  skew 0.466 ns (limit 0.4)  544 registers
+    FAIL: rx_clk skew 0.466 ns over 0.4 ns
+    core_clk  mean register arrival 1.563 ns (limit 1.5 at slow)  2806 registers
+    FAIL: core_clk mean arrival 1.563 ns over 1.5 ns
+
+Receive tree. Right after the tree builder the receive tree's registers spread over 0.09 ns on
+the placement's estimate (0.99 to 1.08 ns), and 0.34 ns after the tree stage. The tree builder
+moves each clock gate to the middle of the subtree that it drives and places its buffers the same
+way, inside the receive fence, but they joined no group, and the stage's first legalization (after
+the SRAM clock leaves) pushed the gates and buffers that stood in the fence out of it: `_19507_`
+from (163, 455) to (163, 276) um, `_19510_` to (334, 450) um, 180 um from their registers. Fence
+members were added only after that legalization ("fence rx_fence: 0 cells joined"). Now every
+ungrouped cell inside a fence joins it right after the tree (220 cells in the receive fence, 5 in
+the TX cluster's) and again ahead of the tree script's legalization (6 and 6). A trial of the
+stage with that change alone on run 17's placement routed the receive tree at 1.018 to 1.182 ns
+(skew 0.163 ns), under the window's 1.2 ns, so the receive pin now drives an sg13g2_buf_16 beside
+it, with delay cells ahead of that buffer until the earliest register is at 1.25 ns on the
+estimate (`rx_tree_floor`): one sg13g2_dlygate4sd1_1, earliest 1.268 ns, mean 1.273 ns.
+
+Core clock. The `core_clk` pin stands at the partition's south-east corner, (1278, 76) um, and the
+tree builder's two roots at about (606, 200) and (643, 284) um, so the constraints' driving cell
+drove 0.183 pF of wire: the roots' inputs came at 0.318 ns on the routed extraction of run 17
+(0.182 ns on the estimate) with 0.41 ns of slew, and their outputs at 0.575 ns. An sg13g2_buf_16
+at the pin now drives the roots. On the routed extraction it takes 0.200 ns itself and its 900 um
+wire another 0.082 ns, so the roots' outputs came at 0.609 ns, and the mean moved from 1.563 to
+1.584 ns: the pin driver is no mend, and the budget stays open (signoff/pending,
+partition_clock_latency). The TX cluster's branch, which starts at the pin on a wire of its own,
+now takes two delay cells (1.156 ns on the estimate, against one and 1.084 ns).
+
+Run 18 (`signoff run signoff/csa_port.toml -j 6 --record`, 75 minutes) gives SIGNOFF PASS, and
+`make clock_budget` on its layout::
+
+    rx_clk    insertion 1.340 to 1.529 ns (window 1.2 to 1.8 at slow)  skew 0.189 ns (limit 0.4)  544 registers
+    core_clk  mean register arrival 1.584 ns (limit 1.5 at slow)  2806 registers
+    FAIL: core_clk mean arrival 1.584 ns over 1.5 ns
+    rx_clk    insertion 0.574 to 0.656 ns (window 1.2 to 1.8 at slow)  skew 0.083 ns (limit 0.4)  544 registers
+    clock budget fast: PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 17
+     - Run 18
+   * - setup (ns)
+     - +0.0151
+     - +0.0108 (`tx_data[6]` output setup at fast)
+   * - hold (ns)
+     - +0.0353
+     - +0.0197 (`tx_data[1]` output hold in shift at fast)
+   * - TX output hold at slow, setup at fast (ns)
+     - +0.056, +0.015 (sign-off); +0.041, +0.008 (link table)
+     - +0.063 (`tx_data[9]`), +0.011 (sign-off); +0.048, +0.004 (link table)
+   * - receive tree at slow, flow's extraction (ns)
+     - 1.235 to 1.701, skew 0.466
+     - 1.340 to 1.529, skew 0.189
+   * - port registers' mean `core_clk` arrival at slow (ns)
+     - 1.559 (sign-off), 1.563 (flow's extraction)
+     - 1.575 (sign-off), 1.584 (flow's extraction)
+   * - `core_clk` port skew at slow (ns)
+     - 0.242
+     - 0.267 (`tx_data[18]` at 1.308 ns)
+   * - power, typical (mW)
+     - 16.80
+     - 16.74
+   * - IR drop
+     - 0.08%
+     - 0.08% (VSS), 0.07% (VDD)
+   * - mutants
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.28%, 99.12%
+     - 99.28%, 99.12%
+   * - strict antennas (gates over 200)
+     - 1 (250.1)
+     - 4 (250.1, 238.8, 212.1, 202.2)
+
+The TX window sizes of run 17 were kept; the link table passes at both corners (`make link_table
+LEVEL=csa_port`). Global routing ended with no overflow and detailed routing with no violation.

@@ -104,3 +104,4 @@ signoff-17,csa_port,signoff,0.0151,,0.0353,0,0,,partition run 17 (whole with --r
 signoff-23,csa_top,signoff,-0.1931,,0.0440,0,0,,top run 23 (whole with --record) on partition run 17, rebuilt from the floor plan with the ECO's scan chain ends: SIGNOFF FAIL on setup at slow (-0.193 ns at 20 bank write-data registers behind u_stage.g_ingress[2].u_ingress.buf_rd[0]) and on the port-skew pending rows, which nothing failed under (func 0.437 ns, shift 1.118 ns); 100.4 mW; IR 0.31%; mutants 27 of 30 and 18 of 20
 signoff-24,csa_top,signoff,-0.0160,,,0,,,top run 24 (whole with --record) after the late stage's buffers after single-strength drivers over 0.9 ns of slew on late paths: setup at slow -0.016 ns at one endpoint (u_stage.u_bank5.u_sram.wdata[37] behind _38573_ sg13g2_a21oi_2); stopped after its slack check to redo the late stage, not recorded
 signoff-25,csa_top,signoff,0.0213,,0.0440,0,0,,top run 25 (whole with --record) on partition run 17 after the late stage's buffers after weak drivers over 0.7 ns of slew on late paths: SIGNOFF PASS (30 checks); port skew func 0.436 ns and shift 1.118 ns; 100.4 mW; IR 0.31% and 0.15%; mutants 27 of 30 and 18 of 20
+signoff-18,csa_port,signoff,0.0108,,0.0197,0,0,,partition run 18 (whole with --record) with the receive tree kept in its fence and raised to 1.25 ns by a pin buffer and a delay cell and a buffer at the core_clk pin: SIGNOFF PASS (28 checks); 16.74 mW; IR 0.08%; mutants 26 of 30 and 19 of 20; port registers' mean core_clk 1.575 ns at slow; make clock_budget: rx_clk 1.340 to 1.529 ns (skew 0.189 ns) passes and core_clk mean 1.584 ns fails
