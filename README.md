@@ -56,7 +56,7 @@ targets are marked open.
 | `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.575 ns at slow (sign-off), 1.584 ns on the flow's extraction; port skew 0.267 ns | partition run 18; make clock_budget on its layout (runs/clock_budget.txt) | open (0.075 ns over); a buffer at the clock pin did not lower it (runs/csa_port.route.rst, Run 18) |
 | Receive tree in the partition | 1.2 to 1.8 ns insertion, 0.4 ns skew | 1.340 to 1.529 ns, skew 0.189 ns at slow; skew 0.083 ns at fast (1.235 to 1.701 ns and 0.466 ns on partition run 17's layout) | make clock_budget on partition run 18's layout (runs/clock_budget.txt) | met |
 | `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.337 ns insertion, 2.387 ns skew at slow, 0.990 ns at fast on the flow's extraction of top run 25's layout (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 25's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
-| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.936 ns insertion, 0.545 ns skew at slow, 544 registers each | make flat_timing on top run 25's layout | open (skew) |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.936 ns insertion, 0.545 ns skew at slow, 544 registers each, on partition run 17's receive tree (0.466 ns of it inside the partition); partition run 18's tree reads 0.189 ns inside the partition, and no top has been finished on it | make flat_timing on top run 25's layout | open (skew) |
 | RX data-minus-clock spread | 0.6 ns per port | 0.152 ns at slow at worst (port 0) | make flat_timing on top run 25's layout | met |
 | TX window at the top | every bit inside at both corners | sign-off's TX output hold at slow +0.044 ns (`tx_data1[1]`) and setup at fast +0.046 ns (`tx_data0[18]`); link table passes at both corners, hold at slow +0.113 ns, setup at fast +0.073 ns at worst | top run 25; make link_table on its layout (runs/csa_top.link_table.csv) | met |
 | Static IR drop | 1.5% per level | partition 0.08% at 16.74 mW (partition run 18); top 0.31% (VDD), 0.15% (VSS) at 100.4 mW | top run 25 | met |
