@@ -684,5 +684,34 @@ Run 18 (`signoff run signoff/csa_port.toml -j 6 --record`, 75 minutes) gives SIG
      - 1 (250.1)
      - 4 (250.1, 238.8, 212.1, 202.2)
 
-The TX window sizes of run 17 were kept; the link table passes at both corners (`make link_table
+On sign-off's extraction of run 18 (its parasitics, read by the same script through
+PORT_VIEWS) the receive tree reads 1.338 to 1.525 ns with 0.187 ns of skew at slow and 0.087 ns at
+fast, and the `core_clk` mean 1.574 ns. The TX window sizes of run 17 were kept; the link table passes at both corners (`make link_table
 LEVEL=csa_port`). Global routing ended with no overflow and detailed routing with no violation.
+
+Two further trials of the tree stage for the `core_clk` mean ran after run 18, each from run 17's
+placement through the route stage at 6 threads in a scratch checkout, read on the flow's
+extraction of the routed database (before the ECO, which moved run 17's mean by under 0.001 ns).
+Neither is in the committed flow or in any signed-off layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - `core_clk` mean at slow (ns)
+     - receive tree at slow (ns)
+   * - run 18's (buffers every 150 um, buffer at the pin)
+     - 1.584
+     - 1.340 to 1.529, skew 0.189
+   * - buffers every 300 um (`cts_buffer_distance`), buffer at the pin
+     - 1.523
+     - 1.449 to 1.721, skew 0.272
+   * - buffers every 300 um, no buffer at the `core_clk` pin
+     - 1.473
+     - 1.449 to 1.720, skew 0.272
+
+At 150 um the tree builder adds a repeater inside the long segments of its upper levels
+(`clkbuf_1_0_1_core_clk_regs` beside `clkbuf_1_0_0_core_clk_regs`), about 0.11 ns each on the
+paths below them; at 300 um those go, and the estimate's mean fell from 1.310 to 1.209 ns, and to
+1.181 ns without the pin buffer. The last row meets the budget by 0.027 ns on the routed
+database; it needs a partition layout of its own, signed off, and a top made on it.

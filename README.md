@@ -53,7 +53,7 @@ targets are marked open.
 | TX window (forwarded-clock delay) | inside the window at both corners | sign-off's TX output hold at slow +0.063 ns (`tx_data[9]`) and setup at fast +0.011 ns (`tx_data[6]`); the link table passes at both corners, hold at slow +0.048 ns and setup at fast +0.004 ns at worst | partition run 18; make link_table on its layout (runs/csa_port.link_table.csv) | met |
 | Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 18 | met |
 | Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones | partition run 18 | met |
-| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.575 ns at slow (sign-off), 1.584 ns on the flow's extraction; port skew 0.267 ns | partition run 18; make clock_budget on its layout (runs/clock_budget.txt) | open (0.075 ns over); a buffer at the clock pin did not lower it (runs/csa_port.route.rst, Run 18) |
+| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.575 ns at slow (sign-off), 1.584 ns on the flow's extraction; port skew 0.267 ns | partition run 18; make clock_budget on its layout (runs/clock_budget.txt) | open (0.075 ns over); a buffer at the clock pin did not lower it, and a trial of the tree stage with the tree builder's buffers every 300 um and no pin buffer routed 1.473 ns, in no signed-off layout yet (runs/csa_port.route.rst, Run 18) |
 | Receive tree in the partition | 1.2 to 1.8 ns insertion, 0.4 ns skew | 1.340 to 1.529 ns, skew 0.189 ns at slow; skew 0.083 ns at fast (1.235 to 1.701 ns and 0.466 ns on partition run 17's layout) | make clock_budget on partition run 18's layout (runs/clock_budget.txt) | met |
 | `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.337 ns insertion, 2.387 ns skew at slow, 0.990 ns at fast on the flow's extraction of top run 25's layout (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 25's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
 | `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.936 ns insertion, 0.545 ns skew at slow, 544 registers each, on partition run 17's receive tree (0.466 ns of it inside the partition); partition run 18's tree reads 0.189 ns inside the partition, and no top has been finished on it | make flat_timing on top run 25's layout | open (skew) |
