@@ -153,17 +153,21 @@ foreach side {max min} check {setup hold} {
   if {$wns < 0} {
     fail [format "%s WNS %.3f ns" $check $wns]
   }
-  # The worst paths, with the clock arrival at each end's register, show where a miss lies.
-  foreach path [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] {
-    set start [get_property $path startpoint]
-    set end [get_property $path endpoint]
+  # The worst paths, with the clock arrival at each end's register, show where a miss lies. The
+  # paths' ends are read before any arrival, since a pin query drops the paths that were found.
+  set ends {}
+  foreach path [lrange [find_timing_paths -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack] 0 4] {
+    lappend ends [list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint]]
+  }
+  foreach entry $ends {
+    lassign $entry slack start end
     set clocks {}
     foreach pin [list $start $end] {
       set cell [get_cells -quiet -of_objects $pin]
       set clock_pin [expr {[llength $cell] ? [get_pins -quiet -of_objects $cell -filter is_clock] : ""}]
       lappend clocks [expr {[llength $clock_pin] ? [format "%.3f" [get_property [lindex $clock_pin 0] arrival_max_rise]] : "port"}]
     }
-    puts [format "  %-5s %8.3f ns  %s (clock %s) to %s (clock %s)" $check [get_property $path slack] \
+    puts [format "  %-5s %8.3f ns  %s (clock %s) to %s (clock %s)" $check $slack \
       [get_full_name $start] [lindex $clocks 0] [get_full_name $end] [lindex $clocks 1]]
   }
 }
