@@ -1999,6 +1999,17 @@ module csa_tb;
     if (links[2].lrr_seen == lr_before)
       board.fail("port 2 did not answer LR with LRR");
 
+    // EOFa with LR right behind it, and no fill word between: the EOFa ends the frame, which is
+    // counted as bad while the link is still active, before the LR takes the link down. A port
+    // that let the EOFa pass would still hold the frame open at the LR, and a frame closed by
+    // the loss of the link is dropped without a count.
+    read_counter(2, PORT_BAD_FRAMES, value);
+    queue_frame(make_iu(2, pair_of(2, 1), IU_COMMAND, 1'b1, 1'b0, 0, 1, 6, FAULT_EOFA, 0));
+    links[2].reset_after_frame = 1'b1;
+    wait_frame_sent(2);
+    wait_links_up(20000);
+    check_counter(2, PORT_BAD_FRAMES, value + 1, "BAD_FRAMES after EOFa with LR behind it");
+
     // link reset after a reset of the receive domain
     lr_before = links[1].lr_seen;
     pulse_rx_reset(1, 4);
