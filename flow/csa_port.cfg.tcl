@@ -75,6 +75,14 @@ set global_route_options {}
 set detailed_route_options {}
 
 # ECO
+# Setup on the extracted layout (flow/csa_port.eco.tcl, SETUP ON THE EXTRACTED LAYOUT): the margin
+# in ns that each path to a register or macro pin keeps at slow, and the stage delay in ns above
+# which a combinational cell on a shorter path goes one drive strength up.
+set eco_setup_margin 0.3
+set eco_setup_stage 0.25
+# Rounds of the ECO's repairs, each after the first on an extraction of the round before (flow/csa_port.eco.tcl,
+# ROUNDS ON THE ROUTED CHANGES).
+set eco_rounds 4
 # The forwarded clock's window at the partition pin is the link's less 0.1 ns on each side. On the
 # extracted arcs of partition sign-off run 2, dlygate4sd1 missed TX setup at fast by 0.018 ns
 # with 0.108 ns of hold left at slow. dlygate4sd2 adds 0.037 ns at fast and 0.094 ns at slow,

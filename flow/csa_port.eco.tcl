@@ -143,135 +143,253 @@ foreach {port part master} $tx_window_sizes {
   puts "eco tx: $port $part [$inst getName] from $from to $master"
 }
 
-# SHIFT INPUT HOLD
-# The shift constraints give the top's inputs a minimum delay of 0 against 0.2 ns in func, so the
-# tree stage's hold repair, which reads the functional constraints, can leave those paths short in
-# shift. Hold is repaired here with the top's inputs at the shift minimum, and the functional
-# minimum is put back afterwards.
-set top_side [at_mean_arrival core_clk]
-set top_inputs [get_ports -filter "direction == input" {core_up port_id* cmd_* rsp_* reg_*}]
-set_input_delay {*}$top_side -min 0.0 $top_inputs
-repair_timing -hold -hold_margin $eco_shift_hold_margin
-set_input_delay {*}$top_side -min 0.2 $top_inputs
-
-# SLEW AND CAPACITANCE
-# Long nets to the SRAMs' bottom-edge pins kept the weak drivers that placement gave them.
-# repair_design reads no extracted parasitics here (EST-0027) and left them, so each driver of a
-# pin over its limit takes the next drive strength of its own function until none is left or the
-# function has no larger size.
-proc slew_violators {} {
-  set pins {}
-  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -digits 3}
-  foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-      lappend pins $pin
+# ROUNDS ON THE ROUTED CHANGES
+# The repairs below judge the extracted wires that they start from, and the detailed route of
+# their changes also moves wires of nets that they did not touch. In partition run 19, which had
+# one round, the SRAM enable u_ctrl.u_pipe.sram_enable read 0.036 pF and 0.502 ns of slew at A_MEN
+# before the ECO and 0.052 pF and 0.704 ns after it, over the SRAM's 0.595 ns, with neither of its
+# pins changed. So each round after the first extracts the result of the round before, in a
+# session of its own, and repairs what it finds there, until a round finds nothing (at most
+# eco_rounds rounds of repair, its settings). A round's slew buffers can also take a hold path
+# under its limit after that round's hold repair (an SRAM address pin, 0.024 ns short at fast, on
+# a trial of these rounds that did not look at hold), so the rounds go on while any end misses
+# hold as well.
+proc hold_short_ends {} {
+  set ends {}
+  foreach corner $::corners {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max 0.0] {
+      lappend ends [get_full_name [get_property $path endpoint]]
     }
   }
-  # The SRAM inputs are held to a tighter limit, since sign-off's extraction read A_DIN[19] at
-  # 0.636 ns against 0.595 ns where this one had passed it (partition run 5).
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
-    if {[get_property $pin slew_max] > $::eco_sram_slew} {
-      lappend pins [get_full_name $pin]
-    }
-  }
-  return [lsort -unique $pins]
+  return [lsort -unique $ends]
 }
-# Capacitance is held to eco_capacitance_limit, and the standard cells' slew to eco_slew_fraction
-# of their limit (see the ECO section of the settings).
-set_max_capacitance $eco_capacitance_limit [current_design]
-set_max_transition [expr {$eco_slew_fraction * $cell_slew_limit}] [current_design]
-set slew_buffers 0
-set slew_buffered {}
-for {set round 1} {$round <= 4} {incr round} {
-  set violators [slew_violators]
-  puts "eco slew round $round: [llength $violators] pins over"
-  if {![llength $violators]} break
-  set drivers {}
-  foreach pin $violators {
-    # A port over its limit has no driver here. The drivers are taken as database instances,
-    # since a name with brackets reads differently in the timer and the database: the rebuild
-    # from a clean checkout stopped here on one (invalid command name "NULL").
-    if {[llength [get_ports -quiet $pin]]} continue
-    foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
-      dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+for {set eco_round 1} {$eco_round <= $eco_rounds + 1} {incr eco_round} {
+  if {$eco_round > 1} {
+    write_db $build/eco_round.odb
+    set ::env(EXTRACT_DB) $build/eco_round.odb
+    set ::env(EXTRACT_PREFIX) $build/eco_round
+    exec openroad -threads 4 -exit -no_init flow/extract.tcl -log $build/logs/eco_round${eco_round}_extract.log >@ stdout 2>@ stderr
+    foreach corner $corners {
+      read_spef -corner $corner $build/eco_round_$corner.spef
+    }
+    set left_slew [lmap pin [slew_violators] {expr {$pin in $slew_left ? [continue] : $pin}}]
+    set left_setup [setup_short_ends]
+    set left_hold [hold_short_ends]
+    puts "eco round $eco_round: on the routed changes [llength $left_slew] pins over their slew or capacitance limit ([join $left_slew { }]), [llength $left_setup] register ends under $eco_setup_margin ns at slow, worst [worst_setup_text], [llength $left_hold] ends short of hold ([join $left_hold { }])"
+    if {![llength $left_slew] && ![llength $left_setup] && ![llength $left_hold]} break
+    if {$eco_round > $eco_rounds} {
+      puts "eco: repairs left after $eco_rounds rounds"
+      break
+    }
+    global_route -start_incremental
+    set before {}
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [[$inst getMaster] getName]
     }
   }
-  set resized 0
-  foreach inst [dict keys $drivers] {
-    set name [$inst getName]
-    # The tree's own buffers drive more than the ECO's capacitance limit by design.
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
-    set master [larger_size [[$inst getMaster] getName]]
-    if {[$inst isDoNotTouch]} {
-      puts "eco slew: $name is held"
-      continue
+
+  # SETUP ON THE EXTRACTED LAYOUT
+  # The global route's estimate reads some control paths of u_ctrl far better than their routed
+  # wires do. In partition run 19's route stage link_state to tx_credit had 1.073 ns of setup on the
+  # estimate and -1.063 ns on the extraction at slow, through an sg13g2_nand3_1 on 145 fF (1.70 ns)
+  # and an sg13g2_nor4_1 on 92 fF (1.96 ns), so the tree stage's and the global route's repairs
+  # never reach such a path. The slew repair below took the sg13g2_nor4_1 one size up only because
+  # its 2.396 ns of slew was over its 2.382 ns limit. Here every path to a register or macro pin
+  # under eco_setup_margin at slow has each of its combinational cells whose stage takes more than
+  # eco_setup_stage go one drive strength up, step by step, on the extracted wires. Registers,
+  # clock cells, delay cells and held cells keep their size, and paths to ports are left to their
+  # budgets and the TX window sizes above.
+  proc setup_short_ends {} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $::eco_setup_margin] {
+      if {[[get_property $path endpoint] is_top_level_port]} continue
+      lappend ends $path
     }
-    if {$master ne ""} {
-      $inst swapMaster [[ord::get_db] findMaster $master]
+    return $ends
+  }
+  proc worst_setup_text {} {
+    set ends [setup_short_ends]
+    if {![llength $ends]} {
+      return "none under [format %.3f $::eco_setup_margin] ns"
+    }
+    set worst [lindex $ends 0]
+    format "%.3f ns at %s" [get_property $worst slack] [get_full_name [get_property $worst endpoint]]
+  }
+  puts "eco setup: before, [llength [setup_short_ends]] register ends under $eco_setup_margin ns at slow, worst [worst_setup_text]"
+  set setup_resized 0
+  for {set round 1} {$round <= 6} {incr round} {
+    set ends [setup_short_ends]
+    if {![llength $ends]} break
+    set upsized {}
+    foreach path $ends {
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output" &&
+            $arrival - $previous > $eco_setup_stage} {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          set master [[$inst getMaster] getName]
+          set net [[sta::sta_to_db_pin $pin] getNet]
+          if {![dict exists $upsized $inst] && ![$inst isDoNotTouch] && [$inst findITerm CLK] eq "NULL" &&
+              ![string match sg13g2_dlygate* $master] &&
+              ($net eq "NULL" || [$net getSigType] ne "CLOCK")} {
+            set larger [larger_size $master]
+            if {$larger ne ""} {
+              dict set upsized $inst $larger
+            }
+          }
+        }
+        set previous $arrival
+      }
+    }
+    puts "eco setup round $round: [llength $ends] register ends under $eco_setup_margin ns, [dict size $upsized] cells one size up"
+    if {![dict size $upsized]} break
+    dict for {inst larger} $upsized {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+    }
+    incr setup_resized [dict size $upsized]
+  }
+  puts "eco setup: $setup_resized cells one size up, worst [worst_setup_text]"
+
+  # SHIFT INPUT HOLD
+  # The shift constraints give the top's inputs a minimum delay of 0 against 0.2 ns in func, so the
+  # tree stage's hold repair, which reads the functional constraints, can leave those paths short in
+  # shift. Hold is repaired here with the top's inputs at the shift minimum, and the functional
+  # minimum is put back afterwards.
+  set top_side [at_mean_arrival core_clk]
+  set top_inputs [get_ports -filter "direction == input" {core_up port_id* cmd_* rsp_* reg_*}]
+  set_input_delay {*}$top_side -min 0.0 $top_inputs
+  repair_timing -hold -hold_margin $eco_shift_hold_margin
+  set_input_delay {*}$top_side -min 0.2 $top_inputs
+
+  # SLEW AND CAPACITANCE
+  # Long nets to the SRAMs' bottom-edge pins kept the weak drivers that placement gave them.
+  # repair_design reads no extracted parasitics here (EST-0027) and left them, so each driver of a
+  # pin over its limit takes the next drive strength of its own function until none is left or the
+  # function has no larger size.
+  proc slew_violators {} {
+    set pins {}
+    with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators -digits 3}
+    foreach line [split $report "\n"] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    # The SRAM inputs are held to a tighter limit, since sign-off's extraction read A_DIN[19] at
+    # 0.636 ns against 0.595 ns where this one had passed it (partition run 5).
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"] {
+      if {[get_property $pin slew_max] > $::eco_sram_slew} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+    return [lsort -unique $pins]
+  }
+  # Capacitance is held to eco_capacitance_limit, and the standard cells' slew to eco_slew_fraction
+  # of their limit (see the ECO section of the settings).
+  set_max_capacitance $eco_capacitance_limit [current_design]
+  set_max_transition [expr {$eco_slew_fraction * $cell_slew_limit}] [current_design]
+  # The slew buffers' names and the cells already buffered carry over from round to round.
+  if {$eco_round == 1} {
+    set slew_buffers 0
+    set slew_buffered {}
+  }
+  for {set round 1} {$round <= 4} {incr round} {
+    set violators [slew_violators]
+    puts "eco slew round $round: [llength $violators] pins over"
+    if {![llength $violators]} break
+    set drivers {}
+    foreach pin $violators {
+      # A port over its limit has no driver here. The drivers are taken as database instances,
+      # since a name with brackets reads differently in the timer and the database: the rebuild
+      # from a clean checkout stopped here on one (invalid command name "NULL").
+      if {[llength [get_ports -quiet $pin]]} continue
+      foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+        dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+      }
+    }
+    set resized 0
+    foreach inst [dict keys $drivers] {
+      set name [$inst getName]
+      # The tree's own buffers drive more than the ECO's capacitance limit by design.
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      if {[$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} continue
+      set master [larger_size [[$inst getMaster] getName]]
+      if {[$inst isDoNotTouch]} {
+        puts "eco slew: $name is held"
+        continue
+      }
+      if {$master ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr resized
+        continue
+      }
+
+      # A cell with no larger size, a hold delay cell or an o21ai_1 for example, gets a buffer after
+      # it that drives the net instead, once: its own net keeps the extracted wire until the route
+      # below, so it still reads slow in the next round. The largest buffers are left as they are.
+      if {[dict exists $slew_buffered $name] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      dict set slew_buffered $name 1
+      set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+      set net [$output getNet]
+      set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      set buffer [place_cell sg13g2_buf_4 eco_slew_buffer$slew_buffers [inst_center $inst]]
+      set driven [odb::dbNet_create $block eco_slew_net$slew_buffers]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $driven
+      move_pins $loads $driven
+      puts "eco slew: buffer after $name ([[$inst getMaster] getName])"
+      incr slew_buffers
       incr resized
-      continue
     }
+    if {!$resized} break
+  }
+  # What this repair leaves by design (the tree's buffers over the capacitance limit, the largest
+  # buffers, cells already buffered) is not looked for again in the next round.
+  set slew_left [slew_violators]
 
-    # A cell with no larger size, a hold delay cell or an o21ai_1 for example, gets a buffer after
-    # it that drives the net instead, once: its own net keeps the extracted wire until the route
-    # below, so it still reads slow in the next round. The largest buffers are left as they are.
-    if {[dict exists $slew_buffered $name] || [string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
-    dict set slew_buffered $name 1
-    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-    set net [$output getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set buffer [place_cell sg13g2_buf_4 eco_slew_buffer$slew_buffers [inst_center $inst]]
-    set driven [odb::dbNet_create $block eco_slew_net$slew_buffers]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $driven
-    move_pins $loads $driven
-    puts "eco slew: buffer after $name ([[$inst getMaster] getName])"
-    incr slew_buffers
-    incr resized
+  # CHANGED CELLS
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
   }
-  if {!$resized} break
-}
+  puts "eco: [llength $changed] cells added or resized"
 
-# CHANGED CELLS
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  # PLACEMENT AND ROUTING OF THE CHANGES
+  # Only the new and resized cells move. Their nets lose their wires and are routed again.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      lappend held $inst
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-puts "eco: [llength $changed] cells added or resized"
-
-# PLACEMENT AND ROUTING OF THE CHANGES
-# Only the new and resized cells move. Their nets lose their wires and are routed again.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
-    lappend held $inst
-    $inst setPlacementStatus LOCKED
+  source flow/fence_members.tcl
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
-}
-source flow/fence_members.tcl
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-global_connect
-check_placement -verbose
-set rerouted {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set rerouted [$net getName] $net
+  global_connect
+  check_placement -verbose
+  set rerouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set rerouted [$net getName] $net
+    }
   }
-}
-dict for {name net} $rerouted {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  puts "eco: [dict size $rerouted] nets routed again"
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1
 }
-puts "eco: [dict size $rerouted] nets routed again"
-global_route -end_incremental
-detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1

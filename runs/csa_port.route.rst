@@ -715,3 +715,123 @@ At 150 um the tree builder adds a repeater inside the long segments of its upper
 paths below them; at 300 um those go, and the estimate's mean fell from 1.310 to 1.209 ns, and to
 1.181 ns without the pin buffer. The last row meets the budget by 0.027 ns on the routed
 database; it needs a partition layout of its own, signed off, and a top made on it.
+
+Runs 19 and 20: setup, slew and hold on the routed changes
+----------------------------------------------------------
+
+A clean checkout of commit 1266bab failed sign-off on two other machines at setup at slow:
+-0.856 ns at `u_ctrl.tx_credit[1]` from `u_ctrl.link_state[0]`, six endpoints short by 3.26 ns
+together. Built here from a clean checkout, the same commit gave sign-off's setup +0.0107 ns and
+hold +0.0192 ns, with +0.456 ns on that path (`signoff run --only parasitics,slack`), and a second
+build from the same placement in another folder gave a byte-identical `final.odb`: the flow
+repeats exactly on one machine. Between machines the layouts differ: run 18, made on an earlier
+machine from the same placement report and flow, read +0.0108 and +0.0197 ns.
+
+That path has 19 stages and the least setup of the partition's register paths. On the extraction
+of this machine's routed database (the route stage's output) it reads -1.063 ns at slow, through
+`_12185_` (sg13g2_nand3_1) on 145 fF, 1.70 ns, and `_12212_` (sg13g2_nor4_1) on 92 fF, 1.96 ns,
+against +1.073 ns on the global route's estimate, where the tree stage's and the global route's
+repairs judge it. Until now the ECO had no setup repair. Its slew repair took `_12212_` one size
+up only because its 2.396 ns of slew was over the repair's limit, 95% of the cells' 2.5074 ns
+(2.382 ns), by 0.014 ns; the finished layout then read +0.292 ns on the flow's extraction. A
+layout where that slew comes out just under the limit keeps the weak driver, and nothing in the
+flow repairs the path.
+
+Run 19 adds a setup repair to the ECO (flow/csa_port.eco.tcl, SETUP ON THE EXTRACTED LAYOUT):
+each path to a register or macro pin under `eco_setup_margin` (0.3 ns) at slow, on the extracted
+wires, has its combinational cells whose stage takes more than `eco_setup_stage` (0.25 ns) go one
+drive strength up. On this layout 10 ends were under the margin and 9 cells went up, after which
+none was under it; sign-off read +1.122 ns on the path (+0.456 ns before), and the least register
+setup at slow became +0.464 ns (`reg_rdata[4]`). Run 19 (`signoff run signoff/csa_port.toml -j 6
+--record`, whole) failed the electrical check: `u_ctrl.u_pipe.u_pairstate.u_macro/A_MEN` at
+0.708 ns of slew against the SRAM's 0.595 ns, in both modes at slow. Its net, between
+`_17922_` (sg13g2_nand2_1) and the SRAM, read 0.036 pF and 0.502 ns before the ECO, under the
+repair's 0.535 ns, and 0.052 pF after it: the ECO's route moved its wire although neither pin
+changed. Every other check passed (setup +0.0107 ns, hold +0.0194 ns, 16.75 mW, IR 0.080%,
+mutants 26 of 30 and 19 of 20, coverage 99.28% and 99.12%).
+
+Run 20 repeats the ECO's repairs in rounds (ROUNDS ON THE ROUTED CHANGES): after each round the
+routed result is extracted in a session of its own and the rounds go on while any new pin is over
+its slew or capacitance limit, any register end is under the setup margin, or any end misses hold,
+up to `eco_rounds` (4) rounds of repair. On this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Found on the extraction
+     - Changed
+   * - 1 (route stage's wires)
+     - 10 register ends under 0.3 ns (-1.063 ns at worst), slew and hold as before
+     - 9 cells one size up for setup; 174 cells added or resized in all, 375 nets routed again
+   * - 2
+     - 6 pins over their limit: `A_MEN`, `A_DIN[20]` and `A_DIN[9]` of the two SRAMs and three of
+       round 1's slew buffers
+     - 7 cells, 15 nets
+   * - 3
+     - `A_ADDR[2]` of the pair-state SRAM over 0.535 ns
+     - 1 buffer, 2 nets
+   * - 4
+     - that pin 0.024 ns short of hold at fast behind the new buffer
+     - 3 cells, 6 nets
+   * - 5
+     - nothing
+     - none
+
+The flow's final report reads setup +0.374 ns and hold +0.048 ns (+0.292 and +0.029 ns on the
+clean build of commit 1266bab's flow).
+
+Run 20 (`signoff run signoff/csa_port.toml -j 6 --record`, 57 minutes beside the top's rebuild)
+gives SIGNOFF PASS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 18
+     - Run 20
+   * - setup (ns)
+     - +0.0108 (`tx_data[6]` output setup at fast)
+     - +0.0107 (`tx_data[6]` output setup at fast)
+   * - least register setup at slow (ns)
+     - not read
+     - +0.464 (`reg_rdata[4]`); `u_ctrl.tx_credit[1]` from `u_ctrl.link_state[0]` +1.119
+   * - hold (ns)
+     - +0.0197 (`tx_data[1]` output hold in shift at fast)
+     - +0.0195 (`tx_data[1]` output hold in shift at fast)
+   * - TX output hold at slow, setup at fast (ns)
+     - +0.063, +0.011 (sign-off); +0.048, +0.004 (link table)
+     - +0.062 (`tx_data[9]`), +0.011 (sign-off); +0.048, +0.004 (link table)
+   * - receive tree at slow, flow's extraction (ns)
+     - 1.340 to 1.529, skew 0.189
+     - 1.341 to 1.531, skew 0.190
+   * - port registers' mean `core_clk` arrival at slow (ns)
+     - 1.575 (sign-off), 1.584 (flow's extraction)
+     - 1.578 (sign-off), 1.587 (flow's extraction)
+   * - `core_clk` port skew at slow (ns)
+     - 0.267
+     - 0.267 (`tx_data[18]` at 1.311 ns)
+   * - power, typical (mW)
+     - 16.74
+     - 16.75
+   * - IR drop
+     - 0.08% (VSS), 0.07% (VDD)
+     - 0.080% (VSS), 0.073% (VDD)
+   * - mutants
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+   * - coverage, lines and branches
+     - 99.28%, 99.12%
+     - 99.28%, 99.12%
+   * - strict antennas (gates over 200)
+     - 4 (250.1, 238.8, 212.1, 202.2)
+     - 3 (250.1, 240.5, 212.1)
+
+On run 20's layout `make link_table`, `utilization` (54.6% at synthesis), `fourstate` and
+`scan_shift` pass; `make clock_budget` passes the receive tree and fails the `core_clk` mean as
+before (runs/clock_budget.txt); `make antenna_strict` finds the three gates above. On the `tx_credit`
+path the flow's extraction of the finished layout reads +0.981 ns and sign-off's +1.119 ns; the
+ECO's 0.3 ns margin is read on the flow's. No build of run 20's flow on another machine has
+been tried here, so whether the layout there passes is not known; the rounds leave a layout only
+once its own extraction shows no new pin over its slew or capacitance limit, no register end
+under the setup margin and no hold miss, or print what is left after the last round.

@@ -105,3 +105,5 @@ signoff-23,csa_top,signoff,-0.1931,,0.0440,0,0,,top run 23 (whole with --record)
 signoff-24,csa_top,signoff,-0.0160,,,0,,,top run 24 (whole with --record) after the late stage's buffers after single-strength drivers over 0.9 ns of slew on late paths: setup at slow -0.016 ns at one endpoint (u_stage.u_bank5.u_sram.wdata[37] behind _38573_ sg13g2_a21oi_2); stopped after its slack check to redo the late stage, not recorded
 signoff-25,csa_top,signoff,0.0213,,0.0440,0,0,,top run 25 (whole with --record) on partition run 17 after the late stage's buffers after weak drivers over 0.7 ns of slew on late paths: SIGNOFF PASS (30 checks); port skew func 0.436 ns and shift 1.118 ns; 100.4 mW; IR 0.31% and 0.15%; mutants 27 of 30 and 18 of 20
 signoff-18,csa_port,signoff,0.0108,,0.0197,0,0,,partition run 18 (whole with --record) with the receive tree kept in its fence and raised to 1.25 ns by a pin buffer and a delay cell and a buffer at the core_clk pin: SIGNOFF PASS (28 checks); 16.74 mW; IR 0.08%; mutants 26 of 30 and 19 of 20; port registers' mean core_clk 1.575 ns at slow; make clock_budget: rx_clk 1.340 to 1.529 ns (skew 0.189 ns) passes and core_clk mean 1.584 ns fails
+signoff-19,csa_port,signoff,0.0107,,0.0194,0,0,,partition run 19 (whole with --record) on commit 1266bab's flow with a setup repair on the extracted wires in the ECO (eco_setup_margin 0.3 ns: 9 cells one size up; u_ctrl.tx_credit[1] from u_ctrl.link_state[0] +1.122 ns at slow against +0.456 ns on a clean build of commit 1266bab): SIGNOFF FAIL on slew at u_ctrl.u_pipe.u_pairstate.u_macro/A_MEN (0.708 ns against 0.595 ns at slow; its wire moved in the ECO's route); 16.75 mW; IR 0.080%; mutants 26 of 30 and 19 of 20
+signoff-20,csa_port,signoff,0.0107,,0.0195,0,0,,partition run 20 (whole with --record) with the ECO's repairs in rounds on extractions of their own routed result (four rounds of repair, nothing found in the fifth): SIGNOFF PASS (28 checks); least register setup at slow +0.464 ns; 16.75 mW; IR 0.080%; mutants 26 of 30 and 19 of 20; make clock_budget: rx_clk 1.341 to 1.531 ns (skew 0.190 ns) passes and core_clk mean 1.587 ns fails

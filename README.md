@@ -7,7 +7,7 @@ status accept locally, and the top level (`csa_top`) stages the IUs in eight SRA
 per device and replays them on a 32-bit stream, taking status and read data back on another. The
 target is IHP SG13G2 at 106.25 MHz, with our own Yosys and OpenROAD Tcl flow driven by make.
 
-![Routed partition, partition run 18](runs/csa_port.final.png)
+![Routed partition, partition run 20](runs/csa_port.final.png)
 
 The RTL was repaired after the last sign-off, each repair with a directed test in the bench that
 fails before its mend (runs/rtl_repairs.rst): receive credit and the receive buffer's room,
@@ -18,12 +18,20 @@ the return FIFOs after a power-up with `hclk` stopped, the IDs of a transmitted 
 slave's reset, its wait states after `hresetn` and its `hclk` registers with `core_clk` stopped.
 Both levels were laid out again on the final RTL in one build folder with `make`.
 
-- The partition gives SIGNOFF PASS in partition run 18 (setup +0.0108 ns, hold +0.0197 ns, 16.74
+- The partition gives SIGNOFF PASS in partition run 20 (setup +0.0107 ns, hold +0.0195 ns, 16.75
   mW, IR 0.08%). Its receive tree stays in the receive fence and inside the specification's 1.2 to
-  1.8 ns with 0.189 ns of skew at slow (`make clock_budget`; 0.466 ns on partition run 17's
-  layout). Its `core_clk` registers' mean arrival, 1.575 ns at slow, is over the 1.5 ns budget
-  (runs/csa_port.route.rst, Run 18).
-- The top has not yet been laid out and signed off on partition run 18. The last layout finished
+  1.8 ns with 0.190 ns of skew at slow (`make clock_budget`; 0.466 ns on partition run 17's
+  layout). Its `core_clk` registers' mean arrival, 1.578 ns at slow, is over the 1.5 ns budget
+  (runs/csa_port.route.rst, Run 18 and Runs 19 and 20).
+- A clean checkout of commit 1266bab failed the partition's sign-off on two other machines (setup
+  at slow -0.856 ns, `u_ctrl.link_state[0]` to `u_ctrl.tx_credit[1]`) and passed here: the flow
+  repeats its layout exactly on one machine (a second build from the same placement gave the same
+  final database) but not between machines, and that path had no repair on its routed wires. The
+  partition's ECO now repairs setup (0.3 ns of margin at slow on the flow's extraction), slew and
+  hold on extractions of its own routed result, round after round until a round finds nothing;
+  on this machine that path reads +1.119 ns at sign-off (+0.456 ns before). A build on another
+  machine has not been tried here.
+- The top has not yet been laid out and signed off on partition run 20. The last layout finished
   and signed off at both levels is partition run 17 with top run 25, at commit 24fb885 (top run
   25: SIGNOFF PASS, setup +0.021 ns, hold +0.044 ns, 100.4 mW; flat timing on the flow's
   extraction: setup -0.286 ns, each `rx_clk` 0.545 ns of skew). The top's figures below are top
@@ -37,7 +45,7 @@ The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
 ## Targets
 
-Figures name the run that made them (run records in runs/). "Partition run 18" and "top run 25"
+Figures name the run that made them (run records in runs/). "Partition run 20" and "top run 25"
 are whole `signoff run signoff/csa_port.toml --record` and `signoff run signoff/csa_top.toml
 --record` runs on the layouts of the final RTL and the final bench. The project's own checks
 (`make clock_budget`, `flat_timing`, `link_table`, `utilization`, `antenna_strict`) read the same layouts. Open
@@ -45,34 +53,34 @@ targets are marked open.
 
 | Target | Requirement | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 18 | met in RTL simulation |
-| Status latency | at most 189.416 ns | 160.86 ns | bench, partition run 18 (`bench_status_latency_ns`) | met in RTL simulation |
-| Partition size | 15,000 cells (estimate) | 13,252 synthesized cells | partition run 18 | met |
+| Replay throughput | 1000 words per 1000 `hclk` | 1000.0 | bench `test=workload`, partition run 20 | met in RTL simulation |
+| Status latency | at most 189.416 ns | 160.86 ns | bench, partition run 20 (`bench_status_latency_ns`) | met in RTL simulation |
+| Partition size | 15,000 cells (estimate) | 13,252 synthesized cells | partition run 20 | met |
 | Top size | 17,000 cells (estimate) | 28,395 synthesized cells (23,714 without buffers at 32 queues on commit a70c14f's RTL, runs/synthesis.rst) | top run 25 | open |
-| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.0108 ns (`tx_data[6]` output setup at fast), hold +0.0197 ns (`tx_data[1]` output hold in shift at fast) | partition run 18 | met |
-| TX window (forwarded-clock delay) | inside the window at both corners | sign-off's TX output hold at slow +0.063 ns (`tx_data[9]`) and setup at fast +0.011 ns (`tx_data[6]`); the link table passes at both corners, hold at slow +0.048 ns and setup at fast +0.004 ns at worst | partition run 18; make link_table on its layout (runs/csa_port.link_table.csv) | met |
-| Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 18 | met |
-| Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones | partition run 18 | met |
-| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.575 ns at slow (sign-off), 1.584 ns on the flow's extraction; port skew 0.267 ns | partition run 18; make clock_budget on its layout (runs/clock_budget.txt) | open (0.075 ns over); a buffer at the clock pin did not lower it, and a trial of the tree stage with the tree builder's buffers every 300 um and no pin buffer routed 1.473 ns, in no signed-off layout yet (runs/csa_port.route.rst, Run 18) |
-| Receive tree in the partition | 1.2 to 1.8 ns insertion, 0.4 ns skew | 1.340 to 1.529 ns, skew 0.189 ns at slow; skew 0.083 ns at fast (1.235 to 1.701 ns and 0.466 ns on partition run 17's layout) | make clock_budget on partition run 18's layout (runs/clock_budget.txt) | met |
+| Setup and hold, partition, both modes, three corners | no negative slack, 5% OCV | setup +0.0107 ns (`tx_data[6]` output setup at fast; registers at slow +0.464 ns at least), hold +0.0195 ns (`tx_data[1]` output hold in shift at fast) | partition run 20 | met |
+| TX window (forwarded-clock delay) | inside the window at both corners | sign-off's TX output hold at slow +0.062 ns (`tx_data[9]`) and setup at fast +0.011 ns (`tx_data[6]`); the link table passes at both corners, hold at slow +0.048 ns and setup at fast +0.004 ns at worst | partition run 20; make link_table on its layout (runs/csa_port.link_table.csv) | met |
+| Slew, capacitance, fanout, partition | Liberty limits | no pin over | partition run 20 | met |
+| Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones | partition run 20 | met |
+| `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.578 ns at slow (sign-off), 1.587 ns on the flow's extraction; port skew 0.267 ns | partition run 20; make clock_budget on its layout (runs/clock_budget.txt) | open (0.078 ns over); a buffer at the clock pin did not lower it, and a trial of the tree stage with the tree builder's buffers every 300 um and no pin buffer routed 1.473 ns, in no signed-off layout yet (runs/csa_port.route.rst, Run 18) |
+| Receive tree in the partition | 1.2 to 1.8 ns insertion, 0.4 ns skew | 1.341 to 1.531 ns, skew 0.190 ns at slow; skew 0.083 ns at fast (1.235 to 1.701 ns and 0.466 ns on partition run 17's layout) | make clock_budget on partition run 20's layout (runs/clock_budget.txt) | met |
 | `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.337 ns insertion, 2.387 ns skew at slow, 0.990 ns at fast on the flow's extraction of top run 25's layout (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 25's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
-| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.936 ns insertion, 0.545 ns skew at slow, 544 registers each, on partition run 17's receive tree (0.466 ns of it inside the partition); partition run 18's tree reads 0.189 ns inside the partition, and no top has been finished on it | make flat_timing on top run 25's layout | open (skew) |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.936 ns insertion, 0.545 ns skew at slow, 544 registers each, on partition run 17's receive tree (0.466 ns of it inside the partition); partition run 20's tree reads 0.190 ns inside the partition, and no top has been finished on it | make flat_timing on top run 25's layout | open (skew) |
 | RX data-minus-clock spread | 0.6 ns per port | 0.152 ns at slow at worst (port 0) | make flat_timing on top run 25's layout | met |
 | TX window at the top | every bit inside at both corners | sign-off's TX output hold at slow +0.044 ns (`tx_data1[1]`) and setup at fast +0.046 ns (`tx_data0[18]`); link table passes at both corners, hold at slow +0.113 ns, setup at fast +0.073 ns at worst | top run 25; make link_table on its layout (runs/csa_top.link_table.csv) | met |
-| Static IR drop | 1.5% per level | partition 0.08% at 16.74 mW (partition run 18); top 0.31% (VDD), 0.15% (VSS) at 100.4 mW | top run 25 | met |
-| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 18, top run 25 | met |
+| Static IR drop | 1.5% per level | partition 0.08% at 16.75 mW (partition run 20); top 0.31% (VDD), 0.15% (VSS) at 100.4 mW | top run 25 | met |
+| DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 20, top run 25 | met |
 | Routing, top | no overflow, no violations | overflow 0 and no detailed-routing violation left in the route stage, the ECO, each routed pass and the late stage; sign-off's routing check passes | top run 25 | met |
 | Antennas, top | none | no net over the ratio | top run 25 | met |
-| Antennas, each layer counting only the drivers joined up to it | none | partition 4 gates (250.1, 238.8, 212.1 and 202.2) on partition run 18's GDS; top 5 gates (276.5 at worst, near the partitions' east edges) on top run 24's GDS, before the late stage's last 24 buffers (not run on top run 25's) | make antenna_strict | open |
+| Antennas, each layer counting only the drivers joined up to it | none | partition 3 gates (250.1, 240.5 and 212.1) on partition run 20's GDS; top 5 gates (276.5 at worst, near the partitions' east edges) on top run 24's GDS, before the late stage's last 24 buffers (not run on top run 25's) | make antenna_strict | open |
 | Setup and hold, top | no negative slack | setup +0.021 ns at slow (`u_stage.u_bank1.u_sram.wdata[44]`), +0.040 ns at typical, +0.046 ns at fast; hold +0.044 ns (`tx_data1[1]` output hold at slow) | top run 25 | met |
 | Clock slew, top | 150 ps at typical | 105.7 ps at worst | top run 25 | met |
 | `core_clk` port skew, top | 0.5 ns in func, 1.2 ns in shift | func 0.436 ns (`u_stage.u_replay.list_first[4][6]`), shift 1.118 ns (`u_stage.u_queues.sram_wdata[10]`, early) | top run 25 | met |
 | Flat setup and hold | no negative slack | setup -0.286 ns, hold +0.113 ns at slow and +0.010 ns at fast on the flow's extraction of top run 25's layout (sign-off's extraction not read; it read register setup about 0.35 ns better than the flow's on top run 16's layout) | make flat_timing on top run 25's layout (runs/flat_timing.txt) | open |
 | Gate-level simulation, top | every run from random starts | all twelve runs on the synthesized and the final netlist from seeds 1 to 3 and all ones | top run 25 | met |
 | Crossings, top | every crossing listed | 14 of 14 entries, no crossing without an entry | top run 25 | met |
-| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | partition run 18, top run 25 | met |
-| Coverage | 90% of lines and branches | partition 99.28% lines, 99.12% branches; top bench 99.29% lines, 99.21% branches | partition run 18, top run 25 | met |
-| Utilization | 54% partition, 50% top, at synthesis | partition 54.6%, top 50.2% | make utilization on partition run 18's and top run 25's layouts | met |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | partition run 20, top run 25 | met |
+| Coverage | 90% of lines and branches | partition 99.28% lines, 99.12% branches; top bench 99.29% lines, 99.21% branches | partition run 20, top run 25 | met |
+| Utilization | 54% partition, 50% top, at synthesis | partition 54.6%, top 50.2% | make utilization on partition run 20's and top run 25's layouts | met |
 
 ## Known weaknesses
 
@@ -203,7 +211,7 @@ test that fails on them.
 - The bench's frame scoreboard takes only two resent copies of a return into one sent frame, so
   a long return cut by three or more `hresetn` pulses in a row would be reported wrong. The
   directed `hresetn` tests stop the device's returns before they cut them.
-- Ten mutants survive the testbench on the final RTL, each for a stated reason (partition run 18
+- Ten mutants survive the testbench on the final RTL, each for a stated reason (partition run 20
   and top run 25). Four lost resets (`slot_req` in the transmitter, `read_pending` in the pair pipe, `is_lr`
   in the ordered-set detector and `flag_repeat` in the status router) reload on every `core_clk`
   edge from signals that the same core reset holds, which lasts at least five cycles with the
@@ -214,6 +222,16 @@ test that fails on them.
   since the specification sets only a minimum. All twelve bench runs are in use, so new checks go
   into existing runs, and the link tests drive one port each while top-level mutants land on any
   port.
+- The `errors` run puts LR right behind an EOFa on port 2 and checks the port's bad-frame count,
+  so that a receiver that takes EOFa for an unknown ordered set (for example with
+  `(char2 != D21_7)` in the ordered-set detector's EOF match) fails it. With fill words behind an
+  EOFa, as in the bench's other EOFa frames, such a receiver ends the frame as bad one word later
+  and no output shows the difference.
+- The flow repeats its layout exactly on one machine, not between machines: partition run 18,
+  made on an earlier machine from the same placement and flow as a clean build here, read 0.0001
+  ns more setup, and a clean checkout of commit 1266bab failed setup by 0.856 ns on two other
+  machines where it passed here. The partition's ECO now repairs on extractions of its own routed
+  result, but partition run 20's flow has been built only on this machine.
 - The bench clears its return queues 300 ns after a core reset is released, while the core domain
   is back within about 150 ns, so a return accepted in between would be reported as unexpected.
 
