@@ -39,7 +39,7 @@ Both levels were laid out again on the final RTL in one build folder with `make`
 
 Open items stand in signoff/pending and in the targets below.
 
-![Top run 25's layout](runs/csa_top.final.png)
+![Top layout on partition run 20, top run 26's](runs/csa_top.final.png)
 
 The RTL is frozen at commit 6d69059 (see RTL freeze below).
 
