@@ -63,9 +63,9 @@ targets are marked open.
 | Gate-level simulation, partition | every run from random starts | 24 of 24 from seeds 1 to 3 and all ones | partition run 20 | met |
 | `core_clk` in the partition | at most 1.5 ns | port registers' mean 1.578 ns at slow (sign-off), 1.587 ns on the flow's extraction; port skew 0.267 ns | partition run 20; make clock_budget on its layout (runs/clock_budget.txt) | open (0.078 ns over); a buffer at the clock pin did not lower it, and a trial of the tree stage with the tree builder's buffers every 300 um and no pin buffer routed 1.473 ns, in no signed-off layout yet (runs/csa_port.route.rst, Run 18) |
 | Receive tree in the partition | 1.2 to 1.8 ns insertion, 0.4 ns skew | 1.341 to 1.531 ns, skew 0.190 ns at slow; skew 0.083 ns at fast (1.235 to 1.701 ns and 0.466 ns on partition run 17's layout) | make clock_budget on partition run 20's layout (runs/clock_budget.txt) | met |
-| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.337 ns insertion, 2.387 ns skew at slow, 0.990 ns at fast on the flow's extraction of top run 25's layout (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 25's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
-| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.936 ns insertion, 0.545 ns skew at slow, 544 registers each, on partition run 17's receive tree (0.466 ns of it inside the partition); partition run 20's tree reads 0.190 ns inside the partition, and no top has been finished on it | make flat_timing on top run 25's layout | open (skew) |
-| RX data-minus-clock spread | 0.6 ns per port | 0.152 ns at slow at worst (port 0) | make flat_timing on top run 25's layout | met |
+| `core_clk` flat insertion 5.1 ns, skew 0.8 ns | flat | 4.234 ns insertion, 2.252 ns skew at slow, 1.023 ns at fast on the flow's extraction of top run 26's layout (the gated branches, and the branches below the tree's upper nets that route round the bank block and the partitions) | make flat_timing on top run 26's layout (runs/flat_timing.txt) | open (skew); balanced in the ECO (eighth pass), in the tree stage and on the global route (tenth pass) without a better routed result |
+| `rx_clk` flat insertion 2.7 ns, skew 0.5 ns | flat | 1.691 ns insertion, 0.190 ns skew at slow, 544 registers each, on partition run 20's receive tree (0.545 ns on top run 25's layout, with partition run 17's tree) | make flat_timing on top run 26's layout | met |
+| RX data-minus-clock spread | 0.6 ns per port | 0.630 to 0.727 ns at slow (port 1 the worst, data-minus-clock 0.195 to 0.923 ns), 0.261 to 0.294 ns at fast; 0.152 ns at worst on top run 25's layout with partition run 17's receive tree; the cause is not yet read | make flat_timing on top run 26's layout | open |
 | TX window at the top | every bit inside at both corners | sign-off's TX output hold at slow +0.044 ns (`tx_data1[1]`) and setup at fast +0.046 ns (`tx_data0[18]`); link table passes at both corners, hold at slow +0.113 ns, setup at fast +0.073 ns at worst | top run 25; make link_table on its layout (runs/csa_top.link_table.csv) | met |
 | Static IR drop | 1.5% per level | partition 0.08% at 16.75 mW (partition run 20); top 0.31% (VDD), 0.15% (VSS) at 100.4 mW | top run 25 | met |
 | DRC and LVS | clean | pass at both levels; at the top with the kit's main rules, as a release applies them over 10,000 cells (the extra rules are not run there; see Known weaknesses) | partition run 20, top run 25 | met |
@@ -75,7 +75,7 @@ targets are marked open.
 | Setup and hold, top | no negative slack | setup +0.021 ns at slow (`u_stage.u_bank1.u_sram.wdata[44]`), +0.040 ns at typical, +0.046 ns at fast; hold +0.044 ns (`tx_data1[1]` output hold at slow) | top run 25 | met |
 | Clock slew, top | 150 ps at typical | 105.7 ps at worst | top run 25 | met |
 | `core_clk` port skew, top | 0.5 ns in func, 1.2 ns in shift | func 0.436 ns (`u_stage.u_replay.list_first[4][6]`), shift 1.118 ns (`u_stage.u_queues.sram_wdata[10]`, early) | top run 25 | met |
-| Flat setup and hold | no negative slack | setup -0.286 ns, hold +0.113 ns at slow and +0.010 ns at fast on the flow's extraction of top run 25's layout (sign-off's extraction not read; it read register setup about 0.35 ns better than the flow's on top run 16's layout) | make flat_timing on top run 25's layout (runs/flat_timing.txt) | open |
+| Flat setup and hold | no negative slack | setup -0.319 ns (`u_stage.u_bank5.u_sram.wdata[62]`), hold +0.126 ns at slow and +0.057 ns at fast on the flow's extraction of top run 26's layout (sign-off's extraction not read; it read register setup about 0.35 ns better than the flow's on top run 16's layout) | make flat_timing on top run 26's layout (runs/flat_timing.txt) | open |
 | Gate-level simulation, top | every run from random starts | all twelve runs on the synthesized and the final netlist from seeds 1 to 3 and all ones | top run 25 | met |
 | Crossings, top | every crossing listed | 14 of 14 entries, no crossing without an entry | top run 25 | met |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | partition 26 of 30 and 19 of 20; top 27 of 30 and 18 of 20 | partition run 20, top run 25 | met |
