@@ -107,3 +107,4 @@ signoff-25,csa_top,signoff,0.0213,,0.0440,0,0,,top run 25 (whole with --record) 
 signoff-18,csa_port,signoff,0.0108,,0.0197,0,0,,partition run 18 (whole with --record) with the receive tree kept in its fence and raised to 1.25 ns by a pin buffer and a delay cell and a buffer at the core_clk pin: SIGNOFF PASS (28 checks); 16.74 mW; IR 0.08%; mutants 26 of 30 and 19 of 20; port registers' mean core_clk 1.575 ns at slow; make clock_budget: rx_clk 1.340 to 1.529 ns (skew 0.189 ns) passes and core_clk mean 1.584 ns fails
 signoff-19,csa_port,signoff,0.0107,,0.0194,0,0,,partition run 19 (whole with --record) on commit 1266bab's flow with a setup repair on the extracted wires in the ECO (eco_setup_margin 0.3 ns: 9 cells one size up; u_ctrl.tx_credit[1] from u_ctrl.link_state[0] +1.122 ns at slow against +0.456 ns on a clean build of commit 1266bab): SIGNOFF FAIL on slew at u_ctrl.u_pipe.u_pairstate.u_macro/A_MEN (0.708 ns against 0.595 ns at slow; its wire moved in the ECO's route); 16.75 mW; IR 0.080%; mutants 26 of 30 and 19 of 20
 signoff-20,csa_port,signoff,0.0107,,0.0195,0,0,,partition run 20 (whole with --record) with the ECO's repairs in rounds on extractions of their own routed result (four rounds of repair, nothing found in the fifth): SIGNOFF PASS (28 checks); least register setup at slow +0.464 ns; 16.75 mW; IR 0.080%; mutants 26 of 30 and 19 of 20; make clock_budget: rx_clk 1.341 to 1.531 ns (skew 0.190 ns) passes and core_clk mean 1.587 ns fails
+signoff-26,csa_top,signoff,0.0154,,0.0411,0,0,,top run 26 (whole with --record) laid out again on partition run 20 with no change to the top's flow: SIGNOFF FAIL on core_clk port skew in func at slow (0.569 ns against 0.5 ns at reg_wdata[27]); setup +0.015 ns, registers +0.104 ns; 100.2 mW; IR 0.23% and 0.15%; mutants 27 of 30 and 18 of 20

@@ -32,16 +32,16 @@ csa_top,bench_port3_credit_throttled_us,161.5
 csa_top,bench_port3_rx_words_per_us,26.14
 csa_top,bench_replay_words_per_kcycle,1000
 csa_top,bench_status_latency_ns,160.856
-csa_top,cell_area_um2,916769
+csa_top,cell_area_um2,917125
 csa_top,core_area_um2,1.2197e+07
 csa_top,die_area_um2,1.23043e+07
 csa_top,excepted_endpoints,1055
 csa_top,exceptions,16
-csa_top,hold_slack_ns,0.043991
+csa_top,hold_slack_ns,0.041128
 csa_top,max_delays_ns,9
 csa_top,period_ns,9.4118
-csa_top,power_mw,100.43
-csa_top,setup_slack_ns,0.021267
+csa_top,power_mw,100.187
+csa_top,setup_slack_ns,0.015439
 csa_top,synth_cells,28395
 csa_top,timed_endpoints,42421
-csa_top,wire_length_um,4.91098e+06
+csa_top,wire_length_um,4.88949e+06

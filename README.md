@@ -31,11 +31,14 @@ Both levels were laid out again on the final RTL in one build folder with `make`
   hold on extractions of its own routed result, round after round until a round finds nothing;
   on this machine that path reads +1.119 ns at sign-off (+0.456 ns before). A build on another
   machine has not been tried here.
-- The top has not yet been laid out and signed off on partition run 20. The last layout finished
-  and signed off at both levels is partition run 17 with top run 25, at commit 24fb885 (top run
-  25: SIGNOFF PASS, setup +0.021 ns, hold +0.044 ns, 100.4 mW; flat timing on the flow's
-  extraction: setup -0.286 ns, each `rx_clk` 0.545 ns of skew). The top's figures below are top
-  run 25's, on partition run 17's views.
+- The top was laid out again on partition run 20 (top run 26) and gives SIGNOFF FAIL on one item:
+  `core_clk` port skew in func at slow, 0.569 ns against 0.5 ns, `reg_wdata[27]` at 3.553 ns
+  against a mean of 2.984 ns (2 of 26 port registers over). Everything else passes: setup +0.015
+  ns (`tx_data0[18]` output setup at slow), hold +0.041 ns, 100.2 mW, IR 0.23%, mutants 27 of 30
+  and 18 of 20 (runs/csa_top.route.rst, Twentieth pass). The item stands open in signoff/pending.
+  The last layout signed off at both levels stays partition run 17 with top run 25, at commit
+  24fb885 (SIGNOFF PASS, setup +0.021 ns, hold +0.044 ns, 100.4 mW). The top's sign-off figures
+  below are top run 25's unless a row names top run 26; the flat figures are top run 26's.
 
 Open items stand in signoff/pending and in the targets below.
 
@@ -72,9 +75,9 @@ targets are marked open.
 | Routing, top | no overflow, no violations | overflow 0 and no detailed-routing violation left in the route stage, the ECO, each routed pass and the late stage; sign-off's routing check passes | top run 25 | met |
 | Antennas, top | none | no net over the ratio | top run 25 | met |
 | Antennas, each layer counting only the drivers joined up to it | none | partition 3 gates (250.1, 240.5 and 212.1) on partition run 20's GDS; top 5 gates (276.5 at worst, near the partitions' east edges) on top run 24's GDS, before the late stage's last 24 buffers (not run on top run 25's) | make antenna_strict | open |
-| Setup and hold, top | no negative slack | setup +0.021 ns at slow (`u_stage.u_bank1.u_sram.wdata[44]`), +0.040 ns at typical, +0.046 ns at fast; hold +0.044 ns (`tx_data1[1]` output hold at slow) | top run 25 | met |
+| Setup and hold, top | no negative slack | setup +0.015 ns (`tx_data0[18]` output setup at slow; registers +0.104 ns at `u_stage.u_bank5.u_sram.wdata[62]`), +0.024 ns at typical, +0.035 ns at fast; hold +0.041 ns (`tx_data2[0]` output hold at slow); top run 25: setup +0.021 ns, hold +0.044 ns | top run 26 | met |
 | Clock slew, top | 150 ps at typical | 105.7 ps at worst | top run 25 | met |
-| `core_clk` port skew, top | 0.5 ns in func, 1.2 ns in shift | func 0.436 ns (`u_stage.u_replay.list_first[4][6]`), shift 1.118 ns (`u_stage.u_queues.sram_wdata[10]`, early) | top run 25 | met |
+| `core_clk` port skew, top | 0.5 ns in func, 1.2 ns in shift | func 0.569 ns (`reg_wdata[27]`, late), shift 1.149 ns (`u_stage.u_queues.head[149]`, early); top run 25 on partition run 17: func 0.436 ns, shift 1.118 ns | top run 26 | open (func, 0.069 ns over) |
 | Flat setup and hold | no negative slack | setup -0.319 ns (`u_stage.u_bank5.u_sram.wdata[62]`), hold +0.126 ns at slow and +0.057 ns at fast on the flow's extraction of top run 26's layout (sign-off's extraction not read; it read register setup about 0.35 ns better than the flow's on top run 16's layout) | make flat_timing on top run 26's layout (runs/flat_timing.txt) | open |
 | Gate-level simulation, top | every run from random starts | all twelve runs on the synthesized and the final netlist from seeds 1 to 3 and all ones | top run 25 | met |
 | Crossings, top | every crossing listed | 14 of 14 entries, no crossing without an entry | top run 25 | met |
