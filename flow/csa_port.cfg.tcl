@@ -56,7 +56,13 @@ set signal_layers Metal2-Metal5
 # CLOCK TREE AND REPAIR
 set clock_layers Metal3-Metal5
 set cts_cluster_diameter 80
-set cts_buffer_distance 150
+# The core_clk pin stands at the partition's south-east corner, about 900 um from the tree's roots.
+# At 150 um between buffers the tree builder put a repeater inside each long segment of its upper
+# levels, about 0.11 ns each, and the port registers' mean arrival came 1.578 ns after the pin in
+# partition run 20 against the specification's 1.5 ns; an sg13g2_buf_16 at the pin added 0.02 ns.
+# At 300 um and with the pin driven from the constraints' driving cell, a trial of the tree stage
+# on partition run 17's placement read 1.473 ns on its routed extraction (runs/csa_port.route.rst).
+set cts_buffer_distance 300
 set cts_options {}
 set setup_margin 0.05
 set hold_margin 0.08
@@ -66,6 +72,10 @@ set tx_repeater_spacing 350.0
 set rx_tree_floor 1.25
 set tx_branch_latency 1.1
 set tx_delay_candidates {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Delay cells on each rx_data path (flow/csa_port.cts.tcl, RX DATA DELAY): at most this many
+# layers, each of one of these cells on all 20 bits.
+set rx_delay_layers 4
+set rx_delay_candidates {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ROUTING
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

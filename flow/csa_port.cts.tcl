@@ -1,25 +1,5 @@
 set corner slow
 
-# CLOCK PIN DRIVER
-# The core_clk pin stands at the partition's south-east corner and the tree builder's roots near
-# its middle, so whatever drives the pin drove about 900 um of wire: on the routed extraction of
-# partition run 17 the roots' inputs came 0.32 ns after the pin behind the constraints' driving
-# cell (0.18 ns on the placement's estimate), and the registers' mean arrival was 1.56 ns against
-# the specification's 1.5 ns inside a partition. An sg13g2_buf_16 at the pin now drives the roots.
-# The TX cluster's branch keeps a wire of its own from the pin.
-set root [[$block findBTerm core_clk] getNet]
-set tree_roots [lmap pin [$root getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-set pin_driver [place_cell sg13g2_buf_16 core_clk_pin_driver [net_driver_location $root]]
-set driven [odb::dbNet_create $block core_clk_pin_driven]
-$driven setSigType CLOCK
-foreach pin $tree_roots {
-  $pin disconnect
-  $pin connect $driven
-}
-[$pin_driver findITerm A] connect $root
-[$pin_driver findITerm X] connect $driven
-puts "core_clk pin driver: [llength $tree_roots] tree roots"
-
 # TX CLUSTER
 # The forwarded clock's divider and the 20 data flops hang on a branch of their own from the
 # clock pin, so that their insertion stays near 1.1 ns while the rest of the tree balances.
@@ -112,6 +92,84 @@ while {[earliest_arrival rx_clk] < $rx_tree_floor} {
 }
 puts [format "rx tree: %d delay cells, earliest register %.3f ns, mean %.3f ns" $index \
   [earliest_arrival rx_clk] [expr {[mean_latency rx_clk $corner] * 1e9}]]
+
+# RX DATA DELAY
+# The capture flops come near 1.27 ns after the rx_clk pin on the placement's estimate, and data
+# leaves the pin 1.1 ns after the edge at the earliest, so each rx_data path needs some delay for
+# hold. Left to the hold repair, a path that misses by a little gets whatever cell the repair
+# picks: in partition run 20, 18 bits got an sg13g2_dlygate4sd3_1 and 0.69 ns of hold slack at
+# slow and bits 11 and 12 none, with 0.14 ns, which spread data minus clock over 0.65 ns against
+# the partition's 0.4 ns of data mismatch. Every bit now gets the same cells here, placed at its
+# capture flop, one layer at a time while a layer raises the least of setup and hold slack over the
+# 20 paths at both corners. That centres data minus clock in the window (Timing budgets, RX: near
+# +0.15 ns at slow), and the repairs that follow find nothing to pad on these paths.
+proc rx_capture_margin {} {
+  set least ""
+  foreach corner {slow fast} {
+    foreach path_delay {max min} {
+      set path [find_timing_paths -from [get_ports rx_data*] -path_delay $path_delay -corner $corner]
+      set slack [get_property $path slack]
+      set least [expr {$least eq "" ? $slack : min($least, $slack)}]
+    }
+  }
+  return $least
+}
+set rx_data_pins {}
+foreach port [get_ports rx_data*] {
+  set ends [get_fanout -flat -from $port -endpoints_only]
+  if {[llength $ends] != 1} {
+    error "rx data delay: [get_full_name $port] reaches [llength $ends] endpoints"
+  }
+  set flop [sta::sta_to_db_inst [get_cells -of_objects $ends]]
+  lappend rx_data_pins [$flop findITerm [get_property $ends lib_pin_name]]
+}
+set rx_margin [rx_capture_margin]
+puts [format "rx data delay: least slack %.3f ns without delay cells" $rx_margin]
+set rx_layers {}
+for {set layer 0} {$layer < $rx_delay_layers} {incr layer} {
+  set added {}
+  foreach pin $rx_data_pins {
+    set input [$pin getNet]
+    set delay [place_cell [lindex $rx_delay_candidates 0] rx_data_delay${layer}_[llength $added] [inst_center [$pin getInst]]]
+    set next [odb::dbNet_create $block rx_data_delayed${layer}_[llength $added]]
+    $pin disconnect
+    [$delay findITerm A] connect $input
+    [$delay findITerm X] connect $next
+    $pin connect $next
+    lappend added [list $delay $next $input]
+  }
+  set best ""
+  foreach candidate $rx_delay_candidates {
+    foreach entry $added {
+      [lindex $entry 0] swapMaster [[ord::get_db] findMaster $candidate]
+    }
+    estimate_parasitics -placement
+    set margin [rx_capture_margin]
+    puts [format "rx data delay: layer %d of %s, least slack %.3f ns" $layer $candidate $margin]
+    if {$best eq "" || $margin > $best_margin} {
+      set best $candidate
+      set best_margin $margin
+    }
+  }
+  if {$best_margin <= $rx_margin} {
+    foreach entry $added pin $rx_data_pins {
+      lassign $entry delay next input
+      $pin disconnect
+      $pin connect $input
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $next
+    }
+    estimate_parasitics -placement
+    break
+  }
+  foreach entry $added {
+    [lindex $entry 0] swapMaster [[ord::get_db] findMaster $best]
+  }
+  estimate_parasitics -placement
+  set rx_margin $best_margin
+  lappend rx_layers $best
+}
+puts [format "rx data delay: %s on each bit, least slack %.3f ns" [expr {[llength $rx_layers] ? [join $rx_layers {, }] : "nothing"}] $rx_margin]
 
 # SRAM CLOCKS
 source flow/sram_leaves.tcl

@@ -390,6 +390,6 @@ for {set eco_round 1} {$eco_round <= $eco_rounds + 1} {incr eco_round} {
     }
   }
   puts "eco: [dict size $rerouted] nets routed again"
-  global_route -end_incremental
+  end_incremental_route $build/reports/congestion_csa_port_eco_1.rpt
   detailed_route -output_drc $build/reports/eco_timing_drc.rpt -or_seed 1 -verbose 1
 }

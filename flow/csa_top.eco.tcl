@@ -207,7 +207,7 @@ puts "eco: [dict size $changed] cells added or resized on the new global route"
 legalize_changed $changed
 grt::set_congestion_iterations $eco_incremental_iterations
 grt::set_allow_congestion 1
-global_route -end_incremental
+end_incremental_route $build/reports/congestion_csa_top_eco_1.rpt
 grt::set_allow_congestion 0
 grt::set_congestion_iterations $congestion_iterations
 estimate_parasitics -global_routing

@@ -21,6 +21,7 @@
 # late_clock_antenna_rounds rounds.
 source flow/$::env(LEVEL).cfg.tcl
 source flow/kit.tcl
+source flow/incremental_route.tcl
 
 set input $build/eco_pass$routed_passes.odb
 
@@ -372,7 +373,7 @@ puts "eco late: $load_buffers buffers after drivers with no larger size or on la
 set changed [changed_cells $before]
 legalize_changed $changed
 puts "eco late: [unroute_changes $locations $changed] nets routed again"
-global_route -end_incremental
+end_incremental_route $build/reports/congestion_csa_top_eco_late_1.rpt
 set saved_guides [split_guides $routed_guide_piece]
 detailed_route -output_drc $build/reports/eco_late_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
 restore_guides $saved_guides
@@ -438,12 +439,12 @@ set changed [changed_cells $before]
 if {[dict size $changed]} {
   legalize_changed $changed
   puts "eco late: [unroute_changes $locations $changed] nets routed again"
-  global_route -end_incremental
+  end_incremental_route $build/reports/congestion_csa_top_eco_late_2.rpt
   set saved_guides [split_guides $routed_guide_piece]
   detailed_route -output_drc $build/reports/eco_late_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
   restore_guides $saved_guides
 } else {
-  global_route -end_incremental
+  end_incremental_route $build/reports/congestion_csa_top_eco_late_3.rpt
 }
 
 # ANTENNA DIODES
@@ -486,7 +487,7 @@ for {set round 1} {$round <= $late_clock_antenna_rounds} {incr round} {
   }
   legalize_changed $diodes
   puts "eco late: [unroute_changes $locations $diodes] nets routed again"
-  global_route -end_incremental
+  end_incremental_route $build/reports/congestion_csa_top_eco_late_4.rpt
   set saved_guides [split_guides $routed_guide_piece]
   detailed_route -output_drc $build/reports/eco_late_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
   restore_guides $saved_guides

@@ -12,6 +12,7 @@
 # on read parasitics (EST-0104, runs/csa_top.route.rst, Eighth pass).
 source flow/$::env(LEVEL).cfg.tcl
 source flow/kit.tcl
+source flow/incremental_route.tcl
 
 # PASSES
 # The session runs routed_passes times, each on the database that the one before wrote, as
@@ -438,7 +439,7 @@ proc restore_guides {saved} {
 
 # Every net of a changed or moved cell is routed again.
 puts "eco routed: [unroute_changes $locations $changed] nets routed again"
-global_route -end_incremental
+end_incremental_route $build/reports/congestion_csa_top_eco_routed_1.rpt
 set saved_guides [split_guides $routed_guide_piece]
 detailed_route -output_drc $build/reports/eco_routed${pass}_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
 restore_guides $saved_guides
@@ -484,7 +485,7 @@ for {set round 1} {$round <= $routed_antenna_rounds} {incr round} {
   }
   legalize_changed $diodes
   puts "eco routed: [unroute_changes $locations $diodes] nets routed again"
-  global_route -end_incremental
+  end_incremental_route $build/reports/congestion_csa_top_eco_routed_2.rpt
   set saved_guides [split_guides $routed_guide_piece]
   detailed_route -output_drc $build/reports/eco_routed_drc.rpt -or_seed 1 -verbose 1 {*}$detailed_route_options
   restore_guides $saved_guides

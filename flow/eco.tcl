@@ -1,5 +1,6 @@
 source flow/$::env(LEVEL).cfg.tcl
 source flow/kit.tcl
+source flow/incremental_route.tcl
 read_db $build/route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -73,7 +74,7 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  end_incremental_route $build/reports/congestion_eco_1.rpt
   detailed_route -output_drc $build/reports/eco_drc.rpt -or_seed 1 -verbose 1
 }
 check_antennas -report_file $build/reports/antenna.rpt

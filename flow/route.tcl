@@ -1,5 +1,6 @@
 source flow/$::env(LEVEL).cfg.tcl
 source flow/kit.tcl
+source flow/incremental_route.tcl
 read_db $build/cts.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -35,7 +36,7 @@ if {$global_route_repair} {
   detailed_placement
   global_connect
   global_route -start_incremental
-  global_route -end_incremental
+  end_incremental_route $build/reports/congestion_repair.rpt full
   estimate_parasitics -global_routing
 }
 report_tns -digits 3

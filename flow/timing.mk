@@ -47,7 +47,7 @@ clock_budget:
 	for corner in slow fast; do \
 	  log=$(FLAT)/clock_budget.$$corner.log; \
 	  CORNER=$$corner $(STA) flow/clock_budget.tcl > $$log 2>&1 || failed="$$failed $$corner"; \
-	  grep -E "^(rx_clk|core_clk|  *earliest|  *registers|FAIL|clock budget)" $$log || tail -n 3 $$log; \
+	  grep -E "^(rx_clk|rx_data|core_clk|  *earliest|  *registers|  *by bit|FAIL|clock budget)" $$log || tail -n 3 $$log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "clock_budget: FAIL ($$failed ), logs in $(FLAT)"; exit 1; fi; \
 	echo "clock_budget: PASS"
