@@ -100,7 +100,7 @@ foreach port [get_ports rx_data*] {
   set data [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
   set flop [get_cells -of_objects [get_property [lindex $paths 0] endpoint]]
   set clock [get_property [get_pins -of_objects $flop -filter is_clock] arrival_max_rise]
-  lappend differences [list [expr {($data - $clock) * 1e9}] [get_full_name $port] $data $clock]
+  lappend differences [list [expr {$data - $clock}] [get_full_name $port] $data $clock]
 }
 if {[llength $differences] != 20} {
   fail "rx_data has [llength $differences] capture flops, expected 20"

@@ -68,8 +68,11 @@ set setup_margin 0.05
 set hold_margin 0.08
 set tx_repeater_spacing 350.0
 # The receive tree's earliest register on the placement's estimate at slow, in ns (flow/csa_port.cts.tcl,
-# RECEIVE TREE INSERTION): the specification's 1.2 ns and 0.05 ns for the routed wires.
-set rx_tree_floor 1.25
+# RECEIVE TREE INSERTION): the specification's 1.2 ns less 0.2 ns for the routed wires. With the
+# tree builder's buffers every 300 um, the routed extraction read the tree 0.26 ns later than the
+# estimate (earliest register 1.593 against 1.334 ns, partition run 21, with a floor of 1.25 ns and
+# two delay cells), and its latest register at 1.858 ns, over the 1.8 ns of the specification.
+set rx_tree_floor 1.0
 set tx_branch_latency 1.1
 set tx_delay_candidates {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Delay cells on each rx_data path (flow/csa_port.cts.tcl, RX DATA DELAY): at most this many

@@ -57,8 +57,8 @@ puts [format "rx capture: %d flops, branch %.3f ns, tap %s at %.3f ns, mean %.3f
 # 1.18 ns on the routed extraction (a trial of this stage on partition run 17's placement), under
 # the specification's 1.2 to 1.8 ns. The rx_clk pin now drives an sg13g2_buf_16 beside it, which
 # drives the tree's roots, and delay cells go ahead of that buffer until the earliest register
-# comes at rx_tree_floor or later on the placement's estimate, which read the routed registers
-# about 0.06 ns early in that trial.
+# comes at rx_tree_floor or later on the placement's estimate, which reads the routed registers
+# early (by about 0.06 ns with the tree builder's buffers every 150 um, 0.26 ns at 300 um).
 proc earliest_arrival {clock} {
   tcl::mathfunc::min {*}[lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     get_property $pin arrival_max_rise
