@@ -22,6 +22,14 @@ if {[file exists flow/$level.eco.tcl]} {
 # ANTENNA DIODES
 # A diode goes on each gate pin that check_antennas names, with the cells around it held, and only
 # the nets that gained one are routed again. A pin that still fails gets another in the next round.
+#
+# SRAM INPUTS
+# check_antennas passes every SRAM input, while the strict antenna check (make antenna_strict),
+# in which a layer counts only the diffusion joined to the gate up to that layer, found SRAM input
+# gates over the ratio of 200 in every partition layout from run 17 on: A_ADDR[4], A_ADDR[6] and
+# A_WEN of the receive buffer and the pair-state SRAM, A_CLK and A_BIST_ADDR[5] among them, up to
+# 251, with up to 190 of it on Metal4 inside the SRAM, and some on nets of 16 um. Where
+# sram_input_diodes is 1, the first round also gives a diode to each SRAM input pin with a net.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set index 0
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
@@ -35,6 +43,18 @@ for {set round 1} {$round <= $antenna_rounds} {incr round} {
     }
   }
   close $report
+  if {$round == 1 && [info exists sram_input_diodes] && $sram_input_diodes} {
+    set sram_pins 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $sram_masters} continue
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        lappend violations [list [[$iterm getNet] getName] "[$inst getName]/[[$iterm getMTerm] getName]"]
+        incr sram_pins
+      }
+    }
+    puts "antenna eco: $sram_pins SRAM input pins take a diode"
+  }
   puts "antenna eco round $round: [llength $violations] pins"
   if {[llength $violations] == 0} break
 

@@ -1,81 +1,81 @@
 level,corner,signal,bit,setup_slack_ns,hold_slack_ns,offset_ns,phy_setup_ns,phy_hold_ns
-csa_port,slow,rx_data,0,2.076,0.650,,,
-csa_port,slow,rx_data,1,2.056,0.670,,,
-csa_port,slow,rx_data,2,2.109,0.617,,,
-csa_port,slow,rx_data,3,2.072,0.654,,,
-csa_port,slow,rx_data,4,2.103,0.623,,,
-csa_port,slow,rx_data,5,2.076,0.650,,,
-csa_port,slow,rx_data,6,2.075,0.651,,,
-csa_port,slow,rx_data,7,2.088,0.638,,,
-csa_port,slow,rx_data,8,2.067,0.662,,,
-csa_port,slow,rx_data,9,2.084,0.643,,,
-csa_port,slow,rx_data,10,2.055,0.675,,,
-csa_port,slow,rx_data,11,2.683,0.109,,,
-csa_port,slow,rx_data,12,2.655,0.131,,,
-csa_port,slow,rx_data,13,2.034,0.696,,,
-csa_port,slow,rx_data,14,2.099,0.627,,,
-csa_port,slow,rx_data,15,2.044,0.682,,,
-csa_port,slow,rx_data,16,2.095,0.634,,,
-csa_port,slow,rx_data,17,2.091,0.638,,,
-csa_port,slow,rx_data,18,2.122,0.606,,,
-csa_port,slow,rx_data,19,2.132,0.594,,,
+csa_port,slow,rx_data,0,1.353,1.304,,,
+csa_port,slow,rx_data,1,1.388,1.265,,,
+csa_port,slow,rx_data,2,1.413,1.239,,,
+csa_port,slow,rx_data,3,1.370,1.287,,,
+csa_port,slow,rx_data,4,1.324,1.332,,,
+csa_port,slow,rx_data,5,1.411,1.243,,,
+csa_port,slow,rx_data,6,1.439,1.212,,,
+csa_port,slow,rx_data,7,1.365,1.292,,,
+csa_port,slow,rx_data,8,1.337,1.321,,,
+csa_port,slow,rx_data,9,1.377,1.279,,,
+csa_port,slow,rx_data,10,1.360,1.291,,,
+csa_port,slow,rx_data,11,1.364,1.293,,,
+csa_port,slow,rx_data,12,1.317,1.341,,,
+csa_port,slow,rx_data,13,1.320,1.337,,,
+csa_port,slow,rx_data,14,1.380,1.274,,,
+csa_port,slow,rx_data,15,1.342,1.310,,,
+csa_port,slow,rx_data,16,1.395,1.257,,,
+csa_port,slow,rx_data,17,1.329,1.330,,,
+csa_port,slow,rx_data,18,1.306,1.351,,,
+csa_port,slow,rx_data,19,1.375,1.277,,,
 csa_port,slow,tx_data,0,0.128,0.077,9.704,6.040,7.489
 csa_port,slow,tx_data,1,0.156,0.058,9.731,6.067,7.470
-csa_port,slow,tx_data,2,0.139,0.054,9.730,6.051,7.466
-csa_port,slow,tx_data,3,0.109,0.067,9.699,6.020,7.479
+csa_port,slow,tx_data,2,0.138,0.055,9.728,6.050,7.467
+csa_port,slow,tx_data,3,0.115,0.062,9.705,6.027,7.474
 csa_port,slow,tx_data,4,0.131,0.074,9.707,6.043,7.486
 csa_port,slow,tx_data,5,0.112,0.099,9.688,6.024,7.511
-csa_port,slow,tx_data,6,0.094,0.093,9.684,6.006,7.505
-csa_port,slow,tx_data,7,0.116,0.061,9.706,6.028,7.473
-csa_port,slow,tx_data,8,0.127,0.065,9.717,6.039,7.477
-csa_port,slow,tx_data,9,0.136,0.048,9.726,6.048,7.459
-csa_port,slow,tx_data,10,0.092,0.080,9.682,6.004,7.492
-csa_port,slow,tx_data,11,0.117,0.068,9.708,6.029,7.480
-csa_port,slow,tx_data,12,0.104,0.079,9.694,6.016,7.491
-csa_port,slow,tx_data,13,0.135,0.058,9.725,6.047,7.470
+csa_port,slow,tx_data,6,0.100,0.088,9.690,6.011,7.500
+csa_port,slow,tx_data,7,0.116,0.061,9.707,6.028,7.473
+csa_port,slow,tx_data,8,0.131,0.062,9.721,6.042,7.473
+csa_port,slow,tx_data,9,0.136,0.048,9.726,6.048,7.460
+csa_port,slow,tx_data,10,0.094,0.079,9.684,6.006,7.490
+csa_port,slow,tx_data,11,0.116,0.069,9.707,6.028,7.481
+csa_port,slow,tx_data,12,0.105,0.079,9.695,6.016,7.491
+csa_port,slow,tx_data,13,0.139,0.055,9.729,6.050,7.467
 csa_port,slow,tx_data,14,0.141,0.075,9.717,6.053,7.487
-csa_port,slow,tx_data,15,0.126,0.079,9.702,6.038,7.491
-csa_port,slow,tx_data,16,0.128,0.056,9.718,6.040,7.468
-csa_port,slow,tx_data,17,0.130,0.053,9.720,6.041,7.465
-csa_port,slow,tx_data,18,0.101,0.073,9.691,6.013,7.485
-csa_port,slow,tx_data,19,0.110,0.069,9.700,6.022,7.481
-csa_port,fast,rx_data,0,2.080,0.860,,,
-csa_port,fast,rx_data,1,2.074,0.865,,,
-csa_port,fast,rx_data,2,2.089,0.851,,,
-csa_port,fast,rx_data,3,2.078,0.861,,,
-csa_port,fast,rx_data,4,2.087,0.854,,,
-csa_port,fast,rx_data,5,2.080,0.860,,,
-csa_port,fast,rx_data,6,2.079,0.861,,,
-csa_port,fast,rx_data,7,2.083,0.856,,,
-csa_port,fast,rx_data,8,2.077,0.862,,,
-csa_port,fast,rx_data,9,2.082,0.858,,,
-csa_port,fast,rx_data,10,2.074,0.866,,,
-csa_port,fast,rx_data,11,2.333,0.630,,,
-csa_port,fast,rx_data,12,2.326,0.635,,,
-csa_port,fast,rx_data,13,2.068,0.871,,,
-csa_port,fast,rx_data,14,2.086,0.854,,,
-csa_port,fast,rx_data,15,2.070,0.869,,,
-csa_port,fast,rx_data,16,2.085,0.855,,,
-csa_port,fast,rx_data,17,2.084,0.856,,,
-csa_port,fast,rx_data,18,2.091,0.850,,,
-csa_port,fast,rx_data,19,2.095,0.846,,,
+csa_port,slow,tx_data,15,0.122,0.082,9.698,6.034,7.494
+csa_port,slow,tx_data,16,0.120,0.061,9.710,6.031,7.473
+csa_port,slow,tx_data,17,0.124,0.058,9.714,6.036,7.470
+csa_port,slow,tx_data,18,0.112,0.065,9.702,6.023,7.476
+csa_port,slow,tx_data,19,0.127,0.055,9.717,6.039,7.467
+csa_port,fast,rx_data,0,1.771,1.151,,,
+csa_port,fast,rx_data,1,1.782,1.139,,,
+csa_port,fast,rx_data,2,1.789,1.132,,,
+csa_port,fast,rx_data,3,1.776,1.146,,,
+csa_port,fast,rx_data,4,1.763,1.158,,,
+csa_port,fast,rx_data,5,1.788,1.134,,,
+csa_port,fast,rx_data,6,1.796,1.126,,,
+csa_port,fast,rx_data,7,1.775,1.146,,,
+csa_port,fast,rx_data,8,1.768,1.153,,,
+csa_port,fast,rx_data,9,1.779,1.143,,,
+csa_port,fast,rx_data,10,1.774,1.146,,,
+csa_port,fast,rx_data,11,1.775,1.147,,,
+csa_port,fast,rx_data,12,1.762,1.159,,,
+csa_port,fast,rx_data,13,1.763,1.158,,,
+csa_port,fast,rx_data,14,1.780,1.141,,,
+csa_port,fast,rx_data,15,1.768,1.153,,,
+csa_port,fast,rx_data,16,1.783,1.137,,,
+csa_port,fast,rx_data,17,1.765,1.156,,,
+csa_port,fast,rx_data,18,1.757,1.163,,,
+csa_port,fast,rx_data,19,1.778,1.142,,,
 csa_port,fast,tx_data,0,0.017,0.294,9.535,5.928,7.706
 csa_port,fast,tx_data,1,0.027,0.287,9.545,5.938,7.699
 csa_port,fast,tx_data,2,0.018,0.286,9.543,5.930,7.698
-csa_port,fast,tx_data,3,0.009,0.288,9.534,5.921,7.700
+csa_port,fast,tx_data,3,0.011,0.287,9.535,5.923,7.699
 csa_port,fast,tx_data,4,0.017,0.293,9.536,5.929,7.705
 csa_port,fast,tx_data,5,0.009,0.304,9.527,5.921,7.716
-csa_port,fast,tx_data,6,0.005,0.298,9.530,5.917,7.709
+csa_port,fast,tx_data,6,0.007,0.296,9.531,5.918,7.708
 csa_port,fast,tx_data,7,0.011,0.287,9.536,5.923,7.698
-csa_port,fast,tx_data,8,0.015,0.289,9.539,5.926,7.701
+csa_port,fast,tx_data,8,0.016,0.288,9.540,5.927,7.700
 csa_port,fast,tx_data,9,0.019,0.282,9.544,5.931,7.693
-csa_port,fast,tx_data,10,0.004,0.292,9.529,5.916,7.704
-csa_port,fast,tx_data,11,0.009,0.293,9.533,5.920,7.705
+csa_port,fast,tx_data,10,0.005,0.292,9.529,5.916,7.704
+csa_port,fast,tx_data,11,0.008,0.293,9.533,5.920,7.705
 csa_port,fast,tx_data,12,0.005,0.296,9.530,5.917,7.707
-csa_port,fast,tx_data,13,0.017,0.287,9.542,5.929,7.699
-csa_port,fast,tx_data,14,0.018,0.298,9.536,5.929,7.709
-csa_port,fast,tx_data,15,0.016,0.294,9.534,5.928,7.706
-csa_port,fast,tx_data,16,0.018,0.283,9.543,5.930,7.695
-csa_port,fast,tx_data,17,0.018,0.283,9.542,5.929,7.695
-csa_port,fast,tx_data,18,0.007,0.290,9.531,5.919,7.702
-csa_port,fast,tx_data,19,0.012,0.288,9.536,5.923,7.699
+csa_port,fast,tx_data,13,0.018,0.286,9.543,5.930,7.698
+csa_port,fast,tx_data,14,0.018,0.297,9.536,5.929,7.709
+csa_port,fast,tx_data,15,0.015,0.295,9.533,5.927,7.707
+csa_port,fast,tx_data,16,0.014,0.285,9.539,5.926,7.697
+csa_port,fast,tx_data,17,0.016,0.284,9.540,5.928,7.696
+csa_port,fast,tx_data,18,0.010,0.288,9.534,5.922,7.699
+csa_port,fast,tx_data,19,0.017,0.284,9.541,5.928,7.696

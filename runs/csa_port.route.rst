@@ -835,3 +835,89 @@ ECO's 0.3 ns margin is read on the flow's. No build of run 20's flow on another 
 been tried here, so whether the layout there passes is not known; the rounds leave a layout only
 once its own extraction shows no new pin over its slew or capacitance limit, no register end
 under the setup margin and no hold miss, or print what is left after the last round.
+
+Runs 21 to 23: matched RX data, the core_clk tree and SRAM input diodes
+-----------------------------------------------------------------------
+
+These runs were made on a new machine, from an empty build folder, at 8 threads.
+
+**Partition run 20's flow rebuilt.** Commit 81cb5b0's flow, built here from the checkout, gave a
+layout close to run 20's but not the same: `make clock_budget` read the `core_clk` mean at 1.585 ns
+(1.587 ns in run 20) and the strict antenna check three gates (238.8, 217.8 and 212.1). Two builds
+of the partition from the same synthesized netlist on this machine wrote floor plans that differ
+in the database (their logs are the same line for line) and placements whose legalized wire length
+differs by 38 um in 762,300 um; from one routed database the ECO repeated its rounds line for line.
+So the flow repeats from a placement on, not from the floor plan.
+
+On that rebuild the RX data-minus-clock at slow reads -0.509 to -0.591 ns on 18 bits and -1.134
+and -1.142 ns on bits 11 and 12, a spread of 0.633 ns, and `make clock_budget` now fails on it
+(the check below). The tree stage's hold repair had given 18 bits an `sg13g2_dlygate4sd3_1`
+(0.69 ns of hold slack at slow on the placement's estimate) and bits 11 and 12 only their input
+buffer (0.14 ns): on that placement their paths already held the repair's 0.08 ns margin. Nothing
+in the flow looked at the bits together.
+
+**Check.** `make clock_budget` (flow/clock_budget.tcl, RX CAPTURE) now reads the data minus clock
+at each of the 20 capture flops, late arrivals from the `rx_data` pin and from the `rx_clk` pin,
+and fails on a spread over 0.5 ns at either corner: the partition's share of the 0.6 ns, 0.1 ns of
+clock skew among the capture flops and 0.4 ns of data mismatch (the specification's RX pin
+timing). It fails on the rebuild of run 20's flow as above.
+
+**Flow.** The tree stage (flow/csa_port.cts.tcl, RX DATA DELAY) now puts the same delay cells on
+every bit beside its capture flop, a layer at a time while a layer raises the least setup or hold
+slack of the 20 paths at both corners, before the repairs. The `core_clk` tree takes its buffers
+every 300 um instead of 150 um and has no buffer at its pin, the tree trial of run 18 above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (make clock_budget, slow)
+     - run 20's flow rebuilt
+     - run 21
+     - run 22
+   * - receive tree insertion, skew (ns)
+     - 1.338 to 1.525, 0.187
+     - 1.593 to 1.858, 0.265 (over 1.8)
+     - 1.254 to 1.521, 0.267
+   * - `core_clk` port registers' mean (ns)
+     - 1.585 (over 1.5)
+     - 1.430
+     - 1.448
+   * - RX data minus clock (ns)
+     - -1.142 to -0.509, spread 0.633
+     - 0.141 to 0.323, spread 0.183
+     - 0.107 to 0.233, spread 0.127
+   * - RX delay cells on each bit
+     - (hold repair: sd3 on 18 bits)
+     - sd3, sd3, sd2
+     - sd3, sd3
+   * - strict antennas (gates over 200)
+     - 3 (238.8, 217.8, 212.1)
+     - 4 (251.0, 214.3, 212.1, 207.1)
+     - 4 (251.0, 215.7, 212.1, 210.5)
+
+Run 21 kept the receive tree's floor of 1.25 ns on the placement's estimate; with buffers every
+300 um the routed tree came 0.26 ns later than that estimate (earliest register 1.593 against
+1.334 ns, two delay cells), over the 1.8 ns window. Run 22 takes the floor to 1.0 ns: one delay
+cell, 1.134 ns on the estimate and 1.254 ns routed. At fast the spread reads 0.037 ns and the
+receive tree 0.528 to 0.653 ns; both runs pass `make link_table LEVEL=csa_port`, whose RX slacks
+in run 22 lie at 1.306 to 1.439 ns of setup and 1.212 to 1.351 ns of hold at slow (1.757 to 1.796
+and 1.126 to 1.163 ns at fast), near the middle of the window. The global route of the route stage and the ECO ended without congestion in each.
+
+**Strict antennas.** On all three layouts every gate over the ratio is an SRAM input: mapped to the
+nearest pin in run 21's database, `A_BIST_ADDR[5]`, `A_WEN` and `A_CLK` of the pair-state SRAM
+and `A_ADDR[4]` and `A_ADDR[6]` of the receive buffer. `A_BIST_ADDR[5]`'s net is 16 um long
+(Metal2 and Metal3), yet the gate reads 186 of its 251 on Metal4, which lies inside the SRAM, so
+the SRAM's own wiring takes most of the ratio and `check_antennas` passes them. The ECO can now
+give every SRAM input pin a diode in its first antenna round (flow/eco.tcl, SRAM INPUTS;
+`sram_input_diodes`). Two trials:
+
+- a build of the whole flow with it on, from the synthesized netlist (its placement differed from
+  run 22's as said above): 312 SRAM pins took a diode with the 24 of `check_antennas`, the
+  diodes moved up to 74 um in legalization, and the strict check passed (`antenna_strict
+  csa_port: PASS`); `make clock_budget` and `make link_table` passed;
+- partition run 23, the ECO with it on from run 22's routed database: its rounds up to the diodes
+  repeated run 22's line for line, 345 pins took a diode in the first round, 2 in the second and
+  none in the third, and the strict check passed. Its timing views differ from run 22's by up to
+  6 ps (for example an input's setup arc at slow from 0.2169 to 0.2217 ns), and the top is laid
+  out from its floor plan on those views, which a session's remaining time did not allow after
+  top run 27 had started on run 22. The setting is therefore off in the delivered layout.
