@@ -19,6 +19,41 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# CLOCK FANOUT
+# Liberty's fanout limit of 8 holds on clock nets too. With the tree builder's buffers every 300 um,
+# the tree below the receive content registers' clock gate (_19518_, 80 registers) came out with
+# its root buffer driving its 16 leaf buffers directly: clkbuf_0__09623_ at a fanout of 16 failed
+# sign-off's electrical check in partition run 22. Each of the tree builder's buffers with more
+# than 8 loads gets copies of itself on the same input net, and its loads are shared out among them
+# in order of x, so that no level is added. The buffer and its copies are routed again with the
+# round's changes.
+set clock_copies 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  if {$output eq "NULL" || $net eq "NULL"} continue
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8} continue
+  set groups [leaf_groups $loads [expr {int(ceil([llength $loads] / 8.0))}]]
+  set input_net [[$inst findITerm A] getNet]
+  foreach group [lrange $groups 1 end] {
+    set copy [place_cell [[$inst getMaster] getName] [$inst getName]_copy$clock_copies [$inst getLocation]]
+    set copy_net [odb::dbNet_create $block [$net getName]_copy$clock_copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr clock_copies
+  }
+  dict unset before [$inst getName]
+  puts "eco clock fanout: [$inst getName] drove [llength $loads], now [llength [lindex $groups 0]] and [llength [lrange $groups 1 end]] copies"
+}
+puts "eco clock fanout: $clock_copies buffer copies"
+
 # TX REGISTER SCAN SUCCESSORS
 # The TX registers' output nets are held from the tree stage on, so the repairs below cannot pad or
 # buffer their scan successors. Scan stitching by location can give the divider a far successor:
