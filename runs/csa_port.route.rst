@@ -918,6 +918,24 @@ give every SRAM input pin a diode in its first antenna round (flow/eco.tcl, SRAM
 - partition run 23, the ECO with it on from run 22's routed database: its rounds up to the diodes
   repeated run 22's line for line, 345 pins took a diode in the first round, 2 in the second and
   none in the third, and the strict check passed. Its timing views differ from run 22's by up to
-  6 ps (for example an input's setup arc at slow from 0.2169 to 0.2217 ns), and the top is laid
-  out from its floor plan on those views, which a session's remaining time did not allow after
-  top run 27 had started on run 22. The setting is therefore off in the delivered layout.
+  6 ps (for example an input's setup arc at slow from 0.2169 to 0.2217 ns), so the top is laid
+  out again on such a partition.
+
+**Sign-off of run 22 and partition run 24.** Run 22's sign-off (`signoff run
+signoff/csa_port.toml -j 6 --record`, stopped after the timing, placement, crossings and grid
+groups) failed one check: fanout at every corner in both modes, `clkbuf_0__09623_` driving 16
+pins against 8. With buffers every 300 um the tree builder gave the tree below the receive content
+registers' clock gate (`_19518_`, 80 registers) no middle levels, so its root buffer drove its 16
+leaf buffers directly; at 150 um the repeaters inside the long segments had split them. Every
+other group that had ended passed, setup and hold among them. The ECO now copies each of the tree
+builder's buffers over 8 loads onto the same input net and shares the loads out in order of x
+(flow/csa_port.eco.tcl, CLOCK FANOUT), with no level added. On run 22's routed database that gave
+one copy; with the rounds that follow it the timing views moved by up to 44 ps. Top run 27, which
+had been laid out on run 22's views as far as its ECO stage, was stopped there.
+
+Partition run 24 is the ECO from run 22's routed database with the copy and the SRAM input diodes
+(`sram_input_diodes` 1): the repair rounds found 9 pins in round 2 (the copy's own net, four slew
+buffers and four SRAM inputs) and nothing in round 3; 347 pins took a diode in the first antenna
+round, 2 in the second and none in the third. `make clock_budget` passes at both corners (receive
+tree 1.254 to 1.521 ns with 0.267 ns of skew, `core_clk` mean 1.447 ns, RX data minus clock 0.107
+to 0.233 ns at slow, a spread of 0.127 ns) and `make link_table LEVEL=csa_port` passes.
